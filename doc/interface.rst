@@ -1,0 +1,533 @@
+Sifaka-DIR interface
+====================
+
+Sifaka-DIR is the sparse directory of one home agent. It answers every
+directory request with the line's prior state and sharers, keeps the
+directory up to date, and evicts entries from full sets by sending
+back-invalidations to the caching agents and collecting one acknowledgment
+from each of them. This document specifies what is seen at the ports of
+``sifaka_dir`` and at its APB registers, fully enough to verify the block
+from its ports. The plan (``doc/plan.rst``) describes how it is built.
+
+All times are in cycles of ``clk`` unless stated otherwise. An edge is a
+rising edge of ``clk``. A transfer on a valid/ready link happens at an edge
+at which both valid and ready are high.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``req_valid``, ``req_data``
+     - in
+     - 1, 96
+     - ``clk``
+     - directory request
+   * - ``req_ready``
+     - out
+     - 1
+     - ``clk``
+     - request accepted when high with ``req_valid``
+   * - ``rsp_valid``, ``rsp_data``
+     - out
+     - 1, 96
+     - ``clk``
+     - directory response
+   * - ``rsp_ready``
+     - in
+     - 1
+     - ``clk``
+     - response taken when high with ``rsp_valid``
+   * - ``inv_valid``, ``inv_data``
+     - out
+     - 1, 104
+     - ``clk``
+     - back-invalidation, one transfer per cycle in which ``inv_valid`` is high
+   * - ``inv_credit``
+     - in
+     - 1
+     - ``clk``
+     - one invalidation credit returned in each cycle in which it is high
+   * - ``ack_valid``, ``ack_data``
+     - in
+     - 1, 32
+     - ``clk``
+     - acknowledgment of an invalidation (line address)
+   * - ``ack_ready``
+     - out
+     - 1
+     - ``clk``
+     - acknowledgment accepted when high with ``ack_valid``
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``
+     - in
+     - 1, 1, 1, 12, 32
+     - ``pclk``
+     - APB requester signals (AMBA APB, without ``pprot`` and ``pstrb``)
+   * - ``prdata``, ``pready``, ``pslverr``
+     - out
+     - 32, 1, 1
+     - ``pclk``
+     - APB completer signals
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     -
+     - scan shift enable and test mode, both low in functional use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - ``TOP_CHAINS``
+     -
+     - scan chains, stitched by the flow
+
+Requests
+--------
+
+A request is offered with ``req_valid`` and held, with its data, until it is
+accepted. The block accepts at most one request per edge.
+
+.. list-table:: Request fields (``req_data``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 3:0
+     - ``opcode``
+     - 0 read-shared, 1 read-own, 2 drop, 3 query; 4 to 15 are undefined
+   * - 9:4
+     - ``agent``
+     - requesting caching agent, 0 to 63
+   * - 25:10
+     - ``tag``
+     - transaction tag, returned in the response
+   * - 57:26
+     - ``addr``
+     - line address (64-byte lines)
+   * - 95:58
+     - reserved
+     - must be zero
+
+Every line address belongs to exactly one slice, given by the slice hash::
+
+    slice = addr[2:0] ^ addr[5:3] ^ addr[8:6] ^ ... ^ addr[29:27] ^ {1'b0, addr[31:30]}
+
+Inside its slice the line lives in set ``addr[8:0]`` and carries the tag
+``addr[31:9]``. Two lines are in the same set when they go to the same slice
+and agree in ``addr[8:0]``. Note that eleven consecutive lines that cross a
+boundary of 32 lines can send two consecutive lines to one slice, and that
+strides of 9 lines and other strides with a zero XOR fold send every request
+to one slice.
+
+A request whose opcode is undefined, or with any reserved bit set, is a
+no-op. It is sent to the slice of its line and answered there with the
+request-error status, in order with the other requests to its line. It does
+not change the directory.
+
+Opcodes
+~~~~~~~
+
+Each entry holds a state (invalid, shared or exclusive) and a set of
+sharers. In the effects below, ``a`` is the requesting agent and ``L`` the
+line. "Present" means that ``L`` has a valid entry in its set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - ``L`` present
+     - ``L`` absent
+   * - read-shared
+     - ``a`` is added to the sharers; the state becomes shared unless ``a``
+       was already a sharer, in which case nothing changes (an exclusive
+       line held by ``a`` stays exclusive)
+     - an entry is allocated with state shared and sharers {``a``}
+   * - read-own
+     - the sharers become {``a``} and the state exclusive
+     - an entry is allocated with state exclusive and sharers {``a``}
+   * - drop
+     - ``a`` is removed from the sharers in pointer format; the entry
+       becomes invalid when no sharer is left; in coarse format nothing
+       changes
+     - nothing changes
+   * - query
+     - nothing changes
+     - nothing changes
+
+A request that changes nothing does not write the directory.
+
+Sharer formats
+~~~~~~~~~~~~~~
+
+The pointer format lists one to four distinct agents. A fifth distinct
+sharer converts the entry to the coarse format, in which bit ``i`` of a
+16-bit vector stands for agents ``4i`` to ``4i+3``. An agent of the coarse
+vector counts as a sharer when its bit is set. The coarse format is never
+converted back, except by read-own, which always leaves the pointer format
+with one pointer. The sharer count is the number of pointers in pointer
+format and four times the number of set bits in coarse format. The agent
+mask of an entry is the 64-bit vector of the agents that count as sharers.
+
+Allocation and victims
+~~~~~~~~~~~~~~~~~~~~~~
+
+A read-shared or read-own that finds its line absent allocates a way in the
+line's set:
+
+1. the lowest-numbered invalid way, if any;
+2. otherwise the valid way with the smallest sharer count; among ways with
+   the same smallest count, the first one at or after the slice's rotating
+   way pointer, counting upward modulo 8.
+
+The rotating way pointer of each slice is 0 after reset and advances by one,
+modulo 8, at every eviction of that slice.
+
+An eviction replaces the victim's entry and starts a recall of the victim
+line. The recall sends one invalidation that names every agent in the
+victim's agent mask, and it retires when one acknowledgment has been
+received for each agent in that mask.
+
+Responses
+---------
+
+Every request gets exactly one response.
+
+.. list-table:: Response fields (``rsp_data``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 15:0
+     - ``tag``
+     - the request's tag
+   * - 19:16
+     - ``opcode``
+     - the request's opcode as received
+   * - 22:20
+     - ``status``
+     - bit 0 request error (no-op), bit 1 uncorrectable entry found in the
+       set, bit 2 zero
+   * - 24:23
+     - ``state``
+     - prior state of the line: 0 invalid, 1 shared, 2 exclusive
+   * - 88:25
+     - ``sharers``
+     - prior agent mask of the line (zero when the line was absent)
+   * - 95:89
+     - reserved
+     - zero
+
+"Prior" means the line's entry just before this request took effect. A
+no-op reports state 0 and an empty mask.
+
+Order
+~~~~~
+
+Requests to one line are answered in the order in which they were accepted.
+Responses to different lines may leave in any order. Requests to one line
+take effect in the order in which they are answered, and the prior state of
+each response is the result of all earlier requests to that line, of
+evictions of that line, and of dropped uncorrectable entries.
+
+Requests to different lines of one slice take effect in the order in which
+the slice answers them. Because every slice answers its own requests in the
+order in which they take effect, the victims of a slice follow from the
+sequence of its responses at the port: this is how the testbench predicts
+invalidations.
+
+Lines under recall
+~~~~~~~~~~~~~~~~~~
+
+A request (of any opcode, no-ops included) to a line whose recall has not
+retired waits in its slice and is answered after the recall retires. When
+it takes effect, the line has been evicted, so the request sees the line
+absent. Requests that wait on one line are answered in arrival order.
+
+Invalidations
+-------------
+
+.. list-table:: Invalidation fields (``inv_data``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 63:0
+     - ``mask``
+     - agents to invalidate (the victim's agent mask)
+   * - 95:64
+     - ``addr``
+     - victim line address
+   * - 100:96
+     - ``entry``
+     - recall entry number in its slice
+   * - 103:101
+     - ``slice``
+     - slice number
+
+The block holds eight credits after ``rst_n`` and spends one for each
+invalidation. It regains one in each cycle in which ``inv_credit`` is high,
+and never sends with no credit. The credit counter never exceeds eight; a
+credit that arrives while it holds eight (counting the one spent in the same
+cycle) is counted in ``CREDIT_ERRORS`` and ignored.
+
+Every agent named in an invalidation's mask must send exactly one
+acknowledgment for it, whether or not it holds the line. Invalidations of
+different lines may leave in any order.
+
+**Response before invalidation.** An invalidation of line ``L`` leaves the
+block only after every response to ``L`` of a request that took effect
+before the eviction has been accepted at the response port. The system must
+deliver a response to its agent before any invalidation that leaves
+``inv_data`` later. Without this rule an invalidation could reach an agent
+before the grant of the same line, the agent would acknowledge a line it
+does not hold yet, and the grant would then make it an untracked owner.
+
+Acknowledgments
+---------------
+
+An acknowledgment is the 32-bit line address on ``ack_data``. It carries no
+agent number. It is sent to the slice of its line and counts against that
+slice's live recall of the line. An acknowledgment that matches no recall
+with acknowledgments still due is counted in ``ACK_ERRORS`` and dropped. A
+surplus acknowledgment for a recall that still has acknowledgments due cannot
+be told from a due one: it retires the recall early. This is a limit of the
+link, and the agents must never send one.
+
+``ack_ready`` is high whenever the block is out of reset and its SRAM walk
+has ended.
+
+Latency and throughput
+----------------------
+
+Latencies are counted in edges. A request accepted at edge ``n`` whose
+response valid first rises just after edge ``m`` has a latency of ``m - n``.
+The buses of the spine are registered once more, at a station at mid height,
+for the slices far from their end of the spine: rows 2 and 3 (slices 4 to 7)
+for requests and responses, whose port is at the south end, and rows 0 and 1
+(slices 0 to 3) for invalidations and acknowledgments, whose port is at the
+north end. With no other traffic and ``rsp_ready`` high the latencies are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Slices 0 to 3
+     - Slices 4 to 7
+     - Required
+   * - request accepted to response valid
+     - 8
+     - 10
+     - at most 12
+   * - last acknowledgment accepted to recall retired
+     - 4
+     - 3
+     -
+   * - recall retired to a waiting request's response valid (replay latency)
+     - 7
+     - 8
+     -
+   * - acknowledgment latency: last acknowledgment accepted to a waiting
+       request's response valid, less the replay latency
+     - 4
+     - 3
+     - at most 6
+   * - recall allocated to invalidation valid, with no response to the victim
+       line in flight
+     - 4
+     - 3
+     -
+
+A recall is allocated at the edge just before the allocating request's
+response leaves its slice, so the allocating request's response valid
+follows three edges later in slices 0 to 3 and four in slices 4 to 7.
+
+The requirement's agent round trip of 128 cycles is a recall's life from
+allocation to retirement. An invalidation is transferred one edge after it
+becomes valid, so the life is the port-to-port agent delay (from the edge
+that transfers the invalidation to the edge that accepts the last
+acknowledgment) plus 9 edges in slices 0 to 3 and plus 7 in slices 4 to 7.
+A port-to-port agent delay of 119 cycles therefore gives a life of 128
+cycles in slices 0 to 3 and 126 in slices 4 to 7.
+
+The block accepts one request per cycle while every slice has room. A slice
+accepts one request per cycle as long as its requests do not wait on a
+recall, its recall buffer has room or no miss needs a victim, and the
+response port takes one response per cycle. Reads and writes of one slice
+share the two SRAM banks of the slice (set bit 0): a stream that writes in
+every cycle into one bank accepts one request every two cycles.
+
+The slice recall buffer holds ``RECALL_ENTRIES`` recalls (planned 16). A miss
+that needs a victim while every recall entry is live waits in the slice and
+holds the slice's later requests. With the round trip above, each slice
+retires one recall every ``128 / RECALL_ENTRIES`` cycles, so the eight
+slices sustain ``RECALL_ENTRIES / 16`` single-sharer evictions per cycle.
+
+When the link stops
+~~~~~~~~~~~~~~~~~~~
+
+``req_ready`` is low:
+
+* while ``rst_n`` is low, and from its release until the SRAM walk ends;
+* when the request at the head of the input is for a slice that has no room
+  for it (its input queue and replay places are taken because it waits on a
+  full recall buffer, on recalls, or on a response port held by
+  ``rsp_ready``).
+
+A request for a slice with room is never held by a request for another
+slice that has none once it has been accepted, but the link is one queue, so
+a request for a full slice holds every later request behind it.
+
+APB registers
+-------------
+
+Word addresses, 32-bit accesses. ``pready`` is high in the access phase of
+every access, except for registers that need the core, which complete
+within about 20 ``pclk`` cycles. An address not in the table ends with
+``pslverr`` and has no effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x53444952
+     - block identifier
+   * - 0x004
+     - ``INJECT``
+     - RW
+     - 0
+     - error injection: bits 2:0 slice, bits 9:4 first bit, bits 15:10
+       second bit, bits 17:16 flips (0 off, 1 one bit, 2 two bits)
+   * - 0x008
+     - ``STATUS``
+     - RO, core
+     - 0
+     - bit 0 SRAM walk done, bit 1 injection armed
+   * - 0x00C
+     - ``ECC_CORRECTED``
+     - RO, core
+     - 0
+     - corrected single-bit errors, all slices, saturating at 0xFFFFFFFF
+   * - 0x010
+     - ``ECC_UNCORRECTABLE``
+     - RO, core
+     - 0
+     - uncorrectable entries dropped, all slices, saturating
+   * - 0x014
+     - ``ECC_LOG``
+     - RO, core
+     - 0
+     - last uncorrectable entry: bit 31 valid, bits 14:12 slice, bits 11:3
+       set, bits 2:0 way
+   * - 0x018
+     - ``ACK_ERRORS``
+     - RO, core
+     - 0
+     - acknowledgments that matched no recall, saturating
+   * - 0x01C
+     - ``CREDIT_ERRORS``
+     - RO, core
+     - 0
+     - surplus invalidation credits, saturating
+
+Unused bits read as zero and are ignored on write. "RO, core" registers are
+read from the core domain through a handshake; a write to them ends with
+``pslverr``.
+
+Error injection
+~~~~~~~~~~~~~~~
+
+A write to ``INJECT`` with a nonzero flips field arms an injection in the
+chosen slice. The next directory write of that slice, other than the SRAM
+walk, flips the chosen codeword bits (0 to 63, of the 64-bit codeword of the
+way that the write updates) as it stores the entry. With flips 1 only the
+first bit is flipped, and with flips 2 both, which must differ. The
+injection is then disarmed. A write with flips 0 disarms a pending
+injection.
+
+When a request later reads the set, a single flipped bit is corrected, the
+corrected entry is written back and ``ECC_CORRECTED`` counts one. A double
+flip makes the entry uncorrectable: it is dropped from the set (written as
+invalid), ``ECC_UNCORRECTABLE`` counts one, ``ECC_LOG`` records it, and the
+response of the request that found it has status bit 1 set. The request
+then takes effect as if the dropped way had been invalid. A read of a set
+in which several requests meet the same error counts it once for each read
+that finds it before the write-back.
+
+Resets
+------
+
+Every register resets synchronously. Each reset input is asserted
+asynchronously in effect: the ready outputs fall in the cycle in which their
+reset is asserted.
+
+**Core reset alone** (``rst_n`` low while ``presetn`` is high). ``req_ready``,
+``ack_ready``, ``rsp_valid`` and ``inv_valid`` are low from the cycle in
+which ``rst_n`` falls. Every request, response, recall, waiting request,
+acknowledgment and invalidation inside the block is discarded, the credit
+counter returns to eight, and the error counters, ``ECC_LOG`` and the
+rotating way pointers clear. After ``rst_n`` rises, each slice writes every
+entry invalid (the SRAM walk, 256 cycles). ``req_ready`` and ``ack_ready``
+rise together when the walk ends, and a request or acknowledgment offered in
+that first cycle is accepted. The core then reloads its copy of ``INJECT``
+from the APB registers, which arms an injection again if the flips field is
+nonzero. The system must reset the invalidation receiver and every
+acknowledgment source with ``rst_n``, so that no invalidation or
+acknowledgment from before the reset reaches the block after it. An
+acknowledgment from before the reset would otherwise retire a new recall of
+the same line early.
+
+**APB reset alone** (``presetn`` low while ``rst_n`` is high). No APB access
+completes while ``presetn`` is low. ``INJECT`` returns to zero and the
+default is sent to the core, which disarms any pending injection. The core
+keeps running, and its counters are kept. An access whose setup phase starts
+in the first ``pclk`` cycle after the APB side leaves reset (two ``pclk``
+edges after ``presetn`` rises) completes normally.
+
+**APB accesses while the core is in reset.** An access that needs the core
+(a write to ``INJECT`` or a read of a core register) while the core is in
+reset or in its SRAM walk ends with ``pslverr`` and changes nothing. The
+decision is made before the access starts its crossing, and a crossing that
+has started is always completed: if ``rst_n`` falls during it, the access
+completes once the core leaves reset, a write then takes effect, and a read
+returns the reset values.
+
+Test
+----
+
+``scan_en`` and ``test_mode`` are low in functional use. Scan chains are
+stitched by the flow. In ``test_mode`` every clock gate is open while
+``scan_en`` is high.
