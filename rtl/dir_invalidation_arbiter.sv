@@ -1,0 +1,131 @@
+module dir_invalidation_arbiter import dir_pkg::*; (
+  input  logic clk,
+  input  logic reset_n,
+  input  logic port_enable,
+  input  logic scan_en,
+  input  logic [7:0] slice_valid,
+  input  logic [7:0][100:0] slice_data,
+  output logic [7:0] slice_credit,
+  output logic inv_valid,
+  output logic [103:0] inv_data,
+  input  logic inv_credit,
+  output logic credit_error
+);
+
+  // slice queues
+  logic [7:0] nonempty;
+  logic [7:0] pop;
+  logic [7:0][100:0] head;
+
+  for (genvar slice = 0; slice < 8; slice++) begin : g_queue
+    dir_spine_queue #(
+      .DEPTH(INV_CREDITS),
+      .WIDTH(101)
+    ) u_queue (
+      .clk(clk),
+      .reset_n(reset_n),
+      .scan_en(scan_en),
+      .push(slice_valid[slice]),
+      .push_data(slice_data[slice]),
+      .pop(pop[slice]),
+      .nonempty(nonempty[slice]),
+      .head(head[slice])
+    );
+  end
+
+  // link credits
+  logic [3:0] link_credit_q;
+  logic link_open;
+  logic surplus;
+  logic send;
+
+  assign link_open = link_credit_q != 4'd0;
+  assign surplus = inv_credit && link_credit_q == 4'(LINK_CREDITS);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      link_credit_q <= 4'(LINK_CREDITS);
+    end else if (inv_credit && !surplus && !send) begin
+      link_credit_q <= link_credit_q + 4'd1;
+    end else if (send && !(inv_credit && !surplus)) begin
+      link_credit_q <= link_credit_q - 4'd1;
+    end
+  end
+
+  // round robin over the queue heads
+  logic any;
+  logic [7:0] grant;
+  logic [2:0] grant_index;
+
+  dir_round_robin u_arbiter (
+    .clk(clk),
+    .reset_n(reset_n),
+    .request(nonempty),
+    .advance(link_open),
+    .any(any),
+    .grant(grant),
+    .grant_index(grant_index)
+  );
+
+  assign send = any && link_open;
+  assign pop = grant & {8{link_open}};
+
+  logic [100:0] selected_bits;
+  slice_invalidation_t selected;
+
+  always_comb begin
+    selected_bits = '0;
+    for (int slice = 0; slice < 8; slice++) begin
+      selected_bits = selected_bits | (head[slice] & {101{grant[slice]}});
+    end
+  end
+
+  assign selected = slice_invalidation_t'(selected_bits);
+
+  // output register, one cycle per invalidation
+  logic output_valid_q;
+  logic [103:0] output_data_q;
+  logic output_clk;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      output_valid_q <= 1'b0;
+    end else begin
+      output_valid_q <= send;
+    end
+  end
+
+  dir_clock_gate u_output_gate (
+    .clk(clk),
+    .enable(send || !reset_n),
+    .test_enable(scan_en),
+    .gated_clk(output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    output_data_q <= {grant_index, selected.entry, selected.addr, selected.mask};
+  end
+
+  assign inv_valid = output_valid_q && port_enable;
+  assign inv_data = output_data_q;
+
+  // queue place back to the slice, surplus link credit to the counters
+  logic [7:0] credit_q;
+  logic credit_error_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      credit_q <= 8'd0;
+      credit_error_q <= 1'b0;
+    end else begin
+      credit_q <= pop;
+      credit_error_q <= surplus;
+    end
+  end
+
+  assign slice_credit = credit_q;
+  assign credit_error = credit_error_q;
+
+  never_above_eight: assert property (@(posedge clk) disable iff (!reset_n) link_credit_q <= 4'(LINK_CREDITS));
+
+endmodule

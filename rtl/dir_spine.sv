@@ -1,0 +1,343 @@
+module dir_spine import dir_pkg::*; (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic pclk,
+  input  logic presetn,
+  input  logic scan_en,
+  input  logic [SPINE_CHAINS-1:0] scan_in,
+  output logic [SPINE_CHAINS-1:0] scan_out,
+
+  // ports of the block
+  input  logic req_valid,
+  input  logic [95:0] req_data,
+  output logic req_ready,
+  output logic rsp_valid,
+  output logic [95:0] rsp_data,
+  input  logic rsp_ready,
+  output logic inv_valid,
+  output logic [103:0] inv_data,
+  input  logic inv_credit,
+  input  logic ack_valid,
+  input  logic [31:0] ack_data,
+  output logic ack_ready,
+  input  logic psel,
+  input  logic penable,
+  input  logic pwrite,
+  input  logic [11:0] paddr,
+  input  logic [31:0] pwdata,
+  output logic [31:0] prdata,
+  output logic pready,
+  output logic pslverr,
+
+  // slices
+  output logic [7:0] slice_rst_n,
+  output logic [7:0] slice_req_valid,
+  output logic [7:0][58:0] slice_req_data,
+  input  logic [7:0] slice_req_credit,
+  input  logic [7:0] slice_rsp_valid,
+  input  logic [7:0][49:0] slice_rsp_data,
+  output logic [7:0] slice_rsp_credit,
+  input  logic [7:0] slice_inv_valid,
+  input  logic [7:0][100:0] slice_inv_data,
+  output logic [7:0] slice_inv_credit,
+  output logic [7:0] slice_ack_valid,
+  output logic [7:0][31:0] slice_ack_data,
+  output logic [7:0] slice_cfg_valid,
+  output logic [7:0][16:0] slice_cfg_data,
+  input  logic [7:0] slice_init_done,
+  input  logic [7:0] slice_inject_armed,
+  input  logic [7:0] slice_err_corrected,
+  input  logic [7:0] slice_err_uncorrectable,
+  input  logic [7:0] slice_err_ack,
+  input  logic [7:0][11:0] slice_err_log
+);
+
+  // scan chains are stitched by the flow
+  logic unused_scan_in;
+
+  assign unused_scan_in = ^scan_in;
+  assign scan_out = '0;
+
+  // core reset
+  // the north end has a synchronizer of its own on the same rst_n, so that no reset net
+  // has to cross the full height of the spine within one cycle.
+  logic core_reset_n;
+  logic north_reset_n;
+  logic port_enable;
+  logic north_port_enable;
+
+  dir_sync #(
+    .WIDTH(1)
+  ) u_reset_sync (
+    .clk(clk),
+    .clear_n(rst_n),
+    .d(1'b1),
+    .q(core_reset_n)
+  );
+
+  dir_sync #(
+    .WIDTH(1)
+  ) u_reset_sync_north (
+    .clk(clk),
+    .clear_n(rst_n),
+    .d(1'b1),
+    .q(north_reset_n)
+  );
+
+  // ready and valid outputs also follow the raw reset, so that they fall in the cycle in
+  // which rst_n is asserted and not two edges later at the synchronizer's output.
+  assign port_enable = rst_n && core_reset_n;
+  assign north_port_enable = rst_n && north_reset_n;
+
+  // slice reset, rows 0 and 1 from here, rows 2 and 3 through the mid station
+  logic slice_reset_near_q;
+  logic slice_reset_far;
+
+  always_ff @(posedge clk) begin
+    slice_reset_near_q <= core_reset_n;
+  end
+
+  assign slice_rst_n = {{4{slice_reset_far}}, {4{slice_reset_near_q}}};
+
+  // configuration broadcast
+  logic apb_config_valid;
+  logic [16:0] apb_config_data;
+  logic config_valid_q;
+  logic [16:0] config_data_q;
+  logic config_clk;
+  logic config_valid_far;
+  logic [16:0] config_data_far;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      config_valid_q <= 1'b0;
+    end else begin
+      config_valid_q <= apb_config_valid;
+    end
+  end
+
+  dir_clock_gate u_config_gate (
+    .clk(clk),
+    .enable(apb_config_valid || !core_reset_n),
+    .test_enable(scan_en),
+    .gated_clk(config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    config_data_q <= apb_config_data;
+  end
+
+  assign slice_cfg_valid = {{4{config_valid_far}}, {4{config_valid_q}}};
+  assign slice_cfg_data = {{4{config_data_far}}, {4{config_data_q}}};
+
+  // slices leave reset after the spine and can still send for a few cycles from before it,
+  // so their pulses are taken only once the walk has ended, here as at the mid station.
+  logic walk_done_mid;
+  logic walk_done_south;
+  logic walk_done_north;
+  logic [3:0] request_credit_near;
+  logic [3:0] response_valid_near;
+  logic [3:0] invalidation_valid_near;
+
+  assign request_credit_near = slice_req_credit[3:0] & {4{walk_done_south}};
+  assign response_valid_near = slice_rsp_valid[3:0] & {4{walk_done_south}};
+  assign invalidation_valid_near = slice_inv_valid[7:4] & {4{walk_done_north}};
+
+  // request fan-out, south end
+  logic [7:0] request_valid;
+  logic [58:0] request_data;
+  logic [3:0] request_valid_far;
+  logic [58:0] request_data_far;
+  logic [3:0] request_credit_far;
+
+  dir_request_fanout u_request (
+    .clk(clk),
+    .reset_n(core_reset_n),
+    .port_enable(port_enable),
+    .scan_en(scan_en),
+    .walk_done(walk_done_mid),
+    .req_valid(req_valid),
+    .req_data(req_data),
+    .req_ready(req_ready),
+    .slice_credit({request_credit_far, request_credit_near}),
+    .slice_valid(request_valid),
+    .slice_data(request_data),
+    .walk_done_south(walk_done_south)
+  );
+
+  assign slice_req_valid = {request_valid_far, request_valid[3:0]};
+  assign slice_req_data = {{4{request_data_far}}, {4{request_data}}};
+
+  // response merge, south end
+  logic [3:0] response_valid_far;
+  logic [3:0][49:0] response_data_far;
+  logic [7:0] response_credit;
+  logic [3:0] response_credit_far;
+
+  dir_response_merge u_response (
+    .clk(clk),
+    .reset_n(core_reset_n),
+    .port_enable(port_enable),
+    .scan_en(scan_en),
+    .slice_valid({response_valid_far, response_valid_near}),
+    .slice_data({response_data_far, slice_rsp_data[3:0]}),
+    .slice_credit(response_credit),
+    .rsp_valid(rsp_valid),
+    .rsp_data(rsp_data),
+    .rsp_ready(rsp_ready)
+  );
+
+  assign slice_rsp_credit = {response_credit_far, response_credit[3:0]};
+
+  // invalidation arbiter, north end
+  logic [3:0] invalidation_valid_far;
+  logic [3:0][100:0] invalidation_data_far;
+  logic [7:0] invalidation_credit;
+  logic [3:0] invalidation_credit_far;
+  logic credit_error;
+
+  dir_invalidation_arbiter u_invalidation (
+    .clk(clk),
+    .reset_n(north_reset_n),
+    .port_enable(north_port_enable),
+    .scan_en(scan_en),
+    .slice_valid({invalidation_valid_near, invalidation_valid_far}),
+    .slice_data({slice_inv_data[7:4], invalidation_data_far}),
+    .slice_credit(invalidation_credit),
+    .inv_valid(inv_valid),
+    .inv_data(inv_data),
+    .inv_credit(inv_credit),
+    .credit_error(credit_error)
+  );
+
+  assign slice_inv_credit = {invalidation_credit[7:4], invalidation_credit_far};
+
+  // acknowledgment fan-in, north end
+  logic [7:0] ack_valid_bus;
+  logic [31:0] ack_data_bus;
+  logic [3:0] ack_valid_far;
+  logic [31:0] ack_data_far;
+
+  dir_ack_fanin u_ack (
+    .clk(clk),
+    .reset_n(north_reset_n),
+    .port_enable(north_port_enable),
+    .scan_en(scan_en),
+    .walk_done(walk_done_mid),
+    .ack_valid(ack_valid),
+    .ack_data(ack_data),
+    .ack_ready(ack_ready),
+    .slice_valid(ack_valid_bus),
+    .slice_data(ack_data_bus),
+    .walk_done_north(walk_done_north)
+  );
+
+  assign slice_ack_valid = {ack_valid_bus[7:4], ack_valid_far};
+  assign slice_ack_data = {{4{ack_data_bus}}, {4{ack_data_far}}};
+
+  // mid station, between rows 1 and 2
+  logic [7:0] inject_armed_mid;
+  logic [7:0] corrected_mid;
+  logic [7:0] uncorrectable_mid;
+  logic [7:0] ack_error_mid;
+  logic [7:0][11:0] error_log_mid;
+  logic credit_error_mid;
+
+  dir_mid_station u_mid (
+    .clk(clk),
+    .reset_n(core_reset_n),
+    .scan_en(scan_en),
+    .request_valid_in(request_valid[7:4]),
+    .request_data_in(request_data),
+    .request_valid_out(request_valid_far),
+    .request_data_out(request_data_far),
+    .response_credit_in(response_credit[7:4]),
+    .response_credit_out(response_credit_far),
+    .response_valid_in(slice_rsp_valid[7:4]),
+    .response_data_in(slice_rsp_data[7:4]),
+    .response_valid_out(response_valid_far),
+    .response_data_out(response_data_far),
+    .request_credit_in(slice_req_credit[7:4]),
+    .request_credit_out(request_credit_far),
+    .ack_valid_in(ack_valid_bus[3:0]),
+    .ack_data_in(ack_data_bus),
+    .ack_valid_out(ack_valid_far),
+    .ack_data_out(ack_data_far),
+    .invalidation_credit_in(invalidation_credit[3:0]),
+    .invalidation_credit_out(invalidation_credit_far),
+    .invalidation_valid_in(slice_inv_valid[3:0]),
+    .invalidation_data_in(slice_inv_data[3:0]),
+    .invalidation_valid_out(invalidation_valid_far),
+    .invalidation_data_out(invalidation_data_far),
+    .config_valid_in(config_valid_q),
+    .config_data_in(config_data_q),
+    .config_valid_out(config_valid_far),
+    .config_data_out(config_data_far),
+    .slice_reset_n_in(slice_reset_near_q),
+    .slice_reset_n_out(slice_reset_far),
+    .init_done(slice_init_done),
+    .inject_armed_in(slice_inject_armed),
+    .corrected_in(slice_err_corrected),
+    .uncorrectable_in(slice_err_uncorrectable),
+    .ack_error_in(slice_err_ack),
+    .error_log_in(slice_err_log),
+    .credit_error_in(credit_error),
+    .walk_done(walk_done_mid),
+    .inject_armed_out(inject_armed_mid),
+    .corrected_out(corrected_mid),
+    .uncorrectable_out(uncorrectable_mid),
+    .ack_error_out(ack_error_mid),
+    .error_log_out(error_log_mid),
+    .credit_error_out(credit_error_mid)
+  );
+
+  // error counters and apb, south-west corner
+  logic [31:0] ecc_corrected;
+  logic [31:0] ecc_uncorrectable;
+  logic [31:0] ecc_log;
+  logic [31:0] ack_errors;
+  logic [31:0] credit_errors;
+  logic inject_armed;
+
+  dir_error_counters u_errors (
+    .clk(clk),
+    .reset_n(core_reset_n),
+    .corrected(corrected_mid),
+    .uncorrectable(uncorrectable_mid),
+    .ack_error(ack_error_mid),
+    .error_log(error_log_mid),
+    .credit_error(credit_error_mid),
+    .inject_armed_slice(inject_armed_mid),
+    .ecc_corrected(ecc_corrected),
+    .ecc_uncorrectable(ecc_uncorrectable),
+    .ecc_log(ecc_log),
+    .ack_errors(ack_errors),
+    .credit_errors(credit_errors),
+    .inject_armed(inject_armed)
+  );
+
+  dir_apb u_apb (
+    .pclk(pclk),
+    .presetn(presetn),
+    .psel(psel),
+    .penable(penable),
+    .pwrite(pwrite),
+    .paddr(paddr),
+    .pwdata(pwdata),
+    .prdata(prdata),
+    .pready(pready),
+    .pslverr(pslverr),
+    .clk(clk),
+    .core_rst_n(core_reset_n),
+    .walk_done(walk_done_south),
+    .cfg_valid(apb_config_valid),
+    .cfg_data(apb_config_data),
+    .ecc_corrected(ecc_corrected),
+    .ecc_uncorrectable(ecc_uncorrectable),
+    .ecc_log(ecc_log),
+    .ack_errors(ack_errors),
+    .credit_errors(credit_errors),
+    .inject_armed(inject_armed)
+  );
+
+endmodule
