@@ -1,0 +1,205 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and worked from the requirements and the plan alone. A second set of five
+cases was found later by reading the plan and the requirements. Each finding
+below gives the failing case, its severity, the fix or the reason for none,
+and the testbench run, assertion, model or flow run that covers it. Bench
+runs are named by their plusargs (``test=recall``), model runs by their
+``make model`` target, and flow runs by their record in ``runs/``. The
+result column gives the state at the commit that last changed this table.
+
+Serious findings
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 25 20 20
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+     - Result
+   * - R1
+     - Four requests to recalled lines issue in four cycles, the replay queue
+       fills at S4 and the next request has no place and no stall, so it is
+       lost.
+     - A request issues only while the replay queue has a place for it and
+       for every request in S1 to S4 that has none.
+     - ``test=recall`` (replay queue filled back to back); pipeline model
+     - pending
+   * - R2
+     - Two waiters on one line: the first re-issues, matches the entry that
+       is still kept for the second, and goes back to the queue for ever.
+     - A re-issued request ignores the entry it waited on, which is freed
+       when its last waiter has passed S4.
+     - ``test=recall`` (several waiters released together, answered in
+       order); pipeline model
+     - pending
+   * - R3
+     - Sixteen entries gave fewer than one eviction per cycle, because a
+       full buffer sent the miss round the replay queue.
+     - The miss stalls S4 on a full buffer and takes an entry that retires
+       in the same cycle. The 128-cycle round trip is the recall's life, and
+       the port-to-port agent delay that it implies (119 cycles) is stated
+       in the interface document. Reading the round trip at the ports
+       (which needs 18 entries) was not adopted.
+     - ``test=workload`` (eviction phase, ``evict_per_kcycle``);
+       ``test=recall`` (full buffer)
+     - pending
+   * - R4
+     - A same-set interlock made back-to-back requests to one set run at
+       one per six cycles and stopped the whole link.
+     - No interlock. A forwarding table feeds each update to younger
+       requests until its write reaches the SRAM. Write queues of four per
+       bank.
+     - ``test=same_set``; pipeline model
+     - pending
+   * - R5
+     - A reset of ``clk`` alone restored eight credits with invalidations
+       outstanding, so 16 could be sent into an 8-entry receiver.
+     - The receiver is reset with ``rst_n``, the counter never exceeds
+       eight, and a surplus credit is counted.
+     - ``test=core_reset``; ``test=backpressure`` (surplus credit)
+     - pending
+   * - R6
+     - Registers behind a closed clock gate missed the synchronous reset and
+       sent stale responses after it.
+     - ``dir_clock_gate`` opens during reset.
+     - ``test=core_reset`` (every queue occupied at the reset)
+     - pending
+   * - R7
+     - A duplicate acknowledgment after the last one wrapped the count of a
+       retiring entry and hung its line.
+     - An acknowledgment matches only an entry with acknowledgments due, and
+       one that matches none is counted and dropped.
+     - ``test=recall`` (duplicate acknowledgment, ``ACK_ERRORS``)
+     - pending
+   * - R8
+     - An 8 um channel between facing macros needs 98% of its tracks.
+     - 10 um channels, slice 173.8 um wide.
+     - slice global route with no overflow in the channels
+     - pending
+   * - R9
+     - S4 with a population count did not fit 1 ns at SS.
+     - The entry stores its count, and one more stage is allowed within the
+       12-cycle bound.
+     - placed slice timing at SS
+     - pending
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 25 20 20
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+     - Result
+   * - C1
+     - A victim's invalidation overtakes the response that granted the same
+       line (response held by ``rsp_ready``), the agent acknowledges a line
+       it does not hold yet, and then owns it untracked.
+     - An invalidation leaves only after every earlier response to its line
+       has been accepted at the response port. The system delivers responses
+       before later invalidations.
+     - ``test=backpressure``; message model (fault shown with the rule off)
+     - pending
+   * - C2
+     - A forwarding entry expired while S4 stalled, and the held request
+       then used the stale set.
+     - A forwarding entry is kept until its write has reached the SRAM and
+       every request that read its set before that write has left S5.
+     - ``test=same_set`` (stall between the two requests); pipeline model
+     - pending
+   * - C3
+     - With eight recall entries and eight replay places every entry can
+       have a waiter, and a stalled replayed miss deadlocks the slice.
+     - The replay queue has ``min(8, RECALL_ENTRIES - 1)`` places, so one
+       entry can always retire by acknowledgments alone.
+     - pipeline model (fault shown with eight places); the testbench cannot
+       set ``RECALL_ENTRIES``
+     - pending
+   * - C4
+     - Acknowledgments from before a core reset retire a new recall of the
+       same line early.
+     - ``rst_n`` also resets the acknowledgment sources and the
+       invalidation receiver, as the interface document requires of the
+       system.
+     - message model; ``test=core_reset``
+     - pending
+   * - C5
+     - Four response credits limit one slice to about 0.44 requests per
+       cycle, so a stream to one slice stops the link.
+     - Twelve response credits per slice, with compact responses in the
+       queues and the mask expanded at the output register.
+     - ``test=single_slice``
+     - pending
+
+Minor findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 35 30
+
+   * - Case
+     - Fix
+     - Covered by
+   * - Error answers from the spine could overtake earlier responses to the
+       same line.
+     - Requests with reserved bits or an undefined opcode go to their slice
+       as no-ops.
+     - ``test=smoke``, ``test=random``
+   * - A read-shared from a listed agent could add a second pointer, and the
+       acknowledgment count would never reach zero.
+     - No duplicate pointer, and the count is loaded from the mask.
+     - ``test=smoke``, ``test=coarse``
+   * - One slice accepts about 0.4 requests per cycle, and the hash has
+       strides that land on one slice.
+     - The interface document states the per-slice rate and the strides;
+       response credits raised to 12 (C5).
+     - ``test=single_slice``
+   * - A full replay queue in one slice stops the request link.
+     - Stated in the interface document.
+     - ``test=recall``
+   * - The ready outputs stayed high for two cycles after reset.
+     - They are gated by the raw reset.
+     - ``test=core_reset``, ``test=apb_reset``
+   * - With ``scan_en`` at 1 the flow left gated registers untimed in shift.
+     - The flow's constraints leave ``scan_en`` free, and no chain ends on a
+       synchronizer's first stage.
+     - floorplan and scan check
+   * - An APB access answered with ``pslverr`` could still act after a short
+       core reset.
+     - Four-phase crossings, ``pslverr`` decided before a crossing starts,
+       and no started crossing abandoned.
+     - ``test=core_reset``
+   * - One-domain resets could leave the core's configuration out of step.
+     - The core reloads it after its own reset, and an APB reset sends the
+       defaults.
+     - ``test=core_reset``, ``test=apb_reset``
+   * - A surplus acknowledgment to a live recall cannot be detected.
+     - None possible: the acknowledgment carries only the line address. The
+       interface document states it as a limit of the link.
+     - none
+   * - Eight credits carry one invalidation per cycle only if the credit
+       loop is short enough.
+     - The interface document states the credit rules, and the receiver's
+       return time is part of the agent delay.
+     - ``test=workload``
+   * - The APB block sits about 170 um from its pins.
+     - The 4 ns budget covers it.
+     - top placement timing
+   * - About 900 signals cross the spine near row 2.
+     - M7 over the slices is part of the bus plan, and long M5 runs get
+       repeaters in the spine.
+     - top global route
+   * - The M5 drop between the top's via stacks was counted at neither level.
+     - The slice's drop is taken from the via-stack points.
+     - slice and top IR analysis

@@ -1,0 +1,232 @@
+Sifaka-DIR plan
+===============
+
+Sifaka-DIR is the sparse directory of one home agent in the NUMA node
+controller. It tracks which of 64 caching agents hold each line, answers
+every request with the line's prior sharers, and evicts entries from full
+sets by back-invalidating their sharers. It is built in ASAP7 at 1.0 GHz as
+eight copies of one hardened slice (``dir_slice``) in two mirrored columns
+around a spine of top-level logic (``dir_spine``, flattened into the top
+``sifaka_dir``). The chip carries two copies of the block, one per home
+agent. Port behaviour is specified in the interface document
+(``doc/interface.rst``), the slice's internals in ``doc/slice.rst``, the
+spine's buses in ``doc/bus_plan.rst`` and the testbench in
+``doc/verification.rst``.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - top level and its RTL module
+     - ``sifaka_dir``
+   * - hardened partition, placed eight times
+     - ``dir_slice``, instances ``u_slice_0`` to ``u_slice_7``
+   * - spine logic, flattened into the top
+     - ``dir_spine``
+   * - SRAM wrapper around ``fakeram_256x128``
+     - ``dir_sram``
+   * - clock gate and synchronizer wrappers
+     - ``dir_clock_gate``, ``dir_sync``
+   * - core clock and reset
+     - ``clk`` (1.0 ns), ``rst_n``
+   * - APB clock and reset
+     - ``pclk`` (10 ns, asynchronous to ``clk``), ``presetn``
+   * - modes
+     - ``func``, ``shift`` (scan shift at 10 ns on both clocks)
+   * - sizing parameter
+     - ``RECALL_ENTRIES`` in ``rtl/dir_pkg.sv``, 8 to 24, set to 16
+   * - sign-off configurations
+     - ``signoff/dir_slice.toml``, ``signoff/sifaka_dir.toml``
+
+Data flow
+---------
+
+A request enters at the south end of the spine, is checked for an undefined
+opcode or reserved bits, and is hashed to one of the eight slices by a 3-bit
+XOR fold of its line address. The request bus runs up the spine with one
+valid per slice. Each slice looks the line up in its 4,096 entries (8 ways
+by 512 sets), updates the entry, and returns a compact response (the sharer
+field, not the mask) to a queue of its own at the south end, where a
+round-robin merge expands the sharer field into the 64-bit prior mask and
+drives the response port.
+
+A miss in a full set evicts a victim and allocates one of the slice's
+``RECALL_ENTRIES`` recall entries. The slice expands the victim's sharers
+into the invalidation mask and sends it to a two-entry queue of its own at
+the north end. The invalidation arbiter sends one invalidation per cycle
+while it holds a link credit. Acknowledgments enter at the north end, are
+hashed to their slice, and count down the recall entry. A request to a line
+under recall waits in the slice's replay queue and re-issues when the
+recall retires.
+
+Slices get request, response and invalidation credits from the spine, so no
+slice stage ever stalls on a full spine queue.
+
+Slice
+-----
+
+A slice holds eight ``fakeram_256x128`` macros in two banks by set bit 0.
+Column pair ``k`` of bank ``b`` holds ways ``2k`` and ``2k+1`` of the sets of
+bank ``b``. A lookup reads all eight ways of a set (512 bits) from one bank
+while the other bank can take a write in the same cycle. An entry is 57 data
+bits under a (64,57) extended Hamming code. The pipeline has six stages, S0
+to S5, and answers five cycles after its input register. ``doc/slice.rst``
+gives the pipeline, the forwarding table, the write queues, the recall
+buffer and the replay queue with the derivation of their sizes.
+
+Spine sizes
+~~~~~~~~~~~
+
+The credit loops set the queue sizes of the spine. A response credit is
+taken at issue (S1) and comes back when the response is accepted at the
+port. For a far slice this is 10 edges to the output register, one to the
+transfer and two for the credit's way back through the mid station, so a
+slice needs about 12 credits to answer one request per cycle. The response
+queues therefore hold 12 compact responses (50 bits) per slice, and the
+mask is expanded only at the output register. A request credit loop is five
+edges for a far slice, so six input places per slice keep one request per
+cycle. An invalidation queue of two entries per slice gives one invalidation
+every three cycles per slice, more than the one every eight cycles that the
+recall rate needs.
+
+Clocks
+------
+
+``clk`` is the memory-controller clock divided by four outside the block and
+arrives as a plain 1 GHz clock on the south edge at the spine. It runs up the
+spine as a trunk with one tap per slice row, which feeds both slices' clock
+pins of that row and the spine registers near it. The top's tree is balanced
+to the insertion delay that the slice's timing views give. Inside a slice the
+SRAM clock pins are taken off the macro tree that the tree builder would
+build and hung on the register tree, at an offset chosen from the read
+path's setup and the SRAM inputs' hold.
+
+``pclk`` serves only the APB block at the south-west corner of the spine.
+Configuration crosses into ``clk`` and status out of it through four-phase
+request and acknowledge handshakes with two-stage synchronizers
+(``dir_sync``). Every crossing is bounded by a maximum delay of one ``clk``
+period in the constraints.
+
+.. list-table:: Timing targets (SS, 0.63 V, 100 C, 5% OCV; hold also at FF)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - ``clk`` period
+     - 1.0 ns
+   * - ``pclk`` period and scan shift period
+     - 10 ns
+   * - setup and hold uncertainty
+     - 30 ps and 10 ps
+   * - request input and response output delay (south edge)
+     - 450 ps
+   * - invalidation output and acknowledgment input delay (north edge)
+     - 550 ps
+   * - APB input and output delay (west edge)
+     - 4 ns
+   * - SRAM derate (typical view only)
+     - 10% (240 ps access, 55 ps setup and hold)
+   * - slice port budget
+     - 60% of the period to the spine, 40% to the slice
+   * - SLVT share
+     - at most 35% of the cells at each level
+
+Resets
+------
+
+Every register resets synchronously, because no ASAP7 scan flop has an
+asynchronous reset. Each domain has a reset synchronizer (``dir_sync``
+cleared by the raw reset), and the ready outputs are gated by the raw reset
+so that they fall in the cycle in which it is asserted. ``dir_clock_gate``
+opens during reset, so that gated registers see it. The interface document
+states what a reset of each domain alone does.
+
+Test
+----
+
+Scan is full at both levels. Flops are swapped to ``SDFHx1`` and stitched by
+placement in the project's own flow scripts, one domain per chain and about
+1,000 flops or fewer per chain. ``SLICE_CHAINS`` chains per slice and
+``SPINE_CHAINS`` in the spine come out at top-level ports. No chain ends on
+the first stage of a synchronizer. Clock gates are ``ICGx1`` behind
+``dir_clock_gate``, with the test enable on ``scan_en``.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+Slice utilization is the area of standard cells and macros over the core
+area, as the flow counts it, and is 56%. The macro is 16.72 um by 84.00 um
+(1,404.5 um2), so the slice core area is::
+
+    A_core = (8 x 1,404.5 um2 + A_std) / 0.56
+
+where ``A_std`` is the placed standard-cell area. The eight macros stand in
+one row along the north edge in four facing pairs: an even-bank macro in MY
+(pins east), a 10 um channel, and an odd-bank macro in R0 (pins west), with
+the pairs back to back. The row is 4 x (2 x 16.72 + 10) = 173.8 um wide, which
+fixes the slice width, and 84 um tall. The logic region spans the full width
+below the row. All pins lie on M4 along the east edge of the logic region,
+request and response to the south and invalidation and acknowledgment to
+the north. The slice routes on M1 to M5.
+
+A channel carries about 280 vertical wires on M3 and M5 (the pair's read
+data to the even/odd select at its mouth, the shared write data, address,
+enables and clock), which is 60% of the raw tracks of a 10 um channel. An
+8 um channel would need 98% and cannot route, because the macros block M1 to
+M4 and the slice has no horizontal layer above M4.
+
+At the estimate ``A_std`` = 4,000 um2 the slice is 173.8 um by 156.5 um. The
+measured value of ``A_std`` and the resulting outline are recorded in
+``runs/`` and in the README.
+
+Top
+~~~
+
+Slices 0, 2, 4 and 6 stand in the west column in R0, and slices 1, 3, 5 and
+7 in the east column in MY, so that every pin keeps its height and both
+columns present each bus in the same order along the spine. No feedthrough
+is needed. Rows are separated by plain channels of 8 um, and the spine
+between the columns is about 36 um wide. At the estimate the outline is
+about 384 um by 652 um. The top routes on M2 to M7, with M6 and M7 over the
+slices carrying only top-level signals and power vias, and M8 and M9 carry
+power. Request and response pins lie on the south edge at the spine,
+invalidation and acknowledgment pins on the north edge at the spine, and
+APB, ``pclk``, ``presetn`` and the test ports on the west edge near the
+south corner. The outline is fixed at RTL freeze from the measured cell
+areas and never grows.
+
+Power
+-----
+
+Slices use M1 and M2 rails and M5 straps, which also land on the macros' M4
+supply stripes, and their supply pins are the M5 straps. The top carries
+power on M8 and M9 and reaches the slices' M5 straps through via stacks. The
+3% static drop is shared as 1.0% inside a slice, fed where the top's via
+stacks land, and 2.0% at the top, fed at a bump grid of 50 um pitch on M9,
+with 1.5 mW for each macro.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells (placed, without taps and fill)
+     - ``cells`` in the limits
+   * - ``dir_slice``
+     - 27,000
+     - 54,000
+   * - ``dir_spine`` in ``sifaka_dir``
+     - 16,000
+     - 32,000
+
+Sign-off holds the synthesized netlist to 1.5 times ``cells``. The measured
+counts and the choice of ``RECALL_ENTRIES`` are recorded in ``runs/``.
