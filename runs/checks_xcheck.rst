@@ -1,0 +1,93 @@
+Four-state check: first runs
+============================
+
+``scripts/xcheck.sh`` was run on the RTL as it stands, on a copy of the RTL
+with two constructs rewritten for Icarus, on that copy with one reset removed,
+and on the synthesized and on a placed slice netlist inside that copy. The copies lie in the check's
+build folder and are not part of the design.
+
+RTL as it stands
+----------------
+
+Icarus 13 (``-g2012 -gno-assertions``) stops while elaborating the RTL, so the
+check fails::
+
+    xcheck rtl FAIL: iverilog stopped, 145 errors, first: rtl/dir_forward_table.sv:177: error:
+    A hierarchical reference (`head.entry') is not allowed in a constant expression.
+
+``-gno-assertions`` does remove the concurrent assertions (without it Icarus
+reports ``concurrent_assertion_item not supported`` in
+``dir_invalidation_arbiter.sv``, ``dir_request_fanout.sv`` and
+``dir_spine_queue.sv``). The errors come from two other constructs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Construct
+     - Rewrite that Icarus accepts
+   * - ``rtl/dir_forward_table.sv`` (write queue, lines 169, 177, 178)
+     - ``data_q[head.entry][way]`` and ``set_q[head.entry][8:1]``: a member of
+       a struct declared in a generate block used as an index, and a select
+       after a variable index into a packed array
+     - index with ``head_entry[bank]`` and select from an intermediate signal
+       (``head_data``, ``head_set``)
+   * - ``rtl/dir_lookup.sv`` (S5 response, line 647)
+     - ``response.sharers[6*slot +: 6] = ...``, a part-select assignment to a
+       struct member
+     - build the 24-bit field in a local variable and assign it whole
+
+RTL with the two rewrites
+-------------------------
+
+With both rewrites in a copy of ``rtl/`` (``XCHECK_RTL`` pointing at it) the
+check passes, also after the RTL changes made while it was written. The walk
+ends 263 cycles after reset, an APB read of ``ID`` and of ``STATUS`` and one
+read-shared request follow, and no control output is unknown from the third
+``pclk`` edge of reset to the end::
+
+    xcheck: walk ended 263 cycles after reset
+    xcheck rtl PASS: samples=526
+
+Bad input: a lost reset
+-----------------------
+
+In the same copy the reset of ``pslverr_q`` in ``dir_apb.sv`` was deleted.
+The check fails from the reset on::
+
+    xcheck: pslverr unknown at 30000 ps (reset)
+    xcheck: pslverr unknown at 40000 ps (reset)
+    xcheck: pslverr unknown at 50000 ps (walk)
+    xcheck rtl FAIL: unknown=35 samples=526
+
+Synthesized slice netlist
+-------------------------
+
+The slice's synthesized netlist (``build/dir_slice/1_synth.v``, copied into
+the build folder first, about 46,000 cells) stood in for ``dir_slice`` in the
+rewritten RTL copy, with the kit's cell models, so that all eight slices ran
+at gate level under the RTL spine. The check passes in 2 min 14 s::
+
+    xcheck: walk ended 263 cycles after reset
+    xcheck netlist checks/slice/1_synth.snapshot.v PASS: samples=526
+
+Placed slice netlist
+--------------------
+
+The netlist path was run with eight copies of a placed slice netlist
+(12,000 cells with its SRAMs, written from a scratch placement of an earlier
+RTL) inside the rewritten RTL copy, with the kit's cell models. That netlist
+has no ``inject_armed`` port, which was left unconnected in the copy of the
+top. It compiles and runs in about a minute. It reports ``prdata`` unknown
+on the ``STATUS`` read, which the open ``inject_armed`` explains, and
+``rsp_data`` unknown with ``rsp_valid``, which is not explained yet and may
+come from the mismatch between that netlist and the current spine. The
+synthesized netlist of the current RTL shows neither::
+
+    xcheck netlist checks/slice/9_detail_place.ties_removed.v FAIL: unknown=2 samples=526
+
+Not run
+-------
+
+The final netlists of both levels do not exist yet, so the netlist run on
+``sifaka_dir`` with ``dir_slice`` is untested.
