@@ -244,7 +244,11 @@ Every request gets exactly one response.
      - zero
 
 "Prior" means the line's entry just before this request took effect. A
-no-op reports state 0 and an empty mask.
+no-op reports state 0 and an empty mask. The home agent acts on the prior
+sharers before it grants the line: for a read-own it invalidates every prior
+sharer other than the requester, and for a read-shared of an exclusive line
+it downgrades the owner. The directory sends back-invalidations only for its
+own evictions.
 
 Order
 ~~~~~
@@ -508,7 +512,9 @@ nonzero. The system must reset the invalidation receiver and every
 acknowledgment source with ``rst_n``, so that no invalidation or
 acknowledgment from before the reset reaches the block after it. An
 acknowledgment from before the reset would otherwise retire a new recall of
-the same line early.
+the same line early. The directory is empty after the walk, so the system
+must also clear the caching agents' copies of the home agent's lines with
+``rst_n``.
 
 **APB reset alone** (``presetn`` low while ``rst_n`` is high). No APB access
 completes while ``presetn`` is low. ``INJECT`` returns to zero and the
