@@ -9,6 +9,11 @@ package dir_pkg;
   localparam int SETS = 512;
   localparam int AGENTS = 64;
 
+  // slice queues
+  localparam int WRITE_QUEUE_DEPTH = 4;
+  localparam int FORWARD_ENTRIES = 2 * WRITE_QUEUE_DEPTH + 3;
+  localparam int FORWARD_INDEX_BITS = 4;
+
   // spine credits per slice
   localparam int REQ_CREDITS = 6;
   localparam int RSP_CREDITS = 12;
