@@ -387,7 +387,7 @@ response port takes one response per cycle. Reads and writes of one slice
 share the two SRAM banks of the slice (set bit 0): a stream that writes in
 every cycle into one bank accepts one request every two cycles.
 
-The slice recall buffer holds ``RECALL_ENTRIES`` recalls (planned 16). A miss
+The slice recall buffer holds ``RECALL_ENTRIES`` recalls (8 in this build). A miss
 that needs a victim while every recall entry is live waits in the slice and
 holds the slice's later requests. With the round trip above, each slice
 retires one recall every ``128 / RECALL_ENTRIES`` cycles, so the eight

@@ -38,7 +38,7 @@ Levels and names
    * - modes
      - ``func``, ``shift`` (scan shift at 10 ns on both clocks)
    * - sizing parameter
-     - ``RECALL_ENTRIES`` in ``rtl/dir_pkg.sv``, 8 to 24, set to 16
+     - ``RECALL_ENTRIES`` in ``rtl/dir_pkg.sv``, 8 to 24, set to 8
    * - sign-off configurations
      - ``signoff/dir_slice.toml``, ``signoff/sifaka_dir.toml``
 
@@ -229,4 +229,15 @@ Sizes
      - 32,000
 
 Sign-off holds the synthesized netlist to 1.5 times ``cells``. The measured
-counts and the choice of ``RECALL_ENTRIES`` are recorded in ``runs/``.
+counts are recorded in ``runs/``.
+
+``RECALL_ENTRIES`` is set to the value in the allowed range of 8 to 24 that
+brings the slice nearest the planned 27,000 cells. The first synthesis gave
+41,703 cells at 8 entries, 46,231 at 16 and 51,204 at 24, so the buffer holds
+8 entries and each recall entry costs about 600 cells. No value in the range
+reaches the estimate, because the rest of the slice (the forwarding table,
+the queues, the 512-bit read path and eight ECC decoders) is larger than
+planned. With 8 entries each slice retires one recall every 16 cycles, and
+the eight slices sustain half a single-sharer eviction per cycle, which is
+the rate that the specification's formula gives for this size. The replay
+queue then has 7 places.

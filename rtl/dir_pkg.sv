@@ -1,7 +1,7 @@
 package dir_pkg;
 
   // sizing
-  localparam int RECALL_ENTRIES = 16;
+  localparam int RECALL_ENTRIES = 8;
   localparam int REPLAY_ENTRIES = (RECALL_ENTRIES - 1 < 8) ? RECALL_ENTRIES - 1 : 8;
   localparam int RECALL_INDEX_BITS = 5;
   localparam int SLICES = 8;
