@@ -1,0 +1,95 @@
+FLOW_CORES := 8
+FLOW_VT := LVT RVT
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export FLOW_CORES FLOW_VT FLOW_DONT_USE
+
+SLICE_BUILD ?= build/dir_slice
+TOP_BUILD ?= build/sifaka_dir
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if "model" not in f))' designs/$(1).json 2>/dev/null)
+rtl_files = $(filter-out %model.v %model.sv,$(wildcard rtl/*.sv rtl/*.v))
+SLICE_RTL ?= $(or $(call design_files,dir_slice),$(rtl_files))
+TOP_RTL ?= $(or $(call design_files,sifaka_dir),$(rtl_files))
+
+STAGE := flow/stage.sh
+openroad_in = env BUILD_DIR=$(abspath $(1)) ASAP7_USE_VT="$(FLOW_VT)" $(FLOW_ENV) openroad -no_init -no_splash -exit -threads $(FLOW_CORES)
+
+# stage NAME, build folder, output, inputs, script
+define run_stage
+	$(STAGE) $(1) $(2) $(2)/$(3) $(4) flow/common.tcl $(5) -- $(call openroad_in,$(2)) $(5)
+endef
+
+SLICE_SETTINGS := flow/dir_slice/settings.tcl
+SLICE_TIMING := $(SLICE_SETTINGS) constraints/dir_slice.func.sdc
+TOP_SETTINGS := flow/sifaka_dir/settings.tcl constraints/sifaka_dir.func.sdc
+
+.PHONY: slice-synth slice-floorplan slice-macros slice-taps slice-power slice-scan slice-gp \
+	slice-resize slice-place slice-abstract top-synth top-floorplan top-place check-floorplan \
+	slice-picture top-picture
+
+# slice
+slice-synth:
+	$(STAGE) synth $(SLICE_BUILD) $(SLICE_BUILD)/1_synth.v $(SLICE_RTL) flow/dir_slice/config.mk flow/synth.sh \
+		constraints/dir_slice.func.sdc -- flow/synth.sh dir_slice $(SLICE_BUILD) $(SLICE_RTL)
+
+slice-floorplan: slice-synth
+	$(call run_stage,floorplan,$(SLICE_BUILD),2_floorplan.odb,$(SLICE_BUILD)/1_synth.v $(SLICE_SETTINGS),flow/dir_slice/floorplan.tcl)
+
+slice-macros: slice-floorplan
+	$(call run_stage,macros,$(SLICE_BUILD),3_macros.odb,$(SLICE_BUILD)/2_floorplan.odb $(SLICE_SETTINGS),flow/dir_slice/macros.tcl)
+
+slice-taps: slice-macros
+	$(call run_stage,taps,$(SLICE_BUILD),4_taps.odb,$(SLICE_BUILD)/3_macros.odb $(SLICE_SETTINGS),flow/dir_slice/taps.tcl)
+
+slice-power: slice-taps
+	$(call run_stage,power,$(SLICE_BUILD),5_power.odb,$(SLICE_BUILD)/4_taps.odb $(SLICE_SETTINGS),flow/dir_slice/power.tcl)
+
+slice-scan: slice-power
+	$(call run_stage,scan,$(SLICE_BUILD),6_scan.odb,$(SLICE_BUILD)/5_power.odb $(SLICE_SETTINGS),flow/dir_slice/scan_swap.tcl)
+
+slice-gp: slice-scan
+	$(call run_stage,global_place,$(SLICE_BUILD),7_global_place.odb,$(SLICE_BUILD)/6_scan.odb $(SLICE_TIMING),flow/dir_slice/global_place.tcl)
+	$(call run_stage,gp_checks,$(SLICE_BUILD),reports/gp_checks.txt,$(SLICE_BUILD)/7_global_place.odb $(SLICE_TIMING),flow/dir_slice/gp_checks.tcl)
+
+slice-resize: slice-gp
+	$(call run_stage,resize,$(SLICE_BUILD),8_resize.odb,$(SLICE_BUILD)/7_global_place.odb $(SLICE_TIMING),flow/dir_slice/resize.tcl)
+
+slice-place: slice-resize
+	$(call run_stage,detail_place,$(SLICE_BUILD),9_detail_place.odb,$(SLICE_BUILD)/8_resize.odb $(SLICE_TIMING),flow/dir_slice/detail_place.tcl)
+
+# one session a corner, so that no view takes another corner's delays
+slice-abstract: slice-place
+	$(STAGE) abstract $(SLICE_BUILD) $(SLICE_BUILD)/dir_slice_FF.lib $(SLICE_BUILD)/9_detail_place.odb $(SLICE_TIMING) \
+		flow/common.tcl flow/dir_slice/abstract.tcl -- bash -c 'for corner in SS TT FF; do \
+		FLOW_CORNER=$$corner $(call openroad_in,$(SLICE_BUILD)) flow/dir_slice/abstract.tcl || exit 1; done'
+
+# layout pictures for the records
+picture = env BUILD_DIR=$(abspath $(1)) ASAP7_USE_VT="$(FLOW_VT)" PICTURE_ODB=$(1)/$(2) PICTURE_BOXES=$(1)/picture.boxes \
+	openroad -no_init -no_splash -exit flow/picture.tcl > $(1)/logs/picture.log 2>&1 && \
+	klayout -zz -r flow/picture.py -rd boxes=$(1)/picture.boxes -rd out=$(3) -rd width=$(4)
+
+slice-picture: slice-place
+	$(call picture,$(SLICE_BUILD),9_detail_place.odb,runs/dir_slice_place.png,600)
+
+top-picture: top-place
+	$(call picture,$(TOP_BUILD),6_place.odb,runs/sifaka_dir_place.png,400)
+
+check-floorplan:
+	env BUILD_DIR=$(abspath $(SLICE_BUILD)) ASAP7_USE_VT="$(FLOW_VT)" openroad -no_init -no_splash -exit -threads $(FLOW_CORES) \
+		scripts/check_floorplan.tcl
+
+# top, with the slice as a placed abstract
+top-synth:
+	$(STAGE) synth $(TOP_BUILD) $(TOP_BUILD)/1_synth.v $(TOP_RTL) flow/sifaka_dir/config.mk flow/synth.sh \
+		constraints/sifaka_dir.func.sdc -- flow/synth.sh sifaka_dir $(TOP_BUILD) $(TOP_RTL)
+
+# private, so that the slice stages ahead of these run with the same command as on their own
+top-floorplan top-place top-picture: private FLOW_ENV = EXTRA_LEFS=$(abspath $(SLICE_BUILD)/dir_slice.lef) EXTRA_LIBS=$(abspath $(SLICE_BUILD)/dir_slice_SS.lib)
+
+top-floorplan: top-synth slice-abstract
+	$(call run_stage,floorplan,$(TOP_BUILD),2_floorplan.odb,$(TOP_BUILD)/1_synth.v $(SLICE_BUILD)/dir_slice.lef $(SLICE_BUILD)/dir_slice_SS.lib $(TOP_SETTINGS),flow/sifaka_dir/floorplan.tcl)
+
+top-place: top-floorplan
+	$(call run_stage,power,$(TOP_BUILD),3_power.odb,$(TOP_BUILD)/2_floorplan.odb $(TOP_SETTINGS),flow/sifaka_dir/power.tcl)
+	$(call run_stage,global_place,$(TOP_BUILD),4_global_place.odb,$(TOP_BUILD)/3_power.odb $(SLICE_BUILD)/dir_slice_SS.lib $(TOP_SETTINGS),flow/sifaka_dir/global_place.tcl)
+	$(call run_stage,detail_place,$(TOP_BUILD),6_place.odb,$(TOP_BUILD)/4_global_place.odb $(SLICE_BUILD)/dir_slice_SS.lib $(TOP_SETTINGS),flow/sifaka_dir/detail_place.tcl)

@@ -1,0 +1,188 @@
+# scan chains by placement, shared by both levels
+
+# The clock port that reaches a clock pin through buffers, inverters and clock gates.
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# The flop or port that drives a pin through buffers and inverters.
+proc data_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [list port [$bterm getName]]
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [list cell $inst]
+    }
+  }
+  return ""
+}
+
+proc net_of_output {block iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Chains are cut from horizontal bands of one clock domain, each running west along the lower half
+# of its band and back east along the upper half, so that both ends lie near the east edge pins.
+# A chain never ends on a synchronizer's first stage, which is a flop fed from another domain or
+# from an asynchronous port, or one that the settings name.
+proc stitch_chains {chain_limit async_ports first_stage_pattern} {
+  set block [ord::get_db_block]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      set root [clock_root [$inst findITerm CLK]]
+      if {$root eq ""} {
+        error "no clock port reaches [$inst getName]"
+      }
+      dict lappend flops $root $inst
+    }
+  }
+  set domain_of {}
+  dict for {root members} $flops {
+    foreach inst $members {
+      dict set domain_of $inst $root
+    }
+  }
+  set first_stages {}
+  dict for {inst root} $domain_of {
+    lassign [data_source [$inst findITerm D]] kind source
+    if {($kind eq "port" && $source in $async_ports)
+        || ($kind eq "cell" && [dict exists $domain_of $source] && [dict get $domain_of $source] ne $root)
+        || [regexp $first_stage_pattern [string map {\\ ""} [$inst getName]]]} {
+      dict set first_stages $inst 1
+    }
+  }
+
+  set inputs [lsort -dictionary [lmap bterm [$block getBTerms] {
+    expr {[string match scan_in* [$bterm getName]] ? [$bterm getName] : [continue]}
+  }]]
+  set total 0
+  dict for {root members} $flops {
+    incr total [llength $members]
+  }
+  set ports [llength $inputs]
+  set plan {}
+  set used 0
+  dict for {root members} [lsort -stride 2 -index 0 $flops] {
+    set count [expr {max(1, int(round(double([llength $members]) * $ports / $total)))}]
+    set count [expr {max($count, int(ceil(double([llength $members]) / $chain_limit)))}]
+    dict set plan $root $count
+    incr used $count
+  }
+  if {$used > $ports} {
+    error "the domains need $used chains of at most $chain_limit flops, and the design has $ports scan ports"
+  }
+
+  set report {}
+  set port 0
+  dict for {root count} $plan {
+    set members [lsort -real -index 1 [lmap inst [dict get $flops $root] {
+      lassign [$inst getLocation] x y
+      list $inst $y $x
+    }]]
+    set size [expr {int(ceil(double([llength $members]) / $count))}]
+    for {set chain 0} {$chain < $count} {incr chain} {
+      set band [lrange $members [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]
+      set half [expr {[llength $band] / 2}]
+      set order [concat \
+        [lsort -real -decreasing -index 2 [lrange $band 0 [expr {$half - 1}]]] \
+        [lsort -real -increasing -index 2 [lrange $band $half end]]]
+      set order [lmap item $order {lindex $item 0}]
+      set last [expr {[llength $order] - 1}]
+      for {set index $last} {$index > 0 && [dict exists $first_stages [lindex $order $index]]} {incr index -1} {}
+      if {$index != $last} {
+        set moved [lindex $order $index]
+        set order [lreplace $order $index $index]
+        lappend order $moved
+      }
+      set scan_in [$block findBTerm [lindex $inputs $port]]
+      set scan_out [$block findBTerm [string map {scan_in scan_out} [lindex $inputs $port]]]
+      if {$scan_out eq "NULL"} {
+        error "no [string map {scan_in scan_out} [lindex $inputs $port]] beside [lindex $inputs $port]"
+      }
+      set previous [$scan_in getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_in_net_$port"]
+        $scan_in connect $previous
+      }
+      foreach inst $order {
+        set si [$inst findITerm SI]
+        if {[$si getNet] ne "NULL"} {
+          $si disconnect
+        }
+        $si connect $previous
+        set previous [net_of_output $block [$inst findITerm QN]]
+      }
+      set tie_net [$scan_out getNet]
+      if {$tie_net ne "NULL"} {
+        $scan_out disconnect
+        foreach iterm [$tie_net getITerms] {
+          set inst [$iterm getInst]
+          if {[string match TIE* [[$inst getMaster] getName]] && [llength [$tie_net getITerms]] == 1} {
+            odb::dbInst_destroy $inst
+          }
+        }
+        if {![llength [$tie_net getITerms]] && ![llength [$tie_net getBTerms]]} {
+          odb::dbNet_destroy $tie_net
+        }
+      }
+      $scan_out connect $previous
+      set end [lindex $order end]
+      lappend report [list [lindex $inputs $port] $root [llength $order] [$end getName] \
+        [dict exists $first_stages $end]]
+      incr port
+    }
+  }
+  return $report
+}

@@ -1,0 +1,99 @@
+source flow/common.tcl
+source flow/sifaka_dir/settings.tcl
+
+read_lefs
+read_libraries
+read_verilog $build_dir/1_synth.v
+link_design sifaka_dir
+apply_dont_use
+read_constraints constraints/sifaka_dir.func.sdc
+
+# outline from the placed slice
+# Two columns of four slices face a spine between them, with plain channels between the rows.
+set db [ord::get_db]
+set slice [$db findMaster $slice_master]
+set slice_width [expr {[$slice getWidth] / 1e3}]
+set slice_height [expr {[$slice getHeight] / 1e3}]
+set east_x [expr {ceil(($slice_width + $spine_width) / $placement_grid) * $placement_grid}]
+set row_pitch [expr {ceil(($slice_height + $row_channel) / 0.048) * 0.048}]
+set die_width [expr {$east_x + $slice_width}]
+set die_height [expr {3 * $row_pitch + $slice_height}]
+puts [format "outline %.3f x %.3f um, spine %.3f um, channels %.3f um" $die_width $die_height \
+  [expr {$east_x - $slice_width}] [expr {$row_pitch - $slice_height}]]
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# slices
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $slice_master} {
+    continue
+  }
+  set number [slice_number [$inst getName]]
+  set row [expr {$number / 2}]
+  set column [expr {$number % 2}]
+  $inst setOrient [expr {$column == 0 ? "R0" : "MY"}]
+  $inst setLocation [expr {int(round($column * $east_x * 1e3))}] [expr {int(round($row * $row_pitch * 1e3))}]
+  $inst setPlacementStatus FIRM
+  puts [format "slice %d %s at %.3f %.3f %s" $number [$inst getName] [expr {$column * $east_x}] \
+    [expr {$row * $row_pitch}] [$inst getOrient]]
+}
+
+# rows in the spine only
+# Nothing of the top is placed over a slice or in the channels between them.
+set spine_low [expr {int(round($slice_width * 1e3))}]
+set spine_high [expr {int(round($east_x * 1e3))}]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set first [expr {($spine_low + $site_width - 1) / $site_width * $site_width}]
+set sites [expr {($spine_high - $first) / $site_width}]
+set rows {}
+foreach row [$block getRows] {
+  lappend rows [list [lindex [$row getOrigin] 1] [$row getOrient]]
+  odb::dbRow_destroy $row
+}
+foreach row $rows {
+  lassign $row y orient
+  odb::dbRow_create $block "spine_row_$y" $site $first $y $orient HORIZONTAL $sites $site_width
+}
+puts "[llength $rows] spine rows of $sites sites"
+
+# hard blockages over both columns, so that neither the placer nor repair puts a cell there
+set die [$block getDieArea]
+odb::dbBlockage_create $block 0 0 $spine_low [$die yMax]
+odb::dbBlockage_create $block $spine_high 0 [$die xMax] [$die yMax]
+
+# pins
+proc matching {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  return [lsort -dictionary $names]
+}
+set spine_from [expr {$slice_width + 1.0}]
+set spine_to [expr {$east_x - 1.0}]
+set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $spine_from $spine_to] -pin_names [matching $south_pins]
+set_io_pin_constraint -region [format "top:%.3f-%.3f" $spine_from $spine_to] -pin_names [matching $north_pins]
+
+# The west column covers the west edge, so the APB and test pins are placed one by one on M6,
+# which is free over a slice, upward from the south corner.
+set west [matching $west_pins]
+set y 2.016
+set step 0.256
+if {$y + [llength $west] * $step > $west_span} {
+  error "[llength $west] west pins need more than $west_span um"
+}
+foreach name $west {
+  place_pin -pin_name $name -layer M6 -location [list 0 $y] -pin_size {0.256 0.032} -force_to_die_boundary -placed_status
+  set y [expr {$y + $step}]
+}
+place_pins -hor_layers M6 -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+
+save_stage 2_floorplan.odb

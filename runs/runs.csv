@@ -1,0 +1,18 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,utilization_pct,record
+slice_synth_1,dir_slice,synthesis,,,,,,5943,46231,,slice_synth_first.rst
+top_synth_1,sifaka_dir,synthesis (slice black box),,,,,,3600,19169,,slice_synth_first.rst
+slice_gp_1,dir_slice,global placement,-493.4,-937794.9,,0.10,,6694.7,49102,56.37,slice_place_first.rst
+slice_place_1,dir_slice,detail placement,-202.6,-598427.6,13.4,,,6904.2,50121,57.02,slice_place_first.rst
+slice_synth_2,dir_slice,synthesis,,,,,,,43724,,slice_place_first.rst
+slice_gp_2,dir_slice,global placement,-408.6,-1309840.0,,0.10,,6615.2,46813,55.71,slice_place_first.rst
+slice_place_2,dir_slice,detail placement,-162.8,-582953.9,,,,6758.6,47585,56.15,slice_place_first.rst
+slice_synth_3,dir_slice,synthesis,,,,,,,44558,,slice_place_first.rst
+slice_gp_3,dir_slice,global placement,-418.3,-1068863.3,,0.10,,6609.1,47118,55.69,slice_place_first.rst
+slice_place_3,dir_slice,detail placement,-202.2,-686968.8,11.2,,,6749.2,47880,56.12,slice_place_first.rst
+slice_synth_4,dir_slice,synthesis,,,,,,,51201,,slice_place_first.rst
+slice_gp_4,dir_slice,global placement,-113.5,-53396.2,,0.10,,7259.5,51834,54.98,slice_place_first.rst
+slice_place_4,dir_slice,detail placement,0.9,0.0,15.0,,,7399.7,52728,55.40,slice_place_first.rst
+top_synth_2,sifaka_dir,synthesis (slice black box),,,,,,3600,19169,,top_place_first.rst
+top_place_scratch,sifaka_dir,detail placement (views of slice_place_1),-625.9,-61173.8,11.4,,,4406.5,30336,,top_place_first.rst
+top_gp_1,sifaka_dir,global placement (views of slice_place_4),-789.4,-83346.1,,0.10,,4178.8,29305,,top_place_first.rst
+top_place_1,sifaka_dir,detail placement (views of slice_place_4),-293.7,-27932.7,10.6,,,4321.1,30276,,top_place_first.rst

@@ -1,0 +1,41 @@
+include = "signoff/dir_slice.limits.toml"
+design = "designs/dir_slice.json"
+
+[files]
+synth = "build/dir_slice/1_synth.v"
+odb = "build/dir_slice/9_detail_place.odb"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dir_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dir_slice.shift.sdc"]
+
+# port budget: the spine takes 60% of each period on both sides of a slice port
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 2
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 2
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "flops become scan flops and are stitched into chains after synthesis, and the RTL ties scan_out low until then"
