@@ -1,0 +1,1355 @@
+module sifaka_dir_tb;
+
+  import dir_bench_pkg::*;
+  import dir_scoreboard_pkg::*;
+
+  localparam int CHAINS = dir_pkg::TOP_CHAINS;
+
+  real period_ns;
+  string test;
+  int seed;
+  longint cycle_limit;
+
+  logic clk;
+  logic rst_n;
+  logic pclk;
+  logic presetn;
+
+  logic req_valid;
+  logic [95:0] req_data;
+  logic req_ready;
+  logic rsp_valid;
+  logic [95:0] rsp_data;
+  logic rsp_ready;
+  logic inv_valid;
+  logic [103:0] inv_data;
+  logic inv_credit;
+  logic ack_valid;
+  logic [31:0] ack_data;
+  logic ack_ready;
+  logic psel;
+  logic penable;
+  logic pwrite;
+  logic [11:0] paddr;
+  logic [31:0] pwdata;
+  logic [31:0] prdata;
+  logic pready;
+  logic pslverr;
+  logic scan_en;
+  logic test_mode;
+  logic [CHAINS-1:0] scan_in;
+  logic [CHAINS-1:0] scan_out;
+
+  sifaka_dir dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .req_valid(req_valid),
+    .req_data(req_data),
+    .req_ready(req_ready),
+    .rsp_valid(rsp_valid),
+    .rsp_data(rsp_data),
+    .rsp_ready(rsp_ready),
+    .inv_valid(inv_valid),
+    .inv_data(inv_data),
+    .inv_credit(inv_credit),
+    .ack_valid(ack_valid),
+    .ack_data(ack_data),
+    .ack_ready(ack_ready),
+    .pclk(pclk),
+    .presetn(presetn),
+    .psel(psel),
+    .penable(penable),
+    .pwrite(pwrite),
+    .paddr(paddr),
+    .pwdata(pwdata),
+    .prdata(prdata),
+    .pready(pready),
+    .pslverr(pslverr),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  dir_request_driver requests (
+    .clk(clk),
+    .req_ready(req_ready),
+    .req_valid(req_valid),
+    .req_data(req_data)
+  );
+
+  dir_response_monitor responses (
+    .clk(clk),
+    .rst_n(rst_n),
+    .rsp_valid(rsp_valid),
+    .rsp_data(rsp_data),
+    .rsp_ready(rsp_ready)
+  );
+
+  dir_agent_model agents (
+    .clk(clk),
+    .rst_n(rst_n),
+    .inv_valid(inv_valid),
+    .inv_data(inv_data),
+    .inv_credit(inv_credit),
+    .ack_valid(ack_valid),
+    .ack_data(ack_data),
+    .ack_ready(ack_ready)
+  );
+
+  dir_apb_driver apb (
+    .pclk(pclk),
+    .presetn(presetn),
+    .psel(psel),
+    .penable(penable),
+    .pwrite(pwrite),
+    .paddr(paddr),
+    .pwdata(pwdata),
+    .prdata(prdata),
+    .pready(pready),
+    .pslverr(pslverr)
+  );
+
+  dir_reset_monitor resets (
+    .clk(clk),
+    .rst_n(rst_n),
+    .req_ready(req_ready),
+    .ack_ready(ack_ready),
+    .rsp_valid(rsp_valid),
+    .inv_valid(inv_valid)
+  );
+
+  // requests
+  int next_tag = 1;
+
+  function automatic request_t make_request(bit [3:0] opcode, int agent, bit [31:0] addr);
+    request_t request;
+    request = '0;
+    request.opcode = opcode;
+    request.agent = 6'(agent);
+    request.addr = addr;
+    request.tag = 16'(next_tag);
+    next_tag++;
+    if (next_tag > 65535) begin
+      fail("bench ran out of unique tags");
+    end
+    return request;
+  endfunction
+
+  function automatic int send(bit [3:0] opcode, int agent, bit [31:0] addr, int gap = 0);
+    request_t request;
+    request = make_request(opcode, agent, addr);
+    requests.push(request, gap);
+    return int'(request.tag);
+  endfunction
+
+  function automatic int send_reserved(bit [3:0] opcode, int agent, bit [31:0] addr, int bit_index);
+    request_t request;
+    request = make_request(opcode, agent, addr);
+    request.reserved[bit_index] = 1;
+    requests.push(request, 0);
+    return int'(request.tag);
+  endfunction
+
+  // waiting
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_sent(int limit = 20000);
+    longint start;
+    start = longint'(cycle);
+    while (requests.queued() != 0) begin
+      @(posedge clk);
+      if (longint'(cycle) - start > limit) begin
+        fail($sformatf("%0d requests still not accepted after %0d cycles", requests.queued(), limit));
+      end
+    end
+  endtask
+
+  task automatic wait_answered(int limit = 20000);
+    longint start;
+    start = longint'(cycle);
+    while (requests.queued() != 0 || !board.idle()) begin
+      @(posedge clk);
+      if (longint'(cycle) - start > limit) begin
+        fail($sformatf("%0d requests still without a response after %0d cycles", board.outstanding(), limit));
+      end
+    end
+  endtask
+
+  task automatic wait_invalidations(longint count, int limit = 2000);
+    longint start;
+    start = longint'(cycle);
+    while (agents.received < count) begin
+      @(posedge clk);
+      if (longint'(cycle) - start > limit) begin
+        fail($sformatf("only %0d of %0d invalidations arrived after %0d cycles", agents.received, count, limit));
+      end
+    end
+  endtask
+
+  task automatic drain(int limit = 40000);
+    longint start;
+    start = longint'(cycle);
+    forever begin
+      @(posedge clk);
+      if (requests.queued() == 0 && board.idle() && board.slice_evictions_pending() == 0 && board.live_by_line.size() == 0
+          && agents.idle() && !responses.presenting) begin
+        break;
+      end
+      if (longint'(cycle) - start > limit) begin
+        fail($sformatf("not idle after %0d cycles: %0d queued, %0d without response, %0d invalidations unmatched or missing, %0d recalls live, %0d acknowledgments queued, %0d credits",
+                       limit, requests.queued(), board.outstanding(), board.slice_evictions_pending(), board.live_by_line.size(),
+                       agents.pending_acks(), agents.credits));
+      end
+    end
+  endtask
+
+  task automatic wait_answer(int tag, output answer_t answer, input int limit = 2000);
+    longint start;
+    start = longint'(cycle);
+    while (!board.last_answer.exists(tag)) begin
+      @(posedge clk);
+      if (longint'(cycle) - start > limit) begin
+        fail($sformatf("no response to tag %0h after %0d cycles", tag, limit));
+      end
+    end
+    answer = board.last_answer[tag];
+  endtask
+
+  task automatic single(bit [3:0] opcode, int agent, bit [31:0] addr, output answer_t answer);
+    int tag;
+    tag = send(opcode, agent, addr);
+    wait_answer(tag, answer);
+  endtask
+
+  task automatic wait_ready(int limit = 2000);
+    longint start;
+    start = longint'(cycle);
+    while (!resets.ready()) begin
+      @(posedge clk);
+      if (longint'(cycle) - start > limit) begin
+        fail("block did not leave reset");
+      end
+    end
+  endtask
+
+  // registers
+  task automatic reg_read(bit [11:0] addr, output bit [31:0] data);
+    bit error;
+    apb.read(addr, data, error);
+    if (error) begin
+      fail($sformatf("APB read of %03h ended with pslverr", addr));
+    end
+  endtask
+
+  task automatic reg_write(bit [11:0] addr, bit [31:0] data);
+    bit error;
+    apb.write(addr, data, error);
+    if (error) begin
+      fail($sformatf("APB write of %08h to %03h ended with pslverr", data, addr));
+    end
+  endtask
+
+  task automatic reg_expect(bit [11:0] addr, bit [31:0] expected, string name);
+    bit [31:0] data;
+    reg_read(addr, data);
+    if (data != expected) begin
+      fail($sformatf("%s reads %08h, expected %08h", name, data, expected));
+    end
+  endtask
+
+  task automatic reg_expect_error(bit write, bit [11:0] addr, string name);
+    bit [31:0] data;
+    bit error;
+    if (write) begin
+      apb.write(addr, 32'h0000_0005, error);
+    end else begin
+      apb.read(addr, data, error);
+    end
+    if (!error) begin
+      fail($sformatf("%s ended without pslverr", name));
+    end
+  endtask
+
+  function automatic bit [31:0] saturate(longint value);
+    return value > 64'hFFFF_FFFF ? 32'hFFFF_FFFF : value[31:0];
+  endfunction
+
+  task automatic check_counters();
+    reg_expect(REG_ECC_CORRECTED, saturate(board.ecc_corrected), "ECC_CORRECTED");
+    reg_expect(REG_ECC_UNCORRECTABLE, saturate(board.ecc_uncorrectable), "ECC_UNCORRECTABLE");
+    reg_expect(REG_ECC_LOG, board.ecc_log, "ECC_LOG");
+    reg_expect(REG_ACK_ERRORS, saturate(board.ack_errors), "ACK_ERRORS");
+    reg_expect(REG_CREDIT_ERRORS, saturate(board.credit_errors), "CREDIT_ERRORS");
+  endtask
+
+  function automatic bit [31:0] inject_value(int slice, int first, int second, int flips);
+    return {14'd0, 2'(flips), 6'(second), 6'(first), 1'b0, 3'(slice)};
+  endfunction
+
+  // arms an injection once the slice is idle, and the model with it
+  task automatic inject(int slice, int first, int second, int flips);
+    bit [31:0] status;
+    reg_write(REG_INJECT, inject_value(slice, first, second, flips));
+    board.arm(slice, flips);
+    reg_read(REG_STATUS, status);
+    if (status[1] != (flips != 0)) begin
+      fail($sformatf("STATUS %08h after INJECT with flips %0d", status, flips));
+    end
+  endtask
+
+  // resets change at a falling edge, clear of the edges that sample them
+  // The APB side learns the end of the walk through a synchronizer, so core registers are polled
+  // until STATUS answers without pslverr.
+  task automatic wait_core_access();
+    bit [31:0] data;
+    bit error;
+    int tries;
+    longint ready_edge;
+    ready_edge = resets.ready_edge;
+    tries = 0;
+    forever begin
+      apb.read(REG_STATUS, data, error);
+      if (!error) begin
+        break;
+      end
+      tries++;
+      if (tries > 20) begin
+        fail("core registers still refused with pslverr long after the SRAM walk ended");
+      end
+    end
+    if (data != 32'h1 && data != 32'h3) begin
+      fail($sformatf("STATUS reads %08h after the walk", data));
+    end
+    $display("core registers answer %0d cycles after the walk ended", longint'(cycle) - ready_edge);
+  endtask
+
+  task automatic core_reset(int low_cycles);
+    @(negedge clk);
+    rst_n = 0;
+    repeat (low_cycles) @(negedge clk);
+    rst_n = 1;
+  endtask
+
+  function automatic int latency(answer_t answer);
+    return int'(answer.valid_edge - 1 - answer.request_edge);
+  endfunction
+
+  function automatic int expected_latency(int slice);
+    return slice < 4 ? REQUEST_LATENCY_NEAR : REQUEST_LATENCY_FAR;
+  endfunction
+
+  // fills a set with single-sharer lines of index 0 to count - 1
+  function automatic void fill_set(int slice, int set, int count, int agent_base = 0);
+    for (int i = 0; i < count; i++) begin
+      void'(send(READ_SHARED, (agent_base + i) % AGENTS, line_in_set(slice, set, i)));
+    end
+  endfunction
+
+  // smoke
+  task automatic test_smoke();
+    bit [31:0] data;
+    bit [31:0] line_a;
+    bit [31:0] line_b;
+    int set;
+    int seen;
+
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_STATUS, 32'h1, "STATUS");
+    reg_write(REG_INJECT, 32'hFFFC_FFF8);
+    reg_expect(REG_INJECT, 32'hFFFC_FFF8 & INJECT_MASK, "INJECT");
+    reg_write(REG_INJECT, 32'h0);
+    reg_expect(REG_INJECT, 32'h0, "INJECT");
+    reg_expect_error(0, 12'h020, "read of unmapped address 020");
+    reg_expect_error(1, 12'hFFC, "write of unmapped address FFC");
+    reg_expect_error(1, REG_ACK_ERRORS, "write of ACK_ERRORS");
+    reg_expect_error(1, REG_STATUS, "write of STATUS");
+    reg_expect(REG_ID, ID_VALUE, "ID");
+
+    // every opcode in every slice
+    agents.ack_delay_min = 30;
+    agents.ack_delay_max = 30;
+    for (int s = 0; s < SLICES; s++) begin
+      set = 3 + 40 * s;
+      line_a = line_in_set(s, set, 0);
+      line_b = line_in_set(s, set, 1);
+      void'(send(READ_SHARED, 1, line_a));
+      void'(send(READ_SHARED, 2, line_a));
+      void'(send(READ_SHARED, 2, line_a));
+      void'(send(READ_OWN, 3, line_a));
+      void'(send(QUERY, 9, line_a));
+      void'(send(DROP, 3, line_a));
+      void'(send(QUERY, 9, line_a));
+      void'(send(READ_SHARED, 4, line_b));
+      void'(send(DROP, 9, line_b));
+      void'(send(4'(4 + s), 4, line_b));
+      void'(send_reserved(READ_SHARED, 5, line_a, 10 + 3 * s));
+      void'(send(QUERY, 9, line_a));
+    end
+    drain();
+
+    // one eviction per slice, with waiting requests
+    agents.ack_delay_min = 150;
+    agents.ack_delay_max = 150;
+    seen = agents.seen_lines.size();
+    for (int s = 0; s < SLICES; s++) begin
+      fill_set(s, 5 + 40 * s, 9, s);
+    end
+    wait_invalidations(longint'(seen + SLICES));
+    for (int i = 0; i < SLICES; i++) begin
+      void'(send(READ_SHARED, 60, agents.seen_lines[seen + i]));
+      void'(send(4'(15), 61, agents.seen_lines[seen + i]));
+      void'(send(QUERY, 62, agents.seen_lines[seen + i]));
+    end
+    drain();
+    check_counters();
+  endtask
+
+  // latency without contention
+  task automatic test_latency();
+    answer_t answer;
+    answer_t waiter;
+    bit [31:0] victim;
+    longint inv_count;
+    int worst_request;
+    int worst_ack;
+    int value;
+    int total;
+    int set;
+    int misses;
+    string report;
+
+    board.keep_answers = 1;
+    agents.ack_delay_min = 40;
+    agents.ack_delay_max = 40;
+    worst_request = 0;
+    worst_ack = 0;
+    misses = 0;
+    report = "";
+    for (int s = 0; s < SLICES; s++) begin
+      set = 17 + 50 * s;
+      for (int i = 0; i < WAYS; i++) begin
+        single(READ_SHARED, i, line_in_set(s, set, i), answer);
+        value = latency(answer);
+        worst_request = value > worst_request ? value : worst_request;
+        if (value != expected_latency(s)) begin
+          misses++;
+          report = {report, $sformatf(" slice %0d read-shared latency %0d (table %0d);", s, value, expected_latency(s))};
+        end
+      end
+      single(QUERY, 0, line_in_set(s, set, 0), answer);
+      value = latency(answer);
+      worst_request = value > worst_request ? value : worst_request;
+      if (value != expected_latency(s)) begin
+        misses++;
+        report = {report, $sformatf(" slice %0d query latency %0d (table %0d);", s, value, expected_latency(s))};
+      end
+      drain();
+
+      // eviction, then a request that waits on the recall
+      inv_count = agents.received;
+      single(READ_SHARED, 9, line_in_set(s, set, WAYS), answer);
+      value = latency(answer);
+      worst_request = value > worst_request ? value : worst_request;
+      if (value != expected_latency(s)) begin
+        misses++;
+        report = {report, $sformatf(" slice %0d evicting read-shared latency %0d (table %0d);", s, value, expected_latency(s))};
+      end
+      wait_invalidations(inv_count + 1);
+      victim = agents.last_inv.addr;
+      if (agents.last_inv_edge - answer.valid_edge != (s < 4 ? INVALIDATION_OFFSET_NEAR : INVALIDATION_OFFSET_FAR)) begin
+        misses++;
+        report = {report, $sformatf(" slice %0d invalidation valid %0d edges after the evicting response (table %0d);",
+                                    s, agents.last_inv_edge - answer.valid_edge, s < 4 ? INVALIDATION_OFFSET_NEAR : INVALIDATION_OFFSET_FAR)};
+      end
+      $display("slice %0d: evicting request accepted at edge %0d, response valid at edge %0d, invalidation at edge %0d", s, answer.request_edge, answer.valid_edge, agents.last_inv_edge);
+      single(READ_SHARED, 10, victim, waiter);
+      if (waiter.request_edge + 10 > agents.last_ack_edge) begin
+        fail($sformatf("latency test: the waiting request was accepted at edge %0d, too late for the last acknowledgment at edge %0d", waiter.request_edge, agents.last_ack_edge));
+      end
+      total = int'(waiter.valid_edge - 1 - agents.last_ack_edge);
+      value = total - (s < 4 ? REPLAY_LATENCY_NEAR : REPLAY_LATENCY_FAR);
+      worst_ack = value > worst_ack ? value : worst_ack;
+      if (total != (s < 4 ? RETIRE_LATENCY_NEAR + REPLAY_LATENCY_NEAR : RETIRE_LATENCY_FAR + REPLAY_LATENCY_FAR)) begin
+        misses++;
+        report = {report, $sformatf(" slice %0d last acknowledgment to waiting response %0d edges (table %0d);", s, total,
+                                    s < 4 ? RETIRE_LATENCY_NEAR + REPLAY_LATENCY_NEAR : RETIRE_LATENCY_FAR + REPLAY_LATENCY_FAR)};
+      end
+      $display("slice %0d: request latency %0d, acknowledgment to waiting response %0d", s, latency(answer), total);
+      drain();
+    end
+    $display("FIGURE req_latency_cycles %0d", worst_request);
+    $display("FIGURE ack_latency_cycles %0d", worst_ack);
+    if (misses != 0) begin
+      fail($sformatf("latency differs from the specification's table:%s", report));
+    end
+    check_counters();
+  endtask
+
+  // sustained workload on consecutive lines
+  task automatic evict_phase(int first_block, int delay, output longint rate, output longint evicted);
+    longint evictions;
+    longint requests_sent;
+    agents.ack_delay_min = delay;
+    agents.ack_delay_max = delay;
+    requests.restart_count();
+    evictions = board.evictions;
+    requests_sent = 0;
+    for (int k = 0; k < 3; k++) begin
+      for (int i = 0; i < SETS; i++) begin
+        void'(send(READ_SHARED, (i + k) % AGENTS, zero_fold_block(first_block + k) + 32'(i)));
+        requests_sent++;
+      end
+    end
+    while (requests.first_accept_edge < 0) begin
+      @(posedge clk);
+    end
+    agents.open_window(requests.first_accept_edge + 400, 1000);
+    wait_sent();
+    drain();
+    rate = agents.window_count;
+    evicted = board.evictions - evictions;
+    if (evicted != requests_sent) begin
+      fail($sformatf("workload eviction phase: %0d of %0d requests evicted", evicted, requests_sent));
+    end
+  endtask
+
+  task automatic test_workload();
+    longint hit_rate;
+    longint evict_rate;
+    longint evict_rate_128;
+    longint evicted;
+    bit [31:0] line;
+
+    // every set in use gets eight single-sharer lines
+    for (int b = 0; b < WAYS; b++) begin
+      for (int i = 0; i < SETS; i++) begin
+        void'(send(READ_SHARED, i % AGENTS, zero_fold_block(b) + 32'(i)));
+      end
+    end
+    wait_sent();
+    drain();
+    if (board.evictions != 0) begin
+      fail("workload fill evicted");
+    end
+
+    // hit phase
+    requests.restart_count();
+    for (int i = 0; i < 4 * SETS; i++) begin
+      line = zero_fold_block(i / SETS) + 32'(i % SETS);
+      if (i % 2 == 0) begin
+        void'(send(READ_OWN, (5 * i + 3) % AGENTS, line));
+      end else begin
+        void'(send(QUERY, 0, line));
+      end
+    end
+    while (requests.first_accept_edge < 0) begin
+      @(posedge clk);
+    end
+    requests.open_window(requests.first_accept_edge + 100, 1000);
+    wait_sent();
+    drain();
+    hit_rate = requests.window_count;
+    $display("FIGURE req_per_kcycle %0d", hit_rate);
+
+    // eviction phases
+    evict_phase(8, 119, evict_rate, evicted);
+    $display("FIGURE evict_per_kcycle %0d", evict_rate);
+    evict_phase(11, 128, evict_rate_128, evicted);
+    $display("evict_per_kcycle_at_128 %0d", evict_rate_128);
+    check_counters();
+  endtask
+
+  // one set and one line back to back, forwarding across an S4 stall, response before invalidation
+  task automatic wait_responses(int limit = 4000);
+    longint start;
+    start = longint'(cycle);
+    while (requests.queued() != 0 || !board.idle()) begin
+      @(posedge clk);
+      if (longint'(cycle) - start > limit) begin
+        fail($sformatf("%0d requests without a response after %0d cycles", board.outstanding(), limit));
+      end
+    end
+  endtask
+
+  // sixteen live recalls in one slice, acknowledgments held
+  task automatic fill_recall_buffer(int slice, int set, ref int next_line);
+    longint inv_count;
+    agents.ack_hold = 1;
+    inv_count = agents.received;
+    for (int i = 0; i < RECALL_ENTRIES; i++) begin
+      void'(send(READ_SHARED, next_line % AGENTS, line_in_set(slice, set, next_line)));
+      next_line++;
+    end
+    wait_invalidations(inv_count + RECALL_ENTRIES);
+    wait_responses();
+  endtask
+
+  task automatic test_same_set();
+    int tags [64];
+    answer_t first;
+    answer_t last;
+    bit [31:0] line;
+    bit [31:0] line_l;
+    int next_line;
+    int tag_x;
+    int tag_z;
+    int tag_y;
+    longint inv_count;
+
+    board.keep_answers = 1;
+    agents.ack_delay_min = 30;
+    agents.ack_delay_max = 30;
+
+    // misses to one set back to back, four of them evicting
+    for (int i = 0; i < 12; i++) begin
+      void'(send(READ_SHARED, i, line_in_set(2, 100, i)));
+    end
+    drain();
+
+    // one line read by all 64 agents back to back
+    line = line_in_set(2, 100, 20);
+    for (int a = 0; a < AGENTS; a++) begin
+      tags[a] = send(READ_SHARED, a, line);
+    end
+    drain();
+    wait_answer(tags[15], first);
+    wait_answer(tags[63], last);
+    if (last.request_edge - first.request_edge > 2 * 48) begin
+      fail($sformatf("48 requests to one line took %0d cycles, more than one every two cycles", last.request_edge - first.request_edge));
+    end
+
+    // queries to one set back to back are accepted one per cycle
+    for (int i = 0; i < 32; i++) begin
+      tags[i] = send(QUERY, i, i % 2 == 0 ? line : line_in_set(2, 100, i % 12));
+    end
+    drain();
+    wait_answer(tags[0], first);
+    wait_answer(tags[31], last);
+    if (last.request_edge - first.request_edge != 31) begin
+      fail($sformatf("32 queries to one set took %0d cycles to accept", last.request_edge - first.request_edge + 1));
+    end
+
+    // mixed updates to one set back to back
+    for (int i = 0; i < 60; i++) begin
+      line = line_in_set(2, 100, random_range(0, 13));
+      case (random_range(0, 4))
+        0: void'(send(READ_SHARED, random_range(0, 7), line));
+        1: void'(send(READ_OWN, random_range(0, 7), line));
+        2: void'(send(DROP, random_range(0, 7), line));
+        3: void'(send(QUERY, 0, line));
+        default: void'(send(READ_SHARED, random_range(0, 63), line));
+      endcase
+    end
+    drain();
+
+    // X updates line L in set A, Z stalls on a full recall buffer, Y to set A must see X
+    line_l = line_in_set(3, 201, 0);
+    void'(send(READ_SHARED, 3, line_l));
+    fill_set(3, 202, WAYS, 40);
+    fill_set(3, 200, WAYS, 0);
+    drain();
+    next_line = WAYS;
+    fill_recall_buffer(3, 200, next_line);
+    tag_x = send(READ_SHARED, 9, line_l);
+    tag_z = send(READ_SHARED, 50, line_in_set(3, 202, WAYS));
+    tag_y = send(READ_SHARED, 12, line_l);
+    void'(send(QUERY, 0, line_l));
+    wait_cycles(150);
+    if (!board.last_answer.exists(tag_x) || board.last_answer.exists(tag_z) || board.last_answer.exists(tag_y)) begin
+      fail("with the recall buffer full, X must be answered and Z and Y must wait");
+    end
+    agents.ack_hold = 0;
+    drain();
+    void'(send(QUERY, 0, line_l));
+    drain();
+
+    // the same with allocations in set A and a read-own of L around the stall
+    fill_recall_buffer(3, 200, next_line);
+    void'(send(READ_SHARED, 14, line_in_set(3, 201, 1)));
+    void'(send(READ_OWN, 20, line_l));
+    void'(send(READ_SHARED, 51, line_in_set(3, 202, WAYS + 1)));
+    void'(send(READ_SHARED, 15, line_in_set(3, 201, 2)));
+    void'(send(READ_SHARED, 21, line_l));
+    void'(send(DROP, 20, line_l));
+    wait_cycles(150);
+    agents.ack_hold = 0;
+    drain();
+    for (int i = 0; i < 3; i++) begin
+      void'(send(QUERY, 0, line_in_set(3, 201, i)));
+    end
+    drain();
+
+    // a grant held in the response queue must leave before the invalidation of its line
+    for (int i = 0; i < WAYS; i++) begin
+      void'(send(READ_SHARED, 2 * i, line_in_set(4, 300, i)));
+      void'(send(READ_SHARED, 2 * i + 1, line_in_set(4, 300, i)));
+    end
+    drain();
+    responses.hold_low = 1;
+    wait_cycles(2);
+    inv_count = agents.received;
+    line = line_in_set(4, 300, WAYS);
+    void'(send(READ_OWN, 5, line));
+    void'(send(READ_SHARED, 6, line_in_set(4, 300, WAYS + 1)));
+    wait_cycles(100);
+    for (int i = int'(inv_count); i < agents.seen_lines.size(); i++) begin
+      if (agents.seen_lines[i] == line) begin
+        fail("invalidation of a line left while its grant was still in the response queue");
+      end
+    end
+    responses.hold_low = 0;
+    drain();
+    if (agents.seen_lines[agents.seen_lines.size() - 1] != line && agents.seen_lines[agents.seen_lines.size() - 2] != line) begin
+      fail("the second miss did not evict the line granted by read-own");
+    end
+    check_counters();
+  endtask
+
+  // replay queue, waiters, full recall buffer, duplicate acknowledgments
+  task automatic test_recall();
+    bit [31:0] victims [$];
+    bit [31:0] victim;
+    longint answered;
+    longint inv_count;
+    int next_line;
+    int seen;
+
+    agents.ack_delay_min = 20;
+    agents.ack_delay_max = 20;
+    fill_set(5, 50, WAYS);
+    fill_set(5, 51, WAYS, 8);
+    fill_set(5, 52, 1, 16);
+    drain();
+
+    // a miss that needs a victim waits while every entry is live, and holds the slice
+    next_line = WAYS;
+    fill_recall_buffer(5, 50, next_line);
+    answered = board.responses;
+    inv_count = agents.received;
+    for (int i = 0; i < 6; i++) begin
+      void'(send(READ_SHARED, 20 + i, line_in_set(5, 51, WAYS + i)));
+    end
+    void'(send(QUERY, 0, line_in_set(5, 52, 0)));
+    wait_cycles(300);
+    if (board.responses != answered || agents.received != inv_count) begin
+      fail("a request of a slice with a full recall buffer was answered, or an entry was allocated, with no recall retired");
+    end
+    agents.ack_hold = 0;
+    drain();
+
+    // every evicted line requested again, back to back, with more waiters than replay places
+    agents.ack_hold = 1;
+    seen = agents.seen_lines.size();
+    for (int i = 0; i < RECALL_ENTRIES; i++) begin
+      void'(send(READ_SHARED, next_line % AGENTS, line_in_set(5, 50, next_line)));
+      next_line++;
+    end
+    wait_invalidations(longint'(seen + RECALL_ENTRIES));
+    wait_responses();
+    for (int i = 0; i < RECALL_ENTRIES; i++) begin
+      victims.push_back(agents.seen_lines[seen + i]);
+    end
+    for (int i = 0; i < RECALL_ENTRIES; i++) begin
+      void'(send(READ_SHARED, 30 + i, victims[i]));
+    end
+    void'(send(READ_SHARED, 1, victims[0]));
+    void'(send(READ_SHARED, 2, victims[0]));
+    void'(send(QUERY, 0, victims[0]));
+    void'(send(READ_OWN, 4, victims[0]));
+    void'(send_reserved(QUERY, 5, victims[1], 37));
+    void'(send(4'(7), 6, victims[2]));
+    void'(send(QUERY, 7, victims[3]));
+    void'(send(DROP, 0, victims[4]));
+    void'(send(READ_SHARED, 5, line_in_set(0, 9, 0)));
+    void'(send(QUERY, 5, line_in_set(5, 52, 0)));
+    wait_cycles(300);
+
+    // the first recall retires alone, and its waiter needs a victim while the other entries are live
+    agents.ack_hold = 0;
+    @(posedge clk);
+    agents.ack_hold = 1;
+    wait_cycles(300);
+    agents.ack_hold = 0;
+    drain();
+
+    // duplicate acknowledgment right after the last one, with a request waiting
+    agents.ack_hold = 1;
+    inv_count = agents.received;
+    void'(send(READ_SHARED, 7, line_in_set(5, 50, next_line)));
+    next_line++;
+    wait_invalidations(inv_count + 1);
+    victim = agents.last_inv.addr;
+    void'(send(READ_SHARED, 8, victim));
+    wait_cycles(20);
+    agents.send_duplicate_ack(victim);
+    agents.ack_hold = 0;
+    drain();
+    void'(send(QUERY, 0, victim));
+    drain();
+
+    // acknowledgment of a line never recalled
+    agents.send_surplus_ack(32'h0BAD_0000);
+    drain();
+    check_counters();
+  endtask
+
+  // coarse vectors and recalls of all 64 agents
+  task automatic test_coarse();
+    bit [31:0] line;
+    int seen;
+
+    agents.ack_delay_min = 20;
+    agents.ack_delay_max = 20;
+    for (int a = 0; a < AGENTS; a++) begin
+      void'(send(READ_SHARED, a, line_in_set(6, 77, 0)));
+    end
+    for (int w = 1; w < WAYS; w++) begin
+      for (int g = 0; g < 16; g++) begin
+        void'(send(READ_SHARED, 4 * g + w % 4, line_in_set(6, 77, w)));
+      end
+    end
+    drain();
+
+    // read-own and drop on a coarse entry
+    line = line_in_set(6, 79, 0);
+    for (int i = 0; i < 5; i++) begin
+      void'(send(READ_SHARED, 8 * i, line));
+    end
+    void'(send(DROP, 8, line));
+    void'(send(READ_SHARED, 9, line));
+    void'(send(QUERY, 0, line));
+    void'(send(READ_OWN, 40, line));
+    void'(send(READ_SHARED, 41, line));
+    void'(send(DROP, 40, line));
+    void'(send(DROP, 41, line));
+    void'(send(QUERY, 0, line));
+    drain();
+
+    // three evictions of 64-agent entries, each with a request waiting
+    seen = agents.seen_lines.size();
+    for (int k = 0; k < 3; k++) begin
+      for (int g = 0; g < 16; g++) begin
+        void'(send(READ_SHARED, 4 * g + k, line_in_set(6, 77, WAYS + k)));
+      end
+    end
+    wait_invalidations(longint'(seen + 3));
+    for (int k = 0; k < 3; k++) begin
+      void'(send(READ_SHARED, 63, agents.seen_lines[seen + k]));
+      void'(send(QUERY, 62, agents.seen_lines[seen + k]));
+    end
+    drain();
+
+    // victims by sharer count across both formats
+    for (int i = 0; i < 5; i++) begin
+      void'(send(READ_SHARED, 4 * i, line_in_set(6, 78, 0)));
+    end
+    for (int i = 1; i <= 3; i++) begin
+      void'(send(READ_SHARED, i, line_in_set(6, 78, 1)));
+    end
+    for (int i = 0; i < 4; i++) begin
+      void'(send(READ_SHARED, 5 + i, line_in_set(6, 78, 2)));
+    end
+    void'(send(READ_SHARED, 10, line_in_set(6, 78, 3)));
+    void'(send(READ_SHARED, 11, line_in_set(6, 78, 3)));
+    void'(send(READ_SHARED, 12, line_in_set(6, 78, 4)));
+    void'(send(READ_SHARED, 13, line_in_set(6, 78, 4)));
+    void'(send(DROP, 13, line_in_set(6, 78, 4)));
+    for (int i = 0; i < 5; i++) begin
+      void'(send(READ_SHARED, i, line_in_set(6, 78, 5)));
+    end
+    void'(send(READ_SHARED, 20, line_in_set(6, 78, 6)));
+    for (int g = 0; g < 16; g++) begin
+      void'(send(READ_SHARED, 4 * g + 3, line_in_set(6, 78, 7)));
+    end
+    drain();
+    seen = agents.seen_lines.size();
+    for (int k = 0; k < 6; k++) begin
+      void'(send(READ_SHARED, 30 + k, line_in_set(6, 78, WAYS + k)));
+    end
+    wait_invalidations(longint'(seen + 6));
+    for (int k = 0; k < 6; k++) begin
+      void'(send(QUERY, 0, agents.seen_lines[seen + k]));
+    end
+    drain();
+    check_counters();
+  endtask
+
+  // error injection through APB
+  task automatic test_ecc();
+    answer_t answer;
+    int tag;
+
+    board.keep_answers = 1;
+    agents.ack_delay_min = 20;
+    agents.ack_delay_max = 20;
+    reg_expect(REG_STATUS, 32'h1, "STATUS");
+
+    // single flips, corrected once and written back
+    inject(1, 5, 0, 1);
+    single(READ_SHARED, 3, line_in_set(1, 10, 0), answer);
+    reg_expect(REG_STATUS, 32'h1, "STATUS after the injected write");
+    single(QUERY, 0, line_in_set(1, 10, 0), answer);
+    single(QUERY, 0, line_in_set(1, 10, 0), answer);
+    single(READ_SHARED, 4, line_in_set(1, 10, 0), answer);
+    inject(1, 63, 0, 1);
+    single(READ_SHARED, 3, line_in_set(1, 11, 0), answer);
+    single(READ_SHARED, 5, line_in_set(1, 11, 1), answer);
+    inject(1, 0, 0, 1);
+    single(READ_SHARED, 6, line_in_set(1, 11, 1), answer);
+    single(QUERY, 0, line_in_set(1, 11, 0), answer);
+    check_counters();
+
+    // double flip, found by a request to another line of the set
+    inject(1, 3, 40, 2);
+    single(READ_SHARED, 7, line_in_set(1, 12, 0), answer);
+    single(QUERY, 0, line_in_set(1, 12, 1), answer);
+    if (answer.response.status != 3'b010) begin
+      fail("uncorrectable entry not reported in the response status");
+    end
+    check_counters();
+    single(QUERY, 0, line_in_set(1, 12, 0), answer);
+    single(READ_SHARED, 8, line_in_set(1, 12, 0), answer);
+
+    // double flip, found by a request to its own line
+    inject(1, 0, 63, 2);
+    single(READ_SHARED, 9, line_in_set(1, 13, 0), answer);
+    single(READ_SHARED, 10, line_in_set(1, 13, 0), answer);
+    check_counters();
+
+    // a dropped way in a full set takes the miss without an eviction
+    fill_set(1, 14, WAYS, 20);
+    drain();
+    inject(1, 17, 33, 2);
+    single(READ_SHARED, 40, line_in_set(1, 14, 5), answer);
+    single(READ_SHARED, 41, line_in_set(1, 14, WAYS), answer);
+    single(QUERY, 0, line_in_set(1, 14, 5), answer);
+    drain();
+    check_counters();
+
+    // a write with flips 0 disarms
+    reg_write(REG_INJECT, inject_value(1, 2, 9, 2));
+    reg_expect(REG_STATUS, 32'h3, "STATUS with an injection armed");
+    inject(1, 2, 9, 0);
+    single(READ_SHARED, 11, line_in_set(1, 15, 0), answer);
+    single(QUERY, 0, line_in_set(1, 15, 0), answer);
+
+    // injection in another slice leaves slice 1 alone
+    inject(4, 12, 0, 1);
+    single(READ_SHARED, 12, line_in_set(1, 16, 0), answer);
+    single(QUERY, 0, line_in_set(1, 16, 0), answer);
+    single(READ_SHARED, 13, line_in_set(4, 16, 0), answer);
+    single(QUERY, 0, line_in_set(4, 16, 0), answer);
+    drain();
+    check_counters();
+  endtask
+
+  // rst_n alone in mid-traffic
+  task automatic test_core_reset();
+    bit [31:0] victims_before [$];
+    bit [31:0] status;
+    bit [31:0] data;
+    bit [31:0] line;
+    bit [31:0] victim;
+    bit error;
+    longint inv_count;
+    int seen;
+    int first_tag;
+
+    agents.ack_delay_min = 60;
+    agents.ack_delay_max = 60;
+
+    // counters and an armed injection before the reset
+    agents.send_surplus_credit();
+    agents.send_surplus_ack(32'h0BAD_0001);
+    wait_cycles(20);
+    check_counters();
+    reg_write(REG_INJECT, inject_value(3, 7, 0, 1));
+    board.arm(3, 1);
+
+    // every queue occupied: recalls live, invalidations held, waiters, responses held, input stopped
+    agents.ack_hold = 1;
+    agents.credit_hold = 1;
+    for (int s = 0; s < SLICES; s++) begin
+      fill_set(s, 60 + s, WAYS + 4, 8 * s);
+    end
+    wait_responses();
+    seen = agents.seen_lines.size();
+    wait_cycles(50);
+    for (int i = 0; i < agents.seen_lines.size(); i++) begin
+      victims_before.push_back(agents.seen_lines[i]);
+      void'(send(READ_SHARED, 1, agents.seen_lines[i]));
+    end
+    responses.hold_low = 1;
+    for (int i = 0; i < 200; i++) begin
+      void'(send(QUERY, i % AGENTS, line_in_set(i % SLICES, 60 + i % SLICES, i % WAYS)));
+    end
+    wait_cycles(150);
+    if (requests.queued() == 0 || longint'(cycle) - requests.last_accept_edge < 50) begin
+      fail($sformatf("core reset test: the request link did not stop before the reset (%0d requests queued, %0d without response, last accepted at edge %0d)", requests.queued(), board.outstanding(), requests.last_accept_edge));
+    end
+
+    // reset with accesses that need the core while it is down
+    fork
+      core_reset(40);
+      begin
+        repeat (4) @(posedge pclk);
+        apb.read(REG_STATUS, data, error);
+        if (!error) begin
+          fail("read of STATUS during core reset ended without pslverr");
+        end
+        apb.write(REG_INJECT, inject_value(5, 1, 2, 2), error);
+        if (!error) begin
+          fail("write of INJECT during core reset ended without pslverr");
+        end
+        reg_expect(REG_INJECT, inject_value(3, 7, 0, 1), "INJECT after a write refused during core reset");
+        apb.read(REG_ACK_ERRORS, data, error);
+        if (!error) begin
+          fail("read of ACK_ERRORS during the SRAM walk ended without pslverr");
+        end
+      end
+      begin
+        wait_cycles(3);
+        requests.flush();
+        responses.hold_low = 0;
+        agents.ack_hold = 0;
+        agents.credit_hold = 0;
+        wait_cycles(2);
+        first_tag = send(READ_SHARED, 33, line_in_set(0, 400, 0));
+        agents.send_surplus_ack(32'h0BAD_0002);
+      end
+    join
+    wait_ready();
+    wait_cycles(2);
+    if (requests.last_accept_edge != resets.ready_edge || agents.last_ack_edge != resets.ready_edge) begin
+      fail($sformatf("request (edge %0d) and acknowledgment (edge %0d) offered across the walk were not accepted in its first cycle (edge %0d)",
+                     requests.last_accept_edge, agents.last_ack_edge, resets.ready_edge));
+    end
+    board.arm(3, 1);
+    wait_core_access();
+    wait_cycles(100);
+    reg_expect(REG_STATUS, 32'h3, "STATUS after the core reset reloaded INJECT");
+
+    // a fresh recall of a line recalled before the reset retires on fresh acknowledgments
+    victim = victims_before[0];
+    void'(send(READ_SHARED, 1, victim));
+    inv_count = agents.received;
+    for (int i = 0; i < WAYS; i++) begin
+      void'(send(READ_SHARED, 2 + i, line_in_set(slice_of(victim), set_of(victim), 100 + i)));
+    end
+    wait_invalidations(inv_count + 1);
+    if (agents.last_inv.addr != victim) begin
+      fail("core reset test: the fresh recall is not of the line recalled before the reset");
+    end
+    void'(send(QUERY, 2, victim));
+    drain();
+
+    // eight credits after the reset, never more
+    agents.credit_hold = 1;
+    inv_count = agents.received;
+    fill_set(5, 90, WAYS + 10, 0);
+    wait_cycles(200);
+    if (agents.received != inv_count + LINK_CREDITS) begin
+      fail($sformatf("%0d invalidations left with credits held after the reset, expected %0d", agents.received - inv_count, LINK_CREDITS));
+    end
+    agents.credit_hold = 0;
+    drain();
+
+    // the reloaded injection hits the next write of slice 3
+    void'(send(READ_SHARED, 4, line_in_set(3, 33, 0)));
+    drain();
+    void'(send(QUERY, 4, line_in_set(3, 33, 0)));
+    drain();
+    check_counters();
+    reg_write(REG_INJECT, 32'h0);
+    board.arm(3, 0);
+
+    // a read whose crossing has started completes after the core leaves reset, with reset values
+    fork
+      apb.read(REG_ACK_ERRORS, data, error);
+      begin
+        @(negedge pclk);
+        @(negedge pclk);
+        @(posedge pclk);
+        #1ns;
+        core_reset(20);
+      end
+    join
+    if (error || data != 32'h0) begin
+      fail($sformatf("read of ACK_ERRORS across a core reset returned %08h with pslverr %0b, expected the reset value", data, error));
+    end
+    wait_ready();
+    void'(send(READ_SHARED, 5, line_in_set(2, 7, 0)));
+    drain();
+    wait_core_access();
+    check_counters();
+  endtask
+
+  // presetn alone in mid-traffic
+  task automatic traffic(int count, int avoid_slice, int gap_max);
+    bit [31:0] line;
+    int slice;
+    for (int i = 0; i < count; i++) begin
+      do begin
+        slice = random_range(0, SLICES - 1);
+      end while (slice == avoid_slice);
+      if (random_range(0, 4) < 2) begin
+        line = line_in_set(slice, random_range(0, 1), random_range(0, 15));
+      end else begin
+        line = line_in_set(slice, random_range(0, SETS - 1), random_range(0, 3));
+      end
+      case (random_range(0, 9))
+        0, 1, 2, 3: void'(send(READ_SHARED, random_range(0, 63), line, random_range(0, gap_max)));
+        4: void'(send(READ_OWN, random_range(0, 63), line, random_range(0, gap_max)));
+        5, 6: void'(send(DROP, random_range(0, 15), line, random_range(0, gap_max)));
+        7, 8: void'(send(QUERY, random_range(0, 63), line, random_range(0, gap_max)));
+        default: begin
+          if (random_range(0, 1) == 0) begin
+            void'(send(4'(random_range(4, 15)), random_range(0, 63), line, random_range(0, gap_max)));
+          end else begin
+            void'(send_reserved(4'(random_range(0, 3)), random_range(0, 63), line, random_range(0, 37)));
+          end
+        end
+      endcase
+    end
+  endtask
+
+  task automatic test_apb_reset();
+    bit [31:0] data;
+    bit error;
+
+    agents.ack_delay_min = 10;
+    agents.ack_delay_max = 80;
+    agents.send_surplus_ack(32'h0BAD_0003);
+    agents.send_surplus_ack(32'h0BAD_0004);
+    wait_cycles(10);
+    reg_write(REG_INJECT, inject_value(6, 1, 2, 2));
+    reg_expect(REG_STATUS, 32'h3, "STATUS with an injection armed");
+
+    // traffic keeps running in every slice but slice 6 across the APB reset
+    traffic(1500, 6, 1);
+    wait_cycles(300);
+    @(negedge pclk);
+    presetn = 0;
+    apb.access_in_reset(6);
+    @(negedge pclk);
+    presetn = 1;
+    @(negedge pclk);
+    @(negedge pclk);
+    apb.read_now(REG_ID, data, error);
+    if (error || data != ID_VALUE) begin
+      fail($sformatf("first APB access after presetn read ID %08h with pslverr %0b", data, error));
+    end
+    reg_expect(REG_INJECT, 32'h0, "INJECT after presetn");
+    reg_expect(REG_STATUS, 32'h1, "STATUS after presetn");
+    reg_expect(REG_ACK_ERRORS, saturate(board.ack_errors), "ACK_ERRORS kept across presetn");
+    if (requests.queued() == 0) begin
+      fail("apb reset test: traffic ended before the APB reset was over");
+    end
+    drain();
+
+    // the disarmed injection must not hit slice 6
+    void'(send(READ_SHARED, 1, line_in_set(6, 5, 0)));
+    void'(send(READ_SHARED, 2, line_in_set(6, 5, 1)));
+    drain();
+    void'(send(QUERY, 1, line_in_set(6, 5, 0)));
+    void'(send(QUERY, 1, line_in_set(6, 5, 1)));
+    drain();
+    check_counters();
+  endtask
+
+  // response backpressure, credits at zero, surplus credits
+  task automatic test_backpressure();
+    bit done;
+    agents.ack_delay_min = 10;
+    agents.ack_delay_max = 150;
+    agents.credit_delay = 1;
+    agents.credit_delay_max = 12;
+    responses.stretch_max = 300;
+    traffic(1500, -1, 0);
+    done = 0;
+    fork
+      begin
+        wait_sent(40000);
+        done = 1;
+      end
+      begin
+        while (!done) begin
+          agents.credit_hold = 1;
+          wait_cycles(random_range(50, 400));
+          agents.credit_hold = 0;
+          wait_cycles(random_range(20, 200));
+        end
+      end
+    join
+    responses.stretch_max = 0;
+    agents.credit_hold = 0;
+    drain();
+    if (agents.max_outstanding != LINK_CREDITS) begin
+      fail($sformatf("backpressure test never used all eight credits (at most %0d)", agents.max_outstanding));
+    end
+    for (int i = 0; i < 3; i++) begin
+      agents.send_surplus_credit();
+      wait_cycles(3);
+    end
+    wait_cycles(10);
+    check_counters();
+  endtask
+
+  // one query per cycle to the farthest slice
+  task automatic test_single_slice();
+    bit [31:0] lines [$];
+    bit [31:0] line;
+    for (int i = 0; lines.size() < 64; i++) begin
+      line = 32'(i * 37 + 5);
+      if (slice_of(line) == 7) begin
+        lines.push_back(line);
+        void'(send(READ_SHARED, i % AGENTS, line));
+      end
+    end
+    drain();
+    requests.restart_count();
+    for (int i = 0; i < 1200; i++) begin
+      void'(send(QUERY, i % AGENTS, lines[i % 64]));
+    end
+    while (requests.first_accept_edge < 0) begin
+      @(posedge clk);
+    end
+    requests.open_window(requests.first_accept_edge + 100, 1000);
+    wait_sent();
+    drain();
+    $display("single_slice queries accepted per 1000 cycles: %0d", requests.window_count);
+    if (requests.window_count < 1000) begin
+      fail($sformatf("slice 7 accepted %0d queries in 1000 cycles, one per cycle expected", requests.window_count));
+    end
+    check_counters();
+  endtask
+
+  // random mix with backpressure
+  task automatic test_random();
+    bit done;
+    agents.ack_delay_min = 5;
+    agents.ack_delay_max = 200;
+    agents.credit_delay = 1;
+    agents.credit_delay_max = 30;
+    responses.low_percent = 20;
+    traffic(3000, -1, 2);
+    done = 0;
+    fork
+      begin
+        wait_sent(60000);
+        done = 1;
+      end
+      begin
+        while (!done) begin
+          wait_cycles(random_range(200, 800));
+          case (random_range(0, 2))
+            0: begin
+              responses.hold_low = 1;
+              wait_cycles(random_range(20, 200));
+              responses.hold_low = 0;
+            end
+            1: begin
+              agents.credit_hold = 1;
+              wait_cycles(random_range(20, 200));
+              agents.credit_hold = 0;
+            end
+            default: begin
+              agents.ack_hold = 1;
+              wait_cycles(random_range(20, 200));
+              agents.ack_hold = 0;
+            end
+          endcase
+        end
+      end
+    join
+    responses.low_percent = 0;
+    drain();
+    check_counters();
+  endtask
+
+  task automatic run(string name);
+    wait_cycles(20);
+    @(negedge pclk);
+    presetn = 1;
+    @(negedge clk);
+    rst_n = 1;
+    wait_ready();
+    wait_core_access();
+    case (name)
+      "smoke": test_smoke();
+      "latency": test_latency();
+      "workload": test_workload();
+      "same_set": test_same_set();
+      "recall": test_recall();
+      "coarse": test_coarse();
+      "ecc": test_ecc();
+      "core_reset": test_core_reset();
+      "apb_reset": test_apb_reset();
+      "backpressure": test_backpressure();
+      "single_slice": test_single_slice();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+    drain();
+    board.final_check();
+    $display("test %s: %0d requests, %0d responses, %0d invalidations, %0d acknowledgments, %0d cycles",
+             name, next_tag - 1, board.responses, agents.received, agents.acknowledged, cycle);
+  endtask
+
+  // clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    clk = 0;
+    forever begin
+      #(period_ns * 0.5 * 1ns);
+      clk = ~clk;
+    end
+  end
+
+  // pclk starts off the clk grid, since the two clocks are asynchronous
+  initial begin
+    pclk = 0;
+    #3.3ns;
+    forever begin
+      #5ns;
+      pclk = ~pclk;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test, cycle_limit));
+    end
+  end
+
+  initial begin
+    board = new();
+    cycle = 0;
+    rst_n = 0;
+    presetn = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = '0;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "smoke";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("cycles=%d", cycle_limit)) begin
+      cycle_limit = 100000;
+    end
+    random_seed(seed);
+    $display("test %s seed %0d clk period %0.3f ns", test, seed, period_ns);
+    run(test);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
