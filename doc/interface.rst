@@ -346,16 +346,16 @@ north end. With no other traffic and ``rsp_ready`` high the latencies are:
      - Slices 4 to 7
      - Required
    * - request accepted to response valid
-     - 8
      - 10
+     - 12
      - at most 12
    * - last acknowledgment accepted to recall retired
      - 4
      - 3
      -
    * - recall retired to a waiting request's response valid (replay latency)
-     - 7
-     - 8
+     - 9
+     - 10
      -
    * - acknowledgment latency: last acknowledgment accepted to a waiting
        request's response valid, less the replay latency
@@ -368,9 +368,12 @@ north end. With no other traffic and ``rsp_ready`` high the latencies are:
      - 3
      -
 
-A recall is allocated at the edge just before the allocating request's
-response leaves its slice, so the allocating request's response valid
-follows three edges later in slices 0 to 3 and four in slices 4 to 7.
+A recall is allocated two edges before the allocating request's response
+leaves its slice, so the allocating request's response valid follows four
+edges later in slices 0 to 3 and five in slices 4 to 7. With no response to
+the victim line in flight, the invalidation therefore becomes valid at the
+same edge as that response in slices 0 to 3 and two edges before it in
+slices 4 to 7.
 
 The requirement's agent round trip of 128 cycles is a recall's life from
 allocation to retirement. An invalidation is transferred one edge after it
@@ -382,10 +385,21 @@ cycles in slices 0 to 3 and 126 in slices 4 to 7.
 
 The block accepts one request per cycle while every slice has room. A slice
 accepts one request per cycle as long as its requests do not wait on a
-recall, its recall buffer has room or no miss needs a victim, and the
-response port takes one response per cycle. Reads and writes of one slice
-share the two SRAM banks of the slice (set bit 0): a stream that writes in
-every cycle into one bank accepts one request every two cycles.
+recall, its recall buffer has room or no miss needs a victim, no request
+waits behind a hit of its set (below), and the response port takes one
+response per cycle. Reads and writes of one slice share the two SRAM banks
+of the slice (set bit 0): a stream that writes in every cycle into one bank
+accepts one request every two cycles.
+
+A request can wait in its slice behind one of the two requests accepted
+just before it by the same slice. When such a request is a read-shared or a
+drop that finds its line present in the same set, the later request waits
+until that update is done if it is a read-shared or read-own of another
+line, or if it is to the line of the drop. The wait is at most two cycles,
+and it delays the later requests of the slice by three more cycles. It never occurs in a
+stream of read-shared requests to one line or in back-to-back misses of one
+set, and the responses and directory contents are those of the order of
+acceptance.
 
 The slice recall buffer holds ``RECALL_ENTRIES`` recalls (8 in this build). A miss
 that needs a victim while every recall entry is live waits in the slice and

@@ -5,7 +5,7 @@ A slice (``dir_slice``) holds 4,096 directory entries, 8 ways by 512 sets, in
 eight ``fakeram_256x128`` macros behind ``dir_sram``. Set bit 0 selects the
 even or odd bank of four macros, and macro (bank ``b``, pair ``k``) holds ways
 ``2k`` (low half of the word) and ``2k+1`` (high half) of the sets of bank
-``b`` at row ``set[8:1]``. Requests flow through a six-stage lookup pipeline,
+``b`` at row ``set[8:1]``. Requests flow through an eight-stage lookup pipeline,
 updates are written back through two write queues, and evictions go through
 the recall buffer. What is seen at the ports is specified in the interface
 specification. This document describes how the slice meets it.
@@ -19,14 +19,17 @@ Modules
    * - Module
      - Contents
    * - ``dir_slice``
-     - port registers, SRAM walk, macro ports, injection setting, error pulses
+     - reset registers, port registers, SRAM walk, macro registers,
+       injection setting, error pulses
    * - ``dir_input_queue``
      - input register and input queue (S0)
    * - ``dir_lookup``
-     - issue (S1), read register (S2), ECC (S3), compare and allocation (S4),
-       sharer update and response register (S5)
+     - issue and retry queue (S1), address and read stages (S2, S3), ECC
+       (S4), compare and allocation (S5), victim and pair (S6), sharer update
+       and response register (S7)
    * - ``dir_forward_table``
-     - forwarding table, newest-update register, write queues, write port
+     - forwarding table with check bits, newest-update register, write
+       queues, write port
    * - ``dir_recall_buffer``
      - recall entries, acknowledgment match, invalidation choice
    * - ``dir_response_tracker``
@@ -51,58 +54,96 @@ Pipeline
      - input register, input queue
      - request taken from the spine, acknowledgment register
    * - S1
-     - S2 register, spare register
-     - issue choice, reservations, bank check, SRAM address and enable
+     - S2 register, macro address and enable registers
+     - issue choice, replay-place reservation, bank check, write queue pop
    * - S2
+     - S3 register
+     - the macros take the address at the end of the stage
+   * - S3
      - read register (512 bits)
      - SRAM read, even or odd bank in each pair
-   * - S3
-     - S4 register (8 entries)
+   * - S4
+     - S5 register (8 entries)
      - ECC check and correction of 8 ways, forwarding table lookup, line
        compare against the recall entries
-   * - S4
-     - S5 register
-     - newest-update merge, tag compare, recall match, victim selection,
-       recall allocation, stall
    * - S5
+     - S6 register
+     - newest-update merge, tag compare, victim selection, recall match,
+       recall entry allocation, response credit, hold
+   * - S6
+     - S7 register
+     - victim entry and recall entry load, target pair, waiting counts
+   * - S7
      - response register
      - sharer update, table write and write queue entry, replay insertion
 
 A request in the input register at edge ``e`` reaches the response register
-at edge ``e + 5`` when nothing holds it. A replayed request issues in the
-cycle after its recall retires, so its response register is loaded five
+at edge ``e + 7`` when nothing holds it. A replayed request issues in the
+cycle after its recall retires, so its response register is loaded seven
 edges after the retirement.
+
+Every macro input (address, chip enable, write enable, write data) is driven
+by a register at the mouth of its pair's channel, so a read chosen at issue
+reaches the macro one edge later than the issue. The recall match and the
+allocation are made together in S5. S6 only moves data: it loads the victim
+into the recall entry taken at the end of S5 and selects the pair that S7
+updates, and it never holds.
 
 Issue
 ~~~~~
 
-In S1 the oldest ready request of the replay queue goes first, then the
-head of the input queue. A request issues only when all of the following
-hold:
+In S1 the oldest request of the retry queue goes first, then the oldest ready
+request of the replay queue, then the head of the input queue. A request
+issues only when all of the following hold:
 
-* the SRAM walk has ended, and S4 did not stall in the last cycle;
-* S2 does not need a re-read and the spare register is empty;
-* a response credit is free (``RSP_CREDITS`` are reserved at issue and
-  returned by ``rsp_credit`` or when the request is diverted in S4);
+* the SRAM walk has ended, and S5 did not hold in the last cycle;
 * for a new request, fewer than ``REPLAY_ENTRIES`` replay places are
   reserved (a new request reserves one at issue and gives it back when it
-  leaves S4 without being diverted, and a replayed request keeps its own);
-* its bank's write queue is not full, counting the write that S5 may add
+  leaves S5 without being diverted, and a replayed request keeps its own);
+* its bank's write queue is not full, counting the write that S7 may add
   in the same cycle.
 
-The issue does not wait for the stall of S4 in the same cycle, which would
-put the deepest S4 logic in front of the macro pins. A request issued into
-a held S2 goes to a one-entry spare register, and the registered stall
-stops the next issue. The macro's output changes with the next access to
-its bank, so a request held in S2 for a cycle reads its set again in the
-next cycle (a re-read), which has priority over a new issue. A request
-moved from the spare register into S2 is re-read in the same way.
+Issue does not wait for the hold of S5 in the same cycle, which would put
+the deepest S5 logic in front of the macro registers. The macro output
+changes with the next access to its bank, so a request in S3 that cannot
+enter S4 has lost its read. When S5 holds and S4 is occupied, the requests
+of S3 and S2 and the one issued in that cycle go back to the retry queue in
+their order, and issue again ahead of every other request. At most three
+requests are in S2, S3 and the retry queue together, so the retry queue has
+three places. A request that returns keeps its replay place and reads its
+set again.
+
+Response credits (``RSP_CREDITS``) are taken in S5 by every request that is
+not diverted, and returned by ``rsp_credit``. A request that finds no credit
+waits in S5. Taking the credit in S5 rather than at issue shortens the
+credit loop by four cycles, so that ``RSP_CREDITS`` covers the loop of the
+farthest slice at one request per cycle.
+
+SRAM reads and writes
+~~~~~~~~~~~~~~~~~~~~~
+
+Each bank has a write queue of ``WRITE_QUEUE_DEPTH = 4`` writes. A queue
+place holds the table entry number and the injection setting. A queue pops
+one write in every cycle in which its bank is not read, and the popped
+write lands in the macro at the next edge, from the macro registers. A read
+waits at issue only when its queue is full, counting the write that S7 may
+add (``may write`` of the S7 register). Because the queue pops in every
+cycle without a read of its bank, a write never finds its queue full.
+
+The write data are taken from the table entry when the write pops, so an
+older write of a replaced entry stores the newest pair. Each table entry
+keeps the 14 check bits of its pair, encoded from the newest-update register
+one cycle after the entry is filled, so no encoder sits between the table and
+the macro registers. A write that pops in the cycle right after the fill of
+its entry takes the check bits from that encoder directly, which works on
+the newest-update register alone. The chosen codeword bits of an armed
+injection are flipped as the write pops.
 
 Forwarding
 ~~~~~~~~~~
 
 Updates are written back later than younger requests read the SRAM. Every
-update of S5 enters the forwarding table with both entries of its pair
+update of S7 enters the forwarding table with both entries of its pair
 (set, pair). An update of a (set, pair) already in the table replaces its
 data in place, so the table holds at most one, newest, copy of each pair.
 
@@ -111,94 +152,105 @@ data in place, so the table holds at most one, newest, copy of each pair.
 
    * - Consumer
      - Source of the newest entries
-   * - S3 of the request
+   * - S4 of the request
      - table lookup by set, replaces the decoded pairs it finds
-   * - S4, update made at the last edge
-     - newest-update register, selected by a flag computed one cycle ahead
-   * - S4, request one ahead (in S5)
-     - tag, state, format, count and first pointer of its allocated way or
-       read-own hit, selected by a flag computed one cycle ahead
    * - S5, update made at the last edge
      - newest-update register, selected by a flag computed one cycle ahead
+   * - S5, requests one and two ahead (in S6 and S7)
+     - tag, state, format, count and first pointer of their allocated way or
+       read-own hit, selected by flags from the S6 and S7 registers
+   * - S6, update made at the last edge
+     - newest-update register, selected by a flag computed in S5
+   * - S7, update made at the last edge
+     - newest-update register, selected by a flag computed in S6
 
-While S4 stalls, its register takes the merged entries every cycle, so each
-update is applied exactly once. The request one ahead may change the count
-or the state of a way in ways that are known only at the end of its S5 (a
-read-shared or drop hit). A request of the same set that is allocating, or
-a request of the same line behind a drop, then waits one cycle in S4 and
-takes the finished entry from the newest-update register. This wait is the
-only hold besides the full recall buffer. It cannot occur in a stream of
-read-shared requests to one line or in back-to-back misses of one set.
+In S5 each source is compared with the request's tag on its own, and the
+flags pick the result, so the merge does not lie in front of the tag
+compare. While S5 holds, its register takes the merged entries every cycle,
+so each update is applied exactly once. S7 runs the sharer update twice,
+once on the registered pair and once on the pair written at the last edge,
+and the flag picks one.
+
+The requests one and two ahead may change the count or the state of a way
+in ways that are known only at the end of their S7 (a read-shared or drop
+hit). A request of the same set that is a read-shared or read-own of
+another line, or a request of the same line behind a drop, then waits in S5
+until that update has been written: two cycles behind the request one ahead
+and one cycle behind the request two ahead. This wait is the only hold
+besides the full recall buffer and a missing response credit. It cannot
+occur in a stream of read-shared requests to one line or in back-to-back
+misses of one set.
 
 Table lifetime
 ^^^^^^^^^^^^^^
 
-An entry is kept until its newest write has landed in the SRAM and no
-request that read its set before that write is still short of its lookup
-in S3. Each entry has a count of queued writes and two reader bits, one for
-the request in S2 and one for the request in the read register. When a
-write lands, the bits are set for those of the two that read the same set
-at an earlier edge, and the bits move with the pipeline and clear when the
-request leaves S3. Requests in S4 and S5 no longer read the table: their
+An entry is kept until its newest write has landed in the SRAM and the
+request that read its set before that write has looked it up in S4. Each
+entry has a count of writes queued or on their way to the macro, and one
+reader bit for the request in S4. A write lands at the edge after it pops.
+When it lands, the reader bit is set if the request moving from S3 to S4,
+or the request held in S4, has the entry's set, and it clears when the
+request leaves S4. Requests in S5 to S7 no longer read the table: their
 copies are brought up to date by the newest-update register as above.
 
 Table size
 ^^^^^^^^^^
 
-Every live entry either has a write queued or waits for a reader in S2 or
-S3. Entries with a write queued are at most ``2 x WRITE_QUEUE_DEPTH = 8``,
-because an entry owns at least one queue place. An entry that waits only
-for readers had its write land after the read of the oldest reader, so it
-was either queued at that read (counted in the 8) or made later by one of
-the at most three requests that were ahead of that reader in S3 to S5.
-Hence ``FORWARD_ENTRIES = 2 x WRITE_QUEUE_DEPTH + 3 = 11``, and an assertion
-checks that a new update always finds its entry or a free one.
-
-Write queues
-~~~~~~~~~~~~
-
-Each bank has a queue of ``WRITE_QUEUE_DEPTH = 4`` writes. A queue place
-holds the table entry number and the injection setting, and the write data
-are read from the table and encoded when the write goes to the SRAM, so an
-older write of a replaced entry stores the newest pair. A queue writes in
-every cycle in which its bank is not read. A read waits at issue only when
-its queue is full, counting the write that S5 may add (``may write`` of the
-S5 register), so a write never finds its queue full.
-
-S4
---
-
-The tag compare uses the merged entries. A way is valid when its state is
-not invalid and it was not found uncorrectable. Victim selection
-(``dir_victim_select``) takes the lowest invalid way, else the way with the
-fewest sharers (the stored count, times four in coarse format) and ties
-from the rotating way pointer, which advances at every eviction.
-
-The recall match compares the request's line with every recall entry that
-has acknowledgments due or requests waiting. The 32-bit compare is made in
-S3 and registered. In S4 the entry allocated at the last edge is compared
-again from the registered line of that allocation, because it may have been
-reused in the same cycle. A replayed request skips the entry it waited on.
-A match diverts the request to the replay queue, counts it as waiting on
-the lowest matching entry, and gives back its response credit.
-
-A read-shared or read-own that misses and finds no invalid way needs a
-victim. It allocates the lowest free recall entry, counting an entry whose
-last acknowledgment is counted in the same cycle. With no such entry, S4
-stalls and holds S1 to S3. This and the one-cycle wait above are the only
-stalls.
-
-A request writes at most one pair: the pair of its hit or allocated way,
-else the lowest pair with a corrected or dropped entry.
+Every live entry either has a write pending or waits for the request in S4.
+An entry that waits only for that request had its write land after the
+request's read, so it either had a write pending at that read, which bounds
+such entries to ``2 x WRITE_QUEUE_DEPTH + 2`` (queue places and writes on
+their way to the macro), or was made later by one of the four requests then
+in S4 to S7. Hence ``FORWARD_ENTRIES = 2 x WRITE_QUEUE_DEPTH + 6 = 14``, and
+an assertion checks that a new update always finds its entry or a free one.
 
 S5
 --
 
-S5 takes the newest copy of its pair, runs ``dir_sharer_update`` on the
+A way is valid when its state is not invalid and it was not found
+uncorrectable. Victim selection (``dir_victim_select``) takes the lowest
+invalid way, else the way with the fewest sharers (the stored count, times
+four in coarse format) and ties from the rotating way pointer, which
+advances at every eviction. It gives the way as a one-hot vector.
+
+The recall match compares the request's line with every recall entry that
+has acknowledgments due or requests waiting, counting the waiting changes
+that S6 makes at the same edge. The 32-bit compares are made in S4 and
+registered. The recall entry taken at the last edge gets its line only at
+the next edge, from S6, so the request behind compares with that victim
+instead, from per-way tag compares made in S4 against the entries of the
+request ahead. A replayed request skips the entry it waited on. A match
+diverts the request to the replay queue and counts it as waiting on the
+lowest matching entry. The count is changed in S6.
+
+A read-shared or read-own that misses and finds no invalid way needs a
+victim. It takes the lowest free recall entry, counting an entry whose last
+acknowledgment is counted in the same cycle. With no such entry, S5 holds.
+The recall match and the allocation are decided in the same cycle, so a
+request sees every entry that the requests ahead of it have taken.
+
+A request writes at most one pair: the pair of its hit or allocated way,
+else the lowest pair with a corrected or dropped entry.
+
+S6
+--
+
+S6 loads the victim's line, format, count and sharers into the recall entry
+taken at the end of S5, with its acknowledgments due, and applies the
+waiting counts and the replay-place release of the S5 decision. It selects
+the target pair from the eight merged entries and merges the update of the
+last edge into it.
+
+S7
+--
+
+S7 takes the newest copy of its pair, runs ``dir_sharer_update`` on the
 target way and writes the pair when the update changes it or when the pair
 holds an entry to correct or drop. The write enters the forwarding table,
 the newest-update register and the bank's write queue, and consumes an
-armed injection. A diverted request enters the replay queue.
+armed injection. The table entry's data registers load whenever S7 may
+write, so their clock gate does not wait for the update's result. A
+diverted request enters the replay queue.
 
 The response register holds ``slice_response_t``. In pointer format the
 unused pointers are sent as copies of the first pointer, so the spine
@@ -226,7 +278,7 @@ Recall buffer
        the count (coarse)
    * - waiting
      - 4
-     - requests waiting on the entry, including replayed ones short of S4
+     - requests waiting on the entry, including replayed ones short of S6
    * - unsent
      - 1
      - invalidation not sent yet
@@ -234,8 +286,11 @@ Recall buffer
      - ``RSP_CREDITS``
      - responses in flight that must be accepted before the invalidation
 
-The line and sharer fields sit behind a clock gate per entry and load only
-at allocation. An entry is free when ``due`` and ``waiting`` are both zero.
+An entry is taken at the end of S5 and loaded from S6 at the next edge.
+While it is loaded, it counts as busy and not free, and the request behind
+compares with the victim of S6. The line and sharer fields sit behind a
+clock gate per entry and load only then. An entry is free when ``due`` and
+``waiting`` are both zero and it is not being loaded.
 
 Acknowledgments
 ~~~~~~~~~~~~~~~
@@ -252,11 +307,10 @@ Invalidations
 ~~~~~~~~~~~~~
 
 An entry sends its invalidation when a spine credit is free
-(``INV_CREDITS`` after reset) and its hold is empty. Entries allocated
-before the last edge go first, lowest number first. The entry allocated at
-the last edge goes in the next cycle when no older one is ready, so its
-invalidation register is loaded one edge after the allocation when nothing
-is in the way.
+(``INV_CREDITS`` after reset) and its hold is empty. Loaded entries go
+first, lowest number first. The entry that S6 loads goes in the same cycle,
+from the S6 victim, when no older one is ready, so its invalidation register
+is loaded one edge after the allocation when nothing is in the way.
 
 Response before invalidation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -264,13 +318,15 @@ Response before invalidation
 ``dir_response_tracker`` keeps the line address of every response that has
 left the response register and has not been returned by ``rsp_credit``, in
 a ring of ``RSP_CREDITS`` places. Responses leave the top port in order, so
-each credit frees the oldest place. In the cycle after an allocation, the
-victim line is compared with every place, and the places that match,
-except one being freed in that cycle, become the entry's hold. Every credit
-clears its place in every hold. The response of the request just ahead of
-the allocating one is already in the ring by then, and later requests to
-the line wait on the recall. With no response to the line in flight, the
-hold is empty and the invalidation is not delayed.
+each credit frees the oldest place. In the cycle after an allocation (S6 of
+the allocating request), the victim line is compared with every place and
+with the response that leaves the slice in that cycle, and the places that
+match, except one being freed in that cycle, become the entry's hold. Every
+credit clears its place in every hold. The response of the request just
+ahead of the allocating one leaves in that cycle and is counted, older ones
+are already in the ring, and later requests to the line wait on the recall.
+With no response to the line in flight, the hold is empty and the
+invalidation is not delayed.
 
 Replay queue
 ------------
@@ -280,23 +336,23 @@ The queue holds ``REPLAY_ENTRIES`` requests (the smaller of 8 and
 are kept in arrival order and close up when a request leaves. A slot is
 ready when its entry has no acknowledgments due, and the oldest ready slot
 issues first, ahead of new requests. A request whose line has a request
-waiting matches that entry too, so requests to one line pass S4 in arrival
+waiting matches that entry too, so requests to one line pass S5 in arrival
 order.
 
 Places are reserved at issue, so a diverted request always finds one.
 Because requests holding a place are at most ``REPLAY_ENTRIES``, at most
 that many recall entries have waiting requests. The others retire from
 acknowledgments alone, which is why ``REPLAY_ENTRIES`` must stay below
-``RECALL_ENTRIES``: a miss stalled in S4 always gets an entry in the end.
+``RECALL_ENTRIES``: a miss held in S5 always gets an entry in the end.
 
 ECC
 ---
 
-S3 decodes the eight codewords with ``dir_ecc_decode``. The findings count
-only for ways that were not replaced by newer entries. A corrected entry is
-used as corrected and written back with its pair. An uncorrectable entry is
-treated as invalid, written back as invalid, and sets status bit 1 of the
-response. A request that is diverted reports nothing, since it reads the
+S4 decodes the eight codewords with ``dir_ecc_decode``. The findings count
+only for ways that were not replaced by newer entries in S4 or S5. A
+corrected entry is used as corrected and written back with its pair. An
+uncorrectable entry is treated as invalid, written back as invalid, and sets
+status bit 1 of the response. A request that is diverted reports nothing, since it reads the
 set again when it is replayed.
 
 Each corrected entry gives one ``err_corrected`` pulse (a saturating count
@@ -307,17 +363,30 @@ another pair than the one a request updates is written back by a later
 request to the set.
 
 An injection setting (``cfg_valid``) applies when its slice field is the
-slice's own or its flips field is zero. The next write of S5 takes the
+slice's own or its flips field is zero. The next write of S7 takes the
 armed setting into its queue place, and the chosen codeword bits of the way
-that the write updates are flipped as the write goes to the SRAM.
+that the write updates are flipped as the write pops.
 
 SRAM walk
 ---------
 
 After ``rst_n`` every row of the eight macros is written with zero
 codewords, which decode as invalid entries, one row per cycle for 256
-cycles. ``init_done`` rises after the last row, and no request issues before
-it.
+cycles, through the macro registers. ``init_done`` rises as the last row
+enters the macro registers, so the first read reaches the macros one edge
+after the last walk write.
+
+Reset
+-----
+
+``rst_n`` comes from the spine late in the cycle, so the slice registers it
+at the pin and then copies it once for each unit (slice registers, macro
+registers, input queue, replay queue, lookup pipeline, forwarding table,
+recall buffer). Every register of the slice resets from one of these copies
+and leaves reset at the same edge, two edges after ``rst_n`` rises. The
+spine counts a slice as done with its walk only after it has seen
+``init_done`` low since the core reset, so the later fall of ``init_done``
+does no harm.
 
 Clock gates
 -----------
@@ -333,10 +402,13 @@ forced high during reset, so gated registers see the synchronous reset.
      - Enable
    * - read register
      - 1
-     - S2 moves to S3
-   * - S4 entries
+     - S3 moves to S4
+   * - S5 entries
      - 1
-     - S3 moves to S4, or S4 stalls
+     - S4 moves to S5, or S5 holds
+   * - S6 entries
+     - 1
+     - S5 moves to S6
    * - input queue places
      - ``REQ_CREDITS - 1``
      - write of the place
@@ -345,10 +417,10 @@ forced high during reset, so gated registers see the synchronous reset.
      - insertion or close-up
    * - recall entry line and sharers
      - ``RECALL_ENTRIES``
-     - allocation
+     - load from S6
    * - forwarding table data
      - ``FORWARD_ENTRIES``
-     - update of the entry
+     - S7 may write the entry's pair
    * - response tracker places
      - ``RSP_CREDITS``
      - response leaves
@@ -359,49 +431,44 @@ the RTL.
 Size and depth
 --------------
 
-A generic Yosys synthesis of the slice with ``RECALL_ENTRIES = 16`` gives
-the counts below (macros and clock gates as black boxes). The ASAP7 figures
-come from a plain ABC mapping to RVT cells without buffering, so they are
-estimates for the flow's own synthesis.
+The flow's own synthesis of the slice with ``RECALL_ENTRIES = 8``
+(``make slice-place``) gives the counts below.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Count
+   * - cells after synthesis
+     - 51,777
    * - flip-flops
-     - 6,400
+     - 7,895
    * - clock gates
-     - 54
-   * - generic cells (``synth``)
-     - 49,451
-   * - ASAP7 cells after mapping
-     - 34,440
-   * - ASAP7 cell area without macros
-     - 5,478 um2
+     - 49
+   * - standard-cell area with scan flip-flops, as the floorplan measures it
+     - 7,829 um2
 
-The largest registers are the forwarding table (1,441 bits), the recall
-entries (1,392), the replay queue (528), the read register (512), the S4
-entries (456) and the response tracker (396).
+The largest registers are the forwarding table (2,002 bits with its check
+bits and bookkeeping), the macro registers (1,104), the recall entries (688),
+the read register (512), the replay queue (462), the S5 and S6 entries (440
+each) and the response tracker (396). The scan chains hold 1,000 flip-flops
+each at most, so the slice's eight chains leave room for about 100 more.
 
-The deepest paths of the mapping, counted in cells between registers, are:
+The reserved bits of an entry are written as zero and cleared when an entry
+is read, so no register after S4 keeps them. The tie-break of the victim
+selection compares the pointer with each pair of ways rather than indexing a
+constant table, which synthesis would otherwise turn into a registered table.
 
-.. list-table::
-   :header-rows: 1
+The stages are arranged so that none of them waits for the deep logic of
+another:
 
-   * - Path
-     - Cells
-   * - S4 merge, tag compare, stall, recall allocation and waiting counts
-     - 17 to 18
-   * - S4 victim selection to the S5 pair and the recall entry fields
-     - 17
-   * - S5 sharer update to the forwarding table and write queue
-     - 17
-   * - S1 issue to the write port, the table bookkeeping and the replay queue
-     - 17
-   * - recall hold compare to the invalidation register
-     - 17
-
-These paths exceed the 12 to 15 levels that fit the 1.0 ns period at SS
-with margin. If they do not close at placement, S4 is split, which adds one
-cycle to every latency of the interface specification.
+* every macro input comes from a register at its channel, and the table
+  keeps check bits, so the write data pass only a table select and the
+  injection flip before the macro register;
+* ``rst_n`` is registered at the pin and copied for each unit;
+* the recall match and allocation of S5 start from compares made in S4 (the
+  32-bit recall compares and the line compares with the requests ahead),
+  and the victim's data, the target pair and the recall entry load wait for
+  S6;
+* S7 runs the sharer update on both candidate pairs, and the table entries
+  load under an early enable.

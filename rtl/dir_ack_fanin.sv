@@ -2,6 +2,7 @@ module dir_ack_fanin import dir_pkg::*; (
   input  logic clk,
   input  logic reset_n,
   input  logic port_enable,
+  input  logic rst_n,
   input  logic scan_en,
   input  logic walk_done,
   input  logic ack_valid,
@@ -26,13 +27,23 @@ module dir_ack_fanin import dir_pkg::*; (
   assign walk_done_north = walk_done_q;
 
   // port register
+  // ack_ready comes from a register cleared by either reset, so the port gate needs rst_n
+  // alone. The acknowledgment is registered as it arrives and hashed behind the register.
   logic accept;
+  logic ready_q;
   logic port_valid_q;
-  logic [7:0] port_slice_q;
   logic [31:0] port_data_q;
   logic port_clk;
 
-  assign ack_ready = walk_done_q && port_enable;
+  always_ff @(posedge clk) begin
+    if (!port_enable) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= walk_done;
+    end
+  end
+
+  assign ack_ready = ready_q && rst_n;
   assign accept = ack_valid && ack_ready;
 
   always_ff @(posedge clk) begin
@@ -51,11 +62,12 @@ module dir_ack_fanin import dir_pkg::*; (
   );
 
   always_ff @(posedge port_clk) begin
-    port_slice_q <= 8'd1 << slice_of(ack_data);
     port_data_q <= ack_data;
   end
 
-  assign slice_valid = port_slice_q & {8{port_valid_q}};
+  assign slice_valid = (8'd1 << slice_of(port_data_q)) & {8{port_valid_q}};
   assign slice_data = port_data_q;
+
+  ready_as_registered: assert property (@(posedge clk) disable iff (!reset_n) ready_q == walk_done_q);
 
 endmodule

@@ -5,16 +5,17 @@ module dir_forward_table
   input  logic rst_n,
   input  logic scan_en,
 
-  // lookup by the request in S3
+  // lookup by the request in S4
   input  logic [8:0] lookup_set,
   output logic [3:0] lookup_hit,
   output logic [3:0][1:0][56:0] lookup_data,
 
-  // newest update, for S4 and S5
+  // newest update, for S5 to S7
   output logic [1:0][56:0] last_data,
 
-  // update from S5
+  // update from S7
   input  logic create,
+  input  logic create_enable,
   input  logic [8:0] create_set,
   input  logic [1:0] create_pair,
   input  logic [1:0][56:0] create_data,
@@ -25,12 +26,10 @@ module dir_forward_table
   input  logic [5:0] create_second_bit,
 
   // requests that have read their set and not yet looked up the table
-  input  logic stage2_valid,
-  input  logic [8:0] stage2_set,
-  input  logic stage2_advance,
-  input  logic stage3_valid,
-  input  logic [8:0] stage3_set,
-  input  logic stage3_advance,
+  input  logic read3_move,
+  input  logic [8:0] read3_set,
+  input  logic read4_held,
+  input  logic [8:0] read4_set,
 
   // write queues and SRAM write port
   input  logic [1:0] bank_read,
@@ -38,7 +37,7 @@ module dir_forward_table
   output logic [1:0] write_valid,
   output logic [1:0][7:0] write_row,
   output logic [1:0][1:0] write_pair,
-  output logic [1:0][127:0] write_data
+  output logic [1:0][127:0] write_code
 );
 
   localparam int ENTRIES = FORWARD_ENTRIES;
@@ -49,9 +48,10 @@ module dir_forward_table
   logic [ENTRIES-1:0][8:0] set_q;
   logic [ENTRIES-1:0][1:0] pair_q;
   logic [ENTRIES-1:0][1:0][56:0] data_q;
+  logic [ENTRIES-1:0][1:0][6:0] check_q;
+  logic [ENTRIES-1:0] filled_q;
   logic [ENTRIES-1:0][2:0] pending_q;
-  logic [ENTRIES-1:0] reader2_q;
-  logic [ENTRIES-1:0] reader3_q;
+  logic [ENTRIES-1:0] reader_q;
 
   // lookup
   for (genvar pair = 0; pair < 4; pair++) begin : g_lookup
@@ -78,16 +78,7 @@ module dir_forward_table
     assign same[entry] = valid_q[entry] && set_q[entry] == create_set && pair_q[entry] == create_pair;
   end
 
-  always_comb begin
-    free_first = '0;
-    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
-      if (!valid_q[entry]) begin
-        free_first = '0;
-        free_first[entry] = 1'b1;
-      end
-    end
-  end
-
+  assign free_first = ~valid_q & (valid_q + ENTRIES'(1));
   assign target = |same ? same : free_first;
 
   always_comb begin
@@ -98,6 +89,26 @@ module dir_forward_table
       end
     end
   end
+
+  // check bits of the newest update
+  // the table entry filled at the last edge takes them from the newest-update
+  // register one cycle after its data. A write of that entry in the same
+  // cycle takes them straight from the encoder.
+  logic [1:0][6:0] last_check;
+  logic [1:0][63:0] last_code;
+
+  for (genvar way = 0; way < 2; way++) begin : g_encode
+    dir_ecc_encode u_encode (
+      .data(last_data[way]),
+      .code(last_code[way])
+    );
+
+    assign last_check[way] = {last_code[way][32], last_code[way][16], last_code[way][8], last_code[way][4], last_code[way][2], last_code[way][1], last_code[way][0]};
+  end
+
+  logic unused_code;
+
+  assign unused_code = ^last_code;
 
   // write queues, one per bank
   typedef struct packed {
@@ -110,7 +121,8 @@ module dir_forward_table
   } write_t;
 
   write_t queued;
-  logic [1:0][FB-1:0] head_entry;
+  logic [1:0] landing_q;
+  logic [1:0][FB-1:0] landing_entry_q;
 
   assign queued.entry = target_index;
   assign queued.inject = create_inject;
@@ -131,20 +143,21 @@ module dir_forward_table
     logic [FB-1:0] head_index;
     logic [8:0] head_set;
     logic [1:0][56:0] head_data;
+    logic [1:0][6:0] head_check;
 
     assign push = create && create_set[0] == 1'(bank);
     assign count_step[0] = count_q;
     assign count_step[1] = count_q - 3'd1;
     assign count_step[2] = count_q + 3'd1;
     assign count_step[3] = count_q;
-    assign pop = write_valid[bank];
+    assign pop = count_q != 3'd0 && !bank_read[bank];
     assign head = slot_q[read_q];
     assign head_index = head.entry;
-    assign head_entry[bank] = head_index;
     assign head_set = set_q[head_index];
     assign head_data = data_q[head_index];
+    assign head_check = filled_q[head_index] ? last_check : check_q[head_index];
     assign queue_count[bank] = count_q;
-    assign write_valid[bank] = count_q != 3'd0 && !bank_read[bank];
+    assign write_valid[bank] = pop;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -152,6 +165,8 @@ module dir_forward_table
         read_q <= '0;
         write_q <= '0;
         count_q <= '0;
+        landing_q[bank] <= 1'b0;
+        landing_entry_q[bank] <= '0;
       end else begin
         if (push) begin
           slot_q[write_q] <= queued;
@@ -161,6 +176,8 @@ module dir_forward_table
           read_q <= read_q + 2'd1;
         end
         count_q <= count_step[{push, pop}];
+        landing_q[bank] <= pop;
+        landing_entry_q[bank] <= head_index;
       end
     end
 
@@ -171,20 +188,26 @@ module dir_forward_table
       end
     end
 
-    // write data with an armed error injection
+    // codewords with an armed error injection
     logic [1:0][63:0] code;
     logic [63:0] flip;
 
-    for (genvar way = 0; way < 2; way++) begin : g_encode
-      dir_ecc_encode u_encode (
-        .data(head_data[way]),
-        .code(code[way])
-      );
+    for (genvar way = 0; way < 2; way++) begin : g_code
+      for (genvar position = 0; position < 64; position++) begin : g_position
+        localparam int LOG2 = position >= 32 ? 5 : position >= 16 ? 4 : position >= 8 ? 3 : position >= 4 ? 2 : 1;
+        if (position == 0) begin : g_parity
+          assign code[way][position] = head_check[way][0];
+        end else if ((position & (position - 1)) == 0) begin : g_check
+          assign code[way][position] = head_check[way][$clog2(position) + 1];
+        end else begin : g_data
+          assign code[way][position] = head_data[way][position - 2 - LOG2];
+        end
+      end
     end
 
     assign flip = head.inject ? (64'd1 << head.first_bit) | (head.flips == 2'd2 ? 64'd1 << head.second_bit : 64'd0) : 64'd0;
-    assign write_data[bank][63:0] = code[0] ^ (head.inject_way ? 64'd0 : flip);
-    assign write_data[bank][127:64] = code[1] ^ (head.inject_way ? flip : 64'd0);
+    assign write_code[bank][63:0] = code[0] ^ (head.inject_way ? 64'd0 : flip);
+    assign write_code[bank][127:64] = code[1] ^ (head.inject_way ? flip : 64'd0);
     assign write_row[bank] = head_set[8:1];
 
     // the bank bit of the set is the queue's own
@@ -195,44 +218,32 @@ module dir_forward_table
   end
 
   // entry lifetime
-  // an entry stays until its newest write has landed and no request that
-  // read its set before that write is still short of its lookup in S3.
+  // a write lands in the macro one edge after it leaves its queue. An entry
+  // stays until its newest write has landed and the request that read its
+  // set before that write has looked it up in S4.
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     logic fill;
     logic landed;
     logic [2:0] pending_next;
     logic [2:0] pending_kept;
     logic stays;
-    logic reader2_next;
-    logic reader3_next;
+    logic reader_next;
     logic entry_clk;
 
     assign fill = create && target[entry];
-    assign landed = (write_valid[0] && head_entry[0] == FB'(entry)) || (write_valid[1] && head_entry[1] == FB'(entry));
+    assign landed = (landing_q[0] && landing_entry_q[0] == FB'(entry)) || (landing_q[1] && landing_entry_q[1] == FB'(entry));
     // the late create only selects between results formed beforehand
     assign pending_kept = pending_q[entry] - 3'(landed);
     assign pending_next = fill ? pending_kept + 3'd1 : pending_kept;
-    assign stays = valid_q[entry] && (pending_kept != 3'd0 || reader2_next || reader3_next);
+    assign reader_next = (read4_held && reader_q[entry])
+      || (landed && ((read3_move && read3_set == set_q[entry]) || (read4_held && read4_set == set_q[entry])));
+    assign stays = valid_q[entry] && (pending_kept != 3'd0 || reader_next);
 
-    always_comb begin
-      reader2_next = stage2_advance ? 1'b0 : reader2_q[entry];
-      reader3_next = stage2_advance ? reader2_q[entry] : stage3_advance ? 1'b0 : reader3_q[entry];
-      if (landed) begin
-        if (stage2_valid && !stage2_advance && stage2_set == set_q[entry]) begin
-          reader2_next = 1'b1;
-        end
-        if (stage2_valid && stage2_advance && stage2_set == set_q[entry]) begin
-          reader3_next = 1'b1;
-        end
-        if (stage3_valid && !stage3_advance && stage3_set == set_q[entry]) begin
-          reader3_next = 1'b1;
-        end
-      end
-    end
-
+    // the data load only when S7 may write, and an update that changes
+    // nothing reloads the newest copy of its own pair
     dir_clock_gate u_gate (
       .clk(clk),
-      .enable(fill || !rst_n),
+      .enable((create_enable && target[entry]) || !rst_n),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
     );
@@ -261,13 +272,17 @@ module dir_forward_table
       if (!rst_n) begin
         valid_q[entry] <= 1'b0;
         pending_q[entry] <= '0;
-        reader2_q[entry] <= 1'b0;
-        reader3_q[entry] <= 1'b0;
+        reader_q[entry] <= 1'b0;
+        filled_q[entry] <= 1'b0;
+        check_q[entry] <= '0;
       end else begin
         valid_q[entry] <= fill || stays;
         pending_q[entry] <= pending_next;
-        reader2_q[entry] <= reader2_next && valid_q[entry];
-        reader3_q[entry] <= reader3_next && valid_q[entry];
+        reader_q[entry] <= reader_next && valid_q[entry];
+        filled_q[entry] <= fill;
+        if (filled_q[entry]) begin
+          check_q[entry] <= last_check;
+        end
       end
     end
   end
@@ -276,16 +291,17 @@ module dir_forward_table
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_data <= '0;
-    end else if (create) begin
+    end else if (create_enable) begin
       last_data <= create_data;
     end
   end
 
-  // the table cannot overflow. Every live entry has a write queued, at most
-  // 2 x WRITE_QUEUE_DEPTH of them, or waits for a request that read before
-  // its write landed. Such a request is in S2 or S3, and only the three
-  // requests ahead of the oldest of them can have added entries since its
-  // read, so FORWARD_ENTRIES = 2 x WRITE_QUEUE_DEPTH + 3 always has room.
+  // the table cannot overflow. Every live entry has a write queued or on its
+  // way to the macro, or waits for the request in S4 that read its set
+  // before the write landed. Such an entry had a write pending at that read,
+  // which bounds them to 2 x WRITE_QUEUE_DEPTH + 2, or was made since by one
+  // of the four requests then in S4 to S7, so FORWARD_ENTRIES =
+  // 2 x WRITE_QUEUE_DEPTH + 6 always has room.
   always_ff @(posedge clk) begin
     if (rst_n && create) begin
       assert (|target);

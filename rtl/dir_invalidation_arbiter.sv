@@ -2,6 +2,7 @@ module dir_invalidation_arbiter import dir_pkg::*; (
   input  logic clk,
   input  logic reset_n,
   input  logic port_enable,
+  input  logic rst_n,
   input  logic scan_en,
   input  logic [7:0] slice_valid,
   input  logic [7:0][100:0] slice_data,
@@ -34,21 +35,28 @@ module dir_invalidation_arbiter import dir_pkg::*; (
   end
 
   // link credits
-  logic [3:0] link_credit_q;
+  // inv_credit is registered as it arrives, before it is counted. A registered credit is
+  // already spendable in the next cycle, so the count seen by the arbiter is credit_q plus
+  // returned_q, exactly the count of a counter that took the credit at once.
+  logic [3:0] credit_q;
+  logic returned_q;
+  logic surplus_q;
+  logic full;
   logic link_open;
-  logic surplus;
   logic send;
 
-  assign link_open = link_credit_q != 4'd0;
-  assign surplus = inv_credit && link_credit_q == 4'(LINK_CREDITS);
+  assign full = credit_q == 4'(LINK_CREDITS) || (credit_q == 4'(LINK_CREDITS - 1) && returned_q);
+  assign link_open = credit_q != 4'd0 || returned_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      link_credit_q <= 4'(LINK_CREDITS);
-    end else if (inv_credit && !surplus && !send) begin
-      link_credit_q <= link_credit_q + 4'd1;
-    end else if (send && !(inv_credit && !surplus)) begin
-      link_credit_q <= link_credit_q - 4'd1;
+      credit_q <= 4'(LINK_CREDITS);
+      returned_q <= 1'b0;
+      surplus_q <= 1'b0;
+    end else begin
+      credit_q <= credit_q + 4'(returned_q) - 4'(send);
+      returned_q <= inv_credit && !full;
+      surplus_q <= inv_credit && full;
     end
   end
 
@@ -87,8 +95,9 @@ module dir_invalidation_arbiter import dir_pkg::*; (
   logic [103:0] output_data_q;
   logic output_clk;
 
+  // the output valid also clears on the raw reset, so that the port gate needs rst_n alone
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!port_enable) begin
       output_valid_q <= 1'b0;
     end else begin
       output_valid_q <= send;
@@ -106,26 +115,23 @@ module dir_invalidation_arbiter import dir_pkg::*; (
     output_data_q <= {grant_index, selected.entry, selected.addr, selected.mask};
   end
 
-  assign inv_valid = output_valid_q && port_enable;
+  assign inv_valid = output_valid_q && rst_n;
   assign inv_data = output_data_q;
 
   // queue place back to the slice, surplus link credit to the counters
-  logic [7:0] credit_q;
-  logic credit_error_q;
+  logic [7:0] place_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      credit_q <= 8'd0;
-      credit_error_q <= 1'b0;
+      place_q <= 8'd0;
     end else begin
-      credit_q <= pop;
-      credit_error_q <= surplus;
+      place_q <= pop;
     end
   end
 
-  assign slice_credit = credit_q;
-  assign credit_error = credit_error_q;
+  assign slice_credit = place_q;
+  assign credit_error = surplus_q;
 
-  never_above_eight: assert property (@(posedge clk) disable iff (!reset_n) link_credit_q <= 4'(LINK_CREDITS));
+  never_above_eight: assert property (@(posedge clk) disable iff (!reset_n) 5'(credit_q) + 5'(returned_q) <= 5'(LINK_CREDITS));
 
 endmodule

@@ -10,24 +10,22 @@ module dir_recall_buffer
   input  logic [31:0] ack_line,
   output logic err_ack,
 
-  // line compare for the request in S3
+  // line compare for the request in S5
   input  logic [31:0] compare_line,
   output logic [RECALL_ENTRIES-1:0] compare_match,
 
-  // state seen by the request in S4
+  // state seen by the request in S5
   output logic [RECALL_ENTRIES-1:0] busy,
-  output logic [RECALL_INDEX_BITS-1:0] last_index,
-  output logic [31:0] last_line,
-  output logic last_valid,
+  output logic [RECALL_ENTRIES-1:0] taken,
   output logic free_any,
   output logic [RECALL_ENTRIES-1:0] live_next,
 
-  // S4 decisions
+  // S5 allocation, and the victim and waiting counts from S6
   input  logic allocate,
-  input  logic [31:0] allocate_line,
-  input  logic allocate_format,
-  input  logic [4:0] allocate_count,
-  input  logic [23:0] allocate_sharers,
+  input  logic [31:0] fill_line,
+  input  logic fill_format,
+  input  logic [4:0] fill_count,
+  input  logic [23:0] fill_sharers,
   input  logic [RECALL_ENTRIES-1:0] wait_add,
   input  logic wait_remove,
   input  logic [RECALL_INDEX_BITS-1:0] wait_remove_index,
@@ -55,15 +53,27 @@ module dir_recall_buffer
   logic [ENTRIES-1:0][3:0] waiting_q;
   logic [ENTRIES-1:0] unsent_q;
   logic [ENTRIES-1:0][RSP_CREDITS-1:0] hold_q;
-  logic [ENTRIES-1:0] fresh_q;
+  logic [ENTRIES-1:0] taken_q;
   logic [ENTRIES-1:0] live;
   logic [ENTRIES-1:0] due_one;
+  logic [ENTRIES-1:0][3:0] waiting_next;
 
+  // an entry taken at the last edge is busy while S6 loads it, and the
+  // waiting counts include the changes that S6 makes at the next edge
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_state
+    logic [3:0][3:0] waiting_step;
+
+    assign waiting_step[0] = waiting_q[entry];
+    assign waiting_step[1] = waiting_q[entry] - 4'd1;
+    assign waiting_step[2] = waiting_q[entry] + 4'd1;
+    assign waiting_step[3] = waiting_q[entry];
+    assign waiting_next[entry] = waiting_step[{wait_add[entry], wait_remove && wait_remove_index == IB'(entry)}];
     assign live[entry] = due_q[entry] != 7'd0;
     assign due_one[entry] = due_q[entry] == 7'd1;
-    assign busy[entry] = live[entry] || waiting_q[entry] != 4'd0;
+    assign busy[entry] = live[entry] || taken_q[entry] || waiting_next[entry] != 4'd0;
   end
+
+  assign taken = taken_q;
 
   // acknowledgment match
   // an entry whose last acknowledgment is being counted in this cycle no
@@ -99,7 +109,7 @@ module dir_recall_buffer
     end
   end
 
-  // compare for S3
+  // compare for S5
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_compare
     assign compare_match[entry] = line_q[entry] == compare_line;
   end
@@ -110,7 +120,7 @@ module dir_recall_buffer
   logic [IB-1:0] free_index;
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_free
-    assign free[entry] = waiting_q[entry] == 4'd0 && (!live[entry] || retire_now[entry]);
+    assign free[entry] = !taken_q[entry] && waiting_next[entry] == 4'd0 && (!live[entry] || retire_now[entry]);
   end
 
   always_comb begin
@@ -128,36 +138,21 @@ module dir_recall_buffer
   assign free_any = |free;
   assign live_next = live & ~retire_now;
 
-  // last allocation, compared again by the request behind it
-  logic [IB-1:0] new_index_q;
+  // entry taken at the last edge, loaded from S6 at the next one
   logic new_q;
-  logic new_format_q;
-  logic [4:0] new_count_q;
-  logic [23:0] new_sharers_q;
+  logic [IB-1:0] new_index_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_valid <= 1'b0;
-      last_index <= '0;
-      last_line <= '0;
-      new_q <= 1'b0;
+      taken_q <= '0;
       new_index_q <= '0;
-      new_format_q <= 1'b0;
-      new_count_q <= '0;
-      new_sharers_q <= '0;
     end else begin
-      new_q <= allocate;
-      if (allocate) begin
-        last_valid <= 1'b1;
-        last_index <= free_index;
-        last_line <= allocate_line;
-        new_index_q <= free_index;
-        new_format_q <= allocate_format;
-        new_count_q <= allocate_count;
-        new_sharers_q <= allocate_sharers;
-      end
+      taken_q <= allocate ? free_first : '0;
+      new_index_q <= free_index;
     end
   end
+
+  assign new_q = |taken_q;
 
   // responses in flight
   logic [RSP_CREDITS-1:0] new_hold;
@@ -170,15 +165,15 @@ module dir_recall_buffer
     .push(response_push),
     .push_line(response_line),
     .pop(response_credit),
-    .victim_line(last_line),
+    .victim_line(fill_line),
     .victim_hold(new_hold),
     .popped(popped)
   );
 
   // invalidation choice
-  // entries allocated earlier go first, lowest number first, chosen one
-  // cycle ahead. The entry allocated at the last edge has its hold computed
-  // in this cycle and goes when no older one is ready.
+  // loaded entries go first, lowest number first, chosen one cycle ahead.
+  // The entry that S6 loads has its hold computed in this cycle and goes
+  // when no older one is ready.
   logic [ENTRIES-1:0] ready_old;
   logic [ENTRIES-1:0] choice;
   logic [ENTRIES-1:0] chosen_q;
@@ -192,7 +187,7 @@ module dir_recall_buffer
   logic [IB-1:0] send_index;
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_ready
-    assign ready_old[entry] = unsent_q[entry] && hold_q[entry] == '0 && !fresh_q[entry];
+    assign ready_old[entry] = unsent_q[entry] && hold_q[entry] == '0;
   end
 
   assign old_any = |(chosen_q & ready_old);
@@ -250,9 +245,9 @@ module dir_recall_buffer
   );
 
   dir_multicast u_new_multicast (
-    .format(new_format_q),
-    .count(new_count_q),
-    .sharers(new_sharers_q),
+    .format(fill_format),
+    .count(fill_count),
+    .sharers(fill_sharers),
     .mask(new_mask),
     .agents(new_agents)
   );
@@ -262,7 +257,7 @@ module dir_recall_buffer
 
   assign unused_agents = ^{old_agents, new_agents};
 
-  assign inv_next.addr = send_new ? last_line : line_q[old_index[EB-1:0]];
+  assign inv_next.addr = send_new ? fill_line : line_q[old_index[EB-1:0]];
   assign inv_next.mask = send_new ? new_mask : old_mask;
   assign inv_next.entry = send_index;
 
@@ -279,21 +274,15 @@ module dir_recall_buffer
   end
 
   // acknowledgments due, loaded from the number of agents in the mask
-  logic [6:0] allocate_agents;
+  logic [6:0] fill_agents;
 
-  assign allocate_agents = allocate_format ? {allocate_count, 2'b00} : {2'b00, allocate_count};
+  assign fill_agents = fill_format ? {fill_count, 2'b00} : {2'b00, fill_count};
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     logic take;
     logic entry_clk;
 
-    logic [3:0][3:0] waiting_step;
-
-    assign take = allocate && free_first[entry];
-    assign waiting_step[0] = waiting_q[entry];
-    assign waiting_step[1] = waiting_q[entry] - 4'd1;
-    assign waiting_step[2] = waiting_q[entry] + 4'd1;
-    assign waiting_step[3] = waiting_q[entry];
+    assign take = taken_q[entry];
 
     dir_clock_gate u_gate (
       .clk(clk),
@@ -314,10 +303,10 @@ module dir_recall_buffer
         count_reg <= '0;
         sharers_reg <= '0;
       end else begin
-        line_reg <= allocate_line;
-        format_reg <= allocate_format;
-        count_reg <= allocate_count;
-        sharers_reg <= allocate_sharers;
+        line_reg <= fill_line;
+        format_reg <= fill_format;
+        count_reg <= fill_count;
+        sharers_reg <= fill_sharers;
       end
     end
 
@@ -332,23 +321,19 @@ module dir_recall_buffer
         waiting_q[entry] <= '0;
         unsent_q[entry] <= 1'b0;
         hold_q[entry] <= '0;
-        fresh_q[entry] <= 1'b0;
       end else begin
-        fresh_q[entry] <= take;
         if (take) begin
-          due_q[entry] <= allocate_agents;
+          due_q[entry] <= fill_agents;
         end else if (ack_match_q[entry]) begin
           due_q[entry] <= due_q[entry] - 7'd1;
         end
-        waiting_q[entry] <= waiting_step[{wait_add[entry], wait_remove && wait_remove_index == IB'(entry)}];
+        waiting_q[entry] <= waiting_next[entry];
         if (take) begin
-          unsent_q[entry] <= 1'b1;
+          unsent_q[entry] <= !(send && send_new);
         end else if (send && send_index == IB'(entry)) begin
           unsent_q[entry] <= 1'b0;
         end
         if (take) begin
-          hold_q[entry] <= '0;
-        end else if (new_q && new_index_q == IB'(entry)) begin
           hold_q[entry] <= new_hold;
         end else begin
           hold_q[entry] <= hold_q[entry] & ~popped;

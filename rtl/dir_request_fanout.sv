@@ -2,6 +2,7 @@ module dir_request_fanout import dir_pkg::*; (
   input  logic clk,
   input  logic reset_n,
   input  logic port_enable,
+  input  logic rst_n,
   input  logic scan_en,
   input  logic walk_done,
   input  logic req_valid,
@@ -38,14 +39,18 @@ module dir_request_fanout import dir_pkg::*; (
   assign request.addr = addr;
 
   // port register
+  // req_ready comes from ready_q, which is loaded with what req_ready would be in the next
+  // cycle, so that the credit state never reaches the port. The assertion below holds it to
+  // that rule.
   logic accept;
   logic sent;
+  logic ready_q;
   logic port_valid_q;
   logic [7:0] port_slice_q;
   slice_request_t port_request_q;
   logic port_clk;
 
-  assign req_ready = walk_done_q && port_enable && (!port_valid_q || sent);
+  assign req_ready = ready_q && rst_n;
   assign accept = req_valid && req_ready;
 
   always_ff @(posedge clk) begin
@@ -63,8 +68,12 @@ module dir_request_fanout import dir_pkg::*; (
     .gated_clk(port_clk)
   );
 
+  logic [7:0] request_slice;
+
+  assign request_slice = 8'd1 << slice_of(addr);
+
   always_ff @(posedge port_clk) begin
-    port_slice_q <= 8'd1 << slice_of(addr);
+    port_slice_q <= request_slice;
     port_request_q <= request;
   end
 
@@ -94,5 +103,31 @@ module dir_request_fanout import dir_pkg::*; (
   assign slice_valid = port_slice_q & credit_open & {8{port_valid_q}};
   assign sent = slice_valid != 8'd0;
   assign slice_data = port_request_q;
+
+  // ready for the next cycle
+  // A credit counter can be empty next only if it holds one now and spends it with none
+  // returned. The raw reset and the core reset clear ready_q at once, as they clear req_ready.
+  logic [7:0] open_next;
+  logic [7:0] slice_next;
+  logic valid_next;
+
+  for (genvar slice = 0; slice < 8; slice++) begin : g_open
+    assign open_next[slice] = credit_q[slice] > CREDIT_BITS'(1) || slice_credit[slice]
+      || (credit_q[slice] == CREDIT_BITS'(1) && !slice_valid[slice]);
+  end
+
+  assign valid_next = accept || (port_valid_q && !sent);
+  assign slice_next = accept ? request_slice : port_slice_q;
+
+  always_ff @(posedge clk) begin
+    if (!port_enable) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= walk_done && (!valid_next || (slice_next & open_next) != 8'd0);
+    end
+  end
+
+  ready_as_registered: assert property (@(posedge clk) disable iff (!reset_n)
+    ready_q == (walk_done_q && (!port_valid_q || sent)));
 
 endmodule

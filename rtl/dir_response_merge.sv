@@ -2,6 +2,7 @@ module dir_response_merge import dir_pkg::*; (
   input  logic clk,
   input  logic reset_n,
   input  logic port_enable,
+  input  logic rst_n,
   input  logic scan_en,
   input  logic [7:0] slice_valid,
   input  logic [7:0][49:0] slice_data,
@@ -11,7 +12,7 @@ module dir_response_merge import dir_pkg::*; (
   input  logic rsp_ready
 );
 
-  // slice queues
+  // slice queues, each with its head in a register
   logic [7:0] nonempty;
   logic [7:0] pop;
   logic [7:0][49:0] head;
@@ -33,16 +34,20 @@ module dir_response_merge import dir_pkg::*; (
   end
 
   // round robin over the queue heads
+  // rsp_ready does not reach the arbiter: a head leaves whenever the skid register is empty
   logic any;
-  logic load;
+  logic pass;
+  logic skid_valid_q;
   logic [7:0] grant;
   logic [2:0] grant_index;
+
+  assign pass = any && !skid_valid_q;
 
   dir_round_robin u_arbiter (
     .clk(clk),
     .reset_n(reset_n),
     .request(nonempty),
-    .advance(load),
+    .advance(pass),
     .any(any),
     .grant(grant),
     .grant_index(grant_index)
@@ -59,7 +64,7 @@ module dir_response_merge import dir_pkg::*; (
   end
 
   assign selected = slice_response_t'(selected_bits);
-  assign pop = grant & {8{load && any}};
+  assign pop = grant & {8{pass}};
 
   // prior mask
   // the response carries no sharer count, so every pointer of a valid line counts. The slice
@@ -67,6 +72,7 @@ module dir_response_merge import dir_pkg::*; (
   logic line_valid;
   logic [63:0] prior_mask;
   logic [6:0] unused_agents;
+  logic [88:0] passed_data;
 
   assign line_valid = selected.state != STATE_INVALID;
 
@@ -78,37 +84,72 @@ module dir_response_merge import dir_pkg::*; (
     .agents(unused_agents)
   );
 
-  // output register
+  assign passed_data = {prior_mask, selected.state, selected.status, selected.opcode, selected.tag};
+
+  // output and skid registers
+  // rsp_ready only decides whether the output register is reloaded. A response that passes
+  // in a cycle in which the output holds waits in the skid register, which takes priority.
   logic output_valid_q;
   logic [88:0] output_data_q;
   logic [2:0] output_slice_q;
+  logic [88:0] skid_data_q;
+  logic [2:0] skid_slice_q;
   logic take;
+  logic output_free;
+  logic output_load;
+  logic skid_load;
   logic output_clk;
+  logic skid_clk;
 
-  assign rsp_valid = output_valid_q && port_enable;
-  assign take = rsp_valid && rsp_ready;
-  assign load = !output_valid_q || take;
+  assign take = output_valid_q && rsp_ready && rst_n;
+  assign output_free = !output_valid_q || take;
+  assign output_load = output_free && (skid_valid_q || pass);
+  assign skid_load = pass && !output_free;
+
+  // the output valid also clears on the raw reset, so that the port gate needs rst_n alone
+  always_ff @(posedge clk) begin
+    if (!port_enable) begin
+      output_valid_q <= 1'b0;
+    end else if (output_free) begin
+      output_valid_q <= skid_valid_q || pass;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      output_valid_q <= 1'b0;
-    end else if (load) begin
-      output_valid_q <= any;
+      skid_valid_q <= 1'b0;
+    end else if (output_free) begin
+      skid_valid_q <= 1'b0;
+    end else if (pass) begin
+      skid_valid_q <= 1'b1;
     end
   end
 
   dir_clock_gate u_output_gate (
     .clk(clk),
-    .enable((load && any) || !reset_n),
+    .enable(output_load || !reset_n),
     .test_enable(scan_en),
     .gated_clk(output_clk)
   );
 
   always_ff @(posedge output_clk) begin
-    output_data_q <= {prior_mask, selected.state, selected.status, selected.opcode, selected.tag};
-    output_slice_q <= grant_index;
+    output_data_q <= skid_valid_q ? skid_data_q : passed_data;
+    output_slice_q <= skid_valid_q ? skid_slice_q : grant_index;
   end
 
+  dir_clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(skid_load || !reset_n),
+    .test_enable(scan_en),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data_q <= passed_data;
+    skid_slice_q <= grant_index;
+  end
+
+  assign rsp_valid = output_valid_q && rst_n;
   assign rsp_data = {7'd0, output_data_q};
 
   // credit back to the slice whose response left
@@ -125,5 +166,8 @@ module dir_response_merge import dir_pkg::*; (
   end
 
   assign slice_credit = credit_q;
+
+  // the skid register is only ever full behind a full output register
+  skid_behind_output: assert property (@(posedge clk) disable iff (!reset_n) !skid_valid_q || output_valid_q);
 
 endmodule

@@ -29,8 +29,9 @@ module dir_response_tracker
     assign load = push && tail_q == INDEX_BITS'(slot);
     assign popped[slot] = pop && head_q == INDEX_BITS'(slot);
 
-    // a victim waits for every response to its line still in flight
-    assign victim_hold[slot] = valid_q[slot] && !popped[slot] && line_q[slot] == victim_line;
+    // a victim waits for every response to its line still in flight,
+    // including the one that leaves the slice in this cycle
+    assign victim_hold[slot] = (valid_q[slot] && !popped[slot] && line_q[slot] == victim_line) || (load && push_line == victim_line);
 
     dir_clock_gate u_gate (
       .clk(clk),

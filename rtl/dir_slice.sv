@@ -34,6 +34,37 @@ module dir_slice
   // chains are stitched after synthesis
   assign scan_out = '0;
 
+  // reset tree
+  // rst_n arrives late in the cycle from the spine, so it is registered at
+  // the pin and then copied once for each unit. Every register of the slice
+  // leaves reset at the same edge, two edges after rst_n rises.
+  localparam int RESET_SLICE = 0;
+  localparam int RESET_MACRO = 1;
+  localparam int RESET_INPUT = 2;
+  localparam int RESET_REPLAY = 3;
+  localparam int RESET_LOOKUP = 4;
+  localparam int RESET_FORWARD = 5;
+  localparam int RESET_RECALL = 6;
+  localparam int RESET_COPIES = 7;
+
+  logic reset_pin_q;
+  logic [RESET_COPIES-1:0] reset_q;
+  logic slice_rst_n;
+
+  always_ff @(posedge clk) begin
+    reset_pin_q <= rst_n;
+  end
+
+  // the copies are kept apart, or synthesis merges them into one register
+  for (genvar copy = 0; copy < RESET_COPIES; copy++) begin : g_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      reset_q[copy] <= reset_pin_q;
+    end
+  end
+
+  assign slice_rst_n = reset_q[RESET_SLICE];
+
   // input registers
   logic ack_valid_q;
   logic [31:0] ack_data_q;
@@ -43,7 +74,7 @@ module dir_slice
   inject_t cfg_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!slice_rst_n) begin
       ack_valid_q <= 1'b0;
       ack_data_q <= '0;
       rsp_credit_q <= 1'b0;
@@ -64,7 +95,7 @@ module dir_slice
   logic [7:0] walk_row_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!slice_rst_n) begin
       walk_row_q <= '0;
       init_done <= 1'b0;
     end else if (!init_done) begin
@@ -79,7 +110,7 @@ module dir_slice
   logic create;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!slice_rst_n) begin
       inject_armed <= 1'b0;
       inject_q <= '0;
     end else if (cfg_valid_q && (cfg_q.slice == slice_id || cfg_q.flips == 2'd0)) begin
@@ -101,7 +132,7 @@ module dir_slice
 
   dir_input_queue u_input (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_q[RESET_INPUT]),
     .scan_en(scan_en),
     .req_valid(req_valid),
     .req_data(req_data),
@@ -125,7 +156,7 @@ module dir_slice
 
   dir_replay_queue u_replay (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_q[RESET_REPLAY]),
     .scan_en(scan_en),
     .insert(replay_insert),
     .insert_request(replay_insert_request),
@@ -151,26 +182,23 @@ module dir_slice
   logic [8:0] create_set;
   logic [1:0] create_pair;
   logic [1:0][56:0] create_data;
+  logic create_enable;
   logic create_inject_way;
-  logic stage2_valid;
-  logic [8:0] stage2_set;
-  logic stage2_advance;
-  logic stage3_valid;
-  logic [8:0] stage3_set;
-  logic stage3_advance;
+  logic read3_move;
+  logic [8:0] read3_set;
+  logic read4_held;
+  logic [8:0] read4_set;
   logic [1:0][2:0] queue_count;
   logic [31:0] compare_line;
   logic [RECALL_ENTRIES-1:0] compare_match;
   logic [RECALL_ENTRIES-1:0] recall_busy;
-  logic recall_last_valid;
-  logic [IB-1:0] recall_last_index;
-  logic [31:0] recall_last_line;
+  logic [RECALL_ENTRIES-1:0] recall_taken;
   logic recall_free_any;
   logic allocate;
-  logic [31:0] allocate_line;
-  logic allocate_format;
-  logic [4:0] allocate_count;
-  logic [23:0] allocate_sharers;
+  logic [31:0] fill_line;
+  logic fill_format;
+  logic [4:0] fill_count;
+  logic [23:0] fill_sharers;
   logic [RECALL_ENTRIES-1:0] wait_add;
   logic wait_remove;
   logic [IB-1:0] wait_remove_index;
@@ -183,7 +211,7 @@ module dir_slice
 
   dir_lookup u_lookup (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_q[RESET_LOOKUP]),
     .scan_en(scan_en),
     .init_done(init_done),
     .input_valid(input_valid),
@@ -207,29 +235,26 @@ module dir_slice
     .lookup_data(lookup_data),
     .last_data(last_data),
     .create(create),
+    .create_enable(create_enable),
     .create_set(create_set),
     .create_pair(create_pair),
     .create_data(create_data),
     .create_inject_way(create_inject_way),
-    .stage2_valid(stage2_valid),
-    .stage2_set(stage2_set),
-    .stage2_advance(stage2_advance),
-    .stage3_valid(stage3_valid),
-    .stage3_set(stage3_set),
-    .stage3_advance(stage3_advance),
+    .read3_move(read3_move),
+    .read3_set(read3_set),
+    .read4_held(read4_held),
+    .read4_set(read4_set),
     .queue_count(queue_count),
     .compare_line(compare_line),
     .compare_match(compare_match),
     .recall_busy(recall_busy),
-    .recall_last_valid(recall_last_valid),
-    .recall_last_index(recall_last_index),
-    .recall_last_line(recall_last_line),
+    .recall_taken(recall_taken),
     .recall_free_any(recall_free_any),
     .allocate(allocate),
-    .allocate_line(allocate_line),
-    .allocate_format(allocate_format),
-    .allocate_count(allocate_count),
-    .allocate_sharers(allocate_sharers),
+    .fill_line(fill_line),
+    .fill_format(fill_format),
+    .fill_count(fill_count),
+    .fill_sharers(fill_sharers),
     .wait_add(wait_add),
     .wait_remove(wait_remove),
     .wait_remove_index(wait_remove_index),
@@ -249,20 +274,21 @@ module dir_slice
   logic [1:0] write_valid;
   logic [1:0][7:0] write_row;
   logic [1:0][1:0] write_pair;
-  logic [1:0][127:0] write_data;
+  logic [1:0][127:0] write_code;
 
   assign bank_read[0] = read_valid && !read_bank;
   assign bank_read[1] = read_valid && read_bank;
 
   dir_forward_table u_forward (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_q[RESET_FORWARD]),
     .scan_en(scan_en),
     .lookup_set(lookup_set),
     .lookup_hit(lookup_hit),
     .lookup_data(lookup_data),
     .last_data(last_data),
     .create(create),
+    .create_enable(create_enable),
     .create_set(create_set),
     .create_pair(create_pair),
     .create_data(create_data),
@@ -271,24 +297,22 @@ module dir_slice
     .create_flips(inject_q.flips),
     .create_first_bit(inject_q.first_bit),
     .create_second_bit(inject_q.second_bit),
-    .stage2_valid(stage2_valid),
-    .stage2_set(stage2_set),
-    .stage2_advance(stage2_advance),
-    .stage3_valid(stage3_valid),
-    .stage3_set(stage3_set),
-    .stage3_advance(stage3_advance),
+    .read3_move(read3_move),
+    .read3_set(read3_set),
+    .read4_held(read4_held),
+    .read4_set(read4_set),
     .bank_read(bank_read),
     .queue_count(queue_count),
     .write_valid(write_valid),
     .write_row(write_row),
     .write_pair(write_pair),
-    .write_data(write_data)
+    .write_code(write_code)
   );
 
   // recall buffer
   dir_recall_buffer u_recall (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_q[RESET_RECALL]),
     .scan_en(scan_en),
     .ack_valid(ack_valid_q),
     .ack_line(ack_data_q),
@@ -296,16 +320,14 @@ module dir_slice
     .compare_line(compare_line),
     .compare_match(compare_match),
     .busy(recall_busy),
-    .last_index(recall_last_index),
-    .last_line(recall_last_line),
-    .last_valid(recall_last_valid),
+    .taken(recall_taken),
     .free_any(recall_free_any),
     .live_next(live_next),
     .allocate(allocate),
-    .allocate_line(allocate_line),
-    .allocate_format(allocate_format),
-    .allocate_count(allocate_count),
-    .allocate_sharers(allocate_sharers),
+    .fill_line(fill_line),
+    .fill_format(fill_format),
+    .fill_count(fill_count),
+    .fill_sharers(fill_sharers),
     .wait_add(wait_add),
     .wait_remove(wait_remove),
     .wait_remove_index(wait_remove_index),
@@ -319,29 +341,46 @@ module dir_slice
 
   // SRAM macros
   // macro (bank, pair) holds ways 2 x pair and 2 x pair + 1 of the sets of
-  // its bank, the odd way in the upper half of the word.
+  // its bank, the odd way in the upper half of the word. Every macro input
+  // comes straight from a register at the mouth of its pair's channel.
+  logic macro_rst_n;
+
+  assign macro_rst_n = reset_q[RESET_MACRO];
+
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     for (genvar pair = 0; pair < 4; pair++) begin : g_pair
-      logic read;
       logic write;
-      logic ce;
-      logic we;
-      logic [7:0] addr;
-      logic [127:0] wdata;
+      logic ce_q;
+      logic we_q;
+      logic [7:0] addr_q;
+      logic [127:0] wdata_q;
 
-      assign read = bank_read[bank];
       assign write = write_valid[bank] && write_pair[bank] == 2'(pair);
-      assign ce = !init_done || read || write;
-      assign we = !init_done || write;
-      assign addr = !init_done ? walk_row_q : read ? read_row : write_row[bank];
-      assign wdata = !init_done ? 128'd0 : write_data[bank];
+
+      always_ff @(posedge clk) begin
+        if (!macro_rst_n) begin
+          ce_q <= 1'b0;
+          we_q <= 1'b0;
+        end else begin
+          ce_q <= !init_done || bank_read[bank] || write;
+          we_q <= !init_done || write;
+        end
+      end
+
+      // every macro keeps registers of its own at its channel, which
+      // synthesis would otherwise share between the macros of a bank
+      (* keep *)
+      always_ff @(posedge clk) begin
+        addr_q <= !init_done ? walk_row_q : bank_read[bank] ? read_row : write_row[bank];
+        wdata_q <= !init_done ? 128'd0 : write_code[bank];
+      end
 
       dir_sram u_sram (
         .clk(clk),
-        .ce(ce),
-        .we(we),
-        .addr(addr),
-        .wdata(wdata),
+        .ce(ce_q),
+        .we(we_q),
+        .addr(addr_q),
+        .wdata(wdata_q),
         .rdata(read_data[bank][pair])
       );
     end
@@ -363,7 +402,7 @@ module dir_slice
   assign corrected_sum = 7'(corrected_pending_q) + 7'(corrected_found_q) - 7'(corrected_pending_q != 6'd0);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!slice_rst_n) begin
       corrected_pending_q <= '0;
       corrected_found_q <= '0;
       err_corrected <= 1'b0;
@@ -409,7 +448,7 @@ module dir_slice
   assign log_push = error_valid && error_uncorrectable != 8'd0 && log_count_q != 3'(LOG_DEPTH);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!slice_rst_n) begin
       log_set_q <= '0;
       log_ways_q <= '0;
       log_read_q <= '0;

@@ -154,6 +154,7 @@ module dir_spine import dir_pkg::*; (
     .clk(clk),
     .reset_n(core_reset_n),
     .port_enable(port_enable),
+    .rst_n(rst_n),
     .scan_en(scan_en),
     .walk_done(walk_done_mid),
     .req_valid(req_valid),
@@ -168,6 +169,22 @@ module dir_spine import dir_pkg::*; (
   assign slice_req_valid = {request_valid_far, request_valid[3:0]};
   assign slice_req_data = {{4{request_data_far}}, {4{request_data}}};
 
+  // response data
+  // status bit 2 is always zero, and a slice drives it from a tie cell, so it is not stored in
+  // the spine either.
+  logic [7:0][49:0] response_data;
+
+  for (genvar slice = 0; slice < 8; slice++) begin : g_response_data
+    slice_response_t response;
+
+    always_comb begin
+      response = slice_response_t'(slice_rsp_data[slice]);
+      response.status[2] = 1'b0;
+    end
+
+    assign response_data[slice] = response;
+  end
+
   // response merge, south end
   logic [3:0] response_valid_far;
   logic [3:0][49:0] response_data_far;
@@ -178,9 +195,10 @@ module dir_spine import dir_pkg::*; (
     .clk(clk),
     .reset_n(core_reset_n),
     .port_enable(port_enable),
+    .rst_n(rst_n),
     .scan_en(scan_en),
     .slice_valid({response_valid_far, response_valid_near}),
-    .slice_data({response_data_far, slice_rsp_data[3:0]}),
+    .slice_data({response_data_far, response_data[3:0]}),
     .slice_credit(response_credit),
     .rsp_valid(rsp_valid),
     .rsp_data(rsp_data),
@@ -188,6 +206,18 @@ module dir_spine import dir_pkg::*; (
   );
 
   assign slice_rsp_credit = {response_credit_far, response_credit[3:0]};
+
+  // invalidation data
+  // entry numbers stop below RECALL_ENTRIES, and a slice drives the bits above from tie cells,
+  // so those bits are not stored in the spine and stay zero on inv_data.
+  localparam int ENTRY_USED = $clog2(RECALL_ENTRIES);
+  localparam logic [100:0] ENTRY_KEEP = ~(101'((1 << RECALL_INDEX_BITS) - 1) & ~101'((1 << ENTRY_USED) - 1));
+
+  logic [7:0][100:0] invalidation_data;
+
+  for (genvar slice = 0; slice < 8; slice++) begin : g_invalidation_data
+    assign invalidation_data[slice] = slice_inv_data[slice] & ENTRY_KEEP;
+  end
 
   // invalidation arbiter, north end
   logic [3:0] invalidation_valid_far;
@@ -200,9 +230,10 @@ module dir_spine import dir_pkg::*; (
     .clk(clk),
     .reset_n(north_reset_n),
     .port_enable(north_port_enable),
+    .rst_n(rst_n),
     .scan_en(scan_en),
     .slice_valid({invalidation_valid_near, invalidation_valid_far}),
-    .slice_data({slice_inv_data[7:4], invalidation_data_far}),
+    .slice_data({invalidation_data[7:4], invalidation_data_far}),
     .slice_credit(invalidation_credit),
     .inv_valid(inv_valid),
     .inv_data(inv_data),
@@ -222,6 +253,7 @@ module dir_spine import dir_pkg::*; (
     .clk(clk),
     .reset_n(north_reset_n),
     .port_enable(north_port_enable),
+    .rst_n(rst_n),
     .scan_en(scan_en),
     .walk_done(walk_done_mid),
     .ack_valid(ack_valid),
@@ -254,7 +286,7 @@ module dir_spine import dir_pkg::*; (
     .response_credit_in(response_credit[7:4]),
     .response_credit_out(response_credit_far),
     .response_valid_in(slice_rsp_valid[7:4]),
-    .response_data_in(slice_rsp_data[7:4]),
+    .response_data_in(response_data[7:4]),
     .response_valid_out(response_valid_far),
     .response_data_out(response_data_far),
     .request_credit_in(slice_req_credit[7:4]),
@@ -266,7 +298,7 @@ module dir_spine import dir_pkg::*; (
     .invalidation_credit_in(invalidation_credit[3:0]),
     .invalidation_credit_out(invalidation_credit_far),
     .invalidation_valid_in(slice_inv_valid[3:0]),
-    .invalidation_data_in(slice_inv_data[3:0]),
+    .invalidation_data_in(invalidation_data[3:0]),
     .invalidation_valid_out(invalidation_valid_far),
     .invalidation_data_out(invalidation_data_far),
     .config_valid_in(config_valid_q),

@@ -2,21 +2,14 @@ module dir_victim_select (
   input  logic [7:0] valid,
   input  logic [7:0][6:0] sharer_count,
   input  logic [2:0] pointer,
-  output logic [2:0] way,
+  output logic [7:0] way_one,
   output logic evict
 );
 
   // lowest invalid way
-  logic [2:0] free_way;
+  logic [7:0] free_one;
 
-  always_comb begin
-    free_way = 3'd0;
-    for (int candidate = 7; candidate >= 0; candidate--) begin
-      if (!valid[candidate]) begin
-        free_way = 3'(candidate);
-      end
-    end
-  end
+  assign free_one = ~valid & (valid + 8'd1);
 
   // pairwise compare matrix
   // way i beats way j on a smaller count, or on an equal count when i comes
@@ -32,28 +25,21 @@ module dir_victim_select (
         // pointer values after the lower way and up to the higher one put the higher way first
         localparam int LOW = i < j ? i : j;
         localparam int HIGH = i < j ? j : i;
-        localparam logic [7:0] HIGH_FIRST = 8'((16'd1 << (HIGH + 1)) - (16'd1 << (LOW + 1)));
+        logic high_first;
         logic first;
-        assign first = (i > j) == HIGH_FIRST[pointer];
+        if (HIGH == 7) begin : g_top
+          assign high_first = pointer > 3'(LOW);
+        end else begin : g_inner
+          assign high_first = pointer > 3'(LOW) && pointer <= 3'(HIGH);
+        end
+        assign first = (i > j) == high_first;
         assign beats[j] = sharer_count[i] < sharer_count[j] || (sharer_count[i] == sharer_count[j] && first);
       end
     end
     assign wins[i] = &beats;
   end
 
-  // winner encode
-  logic [2:0] victim_way;
-
-  always_comb begin
-    victim_way = 3'd0;
-    for (int candidate = 0; candidate < 8; candidate++) begin
-      if (wins[candidate]) begin
-        victim_way |= 3'(candidate);
-      end
-    end
-  end
-
   assign evict = &valid;
-  assign way = evict ? victim_way : free_way;
+  assign way_one = evict ? wins : free_one;
 
 endmodule
