@@ -254,7 +254,9 @@ Order
 ~~~~~
 
 Requests to one line are answered in the order in which they were accepted.
-Responses to different lines may leave in any order. Requests to one line
+The responses of one slice leave in the order in which its requests take
+effect, and responses of different slices may leave in any order. A
+response, once valid, holds its data until it is taken. Requests to one line
 take effect in the order in which they are answered, and the prior state of
 each response is the result of all earlier requests to that line, of
 evictions of that line, and of dropped uncorrectable entries.
@@ -297,9 +299,12 @@ Invalidations
 
 The block holds eight credits after ``rst_n`` and spends one for each
 invalidation. It regains one in each cycle in which ``inv_credit`` is high,
-and never sends with no credit. The credit counter never exceeds eight; a
-credit that arrives while it holds eight (counting the one spent in the same
-cycle) is counted in ``CREDIT_ERRORS`` and ignored.
+and never sends with no credit. To keep one invalidation per cycle going,
+the receiver must return each credit within six edges of the edge that
+transferred the invalidation: the credit then reaches the counter in time
+for the eighth invalidation after it. The credit counter never exceeds eight; a
+credit that arrives in a cycle in which the counter holds eight and no
+invalidation is sent is counted in ``CREDIT_ERRORS`` and ignored.
 
 Every agent named in an invalidation's mask must send exactly one
 acknowledgment for it, whether or not it holds the line. Invalidations of
@@ -519,8 +524,11 @@ acknowledgment and invalidation inside the block is discarded, the credit
 counter returns to eight, and the error counters, ``ECC_LOG`` and the
 rotating way pointers clear. After ``rst_n`` rises, each slice writes every
 entry invalid (the SRAM walk, 256 cycles). ``req_ready`` and ``ack_ready``
-rise together when the walk ends, and a request or acknowledgment offered in
-that first cycle is accepted. The core then reloads its copy of ``INJECT``
+rise together when the walk ends, between 256 and 272 edges after ``rst_n``
+rises, and a request or acknowledgment offered in that first cycle is
+accepted. The APB side learns that the core has left reset through a
+synchronizer, so an access that needs the core can still end with
+``pslverr`` for up to ten ``pclk`` cycles after ``req_ready`` rises. The core then reloads its copy of ``INJECT``
 from the APB registers, which arms an injection again if the flips field is
 nonzero. The system must reset the invalidation receiver and every
 acknowledgment source with ``rst_n``, so that no invalidation or

@@ -73,19 +73,25 @@ A slice holds eight ``fakeram_256x128`` macros in two banks by set bit 0.
 Column pair ``k`` of bank ``b`` holds ways ``2k`` and ``2k+1`` of the sets of
 bank ``b``. A lookup reads all eight ways of a set (512 bits) from one bank
 while the other bank can take a write in the same cycle. An entry is 57 data
-bits under a (64,57) extended Hamming code. The pipeline has six stages, S0
-to S5, and answers five cycles after its input register. ``doc/slice.rst``
-gives the pipeline, the forwarding table, the write queues, the recall
-buffer and the replay queue with the derivation of their sizes.
+bits under a (64,57) extended Hamming code. The pipeline has eight stages,
+S0 to S7, and answers seven cycles after its input register. The plan's six
+stages did not fit 1.0 ns at placement (``runs/slice_place_first.rst``), so
+one stage was added for registers at every SRAM input, at the mouths of the
+macro channels, and the plan's S4 was split in two, with recall match and
+allocation kept in one cycle. The farthest slice then answers 12 cycles after
+the request port, the bound. ``doc/slice.rst`` gives the pipeline, the
+forwarding table, the write queues, the recall buffer and the replay queue
+with the derivation of their sizes.
 
 Spine sizes
 ~~~~~~~~~~~
 
 The credit loops set the queue sizes of the spine. A response credit is
-taken at issue (S1) and comes back when the response is accepted at the
-port. For a far slice this is 10 edges to the output register, one to the
-transfer and two for the credit's way back through the mid station, so a
-slice needs about 12 credits to answer one request per cycle. The response
+taken in S5 and comes back when the response is accepted at the port. For a
+far slice this is five edges to the output register, one to the transfer
+and three for the credit's way back through the mid station into S5, nine
+edges in all, so 12 credits let a slice answer one request per cycle with
+room for the hazard waits of the slice. The response
 queues therefore hold 12 compact responses (50 bits) per slice, and the
 mask is expanded only at the output register. A request credit loop is five
 edges for a far slice, so six input places per slice keep one request per
