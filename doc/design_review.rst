@@ -29,7 +29,7 @@ Serious findings
      - A request issues only while the replay queue has a place for it and
        for every request in S1 to S4 that has none.
      - ``test=recall`` (replay queue filled back to back); pipeline model
-     - pending
+     - passes at 143d191; pipeline model run ``pipeline_no_reservation`` overflows without the fix
    * - R2
      - Two waiters on one line: the first re-issues, matches the entry that
        is still kept for the second, and goes back to the queue for ever.
@@ -37,7 +37,7 @@ Serious findings
        when its last waiter has passed S4.
      - ``test=recall`` (several waiters released together, answered in
        order); pipeline model
-     - pending
+     - passes at 143d191
    * - R3
      - Sixteen entries gave fewer than one eviction per cycle, because a
        full buffer sent the miss round the replay queue.
@@ -48,7 +48,7 @@ Serious findings
        (which needs 18 entries) was not adopted.
      - ``test=workload`` (eviction phase, ``evict_per_kcycle``);
        ``test=recall`` (full buffer)
-     - pending
+     - passes at 143d191: 507 evictions per 1,000 cycles at 8 entries (target 500)
    * - R4
      - A same-set interlock made back-to-back requests to one set run at
        one per six cycles and stopped the whole link.
@@ -56,27 +56,27 @@ Serious findings
        requests until its write reaches the SRAM. Write queues of four per
        bank.
      - ``test=same_set``; pipeline model
-     - pending
+     - passes at 143d191
    * - R5
      - A reset of ``clk`` alone restored eight credits with invalidations
        outstanding, so 16 could be sent into an 8-entry receiver.
      - The receiver is reset with ``rst_n``, the counter never exceeds
        eight, and a surplus credit is counted.
      - ``test=core_reset``; ``test=backpressure`` (surplus credit)
-     - pending
+     - passes at 143d191
    * - R6
      - Registers behind a closed clock gate missed the synchronous reset and
        sent stale responses after it.
      - ``dir_clock_gate`` opens during reset.
      - ``test=core_reset`` (every queue occupied at the reset)
-     - pending
+     - passes at 143d191
    * - R7
      - A duplicate acknowledgment after the last one wrapped the count of a
        retiring entry and hung its line.
      - An acknowledgment matches only an entry with acknowledgments due, and
        one that matches none is counted and dropped.
      - ``test=recall`` (duplicate acknowledgment, ``ACK_ERRORS``)
-     - pending
+     - passes at 143d191; pipeline model run ``pipeline_ack_wrap`` deadlocks without the fix
    * - R8
      - An 8 um channel between facing macros needs 98% of its tracks.
      - 10 um channels, slice 173.8 um wide.
@@ -87,7 +87,7 @@ Serious findings
      - The entry stores its count, and one more stage is allowed within the
        12-cycle bound.
      - placed slice timing at SS
-     - pending
+     - placed slice at SS before the clock tree: +0.4 ps at 2e3fdf7 after two added stages (-203 ps with the plan's six)
 
 Second review
 -------------
@@ -108,38 +108,44 @@ Second review
      - An invalidation leaves only after every earlier response to its line
        has been accepted at the response port. The system delivers responses
        before later invalidations.
-     - ``test=backpressure``; message model (fault shown with the rule off)
-     - pending
+     - ``test=same_set`` (the grant held by ``rsp_ready``); message model
+       run ``messages_no_order`` shows the fault with the rule off
+     - passes at 143d191; the model fails without the rule
    * - C2
      - A forwarding entry expired while S4 stalled, and the held request
        then used the stale set.
      - A forwarding entry is kept until its write has reached the SRAM and
        every request that read its set before that write has left S5.
-     - ``test=same_set`` (stall between the two requests); pipeline model
-     - pending
+     - ``test=same_set``; pipeline model run ``pipeline_no_hold`` shows the
+       fault with the rule off, and shows it without any stall too
+     - passes at 143d191
    * - C3
      - With eight recall entries and eight replay places every entry can
        have a waiter, and a stalled replayed miss deadlocks the slice.
      - The replay queue has ``min(8, RECALL_ENTRIES - 1)`` places, so one
        entry can always retire by acknowledgments alone.
-     - pipeline model (fault shown with eight places); the testbench cannot
-       set ``RECALL_ENTRIES``
-     - pending
+     - ``test=recall`` at ``RECALL_ENTRIES`` = 8 (every evicted line
+       requested again); pipeline model run ``pipeline_replay_places``
+       deadlocks with as many places as entries
+     - passes at 143d191
    * - C4
      - Acknowledgments from before a core reset retire a new recall of the
        same line early.
      - ``rst_n`` also resets the acknowledgment sources and the
        invalidation receiver, as the interface document requires of the
        system.
-     - message model; ``test=core_reset``
-     - pending
+     - ``test=core_reset`` (no acknowledgment before ``ack_ready``, a fresh
+       recall retires on fresh acknowledgments only); message model runs
+       ``messages_stale_ack`` and ``messages_stale_ack_dropped`` show the
+       fault when stale acknowledgments survive
+     - passes at 143d191
    * - C5
      - Four response credits limit one slice to about 0.44 requests per
        cycle, so a stream to one slice stops the link.
      - Twelve response credits per slice, with compact responses in the
        queues and the mask expanded at the output register.
-     - ``test=single_slice``
-     - pending
+     - ``test=single_slice`` (1,000 queries in 1,000 cycles to slice 7)
+     - passes at 143d191
 
 Minor findings
 --------------
