@@ -16,3 +16,5 @@ top_synth_2,sifaka_dir,synthesis (slice black box),,,,,,3600,19169,,top_place_fi
 top_place_scratch,sifaka_dir,detail placement (views of slice_place_1),-625.9,-61173.8,11.4,,,4406.5,30336,,top_place_first.rst
 top_gp_1,sifaka_dir,global placement (views of slice_place_4),-789.4,-83346.1,,0.10,,4178.8,29305,,top_place_first.rst
 top_place_1,sifaka_dir,detail placement (views of slice_place_4),-293.7,-27932.7,10.6,,,4321.1,30276,,top_place_first.rst
+slice_gp_5,dir_slice,global placement (RTL 2e3fdf7),-120.8,-33578.9,,,,7578.1,53278,55.31,slice_place_retimed.rst
+slice_place_5,dir_slice,detail placement (RTL 2e3fdf7),0.4,0.0,12.5,,,7762.7,54623,55.85,slice_place_retimed.rst
