@@ -50,6 +50,14 @@ set_input_delay {*}$core -max 450 [get_ports {scan_in[*] scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*] scan_en test_mode}]
 set_output_delay {*}$core -max 450 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# scan_out carries chain data only while scan_en is high in shift mode, and nothing samples it in
+# functional operation, so its functional setup check from clk is cut; its hold check stays, and
+# the pclk chain keeps the crossing bound below
+set_false_path -setup -from [get_clocks clk] -to [get_ports {scan_out[*]}]
+# scan_in reaches only the scan inputs of the chains' first flops, which ignore it while scan_en is
+# low, so its functional setup check to clk is cut too; its hold check stays, and the pclk chain
+# keeps the crossing bound below
+set_false_path -setup -from [get_ports {scan_in[*]}] -to [get_clocks clk]
 
 # resets
 # rst_n is asynchronous and lands on the core reset synchronizer, so it is bounded to one core period without hold
@@ -67,6 +75,9 @@ set_false_path -hold -from [get_ports presetn]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # no hold check between unrelated clocks on the handshake
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# the pclk scan chain ends on a scan_out port timed from clk, and its data matter only in shift
+# mode, where both clocks run at 10 ns, so that crossing is bounded to one shift period
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -to [get_ports {scan_out[*]}]
 # status crosses from clk to pclk on the same kind of handshake, bounded the same way
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # no hold check between unrelated clocks on the handshake

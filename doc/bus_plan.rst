@@ -7,8 +7,8 @@ and the north end. Request and response traffic has its port at the south
 end, invalidation and acknowledgment traffic at the north end. Each bus runs
 straight from its end to the two rows nearest that end and through the mid
 station to the two far rows, so that no unregistered run is longer than
-about 350 um. Segment delays are taken from the placed and routed top
-level and have not been measured yet.
+about 350 um. The segment delays at the end of this document were measured
+on the placed top level, before its clock tree and routing.
 
 Geometry
 --------
@@ -70,9 +70,10 @@ Stations
    * - south end
      - core reset synchronizer, slice reset of rows 0 and 1, request port
        register with the opcode and reserved-bit check and the slice hash,
-       request credit counters, response queues, response round robin and
-       output register, response credit pulses, configuration register,
-       error counters and APB block, walk-done copy for ``req_ready``
+       request credit counters, ``req_ready`` register, response queues
+       with their head registers, response round robin, output and skid
+       registers, response credit pulses, configuration register, error
+       counters and APB block, walk-done copy
    * - mid station
      - request bus and valids of slices 4 to 7, response buses of slices 4
        to 7, request credits from and response credits to slices 4 to 7,
@@ -81,15 +82,31 @@ Stations
        configuration and slice reset of rows 2 and 3, error events,
        ``init_done`` and ``inject_armed`` of every slice, walk done
    * - north end
-     - core reset synchronizer of the north end, invalidation queues,
-       invalidation round robin, link credit counter and output register,
-       invalidation credit pulses, acknowledgment port register with the
-       slice hash, walk-done copy for ``ack_ready``
+     - core reset synchronizer of the north end, invalidation queues with
+       their head registers, invalidation round robin, ``inv_credit``
+       register, link credit counter and output register, invalidation
+       credit pulses, acknowledgment port register, ``ack_ready`` register,
+       walk-done copy
 
 Slice outputs enter spine registers directly, and slice inputs leave spine
 registers through at most a valid gate (request valid and credit, or
 acknowledgment valid), so every slice port is one segment with a single
 register at each end.
+
+Each response and invalidation queue keeps its oldest entry in a head
+register, and a push into an empty queue lands there at once. The round
+robin and its multiplexer therefore see only registers, which stand at the
+port end of the spine, and the long wire of a far slice ends at the queue's
+body, one full cycle before the output register. ``rsp_ready`` only decides
+whether the response output register is reloaded: a response that leaves its
+queue in a cycle in which the output register holds goes to a skid register,
+and the queues stop only while the skid register is full. ``req_ready`` and
+``ack_ready`` come from registers loaded with their next value, ``inv_credit``
+is registered as it arrives, and the raw reset gates each of the four ready
+and valid outputs with one AND gate at its pin. The registers of each end
+stand in a band of the spine next to its pins (the lowest and the highest
+80 um), and those of the mid station within 40 um of the channel between
+rows 1 and 2.
 
 Buses
 -----
@@ -184,9 +201,9 @@ copy per slice.
      - ``rst_n`` pin to the ready and valid gates
      - pin to the south synchronizer and to ``req_ready`` and
        ``rsp_valid`` at the south end, and to the north synchronizer and to
-       ``ack_ready`` and ``inv_valid`` at the north end, about 650 um with
+       ``ack_ready`` and ``inv_valid`` at the north end, about 800 um with
        no register
-     - M7 with repeaters in the spine
+     - M7 on the spine's centre line, a repeater every 100 um
 
 The slice reset of rows 2 and 3 is one cycle later than that of rows 0 and
 1, so the far slices finish their SRAM walk one cycle later. The ready
@@ -376,8 +393,10 @@ every four to six cycles, which is more than the one recall every eight
 cycles that a slice retires.
 
 The link holds eight credits. The counter is decremented at the edge that
-loads the output register, and an ``inv_credit`` cycle is counted at the
-edge that ends it and can be spent at the next. One invalidation per cycle
+loads the output register. An ``inv_credit`` cycle is registered at the edge
+that ends it and can be spent in the next cycle, because the arbiter counts
+the registered credit with the counter, exactly as if the counter had taken
+it at that edge. One invalidation per cycle
 is kept up when the receiver returns the credit for an invalidation
 transferred at edge ``T`` at the latest in the cycle that ends at edge
 ``T + 6``.
@@ -387,69 +406,163 @@ Segment timing
 
 A segment between two spine registers gets the whole period less the setup
 uncertainty (970 ps) for its flip-flops, logic and wire. A segment that ends
-at a slice pin gets the spine's share of the slice port budget.
+or starts at a slice pin gets the spine's share of the slice port budget
+(600 ps). The table gives the longest segment of each bus and kind, measured
+at SS on the placed top level with ideal clocks, the slice's SS timing view
+and the placement's wire estimate. A segment to a slice pin is measured from
+the clock edge to the pin, and one from a slice pin from the pin to the
+register's input. The slack is that of the whole path, slice view included.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 12 18 18 18
+   :widths: 40 16 12 14 14
 
    * - Segment
-     - Length (um)
-     - Budget (ps)
      - Kind
-     - Measured delay
-   * - south end to mid, request, credits, configuration
-     - 329
-     - 970
+     - Budget (ps)
+     - Delay (ps)
+     - Slack (ps)
+   * - Request, south end to mid
      - spine to spine
-     - not measured yet
-   * - mid to south end, responses, request credits, events
-     - 329
      - 970
+     - 736
+     - 179
+   * - Request credit, mid to south end
      - spine to spine
-     - not measured yet
-   * - north end to mid, acknowledgments, invalidation credits
-     - 329
      - 970
+     - 812
+     - 135
+   * - Response, mid to the queues
      - spine to spine
-     - not measured yet
-   * - mid to north end, invalidations
-     - 329
      - 970
+     - 892
+     - 17
+   * - Invalidation, mid to the queues
      - spine to spine
-     - not measured yet
-   * - station to the nearer row (rows 0 and 2 for south and mid, rows 3
-       and 1 for north and mid)
-     - 44.5 to 128
+     - 970
+     - 628
+     - 314
+   * - Acknowledgment, north end to mid
+     - spine to spine
+     - 970
+     - 872
+     - 70
+   * - Error events, mid to the counters
+     - spine to spine
+     - 970
+     - 927
+     - 4
+   * - Core reset, south synchronizer to mid
+     - spine to spine
+     - 970
+     - 909
+     - 33
+   * - Request, south end to rows 0 and 1
+     - to a slice pin
      - 600
-     - slice port
-     - not measured yet
-   * - station to the farther row (rows 1 and 3 for south and mid, rows 2
-       and 0 for north and mid)
-     - 201 to 293
+     - 487
+     - 359
+   * - Request, mid to rows 2 and 3
+     - to a slice pin
      - 600
-     - slice port
-     - not measured yet
-   * - core reset, south synchronizer to mid
-     - 329
-     - 970
-     - spine to spine
-     - not measured yet
-   * - ``rst_n`` pin to ``ack_ready`` and ``inv_valid``
-     - 650
-     - 1000 less the 550 ps output delay
+     - 372
+     - 506
+   * - Response credit, south end to rows 0 and 1
+     - to a slice pin
+     - 600
+     - 296
+     - 593
+   * - Response credit, mid to rows 2 and 3
+     - to a slice pin
+     - 600
+     - 294
+     - 593
+   * - Invalidation credit, north end to rows 2 and 3
+     - to a slice pin
+     - 600
+     - 476
+     - 368
+   * - Invalidation credit, mid to rows 0 and 1
+     - to a slice pin
+     - 600
+     - 416
+     - 428
+   * - Acknowledgment, north end to rows 2 and 3
+     - to a slice pin
+     - 600
+     - 844
+     - 10
+   * - Acknowledgment, mid to rows 0 and 1
+     - to a slice pin
+     - 600
+     - 421
+     - 433
+   * - Request credit, rows 0 and 1 to south end
+     - from a slice pin
+     - 600
+     - 546
+     - 258
+   * - Request credit, rows 2 and 3 to mid
+     - from a slice pin
+     - 600
+     - 325
+     - 469
+   * - Response, rows 0 and 1 to the queues
+     - from a slice pin
+     - 600
+     - 604
+     - 184
+   * - Response, rows 2 and 3 to mid
+     - from a slice pin
+     - 600
+     - 246
+     - 450
+   * - Invalidation, rows 2 and 3 to the queues
+     - from a slice pin
+     - 600
+     - 541
+     - 268
+   * - Invalidation, rows 0 and 1 to mid
+     - from a slice pin
+     - 600
+     - 415
+     - 371
+   * - Error events, slices to mid
+     - from a slice pin
+     - 600
+     - 530
+     - 285
+   * - ``rst_n`` to ``ack_ready`` and ``inv_valid``
      - port to port
-     - not measured yet
+     - 450
+     - 704
+     - -254
 
-The last row is the tightest wire of the spine, because the raw reset has to
-reach the north pins in the cycle in which it is asserted. The north end has
-a reset synchronizer of its own for the same reason. The gate after it
-keeps ``ack_ready`` and ``inv_valid`` low in the cycle after a short
-``rst_n`` pulse. With a single synchronizer at the south end, that gate
-would be 650 um from its input and would have 420 ps after the clock edge to
-reach the pin. The two synchronizers
-can release one cycle apart, which is harmless because nothing crosses
-between the ends until the SRAM walk has ended.
+Two segments exceed the spine's share, although their paths meet the period
+with the slice view, which asks about 115 ps of setup at these pins against
+the slice's share of 400 ps. The acknowledgment to rows 2 and 3 takes 844 ps
+because the slice hash follows the acknowledgment port register, and the
+responses of rows 0 and 1 take 604 ps because their valid opens the head
+register's clock gate.
+
+The raw reset is the tightest wire of the spine, because it has to reach the
+north pins in the cycle in which it is asserted. Its pin and the two north
+outputs stand on the spine's centre line, about 800 um apart, and the net
+runs through a chain of ``BUFx16f`` repeaters every 160 um. With the
+placement's mean wire (32 ohm and 0.17 fF per um) a stage takes about 100 ps,
+and no spacing of repeaters brings 800 um under about 570 ps, so the path
+cannot meet 450 ps on the lower layers. With the wire of M7 (12.5 ohm and
+0.15 fF per um) a stage takes about 60 ps, and the same placement gives
+443 ps to ``ack_ready`` and 431 ps to ``inv_valid``, 7 and 19 ps inside the
+bound. The chain must therefore be routed on M7, and its margin is small.
+
+The north end has a reset synchronizer of its own for the same reason, and
+it clears the registers behind ``ack_ready`` and ``inv_valid`` with
+``rst_n``, so that they stay low in the cycle after a short ``rst_n`` pulse.
+With a single synchronizer at the south end, that signal would have to cross
+800 um in the cycle after the clock edge. The two synchronizers can release
+one cycle apart, which is harmless because nothing crosses between the ends
+until the SRAM walk has ended.
 
 Slice port budget
 -----------------

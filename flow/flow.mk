@@ -25,7 +25,7 @@ TOP_SETTINGS := flow/sifaka_dir/settings.tcl constraints/sifaka_dir.func.sdc
 
 .PHONY: slice-synth slice-floorplan slice-macros slice-taps slice-power slice-scan slice-gp \
 	slice-resize slice-place slice-abstract top-synth top-floorplan top-place check-floorplan \
-	slice-picture top-picture
+	slice-picture top-picture top-segments
 
 # slice
 slice-synth:
@@ -84,12 +84,17 @@ top-synth:
 		constraints/sifaka_dir.func.sdc -- flow/synth.sh sifaka_dir $(TOP_BUILD) $(TOP_RTL)
 
 # private, so that the slice stages ahead of these run with the same command as on their own
-top-floorplan top-place top-picture: private FLOW_ENV = EXTRA_LEFS=$(abspath $(SLICE_BUILD)/dir_slice.lef) EXTRA_LIBS=$(abspath $(SLICE_BUILD)/dir_slice_SS.lib)
+top-floorplan top-place top-picture top-segments: private FLOW_ENV = EXTRA_LEFS=$(abspath $(SLICE_BUILD)/dir_slice.lef) EXTRA_LIBS=$(abspath $(SLICE_BUILD)/dir_slice_SS.lib)
 
 top-floorplan: top-synth slice-abstract
 	$(call run_stage,floorplan,$(TOP_BUILD),2_floorplan.odb,$(TOP_BUILD)/1_synth.v $(SLICE_BUILD)/dir_slice.lef $(SLICE_BUILD)/dir_slice_SS.lib $(TOP_SETTINGS),flow/sifaka_dir/floorplan.tcl)
 
 top-place: top-floorplan
 	$(call run_stage,power,$(TOP_BUILD),3_power.odb,$(TOP_BUILD)/2_floorplan.odb $(TOP_SETTINGS),flow/sifaka_dir/power.tcl)
-	$(call run_stage,global_place,$(TOP_BUILD),4_global_place.odb,$(TOP_BUILD)/3_power.odb $(SLICE_BUILD)/dir_slice_SS.lib $(TOP_SETTINGS),flow/sifaka_dir/global_place.tcl)
-	$(call run_stage,detail_place,$(TOP_BUILD),6_place.odb,$(TOP_BUILD)/4_global_place.odb $(SLICE_BUILD)/dir_slice_SS.lib $(TOP_SETTINGS),flow/sifaka_dir/detail_place.tcl)
+	$(call run_stage,scan,$(TOP_BUILD),4_scan.odb,$(TOP_BUILD)/3_power.odb $(TOP_SETTINGS),flow/sifaka_dir/scan_swap.tcl)
+	$(call run_stage,global_place,$(TOP_BUILD),5_global_place.odb,$(TOP_BUILD)/4_scan.odb $(SLICE_BUILD)/dir_slice_SS.lib $(TOP_SETTINGS) flow/scan_stitch.tcl,flow/sifaka_dir/global_place.tcl)
+	$(call run_stage,detail_place,$(TOP_BUILD),6_place.odb,$(TOP_BUILD)/5_global_place.odb $(SLICE_BUILD)/dir_slice_SS.lib $(TOP_SETTINGS),flow/sifaka_dir/detail_place.tcl)
+
+# longest segment of each spine bus, for the bus plan
+top-segments: top-place
+	$(call run_stage,segments,$(TOP_BUILD),reports/bus_segments.txt,$(TOP_BUILD)/6_place.odb $(SLICE_BUILD)/dir_slice_SS.lib $(TOP_SETTINGS),flow/sifaka_dir/bus_segments.tcl)

@@ -63,6 +63,42 @@ proc data_source {iterm} {
   return ""
 }
 
+# Removes the cells that drove only a disconnected scan output (the RTL's constant, through tie
+# cells, buffers and inverters), with their nets. A buffer left on the port's old net would drive
+# a second net of the port's name in the written netlist.
+proc remove_dead_driver {net} {
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        incr loads
+      }
+    }
+    if {$loads} {
+      return
+    }
+    if {$driver eq ""} {
+      odb::dbNet_destroy $net
+      return
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^TIE} $master]} {
+      set next "NULL"
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set next [[$inst findITerm A] getNet]
+    } else {
+      return
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
 proc net_of_output {block iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -75,8 +111,9 @@ proc net_of_output {block iterm} {
 # Chains are cut from horizontal bands of one clock domain, each running west along the lower half
 # of its band and back east along the upper half, so that both ends lie near the east edge pins.
 # A chain never ends on a synchronizer's first stage, which is a flop fed from another domain or
-# from an asynchronous port, or one that the settings name.
-proc stitch_chains {chain_limit async_ports first_stage_pattern} {
+# from an asynchronous port, or one that the settings name. Chains use the scan_in ports given, or
+# every scan_in port when none are.
+proc stitch_chains {chain_limit async_ports first_stage_pattern {scan_ports {}}} {
   set block [ord::get_db_block]
   set flops {}
   foreach inst [$block getInsts] {
@@ -104,24 +141,40 @@ proc stitch_chains {chain_limit async_ports first_stage_pattern} {
     }
   }
 
-  set inputs [lsort -dictionary [lmap bterm [$block getBTerms] {
-    expr {[string match scan_in* [$bterm getName]] ? [$bterm getName] : [continue]}
-  }]]
+  if {[llength $scan_ports]} {
+    set inputs [lsort -dictionary $scan_ports]
+  } else {
+    set inputs [lsort -dictionary [lmap bterm [$block getBTerms] {
+      expr {[string match scan_in* [$bterm getName]] ? [$bterm getName] : [continue]}
+    }]]
+  }
   set total 0
   dict for {root members} $flops {
     incr total [llength $members]
   }
   set ports [llength $inputs]
+  # each domain gets the chains that its limit needs, and the spare ports go one by one to the
+  # domain with the longest chains
   set plan {}
   set used 0
   dict for {root members} [lsort -stride 2 -index 0 $flops] {
-    set count [expr {max(1, int(round(double([llength $members]) * $ports / $total)))}]
-    set count [expr {max($count, int(ceil(double([llength $members]) / $chain_limit)))}]
+    set count [expr {max(1, int(ceil(double([llength $members]) / $chain_limit)))}]
     dict set plan $root $count
     incr used $count
   }
   if {$used > $ports} {
     error "the domains need $used chains of at most $chain_limit flops, and the design has $ports scan ports"
+  }
+  for {} {$used < $ports} {incr used} {
+    set longest ""
+    dict for {root count} $plan {
+      set length [expr {double([llength [dict get $flops $root]]) / $count}]
+      if {$longest eq "" || $length > $longest_length} {
+        set longest $root
+        set longest_length $length
+      }
+    }
+    dict incr plan $longest
   }
 
   set report {}
@@ -164,18 +217,10 @@ proc stitch_chains {chain_limit async_ports first_stage_pattern} {
         $si connect $previous
         set previous [net_of_output $block [$inst findITerm QN]]
       }
-      set tie_net [$scan_out getNet]
-      if {$tie_net ne "NULL"} {
+      set old_net [$scan_out getNet]
+      if {$old_net ne "NULL"} {
         $scan_out disconnect
-        foreach iterm [$tie_net getITerms] {
-          set inst [$iterm getInst]
-          if {[string match TIE* [[$inst getMaster] getName]] && [llength [$tie_net getITerms]] == 1} {
-            odb::dbInst_destroy $inst
-          }
-        }
-        if {![llength [$tie_net getITerms]] && ![llength [$tie_net getBTerms]]} {
-          odb::dbNet_destroy $tie_net
-        }
+        remove_dead_driver $old_net
       }
       $scan_out connect $previous
       set end [lindex $order end]

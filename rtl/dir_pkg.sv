@@ -22,7 +22,7 @@ package dir_pkg;
 
   // scan
   localparam int SLICE_CHAINS = 8;
-  localparam int SPINE_CHAINS = 8;
+  localparam int SPINE_CHAINS = 10;
   localparam int TOP_CHAINS = SLICES * SLICE_CHAINS + SPINE_CHAINS;
 
   // opcodes

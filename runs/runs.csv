@@ -18,3 +18,10 @@ top_gp_1,sifaka_dir,global placement (views of slice_place_4),-789.4,-83346.1,,0
 top_place_1,sifaka_dir,detail placement (views of slice_place_4),-293.7,-27932.7,10.6,,,4321.1,30276,,top_place_first.rst
 slice_gp_5,dir_slice,global placement (RTL 2e3fdf7),-120.8,-33578.9,,,,7578.1,53278,55.31,slice_place_retimed.rst
 slice_place_5,dir_slice,detail placement (RTL 2e3fdf7),0.4,0.0,12.5,,,7762.7,54623,55.85,slice_place_retimed.rst
+slice_cts_1,dir_slice,clock tree before repair (repair stopped),-219.5,-94875.3,-56.9,,,7628.0,52742,56.00,slice_route_first.rst
+slice_cts_2,dir_slice,clock tree and repair,-102.7,-34881.3,14.7,,,8043.4,58394,57.23,slice_route_first.rst
+slice_grt_probe,dir_slice,global route (5 iterations),,,,22862,,,,,slice_route_first.rst
+top_synth_3,sifaka_dir,synthesis (slice black box),,,,,,3646,20637,,top_place_second.rst
+top_gp_2,sifaka_dir,global placement (views of slice_place_4),-734.1,-485282.2,,,,5069.6,32620,,top_place_second.rst
+top_place_2,sifaka_dir,detail placement (views of slice_place_4),-253.8,-508.9,24.3,,,5425.9,34995,,top_place_second.rst
+slice_grt_1,dir_slice,global route before repair (10 iterations),-127.6,-128576.4,-1.9,22371,,8043.4,58394,57.23,slice_route_first.rst

@@ -4,44 +4,69 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-jobs=${THREADS:-8}
-passed=0
-failed=0
-failures=()
-
-step() {
-  local name=$1
-  shift
-  echo "== $name: $*"
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "== $name: passed"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "== $name: FAILED"
-  fi
-}
+mkdir -p build/ci
+rm -f build/ci/*.status
 
 # a signoff run passes only with PARTIAL, OPEN or PASS as its verdict
 signoff_step() {
   local out=$1
   shift
-  signoff run "$@" -j "$jobs" --out "$out" 2>&1 | tee "$out.txt"
-  local status=${PIPESTATUS[0]}
+  signoff run "$@" --out "$out" > "$out.txt" 2>&1
+  local status=$?
+  cat "$out.txt"
   [ "$status" -eq 0 ] && tail -n 1 "$out.txt" | grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
-mkdir -p build/ci
+step() {
+  local name=$1
+  shift
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    echo passed > "build/ci/$name.status"
+  else
+    echo failed > "build/ci/$name.status"
+  fi
+}
 
-step top-function signoff_step build/ci/sifaka_dir_function signoff/sifaka_dir.toml --only lock,design,bench,mutants
-step slice-function signoff_step build/ci/dir_slice_function signoff/dir_slice.toml --only lock,design,bench,mutants
-step slice-global-place make slice-gp
-step slice-early signoff_step build/ci/dir_slice_early signoff/dir_slice.toml --early build/dir_slice/7_global_place.odb
-step top-synth make top-synth
-step top-early signoff_step build/ci/sifaka_dir_early signoff/sifaka_dir.toml --early build/sifaka_dir/1_synth.v
-step floorplan make check-floorplan
+# the three groups share the machine: two benches of four jobs, a flow of eight threads
+function_group() {
+  local level=$1
+  step "$level-function" signoff_step "build/ci/$level-function" "signoff/$level.toml" -j 4 \
+    --only lock,design,bench,mutants
+}
 
-echo "failed steps: ${failures[*]:-none}"
+flow_group() {
+  step slice-global-place make slice-gp FLOW_CORES=6
+  step slice-early signoff_step build/ci/slice-early signoff/dir_slice.toml -j 6 \
+    --early build/dir_slice/7_global_place.odb
+  step floorplan make check-floorplan FLOW_CORES=6
+  step top-synth make top-synth
+  step top-early signoff_step build/ci/top-early signoff/sifaka_dir.toml -j 6 \
+    --early build/sifaka_dir/1_synth.v
+}
+
+function_group sifaka_dir &
+function_group dir_slice &
+flow_group &
+wait
+
+passed=0
+failed=0
+for status in build/ci/*.status; do
+  name=$(basename "$status" .status)
+  echo "== $name: $(cat "$status") (log build/ci/$name.log)"
+  tail -n 25 "build/ci/$name.log"
+  if [ "$(cat "$status")" = passed ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+done
+
+# every step must have reported
+expected=7
+if [ $((passed + failed)) -ne "$expected" ]; then
+  echo "only $((passed + failed)) of $expected steps reported"
+  failed=$((failed + expected - passed - failed))
+fi
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

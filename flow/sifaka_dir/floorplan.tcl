@@ -64,6 +64,50 @@ set die [$block getDieArea]
 odb::dbBlockage_create $block 0 0 $spine_low [$die yMax]
 odb::dbBlockage_create $block $spine_high 0 [$die xMax] [$die yMax]
 
+# station bands
+# The south band counts up from the south edge, the mid band from the middle of the channel
+# between rows 1 and 2, and the north band down from the north edge. The placer's regions
+# count the slices against every region's area and diverge (GPL-0304), so each station's
+# registers are set out on a grid over its band in name order instead, and held there through
+# global placement. Legalization and repair may move them again.
+set die_top_dbu [[$block getDieArea] yMax]
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+foreach {station extent patterns} $stations {
+  lassign $extent low high
+  set base [dict get [list south 0 mid [expr {2 * $row_pitch - ($row_pitch - $slice_height) / 2.0}] \
+    north [expr {$die_top_dbu / 1e3}]] $station]
+  set members {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend members [list $name $inst]
+        break
+      }
+    }
+  }
+  set members [lsort -dictionary -index 0 $members]
+  set y_low [expr {int(($base + $low) * 1e3)}]
+  set width [expr {$spine_high - $first}]
+  set height [expr {int(($high - $low) * 1e3)}]
+  set columns [expr {int(ceil(sqrt([llength $members] * double($width) / $height)))}]
+  set grid_rows [expr {int(ceil(double([llength $members]) / $columns))}]
+  set step_x [expr {$width / $columns / $site_width * $site_width}]
+  set step_y [expr {$height / $grid_rows / $row_height * $row_height}]
+  set index 0
+  foreach member $members {
+    set inst [lindex $member 1]
+    set x [expr {$first + ($index % $columns) * $step_x}]
+    set y [expr {($y_low + $row_height - 1) / $row_height * $row_height + ($index / $columns) * $step_y}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr index
+  }
+  puts [format "station %s: %d cells from %.1f to %.1f um, %d by %d" $station [llength $members] \
+    [expr {$base + $low}] [expr {$base + $high}] $columns $grid_rows]
+}
+
 # pins
 proc matching {patterns} {
   set names {}
@@ -77,6 +121,21 @@ proc matching {patterns} {
   }
   return [lsort -dictionary $names]
 }
+# The raw reset and the outputs that it gates stand on the spine's centre line on M7, the reset
+# at the south edge and the north outputs straight above it, so that its repeater chain runs
+# straight up the spine.
+set centre [expr {($slice_width + $east_x) / 2.0}]
+set die_top [expr {[[$block getDieArea] yMax] / 1e3}]
+set offset -0.64
+foreach name $reset_outputs {
+  set y [expr {$name in [matching $north_pins] ? $die_top : 0}]
+  place_pin -pin_name $name -layer M7 -location [list [expr {$centre + $offset}] $y] -pin_size {0.032 0.256} \
+    -force_to_die_boundary -placed_status
+  set offset [expr {$offset > 0 ? -0.64 : 0.64}]
+}
+place_pin -pin_name $reset_port -layer M7 -location [list $centre 0] -pin_size {0.032 0.256} -force_to_die_boundary \
+  -placed_status
+
 set spine_from [expr {$slice_width + 1.0}]
 set spine_to [expr {$east_x - 1.0}]
 set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $spine_from $spine_to] -pin_names [matching $south_pins]

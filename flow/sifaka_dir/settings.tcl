@@ -25,3 +25,45 @@ set west_span 160.0
 set min_signal_layer M2
 set max_signal_layer M7
 set min_clock_layer M4
+
+# scan
+set chain_limit 1000
+set sync_first_stage {stage1_q}
+
+# raw reset
+# rst_n gates four ready and valid outputs, two of them on the north edge, in the cycle in which
+# it is asserted. Its pin and those two outputs stand on the spine's centre line, and the net
+# north is a chain of repeaters of its own. At 160 um a stage is near the fastest both with the
+# placement estimate's mean wire and with the wire of M7.
+set reset_port rst_n
+set reset_outputs {req_ready rsp_valid ack_ready inv_valid}
+set reset_repeater BUFx16f_ASAP7_75t_L
+set reset_repeater_pitch 160.0
+
+# scan enable at the shift pace
+# The flow leaves scan_en free, and its input delay counts from clk, so the bound on crossings
+# from clk to pclk would hold it to one core period at the APB block's scan flops. scan_en changes
+# only between shift and capture, at the 10 ns shift pace, and gets that bound there too.
+proc scan_enable_pace {} {
+  set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks pclk]
+}
+
+# spine stations
+# The registers of each station are held to a band of the spine, so that the ports' logic stands
+# at the ports and the mid station in the channel between rows 1 and 2. Each band is named with
+# its extent in um and the registers and clock gates that it holds. The response queues' bodies
+# stay free: they are one full cycle from both their slice and their head register.
+set stations {
+  south {0 80} {
+    u_spine.u_request.* u_spine.u_errors.* u_spine.u_apb.* u_spine.u_reset_sync.* u_spine.u_config_gate.*
+    u_spine.config_* u_spine.slice_reset* u_spine.u_response.u_* u_spine.u_response.output*
+    u_spine.u_response.skid* u_spine.u_response.slice_credit* u_spine.u_response.g_queue*.u_queue.head*
+    u_spine.u_response.g_queue*.u_queue.nonempty* u_spine.u_response.g_queue*.u_queue.u_head_gate*
+  }
+  mid {-40 40} {
+    u_spine.u_mid.*
+  }
+  north {-80 0} {
+    u_spine.u_invalidation.* u_spine.u_ack.* u_spine.u_reset_sync_north.*
+  }
+}
