@@ -14,6 +14,7 @@ help:
 	@echo "make signoff   every level from a clean checkout to GDS, then signoff run and the project's own checks"
 
 include flow/flow.mk
+include flow/backend.mk
 include scripts/checks.mk
 
 bench:

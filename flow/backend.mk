@@ -1,0 +1,32 @@
+SLICE_BACKEND := flow/dir_slice/backend.tcl $(SLICE_TIMING)
+SLICE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,$(FLOW_VT),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+SLICE_CELL_GDS := $(foreach vt,$(FLOW_VT),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
+
+.PHONY: slice-cts slice-route slice-eco slice-gds slice-views slice-final slice-route-picture
+
+slice-cts: slice-place
+	$(call run_stage,cts,$(SLICE_BUILD),10_cts.odb,$(SLICE_BUILD)/9_detail_place.odb $(SLICE_BACKEND),flow/dir_slice/cts.tcl)
+
+slice-route: slice-cts
+	$(call run_stage,route,$(SLICE_BUILD),11_route.odb,$(SLICE_BUILD)/10_cts.odb $(SLICE_BACKEND),flow/dir_slice/route.tcl)
+
+slice-eco: slice-route
+	$(call run_stage,eco,$(SLICE_BUILD),12_eco.odb,$(SLICE_BUILD)/11_route.odb $(SLICE_BUILD)/11_route.spef $(SLICE_BACKEND),flow/dir_slice/eco.tcl)
+
+slice-gds: slice-eco
+	$(STAGE) gds $(SLICE_BUILD) $(SLICE_BUILD)/dir_slice.gds $(SLICE_BUILD)/12_eco.def flow/dir_slice/gds.py -- \
+		klayout -zz -r flow/dir_slice/gds.py -rd def_file=$(SLICE_BUILD)/12_eco.def -rd out=$(SLICE_BUILD)/dir_slice.gds \
+		-rd top=dir_slice -rd lefs="$(SLICE_LEFS)" -rd gds_files="$(SLICE_CELL_GDS)"
+
+# one session a corner, so that no view takes another corner's delays
+slice-views: slice-eco
+	$(STAGE) views $(SLICE_BUILD) $(SLICE_BUILD)/dir_slice_FF.lib $(SLICE_BUILD)/12_eco.odb $(SLICE_BUILD)/12_eco.spef \
+		$(SLICE_BACKEND) flow/dir_slice/views.tcl -- bash -c 'for corner in SS TT FF; do \
+		FLOW_CORNER=$$corner $(call openroad_in,$(SLICE_BUILD)) flow/dir_slice/views.tcl || exit 1; done'
+
+slice-route-picture: slice-eco
+	$(call picture,$(SLICE_BUILD),12_eco.odb,runs/dir_slice_route.png,600)
+
+slice-final: slice-gds slice-views

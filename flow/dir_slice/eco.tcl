@@ -1,0 +1,105 @@
+source flow/dir_slice/backend.tcl
+load_corners 11_route.odb
+set ::clock_tree_built 1
+read_constraints $slice_sdc
+set block [ord::get_db_block]
+
+# parasitics of the routed slice
+# Sign-off's own SPEF files are read when ECO_SPEF_SS and ECO_SPEF_FF name them, otherwise the
+# route stage's extraction. ASAP7 has one set of extraction rules, so both corners share it.
+foreach corner $repair_corners {
+  set spef $build_dir/11_route.spef
+  if {[info exists ::env(ECO_SPEF_$corner)]} {
+    set spef $::env(ECO_SPEF_$corner)
+  }
+  read_spef -corner $corner $spef
+}
+report_corners eco_before
+report_paths eco_before
+
+set hold_margin 10
+set setup_slack [sta::time_sta_ui [sta::worst_slack_scene SS max]]
+set hold_slack [tcl::mathfunc::min {*}[lmap corner $repair_corners {sta::time_sta_ui [sta::worst_slack_scene $corner min]}]]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and capacitance misses" $setup_slack $hold_slack $electrical]
+
+if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
+  # cells as routed
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+
+  # only new and resized cells move
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+    } else {
+      lappend touched $inst
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # The router keeps the wires of every net it is not told about, so the nets whose pins were
+  # added, resized or moved lose theirs.
+  set nets {}
+  foreach inst $touched {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [llength $touched] cells added or resized, [dict size $nets] nets rerouted"
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -bottom_routing_layer $min_signal_layer \
+    -top_routing_layer $max_signal_layer -droute_end_iter 64 -verbose 1
+
+  set fillers {}
+  foreach tag $vt_tags {
+    lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+  }
+  filler_placement $fillers
+  check_placement -verbose
+  global_connect
+}
+
+save_stage 12_eco.odb
+write_def $build_dir/12_eco.def
+write_verilog $build_dir/12_eco.v
+
+# extraction for the timing views and the record
+# extract_parasitics drops the router's patches in the database, so it runs after the database is
+# written.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/12_eco.spef
+foreach corner $repair_corners {
+  read_spef -corner $corner $build_dir/12_eco.spef
+}
+report_corners eco
+report_paths eco
+report_clock_arrivals eco

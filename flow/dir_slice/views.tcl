@@ -1,0 +1,29 @@
+source flow/dir_slice/backend.tcl
+
+# one corner a session
+# With several corners loaded, every view takes the slow clock-to-output.
+set corner $::env(FLOW_CORNER)
+set repair_corners [list $corner]
+load_corners 12_eco.odb
+
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/dir_slice.lef
+}
+
+# constraints without the driving cell
+# write_timing_model adds the clock port's driving cell to every arc, about 25 ps that the top
+# would count twice, so the views are written from a copy of the SDC without it.
+set handle [open $slice_sdc]
+set lines [split [read $handle] \n]
+close $handle
+set view_sdc $build_dir/dir_slice_views.sdc
+set handle [open $view_sdc w]
+puts $handle [join [lsearch -all -inline -not -glob $lines {set_driving_cell *}] \n]
+close $handle
+
+# functional mode with the built tree and the routed parasitics
+set ::clock_tree_built 1
+read_sdc $view_sdc
+read_spef $build_dir/12_eco.spef
+report_corners views_$corner
+write_timing_model -library_name dir_slice_[string tolower $corner] $build_dir/dir_slice_$corner.lib
