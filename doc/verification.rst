@@ -67,6 +67,13 @@ the spine keeps that order per slice, so the sequence of one slice's
 responses at the port is the order of its directory. Tags are unique within
 a run, so a response finds its request by tag.
 
+Directed tests read the placement of lines from the model once the block is
+idle, and predict a victim from a copy of a slice's model, so that a request
+can follow right behind the miss that evicts its line. Scenarios that depend
+on one slice's logic run in all eight slices, either side by side with the
+requests of the slices interleaved, or with each slice's requests back to
+back where they must meet in the pipeline.
+
 Checks
 ------
 
@@ -142,24 +149,42 @@ Runs
    * - ``+test=same_set``
      - misses and updates to one set back to back; 64 agents reading one line
        back to back (at least one request every two cycles); 32 queries to
-       one set accepted in 32 cycles; R4; review cases 1 and 2
+       one set accepted in 32 cycles; R4; review cases 1 and 2; then in every
+       slice: a read-shared or drop hit with a request of its set one or two
+       places behind (a miss into the other way of the hit's pair, a miss
+       whose victim depends on the hit's new count, the same line after a
+       drop), 40 mixed updates to one set, runs of misses that keep one or
+       both banks' write queues full, and the two sets of one SRAM row
+       updated two places apart while reads hold back the first write, with
+       every line read back
    * - ``+test=recall``
-     - R3 (a miss waits on a full recall buffer and holds the slice), R1 and
-       review case 3 (every evicted line requested again, more requests to
-       recalled lines than replay places, the first recall retiring alone),
-       R2 (four waiters on one line released together), R7 (a duplicate
-       acknowledgment right after the last one, with a waiter) and an
-       acknowledgment of a line never recalled, both counted in
-       ``ACK_ERRORS``
+     - in every slice in turn: R3 (a miss waits on a full recall buffer and
+       holds the slice), R1 and review case 3 (every evicted line requested
+       again, more requests to recalled lines than replay places, the first
+       recall retiring alone), R2 (four waiters on one line released
+       together), R7 (a duplicate acknowledgment right after the last one,
+       with a waiter); then in all slices at once a query right behind a
+       miss, to the line that the miss evicts, with the miss taking recall
+       entry 0 to 7 in turn, and the line asked again after its recall
+       retired; in every slice, 24 evicting misses each followed by two
+       requests to the line it evicts, which keeps the replay queue full
+       while recalls retire; an acknowledgment of a line never recalled,
+       counted in ``ACK_ERRORS``
    * - ``+test=coarse``
      - pointer to coarse conversion, read-shared by all 64 agents, read-own
        and drop on coarse entries, three recalls of 64 agents in flight,
-       victim choice across formats
+       victim choice across formats; in every slice, eight converted entries
+       per set (every single repeated group among the five sharers, and
+       other patterns) evicted one by one, so that the victim order shows
+       each count; two ways tied at the fewest sharers, for every pair of
+       ways at every value of the rotating pointer
    * - ``+test=ecc``
      - single flips (corrected once, then written back), double flips found
        by the own line and by another line of the set (status bit 1,
        ``ECC_LOG``), a dropped way taking a miss without an eviction,
-       disarming, injection in another slice
+       disarming, injection in another slice; a single and a double flip in
+       every slice, at sets and ways chosen so that every bit of
+       ``ECC_LOG`` is seen set and clear, and both in pair 0 of set 0
    * - ``+test=core_reset``
      - R5, R6 and review case 4: ``rst_n`` alone with recalls live,
        invalidations held at zero credits, waiters, responses held and the
@@ -168,7 +193,9 @@ Runs
        accepted in its first cycle; nothing stale after the reset; counters
        cleared and INJECT reloaded; a fresh recall of a line recalled before
        the reset; exactly eight invalidations with credits held; a read whose
-       crossing started before a second reset returns the reset value
+       crossing started before a second reset returns the reset value;
+       resets of one to three cycles while every slice evicts and sends
+       invalidations, and a reset in the middle of the walk
    * - ``+test=apb_reset``
      - ``presetn`` alone in mid-traffic: no access completes during it, the
        first access after it completes, INJECT returns to zero and the armed
@@ -179,7 +206,9 @@ Runs
        acknowledgment delays, three surplus credits in ``CREDIT_ERRORS``
    * - ``+test=single_slice``
      - review case 5: one query per cycle to 64 lines of slice 7 must be
-       accepted 1,000 times in 1,000 cycles
+       accepted 1,000 times in 1,000 cycles; in every slice, 32 misses in
+       pairs to one set, the sets alternating between the banks, must be
+       accepted in 32 cycles
    * - ``+test=random +seed=1``
      - random mix of every opcode and no-op on hot sets and scattered lines,
        with random response, credit and acknowledgment backpressure
@@ -227,4 +256,4 @@ gate::
     build/tb/obj/Vsifaka_dir_tb +test=recall +period_ns=1
 
 The build takes about ten minutes on four threads, and the twelve runs take
-about ten seconds together.
+about ten seconds together (9.2 s in the last sign-off bench check).

@@ -1,6 +1,7 @@
 module sifaka_dir_tb;
 
   import dir_bench_pkg::*;
+  import dir_model_pkg::*;
   import dir_scoreboard_pkg::*;
 
   localparam int CHAINS = dir_pkg::TOP_CHAINS;
@@ -347,6 +348,52 @@ module sifaka_dir_tb;
       void'(send(READ_SHARED, (agent_base + i) % AGENTS, line_in_set(slice, set, i)));
     end
   endfunction
+
+  // per-slice request lists, offered interleaved so that the slices work side by side
+  request_t schedule [SLICES][$];
+
+  function automatic void queue_request(int slice, bit [3:0] opcode, int agent, bit [31:0] addr);
+    if (slice_of(addr) != 3'(slice)) begin
+      fail($sformatf("bench queued line %08h for slice %0d, its slice is %0d", addr, slice, slice_of(addr)));
+    end
+    schedule[slice].push_back(make_request(opcode, agent % AGENTS, addr));
+  endfunction
+
+  // interleaved, or each slice's list back to back when its requests must follow each other closely
+  function automatic void send_schedules(bit interleave = 1);
+    bit more;
+    if (!interleave) begin
+      for (int s = 0; s < SLICES; s++) begin
+        while (schedule[s].size() > 0) begin
+          requests.push(schedule[s].pop_front(), 0);
+        end
+      end
+      return;
+    end
+    do begin
+      more = 0;
+      for (int s = 0; s < SLICES; s++) begin
+        if (schedule[s].size() > 0) begin
+          requests.push(schedule[s].pop_front(), 0);
+          more = 1;
+        end
+      end
+    end while (more);
+  endfunction
+
+  // the model is current after a drain, so directed tests read line placement from it
+  function automatic bit [31:0] way_line(int slice, int set, int way);
+    return board.model[slice].line[set][way];
+  endfunction
+
+  task automatic expect_counts(int slice, int set, int counts [WAYS], string step);
+    for (int w = 0; w < WAYS; w++) begin
+      if (!board.model[slice].valid[set][w] || board.model[slice].sharer_count(set, w) != counts[w]) begin
+        fail($sformatf("%s: slice %0d set %0d way %0d holds %0d sharers (valid %0b), the test expects %0d",
+                       step, slice, set, w, board.model[slice].sharer_count(set, w), board.model[slice].valid[set][w], counts[w]));
+      end
+    end
+  endtask
 
   // smoke
   task automatic test_smoke();
@@ -705,11 +752,179 @@ module sifaka_dir_tb;
     if (agents.seen_lines[agents.seen_lines.size() - 1] != line && agents.seen_lines[agents.seen_lines.size() - 2] != line) begin
       fail("the second miss did not evict the line granted by read-own");
     end
+
+    set_hazards(400);
+    write_streams(0);
     check_counters();
   endtask
 
+  // Runs of misses that write one bank in almost every cycle, with a write to the other bank now
+  // and then, fill the write queue and keep many updates in the forwarding table. Every line is
+  // read back from the SRAM afterwards.
+  task automatic write_streams(int base);
+    int set;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < 48; i++) begin
+        set = i % 6 == 5 ? base + 2 * i + 1 : base + 2 * i;
+        queue_request(s, READ_SHARED, i, line_in_set(s, set, 200 + i % 3));
+        if (i % 8 == 7) begin
+          queue_request(s, READ_SHARED, i + 9, line_in_set(s, base + 2 * i - 14, 200 + (i - 7) % 3));
+        end
+      end
+    end
+    send_schedules(0);
+    drain();
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < 48; i++) begin
+        set = i % 6 == 5 ? base + 2 * i + 1 : base + 2 * i;
+        queue_request(s, QUERY, 0, line_in_set(s, set, 200 + i % 3));
+      end
+    end
+    send_schedules();
+    drain();
+
+    // runs of eight misses in one bank, then eight in the other, so both write queues fill at once
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < 48; i++) begin
+        queue_request(s, READ_SHARED, i, line_in_set(s, base + 2 * (i % 24) + (i / 8) % 2, 210 + i / 24));
+      end
+    end
+    send_schedules(0);
+    drain();
+
+    // the two sets of one SRAM row updated two places apart while reads hold back the first write
+    for (int s = 0; s < SLICES; s++) begin
+      for (int r = 0; r < 8; r++) begin
+        queue_request(s, READ_SHARED, r, line_in_set(s, base + 2 * r, 220));
+        queue_request(s, QUERY, 0, line_in_set(s, base + 2 * r + 16, 200));
+        queue_request(s, READ_SHARED, r + 1, line_in_set(s, base + 2 * r + 1, 220));
+        for (int k = 0; k < 6; k++) begin
+          queue_request(s, QUERY, 0, line_in_set(s, base + 2 * k + 32, 200));
+        end
+      end
+    end
+    send_schedules(0);
+    drain();
+
+    for (int s = 0; s < SLICES; s++) begin
+      for (int set = base; set < base + 48; set++) begin
+        for (int k = 0; k < 3; k++) begin
+          queue_request(s, QUERY, 0, line_in_set(s, set, 210 + 10 * (k / 2) + k % 2));
+        end
+      end
+    end
+    send_schedules();
+    drain();
+  endtask
+
+  // A read-shared or drop hit has its result only at the end of S7, and a request of the same
+  // set one or two places behind it must still see that result. Sets base to base + 8 of every
+  // slice are used, each slice's requests back to back.
+  task automatic set_hazards(int base);
+    bit [31:0] filler [SLICES];
+    int m;
+
+    // setup
+    for (int s = 0; s < SLICES; s++) begin
+      for (int k = 0; k < 7; k++) begin
+        queue_request(s, READ_SHARED, k + s, line_in_set(s, base, k));
+      end
+      for (int k = 0; k < 5; k++) begin
+        queue_request(s, READ_SHARED, k + s, line_in_set(s, base + 1, k));
+      end
+      for (int c = 0; c < 2; c++) begin
+        m = c == 0 ? s : WAYS - 1 - s;
+        for (int k = 0; k < WAYS; k++) begin
+          queue_request(s, READ_SHARED, k, line_in_set(s, base + 2 + c, k));
+        end
+        for (int k = 0; k < WAYS; k++) begin
+          if (k != m) begin
+            queue_request(s, READ_SHARED, k + 32, line_in_set(s, base + 2 + c, k));
+          end
+        end
+        for (int k = 0; k < WAYS; k++) begin
+          queue_request(s, READ_SHARED, k, line_in_set(s, base + 4 + c, k));
+          queue_request(s, READ_SHARED, k + 40, line_in_set(s, base + 4 + c, k));
+        end
+      end
+      queue_request(s, READ_SHARED, 9, line_in_set(s, base + 6, 0));
+      queue_request(s, READ_SHARED, 9, line_in_set(s, base + 6, 1));
+      filler[s] = line_in_set(s, base + 7, 0);
+      queue_request(s, READ_SHARED, 1, filler[s]);
+    end
+    send_schedules();
+    drain();
+
+    for (int s = 0; s < SLICES; s++) begin
+      // a hit adds a sharer, and the miss right behind fills the other way of its pair
+      queue_request(s, READ_SHARED, 20 + s, line_in_set(s, base, 6));
+      queue_request(s, READ_SHARED, 30, line_in_set(s, base, 7));
+
+      // the same two places apart
+      queue_request(s, READ_SHARED, 20 + s, line_in_set(s, base + 1, 4));
+      queue_request(s, QUERY, 0, filler[s]);
+      queue_request(s, READ_SHARED, 31, line_in_set(s, base + 1, 5));
+
+      // a hit lifts the only single-sharer way, so the miss behind it picks from a tie of eight
+      m = s;
+      queue_request(s, READ_SHARED, m + 16, line_in_set(s, base + 2, m));
+      queue_request(s, READ_SHARED, 50, line_in_set(s, base + 2, WAYS));
+      m = WAYS - 1 - s;
+      queue_request(s, READ_SHARED, m + 16, line_in_set(s, base + 3, m));
+      queue_request(s, QUERY, 0, filler[s]);
+      queue_request(s, READ_SHARED, 51, line_in_set(s, base + 3, WAYS));
+
+      // a drop makes the only single-sharer way, which the miss behind it must evict
+      m = (s + 2) % WAYS;
+      queue_request(s, DROP, m + 40, line_in_set(s, base + 4, m));
+      queue_request(s, READ_SHARED, 52, line_in_set(s, base + 4, WAYS));
+      m = (s + 5) % WAYS;
+      queue_request(s, DROP, m + 40, line_in_set(s, base + 5, m));
+      queue_request(s, QUERY, 0, filler[s]);
+      queue_request(s, READ_SHARED, 53, line_in_set(s, base + 5, WAYS));
+
+      // a drop empties a line, and the request behind it to the same line finds it absent
+      queue_request(s, DROP, 9, line_in_set(s, base + 6, 0));
+      queue_request(s, READ_SHARED, 10, line_in_set(s, base + 6, 0));
+      queue_request(s, DROP, 9, line_in_set(s, base + 6, 1));
+      queue_request(s, QUERY, 0, filler[s]);
+      queue_request(s, READ_OWN, 11, line_in_set(s, base + 6, 1));
+      queue_request(s, DROP, 10, line_in_set(s, base + 6, 0));
+      queue_request(s, READ_SHARED, 12, line_in_set(s, base + 6, 2));
+    end
+    send_schedules(0);
+    drain();
+
+    // mixed updates to one set back to back
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < 40; i++) begin
+        m = random_range(0, 11);
+        case (random_range(0, 4))
+          0: queue_request(s, READ_SHARED, random_range(0, 7), line_in_set(s, base + 8, m));
+          1: queue_request(s, READ_OWN, random_range(0, 7), line_in_set(s, base + 8, m));
+          2: queue_request(s, DROP, random_range(0, 7), line_in_set(s, base + 8, m));
+          3: queue_request(s, QUERY, 0, line_in_set(s, base + 8, m));
+          default: queue_request(s, READ_SHARED, random_range(0, 63), line_in_set(s, base + 8, m));
+        endcase
+      end
+    end
+    send_schedules(0);
+    drain();
+
+    // every line read back
+    for (int s = 0; s < SLICES; s++) begin
+      for (int set = base; set <= base + 8; set++) begin
+        for (int k = 0; k < 12; k++) begin
+          queue_request(s, QUERY, 0, line_in_set(s, set, k));
+        end
+      end
+    end
+    send_schedules();
+    drain();
+  endtask
+
   // replay queue, waiters, full recall buffer, duplicate acknowledgments
-  task automatic test_recall();
+  task automatic recall_in_slice(int slice);
     bit [31:0] victims [$];
     bit [31:0] victim;
     longint answered;
@@ -717,22 +932,20 @@ module sifaka_dir_tb;
     int next_line;
     int seen;
 
-    agents.ack_delay_min = 20;
-    agents.ack_delay_max = 20;
-    fill_set(5, 50, WAYS);
-    fill_set(5, 51, WAYS, 8);
-    fill_set(5, 52, 1, 16);
+    fill_set(slice, 50, WAYS);
+    fill_set(slice, 51, WAYS, 8);
+    fill_set(slice, 52, 1, 16);
     drain();
 
     // a miss that needs a victim waits while every entry is live, and holds the slice
     next_line = WAYS;
-    fill_recall_buffer(5, 50, next_line);
+    fill_recall_buffer(slice, 50, next_line);
     answered = board.responses;
     inv_count = agents.received;
     for (int i = 0; i < 6; i++) begin
-      void'(send(READ_SHARED, 20 + i, line_in_set(5, 51, WAYS + i)));
+      void'(send(READ_SHARED, 20 + i, line_in_set(slice, 51, WAYS + i)));
     end
-    void'(send(QUERY, 0, line_in_set(5, 52, 0)));
+    void'(send(QUERY, 0, line_in_set(slice, 52, 0)));
     wait_cycles(300);
     if (board.responses != answered || agents.received != inv_count) begin
       fail("a request of a slice with a full recall buffer was answered, or an entry was allocated, with no recall retired");
@@ -744,7 +957,7 @@ module sifaka_dir_tb;
     agents.ack_hold = 1;
     seen = agents.seen_lines.size();
     for (int i = 0; i < RECALL_ENTRIES; i++) begin
-      void'(send(READ_SHARED, next_line % AGENTS, line_in_set(5, 50, next_line)));
+      void'(send(READ_SHARED, next_line % AGENTS, line_in_set(slice, 50, next_line)));
       next_line++;
     end
     wait_invalidations(longint'(seen + RECALL_ENTRIES));
@@ -763,8 +976,8 @@ module sifaka_dir_tb;
     void'(send(4'(7), 6, victims[2]));
     void'(send(QUERY, 7, victims[3]));
     void'(send(DROP, 0, victims[4]));
-    void'(send(READ_SHARED, 5, line_in_set(0, 9, 0)));
-    void'(send(QUERY, 5, line_in_set(5, 52, 0)));
+    void'(send(READ_SHARED, 5, line_in_set((slice + 1) % SLICES, 9, 0)));
+    void'(send(QUERY, 5, line_in_set(slice, 52, 0)));
     wait_cycles(300);
 
     // the first recall retires alone, and its waiter needs a victim while the other entries are live
@@ -778,7 +991,7 @@ module sifaka_dir_tb;
     // duplicate acknowledgment right after the last one, with a request waiting
     agents.ack_hold = 1;
     inv_count = agents.received;
-    void'(send(READ_SHARED, 7, line_in_set(5, 50, next_line)));
+    void'(send(READ_SHARED, 7, line_in_set(slice, 50, next_line)));
     next_line++;
     wait_invalidations(inv_count + 1);
     victim = agents.last_inv.addr;
@@ -790,10 +1003,203 @@ module sifaka_dir_tb;
     void'(send(QUERY, 0, victim));
     drain();
 
+  endtask
+
+  // A query right behind a miss asks for the line that the miss evicts, and must wait on the
+  // recall that the miss has just started. The miss takes recall entry 0 to 7 in turn.
+  task automatic query_behind_eviction(int set);
+    dir_slice_model shadow;
+    request_t request;
+    effect_t effect;
+    bit [31:0] victims [SLICES];
+    longint inv_count;
+    int next_line [SLICES];
+
+    for (int s = 0; s < SLICES; s++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        queue_request(s, READ_SHARED, w + 3 * s, line_in_set(s, set, w));
+      end
+      next_line[s] = WAYS;
+    end
+    send_schedules();
+    drain();
+    for (int entry = 0; entry < RECALL_ENTRIES; entry++) begin
+      agents.ack_hold = 1;
+      inv_count = agents.received;
+      for (int s = 0; s < SLICES; s++) begin
+        shadow = new board.model[s];
+        for (int i = 0; i <= entry; i++) begin
+          request = make_request(READ_SHARED, next_line[s] + s, line_in_set(s, set, next_line[s]));
+          next_line[s]++;
+          effect = shadow.apply(request);
+          if (!effect.evicted) begin
+            fail($sformatf("query behind eviction: the bench expected miss %0d of slice %0d to evict", i, s));
+          end
+          schedule[s].push_back(request);
+        end
+        victims[s] = effect.victim;
+        queue_request(s, QUERY, 60, effect.victim);
+      end
+      send_schedules(0);
+      wait_invalidations(inv_count + SLICES * (entry + 1));
+      wait_cycles(40);
+      agents.ack_hold = 0;
+      drain();
+
+      // asked again once the recall has retired
+      for (int s = 0; s < SLICES; s++) begin
+        void'(send(READ_SHARED, 61, victims[s]));
+      end
+      drain();
+    end
+  endtask
+
+  // Every miss evicts, and two queries to the line it evicts follow right behind it, so the replay
+  // queue stays full while recalls retire one after another and their queries re-issue.
+  task automatic replay_churn(int set);
+    dir_slice_model shadow;
+    request_t request;
+    effect_t effect;
+
+    for (int s = 0; s < SLICES; s++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        queue_request(s, READ_SHARED, w + s, line_in_set(s, set, w));
+      end
+    end
+    send_schedules();
+    drain();
+    agents.ack_delay_min = 12;
+    agents.ack_delay_max = 12;
+    for (int s = 0; s < SLICES; s++) begin
+      shadow = new board.model[s];
+      for (int i = 0; i < 24; i++) begin
+        request = make_request(READ_SHARED, i + s, line_in_set(s, set, WAYS + i));
+        effect = shadow.apply(request);
+        schedule[s].push_back(request);
+        queue_request(s, QUERY, i, effect.victim);
+        queue_request(s, i % 3 == 0 ? 4'(9) : QUERY, i + 1, effect.victim);
+      end
+    end
+    send_schedules(0);
+    drain();
+    agents.ack_delay_min = 20;
+    agents.ack_delay_max = 20;
+  endtask
+
+  task automatic test_recall();
+    agents.ack_delay_min = 20;
+    agents.ack_delay_max = 20;
+    for (int s = 0; s < SLICES; s++) begin
+      recall_in_slice(s);
+    end
+    query_behind_eviction(53);
+    replay_churn(54);
+
     // acknowledgment of a line never recalled
     agents.send_surplus_ack(32'h0BAD_0000);
     drain();
     check_counters();
+  endtask
+
+  // Two ways tie at the fewest sharers and the others hold two. Each miss evicts one of the
+  // pair and leaves its own single sharer in that way, so eight misses in a row see the same
+  // pair at every value of the rotating pointer. This runs for every pair of ways in every slice.
+  task automatic victim_pairs(int set, int line_base);
+    int counts [WAYS];
+    int next_index [SLICES];
+    int previous [2];
+    int way;
+    dir_slice_model model;
+
+    for (int s = 0; s < SLICES; s++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        queue_request(s, READ_SHARED, 2 * w + s, line_in_set(s, set, line_base + w));
+      end
+      for (int w = 2; w < WAYS; w++) begin
+        queue_request(s, READ_SHARED, 2 * w + s + 32, line_in_set(s, set, line_base + w));
+      end
+      next_index[s] = WAYS;
+    end
+    send_schedules();
+    drain();
+    previous = '{0, 1};
+    for (int low = 0; low < WAYS - 1; low++) begin
+      for (int high = low + 1; high < WAYS; high++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          model = board.model[s];
+
+          // the previous pair gets a second sharer, the new pair loses one
+          for (int k = 0; k < 2; k++) begin
+            way = previous[k];
+            if (way != low && way != high) begin
+              queue_request(s, READ_SHARED, int'(model.agents[set][way][0]) + 1, way_line(s, set, way));
+            end
+          end
+          foreach (previous[k]) begin
+            way = k == 0 ? low : high;
+            if (way != previous[0] && way != previous[1]) begin
+              queue_request(s, DROP, int'(model.agents[set][way][0]), way_line(s, set, way));
+            end
+          end
+
+          for (int k = 0; k < WAYS; k++) begin
+            queue_request(s, READ_SHARED, 5 * k + low + s, line_in_set(s, set, line_base + next_index[s]));
+            next_index[s]++;
+          end
+        end
+        send_schedules();
+        drain();
+        for (int w = 0; w < WAYS; w++) begin
+          counts[w] = w == low || w == high ? 1 : 2;
+        end
+        for (int s = 0; s < SLICES; s++) begin
+          expect_counts(s, set, counts, $sformatf("victim pair %0d and %0d", low, high));
+        end
+        previous = '{low, high};
+      end
+    end
+  endtask
+
+  // groups of the five sharers at a pointer to coarse conversion: each single repeat, and a few more
+  int conversion_groups [16][5] = '{
+    '{0, 0, 1, 2, 3}, '{0, 1, 0, 2, 3}, '{0, 1, 2, 0, 3}, '{0, 1, 2, 3, 0},
+    '{0, 1, 1, 2, 3}, '{0, 1, 2, 1, 3}, '{0, 1, 2, 3, 1}, '{0, 1, 2, 2, 3},
+    '{0, 1, 2, 3, 2}, '{0, 1, 2, 3, 3}, '{0, 1, 2, 3, 4}, '{5, 6, 7, 8, 9},
+    '{0, 0, 1, 1, 2}, '{0, 0, 0, 1, 2}, '{0, 0, 0, 0, 1}, '{0, 1, 2, 1, 0}
+  };
+
+  // Eight converted entries fill a set and are then evicted one by one, so the victim order
+  // shows every count. Each new line is raised to all 64 agents before the next miss.
+  task automatic conversion_order(int set, int line_base, int first_pattern);
+    int used [16];
+    int group;
+    bit [31:0] line;
+
+    for (int s = 0; s < SLICES; s++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        used = '{default: 0};
+        for (int m = 0; m < 5; m++) begin
+          group = (conversion_groups[first_pattern + w][m] + 3 * s + 1) % 16;
+          queue_request(s, READ_SHARED, 4 * group + used[group], line_in_set(s, set, line_base + w));
+          used[group]++;
+        end
+      end
+      for (int r = 0; r < WAYS; r++) begin
+        line = line_in_set(s, set, line_base + WAYS + r);
+        for (int g = 0; g < 16; g++) begin
+          queue_request(s, READ_SHARED, 4 * g + r % 4, line);
+        end
+      end
+    end
+    send_schedules();
+    drain();
+    for (int s = 0; s < SLICES; s++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        if (board.model[s].present(line_in_set(s, set, line_base + w)) != 0) begin
+          fail($sformatf("conversion order: converted line %0d of slice %0d was never evicted", w, s));
+        end
+      end
+    end
   endtask
 
   // coarse vectors and recalls of all 64 agents
@@ -874,6 +1280,13 @@ module sifaka_dir_tb;
       void'(send(QUERY, 0, agents.seen_lines[seen + k]));
     end
     drain();
+
+    // every repeat pattern of a conversion, and ties of every pair of ways, in every slice
+    agents.ack_delay_min = 8;
+    agents.ack_delay_max = 8;
+    conversion_order(141, 0, 0);
+    conversion_order(142, 0, 8);
+    victim_pairs(143, 0);
     check_counters();
   endtask
 
@@ -881,6 +1294,9 @@ module sifaka_dir_tb;
   task automatic test_ecc();
     answer_t answer;
     int tag;
+    int set;
+    int way;
+    int log_sets [SLICES] = '{9'h155, 9'h0AA, 9'h1FF, 9'h000, 9'h133, 9'h0CC, 9'h10F, 9'h0F0};
 
     board.keep_answers = 1;
     agents.ack_delay_min = 20;
@@ -943,6 +1359,44 @@ module sifaka_dir_tb;
     single(READ_SHARED, 13, line_in_set(4, 16, 0), answer);
     single(QUERY, 0, line_in_set(4, 16, 0), answer);
     drain();
+    check_counters();
+
+    // a single and a double flip in every slice, at sets and ways that set and clear every ECC_LOG bit
+    for (int s = 0; s < SLICES; s++) begin
+      set = log_sets[s] ^ 9'h1FF;
+      fill_set(s, set, s, 10);
+      drain();
+      inject(s, (11 * s + 2) % 64, 0, 1);
+      single(READ_SHARED, 50, line_in_set(s, set, s), answer);
+      single(QUERY, 0, line_in_set(s, set, s), answer);
+      single(QUERY, 0, line_in_set(s, set, 0), answer);
+      reg_expect(REG_ECC_CORRECTED, saturate(board.ecc_corrected), $sformatf("ECC_CORRECTED after slice %0d set %03h way %0d", s, set, s));
+
+      set = log_sets[s];
+      way = (s + 3) % WAYS;
+      fill_set(s, set, way, 20);
+      drain();
+      inject(s, (13 * s + 1) % 64, (13 * s + 40) % 64, 2);
+      single(READ_SHARED, 51, line_in_set(s, set, way), answer);
+      single(QUERY, 0, line_in_set(s, set, way), answer);
+      if (answer.response.status != 3'b010) begin
+        fail($sformatf("slice %0d: uncorrectable entry in way %0d not reported in the response status", s, way));
+      end
+      reg_expect(REG_ECC_UNCORRECTABLE, saturate(board.ecc_uncorrectable), $sformatf("ECC_UNCORRECTABLE after slice %0d set %03h way %0d", s, set, way));
+      reg_expect(REG_ECC_CORRECTED, saturate(board.ecc_corrected), $sformatf("ECC_CORRECTED after slice %0d set %03h way %0d", s, set, way));
+      reg_expect(REG_ECC_LOG, board.ecc_log, $sformatf("ECC_LOG after slice %0d set %03h way %0d", s, set, way));
+    end
+
+    // set 0, pair 0
+    inject(0, 9, 0, 1);
+    single(READ_SHARED, 52, line_in_set(0, 0, 0), answer);
+    single(QUERY, 0, line_in_set(0, 0, 0), answer);
+    fill_set(1, 0, 1, 30);
+    drain();
+    inject(1, 20, 50, 2);
+    single(READ_SHARED, 53, line_in_set(1, 0, 1), answer);
+    single(QUERY, 0, line_in_set(1, 0, 1), answer);
+    single(QUERY, 0, line_in_set(1, 0, 0), answer);
     check_counters();
   endtask
 
@@ -1085,6 +1539,58 @@ module sifaka_dir_tb;
     drain();
     wait_core_access();
     check_counters();
+
+    short_resets();
+  endtask
+
+  // Resets of one to three cycles while every slice evicts and sends invalidations, then a
+  // reset during the walk. The slices leave reset later than the spine, and nothing from before
+  // a reset may leave after it.
+  task automatic short_resets();
+    bit [31:0] data;
+    bit error;
+
+    agents.ack_delay_min = 4;
+    agents.ack_delay_max = 4;
+    for (int pulse = 0; pulse < 4; pulse++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        for (int k = 0; k < WAYS + 24; k++) begin
+          queue_request(s, READ_SHARED, k, line_in_set(s, 30 + pulse, k));
+        end
+      end
+      send_schedules();
+      wait_invalidations(agents.received + 12 + 5 * pulse);
+      wait_cycles(pulse);
+      @(negedge clk);
+      requests.flush();
+      rst_n = 0;
+      repeat (pulse % 3 + 1) @(negedge clk);
+      rst_n = 1;
+      wait_ready();
+      wait_cycles(20);
+      if (agents.received != 0 && agents.last_inv_edge > resets.ready_edge - WALK_CYCLES && agents.last_inv_edge < resets.ready_edge) begin
+        fail("invalidation during the SRAM walk");
+      end
+    end
+
+    // a second reset in the middle of the walk starts the walk again
+    core_reset(3);
+    wait_cycles(120);
+    core_reset(2);
+    wait_ready();
+    wait_core_access();
+    reg_expect(REG_STATUS, 32'h1, "STATUS after a reset during the walk");
+
+    // every slice works after the resets
+    for (int s = 0; s < SLICES; s++) begin
+      for (int k = 0; k < WAYS + 4; k++) begin
+        queue_request(s, READ_SHARED, k, line_in_set(s, 30, k));
+      end
+      queue_request(s, QUERY, 0, line_in_set(s, 30, WAYS));
+    end
+    send_schedules();
+    drain();
+    check_counters();
   endtask
 
   // presetn alone in mid-traffic
@@ -1202,6 +1708,10 @@ module sifaka_dir_tb;
   task automatic test_single_slice();
     bit [31:0] lines [$];
     bit [31:0] line;
+    answer_t first;
+    answer_t last;
+    int first_tag;
+    int tag;
     for (int i = 0; lines.size() < 64; i++) begin
       line = 32'(i * 37 + 5);
       if (slice_of(line) == 7) begin
@@ -1223,6 +1733,25 @@ module sifaka_dir_tb;
     $display("single_slice queries accepted per 1000 cycles: %0d", requests.window_count);
     if (requests.window_count < 1000) begin
       fail($sformatf("slice 7 accepted %0d queries in 1000 cycles, one per cycle expected", requests.window_count));
+    end
+
+    // Back-to-back misses of one set never wait. Pairs of them alternate between the banks, so
+    // no bank takes a write in every cycle, and each slice must accept all 32 in 32 cycles.
+    board.keep_answers = 1;
+    for (int s = 0; s < SLICES; s++) begin
+      first_tag = -1;
+      for (int p = 0; p < 16; p++) begin
+        for (int k = 0; k < 2; k++) begin
+          tag = send(READ_SHARED, k + p, line_in_set(s, 300 + p, 100 + k));
+          first_tag = first_tag < 0 ? tag : first_tag;
+        end
+      end
+      drain();
+      wait_answer(first_tag, first);
+      wait_answer(tag, last);
+      if (last.request_edge - first.request_edge != 31) begin
+        fail($sformatf("slice %0d took %0d cycles to accept 32 back-to-back misses in pairs per set", s, last.request_edge - first.request_edge + 1));
+      end
     end
     check_counters();
   endtask
