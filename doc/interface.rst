@@ -389,22 +389,44 @@ A port-to-port agent delay of 119 cycles therefore gives a life of 128
 cycles in slices 0 to 3 and 126 in slices 4 to 7.
 
 The block accepts one request per cycle while every slice has room. A slice
-accepts one request per cycle as long as its requests do not wait on a
-recall, its recall buffer has room or no miss needs a victim, no request
-waits behind a hit of its set (below), and the response port takes one
-response per cycle. Reads and writes of one slice share the two SRAM banks
-of the slice (set bit 0): a stream that writes in every cycle into one bank
-accepts one request every two cycles.
+accepts one request per cycle as long as at most two of its requests wait on
+recalls (below), its recall buffer has room or no miss needs a victim, no
+request waits behind an update of its set (below), and the response port
+takes one response per cycle. Reads and writes of one slice share the two
+SRAM banks of the slice (set bit 0): a stream that writes in every cycle
+into one bank accepts one request every two cycles.
 
-A request can wait in its slice behind one of the two requests accepted
-just before it by the same slice. When such a request is a read-shared or a
-drop that finds its line present in the same set, the later request waits
-until that update is done if it is a read-shared or read-own of another
-line, or if it is to the line of the drop. The wait is at most two cycles,
-and it delays the later requests of the slice by three more cycles. It never occurs in a
-stream of read-shared requests to one line or in back-to-back misses of one
-set, and the responses and directory contents are those of the order of
-acceptance.
+A slice has ``REPLAY_ENTRIES`` replay places (7 in this build). A request
+that waits on a recall keeps one until it is answered, and every request
+holds one for the five cycles from its issue to its lookup. With ``w``
+requests of a slice waiting on recalls, the slice therefore takes at most
+``(7 - w) / 5`` new requests per cycle: one per cycle for ``w`` up to 2,
+then 4/5, 3/5, 2/5 and 1/5 for ``w`` = 3 to 6, and none at ``w = 7`` until a
+waiting request is replayed. Replayed requests are not limited by this.
+
+A read-shared or a drop that finds its line present can change the line's
+sharer count, and a drop can also leave the line absent. A read-shared or
+read-own of the same set that is one of the next two requests that the
+slice looks up after such a request waits in its slice until that update
+is written, when:
+
+* the earlier request is a drop of the same line;
+* the earlier request is a drop of another line, and the later request
+  finds its line absent;
+* the earlier request is a read-shared of another line, and the later
+  request finds its line absent and no invalid way in the set.
+
+This is the only case in which an allocation waits other than behind a full
+recall buffer. A request that is to wait on a recall never waits this way,
+and queries, drops, and read-shared or read-own requests that find their
+line present (other than behind a drop of that line) never wait. The two
+requests looked up just before a request are normally the two that the
+slice accepted just before it, but a replayed request, or a request that
+an earlier wait sent back to be read again, can stand between them. The
+wait is at most two cycles, and it delays the later requests of the slice
+by three more cycles. It never occurs in a stream of read-shared requests
+to one line or in back-to-back misses of one set. The responses and the
+directory contents are those of the order of acceptance.
 
 The slice recall buffer holds ``RECALL_ENTRIES`` recalls (8 in this build). A miss
 that needs a victim while every recall entry is live waits in the slice and

@@ -103,6 +103,11 @@ issues only when all of the following hold:
 * its bank's write queue is not full, counting the write that S7 may add
   in the same cycle.
 
+A new request holds its place from the issue edge to the edge at the end of
+its S5, so four requests in S2 to S5 hold places when the next one issues.
+With ``w`` requests waiting on recalls, new requests issue at one per cycle
+up to ``w = 2`` and at ``(REPLAY_ENTRIES - w) / 5`` per cycle beyond.
+
 Issue does not wait for the hold of S5 in the same cycle, which would put
 the deepest S5 logic in front of the macro registers. The macro output
 changes with the next access to its bank, so a request in S3 that cannot
@@ -173,13 +178,22 @@ and the flag picks one.
 
 The requests one and two ahead may change the count or the state of a way
 in ways that are known only at the end of their S7 (a read-shared or drop
-hit). A request of the same set that is a read-shared or read-own of
-another line, or a request of the same line behind a drop, then waits in S5
-until that update has been written: two cycles behind the request one ahead
-and one cycle behind the request two ahead. This wait is the only hold
-besides the full recall buffer and a missing response credit. It cannot
-occur in a stream of read-shared requests to one line or in back-to-back
-misses of one set.
+hit). A later request of the same set uses that result only in the cases
+below, and then waits in S5 until the update has been written, two cycles
+behind the request one ahead and one cycle behind the request two ahead:
+
+* a read-shared or read-own behind a drop of its own line, which may leave
+  the line absent;
+* a read-shared or read-own that misses, behind a drop of another line,
+  which may free a way and so change the lowest invalid way;
+* a read-shared or read-own that misses in a full set, behind a read-shared
+  of another line, because victim selection reads the counts.
+
+A request that is diverted never waits. Every other request proceeds and
+picks up the update in S6 or S7 from the newest-update register. This wait
+is the only hold besides the full recall buffer and a missing response
+credit. The requests ahead are those ahead in S5, which can be replayed or
+retried requests as well as the ones accepted just before.
 
 Table lifetime
 ^^^^^^^^^^^^^^
@@ -219,9 +233,19 @@ that S6 makes at the same edge. The 32-bit compares are made in S4 and
 registered. The recall entry taken at the last edge gets its line only at
 the next edge, from S6, so the request behind compares with that victim
 instead, from per-way tag compares made in S4 against the entries of the
-request ahead. A replayed request skips the entry it waited on. A match
-diverts the request to the replay queue and counts it as waiting on the
-lowest matching entry. The count is changed in S6.
+request ahead. A match diverts the request to the replay queue. The waiting
+count of the chosen entry is changed in S6.
+
+A line can match several entries, because it can be allocated and evicted
+again while requests still wait on its older entry. Only its newest entry
+can have acknowledgments due, and the older ones match only while requests
+still wait on them. A new request waits
+on the oldest matching entry, and a replayed request skips the entry it
+waited on and every older one, then waits on the oldest of the remaining
+matches. Requests of a line therefore only move to newer entries, and a
+request never waits on an entry older than that of an earlier request of
+its line. The ages come from the allocation order kept in the recall
+buffer.
 
 A read-shared or read-own that misses and finds no invalid way needs a
 victim. It takes the lowest free recall entry, counting an entry whose last
@@ -237,7 +261,7 @@ S6
 
 S6 loads the victim's line, format, count and sharers into the recall entry
 taken at the end of S5, with its acknowledgments due, and applies the
-waiting counts and the replay-place release of the S5 decision. It selects
+waiting counts of the S5 decision. It selects
 the target pair from the eight merged entries and merges the update of the
 last edge into it.
 
@@ -285,10 +309,13 @@ Recall buffer
    * - hold
      - ``RSP_CREDITS``
      - responses in flight that must be accepted before the invalidation
+   * - newer
+     - ``RECALL_ENTRIES - 1``
+     - the other entries that were taken before this one
 
 An entry is taken at the end of S5 and loaded from S6 at the next edge.
-While it is loaded, it counts as busy and not free, and the request behind
-compares with the victim of S6. The line and sharer fields sit behind a
+While it is loaded, it counts as busy and not free, the newest of all
+entries, and the request behind compares with the victim of S6. The line and sharer fields sit behind a
 clock gate per entry and load only then. An entry is free when ``due`` and
 ``waiting`` are both zero and it is not being loaded.
 
@@ -336,8 +363,13 @@ The queue holds ``REPLAY_ENTRIES`` requests (the smaller of 8 and
 are kept in arrival order and close up when a request leaves. A slot is
 ready when its entry has no acknowledgments due, and the oldest ready slot
 issues first, ahead of new requests. A request whose line has a request
-waiting matches that entry too, so requests to one line pass S5 in arrival
-order.
+waiting, in the queue or replayed and short of S6, matches that entry too,
+so it waits. Requests of one line can pass S5 out of arrival order, because
+a retried request goes ahead of a replay, but the rule of the oldest entry
+above puts a younger request on the same entry as the older one or an
+older entry. Slots of a line on one entry keep their order, and a request
+on an older entry replays and moves behind the requests of the newer one,
+so requests to one line are answered in arrival order.
 
 Places are reserved at issue, so a diverted request always finds one.
 Because requests holding a place are at most ``REPLAY_ENTRIES``, at most
@@ -440,19 +472,20 @@ The flow's own synthesis of the slice with ``RECALL_ENTRIES = 8``
    * - Item
      - Count
    * - cells after synthesis
-     - 51,777
+     - 52,566
    * - flip-flops
-     - 7,895
+     - 7,951
    * - clock gates
      - 49
    * - standard-cell area with scan flip-flops, as the floorplan measures it
-     - 7,829 um2
+     - 7,946 um2
 
 The largest registers are the forwarding table (2,002 bits with its check
-bits and bookkeeping), the macro registers (1,104), the recall entries (688),
-the read register (512), the replay queue (462), the S5 and S6 entries (440
-each) and the response tracker (396). The scan chains hold 1,000 flip-flops
-each at most, so the slice's eight chains leave room for about 100 more.
+bits and bookkeeping), the macro registers (1,104), the recall entries (744
+with their allocation order), the read register (512), the replay queue
+(462), the S5 and S6 entries (440 each) and the response tracker (396). The
+scan chains hold 1,000 flip-flops each at most, so the slice's eight chains
+leave room for about 50 more.
 
 The reserved bits of an entry are written as zero and cleared when an entry
 is read, so no register after S4 keeps them. The tie-break of the victim

@@ -48,6 +48,7 @@ module dir_lookup
   input  logic [RECALL_ENTRIES-1:0] compare_match,
   input  logic [RECALL_ENTRIES-1:0] recall_busy,
   input  logic [RECALL_ENTRIES-1:0] recall_taken,
+  input  logic [RECALL_ENTRIES-1:0][RECALL_ENTRIES-1:0] recall_newer,
   input  logic recall_free_any,
   output logic allocate,
   output logic [31:0] fill_line,
@@ -458,47 +459,67 @@ module dir_lookup
   // entry taken at the last edge gets its line only at the next one, so the
   // request behind compares with the victim of S6 instead, from the way
   // compares made in S4. While S5 holds, the match register keeps the
-  // result. A replayed request skips the entry it waited on.
+  // result.
+  //
+  // A line has at most one recall with acknowledgments due, its newest, and
+  // older matching entries still hold requests waiting. A request waits on
+  // the oldest matching entry, behind every request of its line, and a
+  // replayed request skips the entry it waited on and every older one. So
+  // requests of a line only move to newer entries and keep their order.
   logic [RECALL_ENTRIES-1:0] recall_match;
   logic [RECALL_ENTRIES-1:0] recall_hit;
-  logic [RECALL_ENTRIES-1:0] lower_hit;
   logic [RECALL_ENTRIES-1:0] divert_first;
+  logic [RECALL_ENTRIES-1:0] skipped;
   logic fresh_match;
   logic divert;
 
   assign fresh_match = stage5_first_set_q && |(stage6_victim_q & stage5_fresh_q);
 
+  always_comb begin
+    skipped = '0;
+    for (int entry = 0; entry < RECALL_ENTRIES; entry++) begin
+      if (stage5_q.entry == IB'(entry)) begin
+        skipped = recall_newer[entry];
+        skipped[entry] = 1'b1;
+      end
+    end
+    if (!stage5_q.replay) begin
+      skipped = '0;
+    end
+  end
+
   for (genvar entry = 0; entry < RECALL_ENTRIES; entry++) begin : g_recall
     assign recall_match[entry] = recall_taken[entry] ? fresh_match : stage5_match_q[entry];
-    assign recall_hit[entry] = recall_busy[entry] && recall_match[entry] && !(stage5_q.replay && stage5_q.entry == IB'(entry));
+    assign recall_hit[entry] = recall_busy[entry] && recall_match[entry] && !skipped[entry];
+    assign divert_first[entry] = recall_hit[entry] && !(|(recall_hit & recall_newer[entry]));
   end
 
   assign divert = |recall_hit;
 
-  assign lower_hit[0] = 1'b0;
-
-  for (genvar entry = 1; entry < RECALL_ENTRIES; entry++) begin : g_lower
-    assign lower_hit[entry] = |recall_hit[entry-1:0];
-  end
-
-  assign divert_first = recall_hit & ~lower_hit;
-
   // S5 allocation and hold
-  // a request waits in S5 while a read-shared or drop hit of its set is in
-  // S6 or S7 and it either allocates or follows a drop of its own line,
-  // because those results are known only at the end of S7. A request that
-  // will be answered takes its response credit here, and waits for one.
+  // a read-shared or drop hit in S6 or S7 has a new count, and a drop also
+  // a new state, known only at the end of its S7. A read-shared or read-own
+  // of the same set waits for that write only where the result decides its
+  // own: behind a drop of its own line, which may leave the line absent,
+  // behind a drop of another line when it misses, because the drop may free
+  // a way, and behind a read-shared of another line when it misses in a full
+  // set, because victim selection reads the counts. A request that will be
+  // answered takes its response credit here, and waits for one.
   logic need_victim;
+  logic allocating_miss;
   logic first_hazard;
   logic second_hazard;
   logic hazard;
   logic advance5;
 
   assign need_victim = !divert && allocating5 && !hit && evict;
-  assign first_hazard = stage6_valid_q && stage6_unknown_q && stage5_first_set_q
-    && (stage5_first_line_q ? stage6_q.request.opcode == OP_DROP : allocating5);
-  assign second_hazard = stage7_valid_q && stage7_unknown_q && stage5_second_set_q
-    && (stage5_second_line_q ? stage7_request_q.opcode == OP_DROP : allocating5);
+  assign allocating_miss = !divert && allocating5 && !hit;
+  assign first_hazard = stage6_valid_q && stage6_unknown_q && stage5_first_set_q && (stage6_q.request.opcode == OP_DROP
+    ? (stage5_first_line_q ? !divert && allocating5 : allocating_miss)
+    : !stage5_first_line_q && need_victim);
+  assign second_hazard = stage7_valid_q && stage7_unknown_q && stage5_second_set_q && (stage7_request_q.opcode == OP_DROP
+    ? (stage5_second_line_q ? !divert && allocating5 : allocating_miss)
+    : !stage5_second_line_q && need_victim);
   assign hazard = first_hazard || second_hazard;
   assign hold = stage5_valid_q && (hazard || (need_victim && !recall_free_any) || (!divert && credits_q == 5'd0));
   assign advance5 = stage5_valid_q && !hold;
@@ -773,15 +794,13 @@ module dir_lookup
   end
 
   // replay places, response credits and rotating way pointer
-  // replay places are released from the S6 register, one cycle after the
-  // decision, which only keeps them a cycle longer.
   logic [3:0][3:0] reserved_step;
   logic [3:0][4:0] credits_step;
-  logic release_place;
-  logic take_credit;
+  logic leave5;
 
-  assign release_place = stage6_valid_q && !stage6_divert_q;
-  assign take_credit = advance5 && !divert;
+  // a request that leaves S5 without being diverted gives back its replay
+  // place and takes a response credit
+  assign leave5 = advance5 && !divert;
 
   assign reserved_step[0] = reserved_q;
   assign reserved_step[1] = reserved_q - 4'd1;
@@ -801,8 +820,8 @@ module dir_lookup
       pointer_q <= '0;
     end else begin
       hold_q <= hold;
-      reserved_q <= reserved_step[{input_take, release_place}];
-      credits_q <= credits_step[{take_credit, response_credit}];
+      reserved_q <= reserved_step[{input_take, leave5}];
+      credits_q <= credits_step[{leave5, response_credit}];
       if (allocate) begin
         pointer_q <= pointer_q + 3'd1;
       end
@@ -924,6 +943,7 @@ module dir_lookup
   // a diverted request always has a replay place, and credits never exceed their start
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      assert ($onehot0(divert_first));
       assert (reserved_q <= 4'(REPLAY_ENTRIES));
       assert (credits_q <= 5'(RSP_CREDITS));
     end

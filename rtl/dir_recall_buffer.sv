@@ -17,6 +17,7 @@ module dir_recall_buffer
   // state seen by the request in S5
   output logic [RECALL_ENTRIES-1:0] busy,
   output logic [RECALL_ENTRIES-1:0] taken,
+  output logic [RECALL_ENTRIES-1:0][RECALL_ENTRIES-1:0] newer,
   output logic free_any,
   output logic [RECALL_ENTRIES-1:0] live_next,
 
@@ -153,6 +154,29 @@ module dir_recall_buffer
   end
 
   assign new_q = |taken_q;
+
+  // allocation order
+  // newer[i][j] is set when entry i was taken after entry j. The entry taken
+  // at the last edge already counts as the newest.
+  logic [ENTRIES-1:0][ENTRIES-1:0] newer_q;
+
+  for (genvar row = 0; row < ENTRIES; row++) begin : g_newer_row
+    for (genvar column = 0; column < ENTRIES; column++) begin : g_newer_column
+      if (row == column) begin : g_self
+        assign newer[row][column] = 1'b0;
+      end else begin : g_other
+        assign newer[row][column] = taken_q[row] || (!taken_q[column] && newer_q[row][column]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      newer_q <= '0;
+    end else begin
+      newer_q <= newer;
+    end
+  end
 
   // responses in flight
   logic [RSP_CREDITS-1:0] new_hold;

@@ -193,6 +193,7 @@ module dir_slice
   logic [RECALL_ENTRIES-1:0] compare_match;
   logic [RECALL_ENTRIES-1:0] recall_busy;
   logic [RECALL_ENTRIES-1:0] recall_taken;
+  logic [RECALL_ENTRIES-1:0][RECALL_ENTRIES-1:0] recall_newer;
   logic recall_free_any;
   logic allocate;
   logic [31:0] fill_line;
@@ -249,6 +250,7 @@ module dir_slice
     .compare_match(compare_match),
     .recall_busy(recall_busy),
     .recall_taken(recall_taken),
+    .recall_newer(recall_newer),
     .recall_free_any(recall_free_any),
     .allocate(allocate),
     .fill_line(fill_line),
@@ -321,6 +323,7 @@ module dir_slice
     .compare_match(compare_match),
     .busy(recall_busy),
     .taken(recall_taken),
+    .newer(recall_newer),
     .free_any(recall_free_any),
     .live_next(live_next),
     .allocate(allocate),
