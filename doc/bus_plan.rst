@@ -288,22 +288,23 @@ interface specification (section Latency and throughput).
    * - slice input register (S0)
      - 1
      - 2
-   * - slice response register (S5)
-     - 6
-     - 7
+   * - slice response register (S7)
+     - 8
+     - 9
    * - mid station
      -
-     - 8
-   * - response queue (south end)
-     - 7
-     - 9
-   * - response output register, ``rsp_valid``
-     - 8
      - 10
+   * - response queue (south end)
+     - 9
+     - 11
+   * - response output register, ``rsp_valid``
+     - 10
+     - 12
 
 The spine contributes three edges for a near slice and five for a far one,
-the slice five. Two cycles remain under the bound at the farthest slice,
-which would also take the one extra slice stage that the plan allows.
+the slice seven. The farthest slice meets the bound of 12 with no edge to
+spare, so no station or stage can be added on the request and response
+buses.
 
 .. list-table:: Acknowledgment accepted to recall retired
    :header-rows: 1
@@ -384,12 +385,11 @@ credit.
      - 2
 
 A slice adds its own edges. With one edge for a request credit, a far
-slice's request loop is 5 edges against 6 credits. A response credit also
-spends the four edges from its reservation at S1 to the response register
-and one or two edges before the slice spends it again, so a far slice's
-response loop is 11 or 12 edges against 12 credits, which still carries one
+slice's request loop is 5 edges against 6 credits. A response credit is
+reserved in S5, two edges before the response register, so a far slice's
+response loop is about 10 edges against 12 credits, which carries one
 request per cycle. Two invalidation credits give a slice two invalidations
-every four to six cycles, which is more than the one recall every eight
+every five to seven cycles, which is more than the one recall every sixteen
 cycles that a slice retires.
 
 The link holds eight credits. The counter is decremented at the edge that

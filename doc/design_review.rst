@@ -147,6 +147,71 @@ Second review
      - ``test=single_slice`` (1,000 queries in 1,000 cycles to slice 7)
      - passes at 143d191
 
+Review of the eight-stage slice
+-------------------------------
+
+The slice grew from six to eight stages when its placement missed 1.0 ns
+(``runs/slice_place_first.rst``). The changed pipeline was reviewed in the
+same way, from the requirements, the plan and the slice documents, with a
+stress bench of the reviewer's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 25 20 20
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+     - Result
+   * - A1
+     - Line L has two recalls in turn. A request to L that is spilled to the
+       retry queue re-issues ahead of an older waiter, matches both entries,
+       and waits on the lower-numbered one, so two requests to L are answered
+       out of order (serious).
+     - A request waits on the oldest recall entry of its line, and a replayed
+       request only moves to newer entries.
+     - the reviewer's stress bench (20,000 requests on 24 lines, seeds 1 to
+       4 and 9); ``test=random`` checks per-line order
+     - passes at 85c0110 (2 errors before the fix); not yet in the committed
+       bench or the pipeline model
+   * - A2
+     - A read-shared hit made the next request of its set wait up to two
+       cycles, even a hit or an allocation with an empty recall buffer; 240
+       hits to one set took 697 cycles (serious).
+     - The wait is kept only where the update ahead decides the later
+       request's victim or hit: behind a drop of its own line, and for a
+       miss behind a drop of another line or behind a read-shared of
+       another line in a full set. The interface document states the cases.
+     - ``test=same_set``
+     - narrowed at 85c0110 (240 hits in 240 cycles); a miss in a full set
+       still waits behind a read-shared of its set, which departs from
+       "allocation stalls only behind a full recall buffer" and stays open
+   * - A3
+     - Replay places held until S6 cut the issue rate whenever requests
+       wait on recalls (minor).
+     - A place is freed as its request leaves S5; the interface document
+       gives the rate.
+     - reviewer's throttle run
+     - 1 per cycle up to 2 waiting requests at 85c0110
+   * - A4
+     - The bus plan still described the six-stage slice (minor).
+     - The bus plan follows the eight-stage latencies.
+     - document
+     - corrected in the bus plan
+   * - A5
+     - The invalidation credit loop is 5 and 7 edges, not the stated 4 to 6
+       (minor).
+     - The plan's figure is corrected; the rate needed is still met.
+     - document
+     - corrected in the plan
+   * - A6
+     - The hazard wait follows the requests ahead in S5 order, which can be
+       replays, not the requests accepted just before (minor).
+     - The interface document says S5 order.
+     - document
+     - corrected at 85c0110
+
 Minor findings
 --------------
 

@@ -95,9 +95,10 @@ room for the hazard waits of the slice. The response
 queues therefore hold 12 compact responses (50 bits) per slice, and the
 mask is expanded only at the output register. A request credit loop is five
 edges for a far slice, so six input places per slice keep one request per
-cycle. An invalidation queue of two entries per slice gives one invalidation
-every three cycles per slice, more than the one every eight cycles that the
-recall rate needs.
+cycle. An invalidation credit loop is five edges for slices 4 to 7 and seven for
+slices 0 to 3, so a queue of two entries per slice gives one invalidation
+every two and a half to three and a half cycles per slice, more than the one
+every sixteen cycles that the recall rate needs.
 
 Clocks
 ------

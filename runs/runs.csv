@@ -25,3 +25,5 @@ top_synth_3,sifaka_dir,synthesis (slice black box),,,,,,3646,20637,,top_place_se
 top_gp_2,sifaka_dir,global placement (views of slice_place_4),-734.1,-485282.2,,,,5069.6,32620,,top_place_second.rst
 top_place_2,sifaka_dir,detail placement (views of slice_place_4),-253.8,-508.9,24.3,,,5425.9,34995,,top_place_second.rst
 slice_grt_1,dir_slice,global route before repair (10 iterations),-127.6,-128576.4,-1.9,22371,,8043.4,58394,57.23,slice_route_first.rst
+slice_gp_6,dir_slice,global placement (RTL 85c0110),-171.8,-12808.4,,,,7740.7,54421,55.41,slice_place_retimed.rst
+slice_place_6,dir_slice,detail placement (RTL 85c0110),-5.5,-8.3,,,,7827.4,55080,55.66,slice_place_retimed.rst

@@ -41,3 +41,23 @@ Not checked
 No clock tree, routing or extraction; the SRAM has a typical view only, derated by 10%. Three
 max-slew misses of under 7 ps remain on the inverters between ``ce_q`` and the macro pins.
 Repair stopped at zero slack, so many endpoints lie within a few picoseconds.
+
+After the review fixes
+----------------------
+
+The RTL of commit 85c0110 (oldest-entry waiting, a narrower hazard wait, replay places freed in
+S5; 52,566 synthesized cells, 7,951 flops) was placed the same way in
+``build/slice_fix2_place``.
+
+======================== ============ ============ ==============
+run                      WNS (ps)     TNS (ps)     utilization
+======================== ============ ============ ==============
+``slice_place_5``        +0.4         0            55.85%
+``slice_place_6`` (gp)   -171.8       -12,808      55.41%
+``slice_place_6``        -5.5         -8.3         55.66%
+======================== ============ ============ ==============
+
+The three failing endpoints are the unchanged write-queue head to ``wdata_q`` paths (-5.5, -2.7
+and -0.1 ps); the new order table and divert logic have 109 ps or more. The die grew to
+173.772 um by 197.376 um for the extra flops, and each of the eight chains holds 994 flops,
+within the 1,000 target. No further placement was run.
