@@ -108,7 +108,7 @@ var
   arrival : array[line_t] of arrival_t;
   reset_done : boolean;
 
--- helpers
+-- utility functions
 
 function sharer_count(mask : agent_mask_t) : 0..AGENT_COUNT;
 var n : 0..AGENT_COUNT;

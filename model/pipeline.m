@@ -107,7 +107,7 @@ var
   surplus_sent : boolean;
   inflight : 0..INFLIGHT_MAX;
 
--- helpers
+-- utility functions
 
 function sharer_count(m : mask_t) : count_t;
 var n : count_t;
