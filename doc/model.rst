@@ -197,6 +197,13 @@ The models leave out:
   because the full space of that configuration was still growing after 18
   million states.
 - Resets of ``pclk``, APB and the configuration crossings.
+- The slice as built. The pipeline model follows the plan's six stages,
+  not the eight of the RTL, and it has no retry queue. Its waiting request
+  picks the one recall entry of its line that is live, so it cannot show
+  the order fault of two recalls of one line that the review of the
+  eight-stage slice found (finding A1 of the review table). The rule adopted
+  for it (a request waits on the oldest entry of its line, and a replayed
+  request only moves to newer entries) is not model-checked.
 
 Decisions
 ---------
