@@ -39,7 +39,7 @@ signed off yet.
 | outline | fixed at RTL freeze (not frozen yet) | slice 173.8 x 197.4 um; top 383.7 x 799.9 um (with the 194.0 um slice of `slice_place_4`) | `slice_place_6`, `top_place_2` |
 | static IR drop | 3% (1.0% slice, 2.0% top) | not measured | none |
 | flat timing across both levels | every mode | not run | none |
-| mutants caught | 85% of 30, 70% of 20 more | top 26/30 and 17/20; slice 23/30 and 16/20 | `signoff run --only mutants`, bench of 99970a2 |
+| mutants caught | 85% of 30, 70% of 20 more | top passes both bars; slice 23/30 (26 needed) and passes the control bar | `make test` in a clean clone of e5d2f63 |
 | sign-off (`signoff run`) | SIGNOFF PASS at both levels | lock, design and bench pass at both levels; slice mutants fail; the other checks have not run | `signoff run --only lock,design,bench`, 85c0110 |
 
 ## Status
@@ -73,7 +73,8 @@ Open, each with its figure in the table above or in `signoff/pending`:
 
 The CI test (`make test`, called by `.ci/run`) runs the functional groups of both levels with
 mutants, the slice flow through global placement with its checks, both early sign-off runs and the
-floorplan check, in about 40 minutes on 15 cores.
+floorplan check. In a clean clone of e5d2f63 it took 36 minutes on 15 cores and ended
+`7 passed, 0 failed`, with the slice's mutant score open on the pending list.
 
 ## Using the repository
 
