@@ -3,7 +3,7 @@ BUILD ?= build
 THREADS ?= 8
 export THREADS
 
-.PHONY: all test bench model signoff clean help
+.PHONY: all test bench model clean help
 
 all: help
 
@@ -11,7 +11,6 @@ help:
 	@echo "make test      CI: lock, design, bench and mutants at both levels, slice through global placement, early checks"
 	@echo "make bench     the top-level testbench on the RTL, every run"
 	@echo "make model     the Murphi models (outside CI)"
-	@echo "make signoff   every level from a clean checkout to GDS, then signoff run and the project's own checks"
 
 include flow/flow.mk
 include flow/backend.mk

@@ -16,19 +16,19 @@ Hand-off views
      - Made by
      - Notes
    * - GDS of ``sifaka_dir``
-     - ``make top-gds``
+     - not built yet (the top has no clock tree, route or GDS stage)
      - contains the eight slices and the macros as instances
    * - LEF abstract of ``sifaka_dir``
-     - ``make top-views``
+     - not built yet
      - pins on M5 to M7, supply on M8 and M9
    * - Liberty of ``sifaka_dir`` (SS, TT, FF)
-     - ``make top-views``
+     - not built yet
      - one session per corner, written from an SDC without a driving cell
    * - netlist and SPEF of ``sifaka_dir``
-     - ``make top-views``
+     - not built yet
      - the slices as instances of ``dir_slice``
    * - LEF abstract and Liberty of ``dir_slice``, with port budgets
-     - ``make slice-views``
+     - ``make slice-views`` (run so far only on a slice with a clock tree, not on a routed one)
      - used by the top and by flat timing
    * - SDC per mode
      - ``constraints/``
