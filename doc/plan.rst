@@ -176,20 +176,23 @@ area, as the flow counts it, and is 56%. The macro is 16.72 um by 84.00 um
 
 where ``A_std`` is the placed standard-cell area. The eight macros stand in
 one row along the north edge in four facing pairs: an even-bank macro in MY
-(pins east), a 10 um channel, and an odd-bank macro in R0 (pins west), with
-the pairs back to back. The row is 4 x (2 x 16.72 + 10) = 173.8 um wide, which
+(pins east), a 14 um channel, and an odd-bank macro in R0 (pins west), with
+the pairs back to back. The row is 4 x (2 x 16.72 + 14) = 189.8 um wide, which
 fixes the slice width, and 84 um tall. The logic region spans the full width
 below the row. All pins lie on M4 along the east edge of the logic region,
 request and response to the south and invalidation and acknowledgment to
 the north. The slice routes on M1 to M5.
 
-A channel carries about 280 vertical wires on M3 and M5 (the pair's read
-data to the even/odd select at its mouth, the shared write data, address,
-enables and clock), which is 60% of the raw tracks of a 10 um channel. An
-8 um channel would need 98% and cannot route, because the macros block M1 to
-M4 and the slice has no horizontal layer above M4.
+The macro's read data pins lie within 37 um of its south end, so the lowest
+37 um of a channel carries both macros' read data (256 wires) as well as the
+pair's shared write data, address, enables and clock (about 140), about 400
+vertical wires on M3 and M5. That is 58% of the raw tracks of a 14 um
+channel. A 10 um channel needs 82%, and the first global route of the slice
+overflowed there with a quarter of each layer held back for the detailed
+router, because the macros block M1 to M4 and the slice has no horizontal
+layer above M4.
 
-At the estimate ``A_std`` = 4,000 um2 the slice is 173.8 um by 156.5 um. The
+At the estimate ``A_std`` = 4,000 um2 the slice is 189.8 um by 143.3 um. The
 measured value of ``A_std`` and the resulting outline are recorded in
 ``runs/`` and in the README.
 
@@ -201,7 +204,7 @@ Slices 0, 2, 4 and 6 stand in the west column in R0, and slices 1, 3, 5 and
 columns present each bus in the same order along the spine. No feedthrough
 is needed. Rows are separated by plain channels of 8 um, and the spine
 between the columns is about 36 um wide. At the estimate the outline is
-about 384 um by 652 um. The top routes on M2 to M7, with M6 and M7 over the
+about 416 um by 597 um. The top routes on M2 to M7, with M6 and M7 over the
 slices carrying only top-level signals and power vias, and M8 and M9 carry
 power. Request and response pins lie on the south edge at the spine,
 invalidation and acknowledgment pins on the north edge at the spine, and

@@ -240,10 +240,12 @@ module dir_forward_table
     assign stays = valid_q[entry] && (pending_kept != 3'd0 || reader_next);
 
     // the data load only when S7 may write, and an update that changes
-    // nothing reloads the newest copy of its own pair
+    // nothing reloads the newest copy of its own pair. The gate opens on
+    // the registered create_enable alone, since its clock arrives ahead of
+    // the registers below it; the late target selects the entry.
     dir_clock_gate u_gate (
       .clk(clk),
-      .enable((create_enable && target[entry]) || !rst_n),
+      .enable(create_enable || !rst_n),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
     );
@@ -257,7 +259,7 @@ module dir_forward_table
         set_reg <= '0;
         pair_reg <= '0;
         data_reg <= '0;
-      end else begin
+      end else if (target[entry]) begin
         set_reg <= create_set;
         pair_reg <= create_pair;
         data_reg <= create_data;

@@ -292,9 +292,12 @@ module dir_lookup
 
   assign stage4_load = stage3_valid_q && !spill;
 
+  // The gate opens on the registered S3 valid alone, so that its enable is
+  // ready early in the cycle: the gate's clock arrives ahead of the
+  // registers below it. The late spill only holds the register.
   dir_clock_gate u_raw_gate (
     .clk(clk),
-    .enable(stage4_load || !rst_n),
+    .enable(stage3_valid_q || !rst_n),
     .test_enable(scan_en),
     .gated_clk(raw_clk)
   );
@@ -302,7 +305,7 @@ module dir_lookup
   always_ff @(posedge raw_clk) begin
     if (!rst_n) begin
       stage4_raw_q <= '0;
-    end else begin
+    end else if (!spill) begin
       stage4_raw_q <= stage3_q.request.addr[0] ? read_data[1] : read_data[0];
     end
   end
@@ -587,9 +590,11 @@ module dir_lookup
 
   logic way_clk;
 
+  // registered enable (hold implies a valid S5); the late hold and load
+  // select below
   dir_clock_gate u_way_gate (
     .clk(clk),
-    .enable(stage5_load || hold || !rst_n),
+    .enable(stage4_valid_q || stage5_valid_q || !rst_n),
     .test_enable(scan_en),
     .gated_clk(way_clk)
   );
@@ -603,7 +608,7 @@ module dir_lookup
       stage5_way_q <= way_entry;
       stage5_corrected_q <= corrected;
       stage5_uncorrectable_q <= uncorrectable;
-    end else begin
+    end else if (stage4_valid_q) begin
       stage5_way_q <= stage4_way;
       stage5_corrected_q <= stage4_corrected;
       stage5_uncorrectable_q <= stage4_uncorrectable;
@@ -708,9 +713,10 @@ module dir_lookup
 
   logic stage6_clk;
 
+  // registered enable; the late hold keeps the register
   dir_clock_gate u_stage6_gate (
     .clk(clk),
-    .enable(advance5 || !rst_n),
+    .enable(stage5_valid_q || !rst_n),
     .test_enable(scan_en),
     .gated_clk(stage6_clk)
   );
@@ -720,7 +726,7 @@ module dir_lookup
       stage6_way_q <= '0;
       stage6_corrected_q <= '0;
       stage6_uncorrectable_q <= '0;
-    end else begin
+    end else if (!hold) begin
       stage6_way_q <= way_entry;
       stage6_corrected_q <= divert ? 8'd0 : corrected;
       stage6_uncorrectable_q <= divert ? 8'd0 : uncorrectable;

@@ -43,7 +43,7 @@ proc layer_index {name} {
 
 # settings
 verdict [expr {abs($utilization - 0.56) < 1e-6}] "utilization setting $utilization (plan 0.56)"
-verdict [expr {abs($channel_width - 10.0) < 1e-6}] "channel width setting $channel_width um (plan 10)"
+verdict [expr {abs($channel_width - 14.0) < 1e-6}] "channel width setting $channel_width um (plan 14)"
 verdict [expr {$pin_layer eq "M4"}] "pin layer setting $pin_layer (plan M4)"
 verdict [expr {[layer_index $max_signal_layer] <= [layer_index M5]}] "top routing layer setting $max_signal_layer (at most M5)"
 verdict [expr {$chain_limit <= 1000}] "chain length setting $chain_limit (at most 1000)"
@@ -91,7 +91,7 @@ for {set pair 0} {$pair < $macro_count / 2} {incr pair} {
   set even [[dict get $slots $pair 0] getBBox]
   set odd [[dict get $slots $pair 1] getBBox]
   set channel [expr {([$odd xMin] - [$even xMax]) / 1e3}]
-  verdict [expr {abs($channel - 10.0) < 0.001}] [format "pair %d channel %.3f um (10)" $pair $channel]
+  verdict [expr {abs($channel - 14.0) < 0.001}] [format "pair %d channel %.3f um (14)" $pair $channel]
   if {[dict exists $slots [expr {$pair + 1}] 0]} {
     set next [[dict get $slots [expr {$pair + 1}] 0] getBBox]
     verdict [expr {[$next xMin] == [$odd xMax]}] "pairs $pair and [expr {$pair + 1}] back to back"

@@ -1,7 +1,7 @@
 # floorplan
 set utilization 0.56
 set macro_master fakeram_256x128
-set channel_width 10.0
+set channel_width 14.0
 set macro_halo 2.0
 set repair_allowance 0.075
 
