@@ -34,14 +34,16 @@ function_group() {
     --only lock,design,bench,mutants
 }
 
+# in folders of its own, so that a local run leaves the main build alone
 flow_group() {
-  step slice-global-place make slice-gp FLOW_CORES=6
+  local builds="SLICE_BUILD=build/ci/dir_slice TOP_BUILD=build/ci/sifaka_dir"
+  step slice-global-place make slice-gp FLOW_CORES=6 $builds
   step slice-early signoff_step build/ci/slice-early signoff/dir_slice.toml -j 6 \
-    --early build/dir_slice/7_global_place.odb
-  step floorplan make check-floorplan FLOW_CORES=6
-  step top-synth make top-synth
+    --early build/ci/dir_slice/7_global_place.odb
+  step floorplan make check-floorplan FLOW_CORES=6 $builds
+  step top-synth make top-synth $builds
   step top-early signoff_step build/ci/top-early signoff/sifaka_dir.toml -j 6 \
-    --early build/sifaka_dir/1_synth.v
+    --early build/ci/sifaka_dir/1_synth.v
 }
 
 function_group sifaka_dir &
