@@ -4,13 +4,16 @@ SLICE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 SLICE_CELL_GDS := $(foreach vt,$(FLOW_VT),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
 
-.PHONY: slice-cts slice-route slice-eco slice-gds slice-views slice-final slice-route-picture
+.PHONY: slice-cts slice-global-route slice-route slice-eco slice-gds slice-views slice-final slice-route-picture
 
 slice-cts: slice-place
 	$(call run_stage,cts,$(SLICE_BUILD),10_cts.odb,$(SLICE_BUILD)/9_detail_place.odb $(SLICE_BACKEND),flow/dir_slice/cts.tcl)
 
-slice-route: slice-cts
-	$(call run_stage,route,$(SLICE_BUILD),11_route.odb,$(SLICE_BUILD)/10_cts.odb $(SLICE_BACKEND),flow/dir_slice/route.tcl)
+slice-global-route: slice-cts
+	$(call run_stage,global_route,$(SLICE_BUILD),11_global_route.odb,$(SLICE_BUILD)/10_cts.odb $(SLICE_BACKEND),flow/dir_slice/global_route.tcl)
+
+slice-route: slice-global-route
+	$(call run_stage,route,$(SLICE_BUILD),11_route.odb,$(SLICE_BUILD)/11_global_route.odb $(SLICE_BACKEND),flow/dir_slice/route.tcl)
 
 slice-eco: slice-route
 	$(call run_stage,eco,$(SLICE_BUILD),12_eco.odb,$(SLICE_BUILD)/11_route.odb $(SLICE_BUILD)/11_route.spef $(SLICE_BACKEND),flow/dir_slice/eco.tcl)

@@ -39,3 +39,18 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "flops become scan flops and are stitched into chains after synthesis, and the RTL ties scan_out low until then"
+
+[[allow]]
+what = "constant_output"
+names = ["inv_data[3]", "inv_data[4]"]
+reason = "the top two bits of the five-bit recall entry field stay zero, because RECALL_ENTRIES is 8"
+
+[[allow]]
+what = "constant_output"
+names = ["rsp_data[29]"]
+reason = "status bit 2 of a response is zero by the interface's response format"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no test-mode logic; the port is kept so that every level has the plan's test ports"

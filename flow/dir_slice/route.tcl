@@ -1,60 +1,8 @@
 source flow/dir_slice/backend.tcl
-load_corners 10_cts.odb
+load_corners 11_global_route.odb
 set ::clock_tree_built 1
 read_constraints $slice_sdc
 set block [ord::get_db_block]
-
-# global route
-# A slice has no layer above M5, so the channels between facing macros carry all of a pair's
-# wires on M3 and M5. The usual quarter of each layer is held back for the detailed router.
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
-set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
-set congestion $build_dir/reports/route_congestion.rpt
-pin_access
-# The gcells along the macros' pin edges read no capacity, because the macros block M1 to M4 over
-# most of each such gcell, so their overflow cannot be removed and the global router is allowed
-# to end with it. The detailed router, which sees the pins themselves, decides.
-set text [captured [list global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $congestion -verbose]]
-if {[regexp -line {^\[ERROR.*$} $text line]} {
-  error "global route: $line"
-}
-if {![regexp -line {^Total\s.*\s(\d+)\s*$} $text -> overflow]} {
-  set overflow unknown
-}
-
-# overflow in the macro band
-# Markers above the bottom of the macros' halo lie in the channels or over the macros' pin edges.
-set macro_bottom [expr {[tcl::mathfunc::min {*}[lmap inst [sram_instances] {[$inst getBBox] yMin}]] / 1e3 - $macro_halo}]
-set band_markers 0
-if {[file exists $congestion]} {
-  set handle [open $congestion]
-  foreach line [split [read $handle] \n] {
-    if {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $line -> x1 y1 x2 y2]
-        && $y2 > $macro_bottom} {
-      incr band_markers
-    }
-  }
-  close $handle
-}
-set handle [open $build_dir/reports/global_route.txt w]
-puts $handle "overflow $overflow"
-puts $handle "macro_band_markers $band_markers"
-close $handle
-puts "global route: overflow $overflow, $band_markers congestion markers in the macro band"
-
-# repair on global-route parasitics
-set hold_margin 15
-estimate_parasitics -global_routing
-report_corners global_route_before_repair
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 20 -skip_last_gasp -verbose
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/route_congestion_repair.rpt
-estimate_parasitics -global_routing
-report_corners global_route
-report_paths global_route
 
 # detailed route
 set drc_report $build_dir/reports/route_drc.rpt
