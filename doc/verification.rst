@@ -127,10 +127,10 @@ Runs
    * - Run
      - What it covers
    * - ``+test=smoke``
-     - ID, INJECT with unused bits, ``pslverr`` for unmapped addresses and
-       writes of read-only core registers, every opcode and no-ops
-       (undefined opcodes and reserved bits) in every slice, one eviction
-       per slice with waiting requests
+     - ID, also after a write to it, INJECT with unused bits, ``pslverr``
+       for unmapped addresses and writes of read-only core registers, every
+       opcode and no-ops (undefined opcodes and reserved bits) in every
+       slice, one eviction per slice with waiting requests
    * - ``+test=latency``
      - one request at a time in each slice: request latency, invalidation
        against the evicting response, last acknowledgment to a waiting
@@ -153,10 +153,12 @@ Runs
        slice: a read-shared or drop hit with a request of its set one or two
        places behind (a miss into the other way of the hit's pair, a miss
        whose victim depends on the hit's new count, the same line after a
-       drop), 40 mixed updates to one set, runs of misses that keep one or
-       both banks' write queues full, and the two sets of one SRAM row
-       updated two places apart while reads hold back the first write, with
-       every line read back
+       drop), 40 mixed updates to one even and to one odd set, runs of
+       misses that keep one or both banks' write queues full, the two sets
+       of one SRAM row updated two places apart while reads hold back the
+       first write (also in empty rows, where both updates fall in the same
+       way pair), and three sequences of misses and queries that hold seven
+       updates in the forwarding table at once, with every line read back
    * - ``+test=recall``
      - in every slice in turn: R3 (a miss waits on a full recall buffer and
        holds the slice), R1 and review case 3 (every evicted line requested
@@ -184,7 +186,9 @@ Runs
        ``ECC_LOG``), a dropped way taking a miss without an eviction,
        disarming, injection in another slice; a single and a double flip in
        every slice, at sets and ways chosen so that every bit of
-       ``ECC_LOG`` is seen set and clear, and both in pair 0 of set 0
+       ``ECC_LOG`` is seen set and clear, and both in pair 0 of set 0; each
+       of the 64 codeword positions of way 6 flipped once and corrected, in
+       an entry whose every data bit shows in the response (below)
    * - ``+test=core_reset``
      - R5, R6 and review case 4: ``rst_n`` alone with recalls live,
        invalidations held at zero credits, waiters, responses held and the
@@ -195,7 +199,9 @@ Runs
        the reset; exactly eight invalidations with credits held; a read whose
        crossing started before a second reset returns the reset value;
        resets of one to three cycles while every slice evicts and sends
-       invalidations, and a reset in the middle of the walk
+       invalidations, and a reset in the middle of the walk; two more
+       resets, each followed by 25 back-to-back misses to new sets of each
+       bank in every slice and a read-back
    * - ``+test=apb_reset``
      - ``presetn`` alone in mid-traffic: no access completes during it, the
        first access after it completes, INJECT returns to zero and the armed
@@ -215,6 +221,38 @@ Runs
 
 The review findings R8 (channel width) and R9 (S4 timing) are physical and
 have no bench run.
+
+Correction of every codeword position
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``ecc`` run ends by flipping each of the 64 codeword positions of way 6
+once (slice 6, set 0x1A6), one armed single flip at a time, and reading the
+line after each flip. The entry holds agents 3, 12 and 48 in pointer format,
+and agent 0 is added and dropped again as a fourth pointer around each flip.
+Any two of these agent numbers differ in at least two bits, so a data bit
+that the decoder leaves uncorrected changes the tag, state, format or mask
+of the next response. The count bits (positions 33 to 37) are flipped while
+the count is three, where each of them changes the mask. The two reserved
+bits (positions 62 and 63) are cleared on every read, so their correction
+shows only in ``ECC_CORRECTED``. Each request waits for the
+response of the one before it, so that every read finds the flip in the SRAM
+and not in the forwarding table.
+
+Forwarding table occupancy
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An update occupies a forwarding table entry while its write is queued or on
+its way to the macro, and one cycle more when the request moving into S4
+reads the same set as the write lands. A write queue never holds more than
+three writes, because a read of a bank whose queue holds three waits in
+every cycle in which S7 adds a write to that bank, and the two queues hold
+at most four together, because a bank that is not read pops. The ``same_set``
+run therefore builds its fullest table from sequences of misses to empty
+sets of both banks, with queries that read a set as its write lands
+(``table_fill``). These fill entry 6 in every slice, seven entries at once,
+for a set with bit 7 set. With a monitor on the table (not part of the
+repository), no entry above 6 was filled in any of the twelve runs, so
+entries 7 to 13 are never used.
 
 Figures
 -------
@@ -240,6 +278,198 @@ Figures
      - invalidations in 1,000 cycles of steady eviction at a 119-cycle agent
        delay
 
+Mutants
+-------
+
+The ``mutants`` check of each level draws 30 mutants over all its modules
+and 20 more in control logic, and runs the twelve runs against each. The
+specification's bars are 26 of 30 and 14 of 20. The figures below ran on
+2e187b1 with the testbench changes of this record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off run folder
+     - All modules
+     - Control logic
+   * - ``dir_slice``
+     - ``/var/cache/sifaka/verif_slice_final``
+     - 25 of 30 (26 needed)
+     - 17 of 20 (14 needed)
+   * - ``sifaka_dir``
+     - ``/var/cache/sifaka/verif_top_mut1``
+     - 27 of 30 (26 needed)
+     - 16 of 20 (14 needed)
+
+The sequences added for the slice catch four mutants that survived before:
+a stuck bit of the set register of forwarding entry 6 and an inverted
+check-bit load of the same entry (``table_fill``), the correction of
+codeword position 18 in the decoder of way 6 (the correction sweep), and a
+write pointer of the odd bank's write queue that keeps its value through
+``rst_n`` (``reset_bursts``).
+
+The survivors of the slice are below. Entries 7 to 13 of the forwarding
+table are never filled (see Forwarding table occupancy), so a mutant that
+acts only on them cannot change an output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Reason it survives
+   * - all 2
+     - ``sole_owner`` of ``u_update_last`` ignores the count
+     - Equivalent. An exclusive entry always holds exactly one pointer,
+       because read-own writes one, a read-shared by another agent makes
+       the line shared, and a drop by the owner empties it.
+   * - all 14
+     - bit 0 of the new set forced to zero in the set compare of entry 12
+     - Equivalent in practice. Entry 12 is never filled.
+   * - all 16
+     - ``stage6_hit_q`` set for a diverted request
+     - Equivalent. A diverted request neither writes nor answers, so its
+       hit flag is never used.
+   * - all 26
+     - reset value of slot 1 of the odd bank's write queue
+     - Equivalent. Both queue pointers restart together, so a slot is read
+       only after a push has written it.
+   * - all 30
+     - the compare of the count with zero in the pointer-add logic of
+       ``u_update_last``
+     - Equivalent. A present entry in pointer format holds at least one
+       pointer, so its count is never zero.
+   * - control 95
+     - entry 13 never loads its data
+     - Equivalent in practice. Entry 13 is never filled.
+   * - control 101
+     - ``allocating_miss`` true for a diverted request
+     - Not equivalent. A request that is to wait on a recall would also
+       wait up to two cycles behind a drop of another line of its set.
+       Responses and their order do not change, only the latency of the
+       requests behind it, and no run measures latency after such a pair.
+   * - control 105
+     - bit 0 of the pending count of entry 12 stuck at one
+     - Equivalent in practice. Entry 12 is never filled.
+
+The draw also set aside mutant 10 (the test enable of a response tracker
+clock gate), which acts only in scan mode.
+
+With five survivors the slice stays one short of the bar over all modules,
+and the score stays on the pending list. No test can close the gap. Four
+survivors are equivalent and the fifth acts only on entry 12, because the
+table is sized for 14 entries (``2 x WRITE_QUEUE_DEPTH + 6``) while the
+write queues hold at most four writes together.
+
+The top passes both bars. Its survivors are below (the slice numbers are
+those of the instance in which the draw placed the mutant).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Reason it survives
+   * - all 3
+     - the clock gate of the last replay slot of slice 7 opens out of reset
+       instead of in it
+     - Judged equivalent. The slot's registers reload the request in S7,
+       and the slot holds a waiter only while all seven places are taken,
+       when no other request reaches S7. Its valid bit is not gated and
+       resets.
+   * - all 13
+     - the spine's configuration gate is not forced open in reset
+     - Equivalent. The register behind it has no reset.
+   * - all 18
+     - a stuck bit in the round-robin of the response merge
+     - Equivalent at the ports. Only the order of responses from different
+       slices changes, which the interface leaves free, and every slice is
+       still served.
+   * - control 96
+     - ``unknown`` set for read-shared allocations in slice 2
+     - Not equivalent. A miss that needs a victim would wait behind a
+       read-shared allocation of another line of its set, as it does behind
+       a read-shared hit. Only latency changes.
+   * - control 100
+     - the chip enable of one macro of slice 3 held on
+     - Equivalent. An idle read changes power only, because read data are
+       used only by an issued read.
+   * - control 106
+     - ``filled_q`` of forwarding entry 9 of slice 3 held at zero
+     - Equivalent in practice. Entry 9 is never filled.
+   * - control 109
+     - the clock gate of forwarding entry 10 of slice 2 opens on the
+       inverted enable
+     - Equivalent in practice. Entry 10 is never filled.
+
+The draw set aside mutant 24 (an address bit of an idle macro) and proved
+control mutant 97 equivalent.
+
+Coverage
+--------
+
+The ``coverage`` check counts the lines and branches of the RTL that the
+twelve runs reach, each module once, against the specification's 90% of
+each. The figures below ran on 2e187b1 with the testbench changes of this
+record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off run folder
+     - Lines
+     - Branches
+     - Check time
+   * - ``dir_slice``
+     - ``/var/cache/sifaka/verif_slice_final``
+     - 100% (700 of 700)
+     - 99.7% (330 of 331)
+     - 1,263 s
+   * - ``sifaka_dir``
+     - ``/var/cache/sifaka/verif_top_final``
+     - 100% (1,081 of 1,081)
+     - 99.6% (475 of 477)
+     - 1,397 s
+
+Branches that no run reaches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Branch
+     - Why no run reaches it
+   * - ``rtl/dir_slice.sv`` (pending corrected pulses)
+     - the count saturates at 63
+     - Reachable with 64 or more corrections found within a few cycles,
+       for example eight sets with eight flipped ways each, read back to
+       back. The interface specification counts every read that finds an
+       error before its write-back and does not say that pulses beyond 63
+       are lost, so no run is written against it yet.
+   * - ``rtl/dir_error_counters.sv`` (``saturate``)
+     - a 32-bit counter saturates
+     - Reachable only after 2\ :sup:`32` events.
+
+The check builds a bench of its own with coverage counters. Alone on one
+job it took 691 s for the slice (``/var/cache/sifaka/verif_slice_cov1``,
+before the testbench changes of this record) and 800 s for the top
+(``/var/cache/sifaka/verif_top_cov1``), both on a loaded machine. Beside the
+bench check on two jobs it took the times in the table. The CI test runs it
+in the same sign-off run as the bench and the mutants of each level.
+
+One branch is excluded in ``signoff/sifaka_dir.toml``, with its reason.
+The response state of the APB block is entered only with an access phase
+present, because a requester follows the setup phase with the access
+phase and holds it until ``pready``, so the branch for its absence is
+never taken.
+
+A write of ``ID`` was added to the ``smoke`` run to reach the branch of a
+write to that register. The interface specification lists ``ID`` as
+read-only but does not say whether such a write ends with ``pslverr``, so
+the run checks only that ``ID`` keeps its value.
+
 Running one test
 ----------------
 
@@ -256,4 +486,5 @@ gate::
     build/tb/obj/Vsifaka_dir_tb +test=recall +period_ns=1
 
 The build takes about ten minutes on four threads, and the twelve runs take
-about ten seconds together (9.2 s in the last sign-off bench check).
+about ten seconds together (9.0 s in the bench check of
+``/var/cache/sifaka/verif_slice_final``).

@@ -27,11 +27,11 @@ step() {
   fi
 }
 
-# the three groups share the machine: two benches of four jobs, a flow of eight threads
+# the three groups share the machine: two sign-off runs of four jobs, a flow of six threads
 function_group() {
   local level=$1
   step "$level-function" signoff_step "build/ci/$level-function" "signoff/$level.toml" -j 4 \
-    --only lock,design,bench,mutants
+    --only lock,design,bench,coverage,mutants
 }
 
 # in folders of its own, so that a local run leaves the main build alone

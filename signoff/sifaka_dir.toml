@@ -45,3 +45,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "flops become scan flops and are stitched into chains after synthesis, and the RTL ties scan_out low until then"
+
+[[coverage.exclude]]
+module = "dir_apb"
+text = ["if (psel && penable) begin"]
+reason = "the response state is entered only with an access phase present, because an APB requester follows the setup phase with the access phase and holds it until pready, so the branch without it is never taken"

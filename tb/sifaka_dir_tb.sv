@@ -398,6 +398,7 @@ module sifaka_dir_tb;
   // smoke
   task automatic test_smoke();
     bit [31:0] data;
+    bit error;
     bit [31:0] line_a;
     bit [31:0] line_b;
     int set;
@@ -413,7 +414,10 @@ module sifaka_dir_tb;
     reg_expect_error(1, 12'hFFC, "write of unmapped address FFC");
     reg_expect_error(1, REG_ACK_ERRORS, "write of ACK_ERRORS");
     reg_expect_error(1, REG_STATUS, "write of STATUS");
-    reg_expect(REG_ID, ID_VALUE, "ID");
+
+    // a write of the read-only ID changes nothing; its pslverr is not checked
+    apb.write(REG_ID, 32'h1234_5678, error);
+    reg_expect(REG_ID, ID_VALUE, "ID after a write");
 
     // every opcode in every slice
     agents.ack_delay_min = 30;
@@ -755,7 +759,42 @@ module sifaka_dir_tb;
 
     set_hazards(400);
     write_streams(0);
+    table_fill(128);
     check_counters();
+  endtask
+
+  // Misses to empty sets of both banks, with queries that read a set as its write lands, keep
+  // seven updates in the forwarding table at once. A value k is a read-shared miss to set
+  // base + k, -1 - k a query of that set, and 99 ends a sequence. Every line is read back.
+  int table_sequences [3][25] = '{
+    '{0, 1, 2, -2, 4, 6, 3, 5, 8, 10, 12, 14, 16, -4, 18, -15, 20, -17, -21, 99, 99, 99, 99, 99, 99},
+    '{1, 3, 5, 0, 2, 7, 4, -8, -6, -2, 6, 9, -3, -10, -7, 8, -7, -4, -9, -7, 99, 99, 99, 99, 99},
+    '{1, 3, -2, 5, 7, 0, 9, 2, -3, -8, -6, 4, 11, 13, 15, 6, 17, 8, 10, 19, 21, 23, 25, -9, 27}
+  };
+
+  task automatic table_fill(int base);
+    int step;
+    for (int pattern = 0; pattern < 3; pattern++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        for (int i = 0; i < 25; i++) begin
+          step = table_sequences[pattern][i];
+          if (step >= 0 && step != 99) begin
+            queue_request(s, READ_SHARED, i, line_in_set(s, base + 32 * pattern + step, 240));
+          end else if (step < 0) begin
+            queue_request(s, QUERY, 0, line_in_set(s, base + 32 * pattern - 1 - step, 240));
+          end
+        end
+      end
+      send_schedules(0);
+      drain();
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      for (int set = base; set < base + 96; set++) begin
+        queue_request(s, QUERY, 0, line_in_set(s, set, 240));
+      end
+    end
+    send_schedules();
+    drain();
   endtask
 
   // Runs of misses that write one bank in almost every cycle, with a write to the other bank now
@@ -806,6 +845,27 @@ module sifaka_dir_tb;
     send_schedules(0);
     drain();
 
+    // the same in empty rows, so that both sets take way 0 and the same table pair
+    for (int s = 0; s < SLICES; s++) begin
+      for (int r = 0; r < 8; r++) begin
+        queue_request(s, READ_SHARED, r, line_in_set(s, base + 64 + 2 * r, 230));
+        queue_request(s, QUERY, 0, line_in_set(s, base + 2 * r + 16, 200));
+        queue_request(s, READ_SHARED, r + 1, line_in_set(s, base + 64 + 2 * r + 1, 230));
+        for (int k = 0; k < 6; k++) begin
+          queue_request(s, QUERY, 0, line_in_set(s, base + 2 * k + 32, 200));
+        end
+      end
+    end
+    send_schedules(0);
+    drain();
+    for (int s = 0; s < SLICES; s++) begin
+      for (int set = base + 64; set < base + 80; set++) begin
+        queue_request(s, QUERY, 0, line_in_set(s, set, 230));
+      end
+    end
+    send_schedules();
+    drain();
+
     for (int s = 0; s < SLICES; s++) begin
       for (int set = base; set < base + 48; set++) begin
         for (int k = 0; k < 3; k++) begin
@@ -823,6 +883,7 @@ module sifaka_dir_tb;
   task automatic set_hazards(int base);
     bit [31:0] filler [SLICES];
     int m;
+    int set;
 
     // setup
     for (int s = 0; s < SLICES; s++) begin
@@ -895,16 +956,17 @@ module sifaka_dir_tb;
     send_schedules(0);
     drain();
 
-    // mixed updates to one set back to back
+    // mixed updates to one set back to back, in an even and an odd set
     for (int s = 0; s < SLICES; s++) begin
-      for (int i = 0; i < 40; i++) begin
+      for (int i = 0; i < 80; i++) begin
         m = random_range(0, 11);
+        set = base + 8 + i / 40;
         case (random_range(0, 4))
-          0: queue_request(s, READ_SHARED, random_range(0, 7), line_in_set(s, base + 8, m));
-          1: queue_request(s, READ_OWN, random_range(0, 7), line_in_set(s, base + 8, m));
-          2: queue_request(s, DROP, random_range(0, 7), line_in_set(s, base + 8, m));
-          3: queue_request(s, QUERY, 0, line_in_set(s, base + 8, m));
-          default: queue_request(s, READ_SHARED, random_range(0, 63), line_in_set(s, base + 8, m));
+          0: queue_request(s, READ_SHARED, random_range(0, 7), line_in_set(s, set, m));
+          1: queue_request(s, READ_OWN, random_range(0, 7), line_in_set(s, set, m));
+          2: queue_request(s, DROP, random_range(0, 7), line_in_set(s, set, m));
+          3: queue_request(s, QUERY, 0, line_in_set(s, set, m));
+          default: queue_request(s, READ_SHARED, random_range(0, 63), line_in_set(s, set, m));
         endcase
       end
     end
@@ -913,7 +975,7 @@ module sifaka_dir_tb;
 
     // every line read back
     for (int s = 0; s < SLICES; s++) begin
-      for (int set = base; set <= base + 8; set++) begin
+      for (int set = base; set <= base + 9; set++) begin
         for (int k = 0; k < 12; k++) begin
           queue_request(s, QUERY, 0, line_in_set(s, set, k));
         end
@@ -1398,6 +1460,39 @@ module sifaka_dir_tb;
     single(QUERY, 0, line_in_set(1, 0, 1), answer);
     single(QUERY, 0, line_in_set(1, 0, 0), answer);
     check_counters();
+
+    correction_sweep(6, 9'h1A6, 6);
+    check_counters();
+  endtask
+
+  // Every codeword position of one way is flipped once and must be corrected by the next read.
+  // The entry holds agents 3, 12 and 48, and agent 0 comes and goes as a fourth pointer, so a data
+  // bit left uncorrected shows in the response: no flipped pointer equals another, and the count
+  // bits are flipped while the count is three, where each of them changes the mask.
+  task automatic correction_sweep(int slice, int set, int way);
+    answer_t answer;
+    bit [31:0] line;
+    bit count_bit;
+
+    fill_set(slice, set, way, 20);
+    line = line_in_set(slice, set, way);
+    void'(send(READ_SHARED, 3, line));
+    void'(send(READ_SHARED, 12, line));
+    void'(send(READ_SHARED, 48, line));
+    drain();
+    for (int position = 0; position < 64; position++) begin
+      count_bit = position >= 33 && position <= 37;
+      if (count_bit) begin
+        single(READ_SHARED, 0, line, answer);
+      end
+      reg_write(REG_INJECT, inject_value(slice, position, 0, 1));
+      board.arm(slice, 1);
+      single(count_bit ? DROP : READ_SHARED, 0, line, answer);
+      single(QUERY, 1, line, answer);
+      if (!count_bit) begin
+        single(DROP, 0, line, answer);
+      end
+    end
   endtask
 
   // rst_n alone in mid-traffic
@@ -1541,6 +1636,37 @@ module sifaka_dir_tb;
     check_counters();
 
     short_resets();
+    reset_bursts();
+  endtask
+
+  // The write queues must start empty after rst_n. In every slice, misses to 25 new sets of each
+  // bank, back to back, fill both queues, and every line is read back. The second round puts
+  // exactly 25 writes of each bank between two resets, so the two rounds start from queue
+  // positions that differ by one.
+  task automatic reset_bursts();
+    for (int round = 0; round < 2; round++) begin
+      core_reset(2);
+      wait_ready();
+      for (int s = 0; s < SLICES; s++) begin
+        for (int i = 0; i < 25; i++) begin
+          queue_request(s, READ_SHARED, i, line_in_set(s, 201 + 2 * i, 0));
+        end
+        for (int i = 0; i < 25; i++) begin
+          queue_request(s, READ_SHARED, i + 25, line_in_set(s, 200 + 2 * i, 0));
+        end
+      end
+      send_schedules(0);
+      drain();
+      for (int s = 0; s < SLICES; s++) begin
+        for (int set = 200; set < 250; set++) begin
+          queue_request(s, QUERY, 0, line_in_set(s, set, 0));
+        end
+      end
+      send_schedules();
+      drain();
+    end
+    wait_core_access();
+    check_counters();
   endtask
 
   // Resets of one to three cycles while every slice evicts and sends invalidations, then a
@@ -1801,6 +1927,7 @@ module sifaka_dir_tb;
 
   task automatic run(string name);
     wait_cycles(20);
+    $asserton;
     @(negedge pclk);
     presetn = 1;
     @(negedge clk);
@@ -1857,7 +1984,10 @@ module sifaka_dir_tb;
     end
   end
 
+  // Assertions stay off until the reset has reached every register, because a gate-level
+  // start fills each register with a random value.
   initial begin
+    $assertoff;
     board = new();
     cycle = 0;
     rst_n = 0;
