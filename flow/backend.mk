@@ -4,7 +4,7 @@ SLICE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 SLICE_CELL_GDS := $(foreach vt,$(FLOW_VT),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
 
-.PHONY: slice-cts slice-global-route slice-route slice-eco slice-gds slice-views slice-final slice-route-picture
+.PHONY: slice-cts slice-global-route slice-route slice-route-gds slice-eco slice-gds slice-views slice-final slice-route-picture
 
 slice-cts: slice-place
 	$(call run_stage,cts,$(SLICE_BUILD),10_cts.odb,$(SLICE_BUILD)/9_detail_place.odb $(SLICE_BACKEND),flow/dir_slice/cts.tcl)
@@ -23,9 +23,15 @@ slice-gds: slice-eco
 		klayout -zz -r flow/dir_slice/gds.py -rd def_file=$(SLICE_BUILD)/12_eco.def -rd out=$(SLICE_BUILD)/dir_slice.gds \
 		-rd top=dir_slice -rd lefs="$(SLICE_LEFS)" -rd gds_files="$(SLICE_CELL_GDS)"
 
+# the routed slice ahead of the ECO stage, for a first sign-off run
+slice-route-gds: slice-route
+	$(STAGE) route_gds $(SLICE_BUILD) $(SLICE_BUILD)/11_route.gds $(SLICE_BUILD)/11_route.def flow/dir_slice/gds.py -- \
+		klayout -zz -r flow/dir_slice/gds.py -rd def_file=$(SLICE_BUILD)/11_route.def -rd out=$(SLICE_BUILD)/11_route.gds \
+		-rd top=dir_slice -rd lefs="$(SLICE_LEFS)" -rd gds_files="$(SLICE_CELL_GDS)"
+
 # one session a corner, so that no view takes another corner's delays
 slice-views: slice-eco
-	$(STAGE) views $(SLICE_BUILD) $(SLICE_BUILD)/dir_slice_FF.lib $(SLICE_BUILD)/12_eco.odb $(SLICE_BUILD)/12_eco.spef \
+	$(STAGE) views $(SLICE_BUILD) $(SLICE_BUILD)/views/dir_slice_FF.lib $(SLICE_BUILD)/12_eco.odb $(SLICE_BUILD)/12_eco.spef \
 		$(SLICE_BACKEND) flow/dir_slice/views.tcl -- bash -c 'for corner in SS TT FF; do \
 		FLOW_CORNER=$$corner $(call openroad_in,$(SLICE_BUILD)) flow/dir_slice/views.tcl || exit 1; done'
 

@@ -1,9 +1,16 @@
 include = "signoff/dir_slice.limits.toml"
 design = "designs/dir_slice.json"
 
+# the final database and GDS by default; -D stage=11_route -D gds=11_route judges the routed slice
+# ahead of the ECO stage
+[vars]
+stage = "12_eco"
+gds = "dir_slice"
+
 [files]
 synth = "build/dir_slice/1_synth.v"
-odb = "build/dir_slice/9_detail_place.odb"
+odb = "build/dir_slice/$stage.odb"
+gds = "build/dir_slice/$gds.gds"
 
 [[mode]]
 name = "func"

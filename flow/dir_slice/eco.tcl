@@ -3,6 +3,7 @@ load_corners 11_route.odb
 set ::clock_tree_built 1
 read_constraints $slice_sdc
 set block [ord::get_db_block]
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 
 # parasitics of the routed slice
 # Sign-off's own SPEF files are read when ECO_SPEF_SS and ECO_SPEF_FF name them, otherwise the
@@ -75,8 +76,8 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
   }
   puts "eco: [llength $touched] cells added or resized, [dict size $nets] nets rerouted"
   global_route -end_incremental
-  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -bottom_routing_layer $min_signal_layer \
-    -top_routing_layer $max_signal_layer -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
+    -droute_end_iter 64 -verbose 1
 
   set fillers {}
   foreach tag $vt_tags {

@@ -43,12 +43,13 @@ close $handle
 puts "global route: overflow $overflow, $band_markers congestion markers in the macro band"
 
 # repair on global-route parasitics
-set hold_margin 15
+# Hold is left to the ECO stage, which reads the routed parasitics. Here every hold buffer
+# reroutes its nets globally through the congested macro band, and 838 endpoints had not
+# moved after 30 minutes.
 estimate_parasitics -global_routing
 report_corners global_route_before_repair
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 20 -skip_last_gasp -verbose
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement
 # The repair's reroute may end with the same macro-edge overflow as the first route.

@@ -3,11 +3,12 @@ load_corners 11_global_route.odb
 set ::clock_tree_built 1
 read_constraints $slice_sdc
 set block [ord::get_db_block]
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 
 # detailed route
 set drc_report $build_dir/reports/route_drc.rpt
-detailed_route -output_drc $drc_report -bottom_routing_layer $min_signal_layer \
-  -top_routing_layer $max_signal_layer -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $drc_report \
+  -droute_end_iter 64 -verbose 1
 
 # antennas
 # The kit's technology LEF states no antenna rule, so this normally finds nothing. The check still
@@ -16,8 +17,8 @@ set antenna_report $build_dir/reports/route_antennas.txt
 set antennas [check_antennas -report_file $antenna_report]
 if {$antennas > 0} {
   repair_antennas -jumper_only -iterations 3
-  detailed_route -output_drc $drc_report -bottom_routing_layer $min_signal_layer \
-    -top_routing_layer $max_signal_layer -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $drc_report \
+    -droute_end_iter 64 -verbose 1
   set antennas [check_antennas -report_file $antenna_report]
 }
 
