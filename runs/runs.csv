@@ -27,3 +27,10 @@ top_place_2,sifaka_dir,detail placement (views of slice_place_4),-253.8,-508.9,2
 slice_grt_1,dir_slice,global route before repair (10 iterations),-127.6,-128576.4,-1.9,22371,,8043.4,58394,57.23,slice_route_first.rst
 slice_gp_6,dir_slice,global placement (RTL 85c0110),-171.8,-12808.4,,,,7740.7,54421,55.41,slice_place_retimed.rst
 slice_place_6,dir_slice,detail placement (RTL 85c0110),-5.5,-8.3,,,,7827.4,55080,55.66,slice_place_retimed.rst
+slice_synth_5,dir_slice,synthesis (RTL 6c01c86),,,,,,18588,60949,,slice_route_second.rst
+slice_gp_7,dir_slice,global placement (RTL 6c01c86),-217.5,-235074.3,,,,8411.6,61343,55.00,slice_route_second.rst
+slice_place_7,dir_slice,detail placement (RTL 6c01c86),-0.5,-0.5,,,,8599.7,62715,55.53,slice_route_second.rst
+slice_cts_3,dir_slice,clock tree and repair (RTL 6c01c86),-31.9,-8720.6,14.5,,,9372.2,69401,57.69,slice_route_second.rst
+slice_grt_2,dir_slice,global route before repair (route stage stopped in the reroute after repair),-117.9,-95276.9,-62.7,1440,,9372.2,69401,57.69,slice_route_second.rst
+slice_grt_3,dir_slice,global-route stage stopped in hold repair,,,,1440,,,,,slice_route_second.rst
+slice_grt_4,dir_slice,global route and setup repair (hold left to the ECO stage),-60.0,-57105.1,-62.7,1440,,9379.4,69438,57.71,slice_route_second.rst

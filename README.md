@@ -11,79 +11,88 @@ top-level logic (`sifaka_dir`).
 
 ![Placed slice: eight SRAM macros in facing pairs along the north edge, logic below, pins on the east edge](runs/dir_slice_place.png)
 
-The placed slice of run `slice_place_4` (macros in orange in facing pairs along the north edge,
-standard cells in blue below, pins on the east edge). The placed top is in `runs/sifaka_dir_place.png`.
+The placed slice of run `slice_place_7` at commit 6c01c86 (macros in orange, four facing pairs
+with 14 um channels along the north edge, standard cells in blue below, pins on the east edge).
+The placed top of run `top_place_2` is in `runs/sifaka_dir_place.png`.
 
 ## Targets and measured results
 
 Figures are from the runs named, at the commit given; `runs/runs.csv` lists every run. Timing is
-at SS (0.63 V, 100 C) with 5% OCV, 30 ps setup and 10 ps hold uncertainty. The SRAM has a typical
-view only, derated by 10%, so every timing figure is an estimate. No level has been routed or
-signed off yet.
+at SS (0.63 V, 100 C) with 5% OCV, 30 ps setup and 10 ps hold uncertainty, on the flow's own
+estimates or extraction unless a `signoff` run is named. The SRAM has a typical view only,
+derated by 10%, so every SRAM path is an estimate. No level has been signed off.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock, slice | 1.0 ns at SS | WNS -5.5 ps (TNS -8.3 ps) after placement, ideal clock; +0.4 ps before the review fixes | `slice_place_6`, 85c0110; `slice_place_5`, 2e3fdf7 |
-| core clock, slice after the clock tree | 1.0 ns at SS | WNS -102.7 ps (clock-gate enables), hold +14.7 ps at FF | `slice_backend` CTS, placement of the RTL that became 2e3fdf7 |
-| core clock, top | 1.0 ns at SS | WNS -8.8 ps in the `clk` group; -254 ps on the raw `rst_n` path to `ack_ready` | `top_place_2`, d6c7bcc |
-| request latency, farthest slice | at most 12 cycles | 12 | bench `test=latency`, 85c0110 |
-| acknowledgment latency | at most 6 cycles | 4 | bench `test=latency`, 85c0110 |
-| requests accepted | 1,000 per 1,000 cycles | 1,000 | bench `test=workload`, 85c0110 |
-| one slice, one query per cycle | 1,000 per 1,000 cycles | 1,000 | bench `test=single_slice`, 85c0110 |
-| single-sharer evictions | 1,000 x `RECALL_ENTRIES` / 16 = 500 | 507 (467 at a 128-cycle port-to-port agent delay) | bench `test=workload`, 85c0110 |
-| slice utilization | 56% | 55.66% | `slice_place_6`, 85c0110 |
+| core clock, slice, placed | 1.0 ns at SS | WNS -0.5 ps (TNS -0.5 ps), ideal clock | `slice_place_7`, 6c01c86 |
+| core clock, slice, clock tree | 1.0 ns at SS | WNS -31.9 ps (TNS -8.7 ns); hold +18.4 ps at SS, +14.5 ps at FF | `slice_cts_3`, 6c01c86 |
+| core clock, slice, global route | 1.0 ns at SS | WNS -60.0 ps (TNS -57.1 ns) after setup repair; hold -62.7 ps at FF, left to the ECO stage | `slice_grt_4`, 53a7dc7 |
+| core clock, top | 1.0 ns at SS | WNS -8.8 ps in the `clk` group after placement; -254 ps on the raw `rst_n` path to `ack_ready` | `top_place_2`, d6c7bcc |
+| request latency, farthest slice | at most 12 cycles | 12 | bench `test=latency`, 6817216 |
+| acknowledgment latency | at most 6 cycles | 4 | bench `test=latency`, 6817216 |
+| requests accepted | 1,000 per 1,000 cycles | 1,000 | bench `test=workload`, 6817216 |
+| one slice, one query per cycle | 1,000 per 1,000 cycles | 1,000 | bench `test=single_slice`, 6817216 |
+| single-sharer evictions | 1,000 x `RECALL_ENTRIES` / 16 = 500 | 507 (467 at a 128-cycle port-to-port agent delay) | bench `test=workload`, 6817216 |
+| slice utilization | 56% | 55.53% placed, 57.71% after the tree and repair | `slice_place_7`, `slice_grt_4` |
+| slice macro channels | plan 14 um (10 um needed 82% of the tracks) | global route overflow 1,440 (22,371 with 10 um), all at the foot of the macros | `slice_grt_4`, 53a7dc7 |
 | plain channels between slices | at most 10 um | 8.016 um | `top_place_2`, d6c7bcc |
-| SLVT share | at most 35% per level | 0% (the flow maps to LVT and RVT only) | `slice_place_5`, `top_place_2` |
-| slice cells | plan 27,000 (size check 81,000) | 52,566 synthesized, 55,080 placed | `slice_place_6`, 85c0110 |
+| SLVT share | at most 35% per level | 0% (the flow maps to LVT and RVT only) | `slice_place_7`, `top_place_2` |
+| slice cells | plan 27,000 (size check 81,000) | 60,949 synthesized, 62,715 placed, 69,438 after the tree and repair | `slice_synth_5`, `slice_place_7`, `slice_grt_4` |
 | spine cells | plan 16,000 (size check 48,000) | 20,637 synthesized, 34,995 placed with taps, scan and repair | `top_synth_3`, `top_place_2` |
-| outline | fixed at RTL freeze (not frozen yet) | slice 173.8 x 197.4 um; top 383.7 x 799.9 um (with the 194.0 um slice of `slice_place_4`) | `slice_place_6`, `top_place_2` |
+| outline | fixed at RTL freeze (not frozen yet) | slice 189.81 x 188.50 um | `slice_place_7`, 6c01c86 |
 | static IR drop | 3% (1.0% slice, 2.0% top) | not measured | none |
 | flat timing across both levels | every mode | not run | none |
-| mutants caught | 85% of 30, 70% of 20 more | top passes both bars; slice 23/30 (26 needed) and passes the control bar | `make test` in a clean clone of e5d2f63 |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | lock, design and bench pass at both levels; slice mutants fail; the other checks have not run | `signoff run --only lock,design,bench`, 85c0110 |
+| coverage | 90% of lines and branches at each level | slice 700/700 lines, 330/331 branches; top 1,081/1,081 lines, 475/477 branches | `signoff run --only coverage`, 6817216 |
+| mutants caught | 85% of 30, 70% of 20 more | slice 25/30 (26 needed) and 17/20; top 27/30 and 16/20 | `signoff run --only mutants`, 6817216 |
+| gate-level simulation | every run on both netlists | slice level: 24/24 on the synthesized and the placed netlist | `signoff run --only gatesim`, placed slice of 6c01c86 with the bench of 6817216 |
+| equivalence | netlist against RTL and synthesis | slice: equiv 6/6 and rtl 7/7 on the placed netlist (582 of 25,219 points by random simulation) | `signoff run --only equiv,rtl`, 6c01c86 |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | not run in full at either level | none |
 
 ## Status
 
-This is the trial netlist: the full RTL at full size, its testbench and models, constraints
-by mode, and both levels placed on their designed floorplans. The design is not signed off.
+The full RTL at full size, its testbench and models, constraints by mode, and both levels
+through placement, with the back end of both levels being taken to GDS. The design is not
+signed off.
 
 Closed:
 
 - Specification (`doc/plan.rst`, `doc/interface.rst`), review table, Murphi models (`make model`,
   every fix shown necessary by a counterexample), reference model and testbench.
-- All twelve testbench runs pass at both levels (`signoff run --only lock,design,bench`).
-- The placed slice is within 6 ps of 1.0 ns at SS before the clock tree; the floorplan check and
-  the early sign-off checks pass.
+- All twelve testbench runs pass at both levels, and coverage passes at both levels.
+- The slice's clock gates no longer limit it after the clock tree (they missed by 103 ps before
+  commit 6c01c86), and its macro channels no longer overflow in global route away from the
+  macros' pin edges.
 
 Open, each with its figure in the table above or in `signoff/pending`:
 
-- Slice mutants: 23 of 30 caught over all modules, 26 needed (`signoff/pending`).
+- Slice mutants: 25 of 30 caught over all modules, 26 needed. Four survivors are equivalent and
+  one acts only on forwarding entry 12, which no input can fill: at most 7 of the 14 forwarding
+  entries are ever live (`doc/verification.rst`, section Mutants).
 - ECC write-back: a request writes back only the pair that it updates, so a corrected or
   uncorrectable entry in another pair of the set is written back, or dropped, only by a later request
   that writes that pair. The specification asks for the write-back at once; the testbench reads the
   flipped line itself and does not show the difference.
 - A miss in a full set still waits up to two cycles behind a read-shared of another line of its set
   (review finding A2), which departs from "allocation stalls only behind a full recall buffer".
-- The raw `rst_n` path to `ack_ready` and `inv_valid` across the 800 um outline misses by 254 ps at
-  the placement's wire estimate; it meets only on M7 (`runs/top_place_second.rst`).
-- After the clock tree the slice misses by 103 ps on clock-gate enables, and the lower part of each
-  macro channel is at 82% of its tracks in global route (`runs/slice_route_first.rst`).
-- Not yet run: detailed routing, GDS, DRC and LVS, the top's clock tree and route, flat timing, IR
-  drop, power, gate-level simulation, equivalence, coverage, and RTL freeze.
+- The raw `rst_n` path to `ack_ready` and `inv_valid` across the top's outline misses at the
+  placement's wire estimate and meets only on M7 (`runs/top_place_second.rst`).
+- Not yet run: a full `signoff run` at either level, flat timing, IR drop, power, and RTL freeze.
 
 The CI test (`make test`, called by `.ci/run`) runs the functional groups of both levels with
-mutants, the slice flow through global placement with its checks, both early sign-off runs and the
-floorplan check. In a clean clone of e5d2f63 it took 36 minutes on 15 cores and ended
-`7 passed, 0 failed`, with the slice's mutant score open on the pending list.
+coverage and mutants, the slice flow through global placement with its checks, both early
+sign-off runs and the floorplan check, in build folders of its own. A clean clone of e5d2f63,
+before coverage was added, took 36 minutes on 15 cores and ended `7 passed, 0 failed`.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make test` | the landing test that CI runs: `signoff run --only lock,design,bench,mutants` at both levels, the slice through global placement, `signoff run --early` at both levels and the floorplan check |
+| `make test` | the landing test that CI runs: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice through global placement, `signoff run --early` at both levels and the floorplan check |
+| `make signoff` | both levels to GDS and hand-off views, then `signoff run` at each level, slice first, and `make checks` |
 | `make bench` | every testbench run on the RTL |
 | `make model` | the Murphi models of the messages and the slice pipeline (needs the Debian package `rumur`; outside CI) |
 | `make slice-place`, `make top-place` | the flow of each level through detailed placement |
+| `make slice-final`, `make top-final` | each level through clock tree, route, ECO stage, GDS and hand-off views |
 | `make checks` | the project's own checks (four-state reset, SLVT share, flat timing, IR sum, scan shift, bench figures) |
 
 The flow needs the tools of this machine: OpenROAD-flow-scripts with the ASAP7
