@@ -2,26 +2,26 @@ Sifaka-DIR bus plan
 ===================
 
 The spine of ``sifaka_dir`` connects eight slices to the ports with registers
-at three places: the south end, a mid station between slice rows 1 and 2,
-and the north end. Request and response traffic has its port at the south
-end, invalidation and acknowledgment traffic at the north end. Each bus runs
-straight from its end to the two rows nearest that end and through the mid
-station to the two far rows, so that no unregistered run is longer than
-about 350 um. The segment delays at the end of this document were measured
-on the placed top level, before its clock tree and routing.
+at three places: the south end, a mid station in the channel between slice
+rows 1 and 2, and the north end. Request and response traffic has its port at
+the south end, invalidation and acknowledgment traffic at the north end. Each
+bus runs straight from its end to the two rows nearest that end and through
+the mid station to the two far rows, so every registered segment is one
+cycle long and none is longer than about 420 um. The segment delays in
+this document were measured on the top after its clock tree and global route
+(section Segment timing).
 
 Geometry
 --------
 
-The lengths below use the planned outline (Sifaka-DIR plan, section
-Floorplan) at the cell-area estimate. A slice is 173.8 um wide and 156.5 um
-tall. Its macro row takes the north 84 um, and the logic region below it is
-72.5 um tall. The slice pins lie on the spine-facing edge of the logic
-region, request and response pins in its south half and invalidation and
-acknowledgment pins in its north half. Rows are 8 um apart, so the row
-pitch is 164.5 um and the core is 650 um tall. Slice ``s`` sits in row
-``s / 2`` and column ``s % 2``, and both columns present their pins at the
-same heights, so one length holds for both slices of a row.
+The slice is 189.81 um wide and 188.50 um tall. Its macro row takes the north
+84 um, and its pins lie on M4 along the spine-facing edge, all within the
+lowest 89.2 um. The top's outline, read from its database, is 415.75 um by
+778.03 um. The west column spans x = 0 to 189.81 um and the east column
+x = 225.94 to 415.75 um, so the spine is 36.13 um wide. Rows are 8.02 um
+apart, and row ``r`` starts at ``196.51 r`` um. Slice ``s`` sits in row
+``s / 2`` and column ``s % 2``. The east column is mirrored about the vertical
+axis (MY), so each pin has the same height in both slices of a row.
 
 Heights are measured from the south edge of the core.
 
@@ -30,34 +30,26 @@ Heights are measured from the south edge of the core.
 
    * - Item
      - Height (um)
-   * - south end registers (request, response, error counters, APB)
-     - 0 to about 100
-   * - row 0 request and response pins (slices 0, 1)
-     - 0 to 36
-   * - row 0 invalidation and acknowledgment pins
-     - 36 to 72.5
-   * - row 1 request and response pins (slices 2, 3)
-     - 164.5 to 201
-   * - row 1 invalidation and acknowledgment pins
-     - 201 to 237
-   * - mid station, in the channel between rows 1 and 2
-     - 321 to 329
-   * - row 2 request and response pins (slices 4, 5)
-     - 329 to 365.5
-   * - row 2 invalidation and acknowledgment pins
-     - 365.5 to 401.5
-   * - row 3 request and response pins (slices 6, 7)
-     - 493.5 to 530
-   * - row 3 invalidation and acknowledgment pins
-     - 530 to 566.5
+   * - south end registers (request, response heads, configuration, resets,
+       error counters, APB)
+     - 0 to 80
+   * - request and response pins, rows 0 to 3
+     - 1.0 to 33.3, 197.5 to 229.8, 394.0 to 426.3, 590.6 to 622.8
+   * - clock, reset, configuration, status and error pins, rows 0 to 3
+     - 33.6 to 44.8, 230.1 to 241.3, 426.6 to 437.8, 623.1 to 634.3
+   * - invalidation and acknowledgment pins, rows 0 to 3
+     - 50.3 to 89.1, 246.8 to 285.7, 443.3 to 482.2, 639.8 to 678.7
+   * - channel between rows 1 and 2
+     - 385.0 to 393.0
+   * - mid station registers
+     - 349 to 429
    * - north end registers (invalidation, acknowledgment)
-     - about 610 to 650
+     - 698 to 778
 
-The south end is the largest group of spine logic, because it holds the
-twelve-entry response queue of every slice (4,800 flip-flops), and is
-expected to fill about the lowest 100 um of the spine. A segment length is
-the largest vertical distance between its two groups of registers or pins,
-so it is an upper bound. Up to 36 um across the spine come on top.
+The response queues' bodies are not held to a band and were placed from 27 to
+276 um, because they are a full cycle from both their slice and their head
+register. Segment lengths in this document are the Manhattan distance between
+the two pins of the worst path, so up to 36 um across the spine is included.
 
 Stations
 --------
@@ -88,32 +80,31 @@ Stations
        credit pulses, acknowledgment port register, ``ack_ready`` register,
        walk-done copy
 
-Slice outputs enter spine registers directly, and slice inputs leave spine
-registers through at most a valid gate (request valid and credit, or
-acknowledgment valid), so every slice port is one segment with a single
-register at each end.
+Slice outputs enter spine registers or clock-gate enables directly, and slice
+inputs leave spine registers through at most a valid gate (request valid and
+credit, or acknowledgment valid with the slice hash), so every slice port is
+one segment with a single register at each end.
 
 Each response and invalidation queue keeps its oldest entry in a head
-register, and a push into an empty queue lands there at once. The round
-robin and its multiplexer therefore see only registers, which stand at the
-port end of the spine, and the long wire of a far slice ends at the queue's
-body, one full cycle before the output register. ``rsp_ready`` only decides
-whether the response output register is reloaded: a response that leaves its
-queue in a cycle in which the output register holds goes to a skid register,
-and the queues stop only while the skid register is full. ``req_ready`` and
+register, and a push into an empty queue lands there at once. The round robin
+and its multiplexer therefore see only registers at the port end of the
+spine, and the long wire of a far slice ends at the queue's body, one full
+cycle before the output register. ``rsp_ready`` only decides whether the
+response output register is reloaded. A response that leaves its queue in a
+cycle in which the output register holds goes to a skid register, and the
+queues stop only while the skid register is full. ``req_ready`` and
 ``ack_ready`` come from registers loaded with their next value, ``inv_credit``
 is registered as it arrives, and the raw reset gates each of the four ready
-and valid outputs with one AND gate at its pin. The registers of each end
-stand in a band of the spine next to its pins (the lowest and the highest
-80 um), and those of the mid station within 40 um of the channel between
-rows 1 and 2.
+and valid outputs with one AND gate at its pin.
 
 Buses
 -----
 
 Widths count the valid where the bus has one. The request and acknowledgment
 buses carry one data copy with a valid per slice, and every other bus has a
-copy per slice.
+copy per slice. Layers are those of the global route's guides on the worst
+path of each segment, and repeaters are the buffers and inverters on that
+path (section Segment timing).
 
 .. list-table::
    :header-rows: 1
@@ -122,88 +113,77 @@ copy per slice.
    * - Bus
      - Width
      - Direction
-     - Registers and segments
+     - Stations
      - Layers and repeaters
    * - request
      - 59 + 8 valids
      - south to slices
-     - port register to rows 0 and 1 (100 and 201 um); port register to
-       mid (329 um), mid to rows 2 and 3 (44.5 and 209 um)
-     - M7 with one repeater to mid and to rows 1 and 3, M5 to rows 0
-       and 2
+     - port register to rows 0 and 1, port register to mid, mid to rows
+       2 and 3
+     - M3 and M5 in the spine, 6 repeaters to each row pair and 12 to mid
    * - response
      - 8 x 51
      - slices to south
-     - rows 0 and 1 to the response queues (100 and 201 um); rows 2 and 3
-       to mid (44.5 and 209 um), mid to the queues (329 um)
-     - as the request bus
+     - rows 0 and 1 to the response queues, rows 2 and 3 to mid, mid to
+       the queues
+     - M3 and M5, 3 and 4 repeaters from the slices, 11 from mid
    * - invalidation
      - 8 x 102
      - slices to north
-     - rows 2 and 3 to the invalidation queues (284.5 and 120 um); rows 0
-       and 1 to mid (293 and 128 um), mid to the queues (329 um)
-     - M7 with one repeater to mid and from rows 0 and 2, M5 from rows 1
-       and 3
+     - rows 2 and 3 to the invalidation queues, rows 0 and 1 to mid, mid
+       to the queues
+     - mostly M3, 6 repeaters from the slices, 9 from mid
    * - acknowledgment
      - 32 + 8 valids
      - north to slices
-     - port register to rows 2 and 3 (284.5 and 120 um); port register to
-       mid (329 um), mid to rows 0 and 1 (293 and 128 um)
-     - as the invalidation bus
+     - port register to rows 2 and 3, port register to mid, mid to rows
+       0 and 1
+     - M3 and M5, 4 repeaters to rows 2 and 3, 12 to mid, 2 from mid
    * - request credits
      - 8
      - slices to south
      - as the response bus
-     - as the response bus
+     - M3 and M5, 3 to 8 repeaters
    * - response credits
      - 8
      - south to slices
-     - credit register to rows 0 and 1; to mid, then rows 2 and 3
-     - as the request bus
+     - credit register to rows 0 and 1, to mid, mid to rows 2 and 3
+     - M3 and M5 with some M7, 5 to 6 repeaters
    * - invalidation credits
      - 8
      - north to slices
-     - credit register to rows 2 and 3; to mid, then rows 0 and 1
-     - as the acknowledgment bus
+     - credit register to rows 2 and 3, to mid, mid to rows 0 and 1
+     - M3 and M5 with some M7, 4 to 9 repeaters
    * - configuration
      - 17 + 1 valid
      - south to slices
-     - configuration register to rows 0 and 1; to mid, then rows 2 and 3
-     - as the request bus
-   * - error events
-     - 8 x 15
+     - configuration register to rows 0 and 1, to mid, mid to rows 2
+       and 3
+     - M5 with some M7, 8 repeaters from the south end, 2 from mid
+   * - error events and status
+     - 8 x 15 and 8 x 2
      - slices to south
-     - every row to mid (at most 329 um from row 0), mid to the error
-       counters (329 um); the surplus link credit from the north end
-       through mid
-     - M7 with one repeater from rows 0 and 3 and from mid to the south
-       end, M5 from rows 1 and 2
-   * - status
-     - 8 x 2
-     - slices to mid
-     - ``init_done`` and ``inject_armed`` to mid; walk done from mid to both
-       ends (329 um each); ``inject_armed`` on to the south end
-     - as the error events
+     - every row to mid, mid to the error counters, walk done from mid to
+       both ends
+     - M3 and M5, 6 or 7 repeaters
    * - core reset
      - 2
      - each end to its own registers
-     - south synchronizer to the south end and the mid station (329 um);
-       north synchronizer to the north end, both cleared by ``rst_n``
-     - M7 to mid with one repeater in the spine, local at the ends
+     - south synchronizer to the south end and the mid station, north
+       synchronizer to the north end, both cleared by ``rst_n``
+     - M3, M5 and M7, 12 repeaters to mid
    * - slice resets
      - 2
      - south to slices
-     - register at the south end to rows 0 and 1; a second register at mid
-       to rows 2 and 3
-     - as the request bus
+     - register at the south end to rows 0 and 1, a second register at
+       mid to rows 2 and 3
+     - M3 to M7, 6 repeaters to rows 0 and 1, 8 to mid, 2 from mid
    * - raw reset
      - 1
      - ``rst_n`` pin to the ready and valid gates
-     - pin to the south synchronizer and to ``req_ready`` and
-       ``rsp_valid`` at the south end, and to the north synchronizer and to
-       ``ack_ready`` and ``inv_valid`` at the north end, about 800 um with
-       no register
-     - M7 on the spine's centre line, a repeater every 100 um
+     - pin to both synchronizers and to the four gated outputs, about
+       790 um to the north pins with no register
+     - M7 on the spine's centre line, a ``BUFx16f`` every 160 um
 
 The slice reset of rows 2 and 3 is one cycle later than that of rows 0 and
 1, so the far slices finish their SRAM walk one cycle later. The ready
@@ -212,66 +192,45 @@ outputs wait for every slice. The spine ignores every slice output pulse
 follows a core reset has ended, because a slice leaves reset a few cycles
 after the spine and can still send from before the reset.
 
-Layers and repeaters
---------------------
+Layers
+------
 
-Long vertical runs use M5 and M7 in the spine and M7 over the slices, with
-M6 for the turns, and repeaters are placed only in the spine. The busiest
-height is the channel of the mid station. Below it about 940 signals cross
-(responses and request credits of the far rows, the invalidation buses of
-rows 0 and 1 on their way up, error events, the request bus, configuration
-and resets). Above it about 810 cross.
+Repeaters and stations are placed only in the spine, because nothing of the
+top can be placed over a slice. Slices block M1 to M5 under their abstract,
+so a wire over a slice uses M6 and M7. The spine routes on M2 to M7.
 
-.. list-table:: Tracks at the mid station
+.. list-table:: Vertical tracks across the 36.13 um spine
    :header-rows: 1
 
-   * - Resource
+   * - Layer
      - Pitch (um)
      - Raw tracks
-   * - M5 in the 36 um spine
+   * - M3
+     - 0.036
+     - 1,003
+   * - M5
      - 0.048
-     - 750
-   * - M7 in the 36 um spine
+     - 752
+   * - M7
      - 0.064
-     - 562
-   * - M7 over the inner 40 um of each slice column
-     - 0.064
-     - 2 x 625
+     - 564
 
-M5 in the spine also carries the spine's power straps and the local wiring
-of the stations, so only half its tracks are counted for through traffic,
-and 80% of the M7 tracks. The spine alone then carries about 825 signals,
-fewer than the 940 that cross below the mid station, so M7 over the inner
-edge of the slices next to the spine is needed. Runs fall into two classes.
+About 940 signals cross the spine's height below the mid station. With a
+quarter of every layer held back for the detailed router, the global route
+placed the long vertical runs on M3 and M5 in the spine and ended without
+overflow. Over the whole top it used 56.3% of M3, 45.0% of M5, 0.8% of M6 and
+1.6% of M7, so M6 and M7 over the slices are almost free for the detailed
+router and for the raw reset.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Runs
-     - Length (um)
-     - Layer
-     - Repeaters
-   * - south end to row 0, mid station to rows 1 and 2, north end to row 3
-     - up to 128
-     - M5 in the spine, M4 into the slice pins
-     - none
-   * - south end to row 1, north end to row 2, mid station to rows 0 and 3,
-       either end to the mid station
-     - 201 to 329
-     - M7, in the spine or over the inner edge of the slices, with M6
-       turns
-     - one in the spine at about half length
-
-A run of the second class that lies over a slice reaches its repeater
-through an M6 jog into the spine.
-
-Latency budget
---------------
+Latency
+-------
 
 Each entry is the edge, counted from the edge that accepts the transfer at
 the port, at which the named register loads. The slice part is fixed by the
 slice pipeline (Sifaka-DIR plan, section Slice). The totals are those of the
-interface specification (section Latency and throughput).
+interface specification (section Latency and throughput), and every segment
+counted here is one cycle, which the slack in section Segment timing
+confirms for the buses.
 
 .. list-table:: Request accepted to response valid (bound 12)
    :header-rows: 1
@@ -327,7 +286,8 @@ buses.
 
 The acknowledgment latency of the interface specification (4 and 3 against
 the bound of 6) is this path. The spine contributes two edges for a far
-slice and one for a near one.
+slice and one for a near one, so the bound leaves two edges, enough for one
+more station.
 
 .. list-table:: Slice invalidation register to ``inv_valid``
    :header-rows: 1
@@ -395,247 +355,374 @@ cycles that a slice retires.
 The link holds eight credits. The counter is decremented at the edge that
 loads the output register. An ``inv_credit`` cycle is registered at the edge
 that ends it and can be spent in the next cycle, because the arbiter counts
-the registered credit with the counter, exactly as if the counter had taken
-it at that edge. One invalidation per cycle
-is kept up when the receiver returns the credit for an invalidation
-transferred at edge ``T`` at the latest in the cycle that ends at edge
-``T + 6``.
+the registered credit with the counter as if the counter had taken it at
+that edge. One invalidation per cycle is kept up when the receiver returns
+the credit for an invalidation transferred at edge ``T`` at the latest in
+the cycle that ends at edge ``T + 6``.
 
 Segment timing
 --------------
 
-A segment between two spine registers gets the whole period less the setup
-uncertainty (970 ps) for its flip-flops, logic and wire. A segment that ends
-or starts at a slice pin gets the spine's share of the slice port budget
-(600 ps). The table gives the longest segment of each bus and kind, measured
-at SS on the placed top level with ideal clocks, the slice's SS timing view
-and the placement's wire estimate. A segment to a slice pin is measured from
-the clock edge to the pin, and one from a slice pin from the pin to the
-register's input. The slack is that of the whole path, slice view included.
+A segment between two spine registers gets the period less the setup
+uncertainty (970 ps) for its flip-flops, logic, wire, setup and clock skew.
+A segment that ends or starts at a slice pin shares the period with the
+slice (section Slice port budget). The table gives the longest segment of
+each bus and kind, measured at SS with ``flow/sifaka_dir/bus_segments.tcl``
+in run ``top_segments_1`` on the top's ``8_global_route.odb``, with
+propagated clocks, global-route parasitics and the SS view of the slice's
+placement abstract. The delay counts from the launching register's clock pin
+to a register input or slice pin, or from a slice output pin to a register
+input, so it holds the spine's wire and logic without the clock tree. The
+slack is that of the whole path, slice view, clock skew and 5% OCV
+included.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 16 12 14 14
+   :widths: 14 34 10 10 10 22
 
-   * - Segment
-     - Kind
-     - Budget (ps)
+   * - Bus
+     - Segment
+     - Length (um)
      - Delay (ps)
      - Slack (ps)
-   * - Request, south end to mid
-     - spine to spine
-     - 970
+     - Run, database
+   * - request
+     - south end to rows 0 and 1
+     - 200
+     - 529
+     - 263
+     - ``top_segments_1``, global route
+   * - request
+     - south end to mid
+     - 409
+     - 765
+     - 113
+     - ``top_segments_1``, global route
+   * - request
+     - mid to rows 2 and 3
+     - 209
+     - 409
+     - 387
+     - ``top_segments_1``, global route
+   * - request credit
+     - rows 0 and 1 to south end
+     - 217
+     - 500
+     - 175
+     - ``top_segments_1``, global route
+   * - request credit
+     - rows 2 and 3 to mid
+     - 226
+     - 234
+     - 437
+     - ``top_segments_1``, global route
+   * - request credit
+     - mid to south end
+     - 405
      - 736
-     - 179
-   * - Request credit, mid to south end
-     - spine to spine
-     - 970
-     - 812
-     - 135
-   * - Response, mid to the queues
-     - spine to spine
-     - 970
-     - 892
-     - 17
-   * - Invalidation, mid to the queues
-     - spine to spine
-     - 970
-     - 628
-     - 314
-   * - Acknowledgment, north end to mid
-     - spine to spine
-     - 970
-     - 872
-     - 70
-   * - Error events, mid to the counters
-     - spine to spine
-     - 970
-     - 927
-     - 4
-   * - Core reset, south synchronizer to mid
-     - spine to spine
-     - 970
-     - 909
-     - 33
-   * - Request, south end to rows 0 and 1
-     - to a slice pin
-     - 600
-     - 487
-     - 359
-   * - Request, mid to rows 2 and 3
-     - to a slice pin
-     - 600
-     - 372
-     - 506
-   * - Response credit, south end to rows 0 and 1
-     - to a slice pin
-     - 600
-     - 296
-     - 593
-   * - Response credit, mid to rows 2 and 3
-     - to a slice pin
-     - 600
-     - 294
-     - 593
-   * - Invalidation credit, north end to rows 2 and 3
-     - to a slice pin
-     - 600
-     - 476
-     - 368
-   * - Invalidation credit, mid to rows 0 and 1
-     - to a slice pin
-     - 600
-     - 416
-     - 428
-   * - Acknowledgment, north end to rows 2 and 3
-     - to a slice pin
-     - 600
-     - 844
-     - 10
-   * - Acknowledgment, mid to rows 0 and 1
-     - to a slice pin
-     - 600
-     - 421
-     - 433
-   * - Request credit, rows 0 and 1 to south end
-     - from a slice pin
-     - 600
-     - 546
-     - 258
-   * - Request credit, rows 2 and 3 to mid
-     - from a slice pin
-     - 600
-     - 325
-     - 469
-   * - Response, rows 0 and 1 to the queues
-     - from a slice pin
-     - 600
-     - 604
-     - 184
-   * - Response, rows 2 and 3 to mid
-     - from a slice pin
-     - 600
-     - 246
-     - 450
-   * - Invalidation, rows 2 and 3 to the queues
-     - from a slice pin
-     - 600
-     - 541
-     - 268
-   * - Invalidation, rows 0 and 1 to mid
-     - from a slice pin
-     - 600
-     - 415
+     - 168
+     - ``top_segments_1``, global route
+   * - response
+     - rows 0 and 1 to the queues
+     - 111
+     - 495
+     - 56
+     - ``top_segments_1``, global route
+   * - response
+     - rows 2 and 3 to mid
+     - 231
+     - 253
+     - 286
+     - ``top_segments_1``, global route
+   * - response
+     - mid to the queues
+     - 256
+     - 692
+     - 54
+     - ``top_segments_1``, global route
+   * - response credit
+     - south end to rows 0 and 1
+     - 172
+     - 291
+     - 552
+     - ``top_segments_1``, global route
+   * - response credit
+     - south end to mid
+     - 352
+     - 533
+     - 316
+     - ``top_segments_1``, global route
+   * - response credit
+     - mid to rows 2 and 3
+     - 229
+     - 376
+     - 419
+     - ``top_segments_1``, global route
+   * - invalidation
+     - rows 2 and 3 to the queues
+     - 320
+     - 401
+     - 131
+     - ``top_segments_1``, global route
+   * - invalidation
+     - rows 0 and 1 to mid
+     - 347
+     - 412
+     - 149
+     - ``top_segments_1``, global route
+   * - invalidation
+     - mid to the queues
+     - 330
+     - 568
+     - 155
+     - ``top_segments_1``, global route
+   * - invalidation credit
+     - north end to rows 2 and 3
+     - 322
+     - 436
+     - 354
+     - ``top_segments_1``, global route
+   * - invalidation credit
+     - north end to mid
+     - 355
+     - 550
+     - 319
+     - ``top_segments_1``, global route
+   * - invalidation credit
+     - mid to rows 0 and 1
+     - 354
+     - 422
      - 371
-   * - Error events, slices to mid
-     - from a slice pin
-     - 600
-     - 530
-     - 285
-   * - ``rst_n`` to ``ack_ready`` and ``inv_valid``
-     - port to port
-     - 450
-     - 704
-     - -254
+     - ``top_segments_1``, global route
+   * - acknowledgment
+     - north end to rows 2 and 3
+     - 260
+     - 714
+     - 72
+     - ``top_segments_1``, global route
+   * - acknowledgment
+     - north end to mid
+     - 349
+     - 762
+     - 127
+     - ``top_segments_1``, global route
+   * - acknowledgment
+     - mid to rows 0 and 1
+     - 297
+     - 428
+     - 346
+     - ``top_segments_1``, global route
+   * - configuration
+     - south end to rows 0 and 1
+     - 64
+     - 561
+     - 209
+     - ``top_segments_1``, global route
+   * - configuration
+     - south end to mid
+     - 372
+     - 550
+     - 307
+     - ``top_segments_1``, global route
+   * - configuration
+     - mid to rows 2 and 3
+     - 281
+     - 412
+     - 343
+     - ``top_segments_1``, global route
+   * - error events
+     - slices to mid
+     - 326
+     - 370
+     - 266
+     - ``top_segments_1``, global route
+   * - status
+     - slices to mid
+     - 398
+     - 438
+     - 74
+     - ``top_segments_1``, global route
+   * - error events
+     - mid to the counters
+     - 395
+     - 812
+     - 5
+     - ``top_segments_1``, global route
+   * - slice reset
+     - south end to rows 0 and 1
+     - 260
+     - 393
+     - 441
+     - ``top_segments_1``, global route
+   * - slice reset
+     - south end to mid
+     - 423
+     - 567
+     - 290
+     - ``top_segments_1``, global route
+   * - slice reset
+     - mid to rows 2 and 3
+     - 231
+     - 284
+     - 554
+     - ``top_segments_1``, global route
+   * - core reset
+     - south synchronizer to mid
+     - 320
+     - 773
+     - -32
+     - ``top_segments_1``, global route
+   * - raw reset
+     - ``rst_n`` to ``req_ready`` and ``rsp_valid``
+     - 3
+     - 266
+     - 284
+     - ``top_segments_1``, global route
+   * - raw reset
+     - ``rst_n`` to ``ack_ready`` and ``inv_valid``
+     - 788
+     - 436
+     - 15
+     - ``top_segments_1``, global route
 
-Two segments exceed the spine's share, although their paths meet the period
-with the slice view, which asks about 115 ps of setup at these pins against
-the slice's share of 400 ps. The acknowledgment to rows 2 and 3 takes 844 ps
-because the slice hash follows the acknowledgment port register, and the
-responses of rows 0 and 1 take 604 ps because their valid opens the head
-register's clock gate.
+Every bus segment meets its cycle, so the cycle counts of section Latency
+hold on this database. The one failing segment is the core reset from the
+south synchronizer to the mid station's acknowledgment clock gate. Its
+enable is an OR of the valids and the core reset, and a clock gate's enable
+is captured at the gate's clock pin, here 186 ps ahead of the registers,
+with 76 ps of setup. The next tightest are the error events from mid to the
+counters (+5 ps), the responses into the response queues' clock gates
+(+54 and +56 ps) and the acknowledgment to rows 2 and 3 (+72 ps), whose slice
+hash (four levels of XOR) follows the port register.
+
+Most segments end on M3 and M5 in the spine with several repeaters, where
+the plan put long runs on M7 with one repeater. The global router chose the
+lower layers because the spine had room on them, and the repeaters come from
+the repair of the placement and route stages.
+
+Raw reset
+---------
 
 The raw reset is the tightest wire of the spine, because it has to reach the
-north pins in the cycle in which it is asserted. Its pin and the two north
-outputs stand on the spine's centre line, about 800 um apart, and the net
-runs through a chain of ``BUFx16f`` repeaters every 160 um. With the
-placement's mean wire (32 ohm and 0.17 fF per um) a stage takes about 100 ps,
-and no spacing of repeaters brings 800 um under about 570 ps, so the path
-cannot meet 450 ps on the lower layers. With the wire of M7 (12.5 ohm and
-0.15 fF per um) a stage takes about 60 ps, and the same placement gives
-443 ps to ``ack_ready`` and 431 ps to ``inv_valid``, 7 and 19 ps inside the
-bound. The chain must therefore be routed on M7, and its margin is small.
+north pins in the cycle in which it is asserted. The bound is one period less
+the 550 ps output delay, 450 ps from the ``rst_n`` pin at the south edge to
+``ack_ready`` and ``inv_valid`` at the north edge, 788 um apart. Its pin and
+the two north outputs stand on the spine's centre line, and the net runs
+through a chain of ``BUFx16f`` repeaters every 160 um, routed on M7 (776 um
+of M7 guides on the path). With global-route parasitics it arrives after
+436 ps, 15 ps inside the bound. On the lower layers a repeated wire takes
+about 72 ps per 100 um, so the chain must stay on M7 through detailed
+routing.
 
 The north end has a reset synchronizer of its own for the same reason, and
 it clears the registers behind ``ack_ready`` and ``inv_valid`` with
 ``rst_n``, so that they stay low in the cycle after a short ``rst_n`` pulse.
-With a single synchronizer at the south end, that signal would have to cross
-800 um in the cycle after the clock edge. The two synchronizers can release
-one cycle apart, which is harmless because nothing crosses between the ends
-until the SRAM walk has ended.
+The two synchronizers can release one cycle apart, which is harmless because
+nothing crosses between the ends until the SRAM walk has ended.
 
 Slice port budget
 -----------------
 
 Every slice port is registered within about 20 um of its pin on the slice
-side and connects to one spine register. Of each 1,000 ps cycle the spine
-takes 60% and the slice 40%. The slice's constraints model the spine's share
-as an input delay of 600 ps on every input and an output delay of 600 ps on
-every output, relative to ``clk``. At the top the same paths are timed flat.
+side and connects to one spine register or clock-gate enable. The slice's
+constraints model the spine's part of each port as an input or output delay
+relative to ``clk``, counted from the mean arrival of the clock at the
+slice's registers. The same paths are timed flat at the top.
+
+The slices' clock pins hang on a trunk of their own up the spine, apart from
+the tree of the spine's registers, so a slice port path has almost no
+common clock path. The 5% OCV on both branches of about 870 ps costs about
+85 ps at SS on every port, and it is part of the spine's share below.
+
+The table gives the parts of each port group as measured in
+``top_segments_1``, the worse of its two segments. The slice's part is the
+slice view's setup at an input pin or its clock-to-output delay at an output
+pin, plus the 30 ps setup uncertainty. The spine's part is the period less
+the slice's part and the slack, so it holds the spine's wire, logic,
+register, setup and clock skew. The budget keeps the split of 600 and 400 ps
+where the spine's part fits it with at least 25 ps to spare. Elsewhere it
+gives the spine its measured part with at least 25 ps to spare, rounded up
+to 50 ps, and the slice the rest. The acknowledgment inputs are the
+exception. That rule would leave the slice 15 ps over its part there, so
+they are split at 800 ps.
 
 .. list-table::
    :header-rows: 1
 
-   * - Slice port
+   * - Slice ports
      - Direction
-     - Spine end of the segment
-     - Slice share (ps)
-     - Spine share (ps)
+     - Spine part (ps)
+     - Slice part (ps)
+     - Budget, spine and slice (ps)
    * - ``req_valid``, ``req_data``
      - in
-     - request port register (rows 0, 1), mid (rows 2, 3)
-     - 400
-     - 600
-   * - ``req_credit``
-     - out
-     - request credit counter (rows 0, 1), mid (rows 2, 3)
-     - 400
-     - 600
-   * - ``rsp_valid``, ``rsp_data``
-     - out
-     - response queue (rows 0, 1), mid (rows 2, 3)
-     - 400
-     - 600
+     - 608
+     - 129
+     - 650 and 350
    * - ``rsp_credit``
      - in
-     - response credit register (rows 0, 1), mid (rows 2, 3)
-     - 400
-     - 600
-   * - ``inv_valid``, ``inv_data``
-     - out
-     - invalidation queue (rows 2, 3), mid (rows 0, 1)
-     - 400
-     - 600
+     - 452
+     - 128
+     - 600 and 400
    * - ``inv_credit``
      - in
-     - invalidation credit register (rows 2, 3), mid (rows 0, 1)
-     - 400
-     - 600
+     - 510
+     - 135
+     - 600 and 400
    * - ``ack_valid``, ``ack_data``
      - in
-     - acknowledgment port register (rows 2, 3), mid (rows 0, 1)
-     - 400
-     - 600
+     - 793
+     - 135
+     - 800 and 200
    * - ``cfg_valid``, ``cfg_data``
      - in
-     - configuration register (rows 0, 1), mid (rows 2, 3)
-     - 400
-     - 600
+     - 639
+     - 167
+     - 700 and 300
    * - ``rst_n``
      - in
-     - slice reset register (rows 0, 1), mid (rows 2, 3)
-     - 400
-     - 600
-   * - ``init_done``, ``inject_armed``, ``err_*``
+     - 473
+     - 86
+     - 600 and 400
+   * - ``req_credit``
      - out
-     - mid
-     - 400
-     - 600
+     - 658
+     - 176
+     - 700 and 300
+   * - ``rsp_valid``, ``rsp_data``
+     - out
+     - 774
+     - 181
+     - 800 and 200
+   * - ``inv_valid``, ``inv_data``
+     - out
+     - 698
+     - 171
+     - 750 and 250
+   * - ``err_*``
+     - out
+     - 536
+     - 198
+     - 600 and 400
+   * - ``init_done``, ``inject_armed``
+     - out
+     - 604
+     - 322
+     - 650 and 350
 
-The slice's share covers its flip-flop, its pin wire and, for inputs, its
-setup and the setup uncertainty. The spine's share covers its own
-flip-flop, the valid gate where there is one, and the wire with its
-repeaters up to the slice pin, or from the pin to its register's setup for
-slice outputs. ``clk`` reaches each row from a tap of the spine trunk that
-also feeds the spine registers of that row, so the skew between a slice port
-register and its spine register is that of one tap.
+The acknowledgment inputs and the response outputs leave the spine only 7 and
+26 ps over its part at 800 ps, and the slice 65 and 19 ps over its placed
+part at 200 ps. Both are taken by the spine's own structure, the slice hash
+behind the acknowledgment port register and the response queues' clock-gate
+enables, and both lose about 85 ps to the separate clock branches.
+
+The slice's functional constraints set an input and an output delay of
+600 ps on every port, and the slice's sign-off configuration requires at
+least 0.6 ns. They hold the slice to 400 ps at every port, which is looser
+than the budget for seven of the eleven port groups above. The slice can
+therefore meet its own constraints while the flat paths through those ports
+fail. The change that follows the budget is an input or output delay of the
+budget's spine part for each port group in the slice's functional
+constraints, with a ``[[timing.port]]`` entry of the same figure for each
+group in the slice's sign-off configuration. The groups at 600 ps keep the
+present figures.

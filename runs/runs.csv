@@ -34,3 +34,4 @@ slice_cts_3,dir_slice,clock tree and repair (RTL 6c01c86),-31.9,-8720.6,14.5,,,9
 slice_grt_2,dir_slice,global route before repair (route stage stopped in the reroute after repair),-117.9,-95276.9,-62.7,1440,,9372.2,69401,57.69,slice_route_second.rst
 slice_grt_3,dir_slice,global-route stage stopped in hold repair,,,,1440,,,,,slice_route_second.rst
 slice_grt_4,dir_slice,global route and setup repair (hold left to the ECO stage),-60.0,-57105.1,-62.7,1440,,9379.4,69438,57.71,slice_route_second.rst
+top_segments_1,sifaka_dir,bus segments on the global route with propagated clocks (slice placement abstract),-51.8,-364.9,,,,,,,bus_segments_routed.rst
