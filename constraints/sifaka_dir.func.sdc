@@ -78,6 +78,10 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # the pclk scan chain ends on a scan_out port timed from clk, and its data matter only in shift
 # mode, where both clocks run at 10 ns, so that crossing is bounded to one shift period
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -to [get_ports {scan_out[*]}]
+# scan_in reaches the pclk chain's first flop, whose scan input matters only in shift mode, so
+# that crossing is bounded to one shift period too. Its input delay counts from the clock tree's
+# mean arrival, which a bound of one core period would spend on the tree alone.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks pclk]
 # status crosses from clk to pclk on the same kind of handshake, bounded the same way
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # no hold check between unrelated clocks on the handshake

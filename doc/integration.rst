@@ -16,20 +16,23 @@ Hand-off views
      - Made by
      - Notes
    * - GDS of ``sifaka_dir``
-     - not built yet (the top has no clock tree, route or GDS stage)
-     - contains the eight slices and the macros as instances
+     - ``make top-gds``
+     - contains the eight slices, with the routed slice's own GDS merged in, and the macros as
+       instances
    * - LEF abstract of ``sifaka_dir``
-     - not built yet
+     - ``make top-views``
      - pins on M5 to M7, supply on M8 and M9
    * - Liberty of ``sifaka_dir`` (SS, TT, FF)
-     - not built yet
+     - ``make top-views``
      - one session per corner, written from an SDC without a driving cell
    * - netlist and SPEF of ``sifaka_dir``
-     - not built yet
-     - the slices as instances of ``dir_slice``
+     - ``make top-views``
+     - the slices as instances of ``dir_slice``, one SPEF for each corner from the one set of
+       extraction rules that ASAP7 has
    * - LEF abstract and Liberty of ``dir_slice``, with port budgets
-     - ``make slice-views`` (run so far only on a slice with a clock tree, not on a routed one)
-     - used by the top and by flat timing
+     - ``make slice-views`` from the routed slice, in ``views/`` of the slice's build folder;
+       ``make slice-abstract`` writes the placement abstract in ``abstract/`` for an early top
+     - used by the top (``TOP_SLICE`` names the set) and by flat timing
    * - SDC per mode
      - ``constraints/``
      - ``func`` and ``shift``

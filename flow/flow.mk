@@ -5,6 +5,13 @@ export FLOW_CORES FLOW_VT FLOW_DONT_USE
 
 SLICE_BUILD ?= build/dir_slice
 TOP_BUILD ?= build/sifaka_dir
+TOP_CORES ?= 4
+
+# slice views that the top reads: the routed views by default, or the placement abstract
+# ($(SLICE_BUILD)/abstract) or a copy of either for an early top run
+TOP_SLICE ?= $(SLICE_BUILD)/views
+top_slice_stage = $(if $(filter $(abspath $(SLICE_BUILD)/views),$(abspath $(TOP_SLICE))),slice-views,$(if \
+	$(filter $(abspath $(SLICE_BUILD)/abstract),$(abspath $(TOP_SLICE))),slice-abstract))
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if "model" not in f))' designs/$(1).json 2>/dev/null)
 rtl_files = $(filter-out %model.v %model.sv,$(wildcard rtl/*.sv rtl/*.v))
@@ -18,6 +25,15 @@ openroad_in = env BUILD_DIR=$(abspath $(1)) ASAP7_USE_VT="$(FLOW_VT)" $(FLOW_ENV
 define run_stage
 	$(STAGE) $(1) $(2) $(2)/$(3) $(4) flow/common.tcl $(5) -- $(call openroad_in,$(2)) $(5)
 endef
+
+# the same for the top, on its own thread count
+top_openroad = env BUILD_DIR=$(abspath $(TOP_BUILD)) ASAP7_USE_VT="$(FLOW_VT)" $(TOP_ENV) openroad -no_init -no_splash -exit \
+	-threads $(TOP_CORES)
+define top_stage
+	$(STAGE) $(1) $(TOP_BUILD) $(TOP_BUILD)/$(2) $(3) flow/common.tcl $(4) -- $(top_openroad) $(4)
+endef
+TOP_ENV = EXTRA_LEFS=$(abspath $(TOP_SLICE)/dir_slice.lef) EXTRA_LIBS=$(abspath $(TOP_SLICE)/dir_slice_SS.lib)
+TOP_SLICE_SS := $(TOP_SLICE)/dir_slice.lef $(TOP_SLICE)/dir_slice_SS.lib
 
 SLICE_SETTINGS := flow/dir_slice/settings.tcl
 SLICE_TIMING := $(SLICE_SETTINGS) constraints/dir_slice.func.sdc
@@ -59,7 +75,7 @@ slice-place: slice-resize
 
 # one session a corner, so that no view takes another corner's delays
 slice-abstract: slice-place
-	$(STAGE) abstract $(SLICE_BUILD) $(SLICE_BUILD)/dir_slice_FF.lib $(SLICE_BUILD)/9_detail_place.odb $(SLICE_TIMING) \
+	$(STAGE) abstract $(SLICE_BUILD) $(SLICE_BUILD)/abstract/dir_slice_FF.lib $(SLICE_BUILD)/9_detail_place.odb $(SLICE_TIMING) \
 		flow/common.tcl flow/dir_slice/abstract.tcl -- bash -c 'for corner in SS TT FF; do \
 		FLOW_CORNER=$$corner $(call openroad_in,$(SLICE_BUILD)) flow/dir_slice/abstract.tcl || exit 1; done'
 
@@ -78,23 +94,20 @@ check-floorplan:
 	env BUILD_DIR=$(abspath $(SLICE_BUILD)) ASAP7_USE_VT="$(FLOW_VT)" openroad -no_init -no_splash -exit -threads $(FLOW_CORES) \
 		scripts/check_floorplan.tcl
 
-# top, with the slice as a placed abstract
+# top, with the slice views of TOP_SLICE
 top-synth:
 	$(STAGE) synth $(TOP_BUILD) $(TOP_BUILD)/1_synth.v $(TOP_RTL) flow/sifaka_dir/config.mk flow/synth.sh \
-		constraints/sifaka_dir.func.sdc -- flow/synth.sh sifaka_dir $(TOP_BUILD) $(TOP_RTL)
+		constraints/sifaka_dir.func.sdc -- env FLOW_CORES=$(TOP_CORES) flow/synth.sh sifaka_dir $(TOP_BUILD) $(TOP_RTL)
 
-# private, so that the slice stages ahead of these run with the same command as on their own
-top-floorplan top-place top-picture top-segments: private FLOW_ENV = EXTRA_LEFS=$(abspath $(SLICE_BUILD)/dir_slice.lef) EXTRA_LIBS=$(abspath $(SLICE_BUILD)/dir_slice_SS.lib)
-
-top-floorplan: top-synth slice-abstract
-	$(call run_stage,floorplan,$(TOP_BUILD),2_floorplan.odb,$(TOP_BUILD)/1_synth.v $(SLICE_BUILD)/dir_slice.lef $(SLICE_BUILD)/dir_slice_SS.lib $(TOP_SETTINGS),flow/sifaka_dir/floorplan.tcl)
+top-floorplan: top-synth $(top_slice_stage)
+	$(call top_stage,floorplan,2_floorplan.odb,$(TOP_BUILD)/1_synth.v $(TOP_SLICE_SS) $(TOP_SETTINGS),flow/sifaka_dir/floorplan.tcl)
 
 top-place: top-floorplan
-	$(call run_stage,power,$(TOP_BUILD),3_power.odb,$(TOP_BUILD)/2_floorplan.odb $(TOP_SETTINGS),flow/sifaka_dir/power.tcl)
-	$(call run_stage,scan,$(TOP_BUILD),4_scan.odb,$(TOP_BUILD)/3_power.odb $(TOP_SETTINGS),flow/sifaka_dir/scan_swap.tcl)
-	$(call run_stage,global_place,$(TOP_BUILD),5_global_place.odb,$(TOP_BUILD)/4_scan.odb $(SLICE_BUILD)/dir_slice_SS.lib $(TOP_SETTINGS) flow/scan_stitch.tcl,flow/sifaka_dir/global_place.tcl)
-	$(call run_stage,detail_place,$(TOP_BUILD),6_place.odb,$(TOP_BUILD)/5_global_place.odb $(SLICE_BUILD)/dir_slice_SS.lib $(TOP_SETTINGS),flow/sifaka_dir/detail_place.tcl)
+	$(call top_stage,power,3_power.odb,$(TOP_BUILD)/2_floorplan.odb $(TOP_SETTINGS),flow/sifaka_dir/power.tcl)
+	$(call top_stage,scan,4_scan.odb,$(TOP_BUILD)/3_power.odb $(TOP_SETTINGS),flow/sifaka_dir/scan_swap.tcl)
+	$(call top_stage,global_place,5_global_place.odb,$(TOP_BUILD)/4_scan.odb $(TOP_SLICE_SS) $(TOP_SETTINGS) flow/scan_stitch.tcl,flow/sifaka_dir/global_place.tcl)
+	$(call top_stage,detail_place,6_place.odb,$(TOP_BUILD)/5_global_place.odb $(TOP_SLICE_SS) $(TOP_SETTINGS),flow/sifaka_dir/detail_place.tcl)
 
 # longest segment of each spine bus, for the bus plan
 top-segments: top-place
-	$(call run_stage,segments,$(TOP_BUILD),reports/bus_segments.txt,$(TOP_BUILD)/6_place.odb $(SLICE_BUILD)/dir_slice_SS.lib $(TOP_SETTINGS),flow/sifaka_dir/bus_segments.tcl)
+	$(call top_stage,segments,reports/bus_segments.txt,$(TOP_BUILD)/6_place.odb $(TOP_SLICE_SS) $(TOP_SETTINGS),flow/sifaka_dir/bus_segments.tcl)

@@ -35,3 +35,9 @@ slice_grt_2,dir_slice,global route before repair (route stage stopped in the rer
 slice_grt_3,dir_slice,global-route stage stopped in hold repair,,,,1440,,,,,slice_route_second.rst
 slice_grt_4,dir_slice,global route and setup repair (hold left to the ECO stage),-60.0,-57105.1,-62.7,1440,,9379.4,69438,57.71,slice_route_second.rst
 top_segments_1,sifaka_dir,bus segments on the global route with propagated clocks (slice placement abstract),-51.8,-364.9,,,,,,,bus_segments_routed.rst
+top_place_3,sifaka_dir,detail placement (abstract of the 14 um channel slice),-233.0,-536.1,,,,5899.7,37502,,top_route_first.rst
+top_cts_1,sifaka_dir,clock tree before repair (stock tree; stopped),-451.7,-123056.6,-231.3,,,5992.5,31825,,top_route_first.rst
+top_cts_2,sifaka_dir,clock tree and repair (groups balanced),-209.8,-1509.6,9.7,,,6698.6,41160,,top_route_first.rst
+top_grt_1,sifaka_dir,global route before repair,-107.1,-5398.5,-54.0,0,,6698.6,41160,,top_route_first.rst
+top_grt_2,sifaka_dir,global route after repair,-39.5,-275.2,9.3,0,,6805.9,42347,,top_route_first.rst
+top_drt_1,sifaka_dir,detailed route first pass (stage unfinished),,,,,14097,6805.9,42347,,top_route_first.rst

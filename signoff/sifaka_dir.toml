@@ -1,9 +1,10 @@
-include = "signoff/sifaka_dir.limits.toml"
+include = ["signoff/sifaka_dir.limits.toml", "signoff/sifaka_dir.sources.toml"]
 design = "designs/sifaka_dir.json"
 
 [files]
 synth = "build/sifaka_dir/1_synth.v"
-odb = "build/sifaka_dir/6_place.odb"
+odb = "build/sifaka_dir/9_eco.odb"
+gds = "build/sifaka_dir/sifaka_dir.gds"
 
 [[mode]]
 name = "func"
@@ -33,8 +34,9 @@ load_ff = 2
 
 [[macro]]
 name = "dir_slice"
-lef = "build/dir_slice/dir_slice.lef"
-lib = { slow = "build/dir_slice/dir_slice_SS.lib", typical = "build/dir_slice/dir_slice_TT.lib", fast = "build/dir_slice/dir_slice_FF.lib" }
+lef = "build/dir_slice/views/dir_slice.lef"
+gds = "build/dir_slice/dir_slice.gds"
+lib = { slow = "build/dir_slice/views/dir_slice_SS.lib", typical = "build/dir_slice/views/dir_slice_TT.lib", fast = "build/dir_slice/views/dir_slice_FF.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

@@ -6,8 +6,12 @@ set corner $::env(FLOW_CORNER)
 set repair_corners [list $corner]
 load_corners 12_eco.odb
 
+# The routed views have a folder of their own, apart from the placement abstract.
+set view_dir $build_dir/views
+file mkdir $view_dir
+
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/dir_slice.lef
+  write_abstract_lef -bloat_occupied_layers $view_dir/dir_slice.lef
 }
 
 # constraints without the driving cell
@@ -16,7 +20,7 @@ if {$corner eq "SS"} {
 set handle [open $slice_sdc]
 set lines [split [read $handle] \n]
 close $handle
-set view_sdc $build_dir/dir_slice_views.sdc
+set view_sdc $view_dir/dir_slice_views.sdc
 set handle [open $view_sdc w]
 puts $handle [join [lsearch -all -inline -not -glob $lines {set_driving_cell *}] \n]
 close $handle
@@ -26,4 +30,4 @@ set ::clock_tree_built 1
 read_sdc $view_sdc
 read_spef $build_dir/12_eco.spef
 report_corners views_$corner
-write_timing_model -library_name dir_slice_[string tolower $corner] $build_dir/dir_slice_$corner.lib
+write_timing_model -library_name dir_slice_[string tolower $corner] $view_dir/dir_slice_$corner.lib

@@ -1,0 +1,107 @@
+source flow/sifaka_dir/backend.tcl
+load_corners 8_route.odb
+set ::clock_tree_built 1
+read_top_constraints
+set block [ord::get_db_block]
+
+# parasitics of the routed top
+# Sign-off's own SPEF files are read when ECO_SPEF_SS and ECO_SPEF_FF name them, otherwise the
+# route stage's extraction. ASAP7 has one set of extraction rules, so both corners share it.
+foreach corner $repair_corners {
+  set spef $build_dir/8_route.spef
+  if {[info exists ::env(ECO_SPEF_$corner)]} {
+    set spef $::env(ECO_SPEF_$corner)
+  }
+  read_spef -corner $corner $spef
+}
+report_corners eco_before
+report_paths eco_before
+
+set hold_margin 10
+set setup_slack [sta::time_sta_ui [sta::worst_slack_scene SS max]]
+set hold_slack [tcl::mathfunc::min {*}[lmap corner $repair_corners {sta::time_sta_ui [sta::worst_slack_scene $corner min]}]]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and capacitance misses" $setup_slack $hold_slack $electrical]
+
+if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
+  # cells as routed
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+
+  # the raw reset's nets keep the clock's range M6 to M7, as in the route stage
+  set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M6-M7
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0 -max_passes 30 -skip_last_gasp
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+
+  # only new and resized cells move
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+    } else {
+      lappend touched $inst
+    }
+  }
+  detailed_placement -max_displacement {200 20}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # The router keeps the wires of every net it is not told about, so the nets whose pins were
+  # added, resized or moved lose theirs.
+  set nets {}
+  foreach inst $touched {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [llength $touched] cells added or resized, [dict size $nets] nets rerouted"
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+  filler_placement [fillers]
+  check_placement -verbose
+  global_connect
+  set handle [open $build_dir/reports/eco.txt w]
+  puts $handle "cells [llength $touched]"
+  puts $handle "nets [dict size $nets]"
+  puts $handle "drc [drc_count $build_dir/reports/eco_drc.rpt]"
+  close $handle
+}
+
+save_stage 9_eco.odb
+write_def $build_dir/9_eco.def
+write_verilog $build_dir/9_eco.v
+
+# extraction for the timing views and the record
+# extract_parasitics drops the router's patches in the database, so it runs after the database is
+# written.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/9_eco.spef
+foreach corner $repair_corners {
+  read_spef -corner $corner $build_dir/9_eco.spef
+}
+report_corners eco
+report_paths eco
+report_clock_arrivals eco
