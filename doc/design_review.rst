@@ -79,9 +79,12 @@ Serious findings
      - passes at 143d191; pipeline model run ``pipeline_ack_wrap`` deadlocks without the fix
    * - R8
      - An 8 um channel between facing macros needs 98% of its tracks.
-     - 10 um channels, slice 173.8 um wide.
-     - slice global route with no overflow in the channels
-     - pending
+     - 10 um channels, slice 173.8 um wide; widened to 14 um (slice 189.8 um
+       wide) after the first global route needed 82% of a 10 um channel's
+       tracks.
+     - slice global and detailed route
+     - global route at 53a7dc7: overflow 1,440 (22,371 with 10 um), all at the
+       foot of the macros; detailed route not finished yet
    * - R9
      - S4 with a population count did not fit 1 ns at SS.
      - The entry stores its count, and one more stage is allowed within the

@@ -13,7 +13,7 @@ top-level logic (`sifaka_dir`).
 
 The placed slice of run `slice_place_7` at commit 6c01c86 (macros in orange, four facing pairs
 with 14 um channels along the north edge, standard cells in blue below, pins on the east edge).
-The placed top of run `top_place_2` is in `runs/sifaka_dir_place.png`.
+The placed top of run `top_place_2` (the 173.8 um slice of the previous floorplan) is in `runs/sifaka_dir_place.png`.
 
 ## Targets and measured results
 
@@ -27,7 +27,9 @@ derated by 10%, so every SRAM path is an estimate. No level has been signed off.
 | core clock, slice, placed | 1.0 ns at SS | WNS -0.5 ps (TNS -0.5 ps), ideal clock | `slice_place_7`, 6c01c86 |
 | core clock, slice, clock tree | 1.0 ns at SS | WNS -31.9 ps (TNS -8.7 ns); hold +18.4 ps at SS, +14.5 ps at FF | `slice_cts_3`, 6c01c86 |
 | core clock, slice, global route | 1.0 ns at SS | WNS -60.0 ps (TNS -57.1 ns) after setup repair; hold -62.7 ps at FF, left to the ECO stage | `slice_grt_4`, 53a7dc7 |
-| core clock, top | 1.0 ns at SS | WNS -8.8 ps in the `clk` group after placement; -254 ps on the raw `rst_n` path to `ack_ready` | `top_place_2`, d6c7bcc |
+| core clock, top, placed | 1.0 ns at SS | WNS -233.0 ps, all on the raw `rst_n` paths at the placement estimate (+17.7 and +26.8 ps with M7 wire) | `top_place_3`, 53a7dc7 with the slice's placement abstract |
+| core clock, top, clock tree | 1.0 ns at SS | WNS -209.8 ps (raw reset at the estimate), TNS -1.51 ns; hold +10.3 ps at SS, +9.7 ps at FF | `top_cts_2`, dcf36ef |
+| core clock, top, global route | 1.0 ns at SS | WNS -39.5 ps (`rsp_ready` to the slice credit registers), TNS -0.28 ns; hold +9.3 ps at FF; overflow 0; raw reset on M7 +14.5 ps | `top_grt_2`, dcf36ef |
 | request latency, farthest slice | at most 12 cycles | 12 | bench `test=latency`, 6817216 |
 | acknowledgment latency | at most 6 cycles | 4 | bench `test=latency`, 6817216 |
 | requests accepted | 1,000 per 1,000 cycles | 1,000 | bench `test=workload`, 6817216 |
@@ -39,7 +41,7 @@ derated by 10%, so every SRAM path is an estimate. No level has been signed off.
 | SLVT share | at most 35% per level | 0% (the flow maps to LVT and RVT only) | `slice_place_7`, `top_place_2` |
 | slice cells | plan 27,000 (size check 81,000) | 60,949 synthesized, 62,715 placed, 69,438 after the tree and repair | `slice_synth_5`, `slice_place_7`, `slice_grt_4` |
 | spine cells | plan 16,000 (size check 48,000) | 20,637 synthesized, 34,995 placed with taps, scan and repair | `top_synth_3`, `top_place_2` |
-| outline | fixed at RTL freeze (not frozen yet) | slice 189.81 x 188.50 um | `slice_place_7`, 6c01c86 |
+| outline | fixed at RTL freeze (not frozen yet) | slice 189.81 x 188.50 um; top 415.75 x 778.03 um | `slice_place_7`, 6c01c86; `top_place_3` |
 | static IR drop | 3% (1.0% slice, 2.0% top) | not measured | none |
 | flat timing across both levels | every mode | not run | none |
 | coverage | 90% of lines and branches at each level | slice 700/700 lines, 330/331 branches; top 1,081/1,081 lines, 475/477 branches | `signoff run --only coverage`, 6817216 |
@@ -74,8 +76,14 @@ Open, each with its figure in the table above or in `signoff/pending`:
   flipped line itself and does not show the difference.
 - A miss in a full set still waits up to two cycles behind a read-shared of another line of its set
   (review finding A2), which departs from "allocation stalls only behind a full recall buffer".
-- The raw `rst_n` path to `ack_ready` and `inv_valid` across the top's outline misses at the
-  placement's wire estimate and meets only on M7 (`runs/top_place_second.rst`).
+- The raw `rst_n` path to `ack_ready` and `inv_valid` meets only on M7; the top's route stage
+  routes it there and it meets by 14.5 ps in global route (`runs/top_route_first.rst`).
+- The bus plan, measured on the top's global route, shows the core reset missing the mid
+  station's clock-gate enable by 31.7 ps, and the spine taking up to 793 ps of slice port paths
+  where the slice's constraints leave it 600 ps (`doc/bus_plan.rst`, `runs/bus_segments_routed.rst`).
+- The top's clock tree is deep (about 860 ps mean arrival at SS) and took about 9,000 hold
+  buffers; it is balanced to a slice insertion delay of zero, because only the slice's placement
+  abstract existed when it ran.
 - Not yet run: a full `signoff run` at either level, flat timing, IR drop, power, and RTL freeze.
 
 The CI test (`make test`, called by `.ci/run`) runs the functional groups of both levels with
