@@ -142,6 +142,19 @@ because the locked goals hold the other three. Both runs must have passed,
 each figure must appear exactly once, and no other run may print these
 figures.
 
+Power sources of the top
+------------------------
+
+The top's ``ir`` check is fed at the bumps that the specification states, a
+50 um grid on M9. ``scripts/bump_sources.tcl`` (``make top-sources``) reads the
+top's power grid after ``pdngen`` and writes ``signoff/sifaka_dir.sources.toml``,
+which the top's configuration includes. Each rail's bumps lie 50 um apart in
+both directions, the VSS grid offset by 25 um in x, and each bump is taken as
+a 16 um pad on the nearest M9 strap of its net, fed at points 2 um apart along
+the strap over the pad's height. The pad size is an assumption of the project,
+because the specification gives only the pitch. The script stops with an error
+when a supply net or its M9 straps are missing.
+
 How each check was seen to fail
 -------------------------------
 
@@ -170,6 +183,9 @@ How each check was seen to fail
    * - bench figures
      - ``evict_per_kcycle`` 941, and a log without it
      - FAIL, FAIL
+   * - power sources of the top
+     - the top's floorplan database, before the power grid
+     - ``no net VDD``, exit status 1
 
 The run records in ``runs/`` whose titles start with the check's name give
 the inputs and the lines printed. The final netlists, SPEF files and sign-off
