@@ -75,7 +75,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
     }
   }
   puts "eco: [llength $touched] cells added or resized, [dict size $nets] nets rerouted"
-  global_route -end_incremental
+  global_route -end_incremental -congestion_iterations 10 -allow_congestion
   detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
     -droute_end_iter 64 -verbose 1
 
