@@ -103,3 +103,34 @@ after repair_design and setup repair -60.0      -57.1 ns   -62.7      1,440
 
 The hold misses at FF lie at the SRAM write data inputs (``u_ram/wd_in``), on global-route
 parasitics.
+
+Detailed route
+--------------
+
+The detailed route (``slice-route``, 8 threads, up to 64 passes) started at 00:44 from
+``11_global_route.odb``. Its violation count by pass::
+
+    pass      0      1     2    3    4    5   ...   10   15   20   25 to 38
+    count 27203   5599  4158  422  274  251        185   89  127   22 to 24
+
+The first three passes took 16, 17 and 14 minutes, and later passes about a minute each. After
+the third pass the count fell slowly and from pass 25 it stayed at 22: 19 shorts and two spacing
+faults on M4 and one spacing fault on M2::
+
+    Viol/Layer          M2     M4
+    Metal Spacing        1      2
+    Short                0     19
+
+M4 carries the macros' pins, so these are probably at the pin edges of the macros, where global
+route also left its overflow; this was not yet read from the marker report. The stage was still
+iterating toward its limit of 64 passes when this record was written, so the database, the
+extraction, the ECO stage, the GDS, the timing views and the sign-off run of the routed slice
+have no figures here.
+
+Not run or not checked
+----------------------
+
+Timing above is on the flow's estimates, and SRAM paths rest on the typical-only SRAM view,
+derated by 10%. A ``signoff`` run on the clock-tree database (``--only placement,macros,grid,
+power,ir,...``) passed placement, grid and macros, and could not judge timing, power or IR drop,
+which need a routed database (``extraction found no routed net``).
