@@ -173,8 +173,10 @@ in the spine::
     eolKeepOut           0   3753      0   1099      0    443      0     39      0     16      0      1
 
 The second pass took 29.4 minutes and left 2,813 violations, and the third 15.6 minutes and
-2,580, so the count is falling more slowly than the passes shorten. When this record was written
-the stage was in its fourth pass, so the routed database, its DRC count, the extraction and every
+2,580, so the count is falling more slowly than the passes shorten. The stage was stopped at
+the start of its fourth pass, at 02:36, to give its cores to the slice's sign-off run, since it
+could not have reached the ECO stage and the GDS in the time left and the top was routed on the
+slice's placement abstract anyway. The routed database, its DRC count, the extraction and every
 stage after it have no figures yet. The violations were not yet read by place, and the crowded
 station bands (the south band holds every response queue) are the first suspect.
 

@@ -38,7 +38,7 @@ derated by 10%, so every SRAM path is an estimate. No level has been signed off.
 | slice utilization | 56% | 55.53% placed, 57.71% after the tree and repair | `slice_place_7`, `slice_grt_4` |
 | slice macro channels | plan 14 um (10 um needed 82% of the tracks) | global route overflow 1,440 (22,371 with 10 um), all at the foot of the macros | `slice_grt_4`, 53a7dc7 |
 | slice routing | no router violation | detailed route at 22 (19 shorts on M4) from pass 25, run not finished | `slice_drt_1`, 53a7dc7 |
-| top routing | no router violation | global route overflow 0; detailed route at 2,580 after three passes, run not finished | `top_grt_2`, `top_drt_1`, dcf36ef |
+| top routing | no router violation | global route overflow 0; detailed route at 2,580 after three passes, stopped | `top_grt_2`, `top_drt_1`, dcf36ef |
 | plain channels between slices | at most 10 um | 8.016 um | `top_place_2`, d6c7bcc |
 | SLVT share | at most 35% per level | 0% (the flow maps to LVT and RVT only) | `slice_place_7`, `top_place_2` |
 | slice cells | plan 27,000 (size check 81,000) | 60,949 synthesized, 62,715 placed, 69,438 after the tree and repair | `slice_synth_5`, `slice_place_7`, `slice_grt_4` |
@@ -87,7 +87,7 @@ Open, each with its figure in the table above or in `signoff/pending`:
   buffers; it is balanced to a slice insertion delay of zero, because only the slice's placement
   abstract existed when it ran.
 - Neither level is detail-routed without violations yet: the slice holds at 22 (M4 shorts, probably
-  at the macros' pin edges) and the top's route is still converging. The ECO stages, GDS, hand-off
+  at the macros' pin edges) and the top's route was stopped at 2,580 after three passes. The ECO stages, GDS, hand-off
   views from the routed slice, and the top balanced to the routed slice's insertion delay follow
   from them.
 - The slice's clock-gate change added load muxes on about 3,000 register bits: the slice grew from
