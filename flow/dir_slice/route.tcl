@@ -6,9 +6,11 @@ set block [ord::get_db_block]
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 
 # detailed route
+# The first full route stayed at 22 to 24 violations from pass 25 to pass 49, and pass 50 alone
+# took a quarter of an hour, so the router stops after 30 passes and the ECO stage takes the rest.
 set drc_report $build_dir/reports/route_drc.rpt
 detailed_route -output_drc $drc_report \
-  -droute_end_iter 64 -verbose 1
+  -droute_end_iter 30 -verbose 1
 
 # antennas
 # The kit's technology LEF states no antenna rule, so this normally finds nothing. The check still
