@@ -110,12 +110,13 @@ Detailed route
 The detailed route (``slice-route``, 8 threads, up to 64 passes) started at 00:44 from
 ``11_global_route.odb``. Its violation count by pass::
 
-    pass      0      1     2    3    4    5   ...   10   15   20   25 to 38
+    pass      0      1     2    3    4    5   ...   10   15   20   25 to 49
     count 27203   5599  4158  422  274  251        185   89  127   22 to 24
 
-The first three passes took 16, 17 and 14 minutes, and later passes about a minute each. After
-the third pass the count fell slowly and from pass 25 it stayed at 22: 19 shorts and two spacing
-faults on M4 and one spacing fault on M2::
+The first three passes took 16, 17 and 14 minutes, and later passes one to two minutes each,
+until pass 50, which had run for more than 15 minutes at 02:52. After the third pass the count
+fell slowly and from pass 25 it stayed at 22 to 24, at pass 38 19 shorts and two spacing faults
+on M4 and one spacing fault on M2::
 
     Viol/Layer          M2     M4
     Metal Spacing        1      2
@@ -125,7 +126,8 @@ M4 carries the macros' pins, so these are probably at the pin edges of the macro
 route also left its overflow; this was not yet read from the marker report. The stage was still
 iterating toward its limit of 64 passes when this record was written, so the database, the
 extraction, the ECO stage, the GDS, the timing views and the sign-off run of the routed slice
-have no figures here.
+have no figures here. The route stage now stops after 30 passes (commit dcd3bc0) and leaves the
+rest to the ECO stage.
 
 Not run or not checked
 ----------------------
