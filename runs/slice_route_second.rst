@@ -129,6 +129,15 @@ extraction, the ECO stage, the GDS, the timing views and the sign-off run of the
 have no figures here. The route stage now stops after 30 passes (commit dcd3bc0) and leaves the
 rest to the ECO stage.
 
+Gate-level simulation
+---------------------
+
+The first ``signoff run --only gatesim`` on this slice's synthesized and placed netlists (22:38)
+failed every run from every start, at the first clock edge: the spine's RTL assertion
+``never_above_start`` in ``dir_request_fanout`` saw a random credit count before the reset had
+passed its synchronizer. The bench now turns assertions on only after 20 cycles of reset (commit
+6817216), and the rerun passed 24 of 24 in 1,762 s with 4 jobs.
+
 Not run or not checked
 ----------------------
 

@@ -13,7 +13,7 @@ top-level logic (`sifaka_dir`).
 
 The placed slice of run `slice_place_7` at commit 6c01c86 (macros in orange, four facing pairs
 with 14 um channels along the north edge, standard cells in blue below, pins on the east edge).
-The placed top of run `top_place_2` (the 173.8 um slice of the previous floorplan) is in `runs/sifaka_dir_place.png`.
+The placed top of run `top_place_3` (415.75 x 778.03 um, slices in orange in two columns, spine cells in blue, M8 and M9 straps in green) is in `runs/sifaka_dir_place.png`.
 
 ## Targets and measured results
 
