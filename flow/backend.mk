@@ -4,7 +4,7 @@ SLICE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 SLICE_CELL_GDS := $(foreach vt,$(FLOW_VT),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
 
-.PHONY: slice-cts slice-global-route slice-route slice-route-gds slice-eco slice-gds slice-views slice-final slice-route-picture
+.PHONY: slice-cts slice-global-route slice-route slice-route-gds slice-eco slice-gds slice-views slice-route-views slice-final slice-route-picture
 
 slice-cts: slice-place
 	$(call run_stage,cts,$(SLICE_BUILD),10_cts.odb,$(SLICE_BUILD)/9_detail_place.odb $(SLICE_BACKEND),flow/dir_slice/cts.tcl)
@@ -16,7 +16,7 @@ slice-route: slice-global-route
 	$(call run_stage,route,$(SLICE_BUILD),11_route.odb,$(SLICE_BUILD)/11_global_route.odb $(SLICE_BACKEND),flow/dir_slice/route.tcl)
 
 slice-eco: slice-route
-	$(call run_stage,eco,$(SLICE_BUILD),12_eco.odb,$(SLICE_BUILD)/11_route.odb $(SLICE_BUILD)/11_route.spef $(SLICE_BACKEND),flow/dir_slice/eco.tcl)
+	$(call run_stage,eco,$(SLICE_BUILD),12_eco.odb,$(SLICE_BUILD)/11_route.odb $(SLICE_BUILD)/11_route.spef $(SLICE_BACKEND) flow/route_violations.tcl,flow/dir_slice/eco.tcl)
 
 slice-gds: slice-eco
 	$(STAGE) gds $(SLICE_BUILD) $(SLICE_BUILD)/dir_slice.gds $(SLICE_BUILD)/12_eco.def flow/dir_slice/gds.py -- \
@@ -34,6 +34,15 @@ slice-views: slice-eco
 	$(STAGE) views $(SLICE_BUILD) $(SLICE_BUILD)/views/dir_slice_FF.lib $(SLICE_BUILD)/12_eco.odb $(SLICE_BUILD)/12_eco.spef \
 		$(SLICE_BACKEND) flow/dir_slice/views.tcl -- bash -c 'for corner in SS TT FF; do \
 		FLOW_CORNER=$$corner $(call openroad_in,$(SLICE_BUILD)) flow/dir_slice/views.tcl || exit 1; done'
+
+# the same from the route stage, for the top's flow
+# The ECO stage adds hold buffers inside the slice and leaves its clock tree, so the top can be built
+# on these while the slice's ECO stage runs. Sign-off and flat timing read the final views.
+slice-route-views: slice-route
+	$(STAGE) route_views $(SLICE_BUILD) $(SLICE_BUILD)/route_views/dir_slice_FF.lib $(SLICE_BUILD)/11_route.odb \
+		$(SLICE_BUILD)/11_route.spef $(SLICE_BACKEND) flow/dir_slice/views.tcl -- bash -c 'for corner in SS TT FF; do \
+		FLOW_CORNER=$$corner VIEW_STAGE=11_route VIEW_DIR=route_views $(call openroad_in,$(SLICE_BUILD)) \
+		flow/dir_slice/views.tcl || exit 1; done'
 
 slice-route-picture: slice-eco
 	$(call picture,$(SLICE_BUILD),12_eco.odb,runs/dir_slice_route.png,600)

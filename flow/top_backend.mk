@@ -17,7 +17,7 @@ top-route: top-cts
 	$(call top_stage,route,8_route.odb,$(TOP_BUILD)/8_global_route.odb $(TOP_SLICE_CORNERS) $(TOP_BACKEND),flow/sifaka_dir/route.tcl)
 
 top-eco: top-route
-	$(call top_stage,eco,9_eco.odb,$(TOP_BUILD)/8_route.odb $(TOP_BUILD)/8_route.spef $(TOP_SLICE_CORNERS) $(TOP_BACKEND),flow/sifaka_dir/eco.tcl)
+	$(call top_stage,eco,9_eco.odb,$(TOP_BUILD)/8_route.odb $(TOP_BUILD)/8_route.spef $(TOP_SLICE_CORNERS) $(TOP_BACKEND) flow/route_violations.tcl,flow/sifaka_dir/eco.tcl)
 
 top-gds: top-eco $(top_slice_gds_stage)
 	$(STAGE) gds $(TOP_BUILD) $(TOP_BUILD)/sifaka_dir.gds $(TOP_BUILD)/9_eco.def $(TOP_SLICE_GDS) $(TOP_SLICE)/dir_slice.lef \

@@ -8,8 +8,9 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock
 # detailed route
 # The first full route stayed at 22 to 24 violations from pass 25 to pass 49, and pass 50 alone
 # took a quarter of an hour, so the router stops after 30 passes and the ECO stage takes the rest.
+# A report every five passes shows where the last violations sit while the stage still runs.
 set drc_report $build_dir/reports/route_drc.rpt
-detailed_route -output_drc $drc_report \
+detailed_route -output_drc $drc_report -drc_report_iter_step 5 \
   -droute_end_iter 30 -verbose 1
 
 # antennas

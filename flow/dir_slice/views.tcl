@@ -4,10 +4,16 @@ source flow/dir_slice/backend.tcl
 # With several corners loaded, every view takes the slow clock-to-output.
 set corner $::env(FLOW_CORNER)
 set repair_corners [list $corner]
-load_corners 12_eco.odb
+
+# stage and folder
+# The final views come from the ECO stage (12_eco, views/). The top's flow reads those of the
+# route stage (11_route, route_views/), so that it can start while the slice's ECO stage runs.
+set view_stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "12_eco"}]
+set view_folder [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "views"}]
+load_corners $view_stage.odb
 
 # The routed views have a folder of their own, apart from the placement abstract.
-set view_dir $build_dir/views
+set view_dir $build_dir/$view_folder
 file mkdir $view_dir
 
 if {$corner eq "SS"} {
@@ -28,6 +34,6 @@ close $handle
 # functional mode with the built tree and the routed parasitics
 set ::clock_tree_built 1
 read_sdc $view_sdc
-read_spef $build_dir/12_eco.spef
+read_spef $build_dir/$view_stage.spef
 report_corners views_$corner
 write_timing_model -library_name dir_slice_[string tolower $corner] $view_dir/dir_slice_$corner.lib

@@ -17,13 +17,22 @@ foreach corner $repair_corners {
 report_corners eco_before
 report_paths eco_before
 
+# routing violations left by the route stage
+# Each net named in a violation of the route stage's report loses its wires below and is routed
+# again from a new global route.
+source flow/route_violations.tcl
+lassign [route_violations $build_dir/reports/route_drc.rpt] route_violations drc_nets
+puts "eco: route stage left $route_violations violations on [dict size $drc_nets] signal nets"
+file delete $build_dir/reports/eco_drc.rpt $build_dir/reports/eco.txt
+set eco_violations $route_violations
+
 set hold_margin 10
 set setup_slack [sta::time_sta_ui [sta::worst_slack_scene SS max]]
 set hold_slack [tcl::mathfunc::min {*}[lmap corner $repair_corners {sta::time_sta_ui [sta::worst_slack_scene $corner min]}]]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and capacitance misses" $setup_slack $hold_slack $electrical]
 
-if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
+if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $route_violations > 0} {
   # cells as routed
   set masters {}
   foreach inst [$block getInsts] {
@@ -60,7 +69,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
 
   # The router keeps the wires of every net it is not told about, so the nets whose pins were
   # added, resized or moved lose theirs.
-  set nets {}
+  set nets $drc_nets
   foreach inst $touched {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -69,15 +78,11 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
       }
     }
   }
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "eco: [llength $touched] cells added or resized, [dict size $nets] nets rerouted"
+  destroy_wires $nets
+  puts "eco: [llength $touched] cells added or resized, [dict size $nets] nets rerouted (with [dict size $drc_nets] from violations)"
   global_route -end_incremental -congestion_iterations 10 -allow_congestion
-  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 30 -verbose 1
+  set eco_violations [lindex [route_violations $build_dir/reports/eco_drc.rpt] 0]
 
   filler_placement [fillers]
   check_placement -verbose
@@ -85,9 +90,14 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
   set handle [open $build_dir/reports/eco.txt w]
   puts $handle "cells [llength $touched]"
   puts $handle "nets [dict size $nets]"
-  puts $handle "drc [drc_count $build_dir/reports/eco_drc.rpt]"
   close $handle
 }
+
+# route figure
+# Without a repair round the route stage's wires stand, and so does its count.
+set handle [open $build_dir/reports/eco.txt a]
+puts $handle "drc $eco_violations"
+close $handle
 
 save_stage 9_eco.odb
 write_def $build_dir/9_eco.def
