@@ -78,6 +78,10 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $route_violations 
     }
   }
   destroy_wires $nets
+  # A signal that the route stage left touching a supply net is usually a pin behind a strap's via
+  # stack (the slice's east-edge pins sit 0.07 um east of its last M5 strap): the vias at such a
+  # mark go, and the strap keeps its vias at the other rails.
+  puts "eco: [remove_supply_vias_at_marks 0.2] supply vias removed at [llength $::route_supply_marks] marks"
   puts "eco: [llength $touched] cells added or resized, [dict size $nets] nets rerouted (with [dict size $drc_nets] from violations)"
   global_route -end_incremental -congestion_iterations 10 -allow_congestion
   detailed_route -output_drc $build_dir/reports/eco_drc.rpt \

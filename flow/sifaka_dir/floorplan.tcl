@@ -109,18 +109,6 @@ foreach {station extent patterns} $stations {
 }
 
 # pins
-proc matching {patterns} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
-        break
-      }
-    }
-  }
-  return [lsort -dictionary $names]
-}
 # The raw reset and the outputs that it gates stand on the spine's centre line on M7, the reset
 # at the south edge and the north outputs straight above it, so that its repeater chain runs
 # straight up the spine.
@@ -136,11 +124,6 @@ foreach name $reset_outputs {
 place_pin -pin_name $reset_port -layer M7 -location [list $centre 0] -pin_size {0.032 0.256} -force_to_die_boundary \
   -placed_status
 
-set spine_from [expr {$slice_width + 1.0}]
-set spine_to [expr {$east_x - 1.0}]
-set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $spine_from $spine_to] -pin_names [matching $south_pins]
-set_io_pin_constraint -region [format "top:%.3f-%.3f" $spine_from $spine_to] -pin_names [matching $north_pins]
-
 # The west column covers the west edge, so the APB and test pins are placed one by one on M6,
 # which is free over a slice, upward from the south corner.
 set west [matching $west_pins]
@@ -153,6 +136,7 @@ foreach name $west {
   place_pin -pin_name $name -layer M6 -location [list 0 $y] -pin_size {0.256 0.032} -force_to_die_boundary -placed_status
   set y [expr {$y + $step}]
 }
-place_pins -hor_layers M6 -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+# The south and north pins are placed in the power stage, where the straps that they must keep
+# clear of exist.
 
 save_stage 2_floorplan.odb

@@ -21,6 +21,19 @@ set north_pins {inv_valid inv_data* inv_credit ack_valid ack_data* ack_ready}
 set west_pins {pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr scan_en test_mode scan_in* scan_out*}
 set west_span 160.0
 
+proc matching {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
 # routing
 set min_signal_layer M2
 set max_signal_layer M7
