@@ -42,3 +42,4 @@ top_grt_1,sifaka_dir,global route before repair,-107.1,-5398.5,-54.0,0,,6698.6,4
 top_grt_2,sifaka_dir,global route after repair,-39.5,-275.2,9.3,0,,6805.9,42347,,top_route_first.rst
 top_drt_1,sifaka_dir,detailed route (stopped after three passes to free the cores for the slice),,,,,2580,6805.9,42347,,top_route_first.rst
 slice_drt_1,dir_slice,detailed route (22 to 24 from pass 25 to 49 of 64; stage unfinished),,,,,22,9379.4,69438,57.71,slice_route_second.rst
+top_drt_2,sifaka_dir,detailed route trial on the global route of top_grt_2 (eight passes; scratch),,,,,3,,,,top_route_second.rst
