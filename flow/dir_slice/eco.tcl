@@ -43,7 +43,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $route_violations 
   remove_fillers
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0
+  repair_timing -setup -setup_margin 0 -max_passes 30 -skip_last_gasp
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 
   # only new and resized cells move
