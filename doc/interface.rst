@@ -510,7 +510,8 @@ within about 20 ``pclk`` cycles. An address not in the table ends with
 
 Unused bits read as zero and are ignored on write. "RO, core" registers are
 read from the core domain through a handshake; a write to them ends with
-``pslverr``.
+``pslverr``. A write to ``ID`` also ends with ``pslverr``, in its access
+phase, and has no effect.
 
 Error injection
 ~~~~~~~~~~~~~~~

@@ -415,8 +415,8 @@ module sifaka_dir_tb;
     reg_expect_error(1, REG_ACK_ERRORS, "write of ACK_ERRORS");
     reg_expect_error(1, REG_STATUS, "write of STATUS");
 
-    // a write of the read-only ID changes nothing; its pslverr is not checked
-    apb.write(REG_ID, 32'h1234_5678, error);
+    // a write of the read-only ID ends with pslverr and changes nothing
+    reg_expect_error(1, REG_ID, "write of ID");
     reg_expect(REG_ID, ID_VALUE, "ID after a write");
 
     // every opcode in every slice
