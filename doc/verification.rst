@@ -128,7 +128,7 @@ Runs
      - What it covers
    * - ``+test=smoke``
      - ID, also after a write to it, INJECT with unused bits, ``pslverr``
-       for unmapped addresses and writes of read-only core registers, every
+       for unmapped addresses and writes of ID and of read-only core registers, every
        opcode and no-ops (undefined opcodes and reserved bits) in every
        slice, one eviction per slice with waiting requests
    * - ``+test=latency``
