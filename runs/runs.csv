@@ -43,3 +43,5 @@ top_grt_2,sifaka_dir,global route after repair,-39.5,-275.2,9.3,0,,6805.9,42347,
 top_drt_1,sifaka_dir,detailed route (stopped after three passes to free the cores for the slice),,,,,2580,6805.9,42347,,top_route_first.rst
 slice_drt_1,dir_slice,detailed route (22 to 24 from pass 25 to 49 of 64; stage unfinished),,,,,22,9379.4,69438,57.71,slice_route_second.rst
 top_drt_2,sifaka_dir,detailed route trial on the global route of top_grt_2 (eight passes; scratch),,,,,3,,,,top_route_second.rst
+slice_drt_2,dir_slice,detailed route (30 passes) on the global route of slice_grt_4,-106.4,-91465.6,-31.2,,22,9379.4,69438,57.71,slice_route_third.rst
+slice_eco_1,dir_slice,ECO stage (repair timed changed nets without wires; 5146 nets rerouted),-240.5,-111689.7,1.6,,11,9472.7,70295,57.97,slice_route_third.rst
