@@ -22,6 +22,63 @@ foreach corner $repair_corners {
 report_corners eco_before
 report_paths eco_before
 
+# the slices' trunk against the spine, on the extracted wires
+# The tree stage balanced the trunk on estimated wires. On the first route of these views the
+# extraction put every slice pin 204.6 ps at SS (119.2 ps at FF) earlier than the tree stage had,
+# which broke setup into the slices and hold out of them (runs/top_route_third.rst). Delay buffers
+# go at the trunk's head while the slices are early by more than half a buffer, or at the spine's
+# root pins while they are late, as in the tree stage, and the repair below then sees the result.
+proc trunk_error {} {
+  set arrivals [lmap inst [slice_instances] {slice_clock_arrival $inst SS}]
+  set slice_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  return [expr {$slice_mean + [slice_insertion SS] - [mean_register_arrival SS]}]
+}
+set trunk_head [$block findInst slice_trunk_1]
+if {$trunk_head eq "NULL"} {
+  error "eco: no slice_trunk_1 at the trunk's head"
+}
+set spine_roots {}
+foreach iterm [[$block findNet clock_input] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend spine_roots $iterm
+  }
+}
+# cells as routed, before the trunk's delay buffers
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set trunk_handle [open $build_dir/reports/eco_trunk.txt w]
+set error [trunk_error]
+puts $trunk_handle [format "before: slices %+.1f ps from the spine's mean at SS" [expr {$error * 1e12}]]
+flush $trunk_handle
+set step 16e-12
+set added 0
+for {set round 1} {abs($error) > $step / 2 && $round <= 4} {incr round} {
+  set load_iterms [expr {$error > 0 ? $spine_roots : [list [$trunk_head findITerm A]]}]
+  set count [expr {max(1, int(round(abs($error) / $step)))}]
+  set box [[lindex $load_iterms 0] getBBox]
+  for {set index 0} {$index < $count} {incr index} {
+    set net [[lindex $load_iterms 0] getNet]
+    unset_dont_touch [get_nets [$net getName]]
+    foreach iterm $load_iterms {
+      unset_dont_touch [get_cells [string map {\\ ""} [[$iterm getInst] getName]]]
+    }
+    set loads [lmap iterm $load_iterms {get_pins [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]}]
+    incr added
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $loads \
+      -location [list [expr {[$box xMin] / 1e3}] [expr {[$box yMin] / 1e3}]] -buffer_name eco_clock_delay_$added
+    [[lindex $load_iterms 0] getNet] setSigType CLOCK
+  }
+  set previous $error
+  set error [trunk_error]
+  set step [expr {max(abs($previous - $error) / $count, 5e-12)}]
+  puts $trunk_handle [format "round %d: %d delay buffers, %.1f ps each, slices now %+.1f ps from the spine's mean at SS" \
+    $round $count [expr {$step * 1e12}] [expr {$error * 1e12}]]
+}
+close $trunk_handle
+puts [format "eco: %d trunk delay buffers, slices %+.1f ps from the spine's mean at SS" $added [expr {$error * 1e12}]]
+
 # routing violations left by the route stage
 # Each net named in a violation of the route stage's report loses its wires below and is routed
 # again from a new global route.
@@ -37,13 +94,7 @@ set hold_slack [tcl::mathfunc::min {*}[lmap corner $repair_corners {sta::time_st
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and capacitance misses" $setup_slack $hold_slack $electrical]
 
-if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $route_violations > 0} {
-  # cells as routed
-  set masters {}
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-
+if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $route_violations > 0 || $added > 0} {
   # the raw reset's nets keep the clock's range M6 to M7, as in the route stage
   set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M6-M7
   remove_fillers
