@@ -45,3 +45,8 @@ slice_drt_1,dir_slice,detailed route (22 to 24 from pass 25 to 49 of 64; stage u
 top_drt_2,sifaka_dir,detailed route trial on the global route of top_grt_2 (eight passes; scratch),,,,,3,,,,top_route_second.rst
 slice_drt_2,dir_slice,detailed route (30 passes) on the global route of slice_grt_4,-106.4,-91465.6,-31.2,,22,9379.4,69438,57.71,slice_route_third.rst
 slice_eco_1,dir_slice,ECO stage (repair timed changed nets without wires; 5146 nets rerouted),-240.5,-111689.7,1.6,,11,9472.7,70295,57.97,slice_route_third.rst
+top_gp_3,sifaka_dir,global placement (route-stage views of slice_drt_2),-574.9,,,,,5019.1,32093,,top_route_third.rst
+top_place_4,sifaka_dir,detail placement (route-stage views of slice_drt_2),-235.3,-732.8,,,,5896.9,37475,,top_route_third.rst
+top_cts_3,sifaka_dir,clock tree and repair (trunk balanced to a slice insertion of 241.9 ps),-211.3,-1450.5,2.7,,,6718.4,41375,,top_route_third.rst
+top_grt_3,sifaka_dir,global route after repair (core reset to clock-gate enables),-44.4,-275.6,9.7,0,,6771.6,41835,,top_route_third.rst
+top_drt_3,sifaka_dir,detailed route (slices 204.6 ps early on the extraction),-258.0,-3821.0,-138.0,,0,6771.6,41835,,top_route_third.rst
