@@ -84,13 +84,19 @@ Serious findings
        tracks.
      - slice global and detailed route
      - global route at 53a7dc7: overflow 1,440 (22,371 with 10 um), all at the
-       foot of the macros; detailed route not finished yet
+       foot of the macros; detailed route at 6c01496 (``runs/slice_route_third.rst``):
+       22 violations after the route stage's 30 passes and 11 after the ECO stage, all
+       at the macros' pin edges, where wires run on M5 over a macro and drop into its M4
+       obstruction (the channels themselves route)
    * - R9
      - S4 with a population count did not fit 1 ns at SS.
      - The entry stores its count, and one more stage is allowed within the
        12-cycle bound.
      - placed slice timing at SS
-     - placed slice at SS before the clock tree: +0.4 ps at 2e3fdf7 after two added stages (-203 ps with the plan's six)
+     - placed slice at SS before the clock tree: +0.4 ps at 2e3fdf7 after two added stages (-203 ps with the plan's six);
+       routed slice at 6c01496: -106.4 ps after detailed route, from the S4 compare through the
+       hit's buffer tree to the S5 way registers, with the capture clock 58.6 ps early; -240.5 ps
+       after the ECO stage, whose repair timed changed nets without wires (``runs/slice_route_third.rst``)
 
 Second review
 -------------

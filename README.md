@@ -27,9 +27,12 @@ derated by 10%, so every SRAM path is an estimate. No level has been signed off.
 | core clock, slice, placed | 1.0 ns at SS | WNS -0.5 ps (TNS -0.5 ps), ideal clock | `slice_place_7`, 6c01c86 |
 | core clock, slice, clock tree | 1.0 ns at SS | WNS -31.9 ps (TNS -8.7 ns); hold +18.4 ps at SS, +14.5 ps at FF | `slice_cts_3`, 6c01c86 |
 | core clock, slice, global route | 1.0 ns at SS | WNS -60.0 ps (TNS -57.1 ns) after setup repair; hold -62.7 ps at FF, left to the ECO stage | `slice_grt_4`, 53a7dc7 |
-| core clock, top, placed | 1.0 ns at SS | WNS -233.0 ps, all on the raw `rst_n` paths at the placement estimate (+17.7 and +26.8 ps with M7 wire) | `top_place_3`, 53a7dc7 with the slice's placement abstract |
-| core clock, top, clock tree | 1.0 ns at SS | WNS -209.8 ps (raw reset at the estimate), TNS -1.51 ns; hold +10.3 ps at SS, +9.7 ps at FF | `top_cts_2`, dcf36ef |
-| core clock, top, global route | 1.0 ns at SS | WNS -39.5 ps (`rsp_ready` to the slice credit registers), TNS -0.28 ns; hold +9.3 ps at FF; overflow 0; raw reset on M7 +14.5 ps | `top_grt_2`, dcf36ef |
+| core clock, slice, detailed route | 1.0 ns at SS | WNS -106.4 ps (TNS -91.5 ns), S4 compare to the S5 way registers; hold +11.4 ps at SS, -31.2 ps at FF | `slice_drt_2`, bfa8678 |
+| core clock, slice, after the ECO stage | 1.0 ns at SS | WNS -240.5 ps (TNS -111.7 ns): the repair timed the nets it changed without wires; hold +14.9 ps at SS, +1.6 ps at FF | `slice_eco_1`, 6c01496 |
+| core clock, top, placed | 1.0 ns at SS | WNS -235.3 ps, on the raw `rst_n` paths at the placement estimate | `top_place_4`, 467c4fd with the slice's route-stage views |
+| core clock, top, clock tree | 1.0 ns at SS | WNS -211.3 ps (raw reset at the estimate), TNS -1.45 ns; hold +13.9 ps at SS, +2.7 ps at FF; slice insertion 241.9 ps at SS | `top_cts_3`, 467c4fd |
+| core clock, top, global route | 1.0 ns at SS | WNS -44.4 ps (core reset to clock-gate enables), TNS -0.28 ns; hold +9.7 ps at FF; overflow 0 | `top_grt_3`, 467c4fd |
+| core clock, top, detailed route | 1.0 ns at SS | WNS -258.0 ps (core reset to the mid station's clock gate); slices 204.6 ps early on the extraction, hold -138.0 ps, mended in the ECO stage | `top_drt_3`, 467c4fd |
 | request latency, farthest slice | at most 12 cycles | 12 | bench `test=latency`, 6817216 |
 | acknowledgment latency | at most 6 cycles | 4 | bench `test=latency`, 6817216 |
 | requests accepted | 1,000 per 1,000 cycles | 1,000 | bench `test=workload`, 6817216 |
@@ -37,8 +40,8 @@ derated by 10%, so every SRAM path is an estimate. No level has been signed off.
 | single-sharer evictions | 1,000 x `RECALL_ENTRIES` / 16 = 500 | 507 (467 at a 128-cycle port-to-port agent delay) | bench `test=workload`, 6817216 |
 | slice utilization | 56% | 55.53% placed, 57.71% after the tree and repair | `slice_place_7`, `slice_grt_4` |
 | slice macro channels | plan 14 um (10 um needed 82% of the tracks) | global route overflow 1,440 (22,371 with 10 um), all at the foot of the macros | `slice_grt_4`, 53a7dc7 |
-| slice routing | no router violation | detailed route at 22 (19 shorts on M4) from pass 25, run not finished | `slice_drt_1`, 53a7dc7 |
-| top routing | no router violation | global route overflow 0; detailed route at 2,580 after three passes, stopped | `top_grt_2`, `top_drt_1`, dcf36ef |
+| slice routing | no router violation | 22 after the route stage's 30 passes, 11 after the ECO stage, all at the SRAM macros' pin edges (wires that drop from M5 into the macro's M4 obstruction) | `slice_drt_2`, `slice_eco_1`, 6c01496 |
+| top routing | no router violation | 0 after 19 passes of the route stage | `top_drt_3`, 467c4fd |
 | plain channels between slices | at most 10 um | 8.016 um | `top_place_2`, d6c7bcc |
 | SLVT share | at most 35% per level | 0% (the flow maps to LVT and RVT only) | `slice_place_7`, `top_place_2` |
 | slice cells | plan 27,000 (size check 81,000) | 60,949 synthesized, 62,715 placed, 69,438 after the tree and repair | `slice_synth_5`, `slice_place_7`, `slice_grt_4` |
