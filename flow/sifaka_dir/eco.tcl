@@ -43,6 +43,13 @@ foreach iterm [[$block findNet clock_input] getITerms] {
     lappend spine_roots $iterm
   }
 }
+# Incremental global routing starts ahead of any change: a net that the trunk's delay buffers make
+# before it has no segments there, and repair_timing then stopped with GRT-0703. The raw reset's
+# nets keep the clock's range M6 to M7, as in the route stage.
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M6-M7
+remove_fillers
+global_route -start_incremental
+
 # cells as routed, before the trunk's delay buffers
 set masters {}
 foreach inst [$block getInsts] {
@@ -95,10 +102,6 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and capacitance misses" $setup_slack $hold_slack $electrical]
 
 if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $route_violations > 0 || $added > 0} {
-  # the raw reset's nets keep the clock's range M6 to M7, as in the route stage
-  set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M6-M7
-  remove_fillers
-  global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0 -max_passes 30 -skip_last_gasp
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
@@ -151,6 +154,11 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $route_violations 
   puts $handle "cells [llength $touched]"
   puts $handle "nets [dict size $nets]"
   close $handle
+} else {
+  global_route -end_incremental
+  filler_placement [fillers]
+  check_placement -verbose
+  global_connect
 }
 
 # route figure
