@@ -7,11 +7,11 @@ set block [ord::get_db_block]
 # parasitics of the routed top
 # Sign-off's own SPEF files are read when ECO_SPEF_SS and ECO_SPEF_FF name them, otherwise the
 # route stage's extraction. ASAP7 has one set of extraction rules, so both corners share it.
-# The placement estimate goes first, so that a net which the repair changes is timed with the
-# estimate's wire rather than with none: without it the slice's ECO stage timed changed nets by
-# wire load models (EST-0027), saw -3.4 ps, and read -240.5 ps once they were routed
-# (runs/slice_route_third.rst). The SPEF then replaces the estimate on every net it covers.
-estimate_parasitics -placement
+# A net that the repair changes is timed by wire load models (EST-0027), which made the slice's
+# ECO stage see -3.4 ps where its routed result read -240.5 ps (runs/slice_route_third.rst). A
+# placement estimate ahead of read_spef avoids that in a plain session, but together with the
+# incremental global route below it stops insert_buffer with EST-0104 (inconsistent parasitics
+# state), so this stage still repairs on wire load models for changed nets.
 foreach corner $repair_corners {
   set spef $build_dir/8_route.spef
   if {[info exists ::env(ECO_SPEF_$corner)]} {
