@@ -57,9 +57,10 @@ derated by 10%, so every SRAM path is an estimate. No level has been signed off.
 
 ## Status
 
-The full RTL at full size, its testbench and models, constraints by mode, and both levels
-through placement, with the back end of both levels being taken to GDS. The design is not
-signed off.
+The full RTL at full size, its testbench and models, constraints by mode, and both levels taken
+through detailed routing. The slice has been through its ECO stage, GDS and hand-off views and a
+full `signoff run`; the top's ECO stage, GDS, views and sign-off follow from the run in progress at
+the time of writing. The design is not signed off.
 
 Closed:
 
@@ -67,11 +68,30 @@ Closed:
   every fix shown necessary by a counterexample), reference model and testbench.
 - All twelve testbench runs pass at both levels, and coverage passes at both levels.
 - The slice's clock gates no longer limit it after the clock tree (they missed by 103 ps before
-  commit 6c01c86), and its macro channels no longer overflow in global route away from the
-  macros' pin edges.
+  commit 6c01c86), and its macro channels route: no violation is left in them.
+- The top detail-routes without a violation (19 passes), with its south and north pins clear of
+  the M5 straps.
 
 Open, each with its figure in the table above or in `signoff/pending`:
 
+- Slice timing after routing: -106.4 ps at SS after the route stage, on the S4 tag compare through
+  the hit's buffer tree to the S5 way registers, whose clock arrives 58.6 ps before the compare
+  registers'. The ECO stage's repair made it -240.5 ps: once it changes a net it times that net by
+  wire load models (`EST-0027`), so it saw -3.4 ps, and its sized and cloned cells were slower once
+  routed. The same repair left 40 pins over the slew limit and 13 register clock pins at 72.2 ps of
+  clock slew at TT (`runs/slice_route_third.rst`). Hold meets at both corners.
+- Slice routing: 11 violations after the ECO stage, all at the SRAM macros' pin edges, where the
+  router runs a net on M5 over a macro and drops into its M4 obstruction and supply shapes; LVS
+  finds one short from it. A keep-out on M5 along each macro's pin edge from the floorplan on is the
+  planned cure; a scratch reroute of the six nets with such keep-outs went from 202 to 36
+  violations in three passes and was stopped to free the cores.
+- The top's trunk to the slices was balanced on estimated wires and came out 204.6 ps fast on the
+  extraction; the ECO stage now balances it again on the extracted wires (13 delay buffers).
+- The core reset from the south synchronizer to the mid station's and the north queues' clock-gate
+  enables: -44.4 ps at global route, -258.0 ps after detailed route. The gates' clock pins are
+  reached 191 ps before the synchronizer's, and the path crosses 400 to 700 um on the spine's lower
+  layers. A reset copy registered at each station, or the reset's tree on M7 like the raw reset's,
+  would shorten it; neither is in yet.
 - Slice mutants: 25 of 30 caught over all modules, 26 needed. Four survivors are equivalent and
   one acts only on forwarding entry 12, which no input can fill: at most 7 of the 14 forwarding
   entries are ever live (`doc/verification.rst`, section Mutants).
@@ -81,22 +101,18 @@ Open, each with its figure in the table above or in `signoff/pending`:
   flipped line itself and does not show the difference.
 - A miss in a full set still waits up to two cycles behind a read-shared of another line of its set
   (review finding A2), which departs from "allocation stalls only behind a full recall buffer".
-- The raw `rst_n` path to `ack_ready` and `inv_valid` meets only on M7; the top's route stage
-  routes it there and it meets by 14.5 ps in global route (`runs/top_route_first.rst`).
-- The bus plan, measured on the top's global route, shows the core reset missing the mid
-  station's clock-gate enable by 31.7 ps, and the spine taking up to 793 ps of slice port paths
-  where the slice's constraints leave it 600 ps (`doc/bus_plan.rst`, `runs/bus_segments_routed.rst`).
-- The top's clock tree is deep (about 860 ps mean arrival at SS) and took about 9,000 hold
-  buffers; it is balanced to a slice insertion delay of zero, because only the slice's placement
-  abstract existed when it ran.
-- Neither level is detail-routed without violations yet: the slice holds at 22 (M4 shorts, probably
-  at the macros' pin edges) and the top's route was stopped at 2,580 after three passes. The ECO stages, GDS, hand-off
-  views from the routed slice, and the top balanced to the routed slice's insertion delay follow
-  from them.
+- The bus plan shows the spine taking up to 793 ps of slice port paths where the slice's
+  constraints leave it 600 ps (`doc/bus_plan.rst`, `runs/bus_segments_routed.rst`); the slice's
+  SDC is not yet held to the derived budgets.
+- The four-state reset check (`scripts/xcheck.sh`) fails on the RTL as it stands, because Icarus
+  cannot elaborate two constructs in `dir_forward_table.sv` and `dir_lookup.sv`
+  (`runs/checks_xcheck.rst`); rewriting them reruns the whole slice, and was left for its next
+  rebuild.
 - The slice's clock-gate change added load muxes on about 3,000 register bits: the slice grew from
   52,566 to 60,949 synthesized cells. Only 7 of the 14 forwarding entries are ever live, so the
   table is larger than it needs to be (`doc/verification.rst`, section Mutants).
-- Not yet run: a full `signoff run` at either level, flat timing, IR drop, power, and RTL freeze.
+- Not yet run: flat timing, the IR sum, the scan shift simulation on the final netlists, and RTL
+  freeze.
 
 The CI test (`make test`, called by `.ci/run`) runs the functional groups of both levels with
 coverage and mutants, the slice flow through global placement with its checks, both early
@@ -112,7 +128,7 @@ before coverage was added, took 36 minutes on 15 cores and ended `7 passed, 0 fa
 | `make bench` | every testbench run on the RTL |
 | `make model` | the Murphi models of the messages and the slice pipeline (needs the Debian package `rumur`; outside CI) |
 | `make slice-place`, `make top-place` | the flow of each level through detailed placement |
-| `make slice-final`, `make top-final` | each level through clock tree, route, ECO stage, GDS and hand-off views |
+| `make slice-final`, `make top-final` | each level through clock tree, route, ECO stage, GDS and hand-off views; the top's flow reads the views that the slice's route stage writes (`make slice-route-views`), so that it can start while the slice's ECO stage runs, and sign-off reads the slice's final views |
 | `make checks` | the project's own checks (four-state reset, SLVT share, flat timing, IR sum, scan shift, bench figures) |
 
 The flow needs the tools of this machine: OpenROAD-flow-scripts with the ASAP7
