@@ -97,4 +97,13 @@ east at x = 16.72 um) shows why: it runs on M5 over the macro at x = 15.948 um f
 127.5 um, and drops to M4 there, so its M4 segment to the pin (15.948 to 17.001 um) crosses 0.77 um
 of the macro's M4 obstruction and its supply shapes. The macro blocks M1 to M4 only, and M5 over it
 is free for signals. A keep-out on M5 along each macro's pin edge, from the floorplan on, would
-stop such routes; it was tried only as a scratch reroute of these nets (below, if it finished).
+stop such routes. It was tried only as a scratch reroute of these six nets on the ECO stage's
+database, with 1 um keep-outs on M5 along every macro's pin edge (3 threads): the keep-outs put
+existing M5 wires in violation, so the first pass read 202 violations, then 37 and 36; the run was
+stopped there after 80 minutes to free the cores for sign-off, so it decides nothing yet.
+
+Sign-off
+--------
+
+``signoff run signoff/dir_slice.toml`` on the ECO stage's database, GDS and views is recorded in
+``runs/signoff_first.rst``.
