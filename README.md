@@ -13,14 +13,16 @@ top-level logic (`sifaka_dir`).
 
 The placed slice of run `slice_place_7` at commit 6c01c86 (macros in orange, four facing pairs
 with 14 um channels along the north edge, standard cells in blue below, pins on the east edge).
-The placed top of run `top_place_3` (415.75 x 778.03 um, slices in orange in two columns, spine cells in blue, M8 and M9 straps in green) is in `runs/sifaka_dir_place.png`.
+The slice after its ECO stage (run `slice_eco_1`, commit 6c01496; cells and fillers in blue, no wires drawn) is in
+`runs/dir_slice_route.png`. The placed top of run `top_place_3` (415.75 x 778.03 um, slices in orange in two columns, spine cells in blue, M8 and M9 straps in green) is in `runs/sifaka_dir_place.png`.
 
 ## Targets and measured results
 
 Figures are from the runs named, at the commit given; `runs/runs.csv` lists every run. Timing is
 at SS (0.63 V, 100 C) with 5% OCV, 30 ps setup and 10 ps hold uncertainty, on the flow's own
 estimates or extraction unless a `signoff` run is named. The SRAM has a typical view only,
-derated by 10%, so every SRAM path is an estimate. No level has been signed off.
+derated by 10%, so every SRAM path is an estimate. No level has been signed off. The slice's
+sign-off run read -240.5 ps at SS, as its ECO stage's extraction did.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
@@ -38,22 +40,24 @@ derated by 10%, so every SRAM path is an estimate. No level has been signed off.
 | requests accepted | 1,000 per 1,000 cycles | 1,000 | bench `test=workload`, 6817216 |
 | one slice, one query per cycle | 1,000 per 1,000 cycles | 1,000 | bench `test=single_slice`, 6817216 |
 | single-sharer evictions | 1,000 x `RECALL_ENTRIES` / 16 = 500 | 507 (467 at a 128-cycle port-to-port agent delay) | bench `test=workload`, 6817216 |
-| slice utilization | 56% | 55.53% placed, 57.71% after the tree and repair | `slice_place_7`, `slice_grt_4` |
+| slice utilization | 56% | 55.53% placed, 57.71% after the tree and repair, 58.1% of the core after the ECO stage (sign-off's count) | `slice_place_7`, `slice_grt_4`; `signoff run`, 6c01496 |
 | slice macro channels | plan 14 um (10 um needed 82% of the tracks) | global route overflow 1,440 (22,371 with 10 um), all at the foot of the macros | `slice_grt_4`, 53a7dc7 |
 | slice routing | no router violation | 22 after the route stage's 30 passes, 11 after the ECO stage, all at the SRAM macros' pin edges (wires that drop from M5 into the macro's M4 obstruction) | `slice_drt_2`, `slice_eco_1`, 6c01496 |
 | top routing | no router violation | 0 after 19 passes of the route stage | `top_drt_3`, 467c4fd |
 | plain channels between slices | at most 10 um | 8.016 um | `top_place_2`, d6c7bcc |
-| SLVT share | at most 35% per level | 0% (the flow maps to LVT and RVT only) | `slice_place_7`, `top_place_2` |
-| slice cells | plan 27,000 (size check 81,000) | 60,949 synthesized, 62,715 placed, 69,438 after the tree and repair | `slice_synth_5`, `slice_place_7`, `slice_grt_4` |
+| SLVT share | at most 35% per level | 0% (the flow maps to LVT and RVT only); slice final netlist 0 of 70,295 | `scripts/vt_share.tcl` on the slice of 6c01496, `top_place_2` |
+| slice cells | plan 27,000 (size check 81,000) | 60,949 synthesized, 62,715 placed, 69,438 after the tree and repair, 70,295 after the ECO stage | `slice_synth_5`, `slice_place_7`, `slice_grt_4`, `slice_eco_1` |
 | spine cells | plan 16,000 (size check 48,000) | 20,637 synthesized, 34,995 placed with taps, scan and repair | `top_synth_3`, `top_place_2` |
 | outline | fixed at RTL freeze (not frozen yet) | slice 189.81 x 188.50 um; top 415.75 x 778.03 um | `slice_place_7`, 6c01c86; `top_place_3` |
-| static IR drop | 3% (1.0% slice, 2.0% top) | not measured | none |
+| static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.34% (2.4 mV, ideal supplies at its M5 pins); top not measured yet | `signoff run` of the slice, 6c01496 |
 | flat timing across both levels | every mode | not run | none |
 | coverage | 90% of lines and branches at each level | slice 700/700 lines, 330/331 branches; top 1,081/1,081 lines, 475/477 branches | `signoff run --only coverage`, 6817216 |
-| mutants caught | 85% of 30, 70% of 20 more | slice 25/30 (26 needed) and 17/20; top 27/30 and 16/20 | `signoff run --only mutants`, 6817216 |
-| gate-level simulation | every run on both netlists | slice level: 24/24 on the synthesized and the placed netlist | `signoff run --only gatesim`, placed slice of 6c01c86 with the bench of 6817216 |
-| equivalence | netlist against RTL and synthesis | slice: equiv 6/6 and rtl 7/7 on the placed netlist (582 of 25,219 points by random simulation) | `signoff run --only equiv,rtl`, 6c01c86 |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | not run in full at either level | none |
+| mutants caught | 85% of 30, 70% of 20 more | slice 25/30 (26 needed) and 17/20 (again 25/30 in the slice's full run); top 27/30 and 16/20 | `signoff run --only mutants`, 6817216; `signoff run` of the slice, 6c01496 |
+| gate-level simulation | every run on both netlists | slice level: 24/24 on the synthesized and the final routed netlist | `signoff run` of the slice, 6c01496 |
+| equivalence | netlist against RTL and synthesis | slice: equiv 6/6 and rtl 7/7 on the final routed netlist (582 of 25,219 points by random simulation) | `signoff run` of the slice, 6c01496 |
+| slice power | none stated | 45.8 mW at TT on the bench's workload, 34.6 mW of it in the eight SRAMs | `signoff run` of the slice, 6c01496 |
+| scan shift on the final netlist | every chain | slice: 8 chains of up to 994 flops pass | `scripts/scan_shift.sh`, slice of 6c01496 |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | slice: SIGNOFF FAIL, 21 passed; lvs, clocks and electrical fail; mutants, routing and slack open (`runs/signoff_first.rst`); top not run in full yet | `signoff run` of the slice, 6c01496 |
 
 ## Status
 
