@@ -50,3 +50,4 @@ top_place_4,sifaka_dir,detail placement (route-stage views of slice_drt_2),-235.
 top_cts_3,sifaka_dir,clock tree and repair (trunk balanced to a slice insertion of 241.9 ps),-211.3,-1450.5,2.7,,,6718.4,41375,,top_route_third.rst
 top_grt_3,sifaka_dir,global route after repair (core reset to clock-gate enables),-44.4,-275.6,9.7,0,,6771.6,41835,,top_route_third.rst
 top_drt_3,sifaka_dir,detailed route (slices 204.6 ps early on the extraction),-258.0,-3821.0,-138.0,,0,6771.6,41835,,top_route_third.rst
+top_eco_1,sifaka_dir,ECO stage (trunk balanced again on the extraction; 1338 nets rerouted),-264.0,-5535.5,-5.1,,0,6824.0,42532,,top_route_third.rst

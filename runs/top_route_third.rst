@@ -80,3 +80,33 @@ dont-touch by the tree stage; the second start frees the load cells as well::
 
 The repair that follows times changed nets with the placement estimate
 (``estimate_parasitics -placement`` ahead of ``read_spef``).
+
+The second start stopped in repair_timing with ``GRT-0703`` (no segment connects to a pin), on a
+net that the trunk's delay buffers had made before ``global_route -start_incremental``; the
+incremental route now starts ahead of them (ad681d7). The third stopped at ``insert_buffer`` with
+``EST-0104`` (inconsistent parasitics state), from the placement estimate read ahead of the SPEF
+together with the incremental route, which was taken out again (6b48a7c). The fourth start, on
+commit 6b48a7c, ran through::
+
+    eco: 13 trunk delay buffers, slices +4.9 ps from the spine's mean at SS
+    eco: route stage left 0 violations on 0 signal nets
+    eco: setup -258.0 ps, hold -11.1 ps, 71 slew and capacitance misses
+    repair_design     90 buffers in 95 nets, 7 cells resized (99 slew misses)
+    repair_timing     43 cells resized, 14 pin swaps; -9.3 ps as the repair saw it
+    hold repair       376 hold buffers, +10.0 ps
+    eco: 745 cells added or resized, 1338 nets rerouted (with 0 from violations)
+
+Its detailed route went from 6,084 violations to none in seven passes (30 minutes). On the stage's
+own extraction::
+
+    SS wns_ps -264.0 tns_ps -5535.5 hold_ps -5.1
+    FF wns_ps 160.7 tns_ps 0.0 hold_ps -1.2
+
+with 42,532 cells (6,824 um2). The slices now stand +45.3 ps after the spine's mean at SS (the
+delay buffers' routed wires add about 40 ps to what the stage measured before routing them), and
+every failing setup path starts at the south reset synchronizer: to the mid station's clock gate
+(-264.0 ps), to the mid station's acknowledgment valid registers (-149.4 ps) and to the north
+queues' head gates (-147.3 ps). The repair, which times the nets that it changes by wire load
+models, cannot see or mend these. GDS (62 s, with the slice's GDS merged) and the views (262 s,
+one session a corner) followed. The picture of the top after the stage is
+``runs/sifaka_dir_route.png``.

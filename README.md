@@ -14,7 +14,7 @@ top-level logic (`sifaka_dir`).
 The placed slice of run `slice_place_7` at commit 6c01c86 (macros in orange, four facing pairs
 with 14 um channels along the north edge, standard cells in blue below, pins on the east edge).
 The slice after its ECO stage (run `slice_eco_1`, commit 6c01496; cells and fillers in blue, no wires drawn) is in
-`runs/dir_slice_route.png`. The placed top of run `top_place_3` (415.75 x 778.03 um, slices in orange in two columns, spine cells in blue, M8 and M9 straps in green) is in `runs/sifaka_dir_place.png`.
+`runs/dir_slice_route.png`. The top after its ECO stage (run `top_eco_1`, commit 6b48a7c) is in `runs/sifaka_dir_route.png`. The placed top of run `top_place_3` (415.75 x 778.03 um, slices in orange in two columns, spine cells in blue, M8 and M9 straps in green) is in `runs/sifaka_dir_place.png`.
 
 ## Targets and measured results
 
@@ -35,6 +35,7 @@ sign-off run read -240.5 ps at SS, as its ECO stage's extraction did.
 | core clock, top, clock tree | 1.0 ns at SS | WNS -211.3 ps (raw reset at the estimate), TNS -1.45 ns; hold +13.9 ps at SS, +2.7 ps at FF; slice insertion 241.9 ps at SS | `top_cts_3`, 467c4fd |
 | core clock, top, global route | 1.0 ns at SS | WNS -44.4 ps (core reset to clock-gate enables), TNS -0.28 ns; hold +9.7 ps at FF; overflow 0 | `top_grt_3`, 467c4fd |
 | core clock, top, detailed route | 1.0 ns at SS | WNS -258.0 ps (core reset to the mid station's clock gate); slices 204.6 ps early on the extraction, hold -138.0 ps, mended in the ECO stage | `top_drt_3`, 467c4fd |
+| core clock, top, after the ECO stage | 1.0 ns at SS | WNS -264.0 ps (TNS -5.5 ns), every failing path from the south reset synchronizer; hold -5.1 ps at SS, -1.2 ps at FF; slices +45.3 ps from the spine's mean | `top_eco_1`, 6b48a7c |
 | request latency, farthest slice | at most 12 cycles | 12 | bench `test=latency`, 6817216 |
 | acknowledgment latency | at most 6 cycles | 4 | bench `test=latency`, 6817216 |
 | requests accepted | 1,000 per 1,000 cycles | 1,000 | bench `test=workload`, 6817216 |
@@ -43,7 +44,7 @@ sign-off run read -240.5 ps at SS, as its ECO stage's extraction did.
 | slice utilization | 56% | 55.53% placed, 57.71% after the tree and repair, 58.1% of the core after the ECO stage (sign-off's count) | `slice_place_7`, `slice_grt_4`; `signoff run`, 6c01496 |
 | slice macro channels | plan 14 um (10 um needed 82% of the tracks) | global route overflow 1,440 (22,371 with 10 um), all at the foot of the macros | `slice_grt_4`, 53a7dc7 |
 | slice routing | no router violation | 22 after the route stage's 30 passes, 11 after the ECO stage, all at the SRAM macros' pin edges (wires that drop from M5 into the macro's M4 obstruction) | `slice_drt_2`, `slice_eco_1`, 6c01496 |
-| top routing | no router violation | 0 after 19 passes of the route stage | `top_drt_3`, 467c4fd |
+| top routing | no router violation | 0 after 19 passes of the route stage, 0 after the ECO stage's 7 | `top_drt_3`, 467c4fd; `top_eco_1`, 6b48a7c |
 | plain channels between slices | at most 10 um | 8.016 um | `top_place_2`, d6c7bcc |
 | SLVT share | at most 35% per level | 0% (the flow maps to LVT and RVT only); slice final netlist 0 of 70,295 | `scripts/vt_share.tcl` on the slice of 6c01496, `top_place_2` |
 | slice cells | plan 27,000 (size check 81,000) | 60,949 synthesized, 62,715 placed, 69,438 after the tree and repair, 70,295 after the ECO stage | `slice_synth_5`, `slice_place_7`, `slice_grt_4`, `slice_eco_1` |
