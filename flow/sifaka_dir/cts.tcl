@@ -291,7 +291,8 @@ set pin_box [$clock_port getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set input_master [$db findMaster BUFx16f_ASAP7_75t_L]
 set input_buffer [odb::dbInst_create $block $input_master clock_input]
-set input_net [odb::dbNet_create $block clock_input]
+# A net never takes its driver's name: yosys rejects a netlist where a cell and a wire share one.
+set input_net [odb::dbNet_create $block clock_input_net]
 $input_net setSigType CLOCK
 foreach iterm $spine_roots {
   $iterm disconnect
@@ -332,7 +333,7 @@ set trunk_cells {}
 proc trunk_cell {master name x y input} {
   global block trunk_cells
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net

@@ -154,12 +154,13 @@ for {set index 1} {$index <= $count} {incr index} {
   set inst [odb::dbInst_create $block $repeater_master "reset_north_$index"]
   $inst setLocation [expr {int($start_x + $fraction * ($end_x - $start_x))}] [expr {int($start_y + $fraction * ($end_y - $start_y))}]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block "reset_north_$index"]
+  # A net never takes its driver's name: yosys rejects a netlist where a cell and a wire share one.
+  set net [odb::dbNet_create $block "reset_north_${index}_net"]
   [$inst findITerm A] connect $previous
   [$inst findITerm Y] connect $net
   set previous $net
   if {$index < $count} {
-    lappend chain_nets reset_north_$index
+    lappend chain_nets reset_north_${index}_net
   }
 }
 foreach iterm $north_loads {

@@ -38,7 +38,11 @@ if {$trunk_head eq "NULL"} {
   error "eco: no slice_trunk_1 at the trunk's head"
 }
 set spine_roots {}
-foreach iterm [[$block findNet clock_input] getITerms] {
+set input_buffer [$block findInst clock_input]
+if {$input_buffer eq "NULL"} {
+  error "eco: no clock_input buffer at the spine's root"
+}
+foreach iterm [[[$input_buffer findITerm Y] getNet] getITerms] {
   if {[$iterm isInputSignal]} {
     lappend spine_roots $iterm
   }
