@@ -7,7 +7,7 @@ TOP_SLICE_GDS ?= $(SLICE_BUILD)/dir_slice.gds
 top_slice_gds_stage = $(if $(filter $(abspath $(SLICE_BUILD)/dir_slice.gds),$(abspath $(TOP_SLICE_GDS))),slice-gds)
 TOP_LEFS := $(SLICE_LEFS) $(abspath $(TOP_SLICE)/dir_slice.lef)
 
-.PHONY: top-cts top-route top-eco top-gds top-views top-final top-route-picture
+.PHONY: top-cts top-route top-eco top-names top-gds top-views top-final top-route-picture
 
 top-cts: top-place
 	$(call top_stage,cts,7_cts.odb,$(TOP_BUILD)/6_place.odb $(TOP_SLICE_CORNERS) $(TOP_BACKEND),flow/sifaka_dir/cts.tcl)
@@ -19,20 +19,24 @@ top-route: top-cts
 top-eco: top-route
 	$(call top_stage,eco,9_eco.odb,$(TOP_BUILD)/8_route.odb $(TOP_BUILD)/8_route.spef $(TOP_SLICE_CORNERS) $(TOP_BACKEND) flow/route_violations.tcl,flow/sifaka_dir/eco.tcl)
 
-top-gds: top-eco $(top_slice_gds_stage)
-	$(STAGE) gds $(TOP_BUILD) $(TOP_BUILD)/sifaka_dir.gds $(TOP_BUILD)/9_eco.def $(TOP_SLICE_GDS) $(TOP_SLICE)/dir_slice.lef \
-		flow/sifaka_dir/gds.py -- klayout -zz -r flow/sifaka_dir/gds.py -rd def_file=$(TOP_BUILD)/9_eco.def \
+# the ECO stage's database with no net named like a cell
+top-names: top-eco
+	$(call top_stage,names,10_final.odb,$(TOP_BUILD)/9_eco.odb $(TOP_SLICE_CORNERS) $(TOP_BACKEND),flow/sifaka_dir/names.tcl)
+
+top-gds: top-names $(top_slice_gds_stage)
+	$(STAGE) gds $(TOP_BUILD) $(TOP_BUILD)/sifaka_dir.gds $(TOP_BUILD)/10_final.def $(TOP_SLICE_GDS) $(TOP_SLICE)/dir_slice.lef \
+		flow/sifaka_dir/gds.py -- klayout -zz -r flow/sifaka_dir/gds.py -rd def_file=$(TOP_BUILD)/10_final.def \
 		-rd out=$(TOP_BUILD)/sifaka_dir.gds -rd top=sifaka_dir -rd lefs="$(TOP_LEFS)" -rd gds_files="$(SLICE_CELL_GDS)" \
 		-rd blocks="$(TOP_SLICE_GDS)"
 
 # one session a corner, so that no view takes another corner's delays
-top-views: top-eco
-	$(STAGE) views $(TOP_BUILD) $(TOP_BUILD)/views/sifaka_dir_FF.lib $(TOP_BUILD)/9_eco.odb $(TOP_BUILD)/9_eco.spef \
+top-views: top-names
+	$(STAGE) views $(TOP_BUILD) $(TOP_BUILD)/views/sifaka_dir_FF.lib $(TOP_BUILD)/10_final.odb $(TOP_BUILD)/10_final.spef \
 		$(TOP_SLICE)/dir_slice_TT.lib $(TOP_SLICE_CORNERS) $(TOP_BACKEND) constraints/sifaka_dir.shift.sdc \
 		flow/sifaka_dir/views.tcl -- bash -c 'for corner in SS TT FF; do \
 		FLOW_CORNER=$$corner $(top_openroad) flow/sifaka_dir/views.tcl || exit 1; done'
 
 top-final: top-gds top-views
 
-top-route-picture: top-eco
-	$(call picture,$(TOP_BUILD),9_eco.odb,runs/sifaka_dir_route.png,400)
+top-route-picture: top-names
+	$(call picture,$(TOP_BUILD),10_final.odb,runs/sifaka_dir_route.png,400)

@@ -5,11 +5,11 @@ SIGNOFF_OUT ?= build/signoff
 export CHECKS_BUILD
 
 # final netlists and parasitics as sign-off extracted them
-# The corner names of the SPEF files are those of signoff's own run.
+# The corner names of the SPEF files are those of signoff's own run (parasitics/SS.spef and FF.spef).
 CHECK_SLICE_NETLIST ?= $(SIGNOFF_OUT)/dir_slice/layout/final.v
 CHECK_TOP_NETLIST ?= $(SIGNOFF_OUT)/sifaka_dir/layout/final.v
-CHECK_SPEF_CORNER_SS ?= slow
-CHECK_SPEF_CORNER_FF ?= fast
+CHECK_SPEF_CORNER_SS ?= SS
+CHECK_SPEF_CORNER_FF ?= FF
 CHECK_SLICE_CHAINS ?= build/dir_slice/reports/scan_chains.txt
 FLAT_TIMING_SECONDS ?= 1800
 

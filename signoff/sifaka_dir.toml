@@ -3,7 +3,7 @@ design = "designs/sifaka_dir.json"
 
 [files]
 synth = "build/sifaka_dir/1_synth.v"
-odb = "build/sifaka_dir/9_eco.odb"
+odb = "build/sifaka_dir/10_final.odb"
 gds = "build/sifaka_dir/sifaka_dir.gds"
 
 [[mode]]

@@ -4,7 +4,7 @@ source flow/sifaka_dir/backend.tcl
 # With several corners loaded, every view takes the slow clock-to-output.
 set corner $::env(FLOW_CORNER)
 set repair_corners [list $corner]
-load_corners 9_eco.odb
+load_corners 10_final.odb
 set view_dir $build_dir/views
 file mkdir $view_dir
 
@@ -17,7 +17,7 @@ if {$corner eq "SS"} {
 }
 
 # ASAP7 has one set of extraction rules, so every corner's SPEF is the eco stage's extraction.
-file copy -force $build_dir/9_eco.spef $view_dir/sifaka_dir_$corner.spef
+file copy -force $build_dir/10_final.spef $view_dir/sifaka_dir_$corner.spef
 
 # constraints without the driving cell
 # write_timing_model adds the clock port's driving cell to every arc, about 25 ps that the chip
@@ -33,6 +33,6 @@ close $handle
 # functional mode with the built tree and the routed parasitics
 set ::clock_tree_built 1
 read_sdc $view_sdc
-read_spef $build_dir/9_eco.spef
+read_spef $build_dir/10_final.spef
 report_corners views_$corner
 write_timing_model -library_name sifaka_dir_[string tolower $corner] $view_dir/sifaka_dir_$corner.lib
