@@ -110,3 +110,20 @@ queues' head gates (-147.3 ps). The repair, which times the nets that it changes
 models, cannot see or mend these. GDS (62 s, with the slice's GDS merged) and the views (262 s,
 one session a corner) followed. The picture of the top after the stage is
 ``runs/sifaka_dir_route.png``.
+
+Names and sign-off
+------------------
+
+The first ``signoff run`` of the top on ``9_eco.odb`` (started 09:17) stopped in every check that
+reads the final netlist through yosys (rtl, structure, crossings, equiv, power, ir)::
+
+    ERROR: Cannot add cell `\clock_input' because a signal with the same name was already created
+
+The tree stage had named the spine's root buffer and its net alike, and each trunk cell and its
+net, and the placement stage each raw-reset repeater and its net. The run was stopped. The flow
+now names those nets apart (commit 5981105), and a names stage after the ECO stage
+(``flow/sifaka_dir/names.tcl``) renamed the 14 such nets of this database, wrote ``10_final.odb``
+with a new extraction in 81 s, and the GDS (60 s) and views were written again from it. Since the
+placement and tree stages' scripts changed, ``make top-final`` would now rebuild the top from
+placement; the names, GDS and views stages were run through ``flow/stage.sh`` with the recipes
+that ``make -n top-final`` prints, so that the routed database of this run stayed.

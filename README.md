@@ -63,9 +63,11 @@ sign-off run read -240.5 ps at SS, as its ECO stage's extraction did.
 ## Status
 
 The full RTL at full size, its testbench and models, constraints by mode, and both levels taken
-through detailed routing. The slice has been through its ECO stage, GDS and hand-off views and a
-full `signoff run`; the top's ECO stage, GDS, views and sign-off follow from the run in progress at
-the time of writing. The design is not signed off.
+through detailed routing, ECO stages, GDS and hand-off views. The slice has had a full
+`signoff run` (`runs/signoff_first.rst`); the top's first full run was stopped because every check
+that reads its netlist through yosys failed on nets named like their cells, which a names stage
+now mends, and its second run was still going when this was written. The design is not signed
+off.
 
 Closed:
 
@@ -116,7 +118,9 @@ Open, each with its figure in the table above or in `signoff/pending`:
 - The slice's clock-gate change added load muxes on about 3,000 register bits: the slice grew from
   52,566 to 60,949 synthesized cells. Only 7 of the 14 forwarding entries are ever live, so the
   table is larger than it needs to be (`doc/verification.rst`, section Mutants).
-- Not yet run: flat timing, the IR sum, the scan shift simulation on the final netlists, and RTL
+- Not yet run: a complete `signoff run` of the top, flat timing (the check looked for SPEF files
+  under the corner names slow and fast, where signoff writes SS and FF, and was mended), the IR
+  sum, the four-state check and the scan shift simulation on the top's final netlist, and RTL
   freeze.
 
 The CI test (`make test`, called by `.ci/run`) runs the functional groups of both levels with
