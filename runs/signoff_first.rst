@@ -45,3 +45,40 @@ Own checks on this run's final netlist:
   70,295 (R 48,827, L 21,468).
 - ``scripts/scan_shift.sh`` on ``layout/final.v`` with the flow's chain report:
   ``scan_shift signoff/dir_slice/layout/final.v PASS: 8 chains, longest 994 flops``.
+
+sifaka_dir
+----------
+
+The first run on ``9_eco.odb`` was stopped after a few minutes, since every check that reads the
+netlist through yosys stopped at a net named like its cell (``runs/top_route_third.rst``). The
+second, ``signoff run signoff/sifaka_dir.toml -j 12 --record`` on ``10_final.odb`` of the names
+stage (commit c97ca51), with the slice's final views and GDS, started at 09:30. Results as they
+stood at 10:25, after 3,222 s:
+
+Passed: lock, size, design, equiv (6 of 6), bench (16 of 16), coverage, rtl (6 of 6), macros,
+placement, parasitics, corners, exceptions, constrained, sdc, gatesim (24 of 24 on the final
+netlist, slices as RTL), power.
+
+Misses::
+
+    structure   10 constant outputs and 15 unread inputs not listed under [[allow]]
+    crossings   254 crossings with no [[crossing]] entry (APB crossing, presetn, rst_n gates,
+                scan_in to the slices)
+    grid        72 cells of the bottom row cut off from VSS (rail on the die's edge, vias
+                removed by pdngen, PDN-0195)
+    electrical  slew/func/SS: 20 pins over, worst _31318_/A 1.984 ns
+    slack       setup/func/SS -314.6 ps (u_slice_0/inject_armed to the mid station), 662 of
+                17,486 endpoints; hold/func/SS -250.1 ps, FF -197.2 ps (mid station to
+                u_slice_2/ack_valid); output setup -30.8 ps (rst_n to ack_ready); shift-mode
+                hold -749 ps into the APB crossing's synchronizer, output hold -140 ps at
+                scan_out[73]
+    lvs         a VDD-to-VSS short and the bottom row's VSS open
+    clocks      slew/func/TT 117.7 ps at 30 of 8,227 clock pins (u_spine.u_mid.error_log_out)
+    routing     the VDD-to-VSS short on M1 at 189.810, 0.270 um, where the spine's bottom row
+                meets the west slice's edge
+    ir          VDD 6.55% (45.9 mV) at u_slice_7 against 2%; VSS not judged (not in one piece)
+
+The slice-port figures come from the slices' final views (ECO stage) against a top whose trunk
+was balanced to the route-stage views and then on its own extraction; flat timing across both
+levels has not been run on these netlists yet, so which side of each port miss is real is not
+known.
