@@ -50,7 +50,7 @@ sign-off run read -240.5 ps at SS, as its ECO stage's extraction did.
 | slice cells | plan 27,000 (size check 81,000) | 60,949 synthesized, 62,715 placed, 69,438 after the tree and repair, 70,295 after the ECO stage | `slice_synth_5`, `slice_place_7`, `slice_grt_4`, `slice_eco_1` |
 | spine cells | plan 16,000 (size check 48,000) | 20,637 synthesized, 34,995 placed with taps, scan and repair | `top_synth_3`, `top_place_2` |
 | outline | fixed at RTL freeze (not frozen yet) | slice 189.81 x 188.50 um; top 415.75 x 778.03 um | `slice_place_7`, 6c01c86; `top_place_3` |
-| static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.34% (2.4 mV, ideal supplies at its M5 pins); top not measured yet | `signoff run` of the slice, 6c01496 |
+| static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.34% (2.4 mV, ideal supplies at its M5 pins); top 6.55% on VDD (45.9 mV at slice 7, bump grid sources), VSS not judged | `signoff run` of the slice, 6c01496; of the top, c97ca51 |
 | flat timing across both levels | every mode | not run | none |
 | coverage | 90% of lines and branches at each level | slice 700/700 lines, 330/331 branches; top 1,081/1,081 lines, 475/477 branches | `signoff run --only coverage`, 6817216 |
 | mutants caught | 85% of 30, 70% of 20 more | slice 25/30 (26 needed) and 17/20 (again 25/30 in the slice's full run); top 27/30 and 16/20 | `signoff run --only mutants`, 6817216; `signoff run` of the slice, 6c01496 |
@@ -58,15 +58,15 @@ sign-off run read -240.5 ps at SS, as its ECO stage's extraction did.
 | equivalence | netlist against RTL and synthesis | slice: equiv 6/6 and rtl 7/7 on the final routed netlist (582 of 25,219 points by random simulation) | `signoff run` of the slice, 6c01496 |
 | slice power | none stated | 45.8 mW at TT on the bench's workload, 34.6 mW of it in the eight SRAMs | `signoff run` of the slice, 6c01496 |
 | scan shift on the final netlist | every chain | slice: 8 chains of up to 994 flops pass | `scripts/scan_shift.sh`, slice of 6c01496 |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | slice: SIGNOFF FAIL, 21 passed; lvs, clocks and electrical fail; mutants, routing and slack open (`runs/signoff_first.rst`); top not run in full yet | `signoff run` of the slice, 6c01496 |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | slice: SIGNOFF FAIL, 21 passed; lvs, clocks and electrical fail; mutants, routing and slack open. Top: structure, crossings, grid, electrical, slack, lvs, clocks, routing and ir fail; equiv, rtl, bench, coverage, gatesim, power and seven more pass; drc, mutants and levels had not ended at the landing (`runs/signoff_first.rst`) | `signoff run` of the slice, 6c01496; of the top, c97ca51 |
 
 ## Status
 
 The full RTL at full size, its testbench and models, constraints by mode, and both levels taken
-through detailed routing, ECO stages, GDS and hand-off views. The slice has had a full
-`signoff run` (`runs/signoff_first.rst`); the top's first full run was stopped because every check
-that reads its netlist through yosys failed on nets named like their cells, which a names stage
-now mends, and its second run was still going when this was written. The design is not signed
+through detailed routing, ECO stages, GDS and hand-off views, and `signoff run` at both levels
+(`runs/signoff_first.rst`). The top's first run was stopped because every check that reads its
+netlist through yosys failed on nets named like their cells, which a names stage now mends; its
+second run had not finished drc, mutants and levels at the landing. The design is not signed
 off.
 
 Closed:
@@ -118,7 +118,12 @@ Open, each with its figure in the table above or in `signoff/pending`:
 - The slice's clock-gate change added load muxes on about 3,000 register bits: the slice grew from
   52,566 to 60,949 synthesized cells. Only 7 of the 14 forwarding entries are ever live, so the
   table is larger than it needs to be (`doc/verification.rst`, section Mutants).
-- Not yet run: a complete `signoff run` of the top, flat timing (the check looked for SPEF files
+- The top's first sign-off: its configuration lists no crossings and no structure allowances yet;
+  the bottom row's VSS rail lies on the die's edge, where pdngen removed its vias, and the spine's
+  bottom row meets the west slice's M1 rails with the other polarity (a VDD-to-VSS short); the
+  slices' ports miss setup by up to 314.6 ps and hold by up to 250.1 ps against the final slice
+  views; VDD drops 6.55% at slice 7. Each is a row of `signoff/pending`.
+- Not yet run: flat timing (the check looked for SPEF files
   under the corner names slow and fast, where signoff writes SS and FF, and was mended), the IR
   sum, the four-state check and the scan shift simulation on the top's final netlist, and RTL
   freeze.
