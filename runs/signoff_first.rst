@@ -78,6 +78,10 @@ Misses::
                 meets the west slice's edge
     ir          VDD 6.55% (45.9 mV) at u_slice_7 against 2%; VSS not judged (not in one piece)
 
+At 10:44 (4,164 s) mutants passed as well (2 of 2 items); drc and levels were still running when
+this record was last written, and the run's line in ``runs/signoff.csv`` is written only when it
+ends, so it is not in this commit.
+
 The slice-port figures come from the slices' final views (ECO stage) against a top whose trunk
 was balanced to the route-stage views and then on its own extraction; flat timing across both
 levels has not been run on these netlists yet, so which side of each port miss is real is not

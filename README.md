@@ -58,7 +58,7 @@ sign-off run read -240.5 ps at SS, as its ECO stage's extraction did.
 | equivalence | netlist against RTL and synthesis | slice: equiv 6/6 and rtl 7/7 on the final routed netlist (582 of 25,219 points by random simulation) | `signoff run` of the slice, 6c01496 |
 | slice power | none stated | 45.8 mW at TT on the bench's workload, 34.6 mW of it in the eight SRAMs | `signoff run` of the slice, 6c01496 |
 | scan shift on the final netlist | every chain | slice: 8 chains of up to 994 flops pass | `scripts/scan_shift.sh`, slice of 6c01496 |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | slice: SIGNOFF FAIL, 21 passed; lvs, clocks and electrical fail; mutants, routing and slack open. Top: structure, crossings, grid, electrical, slack, lvs, clocks, routing and ir fail; equiv, rtl, bench, coverage, gatesim, power and seven more pass; drc, mutants and levels had not ended at the landing (`runs/signoff_first.rst`) | `signoff run` of the slice, 6c01496; of the top, c97ca51 |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | slice: SIGNOFF FAIL, 21 passed; lvs, clocks and electrical fail; mutants, routing and slack open. Top: structure, crossings, grid, electrical, slack, lvs, clocks, routing and ir fail; equiv, rtl, bench, coverage, gatesim, mutants, power and seven more pass; drc and levels had not ended at the landing (`runs/signoff_first.rst`) | `signoff run` of the slice, 6c01496; of the top, c97ca51 |
 
 ## Status
 
@@ -66,7 +66,7 @@ The full RTL at full size, its testbench and models, constraints by mode, and bo
 through detailed routing, ECO stages, GDS and hand-off views, and `signoff run` at both levels
 (`runs/signoff_first.rst`). The top's first run was stopped because every check that reads its
 netlist through yosys failed on nets named like their cells, which a names stage now mends; its
-second run had not finished drc, mutants and levels at the landing. The design is not signed
+second run had not finished drc and levels at the landing. The design is not signed
 off.
 
 Closed:
