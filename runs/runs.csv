@@ -51,3 +51,4 @@ top_cts_3,sifaka_dir,clock tree and repair (trunk balanced to a slice insertion 
 top_grt_3,sifaka_dir,global route after repair (core reset to clock-gate enables),-44.4,-275.6,9.7,0,,6771.6,41835,,top_route_third.rst
 top_drt_3,sifaka_dir,detailed route (slices 204.6 ps early on the extraction),-258.0,-3821.0,-138.0,,0,6771.6,41835,,top_route_third.rst
 top_eco_1,sifaka_dir,ECO stage (trunk balanced again on the extraction; 1338 nets rerouted),-264.0,-5535.5,-5.1,,0,6824.0,42532,,top_route_third.rst
+slice_eco_trial_1,dir_slice,scratch reroute of the ECO stage's six violation nets with 1 um M5 keep-outs at the macros' pin edges (stopped after three passes),,,,,36,,,,slice_route_third.rst

@@ -5,8 +5,8 @@ load_corners 9_eco.odb
 # yosys rejects a netlist in which a cell and a wire share a name ("Cannot add cell clock_input
 # because a signal with the same name was already created"). The placement and tree stages name
 # their own nets apart from their cells; this stage renames any net of the routed database that
-# still shares a cell's name, so that a database made before that change can be signed off, and
-# fails a later one never. The wires stay as they are.
+# still shares a cell's name, so that a database made before that change can be signed off; in a
+# later one it finds nothing to rename. The wires stay as they are.
 set block [ord::get_db_block]
 set renamed {}
 foreach net [$block getNets] {
