@@ -28,10 +28,26 @@ set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram_256x128]
 
 # spine interface
-# the spine takes 600 ps of each cycle on both sides, so a slice port gets 400 ps
+# each port group gets the spine's share of the cycle from the bus plan's port budget, and the
+# slice keeps the rest; groups that the budget leaves at the default split get 600 ps
 source /opt/signoff/sdc.tcl
 set spine [at_mean_arrival clk]
 set_input_delay {*}$spine -max 600 $slice_inputs
 set_input_delay {*}$spine -min 0 $slice_inputs
 set_output_delay {*}$spine -max 600 $slice_outputs
 set_output_delay {*}$spine -min 0 $slice_outputs
+
+# request and configuration inputs
+set_input_delay {*}$spine -max 650 [get_ports {req_valid req_data[*]}]
+set_input_delay {*}$spine -max 700 [get_ports {cfg_valid cfg_data[*]}]
+
+# acknowledgment inputs, behind the spine's slice hash
+set_input_delay {*}$spine -max 800 [get_ports {ack_valid ack_data[*]}]
+
+# request credit, responses and invalidations
+set_output_delay {*}$spine -max 700 [get_ports req_credit]
+set_output_delay {*}$spine -max 800 [get_ports {rsp_valid rsp_data[*]}]
+set_output_delay {*}$spine -max 750 [get_ports {inv_valid inv_data[*]}]
+
+# status
+set_output_delay {*}$spine -max 650 [get_ports {init_done inject_armed}]

@@ -72,7 +72,8 @@ Stations
        invalidation buses of slices 0 to 3, acknowledgment bus and valids
        of slices 0 to 3, invalidation credits to slices 0 to 3,
        configuration and slice reset of rows 2 and 3, error events,
-       ``init_done`` and ``inject_armed`` of every slice, walk done
+       ``init_done`` and ``inject_armed`` of every slice, walk done, core
+       reset synchronizer of the mid station
    * - north end
      - core reset synchronizer of the north end, invalidation queues with
        their head registers, invalidation round robin, ``inv_credit``
@@ -169,9 +170,9 @@ path (section Segment timing).
    * - core reset
      - 2
      - each end to its own registers
-     - south synchronizer to the south end and the mid station, north
-       synchronizer to the north end, both cleared by ``rst_n``
-     - M3, M5 and M7, 12 repeaters to mid
+     - a synchronizer at each of the south end, the mid station and the
+       north end, each cleared by ``rst_n``
+     - local to each station
    * - slice resets
      - 2
      - south to slices
@@ -181,8 +182,8 @@ path (section Segment timing).
    * - raw reset
      - 1
      - ``rst_n`` pin to the ready and valid gates
-     - pin to both synchronizers and to the four gated outputs, about
-       790 um to the north pins with no register
+     - pin to the three synchronizers and to the four gated outputs,
+       about 790 um to the north pins with no register
      - M7 on the spine's centre line, a ``BUFx16f`` every 160 um
 
 The slice reset of rows 2 and 3 is one cycle later than that of rows 0 and
@@ -586,11 +587,16 @@ included.
      - ``top_segments_1``, global route
 
 Every bus segment meets its cycle, so the cycle counts of section Latency
-hold on this database. The one failing segment is the core reset from the
-south synchronizer to the mid station's acknowledgment clock gate. Its
-enable is an OR of the valids and the core reset, and a clock gate's enable
-is captured at the gate's clock pin, here 186 ps ahead of the registers,
-with 76 ps of setup. The next tightest are the error events from mid to the
+hold on this database. The one failing segment in this run was the core
+reset from the south synchronizer to the mid station's acknowledgment clock
+gate (-32 ps). Its enable is an OR of the valids and the core reset, and a
+clock gate's enable is captured at the gate's clock pin, here 186 ps ahead
+of the registers, with 76 ps of setup. In the routed run ``top_eco_1`` the
+same path missed by 264 ps, and synthesis had merged the north synchronizer
+into the south one, since both sample ``rst_n``. The mid station has had a
+synchronizer of its own since then, and the synchronizers' registers are
+kept apart in synthesis, so the core reset no longer runs between stations.
+The next tightest are the error events from mid to the
 counters (+5 ps), the responses into the response queues' clock gates
 (+54 and +56 ps) and the acknowledgment to rows 2 and 3 (+72 ps), whose slice
 hash (four levels of XOR) follows the port register.
@@ -614,11 +620,12 @@ of M7 guides on the path). With global-route parasitics it arrives after
 about 72 ps per 100 um, so the chain must stay on M7 through detailed
 routing.
 
-The north end has a reset synchronizer of its own for the same reason, and
-it clears the registers behind ``ack_ready`` and ``inv_valid`` with
-``rst_n``, so that they stay low in the cycle after a short ``rst_n`` pulse.
-The two synchronizers can release one cycle apart, which is harmless because
-nothing crosses between the ends until the SRAM walk has ended.
+The mid station and the north end have reset synchronizers of their own for
+the same reason. The north end clears the registers behind ``ack_ready`` and
+``inv_valid`` with ``rst_n``, so that they stay low in the cycle after a
+short ``rst_n`` pulse. The three synchronizers can release one cycle apart,
+which is harmless because nothing crosses between the stations until the
+SRAM walk has ended.
 
 Slice port budget
 -----------------

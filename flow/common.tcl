@@ -94,6 +94,20 @@ proc read_constraints {sdc} {
   set_multicycle_path -hold 9 -from [get_ports scan_en]
 }
 
+# Extracted parasitics, which must match the netlist net for net. OpenSTA only warns about a
+# name that it cannot find (STA-1652) and times such a net without its wires, so that stops here.
+proc read_parasitics {spef {corner ""}} {
+  set command [list read_spef $spef]
+  if {$corner ne ""} {
+    set command [list read_spef -corner $corner $spef]
+  }
+  set text [captured $command]
+  set problems [regexp -all -line -inline {^\[(WARNING|ERROR) STA-[^\]]*\].*$} $text]
+  if {[llength $problems]} {
+    error "$spef: [llength $problems] problems, first: [lindex $problems 0]"
+  }
+}
+
 proc save_stage {odb} {
   global build_dir
   write_db $build_dir/$odb.tmp

@@ -59,9 +59,10 @@ module dir_spine import dir_pkg::*; (
   assign scan_out = '0;
 
   // core reset
-  // the north end has a synchronizer of its own on the same rst_n, so that no reset net
-  // has to cross the full height of the spine within one cycle.
+  // the mid station and the north end have synchronizers of their own on the same rst_n, so
+  // that no reset net has to run up the spine within one cycle.
   logic core_reset_n;
+  logic mid_reset_n;
   logic north_reset_n;
   logic port_enable;
   logic north_port_enable;
@@ -73,6 +74,15 @@ module dir_spine import dir_pkg::*; (
     .clear_n(rst_n),
     .d(1'b1),
     .q(core_reset_n)
+  );
+
+  dir_sync #(
+    .WIDTH(1)
+  ) u_reset_sync_mid (
+    .clk(clk),
+    .clear_n(rst_n),
+    .d(1'b1),
+    .q(mid_reset_n)
   );
 
   dir_sync #(
@@ -277,7 +287,7 @@ module dir_spine import dir_pkg::*; (
 
   dir_mid_station u_mid (
     .clk(clk),
-    .reset_n(core_reset_n),
+    .reset_n(mid_reset_n),
     .scan_en(scan_en),
     .request_valid_in(request_valid[7:4]),
     .request_data_in(request_data),

@@ -10,6 +10,8 @@ module dir_sync #(
   logic [WIDTH-1:0] stage1_q;
   logic [WIDTH-1:0] stage2_q;
 
+  // kept, so that synthesis never merges two synchronizers that sample the same input
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!clear_n) begin
       stage1_q <= '0;

@@ -29,6 +29,42 @@ output_ns = [0.0, 0.6]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 2
 
+# the spine's share of each port group, from the bus plan's slice port budget
+[[timing.port]]
+name = ["req_valid", "req_data"]
+modes = ["func"]
+input_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["cfg_valid", "cfg_data"]
+modes = ["func"]
+input_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = ["ack_valid", "ack_data"]
+modes = ["func"]
+input_ns = [0.0, 0.8]
+
+[[timing.port]]
+name = "req_credit"
+modes = ["func"]
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = ["rsp_valid", "rsp_data"]
+modes = ["func"]
+output_ns = [0.0, 0.8]
+
+[[timing.port]]
+name = ["inv_valid", "inv_data"]
+modes = ["func"]
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = ["init_done", "inject_armed"]
+modes = ["func"]
+output_ns = [0.0, 0.65]
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]

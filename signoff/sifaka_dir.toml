@@ -52,3 +52,74 @@ reason = "flops become scan flops and are stitched into chains after synthesis, 
 module = "dir_apb"
 text = ["if (psel && penable) begin"]
 reason = "the response state is entered only with an access phase present, because an APB requester follows the setup phase with the access phase and holds it until pready, so the branch without it is never taken"
+
+[[allow]]
+what = "constant_output"
+names = ["inv_data[99]", "inv_data[100]"]
+reason = "the top two bits of the five-bit recall entry field stay zero, because RECALL_ENTRIES is 8 and the spine does not store the bits that the slices tie low"
+
+[[allow]]
+what = "constant_output"
+names = ["rsp_data[22]"]
+reason = "status bit 2 of a response is zero by the response format, and the spine does not store it"
+
+[[allow]]
+what = "constant_output"
+names = ["rsp_data[89]", "rsp_data[90]", "rsp_data[91]", "rsp_data[92]", "rsp_data[93]", "rsp_data[94]", "rsp_data[95]"]
+reason = "response bits 95 to 89 are reserved and driven as zero by the response format"
+
+[[allow]]
+what = "unread_input"
+names = ["pwdata[3]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "INJECT uses write data bits 2 to 0 and 17 to 4 only, and its unused bits are ignored on write by the APB register map"
+
+# clock-domain crossings
+
+# the three core reset synchronizers (south, mid station and north end) share the pattern
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_spine.u_reset_sync*"]
+reason = "rst_n is the synchronous clear of both stages of each core reset synchronizer, so the core reset is asserted at the next clk edge and released two edges after rst_n rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_spine.u_apb.u_reset_sync*"]
+reason = "presetn is the synchronous clear of both stages of the APB reset synchronizer, so the APB reset is asserted at the next pclk edge and released two edges after presetn rises"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_spine.u_request.*", "u_spine.u_response.*", "u_spine.u_ack.*", "u_spine.u_invalidation.*"]
+reason = "rst_n clears the ready and valid registers of the four ports and gates those outputs at their pins, so that they fall in the cycle in which rst_n is asserted, and through the pin gates it reaches the registers and clock-gate enables of each port handshake. A register that samples the falling edge late is cleared by the synchronized reset within two edges while the pins stay low. The rising edge moves none of them, because the ready and valid registers are held low by the synchronized reset until two edges after rst_n rises."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_spine.u_apb.u_crossing.request_q", "u_spine.u_apb.u_crossing.acknowledge_q", "u_spine.u_apb.u_crossing.ready_q"]
+reason = "the request and acknowledge of the four-phase APB handshake and the core's ready level each enter a two-stage dir_sync in the other domain, cleared by that domain's synchronized reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spine.u_apb.u_crossing.payload"]
+reason = "the request word is loaded at the pclk edge that raises the request and held until the acknowledge has fallen again, and the core takes it only in the cycle in which the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spine.u_apb.u_crossing.answer_q"]
+reason = "the answer is loaded at the clk edge that raises the acknowledge and held until the next request arrives, and the APB side copies it into reply only when the synchronized acknowledge rises"
+
+# scan ports, quiet in functional operation
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["scan_in"]
+to = ["u_slice_*.scan_in"]
+reason = "a slice's scan inputs reach only the scan inputs of its chains' first flops, which take them only while scan_en is high, and scan_en is low in functional operation"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["u_spine.u_apb.*"]
+to = ["scan_out"]
+reason = "the pclk chain ends on a scan_out port whose delays count from clk, and scan_out carries chain data only in scan shift, so nothing samples it in functional operation"

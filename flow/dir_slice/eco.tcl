@@ -13,7 +13,7 @@ foreach corner $repair_corners {
   if {[info exists ::env(ECO_SPEF_$corner)]} {
     set spef $::env(ECO_SPEF_$corner)
   }
-  read_spef -corner $corner $spef
+  read_parasitics $spef $corner
 }
 report_corners eco_before
 report_paths eco_before
@@ -40,10 +40,17 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $route_violations 
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
 
+  # Setup is repaired by sizing and Vt swaps only, which keep every net's extracted wires valid.
+  # A buffer that the repair adds is timed by wire load models (EST-0027), which in the first run
+  # of this stage saw -3.4 ps where the routed result read -240.5 ps (runs/slice_route_third.rst).
+  # Hold buffers are short and sit at their loads, so they keep the same risk small.
   remove_fillers
   global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0 -max_passes 30 -skip_last_gasp
+  if {$electrical > 0} {
+    repair_design -slew_margin 10 -cap_margin 10
+  }
+  repair_timing -setup -setup_margin 0 -max_passes 30 -skip_last_gasp -skip_buffering \
+    -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 
   # only new and resized cells move
@@ -78,9 +85,8 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $route_violations 
     }
   }
   destroy_wires $nets
-  # A signal that the route stage left touching a supply net is usually a pin behind a strap's via
-  # stack (the slice's east-edge pins sit 0.07 um east of its last M5 strap): the vias at such a
-  # mark go, and the strap keeps its vias at the other rails.
+  # A signal that the route stage left touching a supply net can be a pin behind a strap's via
+  # stack: the vias at such a mark go, and the strap keeps its vias at the other rails.
   puts "eco: [remove_supply_vias_at_marks 0.2] supply vias removed at [llength $::route_supply_marks] marks"
   puts "eco: [llength $touched] cells added or resized, [dict size $nets] nets rerouted (with [dict size $drc_nets] from violations)"
   global_route -end_incremental -congestion_iterations 10 -allow_congestion
@@ -114,7 +120,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/12_eco.spef
 foreach corner $repair_corners {
-  read_spef -corner $corner $build_dir/12_eco.spef
+  read_parasitics $build_dir/12_eco.spef $corner
 }
 report_corners eco
 report_paths eco

@@ -43,15 +43,16 @@ set core_area [expr {([llength $macros] * $macro_area + $std_area) / $utilizatio
 
 # The macros end at the north edge, so the height is a whole number of M4 pitches to keep their pins
 # on track. The core starts one row above the south edge, so that its first ground rail lies inside
-# the die and reaches the straps.
+# the die and reaches the straps. It ends short of the east edge, so that the rails and straps keep
+# clear of the pins there.
 set track_pitch 0.048
 set row_height 0.27
 set die_height [expr {round(($core_area / $core_width + $row_height) / $track_pitch) * $track_pitch}]
 puts [format "floorplan: %d macros, std area %.1f um2, die %.3f x %.3f um" \
-  [llength $macros] $std_area $core_width $die_height]
+  [llength $macros] $std_area [expr {$core_width + $pin_margin}] $die_height]
 
 initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $core_width $die_height] \
+  -die_area [list 0 0 [expr {$core_width + $pin_margin}] $die_height] \
   -core_area [list 0 $row_height $core_width $die_height]
 source $platform_dir/openRoad/make_tracks.tcl
 

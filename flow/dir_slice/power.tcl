@@ -26,5 +26,27 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
+# no signal wire on M5 over a macro
+# A macro's pins are 24 nm squares on M4 at its edge, inside its M4 obstruction. A via from M5
+# onto such a pin puts its M4 landing into the obstruction, which the router left as 22 violations
+# at the pin edges (runs/slice_route_third.rst). M5 is blocked over each macro and 0.3 um beyond its
+# pin edge, so that pins are reached on M4 from the channel. The supply straps are already there.
+set blocked_layer [[ord::get_db_tech] findLayer M5]
+set reach [expr {int(round(0.3 * 1e3))}]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  set low [$box xMin]
+  set high [$box xMax]
+  if {[$inst getOrient] eq "MY"} {
+    incr high $reach
+  } else {
+    incr low -$reach
+  }
+  odb::dbObstruction_create [ord::get_db_block] $blocked_layer $low [$box yMin] $high [$box yMax]
+}
+
 report_stage power
 save_stage 5_power.odb

@@ -8,6 +8,7 @@ set repair_allowance 0.075
 # pins
 set pin_layer M4
 set pin_pitch 0.096
+set pin_margin 1.0
 
 # routing
 set min_signal_layer M2

@@ -34,6 +34,6 @@ close $handle
 # functional mode with the built tree and the routed parasitics
 set ::clock_tree_built 1
 read_sdc $view_sdc
-read_spef $build_dir/$view_stage.spef
+read_parasitics $build_dir/$view_stage.spef
 report_corners views_$corner
 write_timing_model -library_name dir_slice_[string tolower $corner] $view_dir/dir_slice_$corner.lib

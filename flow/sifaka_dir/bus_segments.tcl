@@ -228,7 +228,7 @@ segment "error events, mid to the counters" -from [spine u_mid.*] -to [spine u_e
 segment "slice reset, south end to rows 0 and 1" -from [spine slice_reset_near_q*] -to [slice_pins {0 1 2 3} rst_n]
 segment "slice reset, south end to mid" -from [spine slice_reset_near_q*] -to [spine u_mid.slice_reset_n_out*]
 segment "slice reset, mid to rows 2 and 3" -from [spine u_mid.slice_reset_n_out*] -to [slice_pins {4 5 6 7} rst_n]
-segment "core reset, south synchronizer to mid" -from [spine u_reset_sync.*] -to [spine u_mid.*]
+segment "rst_n to the mid and north synchronizers" -from [get_ports rst_n] -to [spine u_reset_sync_mid.* u_reset_sync_north.*]
 segment "rst_n to req_ready and rsp_valid" -from [get_ports rst_n] -to [get_ports {req_ready rsp_valid}]
 segment "rst_n to ack_ready and inv_valid" -from [get_ports rst_n] -to [get_ports {ack_ready inv_valid}]
 close $handle

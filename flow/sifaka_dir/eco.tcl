@@ -7,27 +7,24 @@ set block [ord::get_db_block]
 # parasitics of the routed top
 # Sign-off's own SPEF files are read when ECO_SPEF_SS and ECO_SPEF_FF name them, otherwise the
 # route stage's extraction. ASAP7 has one set of extraction rules, so both corners share it.
-# A net that the repair changes is timed by wire load models (EST-0027), which made the slice's
-# ECO stage see -3.4 ps where its routed result read -240.5 ps (runs/slice_route_third.rst). A
-# placement estimate ahead of read_spef avoids that in a plain session, but together with the
-# incremental global route below it stops insert_buffer with EST-0104 (inconsistent parasitics
-# state), so this stage still repairs on wire load models for changed nets.
+# A net that the repair adds is timed by wire load models (EST-0027), and a placement estimate
+# ahead of read_spef stops insert_buffer with EST-0104 under the incremental global route below,
+# so setup is repaired without new buffers.
 foreach corner $repair_corners {
   set spef $build_dir/8_route.spef
   if {[info exists ::env(ECO_SPEF_$corner)]} {
     set spef $::env(ECO_SPEF_$corner)
   }
-  read_spef -corner $corner $spef
+  read_parasitics $spef $corner
 }
 report_corners eco_before
 report_paths eco_before
 
 # the slices' trunk against the spine, on the extracted wires
-# The tree stage balanced the trunk on estimated wires. On the first route of these views the
-# extraction put every slice pin 204.6 ps at SS (119.2 ps at FF) earlier than the tree stage had,
-# which broke setup into the slices and hold out of them (runs/top_route_third.rst). Delay buffers
-# go at the trunk's head while the slices are early by more than half a buffer, or at the spine's
-# root pins while they are late, as in the tree stage, and the repair below then sees the result.
+# The tree stage balanced the trunk on estimated wires, and this stage measures it again on the
+# extracted ones. Delay buffers go at the trunk's head while the slices are early by more than
+# half a buffer, or at the spine's root pins while they are late, as in the tree stage, and the
+# repair below then sees the result.
 proc trunk_error {} {
   set arrivals [lmap inst [slice_instances] {slice_clock_arrival $inst SS}]
   set slice_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
@@ -106,8 +103,12 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and capacitance misses" $setup_slack $hold_slack $electrical]
 
 if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $route_violations > 0 || $added > 0} {
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0 -max_passes 30 -skip_last_gasp
+  # setup by sizing and Vt swaps only, which keep the extracted wires of every net valid
+  if {$electrical > 0} {
+    repair_design -slew_margin 10 -cap_margin 10
+  }
+  repair_timing -setup -setup_margin 0 -max_passes 30 -skip_last_gasp -skip_buffering \
+    -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 
   # only new and resized cells move
@@ -142,9 +143,8 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $route_violations 
     }
   }
   destroy_wires $nets
-  # A signal that the route stage left touching a supply net is usually a pin behind a strap's via
-  # stack (the slice's east-edge pins sit 0.07 um east of its last M5 strap): the vias at such a
-  # mark go, and the strap keeps its vias at the other rails.
+  # A signal that the route stage left touching a supply net can be a pin behind a strap's via
+  # stack: the vias at such a mark go, and the strap keeps its vias at the other rails.
   puts "eco: [remove_supply_vias_at_marks 0.2] supply vias removed at [llength $::route_supply_marks] marks"
   puts "eco: [llength $touched] cells added or resized, [dict size $nets] nets rerouted (with [dict size $drc_nets] from violations)"
   global_route -end_incremental -congestion_iterations 10 -allow_congestion
@@ -182,7 +182,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/9_eco.spef
 foreach corner $repair_corners {
-  read_spef -corner $corner $build_dir/9_eco.spef
+  read_parasitics $build_dir/9_eco.spef $corner
 }
 report_corners eco
 report_paths eco

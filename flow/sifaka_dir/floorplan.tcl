@@ -41,23 +41,36 @@ foreach inst [$block getInsts] {
 }
 
 # rows in the spine only
-# Nothing of the top is placed over a slice or in the channels between them.
+# Nothing of the top is placed over a slice or in the channels between them. The rows stop
+# short of the slices, whose M1 rails end at their edges with either polarity, and of the
+# south and north edges, where pdngen drops the vias of a rail that lies on the die's edge.
 set spine_low [expr {int(round($slice_width * 1e3))}]
 set spine_high [expr {int(round($east_x * 1e3))}]
+set rail_gap [expr {int(round($spine_rail_gap * 1e3))}]
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
-set first [expr {($spine_low + $site_width - 1) / $site_width * $site_width}]
-set sites [expr {($spine_high - $first) / $site_width}]
+set row_height [$site getHeight]
+set die_top_dbu [[$block getDieArea] yMax]
+set first [expr {($spine_low + $rail_gap + $site_width - 1) / $site_width * $site_width}]
+set sites [expr {($spine_high - $rail_gap - $first) / $site_width}]
 set rows {}
 foreach row [$block getRows] {
   lappend rows [list [lindex [$row getOrigin] 1] [$row getOrient]]
   odb::dbRow_destroy $row
 }
+set kept 0
 foreach row $rows {
   lassign $row y orient
+  if {$y < $row_height || $y + 2 * $row_height > $die_top_dbu} {
+    continue
+  }
   odb::dbRow_create $block "spine_row_$y" $site $first $y $orient HORIZONTAL $sites $site_width
+  incr kept
 }
-puts "[llength $rows] spine rows of $sites sites"
+set row_low [lindex [lsort -integer [lmap row [$block getRows] {lindex [$row getOrigin] 1}]] 0]
+set row_high [lindex [lsort -integer [lmap row [$block getRows] {lindex [$row getOrigin] 1}]] end]
+puts [format "%d spine rows of %d sites from %.3f to %.3f um" $kept $sites [expr {$first / 1e3}] \
+  [expr {($first + $sites * $site_width) / 1e3}]]
 
 # hard blockages over both columns, so that neither the placer nor repair puts a cell there
 set die [$block getDieArea]
@@ -70,9 +83,6 @@ odb::dbBlockage_create $block $spine_high 0 [$die xMax] [$die yMax]
 # count the slices against every region's area and diverge (GPL-0304), so each station's
 # registers are set out on a grid over its band in name order instead, and held there through
 # global placement. Legalization and repair may move them again.
-set die_top_dbu [[$block getDieArea] yMax]
-set row_height [[lindex [$block getRows] 0] getSite]
-set row_height [$row_height getHeight]
 foreach {station extent patterns} $stations {
   lassign $extent low high
   set base [dict get [list south 0 mid [expr {2 * $row_pitch - ($row_pitch - $slice_height) / 2.0}] \
@@ -89,7 +99,7 @@ foreach {station extent patterns} $stations {
   }
   set members [lsort -dictionary -index 0 $members]
   set y_low [expr {int(($base + $low) * 1e3)}]
-  set width [expr {$spine_high - $first}]
+  set width [expr {$sites * $site_width}]
   set height [expr {int(($high - $low) * 1e3)}]
   set columns [expr {int(ceil(sqrt([llength $members] * double($width) / $height)))}]
   set grid_rows [expr {int(ceil(double([llength $members]) / $columns))}]
@@ -100,6 +110,7 @@ foreach {station extent patterns} $stations {
     set inst [lindex $member 1]
     set x [expr {$first + ($index % $columns) * $step_x}]
     set y [expr {($y_low + $row_height - 1) / $row_height * $row_height + ($index / $columns) * $step_y}]
+    set y [expr {min(max($y, $row_low), $row_high)}]
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
     incr index
@@ -138,5 +149,10 @@ foreach name $west {
 }
 # The south and north pins are placed in the power stage, where the straps that they must keep
 # clear of exist.
+
+# the tie cells of the netlist each get one load
+# One tie cell drove the ten constant outputs' buffers across the spine, at 2 ns of slew.
+repair_tie_fanout -separation 0 [lindex [get_lib_pins TIELOx1_ASAP7_75t_[lindex $vt_tags 0]/L] 0]
+repair_tie_fanout -separation 0 [lindex [get_lib_pins TIEHIx1_ASAP7_75t_[lindex $vt_tags 0]/H] 0]
 
 save_stage 2_floorplan.odb

@@ -42,7 +42,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/8_route.spef
 foreach corner $repair_corners {
-  read_spef -corner $corner $build_dir/8_route.spef
+  read_parasitics $build_dir/8_route.spef $corner
 }
 report_corners route
 report_paths route

@@ -3,6 +3,7 @@ set slice_master dir_slice
 set spine_width 36.0
 set row_channel 8.0
 set placement_grid 0.432
+set spine_rail_gap 1.0
 
 # slice slots
 # Slice s sits in row s/2 and column s mod 2, the west column in R0 and the east one in MY, so
@@ -74,7 +75,7 @@ set stations {
     u_spine.u_response.g_queue*.u_queue.nonempty* u_spine.u_response.g_queue*.u_queue.u_head_gate*
   }
   mid {-40 40} {
-    u_spine.u_mid.*
+    u_spine.u_mid.* u_spine.u_reset_sync_mid.*
   }
   north {-80 0} {
     u_spine.u_invalidation.* u_spine.u_ack.* u_spine.u_reset_sync_north.*

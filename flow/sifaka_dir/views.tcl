@@ -33,6 +33,6 @@ close $handle
 # functional mode with the built tree and the routed parasitics
 set ::clock_tree_built 1
 read_sdc $view_sdc
-read_spef $build_dir/10_final.spef
+read_parasitics $build_dir/10_final.spef
 report_corners views_$corner
 write_timing_model -library_name sifaka_dir_[string tolower $corner] $view_dir/sifaka_dir_$corner.lib
