@@ -46,10 +46,20 @@ set_output_delay {*}$apb -max 4000 [get_ports -filter "direction == output" $apb
 set_output_delay {*}$apb -min 0 [get_ports -filter "direction == output" $apb_ports]
 
 # scan ports
-set_input_delay {*}$core -max 4000 [get_ports {scan_in[*] scan_en test_mode}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*] scan_en test_mode}]
-set_output_delay {*}$core -max 4000 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# The APB block's flops form the last chain (scan_in[73] to scan_out[73]), because the stitch
+# orders the clock domains by name and pclk needs one chain, so those two ports count from pclk.
+set core_scan_in [get_ports -filter "name != scan_in\[73\]" {scan_in[*]}]
+set core_scan_out [get_ports -filter "name != scan_out\[73\]" {scan_out[*]}]
+set_input_delay {*}$core -max 4000 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -max 4000 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 4000 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$apb -max 4000 [get_ports {scan_in[73]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[73]}]
+set_output_delay {*}$apb -max 4000 [get_ports {scan_out[73]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[73]}]
 
 # resets
 # rst_n is asynchronous and lands on the core reset synchronizer, so it is bounded to one shift period without hold
@@ -60,3 +70,13 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 # presetn has no hold check, its synchronizer takes care of metastability
 set_false_path -hold -from [get_ports presetn]
+
+# apb crossings
+# Every chain holds the flops of one clock, so no shift path crosses between clk and pclk. The
+# functional crossings keep the handshake's bound of the functional constraints, here one shift
+# period, and no hold check between the two clocks, since the data pins that they reach are not
+# selected while scan_en is high.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

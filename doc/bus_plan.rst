@@ -723,13 +723,8 @@ part at 200 ps. Both are taken by the spine's own structure, the slice hash
 behind the acknowledgment port register and the response queues' clock-gate
 enables, and both lose about 85 ps to the separate clock branches.
 
-The slice's functional constraints set an input and an output delay of
-600 ps on every port, and the slice's sign-off configuration requires at
-least 0.6 ns. They hold the slice to 400 ps at every port, which is looser
-than the budget for seven of the eleven port groups above. The slice can
-therefore meet its own constraints while the flat paths through those ports
-fail. The change that follows the budget is an input or output delay of the
-budget's spine part for each port group in the slice's functional
-constraints, with a ``[[timing.port]]`` entry of the same figure for each
-group in the slice's sign-off configuration. The groups at 600 ps keep the
-present figures.
+The slice's functional constraints give each port group the spine's part of
+the budget as its input or output delay, and the slice's sign-off
+configuration requires the same figure for each group in a
+``[[timing.port]]`` entry. Ports outside the table keep 600 ps. The first
+slice built under these constraints has not reached sign-off yet.

@@ -212,11 +212,20 @@ Table size
 
 Every live entry either has a write pending or waits for the request in S4.
 An entry that waits only for that request had its write land after the
-request's read, so it either had a write pending at that read, which bounds
-such entries to ``2 x WRITE_QUEUE_DEPTH + 2`` (queue places and writes on
-their way to the macro), or was made later by one of the four requests then
-in S4 to S7. Hence ``FORWARD_ENTRIES = 2 x WRITE_QUEUE_DEPTH + 6 = 14``, and
-an assertion checks that a new update always finds its entry or a free one.
+request's read, so it either had a write pending at that read, or was made
+later by one of the four requests then in S4 to S7.
+
+The two write queues hold at most ``WRITE_QUEUE_DEPTH`` writes together. A
+read of a bank whose queue holds three waits in every cycle in which S7 adds
+a write to that bank, so one queue holds at most three. While both queues
+hold writes, the bank that is not read pops, so the sum cannot grow, and it
+grows from one queue alone to at most four. With the two writes on their
+way to the macros, at most ``WRITE_QUEUE_DEPTH + 2`` entries have a write
+pending at any read. Hence ``FORWARD_ENTRIES = WRITE_QUEUE_DEPTH + 6 = 10``.
+Assertions check the sum of the queues and that a new update always finds
+its entry or a free one. The first RTL sized the table at
+``2 x WRITE_QUEUE_DEPTH + 6 = 14`` from the queue places alone, and the
+testbench never filled more than seven entries of it.
 
 S5
 --

@@ -252,7 +252,10 @@ sets of both banks, with queries that read a set as its write lands
 (``table_fill``). These fill entry 6 in every slice, seven entries at once,
 for a set with bit 7 set. With a monitor on the table (not part of the
 repository), no entry above 6 was filled in any of the twelve runs, so
-entries 7 to 13 are never used.
+entries 7 to 13 were never used. The table has since been sized to ten
+entries from a tighter bound (the slice document, section Table size), and
+the assertions that guard that bound are not compiled into the sign-off
+bench, which runs Verilator without ``--assert``.
 
 Figures
 -------
@@ -356,11 +359,13 @@ acts only on them cannot change an output.
 The draw also set aside mutant 10 (the test enable of a response tracker
 clock gate), which acts only in scan mode.
 
-With five survivors the slice stays one short of the bar over all modules,
-and the score stays on the pending list. No test can close the gap. Four
-survivors are equivalent and the fifth acts only on entry 12, because the
-table is sized for 14 entries (``2 x WRITE_QUEUE_DEPTH + 6``) while the
-write queues hold at most four writes together.
+With five survivors the slice stayed one short of the bar over all modules,
+and the score stays on the pending list. Four survivors are equivalent and
+the fifth acts only on entry 12, because the table was sized for 14 entries
+(``2 x WRITE_QUEUE_DEPTH + 6``) while the write queues hold at most four
+writes together. The table now has ten entries, so mutants 14, 95 and 105
+acted on entries that no longer exist. The mutants check has not been run on
+that RTL yet.
 
 The top passes both bars. Its survivors are below (the slice numbers are
 those of the instance in which the draw placed the mutant).

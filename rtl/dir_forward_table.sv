@@ -298,12 +298,21 @@ module dir_forward_table
     end
   end
 
+  // the two queues hold at most WRITE_QUEUE_DEPTH writes together. A queue
+  // holds at most one less, and while both hold writes the bank that is not
+  // read pops, so the sum grows only from one queue alone.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (4'(queue_count[0]) + 4'(queue_count[1]) <= 4'(DEPTH));
+    end
+  end
+
   // the table cannot overflow. Every live entry has a write queued or on its
   // way to the macro, or waits for the request in S4 that read its set
   // before the write landed. Such an entry had a write pending at that read,
-  // which bounds them to 2 x WRITE_QUEUE_DEPTH + 2, or was made since by one
-  // of the four requests then in S4 to S7, so FORWARD_ENTRIES =
-  // 2 x WRITE_QUEUE_DEPTH + 6 always has room.
+  // which bounds them to WRITE_QUEUE_DEPTH + 2, or was made since by one of
+  // the four requests then in S4 to S7, so FORWARD_ENTRIES =
+  // WRITE_QUEUE_DEPTH + 6 always has room.
   always_ff @(posedge clk) begin
     if (rst_n && create) begin
       assert (|target);

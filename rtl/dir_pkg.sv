@@ -11,7 +11,7 @@ package dir_pkg;
 
   // slice queues
   localparam int WRITE_QUEUE_DEPTH = 4;
-  localparam int FORWARD_ENTRIES = 2 * WRITE_QUEUE_DEPTH + 6;
+  localparam int FORWARD_ENTRIES = WRITE_QUEUE_DEPTH + 6;
   localparam int FORWARD_INDEX_BITS = 4;
 
   // spine credits per slice

@@ -75,7 +75,7 @@ reason = "INJECT uses write data bits 2 to 0 and 17 to 4 only, and its unused bi
 
 # clock-domain crossings
 
-# the three core reset synchronizers (south, mid station and north end) share the pattern
+# one pattern for the south, mid station and north reset synchronizers
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -92,7 +92,7 @@ reason = "presetn is the synchronous clear of both stages of the APB reset synch
 scheme = "other"
 from = ["rst_n"]
 to = ["u_spine.u_request.*", "u_spine.u_response.*", "u_spine.u_ack.*", "u_spine.u_invalidation.*"]
-reason = "rst_n clears the ready and valid registers of the four ports and gates those outputs at their pins, so that they fall in the cycle in which rst_n is asserted, and through the pin gates it reaches the registers and clock-gate enables of each port handshake. A register that samples the falling edge late is cleared by the synchronized reset within two edges while the pins stay low. The rising edge moves none of them, because the ready and valid registers are held low by the synchronized reset until two edges after rst_n rises."
+reason = "rst_n clears the ready and valid registers of the four ports and gates those outputs at their pins, so that they fall in the cycle in which rst_n is asserted, and through the pin gates it reaches the registers and clock-gate enables of each port handshake. A register or clock-gate enable that samples the falling edge late is overridden by the synchronized reset within two edges, while the pins stay low. The rising edge moves none of them, because the ready and valid registers are held low by the synchronized reset until two edges after rst_n rises."
 
 [[crossing]]
 scheme = "synchroniser"
