@@ -4,7 +4,7 @@ SLICE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 SLICE_CELL_GDS := $(foreach vt,$(FLOW_VT),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
 
-.PHONY: slice-cts slice-global-route slice-route slice-route-gds slice-eco slice-gds slice-views slice-route-views slice-final slice-route-picture
+.PHONY: slice-cts slice-cts-views slice-global-route slice-route slice-route-gds slice-eco slice-gds slice-views slice-route-views slice-final slice-route-picture
 
 slice-cts: slice-place
 	$(call run_stage,cts,$(SLICE_BUILD),10_cts.odb,$(SLICE_BUILD)/9_detail_place.odb $(SLICE_BACKEND),flow/dir_slice/cts.tcl)
@@ -42,6 +42,15 @@ slice-route-views: slice-route
 	$(STAGE) route_views $(SLICE_BUILD) $(SLICE_BUILD)/route_views/dir_slice_FF.lib $(SLICE_BUILD)/11_route.odb \
 		$(SLICE_BUILD)/11_route.spef $(SLICE_BACKEND) flow/dir_slice/views.tcl -- bash -c 'for corner in SS TT FF; do \
 		FLOW_CORNER=$$corner VIEW_STAGE=11_route VIEW_DIR=route_views $(call openroad_in,$(SLICE_BUILD)) \
+		flow/dir_slice/views.tcl || exit 1; done'
+
+# the same from the clock tree stage, wires estimated from placement, for an early top run;
+# its clock latency differs from the routed slice's, so the top's trunk is balanced again on the
+# final views in the top's ECO stage
+slice-cts-views: slice-cts
+	$(STAGE) cts_views $(SLICE_BUILD) $(SLICE_BUILD)/cts_views/dir_slice_FF.lib $(SLICE_BUILD)/10_cts.odb \
+		$(SLICE_BACKEND) flow/dir_slice/views.tcl -- bash -c 'for corner in SS TT FF; do \
+		FLOW_CORNER=$$corner VIEW_STAGE=10_cts VIEW_DIR=cts_views $(call openroad_in,$(SLICE_BUILD)) \
 		flow/dir_slice/views.tcl || exit 1; done'
 
 slice-route-picture: slice-eco

@@ -8,12 +8,14 @@ TOP_BUILD ?= build/sifaka_dir
 TOP_CORES ?= 6
 
 # slice views that the top's flow reads: the route stage's by default ($(SLICE_BUILD)/route_views),
-# or the final views ($(SLICE_BUILD)/views), the placement abstract ($(SLICE_BUILD)/abstract), or a
+# or the final views ($(SLICE_BUILD)/views), the clock tree stage's ($(SLICE_BUILD)/cts_views), the
+# placement abstract ($(SLICE_BUILD)/abstract), or a
 # copy of any of them for an early top run. Sign-off reads the final views.
 TOP_SLICE ?= $(SLICE_BUILD)/route_views
 top_slice_stage = $(if $(filter $(abspath $(SLICE_BUILD)/route_views),$(abspath $(TOP_SLICE))),slice-route-views,$(if \
 	$(filter $(abspath $(SLICE_BUILD)/views),$(abspath $(TOP_SLICE))),slice-views,$(if \
-	$(filter $(abspath $(SLICE_BUILD)/abstract),$(abspath $(TOP_SLICE))),slice-abstract)))
+	$(filter $(abspath $(SLICE_BUILD)/abstract),$(abspath $(TOP_SLICE))),slice-abstract,$(if \
+	$(filter $(abspath $(SLICE_BUILD)/cts_views),$(abspath $(TOP_SLICE))),slice-cts-views))))
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if "model" not in f))' designs/$(1).json 2>/dev/null)
 rtl_files = $(filter-out %model.v %model.sv,$(wildcard rtl/*.sv rtl/*.v))

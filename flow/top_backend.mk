@@ -7,6 +7,20 @@ TOP_SLICE_GDS ?= $(SLICE_BUILD)/dir_slice.gds
 top_slice_gds_stage = $(if $(filter $(abspath $(SLICE_BUILD)/dir_slice.gds),$(abspath $(TOP_SLICE_GDS))),slice-gds)
 TOP_LEFS := $(SLICE_LEFS) $(abspath $(TOP_SLICE)/dir_slice.lef)
 
+# slice views from the ECO stage on: those the top was built on by default, or the final views
+# after a top run built on earlier ones (cts_views, route_views). The ECO stage then measures the
+# trunk and the slices' ports against the final views. The slice's outline and pins are fixed at
+# its floorplan, so its abstract is the same in each; the check below stops on any difference.
+TOP_SLICE_ECO ?= $(TOP_SLICE)
+TOP_ECO_CORNERS := $(TOP_SLICE_ECO)/dir_slice_SS.lib $(TOP_SLICE_ECO)/dir_slice_FF.lib
+top_eco_openroad = env BUILD_DIR=$(abspath $(TOP_BUILD)) ASAP7_USE_VT="$(FLOW_VT)" $(TOP_ENV) \
+	EXTRA_LIBS=$(abspath $(TOP_SLICE_ECO)/dir_slice_SS.lib) TOP_SLICE_DIR=$(abspath $(TOP_SLICE_ECO)) \
+	openroad -no_init -no_splash -exit -threads $(TOP_CORES)
+define top_eco_stage
+	cmp $(TOP_SLICE)/dir_slice.lef $(TOP_SLICE_ECO)/dir_slice.lef
+	$(STAGE) $(1) $(TOP_BUILD) $(TOP_BUILD)/$(2) $(3) flow/common.tcl $(4) -- $(top_eco_openroad) $(4)
+endef
+
 .PHONY: top-cts top-route top-eco top-names top-gds top-views top-final top-route-picture
 
 top-cts: top-place
@@ -17,11 +31,11 @@ top-route: top-cts
 	$(call top_stage,route,8_route.odb,$(TOP_BUILD)/8_global_route.odb $(TOP_SLICE_CORNERS) $(TOP_BACKEND),flow/sifaka_dir/route.tcl)
 
 top-eco: top-route
-	$(call top_stage,eco,9_eco.odb,$(TOP_BUILD)/8_route.odb $(TOP_BUILD)/8_route.spef $(TOP_SLICE_CORNERS) $(TOP_BACKEND) flow/route_violations.tcl,flow/sifaka_dir/eco.tcl)
+	$(call top_eco_stage,eco,9_eco.odb,$(TOP_BUILD)/8_route.odb $(TOP_BUILD)/8_route.spef $(TOP_ECO_CORNERS) $(TOP_BACKEND) flow/route_violations.tcl,flow/sifaka_dir/eco.tcl)
 
 # the ECO stage's database with no net named like a cell
 top-names: top-eco
-	$(call top_stage,names,10_final.odb,$(TOP_BUILD)/9_eco.odb $(TOP_SLICE_CORNERS) $(TOP_BACKEND),flow/sifaka_dir/names.tcl)
+	$(call top_eco_stage,names,10_final.odb,$(TOP_BUILD)/9_eco.odb $(TOP_ECO_CORNERS) $(TOP_BACKEND),flow/sifaka_dir/names.tcl)
 
 top-gds: top-names $(top_slice_gds_stage)
 	$(STAGE) gds $(TOP_BUILD) $(TOP_BUILD)/sifaka_dir.gds $(TOP_BUILD)/10_final.def $(TOP_SLICE_GDS) $(TOP_SLICE)/dir_slice.lef \
@@ -32,9 +46,9 @@ top-gds: top-names $(top_slice_gds_stage)
 # one session a corner, so that no view takes another corner's delays
 top-views: top-names
 	$(STAGE) views $(TOP_BUILD) $(TOP_BUILD)/views/sifaka_dir_FF.lib $(TOP_BUILD)/10_final.odb $(TOP_BUILD)/10_final.spef \
-		$(TOP_SLICE)/dir_slice_TT.lib $(TOP_SLICE_CORNERS) $(TOP_BACKEND) constraints/sifaka_dir.shift.sdc \
+		$(TOP_SLICE_ECO)/dir_slice_TT.lib $(TOP_ECO_CORNERS) $(TOP_BACKEND) constraints/sifaka_dir.shift.sdc \
 		flow/sifaka_dir/views.tcl -- bash -c 'for corner in SS TT FF; do \
-		FLOW_CORNER=$$corner $(top_openroad) flow/sifaka_dir/views.tcl || exit 1; done'
+		FLOW_CORNER=$$corner $(top_eco_openroad) flow/sifaka_dir/views.tcl || exit 1; done'
 
 top-final: top-gds top-views
 

@@ -32,8 +32,18 @@ puts $handle [join [lsearch -all -inline -not -glob $lines {set_driving_cell *}]
 close $handle
 
 # functional mode with the built tree and the routed parasitics
+# The clock tree stage's views (10_cts, cts_views/) have no extraction: their wires are estimated
+# from placement, with the clock on M5 as the tree was built, so that a top run can start before
+# the slice is routed. Sign-off and flat timing read the final views only.
 set ::clock_tree_built 1
 read_sdc $view_sdc
-read_parasitics $build_dir/$view_stage.spef
+if {[file exists $build_dir/$view_stage.spef]} {
+  read_parasitics $build_dir/$view_stage.spef
+} elseif {$view_stage eq "10_cts"} {
+  clock_wires_on_m5
+  estimate_parasitics -placement
+} else {
+  error "views: no extraction $build_dir/$view_stage.spef for stage $view_stage"
+}
 report_corners views_$corner
 write_timing_model -library_name dir_slice_[string tolower $corner] $view_dir/dir_slice_$corner.lib
