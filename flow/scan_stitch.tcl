@@ -63,6 +63,41 @@ proc data_source {iterm} {
   return ""
 }
 
+# The scan flops whose D a pin reaches through at most three logic cells, such as a
+# synchronizer's clear gate.
+proc data_sinks {iterm} {
+  set nets [list [$iterm getNet]]
+  set sinks {}
+  for {set depth 0} {$depth <= 3 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          continue
+        }
+        set inst [$other getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+          if {[[$other getMTerm] getName] eq "D"} {
+            lappend sinks $inst
+          }
+        } elseif {![regexp {^(DFF|ICG|DHL|DLL|TIE)} $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [lsort -unique $sinks]
+}
+
 # Removes the cells that drove only a disconnected scan output (the RTL's constant, through tie
 # cells, buffers and inverters), with their nets. A buffer left on the port's old net would drive
 # a second net of the port's name in the written netlist.
@@ -111,8 +146,10 @@ proc net_of_output {block iterm} {
 # Chains are cut from horizontal bands of one clock domain, each running west along the lower half
 # of its band and back east along the upper half, so that both ends lie near the east edge pins.
 # A chain never ends on a synchronizer's first stage, which is a flop fed from another domain or
-# from an asynchronous port, or one that the settings name. Chains use the scan_in ports given, or
-# every scan_in port when none are.
+# from an asynchronous port, or one that the settings name. A first stage's output feeds its own
+# second stage next in the chain, so that the scan path adds no second load and no long wire to
+# the node that may be metastable. Chains use the scan_in ports given, or every scan_in port when
+# none are.
 proc stitch_chains {chain_limit async_ports first_stage_pattern {scan_ports {}}} {
   set block [ord::get_db_block]
   set flops {}
@@ -138,6 +175,19 @@ proc stitch_chains {chain_limit async_ports first_stage_pattern {scan_ports {}}}
         || ($kind eq "cell" && [dict exists $domain_of $source] && [dict get $domain_of $source] ne $root)
         || [regexp $first_stage_pattern [string map {\\ ""} [$inst getName]]]} {
       dict set first_stages $inst 1
+    }
+  }
+
+  # second stages, the one flop of the same domain whose D a first stage drives
+  set second_stage {}
+  dict for {first root} $first_stages {
+    set root [dict get $domain_of $first]
+    set seconds [lmap inst [data_sinks [$first findITerm QN]] {
+      expr {[dict exists $domain_of $inst] && [dict get $domain_of $inst] eq $root
+        && ![dict exists $first_stages $inst] ? $inst : [continue]}
+    }]
+    if {[llength $seconds] == 1} {
+      dict set second_stage $first [lindex $seconds 0]
     }
   }
 
@@ -192,6 +242,15 @@ proc stitch_chains {chain_limit async_ports first_stage_pattern {scan_ports {}}}
         [lsort -real -decreasing -index 2 [lrange $band 0 [expr {$half - 1}]]] \
         [lsort -real -increasing -index 2 [lrange $band $half end]]]
       set order [lmap item $order {lindex $item 0}]
+      foreach first [dict keys $second_stage] {
+        set second [dict get $second_stage $first]
+        set at [lsearch -exact $order $second]
+        if {[lsearch -exact $order $first] < 0 || $at < 0} {
+          continue
+        }
+        set order [lreplace $order $at $at]
+        set order [linsert $order [expr {[lsearch -exact $order $first] + 1}] $second]
+      }
       set last [expr {[llength $order] - 1}]
       for {set index $last} {$index > 0 && [dict exists $first_stages [lindex $order $index]]} {incr index -1} {}
       if {$index != $last} {
@@ -224,8 +283,18 @@ proc stitch_chains {chain_limit async_ports first_stage_pattern {scan_ports {}}}
       }
       $scan_out connect $previous
       set end [lindex $order end]
+      set firsts 0
+      set paired 0
+      foreach inst $order next [lrange $order 1 end] {
+        if {[dict exists $first_stages $inst]} {
+          incr firsts
+          if {[dict exists $second_stage $inst] && [dict get $second_stage $inst] eq $next} {
+            incr paired
+          }
+        }
+      }
       lappend report [list [lindex $inputs $port] $root [llength $order] [$end getName] \
-        [dict exists $first_stages $end]]
+        [dict exists $first_stages $end] $firsts $paired]
       incr port
     }
   }

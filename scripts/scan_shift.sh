@@ -251,7 +251,7 @@ for module in modules.values():
     if missing:
         problems.append(f"{len(missing)} of {len(module.flops)} scan flops of {module.name} are on no chain, e.g. {sorted(missing)[0]}")
 
-# chain report of the flow: scan_in[N] clock flops last_flop first_stage
+# chain report of the flow: scan_in[N] clock flops last_flop first_stage_last first_stages paired
 if report_path:
     for line in open(report_path):
         fields = line.split()
