@@ -189,8 +189,6 @@ How each check was seen to fail
 
 The run records in ``runs/`` whose titles start with the check's name give
 the inputs and the lines printed. The final netlists, SPEF files and sign-off
-reports of both levels did not exist when the checks were written, so none
-has run on them yet. On the RTL as it stands, the four-state simulation
-fails in elaboration (``rtl/dir_forward_table.sv`` and ``rtl/dir_lookup.sv``
-use constructs that Icarus does not support), which its run record
-describes.
+reports of both levels did not exist when the checks were written. The
+four-state simulation passes on the RTL as it stands (commit 673a7a0,
+``runs/checks_xcheck.rst``).

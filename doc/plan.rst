@@ -222,6 +222,14 @@ power on M8 and M9 and reaches the slices' M5 straps through via stacks. The
 stacks land, and 2.0% at the top, fed at a bump grid of 50 um pitch on M9,
 with 1.5 mW for each macro.
 
+The top's M8 straps run in VSS and VDD pairs, 2 um wide with 1 um between
+them, twelve pairs to a row pitch of slices, so that one pair crosses every
+slice at the midline of its M5 supply pins, where sign-off feeds the slice's
+current. M9 runs at the same width and spacing on a 6 um pitch. Both are at
+the deck's widest strap (2 um) and its spacing for wide metal (1 um). Each
+bump is taken as a 16 um pad on the nearest M9 strap of its net, fed at
+points 2 um apart.
+
 Sizes
 -----
 

@@ -86,8 +86,19 @@ synthesized netlist of the current RTL shows neither::
 
     xcheck netlist checks/slice/9_detail_place.ties_removed.v FAIL: unknown=2 samples=526
 
+RTL of the frozen slice
+-----------------------
+
+Both rewrites are now in ``rtl/``. On the RTL of commit 673a7a0, unchanged
+since, ``make xcheck`` (``CHECKS_BUILD=build/checks6``) passes without
+``XCHECK_RTL``::
+
+    xcheck: walk ended 265 cycles after reset
+    xcheck rtl PASS: samples=528
+
 Not run
 -------
 
-The final netlists of both levels do not exist yet, so the netlist run on
-``sifaka_dir`` with ``dir_slice`` is untested.
+The netlist run on the final netlists of ``sifaka_dir`` with ``dir_slice``
+runs in ``make checks`` once both levels' sign-off folders hold them; the
+records of the sign-off runs give its result.
