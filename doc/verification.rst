@@ -251,10 +251,13 @@ run therefore builds its fullest table from sequences of misses to empty
 sets of both banks, with queries that read a set as its write lands
 (``table_fill``). These fill entry 6 in every slice, seven entries at once,
 for a set with bit 7 set. With a monitor on the table (not part of the
-repository), no entry above 6 was filled in any of the twelve runs, so
-entries 7 to 13 were never used. The table has since been sized to ten
-entries from a tighter bound (the slice document, section Table size), and
-the assertions that guard that bound are not compiled into the sign-off
+repository), no entry above 6 was filled in any of the twelve runs of the
+table with fourteen entries. The table has since been sized to ten entries
+from a tighter bound (the slice document, section Table size), and
+``table_eight`` fills entry 7 (see Mutants): a copy of the bench with
+counters on the table saw it filled once in slice 0, with at most seven
+valid bits set at any edge, since the eighth entry is the one being filled.
+The assertions that guard the bound are not compiled into the sign-off
 bench, which runs Verilator without ``--assert``.
 
 Figures
@@ -286,8 +289,10 @@ Mutants
 
 The ``mutants`` check of each level draws 30 mutants over all its modules
 and 20 more in control logic, and runs the twelve runs against each. The
-specification's bars are 26 of 30 and 14 of 20. The figures below ran on
-2e187b1 with the testbench changes of this record.
+specification's bars are 26 of 30 and 14 of 20. The slice's figures ran on
+the RTL of 673a7a0 (ten forwarding entries) with the testbench changes of
+this record, the top's on 2e187b1 (fourteen entries), before the table was
+resized.
 
 .. list-table::
    :header-rows: 1
@@ -297,24 +302,37 @@ specification's bars are 26 of 30 and 14 of 20. The figures below ran on
      - All modules
      - Control logic
    * - ``dir_slice``
-     - ``/var/cache/sifaka/verif_slice_final``
-     - 25 of 30 (26 needed)
-     - 17 of 20 (14 needed)
+     - ``/var/cache/sifaka-build/helper_mut/run1``
+     - 26 of 30 (26 needed)
+     - 20 of 20 (14 needed)
    * - ``sifaka_dir``
      - ``/var/cache/sifaka/verif_top_mut1``
      - 27 of 30 (26 needed)
      - 16 of 20 (14 needed)
 
-The sequences added for the slice catch four mutants that survived before:
-a stuck bit of the set register of forwarding entry 6 and an inverted
-check-bit load of the same entry (``table_fill``), the correction of
-codeword position 18 in the decoder of way 6 (the correction sweep), and a
-write pointer of the odd bank's write queue that keeps its value through
-``rst_n`` (``reset_bursts``).
+On the RTL with ten entries the slice first caught 24 of 30 and 19 of 20
+(``/var/cache/sifaka-build/slice_func6``). Two sequences were added for its
+survivors:
 
-The survivors of the slice are below. Entries 7 to 13 of the forwarding
-table are never filled (see Forwarding table occupancy), so a mutant that
-acts only on them cannot change an output.
+- ``table_eight`` in the ``same_set`` run holds eight table entries live at
+  once. A read-shared miss two places behind a drop of its set holds S5 for
+  one cycle and keeps a query of the same set in S4, so two writes of that
+  set stay in the table after they land, beside four queued writes and one
+  landing. The next write takes entry 7 and waits in the odd queue until a
+  query of its line reads that bank, and the drop takes entry 6 and writes
+  pair 0 of a set whose pair 1 is in use. It catches a stuck pair bit of
+  entry 6 (all 21) and an inverted landing flag of entry 7 (all 27).
+- The ``latency`` run now also sends, in each slice, a drop, a read-shared
+  of a line under recall with the acknowledgments held, and four queries,
+  and checks that the drop and the queries keep the table's latency. A
+  request that waits on a recall never waits behind a drop, so nothing
+  behind it is delayed. This catches ``allocating_miss`` set for a diverted
+  request (control 100), which made the queries take 12 and 15 cycles
+  against the table's 10 in slice 0.
+
+The slice's survivors are below. The draw also set aside mutant 10 (the test
+enable of a response tracker clock gate), which acts only in scan mode, and
+proved one more equivalent.
 
 .. list-table::
    :header-rows: 1
@@ -325,47 +343,26 @@ acts only on them cannot change an output.
    * - all 2
      - ``sole_owner`` of ``u_update_last`` ignores the count
      - Equivalent. An exclusive entry always holds exactly one pointer,
-       because read-own writes one, a read-shared by another agent makes
-       the line shared, and a drop by the owner empties it.
-   * - all 14
-     - bit 0 of the new set forced to zero in the set compare of entry 12
-     - Equivalent in practice. Entry 12 is never filled.
-   * - all 16
+       because every write that makes an entry exclusive (a read-own hit or
+       miss) sets the count to 1, a read-shared by another agent makes the
+       line shared with a count of 2, and a drop by the owner empties it.
+   * - all 15
      - ``stage6_hit_q`` set for a diverted request
-     - Equivalent. A diverted request neither writes nor answers, so its
-       hit flag is never used.
-   * - all 26
-     - reset value of slot 1 of the odd bank's write queue
-     - Equivalent. Both queue pointers restart together, so a slot is read
-       only after a push has written it.
+     - Equivalent. ``stage6_hit_q`` feeds only ``stage7_hit_q``, which is
+       used by the two sharer updates, whose results are written only for a
+       request that is not diverted. A diverted request neither writes nor
+       answers.
    * - all 30
-     - the compare of the count with zero in the pointer-add logic of
+     - the compare of slot 0's count with zero in the pointer-add logic of
        ``u_update_last``
-     - Equivalent. A present entry in pointer format holds at least one
-       pointer, so its count is never zero.
-   * - control 95
-     - entry 13 never loads its data
-     - Equivalent in practice. Entry 13 is never filled.
-   * - control 101
-     - ``allocating_miss`` true for a diverted request
-     - Not equivalent. A request that is to wait on a recall would also
-       wait up to two cycles behind a drop of another line of its set.
-       Responses and their order do not change, only the latency of the
-       requests behind it, and no run measures latency after such a pair.
-   * - control 105
-     - bit 0 of the pending count of entry 12 stuck at one
-     - Equivalent in practice. Entry 12 is never filled.
-
-The draw also set aside mutant 10 (the test enable of a response tracker
-clock gate), which acts only in scan mode.
-
-With five survivors the slice stayed one short of the bar over all modules,
-and the score stays on the pending list. Four survivors are equivalent and
-the fifth acts only on entry 12, because the table was sized for 14 entries
-(``2 x WRITE_QUEUE_DEPTH + 6``) while the write queues hold at most four
-writes together. The table now has ten entries, so mutants 14, 95 and 105
-acted on entries that no longer exist. The mutants check has not been run on
-that RTL yet.
+     - Equivalent. It changes the result only for a present entry in
+       pointer format with a count of zero. A drop to zero clears the whole
+       entry, and coarse entries never return to pointer format.
+   * - all 31
+     - reset of the payload of replay slot 4
+     - Equivalent. The payload is read only with the slot's valid bit, which
+       resets, and the payload loads on the same edge as the valid bit
+       rises, so the reset value never reaches a valid slot.
 
 The top passes both bars. Its survivors are below (the slice numbers are
 those of the instance in which the draw placed the mutant).

@@ -52,3 +52,17 @@ top_grt_3,sifaka_dir,global route after repair (core reset to clock-gate enables
 top_drt_3,sifaka_dir,detailed route (slices 204.6 ps early on the extraction),-258.0,-3821.0,-138.0,,0,6771.6,41835,,top_route_third.rst
 top_eco_1,sifaka_dir,ECO stage (trunk balanced again on the extraction; 1338 nets rerouted),-264.0,-5535.5,-5.1,,0,6824.0,42532,,top_route_third.rst
 slice_eco_trial_1,dir_slice,scratch reroute of the ECO stage's six violation nets with 1 um M5 keep-outs at the macros' pin edges (stopped after three passes),,,,,36,,,,slice_route_third.rst
+slice_synth_6,dir_slice,synthesis (RTL 673a7a0),,,,,,17691,52507,,slice_route_fourth.rst
+slice_gp_8,dir_slice,global placement (RTL 673a7a0),-250.7,-232019.8,,,,7555.0,54546,55.47,slice_route_fourth.rst
+slice_place_8,dir_slice,detail placement (RTL 673a7a0),-13.4,-25.0,,,,7707.7,55677,55.92,slice_route_fourth.rst
+slice_cts_4,dir_slice,clock tree and repair (hold repair short of its margin),-46.1,-14474.4,-24.7,,,8389.0,61578,57.93,slice_route_fourth.rst
+slice_grt_5,dir_slice,global route before repair,-223.3,-221412.0,-66.9,2096,,8389.0,61578,57.93,slice_route_fourth.rst
+slice_grt_6,dir_slice,global route after setup repair,-128.0,-93443.3,-66.9,2096,,8415.0,61701,58.01,slice_route_fourth.rst
+slice_drt_3,dir_slice,detailed route (stopped in pass 13 at 372 violations; no database),,,,,372,8415.0,61701,58.01,slice_route_fourth.rst
+slice_strip_grt,dir_slice,scratch global route with the M5 keep-out cut to a strip at each macro's pin edge (stopped; same overflow),,,,2096,,,,,slice_route_fourth.rst
+top_synth_4,sifaka_dir,synthesis (slice black box),,,,,,3631,20519,,top_route_fourth.rst
+top_gp_4,sifaka_dir,global placement (clock-tree views of slice_cts_4),-489.3,-201702.2,,,,4961.1,31333,,top_route_fourth.rst
+top_place_5,sifaka_dir,detail placement (clock-tree views of slice_cts_4),-221.0,-433.0,,,,5782.9,35968,,top_route_fourth.rst
+top_cts_4,sifaka_dir,clock tree and repair (trunk balanced to a slice insertion of 272.1 ps from the clock-tree views),-189.4,-447.5,8.6,,,6547.7,39330,,top_route_fourth.rst
+top_grt_4,sifaka_dir,global route after repair,-19.8,-29.9,9.2,0,,6619.8,40078,,top_route_fourth.rst
+top_drt_4,sifaka_dir,detailed route,-82.7,-5197.5,-36.3,,0,6619.8,40078,,top_route_fourth.rst

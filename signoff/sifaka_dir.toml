@@ -1,6 +1,12 @@
 include = ["signoff/sifaka_dir.limits.toml", "signoff/sifaka_dir.sources.toml"]
 design = "designs/sifaka_dir.json"
 
+# the slice's final views and GDS by default; -D slice_views=route_views -D slice_gds=11_route
+# judges the top against the routed slice ahead of its ECO stage
+[vars]
+slice_views = "views"
+slice_gds = "dir_slice"
+
 [files]
 synth = "build/sifaka_dir/1_synth.v"
 odb = "build/sifaka_dir/10_final.odb"
@@ -34,9 +40,9 @@ load_ff = 2
 
 [[macro]]
 name = "dir_slice"
-lef = "build/dir_slice/views/dir_slice.lef"
-gds = "build/dir_slice/dir_slice.gds"
-lib = { slow = "build/dir_slice/views/dir_slice_SS.lib", typical = "build/dir_slice/views/dir_slice_TT.lib", fast = "build/dir_slice/views/dir_slice_FF.lib" }
+lef = "build/dir_slice/$slice_views/dir_slice.lef"
+gds = "build/dir_slice/$slice_gds.gds"
+lib = { slow = "build/dir_slice/$slice_views/dir_slice_SS.lib", typical = "build/dir_slice/$slice_views/dir_slice_TT.lib", fast = "build/dir_slice/$slice_views/dir_slice_FF.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

@@ -470,6 +470,7 @@ module sifaka_dir_tb;
     int total;
     int set;
     int misses;
+    int timed_tags [$];
     string report;
 
     board.keep_answers = 1;
@@ -531,6 +532,40 @@ module sifaka_dir_tb;
       $display("slice %0d: request latency %0d, acknowledgment to waiting response %0d", s, latency(answer), total);
       drain();
     end
+
+    // A request to a line under recall never waits behind a drop of its set, so neither the drop
+    // nor the queries accepted behind them are delayed.
+    for (int s = 0; s < SLICES; s++) begin
+      set = 21 + 50 * s;
+      fill_set(s, set, WAYS, 16);
+      drain();
+      agents.ack_hold = 1;
+      inv_count = agents.received;
+      void'(send(READ_SHARED, 9, line_in_set(s, set, WAYS)));
+      wait_invalidations(inv_count + 1);
+      victim = agents.last_inv.addr;
+      timed_tags.delete();
+      for (int i = 0; i < WAYS; i++) begin
+        if (line_in_set(s, set, i) != victim && timed_tags.size() == 0) begin
+          timed_tags.push_back(send(DROP, 16 + i, line_in_set(s, set, i)));
+        end
+      end
+      void'(send(READ_SHARED, 10, victim));
+      for (int i = 0; i < 4; i++) begin
+        timed_tags.push_back(send(QUERY, 0, line_in_set(s, set + 2, i)));
+      end
+      foreach (timed_tags[i]) begin
+        wait_answer(timed_tags[i], answer);
+        value = latency(answer);
+        if (value != expected_latency(s)) begin
+          misses++;
+          report = {report, $sformatf(" slice %0d latency %0d behind a drop and a request waiting on a recall (table %0d);", s, value, expected_latency(s))};
+        end
+      end
+      agents.ack_hold = 0;
+      drain();
+    end
+
     $display("FIGURE req_latency_cycles %0d", worst_request);
     $display("FIGURE ack_latency_cycles %0d", worst_ack);
     if (misses != 0) begin
@@ -760,6 +795,7 @@ module sifaka_dir_tb;
     set_hazards(400);
     write_streams(0);
     table_fill(128);
+    table_eight(232);
     check_counters();
   endtask
 
@@ -791,6 +827,68 @@ module sifaka_dir_tb;
     for (int s = 0; s < SLICES; s++) begin
       for (int set = base; set < base + 96; set++) begin
         queue_request(s, QUERY, 0, line_in_set(s, set, 240));
+      end
+    end
+    send_schedules();
+    drain();
+  endtask
+
+  // Eight live table entries at once. A miss two places behind a drop of its set holds S5 for one
+  // cycle and keeps the query of set base in S4, so two writes of that set stay in the table after
+  // they land, beside four queued writes and one landing. The next write takes entry 7 and waits
+  // in the odd queue until a query of its line reads that bank. The drop takes entry 6 and writes
+  // pair 0 of set base + 2, whose pair 1 is in use.
+  task automatic table_eight(int base);
+    bit [31:0] dropped;
+    bit [31:0] waiting;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int k = 0; k < 4; k++) begin
+        queue_request(s, READ_SHARED, k, line_in_set(s, base, k));
+        queue_request(s, READ_SHARED, 10 + k, line_in_set(s, base + 2, k));
+      end
+    end
+    send_schedules();
+    drain();
+    wait_cycles(20);
+
+    for (int s = 0; s < SLICES; s++) begin
+      dropped = line_in_set(s, base + 2, 0);
+      waiting = line_in_set(s, base + 7, 0);
+
+      // writes that fill entries 0 to 5
+      queue_request(s, READ_SHARED, 20, line_in_set(s, base + 4, 0));
+      queue_request(s, READ_SHARED, 21, line_in_set(s, base, 0));
+      queue_request(s, READ_SHARED, 22, line_in_set(s, base, 2));
+      queue_request(s, READ_SHARED, 23, line_in_set(s, base + 6, 0));
+      queue_request(s, READ_SHARED, 24, line_in_set(s, base + 1, 0));
+      queue_request(s, READ_SHARED, 25, line_in_set(s, base + 3, 0));
+      queue_request(s, READ_SHARED, 26, line_in_set(s, base + 5, 0));
+
+      // the drop, the write of entry 7, and the miss that waits one cycle behind the drop
+      queue_request(s, DROP, 10, dropped);
+      queue_request(s, READ_SHARED, 27, waiting);
+      queue_request(s, READ_SHARED, 28, line_in_set(s, base + 2, 4));
+
+      // held in S4, then odd reads that keep the odd queue
+      queue_request(s, QUERY, 0, line_in_set(s, base, 0));
+      queue_request(s, QUERY, 0, line_in_set(s, base + 9, 0));
+      queue_request(s, QUERY, 0, line_in_set(s, base + 11, 0));
+      queue_request(s, QUERY, 0, line_in_set(s, base + 13, 0));
+
+      // even reads let the odd queue pop up to entry 7, then its line is read
+      queue_request(s, QUERY, 0, line_in_set(s, base + 8, 0));
+      queue_request(s, QUERY, 0, line_in_set(s, base + 10, 0));
+      queue_request(s, QUERY, 0, waiting);
+      queue_request(s, QUERY, 0, waiting);
+      send_schedules(0);
+      drain();
+    end
+
+    for (int s = 0; s < SLICES; s++) begin
+      for (int set = base; set < base + 14; set++) begin
+        for (int k = 0; k < 5; k++) begin
+          queue_request(s, QUERY, 0, line_in_set(s, set, k));
+        end
       end
     end
     send_schedules();

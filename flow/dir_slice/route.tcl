@@ -9,9 +9,12 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock
 # The first full route stayed at 22 to 24 violations from pass 25 to pass 49, and pass 50 alone
 # took a quarter of an hour, so the router stops after 30 passes and the ECO stage takes the rest.
 # A report every five passes shows where the last violations sit while the stage still runs.
+# ROUTE_PASSES stops it sooner, for a first look at a slice whose channel mouths the router
+# cannot clear (runs/slice_route_fourth.rst).
 set drc_report $build_dir/reports/route_drc.rpt
+set route_passes [expr {[info exists ::env(ROUTE_PASSES)] ? $::env(ROUTE_PASSES) : 30}]
 detailed_route -output_drc $drc_report -drc_report_iter_step 5 \
-  -droute_end_iter 30 -verbose 1
+  -droute_end_iter $route_passes -verbose 1
 
 # antennas
 # The kit's technology LEF states no antenna rule, so this normally finds nothing. The check still
