@@ -79,3 +79,36 @@ proc destroy_wires {nets} {
     }
   }
 }
+
+# Detailed route of an ECO round. The router can stop with DRT-1231 on a pin that has lost its
+# access points, also on a net that the round did not touch. The cell of that pin then loses the
+# wires of all its signal nets, which get a new global route, and the route starts again.
+proc eco_detailed_route {report passes} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    set text [captured [list detailed_route -output_drc $report -droute_end_iter $passes -verbose 1]]
+    if {![regexp {\n\[ERROR\] } $text]} {
+      return
+    }
+    if {![regexp {Pin (\S+) does not have access point} $text -> pin]} {
+      error "eco: detailed route stopped: [lindex [regexp -all -line -inline {^\[ERROR.*$} $text] end]"
+    }
+    set pin [string map {\\ ""} $pin]
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: no cell for pin $pin"
+    }
+    global_route -start_incremental
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+    destroy_wires $nets
+    puts "eco: attempt $attempt stopped at $pin without access point, [dict size $nets] nets of [$inst getName] routed again"
+    global_route -end_incremental -congestion_iterations 10 -allow_congestion
+  }
+  error "eco: detailed route stopped on pins without access points five times"
+}

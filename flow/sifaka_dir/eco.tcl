@@ -148,7 +148,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $route_violations 
   puts "eco: [remove_supply_vias_at_marks 0.2] supply vias removed at [llength $::route_supply_marks] marks"
   puts "eco: [llength $touched] cells added or resized, [dict size $nets] nets rerouted (with [dict size $drc_nets] from violations)"
   global_route -end_incremental -congestion_iterations 10 -allow_congestion
-  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 30 -verbose 1
+  eco_detailed_route $build_dir/reports/eco_drc.rpt 30
   set eco_violations [lindex [route_violations $build_dir/reports/eco_drc.rpt] 0]
 
   filler_placement [fillers]
