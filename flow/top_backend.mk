@@ -10,14 +10,15 @@ TOP_LEFS := $(SLICE_LEFS) $(abspath $(TOP_SLICE)/dir_slice.lef)
 # slice views from the ECO stage on: those the top was built on by default, or the final views
 # after a top run built on earlier ones (cts_views, route_views). The ECO stage then measures the
 # trunk and the slices' ports against the final views. The slice's outline and pins are fixed at
-# its floorplan, so its abstract is the same in each; the check below stops on any difference.
+# its floorplan, so its abstract's pins are the same in each; the check below stops on any
+# difference outside the obstructions, which follow the slice's wires.
 TOP_SLICE_ECO ?= $(TOP_SLICE)
 TOP_ECO_CORNERS := $(TOP_SLICE_ECO)/dir_slice_SS.lib $(TOP_SLICE_ECO)/dir_slice_FF.lib
 top_eco_openroad = env BUILD_DIR=$(abspath $(TOP_BUILD)) ASAP7_USE_VT="$(FLOW_VT)" $(TOP_ENV) \
 	EXTRA_LIBS=$(abspath $(TOP_SLICE_ECO)/dir_slice_SS.lib) TOP_SLICE_DIR=$(abspath $(TOP_SLICE_ECO)) \
 	openroad -no_init -no_splash -exit -threads $(TOP_CORES)
 define top_eco_stage
-	cmp $(TOP_SLICE)/dir_slice.lef $(TOP_SLICE_ECO)/dir_slice.lef
+	cmp <(sed '/^  OBS/,/^  END/d' $(TOP_SLICE)/dir_slice.lef) <(sed '/^  OBS/,/^  END/d' $(TOP_SLICE_ECO)/dir_slice.lef)
 	$(STAGE) $(1) $(TOP_BUILD) $(TOP_BUILD)/$(2) $(3) flow/common.tcl $(4) -- $(top_eco_openroad) $(4)
 endef
 
