@@ -93,8 +93,11 @@ proc eco_detailed_route {report passes} {
     if {![regexp {Pin (\S+) does not have access point} $text -> pin]} {
       error "eco: detailed route stopped: [lindex [regexp -all -line -inline {^\[ERROR.*$} $text] end]"
     }
-    set pin [string map {\\ ""} $pin]
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $name]]
+    }
     if {$inst eq "NULL"} {
       error "eco: no cell for pin $pin"
     }
