@@ -62,3 +62,33 @@ the macro channels, where the macros start at 94.992 um: 360 at the channel of p
 78.2 um), 68 at pair 2's, 29 at pair 0's and 18 at pair 3's. 274 were shorts, mostly between read
 data nets of the pair's macros and the nets of buffers beside them on M2 to M4, 55 of them against a
 macro's own shapes. Each pass from pass 12 on took over ten minutes for a few violations.
+
+Route stage of five passes
+--------------------------
+
+For a first sign-off of the slice on the frozen RTL, the route stage ran again from the same global
+route with five passes (``ROUTE_PASSES=5``, ``slice_drt_4``, 48 minutes). It repeated the counts of
+the stopped run exactly (32,704, 8,017, 6,287, 977, 802, 745) and wrote its database with
+745 violations: 430 shorts, 191 end-of-line keep-outs, 46 metal spacings, 36 cut spacings, 33
+end-of-line spacings and 9 cut shorts. On its extraction::
+
+    SS wns_ps -172.5 tns_ps -139072.5 hold_ps 3.3
+    FF wns_ps 62.4 tns_ps 0.0 hold_ps -35.6
+
+The worst path is the one of global route, now 208.2 ps through the ``AOI21x1`` that drives the
+forwarding table's data register ``u_forward.data_q[575]`` over 21.6 fF, with 294.5 ps of slew at
+the register. ``AOI21x1`` is the largest of its kind in the library, so sizing cannot mend it.
+
+ECO stage, stopped
+------------------
+
+The ECO stage started on that database. Its repair, by sizing and Vt swaps only on the route
+stage's extraction, resized 2,039 cells (549 up, 1,490 to a faster Vt) and saw setup at -49.1 ps
+(TNS -2.80 ns, 67 endpoints, the worst at ``u_lookup.stage5_way_q[143]``), and 715 hold buffers took
+hold to -10.4 ps against its 10 ps margin. With 245 nets from the route stage's violations it
+rerouted 5,545 nets. Its detailed route stopped in pass 2 with ``DRT-1231`` (no access point at
+``u_forward.data_q[525]/SE``), as the closing notes of ``signoff help closing`` describe; the
+stage's retry rerouted that cell's five nets and started again, first on the stage's code before its
+fix for escaped names. The stage was stopped at 17:10 on its second start, in pass 0 at 15,756
+violations, to free the cores for the top's ECO stage and the sign-off runs, so it wrote no
+database.
