@@ -87,8 +87,7 @@ stage's extraction, resized 2,039 cells (549 up, 1,490 to a faster Vt) and saw s
 (TNS -2.80 ns, 67 endpoints, the worst at ``u_lookup.stage5_way_q[143]``), and 715 hold buffers took
 hold to -10.4 ps against its 10 ps margin. With 245 nets from the route stage's violations it
 rerouted 5,545 nets. Its detailed route stopped in pass 2 with ``DRT-1231`` (no access point at
-``u_forward.data_q[525]/SE``), as the closing notes of ``signoff help closing`` describe; the
-stage's retry rerouted that cell's five nets and started again, first on the stage's code before its
-fix for escaped names. The stage was stopped at 17:10 on its second start, in pass 0 at 15,756
+``u_forward.data_q[525]/SE``), a trap that ``signoff help closing`` describes. The stage's retry
+rerouted that cell's five nets and started the detailed route again. The stage was stopped at 17:10 on its second start, in pass 0 at 15,756
 violations, to free the cores for the top's ECO stage and the sign-off runs, so it wrote no
 database.
