@@ -22,7 +22,7 @@ define top_eco_stage
 	$(STAGE) $(1) $(TOP_BUILD) $(TOP_BUILD)/$(2) $(3) flow/common.tcl $(4) -- $(top_eco_openroad) $(4)
 endef
 
-.PHONY: top-cts top-route top-eco top-names top-gds top-views top-final top-route-picture
+.PHONY: top-cts top-route top-route-gds top-eco top-names top-gds top-views top-final top-route-picture
 
 top-cts: top-place
 	$(call top_stage,cts,7_cts.odb,$(TOP_BUILD)/6_place.odb $(TOP_SLICE_CORNERS) $(TOP_BACKEND),flow/sifaka_dir/cts.tcl)
@@ -42,6 +42,13 @@ top-gds: top-names $(top_slice_gds_stage)
 	$(STAGE) gds $(TOP_BUILD) $(TOP_BUILD)/sifaka_dir.gds $(TOP_BUILD)/10_final.def $(TOP_SLICE_GDS) $(TOP_SLICE)/dir_slice.lef \
 		flow/sifaka_dir/gds.py -- klayout -zz -r flow/sifaka_dir/gds.py -rd def_file=$(TOP_BUILD)/10_final.def \
 		-rd out=$(TOP_BUILD)/sifaka_dir.gds -rd top=sifaka_dir -rd lefs="$(TOP_LEFS)" -rd gds_files="$(SLICE_CELL_GDS)" \
+		-rd blocks="$(TOP_SLICE_GDS)"
+
+# the routed top ahead of the ECO stage, for a first sign-off run
+top-route-gds: top-route $(top_slice_gds_stage)
+	$(STAGE) route_gds $(TOP_BUILD) $(TOP_BUILD)/8_route.gds $(TOP_BUILD)/8_route.def $(TOP_SLICE_GDS) $(TOP_SLICE)/dir_slice.lef \
+		flow/sifaka_dir/gds.py -- klayout -zz -r flow/sifaka_dir/gds.py -rd def_file=$(TOP_BUILD)/8_route.def \
+		-rd out=$(TOP_BUILD)/8_route.gds -rd top=sifaka_dir -rd lefs="$(TOP_LEFS)" -rd gds_files="$(SLICE_CELL_GDS)" \
 		-rd blocks="$(TOP_SLICE_GDS)"
 
 # one session a corner, so that no view takes another corner's delays

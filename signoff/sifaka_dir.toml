@@ -1,16 +1,19 @@
 include = ["signoff/sifaka_dir.limits.toml", "signoff/sifaka_dir.sources.toml"]
 design = "designs/sifaka_dir.json"
 
-# the slice's final views and GDS by default; -D slice_views=route_views -D slice_gds=11_route
-# judges the top against the routed slice ahead of its ECO stage
+# the final database and GDS of both levels by default; -D stage=8_route -D gds=8_route judges the
+# routed top ahead of its ECO stage, and -D slice_views=route_views -D slice_gds=11_route the routed
+# slice ahead of its own
 [vars]
+stage = "10_final"
+gds = "sifaka_dir"
 slice_views = "views"
 slice_gds = "dir_slice"
 
 [files]
 synth = "build/sifaka_dir/1_synth.v"
-odb = "build/sifaka_dir/10_final.odb"
-gds = "build/sifaka_dir/sifaka_dir.gds"
+odb = "build/sifaka_dir/$stage.odb"
+gds = "build/sifaka_dir/$gds.gds"
 
 [[mode]]
 name = "func"
