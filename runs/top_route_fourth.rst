@@ -69,3 +69,35 @@ on sign-off's own extraction the slices' pins arrived about 226 ps after the spi
 Every stage now reads extraction through ``read_parasitics``, which stops on any such warning (seen
 to fail on that SPEF and to pass on the names stage's), and the placement and tree stages name their
 nets apart from their cells.
+
+ECO stage
+---------
+
+The first start of the ECO stage, on the clock tree stage's views, repaired by sizing and Vt swaps
+(864 cells added or resized, 1,728 nets rerouted) and its detailed route stopped in pass 2 with
+``DRT-1231``: the scan enable pin of ``u_spine.u_response.g_queue[1].u_queue.head[8]`` had no access
+point, on a net that the stage had not touched. The stage now catches that error, takes the wires
+off every signal net of that pin's cell under a new incremental global route, and starts the
+detailed route again, up to five times (``eco_detailed_route`` in ``flow/route_violations.tcl``).
+Its first version looked the cell up without the escapes that the router prints and stopped with
+``no cell for pin``.
+
+The second start (``top_eco_2``, commit 878579c) ran on the slice's route-stage views
+(``TOP_SLICE_ECO=build/dir_slice/route_views``), whose insertion is 364.8 ps at SS against the clock
+tree views' 345.3 ps in the views' own clock tree arcs. It put 2 delay buffers on the trunk (slices
++5.1 ps from the spine's mean at SS), resized or added 784 cells and rerouted 1,574 nets. Its detailed
+route stopped at the same pin in pass 2 (495 violations), rerouted that cell's five nets, and started
+again from 15,852 violations; it was in its third pass (3,450) at the landing, so this rebuild has no
+ECO database, names stage, views or final GDS of the top.
+
+The abstracts of the clock tree and route stages differ only in their obstructions, which start
+0.247 um and 0.031 um above the slice's south edge, since the route stage's wires reach lower. The
+make rule that compares the two abstracts now leaves the obstructions out; it was seen to fail on a
+copy of the route-stage abstract with one supply pin moved by 1 nm.
+
+Sign-off of the route stage
+---------------------------
+
+The top's route stage was judged with the slice's route-stage views and GDS, without drc, levels and
+the functional groups (``runs/signoff_second.rst``): grid, routing, lvs and ir pass, with a drop of
+0.69% on VDD (6.55% in the first sign-off).

@@ -1,0 +1,75 @@
+Second sign-off: the route stages on the frozen RTL
+===================================================
+
+Neither level's ECO stage wrote a database in this rebuild (``runs/slice_route_fourth.rst``,
+``runs/top_route_fourth.rst``), so both levels were judged on their route stages through the
+configuration variables that name them.
+
+Slice
+-----
+
+::
+
+    signoff run signoff/dir_slice.toml -D stage=11_route -D gds=11_route -j 4 --out build/signoff/dir_slice
+
+at commit 0881ad6, on ``slice_drt_4`` (five passes, 745 router violations) and its GDS
+(``make slice-route-gds``). It started at 16:14 and had not ended at the landing: drc, mutants and
+routing were still running, so it has no verdict yet.
+
+Passed: lock, size, structure, design, placement, crossings, grid, equiv, macros, power, rtl, ir,
+coverage, bench, parasitics, corners, clocks, gatesim, sdc, constrained and exceptions. Clock slew
+now passes, so its pending row was removed. The static drop with ideal
+supplies at the M5 pins is 2.27 mV on VSS and 2.06 mV on VDD (0.32% and 0.29%). The misses, each a
+row of ``signoff/pending``:
+
+- slack: setup -172.5 ps at SS, from ``u_lookup.stage7_way_q[0]`` to
+  ``u_forward.data_q[575]`` (3,459 of 15,923 endpoints, 138 ns in all); output setup -3.6 ps at
+  ``rsp_data[21]``; hold -16.0 ps at SS and -20.7 ps at TT from ``ack_data[8]``, and -35.6 ps at FF
+  into the SRAM write data (151 endpoints). Hold was left to the ECO stage.
+- electrical: slew up to 0.467 ns at SS on 12 pins (``_71224_/A2``).
+- lvs: 23 shorts, one joining VDD, VSS and two signal nets, the rest between read data nets of the
+  macros and nets beside them, at the foot of the macro channels.
+
+Top
+---
+
+::
+
+    signoff run signoff/sifaka_dir.toml -D stage=8_route -D gds=8_route -D slice_views=route_views \
+        -D slice_gds=11_route -j 6 --out build/signoff/sifaka_dir_route \
+        --only lock,design,size,structure,crossings,placement,macros,grid,routing,antenna,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,frozen,rebuilt
+
+at commit c50d35e, on ``top_drt_4`` with the slice's route-stage views and GDS. The run left out
+drc, levels and the functional groups (bench, coverage, mutants, gatesim, equiv, rtl), so that it
+could end before the landing; it took 23 minutes and ended ``SIGNOFF FAIL`` with 12 checks passed.
+
+- grid passes: the spine's rows now start a row height above the die's south edge, and no rail
+  loses its vias.
+- routing and lvs pass: 0 shorts and 0 opens over 41,298 nets, where the first sign-off found the
+  VDD-to-VSS short on M1 at the west slice's edge.
+- ir passes: 0.69% (4.82 mV) on VDD at ``clock_input`` and 0.50% (3.47 mV) on VSS at a leaf clock
+  buffer, with 1,080 source points a rail, against 6.55% at slice 7 in the first sign-off. The M8
+  pairs now cross each slice at the midline of its supply pins, where the check feeds the slice's
+  current, and M9 is 2 um wide at a 6 um pitch.
+- structure and crossings pass with the lists added before this run.
+- The pending rows for grid, routing, lvs and ir were removed, since nothing fails under them.
+- macros fails: the layout was made with the slice's clock tree stage abstract, whose obstructions
+  start 0.247 um up, while the route stage's start at 0.031 um. The pins are the same.
+- slack: setup -82.7 ps at SS from ``u_spine.u_mid.response_valid_out[2]`` to a response queue's
+  clock-gate enable (312 of 17,496 endpoints, 5.09 ns in all); output setup -58.0 ps on the raw
+  ``rst_n`` to ``ack_ready``; hold -33.6 ps at FF from ``u_spine.u_mid.ack_valid_out[2]`` to
+  ``u_slice_2/ack_valid`` (404 endpoints) and -16.7 ps at TT. The top was built on the clock tree
+  stage's views of the slice and judged on its route stage's.
+- clocks: clock slew 160.4 ps at TT at ``u_spine.u_reset_sync_north.q`` (40 of 8,232 pins over
+  60 ps); port skew 50.9 ps at FF against 50 ps at ``u_spine.u_response.output_data_q[87]``.
+- electrical: slew up to 0.635 ns at SS on 53 pins, the worst at the ``test_mode`` input and the
+  scan enable's wire buffers (``wire31843``), ahead of the ECO stage's repair.
+
+Not run
+-------
+
+The top's drc, levels and functional groups, and the project's own checks on final netlists
+(``make checks``: flat timing, scan shift, SLVT share, IR sum and the netlist run of the four-state
+check), which read both levels' final sign-off folders. The IR sum of the two route stages, taken by
+hand from the two runs, is 0.32% + 0.69% = 1.01% against 3%, but ``scripts/ir_total.py`` did not
+run on them.
