@@ -96,7 +96,9 @@ Serious findings
      - placed slice at SS before the clock tree: +0.4 ps at 2e3fdf7 after two added stages (-203 ps with the plan's six);
        routed slice at 6c01496: -106.4 ps after detailed route, from the S4 compare through the
        hit's buffer tree to the S5 way registers, with the capture clock 58.6 ps early; -240.5 ps
-       after the ECO stage, whose repair timed changed nets without wires (``runs/slice_route_third.rst``)
+       after the ECO stage, whose repair timed changed nets without wires (``runs/slice_route_third.rst``);
+       frozen RTL at 673a7a0: -13.4 ps placed, -172.5 ps after a route stage of five passes, now on the
+       S7 way register to the forwarding table's data registers (``runs/slice_route_fourth.rst``)
 
 Second review
 -------------
