@@ -157,6 +157,8 @@ Weaknesses found and not yet acted on:
 | `make model` | the Murphi models of the messages and the slice pipeline (needs the Debian package `rumur`; outside CI) |
 | `make slice-place`, `make top-place` | the flow of each level through detailed placement |
 | `make slice-final`, `make top-final` | each level through clock tree, route, ECO stage, GDS and hand-off views; the top's flow reads the views that the slice's route stage writes (`make slice-route-views`), so that it can start while the slice's ECO stage runs, and sign-off reads the slice's final views |
+| `TOP_SLICE=...`, `TOP_SLICE_ECO=...` | the slice views that the top's flow reads up to its route stage (the clock tree stage's from `make slice-cts-views`, the route stage's, or the final ones) and from its ECO stage on; `make` stops if their pins differ |
+| `make slice-route-gds`, `make top-route-gds` | each level's route stage as GDS, for a sign-off run with `-D stage=... -D gds=...` (see the comments in `signoff/*.toml`); `ROUTE_PASSES=N` in `FLOW_ENV` cuts the slice's route stage short |
 | `make checks` | the project's own checks (four-state reset, SLVT share, flat timing, IR sum, scan shift, bench figures) |
 
 The flow needs the tools of this machine: OpenROAD-flow-scripts with the ASAP7
