@@ -13,12 +13,13 @@ Slice
     signoff run signoff/dir_slice.toml -D stage=11_route -D gds=11_route -j 4 --out build/signoff/dir_slice
 
 at commit 0881ad6, on ``slice_drt_4`` (five passes, 745 router violations) and its GDS
-(``make slice-route-gds``). It started at 16:14 and had not ended at the landing: drc, mutants and
-routing were still running, so it has no verdict yet.
+(``make slice-route-gds``). It took 106 minutes and ended ``SIGNOFF FAIL``: 21 checks passed, drc,
+clocks and record failed, and routing, lvs, slack and electrical stayed open on their pending rows.
 
 Passed: lock, size, structure, design, placement, crossings, grid, equiv, macros, power, rtl, ir,
-coverage, bench, parasitics, corners, clocks, gatesim, sdc, constrained and exceptions. Clock slew
-now passes, so its pending row was removed. The static drop with ideal
+coverage (703 of 703 lines, 332 of 333 branches), bench, mutants (26 of 30 and 20 of 20),
+parasitics, corners, gatesim (24 of 24), sdc, constrained and exceptions. Clock slew and skew now
+pass, and clocks failed only because its pending row had nothing under it; the row was removed. The static drop with ideal
 supplies at the M5 pins is 2.27 mV on VSS and 2.06 mV on VDD (0.32% and 0.29%). The misses, each a
 row of ``signoff/pending``:
 
@@ -29,6 +30,14 @@ row of ``signoff/pending``:
 - electrical: slew up to 0.467 ns at SS on 12 pins (``_71224_/A2``).
 - lvs: 23 shorts, one joining VDD, VSS and two signal nets, the rest between read data nets of the
   macros and nets beside them, at the foot of the macro channels.
+- routing: the route stage's violations, at the foot of the macro channels, mostly at pair 1's
+  (64 to 66 um across, 93 to 97 um up).
+- drc: 22 markers of M4.S.2, M5.S.2 and V4.S.1-2-3 at the same place, on the 72 of 360 windows that
+  the deck ran on. New row ``dir_slice:drc``.
+- record: every main figure moved with the rebuild on the frozen RTL (60,941 to 52,499 synthesized
+  cells, a die of 35,778 to 34,153 um2, setup -240.5 to -172.5 ps). The figures in
+  ``runs/signoff.csv`` stay those of the earlier slice until a final database is signed off, and the
+  item is the new row ``dir_slice:record``.
 
 Top
 ---

@@ -55,11 +55,11 @@ are on the frozen RTL and outline (see RTL freeze); those of earlier RTL are in 
 | outline | fixed at RTL freeze | slice 190.810 x 178.992 um; top 418.042 x 740.016 um | `slice_place_8`, `top_place_5` |
 | static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.32% (2.27 mV on VSS, 2.06 mV on VDD, ideal supplies at its M5 pins); top 0.69% (4.82 mV on VDD at `clock_input`, 3.47 mV on VSS) with the bump grid's 1,080 source points a rail and the new M8 and M9 grid (6.55% before it) | `signoff run` of the slice's route stage, 0881ad6; of the top's route stage, c50d35e |
 | flat timing across both levels | every mode | not run on this rebuild: it reads both levels' final sign-off folders, and neither level has reached its ECO stage's database | none |
-| coverage | 90% of lines and branches at each level | slice 700/700 lines, 330/331 branches; top 1,081/1,081 lines, 475/477 branches | `signoff run --only coverage`, 6817216 |
-| mutants caught | 85% of 30, 70% of 20 more | slice 26/30 and 20/20 on the ten-entry table; top 27/30 and 16/20 on the fourteen-entry table | `signoff run --only mutants`, 961b638; 6817216 |
+| coverage | 90% of lines and branches at each level | slice 703/703 lines, 332/333 branches; top 1,081/1,081 lines, 475/477 branches | `signoff run` of the slice's route stage, 0881ad6; `signoff run --only coverage`, 6817216 |
+| mutants caught | 85% of 30, 70% of 20 more | slice 26/30 and 20/20 on the ten-entry table (again in the slice's sign-off run); top 27/30 and 16/20 on the fourteen-entry table | `signoff run --only mutants`, 961b638; `signoff run` of the slice, 0881ad6; 6817216 |
 | gate-level simulation | every run on both netlists | slice: 24/24 on the synthesized and the route stage's netlist | `signoff run` of the slice's route stage, 0881ad6 |
 | equivalence | netlist against RTL and synthesis | slice: equiv 6/6 and rtl 7/7 on the route stage's netlist | `signoff run` of the slice's route stage, 0881ad6 |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | Slice, route stage of five passes: 21 checks pass (grid, ir, clocks, bench, coverage, gatesim, equiv and rtl among them), the clocks row goes; slack, electrical and lvs open; drc, mutants and routing had not ended at the landing. Top, route stage without drc, levels and the functional groups: grid, routing, lvs and ir pass, their pending rows go; macros fails (the abstract it was built with); slack, clocks and electrical open; 12 checks pass (`runs/signoff_second.rst`) | `signoff run` of the slice's route stage, 0881ad6; of the top's route stage, c50d35e |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | Slice, route stage of five passes: SIGNOFF FAIL, 21 checks pass (grid, ir, bench, coverage, mutants, gatesim, equiv and rtl among them); clocks passed under its pending row, which goes; drc (22 markers at the channel of pair 1) and record fail, both now pending; routing, lvs, slack and electrical open. Top, route stage without drc, levels and the functional groups: grid, routing, lvs and ir pass, their pending rows go; macros fails (the abstract it was built with); slack, clocks and electrical open; 12 checks pass (`runs/signoff_second.rst`) | `signoff run` of the slice's route stage, 0881ad6; of the top's route stage, c50d35e |
 
 ## RTL freeze
 
