@@ -68,4 +68,4 @@ top_grt_4,sifaka_dir,global route after repair,-19.8,-29.9,9.2,0,,6619.8,40078,,
 top_drt_4,sifaka_dir,detailed route,-82.7,-5197.5,-36.3,,0,6619.8,40078,,top_route_fourth.rst
 slice_drt_4,dir_slice,detailed route (5 passes) on the global route of slice_grt_6,-172.5,-139072.5,-35.6,,745,8415.0,61701,58.01,slice_route_fourth.rst
 slice_eco_2,dir_slice,ECO stage (sizing repair saw -49.1 ps; stopped in its second detailed route after DRT-1231; no database),,,,,,,,,slice_route_fourth.rst
-top_eco_2,sifaka_dir,ECO stage on the slice route-stage views (2 trunk delay buffers; detailed route stopped with DRT-1231 and started again; running at the landing),,,,,,,,,top_route_fourth.rst
+top_eco_2,sifaka_dir,ECO stage on the slice route-stage views (2 trunk delay buffers; detailed route stopped once with DRT-1231 and started again),-57.3,-309.9,-21.1,,396,6675.2,40815,,top_route_fourth.rst

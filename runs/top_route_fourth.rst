@@ -87,8 +87,18 @@ The second start (``top_eco_2``, commit 878579c) ran on the slice's route-stage 
 tree views' 345.3 ps in the views' own clock tree arcs. It put 2 delay buffers on the trunk (slices
 +5.1 ps from the spine's mean at SS), resized or added 784 cells and rerouted 1,574 nets. Its detailed
 route stopped at the same pin in pass 2 (495 violations), rerouted that cell's five nets, and started
-again from 15,852 violations; it was in its third pass (3,450) at the landing, so this rebuild has no
-ECO database, names stage, views or final GDS of the top.
+again from 15,852 violations. That route stayed at 396 violations from about pass 8 to pass 30, 220
+of them on M2 and 144 on M3, all in the spine (x = 190 to 230 um), 155 of them within 100 um of the
+south edge and 216 within 100 um of the north edge, where the hold buffers stand densest. The stage
+took 88 minutes. On its extraction::
+
+    SS wns_ps -57.3 tns_ps -309.9 hold_ps 18.6
+    FF wns_ps 77.7 tns_ps 0.0 hold_ps -21.1
+
+with 40,815 cells (6,675.2 um2); the worst paths are the raw ``rst_n`` to ``ack_ready`` and
+``inv_valid``. The names stage renamed no net, and the views (one session a corner) and GDS
+followed. The retry's incremental global route after the failed route seems to have rerouted far
+more than the five nets, which the 15,852 violations of its first pass show; why is not known yet.
 
 The abstracts of the clock tree and route stages differ only in their obstructions, which start
 0.247 um and 0.031 um above the slice's south edge, since the route stage's wires reach lower. The

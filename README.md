@@ -38,7 +38,7 @@ are on the frozen RTL and outline (see RTL freeze); those of earlier RTL are in 
 | core clock, top, clock tree | 1.0 ns at SS | WNS -189.4 ps (raw reset at the estimate), TNS -0.45 ns; hold +11.0 ps at SS, +8.6 ps at FF; slice insertion 272.1 ps at SS | `top_cts_4`, fd817fc |
 | core clock, top, global route | 1.0 ns at SS | WNS -19.8 ps, TNS -0.03 ns; hold +9.2 ps at FF; overflow 0 | `top_grt_4`, fd817fc |
 | core clock, top, detailed route | 1.0 ns at SS | WNS -82.7 ps (mid station response valid to the response queues' clock-gate enables), TNS -5.2 ns; hold -36.3 ps at FF | `top_drt_4`, fd817fc |
-| core clock, top, ECO stage | 1.0 ns at SS | sizing, Vt swaps and 2 trunk delay buffers on the slice's route-stage views; its detailed route stopped with `DRT-1231` on a scan enable pin and was running again at the landing, so no database | `top_eco_2`, 878579c |
+| core clock, top, ECO stage | 1.0 ns at SS | WNS -57.3 ps (raw `rst_n` to `ack_ready`), TNS -0.31 ns; hold +18.6 ps at SS, -21.1 ps at FF; on the slice's route-stage views, after sizing, Vt swaps and 2 trunk delay buffers; 396 router violations left, after its detailed route stopped once with `DRT-1231` and started again | `top_eco_2`, 878579c |
 | request latency, farthest slice | at most 12 cycles | 12 | bench `test=latency`, 961b638 |
 | acknowledgment latency | at most 6 cycles | 4 | bench `test=latency`, 961b638 |
 | requests accepted | 1,000 per 1,000 cycles | 1,000 | bench `test=workload`, 961b638 |
@@ -47,7 +47,7 @@ are on the frozen RTL and outline (see RTL freeze); those of earlier RTL are in 
 | slice utilization | 56% | 55.92% placed, 57.93% after the tree and repair, 58.01% after global route | `slice_place_8`, `slice_cts_4`, `slice_grt_6`, 673a7a0 |
 | slice macro channels | plan 14 um (10 um needed 82% of the tracks) | global route overflow 2,096 (1,683 in the macro band); 745 router violations after 5 passes, 466 of 505 (pass 10) at the foot of the channels | `slice_grt_6`, `slice_drt_3`, `slice_drt_4` |
 | slice routing | no router violation | 745 after the route stage's 5 passes; the 30-pass route was stopped in pass 13 at 372 | `slice_drt_4`, `slice_drt_3` |
-| top routing | no router violation | 0 after the route stage | `top_drt_4`, fd817fc |
+| top routing | no router violation | 0 after the route stage; 396 after the ECO stage, on M2 and M3 in the spine within 100 um of the south and north edges | `top_drt_4`, fd817fc; `top_eco_2`, 878579c |
 | plain channels between slices | at most 10 um | 8.016 um | `top_place_5`, fd817fc |
 | SLVT share | at most 35% per level | 0% (the flow maps to LVT and RVT only) | `scripts/vt_share.tcl` on the slice of 6c01496, `top_place_2` |
 | slice cells | plan 27,000 (size check 81,000) | 52,507 synthesized, 55,677 placed, 61,701 after the tree and repair | `slice_synth_6`, `slice_place_8`, `slice_grt_6` |
@@ -119,8 +119,10 @@ Open, each with its figure in the table above or in `signoff/pending`:
 - Top timing on the route stage, on the slice's route-stage views: setup -82.7 ps from the mid
   station's response valid to the response queues' clock-gate enables, -58.0 ps on the raw
   `rst_n` to `ack_ready`, hold -33.6 ps at FF into `u_slice_2/ack_valid`. The top was built on the
-  slice's clock tree views; its ECO stage, on the route-stage views, was still running at the
-  landing.
+  slice's clock tree views. Its ECO stage, on the route-stage views, brought setup to -57.3 ps (the
+  raw reset alone) and hold to -21.1 ps at FF, but its second detailed route, after `DRT-1231`,
+  started from 15,852 violations and ended at 396 in the spine near the south and north edges,
+  where the route stage had left none.
 - Top clock slew: 160.4 ps at TT at 40 register clock pins, the worst at the north reset
   synchronizer, on leaf nets that the tree's `max_length` buffers drive over 90 to 150 um of the
   spine; port skew 50.9 ps at FF against 50 ps. A tree with smaller sink clusters made it worse
