@@ -88,7 +88,7 @@ tree views' 345.3 ps in the views' own clock tree arcs. It put 2 delay buffers o
 +5.1 ps from the spine's mean at SS), resized or added 784 cells and rerouted 1,574 nets. Its detailed
 route stopped at the same pin in pass 2 (495 violations), rerouted that cell's five nets, and started
 again from 15,852 violations. That route stayed at 396 violations from about pass 8 to pass 30, 220
-of them on M2 and 144 on M3, all in the spine (x = 190 to 230 um), 155 of them within 100 um of the
+of them on M2 and 144 on M3, all in the spine (x = 190 to 230 um), 139 of them within 100 um of the
 south edge and 216 within 100 um of the north edge, where the hold buffers stand densest. The stage
 took 88 minutes. On its extraction::
 
