@@ -74,11 +74,22 @@ could end before the landing; it took 23 minutes and ended ``SIGNOFF FAIL`` with
 - electrical: slew up to 0.635 ns at SS on 53 pins, the worst at the ``test_mode`` input and the
   scan enable's wire buffers (``wire31843``), ahead of the ECO stage's repair.
 
+Own checks on the slice
+-----------------------
+
+Run by hand on the slice's sign-off folder, with the script lines of ``scripts/checks.mk``::
+
+    vt_share dir_slice slvt=0 total=61701 pct=0.00
+    scan_shift signoff/dir_slice/layout/final.v PASS: 8 chains, longest 924 flops
+    bench_figures PASS: req_latency_cycles=12 ack_latency_cycles=4 req_per_kcycle=1000 evict_per_kcycle=507
+
+The bench figures pass on the top's functional run too (``build/top_func6``, commit c3d7c6d).
+
 Not run
 -------
 
-The top's drc, levels and functional groups, and the project's own checks on final netlists
-(``make checks``: flat timing, scan shift, SLVT share, IR sum and the netlist run of the four-state
-check), which read both levels' final sign-off folders. The IR sum of the two route stages, taken by
+The top's drc, levels and functional groups in its layout runs, and flat timing, the top's scan
+shift and SLVT share, the IR sum and the netlist run of the four-state check, which read both
+levels' final sign-off folders under their own names. The IR sum of the two route stages, taken by
 hand from the two runs, is 0.32% + 0.69% = 1.01% against 3%, but ``scripts/ir_total.py`` did not
 run on them.

@@ -49,7 +49,8 @@ are on the frozen RTL and outline (see RTL freeze); those of earlier RTL are in 
 | slice routing | no router violation | 745 after the route stage's 5 passes; the 30-pass route was stopped in pass 13 at 372 | `slice_drt_4`, `slice_drt_3` |
 | top routing | no router violation | 0 after the route stage; 396 after the ECO stage, on M2 and M3 in the spine within 100 um of the south and north edges | `top_drt_4`, fd817fc; `top_eco_2`, 878579c |
 | plain channels between slices | at most 10 um | 8.016 um | `top_place_5`, fd817fc |
-| SLVT share | at most 35% per level | 0% (the flow maps to LVT and RVT only) | `scripts/vt_share.tcl` on the slice of 6c01496, `top_place_2` |
+| SLVT share | at most 35% per level | 0% (the flow maps to LVT and RVT only); slice route stage 0 of 61,701 cells | `scripts/vt_share.tcl` on the slice's sign-off netlist, 0881ad6 |
+| scan shift on the final netlist | every chain | slice route stage: 8 chains of up to 924 flops pass; top not run | `scripts/scan_shift.sh` on the slice's sign-off netlist, 0881ad6 |
 | slice cells | plan 27,000 (size check 81,000) | 52,507 synthesized, 55,677 placed, 61,701 after the tree and repair | `slice_synth_6`, `slice_place_8`, `slice_grt_6` |
 | spine cells | plan 16,000 (size check 48,000) | 20,519 synthesized, 35,968 placed with taps, scan and repair, 40,078 after the tree and repair | `top_synth_4`, `top_place_5`, `top_grt_4` |
 | outline | fixed at RTL freeze | slice 190.810 x 178.992 um; top 418.042 x 740.016 um | `slice_place_8`, `top_place_5` |
