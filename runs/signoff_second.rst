@@ -56,12 +56,11 @@ could end before the landing; it took 23 minutes and ended ``SIGNOFF FAIL`` with
   loses its vias.
 - routing and lvs pass: 0 shorts and 0 opens over 41,298 nets, where the first sign-off found the
   VDD-to-VSS short on M1 at the west slice's edge.
-- ir passes: 0.69% (4.82 mV) on VDD at ``clock_input`` and 0.50% (3.47 mV) on VSS at a leaf clock
-  buffer, with 1,080 source points a rail, against 6.55% at slice 7 in the first sign-off. The M8
-  pairs now cross each slice at the midline of its supply pins, where the check feeds the slice's
-  current, and M9 is 2 um wide at a 6 um pitch.
+- ir passed at 0.69% (4.82 mV) on VDD at ``clock_input`` and 0.50% (3.47 mV) on VSS, but this run
+  counted no power for the slices: the slice's own run had not ended, so the power check took only
+  what the slice's Liberty states. The run on the ECO stage's database below counts them.
 - structure and crossings pass with the lists added before this run.
-- The pending rows for grid, routing, lvs and ir were removed, since nothing fails under them.
+- The pending rows for grid, routing and lvs were removed, since nothing fails under them.
 - macros fails: the layout was made with the slice's clock tree stage abstract, whose obstructions
   start 0.247 um up, while the route stage's start at 0.031 um. The pins are the same.
 - slack: setup -82.7 ps at SS from ``u_spine.u_mid.response_valid_out[2]`` to a response queue's
@@ -73,6 +72,34 @@ could end before the landing; it took 23 minutes and ended ``SIGNOFF FAIL`` with
   60 ps); port skew 50.9 ps at FF against 50 ps at ``u_spine.u_response.output_data_q[87]``.
 - electrical: slew up to 0.635 ns at SS on 53 pins, the worst at the ``test_mode`` input and the
   scan enable's wire buffers (``wire31843``), ahead of the ECO stage's repair.
+
+Top, ECO stage
+--------------
+
+::
+
+    signoff run signoff/sifaka_dir.toml -D slice_views=route_views -D slice_gds=11_route -j 8 \
+        --out build/signoff/sifaka_dir_eco --only (the same list)
+
+at commit 877933d, on ``top_eco_2`` (names stage, views and GDS of ``make top-gds`` with the slice's
+route-stage GDS), after the slice's run had ended. It took 21 minutes and ended ``SIGNOFF FAIL`` with
+15 checks passed, ir failed, and macros, slack, clocks and electrical open.
+
+- grid, routing and lvs pass on the final database. The router's own report of the ECO stage lists
+  396 violations on M2 and M3 in the spine, which the routing check did not find; drc did not run.
+- ir fails on VSS: 2.22% (15.5 mV) at ``u_slice_6``; VDD reads 1.99% (13.9 mV). The power check
+  counted each slice at the 45.54 mW of its own run (370.0 mW in all), where the first sign-off,
+  with the old grid, read 6.55% on VDD at slice 7. The new row ``sifaka_dir:ir`` holds it.
+- slack: output setup -57.3 ps on the raw ``rst_n`` to ``ack_ready``; setup -26.3 ps from
+  ``u_slice_5/inv_valid`` to an invalidation queue's clock-gate enable (23 endpoints); hold
+  -21.1 ps at FF from the mid station to ``u_slice_5/req_data[56]`` (170 endpoints).
+- clocks: clock slew 135.0 ps at TT at the north reset synchronizer (41 pins over 60 ps); the port
+  skew now passes.
+- electrical: slew up to 0.637 ns at SS on 7 pins (``test_mode`` and ``wire32559``).
+
+The top's functional groups ran apart (``signoff run --only lock,design,bench,coverage,mutants``,
+``build/top_func6``, commit c3d7c6d): bench 16 of 16 and coverage pass; its mutants had not ended at
+the landing.
 
 Own checks on the slice
 -----------------------

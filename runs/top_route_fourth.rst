@@ -109,5 +109,6 @@ Sign-off of the route stage
 ---------------------------
 
 The top's route stage was judged with the slice's route-stage views and GDS, without drc, levels and
-the functional groups (``runs/signoff_second.rst``): grid, routing, lvs and ir pass, with a drop of
-0.69% on VDD (6.55% in the first sign-off).
+the functional groups (``runs/signoff_second.rst``): grid, routing and lvs pass. Its ir check passed
+at 0.69%, but counted no slice power; on the ECO stage's database, with each slice at the 45.54 mW
+of its own run, VSS drops 2.22% and VDD 1.99% against 2% (6.55% on VDD in the first sign-off).
