@@ -117,6 +117,6 @@ Not run
 
 The top's drc, levels and functional groups in its layout runs, and flat timing, the top's scan
 shift and SLVT share, the IR sum and the netlist run of the four-state check, which read both
-levels' final sign-off folders under their own names. The IR sum of the two route stages, taken by
-hand from the two runs, is 0.32% + 0.69% = 1.01% against 3%, but ``scripts/ir_total.py`` did not
-run on them.
+levels' final sign-off folders under their own names. Taken by hand from the slice's route stage
+and the top's ECO stage, the IR sum is 0.32% + 2.22% = 2.54% against 3%, but
+``scripts/ir_total.py`` did not run on them.
