@@ -291,8 +291,7 @@ The ``mutants`` check of each level draws 30 mutants over all its modules
 and 20 more in control logic, and runs the twelve runs against each. The
 specification's bars are 26 of 30 and 14 of 20. The slice's figures ran on
 the RTL of 673a7a0 (ten forwarding entries) with the testbench changes of
-this record, the top's on 2e187b1 (fourteen entries), before the table was
-resized.
+this record, the top's on c3d7c6d with the same RTL and testbench.
 
 .. list-table::
    :header-rows: 1
@@ -306,9 +305,9 @@ resized.
      - 26 of 30 (26 needed)
      - 20 of 20 (14 needed)
    * - ``sifaka_dir``
-     - ``/var/cache/sifaka/verif_top_mut1``
+     - ``/var/cache/sifaka-build/top_func6``
      - 27 of 30 (26 needed)
-     - 16 of 20 (14 needed)
+     - 18 of 20 (14 needed)
 
 On the RTL with ten entries the slice first caught 24 of 30 and 19 of 20
 (``/var/cache/sifaka-build/slice_func6``). Two sequences were added for its
@@ -364,7 +363,9 @@ proved one more equivalent.
        resets, and the payload loads on the same edge as the valid bit
        rises, so the reset value never reaches a valid slot.
 
-The top passes both bars. Its survivors are below (the slice numbers are
+The top passes both bars. The survivors below are those of its earlier run on
+2e187b1, with the fourteen-entry table (27 of 30 and 16 of 20); the survivors
+of the run on c3d7c6d have not been gone through yet (the slice numbers are
 those of the instance in which the draw placed the mutant).
 
 .. list-table::

@@ -98,8 +98,7 @@ route-stage GDS), after the slice's run had ended. It took 21 minutes and ended 
 - electrical: slew up to 0.637 ns at SS on 7 pins (``test_mode`` and ``wire32559``).
 
 The top's functional groups ran apart (``signoff run --only lock,design,bench,coverage,mutants``,
-``build/top_func6``, commit c3d7c6d): bench 16 of 16 and coverage pass; its mutants had not ended at
-the landing.
+``build/top_func6``, commit c3d7c6d): bench 16 of 16, coverage, and mutants (27 of 30 and 18 of 20) pass.
 
 Own checks on the slice
 -----------------------

@@ -57,7 +57,7 @@ are on the frozen RTL and outline (see RTL freeze); those of earlier RTL are in 
 | static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.32% (2.27 mV on VSS, 2.06 mV on VDD, ideal supplies at its M5 pins); top, with each slice at the 45.54 mW of its own run: VSS 2.22% (15.5 mV at `u_slice_6`), VDD 1.99%, with the bump grid's 1,080 source points a rail and the new M8 and M9 grid (VDD 6.55% before it). The route-stage run's 0.69% counted no slice power, since the slice's run had not ended | `signoff run` of the slice's route stage, 0881ad6; of the top's ECO stage, 877933d |
 | flat timing across both levels | every mode | not run on this rebuild: it reads both levels' final sign-off folders, and neither level has reached its ECO stage's database | none |
 | coverage | 90% of lines and branches at each level | slice 703/703 lines, 332/333 branches; top 1,081/1,081 lines, 475/477 branches | `signoff run` of the slice's route stage, 0881ad6; `signoff run --only coverage`, 6817216 |
-| mutants caught | 85% of 30, 70% of 20 more | slice 26/30 and 20/20 on the ten-entry table (again in the slice's sign-off run); top 27/30 and 16/20 on the fourteen-entry table | `signoff run --only mutants`, 961b638; `signoff run` of the slice, 0881ad6; 6817216 |
+| mutants caught | 85% of 30, 70% of 20 more | slice 26/30 and 20/20 on the ten-entry table (again in the slice's sign-off run); top 27/30 and 18/20 | `signoff run --only mutants`, 961b638; `signoff run` of the slice, 0881ad6; top `build/top_func6`, c3d7c6d |
 | gate-level simulation | every run on both netlists | slice: 24/24 on the synthesized and the route stage's netlist | `signoff run` of the slice's route stage, 0881ad6 |
 | equivalence | netlist against RTL and synthesis | slice: equiv 6/6 and rtl 7/7 on the route stage's netlist | `signoff run` of the slice's route stage, 0881ad6 |
 | sign-off (`signoff run`) | SIGNOFF PASS at both levels | Slice, route stage of five passes: SIGNOFF FAIL, 21 checks pass (grid, ir, bench, coverage, mutants, gatesim, equiv and rtl among them); clocks passed under its pending row, which goes; drc (22 markers at the channel of pair 1) and record fail, both now pending; routing, lvs, slack and electrical open. Top, ECO stage without drc, levels and the functional groups: SIGNOFF FAIL, 15 checks pass, grid, routing and lvs among them (their pending rows go); ir fails at 2.22% on VSS (now pending); macros (the abstract it was built with), slack, clocks and electrical open (`runs/signoff_second.rst`); the top's bench (16/16) and coverage pass in its functional run | `signoff run` of the slice's route stage, 0881ad6; of the top's route stage, c50d35e, and ECO stage, 877933d; `build/top_func6`, c3d7c6d |
@@ -140,7 +140,7 @@ Open, each with its figure in the table above or in `signoff/pending`:
   ECO stage, at the `test_mode` input and the scan enable's wire buffers.
 - Not run on this rebuild: `drc` and levels of the top's sign-off (its runs left them out to end
   before the landing), flat timing, the top's scan shift, the IR sum script and the four-state
-  check on final netlists; the top's mutants on the new testbench had not ended at the landing.
+  check on final netlists.
 - The top's ECO stage left 396 violations in the router's report that sign-off's routing check did
   not find; drc, which would judge them, did not run.
 
@@ -155,7 +155,6 @@ Weaknesses found and not yet acted on:
 - The forwarding table's bound (the two write queues hold at most `WRITE_QUEUE_DEPTH` writes) is
   guarded by assertions that the sign-off bench does not compile, since it runs Verilator without
   `--assert`.
-- The top's mutants were last run on the fourteen-entry table, and not on the ten-entry table with the new testbench.
 
 ## Using the repository
 
