@@ -66,7 +66,8 @@ are on the frozen RTL and outline (see RTL freeze); those of earlier RTL are in 
 
 The RTL is frozen at commit 673a7a0: every file under `rtl/` is as it stands there. All twelve
 testbench runs pass on it at both levels, coverage passes at both levels, the slice's mutants pass
-both bars (26 of 30 and 20 of 20, with the testbench of 961b638) and the four-state check passes.
+both bars (26 of 30 and 20 of 20, with the testbench of 961b638), the top's too (27 of 30 and 18 of 20),
+and the four-state check passes.
 The 56% utilization of the slice's floorplan fixes the outlines, which never grow:
 
 | level | width | height | area | from |
@@ -79,7 +80,7 @@ The outlines are not yet part of the locked limits, which only the specification
 ## Status
 
 The full RTL at full size, its testbench and models, constraints by mode, and both levels taken
-through detailed routing, ECO stages, GDS and hand-off views, and `signoff run` at both levels.
+through detailed routing, GDS and `signoff run`; the top also through its ECO stage and views.
 The RTL is frozen (see RTL freeze) and both levels were rebuilt on it from synthesis
 (`runs/slice_route_fourth.rst`, `runs/top_route_fourth.rst`); their sign-off runs are in
 `runs/signoff_second.rst`. The design is not signed off.
@@ -96,7 +97,8 @@ Closed:
 - The top's structure and crossings lists, the shift mode's APB crossing constraints, the mid
   station's own reset synchronizer, the spine's rows clear of the die's edges and of the slices'
   rails, and one tie cell for each constant output.
-- The top detail-routes without a violation, with its south and north pins clear of the M5 straps.
+- The top's route stage detail-routes without a violation, with its south and north pins clear of
+  the M5 straps, and its grid, routing and LVS pass sign-off on its route and ECO stages.
 - Each synchronizer's first stage is followed in its scan chain by its own second stage.
 
 Open, each with its figure in the table above or in `signoff/pending`:
