@@ -71,6 +71,20 @@ proc remove_supply_vias_at_marks {distance} {
 }
 
 # Takes the wires of the given nets (a dict of name and net), so that the router routes them anew.
+# The signal nets on the pins of the cells given, by name.
+proc signal_nets {insts} {
+  set nets {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return $nets
+}
+
 proc destroy_wires {nets} {
   dict for {name net} $nets {
     set wire [$net getWire]
@@ -102,13 +116,7 @@ proc eco_detailed_route {report passes} {
       error "eco: no cell for pin $pin"
     }
     global_route -start_incremental
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set nets [$net getName] $net
-      }
-    }
+    set nets [signal_nets [list $inst]]
     destroy_wires $nets
     puts "eco: attempt $attempt stopped at $pin without access point, [dict size $nets] nets of [$inst getName] routed again"
     global_route -end_incremental -congestion_iterations 10 -allow_congestion

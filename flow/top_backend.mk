@@ -38,18 +38,20 @@ top-eco: top-route
 top-names: top-eco
 	$(call top_eco_stage,names,10_final.odb,$(TOP_BUILD)/9_eco.odb $(TOP_ECO_CORNERS) $(TOP_BACKEND),flow/sifaka_dir/names.tcl)
 
-top-gds: top-names $(top_slice_gds_stage)
-	$(STAGE) gds $(TOP_BUILD) $(TOP_BUILD)/sifaka_dir.gds $(TOP_BUILD)/10_final.def $(TOP_SLICE_GDS) $(TOP_SLICE)/dir_slice.lef \
-		flow/sifaka_dir/gds.py -- klayout -zz -r flow/sifaka_dir/gds.py -rd def_file=$(TOP_BUILD)/10_final.def \
-		-rd out=$(TOP_BUILD)/sifaka_dir.gds -rd top=sifaka_dir -rd lefs="$(TOP_LEFS)" -rd gds_files="$(SLICE_CELL_GDS)" \
+# stage NAME, routed DEF, GDS: the top's layout with the slice's GDS merged in
+define top_gds_stage
+	$(STAGE) $(1) $(TOP_BUILD) $(TOP_BUILD)/$(3) $(TOP_BUILD)/$(2) $(TOP_SLICE_GDS) $(TOP_SLICE)/dir_slice.lef \
+		flow/sifaka_dir/gds.py -- klayout -zz -r flow/sifaka_dir/gds.py -rd def_file=$(TOP_BUILD)/$(2) \
+		-rd out=$(TOP_BUILD)/$(3) -rd top=sifaka_dir -rd lefs="$(TOP_LEFS)" -rd gds_files="$(SLICE_CELL_GDS)" \
 		-rd blocks="$(TOP_SLICE_GDS)"
+endef
+
+top-gds: top-names $(top_slice_gds_stage)
+	$(call top_gds_stage,gds,10_final.def,sifaka_dir.gds)
 
 # the routed top ahead of the ECO stage, for a first sign-off run
 top-route-gds: top-route $(top_slice_gds_stage)
-	$(STAGE) route_gds $(TOP_BUILD) $(TOP_BUILD)/8_route.gds $(TOP_BUILD)/8_route.def $(TOP_SLICE_GDS) $(TOP_SLICE)/dir_slice.lef \
-		flow/sifaka_dir/gds.py -- klayout -zz -r flow/sifaka_dir/gds.py -rd def_file=$(TOP_BUILD)/8_route.def \
-		-rd out=$(TOP_BUILD)/8_route.gds -rd top=sifaka_dir -rd lefs="$(TOP_LEFS)" -rd gds_files="$(SLICE_CELL_GDS)" \
-		-rd blocks="$(TOP_SLICE_GDS)"
+	$(call top_gds_stage,route_gds,8_route.def,8_route.gds)
 
 # one session a corner, so that no view takes another corner's delays
 top-views: top-names

@@ -133,15 +133,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $route_violations 
 
   # The router keeps the wires of every net it is not told about, so the nets whose pins were
   # added, resized or moved lose theirs.
-  set nets $drc_nets
-  foreach inst $touched {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
+  set nets [dict merge $drc_nets [signal_nets $touched]]
   destroy_wires $nets
   # A signal that the route stage left touching a supply net can be a pin behind a strap's via
   # stack: the vias at such a mark go, and the strap keeps its vias at the other rails.
