@@ -64,8 +64,10 @@ top_synth_4,sifaka_dir,synthesis (slice black box),,,,,,3631,20519,,top_route_fo
 top_gp_4,sifaka_dir,global placement (clock-tree views of slice_cts_4),-489.3,-201702.2,,,,4961.1,31333,,top_route_fourth.rst
 top_place_5,sifaka_dir,detail placement (clock-tree views of slice_cts_4),-221.0,-433.0,,,,5782.9,35968,,top_route_fourth.rst
 top_cts_4,sifaka_dir,clock tree and repair (trunk balanced to a slice insertion of 272.1 ps from the clock-tree views),-189.4,-447.5,8.6,,,6547.7,39330,,top_route_fourth.rst
+top_cts_cluster,sifaka_dir,scratch clock tree with sink clusters of 40 um and 20 sinks (clock slew 307.9 ps at SS; hold repair stopped at -122.4 ps; not taken),-189.5,-37729.7,-122.4,,,6461.1,36275,,top_route_fourth.rst
 top_grt_4,sifaka_dir,global route after repair,-19.8,-29.9,9.2,0,,6619.8,40078,,top_route_fourth.rst
 top_drt_4,sifaka_dir,detailed route,-82.7,-5197.5,-36.3,,0,6619.8,40078,,top_route_fourth.rst
 slice_drt_4,dir_slice,detailed route (5 passes) on the global route of slice_grt_6,-172.5,-139072.5,-35.6,,745,8415.0,61701,58.01,slice_route_fourth.rst
 slice_eco_2,dir_slice,ECO stage (sizing repair saw -49.1 ps; stopped in its second detailed route after DRT-1231; no database),,,,,,,,,slice_route_fourth.rst
+top_eco_1b,sifaka_dir,ECO stage on the clock tree views (detailed route stopped with DRT-1231 in pass 2; then the retry stopped on the escaped cell name; no database),-82.7,,-15.0,,495,,,,top_route_fourth.rst
 top_eco_2,sifaka_dir,ECO stage on the slice route-stage views (2 trunk delay buffers; detailed route stopped once with DRT-1231 and started again),-57.3,-309.9,-21.1,,396,6675.2,40815,,top_route_fourth.rst
