@@ -227,8 +227,8 @@ them, twelve pairs to a row pitch of slices, so that one pair crosses every
 slice at the midline of its M5 supply pins, where sign-off feeds the slice's
 current. M9 runs at the same width and spacing on a 6 um pitch. Both are at
 the deck's widest strap (2 um) and its spacing for wide metal (1 um). Each
-bump is taken as a 16 um pad on the nearest M9 strap of its net, fed at
-points 2 um apart.
+bump is taken as a 16 um square pad over M9, which joins every M9 strap of
+its net that it covers (two or three), fed at points 2 um apart along each.
 
 Sizes
 -----

@@ -1,7 +1,7 @@
 # Writes the top's power sources for signoff: a 50 um bump grid on M9, each rail's bumps 50 um
 # apart in both directions and the two rails offset by half a pitch in x. A bump is taken as a
-# 16 um pad on the nearest M9 strap of its net, fed at points 2 um apart along the strap over the
-# pad's height.
+# 16 um square pad over M9, which joins every M9 strap of its net that it covers, fed at points
+# 2 um apart along each such strap over the pad's height.
 # usage: BUILD_DIR=... SOURCES_ODB=... SOURCES_OUT=... openroad -exit scripts/bump_sources.tcl
 
 set pitch 50.0
@@ -44,18 +44,11 @@ foreach name {VDD VSS} shift {0.0 0.5} {
   for {set y [expr {$pitch / 2}]} {$y < $die_height} {set y [expr {$y + $pitch}]} {
     for {set x [expr {$pitch * (0.5 + $shift)}]} {$x < $die_width} {set x [expr {$x + $pitch}]} {
       set fed 0
-      set nearest {}
-      set distance 1e9
       foreach strap [dict get $straps $name] {
         lassign $strap x1 x2 y1 y2
-        set center [expr {($x1 + $x2) / 2}]
-        if {$y >= $y1 && $y <= $y2 && abs($center - $x) < $distance} {
-          set distance [expr {abs($center - $x)}]
-          set nearest $strap
+        if {$x2 <= $x - $pad / 2 || $x1 >= $x + $pad / 2} {
+          continue
         }
-      }
-      if {$nearest ne ""} {
-        lassign $nearest x1 x2 y1 y2
         set center [expr {($x1 + $x2) / 2}]
         for {set py [expr {$y - $pad / 2}]} {$py <= $y + $pad / 2 + 1e-6} {set py [expr {$py + $step}]} {
           if {$py >= $y1 && $py <= $y2} {

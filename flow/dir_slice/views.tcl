@@ -16,8 +16,37 @@ load_corners $view_stage.odb
 set view_dir $build_dir/$view_folder
 file mkdir $view_dir
 
+# The abstract's obstructions cover the whole outline on every layer that they name, whatever the
+# stage's wires, so that the views of every stage have the same obstructions and a top built on
+# an early stage's abstract matches the final one. write_abstract_lef bounds them by the wires
+# (0.247 um up at the clock tree stage, 0.031 um once routed).
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/dir_slice.lef
+  set die [[ord::get_db_block] getDieArea]
+  set outline [format "0 0 %g %g" [expr {[$die xMax] / 1e3}] [expr {[$die yMax] / 1e3}]]
+  set handle [open $view_dir/dir_slice.lef]
+  set lines [split [read $handle] \n]
+  close $handle
+  set in_obs 0
+  set changed 0
+  set result {}
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+    } elseif {$in_obs && [regexp {^(\s*)RECT\s} $line -> indent]} {
+      set line "${indent}RECT  $outline ;"
+      incr changed
+    }
+    lappend result $line
+  }
+  if {!$changed} {
+    error "views: no obstruction in the abstract"
+  }
+  set handle [open $view_dir/dir_slice.lef w]
+  puts -nonewline $handle [join $result \n]
+  close $handle
 }
 
 # constraints without the driving cell
