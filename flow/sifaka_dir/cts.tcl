@@ -276,6 +276,92 @@ proc balance_groups {corner rounds threshold report} {
   close $handle
 }
 
+# long leaf nets
+# The tree builder's max_length buffers can stand far from the registers that they drive: one
+# BUFx24 drove the north reset synchronizer and four queue flags over 150 um of the spine, and
+# sign-off read 135 ps of clock slew at TT there against 60 ps (41 pins). Each leaf net (registers
+# only) whose farthest load lies more than max_um from its driver gets a buffer at its loads'
+# centre, and repeaters back towards the driver at most max_um apart. Nets above the leaves are
+# left alone: split at their loads' centre, a first trial slowed the whole tree by 220 ps. The
+# groups are balanced afterwards.
+proc split_long_clock_nets {max_um} {
+  set block [ord::get_db_block]
+  set added 0
+  set split 0
+  # every net of the tree, behind the clock gates too
+  set nets {}
+  set open [list [[$block findBTerm clk] getNet]]
+  while {[llength $open]} {
+    set net [lindex $open 0]
+    set open [lrange $open 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set output [expr {[is_buffer $inst] ? "Y" : ([is_gate $inst] && [[$iterm getMTerm] getName] eq "CLK" ? "GCLK" : "")}]
+      if {$output ne "" && [[$inst findITerm $output] getNet] ne "NULL"} {
+        lappend open [[$inst findITerm $output] getNet]
+      }
+    }
+  }
+  foreach net $nets {
+    set driver [clock_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set output [expr {[is_gate $driver] ? "GCLK" : "Y"}]
+    lassign [[$driver findITerm $output] getAvgXY] - dx dy
+    set loads {}
+    set far 0
+    set sx 0
+    set sy 0
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[is_buffer [$iterm getInst]] || [is_gate [$iterm getInst]]} {
+        set leaf 0
+        break
+      }
+      lassign [$iterm getAvgXY] - x y
+      set far [expr {max($far, abs($x - $dx) + abs($y - $dy))}]
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      lappend loads [get_pins "[string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+    }
+    if {!$leaf || ![llength $loads] || $far <= $max_um * 1e3} {
+      continue
+    }
+    incr split
+    set x [expr {$sx / [llength $loads]}]
+    set y [expr {$sy / [llength $loads]}]
+    while {1} {
+      incr added
+      set name clock_leaf_$added
+      # insert_buffer appends a number to both names
+      set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $loads \
+        -location [list [expr {$x / 1e3}] [expr {$y / 1e3}]] -buffer_name $name -net_name ${name}_net]
+      set inst [$block findInst [get_full_name $buffer]]
+      [[$inst findITerm Y] getNet] setSigType CLOCK
+      [[$inst findITerm A] getNet] setSigType CLOCK
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$distance <= $max_um * 1e3} {
+        break
+      }
+      set step [expr {$max_um * 1e3 / $distance}]
+      set x [expr {$x + ($dx - $x) * $step}]
+      set y [expr {$y + ($dy - $y) * $step}]
+      set loads [list [get_pins [get_full_name $buffer]/A]]
+    }
+  }
+  puts "long clock leaves: $split nets over $max_um um, $added buffers"
+}
+split_long_clock_nets 60
+estimate_parasitics -placement
+
 balance_groups SS 2 10e-12 cts_groups
 
 # clock input buffer

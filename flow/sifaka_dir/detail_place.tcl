@@ -8,6 +8,28 @@ estimate_parasitics -placement
 # port buffers
 buffer_ports -inputs -outputs
 
+# test_mode
+# buffer_ports skips an input under case analysis, as test_mode is in the flow's constraints, so
+# its port drove every load across the die itself: 0.637 ns of slew at the port at SS in the
+# first sign-off of the ECO stage. It gets its port buffer here, and repair buffers the rest.
+foreach name {test_mode} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set loads {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins "[string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {![llength $loads]} {
+    error "port $name drives no cell"
+  }
+  set box [$bterm getBBox]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $loads \
+    -location [list [expr {([$box xMin] + [$box xMax]) / 2e3}] [expr {([$box yMin] + [$box yMax]) / 2e3}]] \
+    -buffer_name input_${name} -net_name input_${name}_net
+  puts "port $name: one buffer for [llength $loads] loads"
+}
+
 # raw reset gates at their ports
 # The buffers that timing-driven placement put on the raw reset, behind the gates that it feeds
 # and between each gated output's AND gate and its port buffer are taken out, and repair buffers
