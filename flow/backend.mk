@@ -15,8 +15,14 @@ slice-global-route: slice-cts
 slice-route: slice-global-route
 	$(call run_stage,route,$(SLICE_BUILD),11_route.odb,$(SLICE_BUILD)/11_global_route.odb $(SLICE_BACKEND),flow/dir_slice/route.tcl)
 
+# The route stage leaves violations at the foot of the macro channels that no number of passes has
+# cleared, so the ECO stage's router stops after a fixed number of passes.
+SLICE_ECO_PASSES := 12
 slice-eco: slice-route
-	$(call run_stage,eco,$(SLICE_BUILD),12_eco.odb,$(SLICE_BUILD)/11_route.odb $(SLICE_BUILD)/11_route.spef $(SLICE_BACKEND) flow/route_violations.tcl,flow/dir_slice/eco.tcl)
+	$(STAGE) eco $(SLICE_BUILD) $(SLICE_BUILD)/12_eco.odb $(SLICE_BUILD)/11_route.odb $(SLICE_BUILD)/11_route.spef \
+		$(SLICE_BACKEND) flow/route_violations.tcl flow/common.tcl flow/dir_slice/eco.tcl -- \
+		env BUILD_DIR=$(abspath $(SLICE_BUILD)) ASAP7_USE_VT="$(FLOW_VT)" ECO_PASSES=$(SLICE_ECO_PASSES) $(FLOW_ENV) \
+		openroad -no_init -no_splash -exit -threads $(FLOW_CORES) flow/dir_slice/eco.tcl
 
 slice-gds: slice-eco
 	$(STAGE) gds $(SLICE_BUILD) $(SLICE_BUILD)/dir_slice.gds $(SLICE_BUILD)/12_eco.def flow/dir_slice/gds.py -- \

@@ -123,3 +123,39 @@ proc eco_detailed_route {report passes} {
   }
   error "eco: detailed route stopped on pins without access points five times"
 }
+
+# Whether two masters share their outline and every pin shape, as the Vt flavors of one cell do.
+# A cell swapped to such a master keeps its place and the wires of its nets.
+proc same_footprint {name_a name_b} {
+  global footprint_cache
+  set key "$name_a $name_b"
+  if {[info exists footprint_cache($key)]} {
+    return $footprint_cache($key)
+  }
+  set db [ord::get_db]
+  set a [$db findMaster $name_a]
+  set b [$db findMaster $name_b]
+  set same [expr {$a ne "NULL" && $b ne "NULL" && [$a getWidth] == [$b getWidth] && [$a getHeight] == [$b getHeight]
+    && [llength [$a getMTerms]] == [llength [$b getMTerms]]}]
+  if {$same} {
+    foreach mterm [$a getMTerms] {
+      set other [$b findMTerm [$mterm getName]]
+      if {$other eq "NULL" || [pin_shapes $mterm] ne [pin_shapes $other]} {
+        set same 0
+        break
+      }
+    }
+  }
+  set footprint_cache($key) $same
+  return $same
+}
+
+proc pin_shapes {mterm} {
+  set shapes {}
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lsort $shapes]
+}

@@ -112,14 +112,19 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $route_violations 
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 
   # only new and resized cells move
+  # A Vt swap keeps the cell's outline and pins, so its cell stays and its nets keep their wires.
   set touched {}
+  set swapped 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[[$inst getMaster] isBlock]} {
       continue
     }
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[dict exists $masters $name] && [same_footprint [dict get $masters $name] [[$inst getMaster] getName]]} {
       $inst setPlacementStatus LOCKED
+      if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+        incr swapped
+      }
     } else {
       lappend touched $inst
     }
@@ -138,9 +143,11 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $route_violations 
   # A signal that the route stage left touching a supply net can be a pin behind a strap's via
   # stack: the vias at such a mark go, and the strap keeps its vias at the other rails.
   puts "eco: [remove_supply_vias_at_marks 0.2] supply vias removed at [llength $::route_supply_marks] marks"
-  puts "eco: [llength $touched] cells added or resized, [dict size $nets] nets rerouted (with [dict size $drc_nets] from violations)"
+  puts "eco: [llength $touched] cells added or resized, $swapped Vt swaps kept in place, [dict size $nets] nets rerouted (with [dict size $drc_nets] from violations)"
   global_route -end_incremental -congestion_iterations 10 -allow_congestion
-  eco_detailed_route $build_dir/reports/eco_drc.rpt 30
+  # ECO_PASSES bounds the router where the route stage left violations that it cannot clear
+  set passes [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 30}]
+  eco_detailed_route $build_dir/reports/eco_drc.rpt $passes
   set eco_violations [lindex [route_violations $build_dir/reports/eco_drc.rpt] 0]
 
   filler_placement [fillers]
