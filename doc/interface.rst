@@ -255,7 +255,9 @@ Order
 
 Requests to one line are answered in the order in which they were accepted.
 The responses of one slice leave in the order in which its requests take
-effect, and responses of different slices may leave in any order. A
+effect, and responses of different slices may leave in any order. The
+spine takes them from the slices in round-robin order, so a slice with a
+response waiting is served before any other slice is served twice. A
 response, once valid, holds its data until it is taken. Requests to one line
 take effect in the order in which they are answered, and the prior state of
 each response is the result of all earlier requests to that line, of

@@ -103,6 +103,12 @@ Checks
      - agent model
    * - response data held while ``rsp_valid`` waits for ``rsp_ready``
      - response monitor
+   * - with responses of several slices queued, no slice sends a second
+       response before every other slice with one queued has sent one
+     - ``backpressure`` run
+   * - requests that the interface specification says never wait keep the
+       table's latency
+     - ``latency`` run
    * - outputs low while ``rst_n`` is low, nothing valid during the walk,
        ``req_ready`` and ``ack_ready`` rising together 256 to 272 edges after
        ``rst_n`` rises, ``ack_ready`` high from then on
@@ -134,7 +140,9 @@ Runs
    * - ``+test=latency``
      - one request at a time in each slice: request latency, invalidation
        against the evicting response, last acknowledgment to a waiting
-       response; prints ``FIGURE req_latency_cycles`` and
+       response; in each slice, a drop and four queries behind a request
+       waiting on a recall, and three read-shared misses back to back in a
+       full set; prints ``FIGURE req_latency_cycles`` and
        ``FIGURE ack_latency_cycles``, then fails on any value that differs
        from the specification's table
    * - ``+test=workload``
@@ -207,9 +215,11 @@ Runs
        first access after it completes, INJECT returns to zero and the armed
        injection is dropped, the core's counters are kept, traffic runs on
    * - ``+test=backpressure``
-     - random traffic with long low stretches of ``rsp_ready``, credits held
-       at zero for stretches (all eight in use), random credit and
-       acknowledgment delays, three surplus credits in ``CREDIT_ERRORS``
+     - four queries per slice held at the response port and released
+       (``merge_rounds``), then random traffic with long low stretches of
+       ``rsp_ready``, credits held at zero for stretches (all eight in
+       use), random credit and acknowledgment delays, three surplus
+       credits in ``CREDIT_ERRORS``
    * - ``+test=single_slice``
      - review case 5: one query per cycle to 64 lines of slice 7 must be
        accepted 1,000 times in 1,000 cycles; in every slice, 32 misses in
@@ -363,51 +373,86 @@ proved one more equivalent.
        resets, and the payload loads on the same edge as the valid bit
        rises, so the reset value never reaches a valid slot.
 
-The top passes both bars. The survivors below are those of its earlier run on
-2e187b1, with the fourteen-entry table (27 of 30 and 16 of 20); the survivors
-of the run on c3d7c6d have not been gone through yet (the slice numbers are
-those of the instance in which the draw placed the mutant).
+The top passes both bars. Its survivors of the run on c3d7c6d are below (the
+slice numbers are those of the instance in which the draw placed the
+mutant). Two of them are caught by checks added since that run. Each new
+check was shown only on a hand-made mutant, a copy of the RTL with the one
+change applied to the same instance, where the run fails while the same run
+passes on the unchanged RTL. The sign-off ``mutants`` check has not been
+rerun with the new checks yet, so the figures in the table above are still
+those of c3d7c6d.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Change
-     - Reason it survives
+     - Result
    * - all 3
      - the clock gate of the last replay slot of slice 7 opens out of reset
-       instead of in it
-     - Judged equivalent. The slot's registers reload the request in S7,
-       and the slot holds a waiter only while all seven places are taken,
-       when no other request reaches S7. Its valid bit is not gated and
-       resets.
+       instead of in it, so the slot reloads in every cycle
+     - Equivalent. A waiter enters the last slot only when it takes the
+       seventh replay place, so it is the youngest request issued, and
+       nothing issues again until a replay leaves the queue, which moves
+       the slot down at the same edge. Until then S2 to S7 keep that
+       request, and its recall entry stays the same because no entry is
+       taken and its own entry stays busy while it waits. The slot
+       therefore reloads its own request and entry. Its valid bit is not
+       gated and resets. A monitor in a hand-made mutant saw the insert
+       bus equal to the slot in all 2,768 cycles in which a last slot was
+       full (291 in slice 7) over the twelve runs.
    * - all 13
      - the spine's configuration gate is not forced open in reset
-     - Equivalent. The register behind it has no reset.
-   * - all 18
-     - a stuck bit in the round-robin of the response merge
-     - Equivalent at the ports. Only the order of responses from different
-       slices changes, which the interface leaves free, and every slice is
-       still served.
+     - Equivalent. ``config_data_q`` has no reset. The slices and the mid
+       station read it only behind a configuration valid that was loaded
+       at the same edge as the register, and the gate is open at every
+       such edge in both versions because its enable contains
+       ``apb_config_valid``. Only its contents between a reset and the
+       first configuration transfer differ.
+   * - all 19
+     - a stuck bit in the round robin of the response merge, which after a
+       win by any of slices 3 to 7 takes slices 3 to 7 again in fixed
+       order, ahead of slices 0 to 2
+     - Caught by ``merge_rounds`` in the ``backpressure`` run. Slice 3
+       holds the port while its queue has a response, so the other slices
+       can wait without bound. On the hand-made mutant the run fails with
+       "response merge sent responses 2 and 3 of slice 3 while slice 0
+       waited".
    * - control 96
      - ``unknown`` set for read-shared allocations in slice 2
-     - Not equivalent. A miss that needs a victim would wait behind a
-       read-shared allocation of another line of its set, as it does behind
-       a read-shared hit. Only latency changes.
+     - Caught by the ``latency`` run. A miss that needs a victim waits
+       behind a read-shared allocation of another line of its set, which
+       the interface specification rules out for back-to-back misses of
+       one set. On the hand-made mutant the second and third of three
+       read-shared misses in a full set of slice 2 took 12 and 14 cycles
+       against the table's 10.
    * - control 100
      - the chip enable of one macro of slice 3 held on
-     - Equivalent. An idle read changes power only, because read data are
-       used only by an issued read.
-   * - control 106
-     - ``filled_q`` of forwarding entry 9 of slice 3 held at zero
-     - Equivalent in practice. Entry 9 is never filled.
-   * - control 109
-     - the clock gate of forwarding entry 10 of slice 2 opens on the
-       inverted enable
-     - Equivalent in practice. Entry 10 is never filled.
+     - Equivalent. The write enable is unchanged, so only reads are added.
+       Read data are taken only at the end of S3 of an issued read, from
+       the read made at the edge before with the same address register in
+       both versions, so an added read only changes the macro output
+       between issued reads.
 
 The draw set aside mutant 24 (an address bit of an idle macro) and proved
 control mutant 97 equivalent.
+
+Two sequences were added for these survivors:
+
+- ``merge_rounds``, at the start of the ``backpressure`` run, holds
+  ``rsp_ready`` low while four queries per slice are accepted, waits until
+  every response has reached its queue in the merge, and releases the port.
+  In the order in which the responses are taken, no slice may send a second
+  response while another slice that still has one queued has sent none in
+  between. The first two responses are not checked because they leave
+  their queues for the output and skid registers before the others arrive.
+  The interface specification leaves the order of responses of different
+  slices free, and the plan gives the merge as a round robin, so the check
+  asks only for the bound that a round robin gives.
+- The ``latency`` run sends, in each slice, three read-shared misses back to
+  back to a full set, each evicting, and checks that each keeps the table's
+  latency. The interface specification states that the wait behind an
+  update of the set never occurs in back-to-back misses of one set.
 
 Coverage
 --------

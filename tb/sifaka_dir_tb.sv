@@ -566,6 +566,26 @@ module sifaka_dir_tb;
       drain();
     end
 
+    // back-to-back read-shared misses of one full set, each evicting
+    for (int s = 0; s < SLICES; s++) begin
+      set = 25 + 50 * s;
+      fill_set(s, set, WAYS, 24);
+      drain();
+      timed_tags.delete();
+      for (int i = 0; i < 3; i++) begin
+        timed_tags.push_back(send(READ_SHARED, 40 + i, line_in_set(s, set, WAYS + i)));
+      end
+      foreach (timed_tags[i]) begin
+        wait_answer(timed_tags[i], answer);
+        value = latency(answer);
+        if (value != expected_latency(s)) begin
+          misses++;
+          report = {report, $sformatf(" slice %0d latency %0d of read-shared miss %0d of a run in a full set (table %0d);", s, value, i, expected_latency(s))};
+        end
+      end
+      drain();
+    end
+
     $display("FIGURE req_latency_cycles %0d", worst_request);
     $display("FIGURE ack_latency_cycles %0d", worst_ack);
     if (misses != 0) begin
@@ -1890,9 +1910,62 @@ module sifaka_dir_tb;
     check_counters();
   endtask
 
+  // four queries per slice held at the port, then released
+  task automatic merge_rounds();
+    int tags [$];
+    int slice_at [longint];
+    int order [$];
+    answer_t answer;
+    int next;
+    bit waiting;
+    bit served;
+
+    board.keep_answers = 1;
+    responses.hold_low = 1;
+    for (int i = 0; i < 4; i++) begin
+      for (int s = SLICES - 1; s >= 0; s--) begin
+        tags.push_back(send(QUERY, s, line_in_set(s, 60 + i, 0)));
+      end
+    end
+    wait_sent();
+    wait_cycles(40);
+    responses.hold_low = 0;
+    foreach (tags[i]) begin
+      wait_answer(tags[i], answer);
+      slice_at[answer.response_edge] = int'(slice_of(answer.request.addr));
+    end
+    foreach (slice_at[edge_index]) begin
+      order.push_back(slice_at[edge_index]);
+    end
+
+    // Every later response was queued when it was chosen, so a slice that still has one must be
+    // served between two responses of another slice. The first two are skipped because they
+    // left their queues for the output and skid registers before the others had arrived.
+    for (int i = 2; i < order.size(); i++) begin
+      next = i + 1;
+      while (next < order.size() && order[next] != order[i]) begin
+        next++;
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        waiting = 0;
+        served = 0;
+        for (int k = i + 1; k < order.size(); k++) begin
+          if (order[k] == s) begin
+            waiting = 1;
+            served = served || k < next;
+          end
+        end
+        if (next < order.size() && s != order[i] && waiting && !served) begin
+          fail($sformatf("response merge sent responses %0d and %0d of slice %0d while slice %0d waited", i, next, order[i], s));
+        end
+      end
+    end
+  endtask
+
   // response backpressure, credits at zero, surplus credits
   task automatic test_backpressure();
     bit done;
+    merge_rounds();
     agents.ack_delay_min = 10;
     agents.ack_delay_max = 150;
     agents.credit_delay = 1;
