@@ -71,3 +71,5 @@ slice_drt_4,dir_slice,detailed route (5 passes) on the global route of slice_grt
 slice_eco_2,dir_slice,ECO stage (sizing repair saw -49.1 ps; stopped in its second detailed route after DRT-1231; no database),,,,,,,,,slice_route_fourth.rst
 top_eco_1b,sifaka_dir,ECO stage on the clock tree views (detailed route stopped with DRT-1231 in pass 2; then the retry stopped on the escaped cell name; no database),-82.7,,-15.0,,495,,,,top_route_fourth.rst
 top_eco_2,sifaka_dir,ECO stage on the slice route-stage views (2 trunk delay buffers; detailed route stopped once with DRT-1231 and started again),-57.3,-309.9,-21.1,,396,6675.2,40815,,top_route_fourth.rst
+slice_x_grt,dir_slice,global route (trial: no M5 straps in the macro channels),-85.3,-55394.7,-15.3,1318,,8416.5,61709,58.01,slice_channel_straps.rst
+slice_x_drt,dir_slice,detailed route (trial: no M5 straps in the macro channels; 5 passes),-108.2,-89638.0,-15.2,,704,8416.5,61709,58.01,slice_channel_straps.rst
