@@ -73,3 +73,4 @@ top_eco_1b,sifaka_dir,ECO stage on the clock tree views (detailed route stopped 
 top_eco_2,sifaka_dir,ECO stage on the slice route-stage views (2 trunk delay buffers; detailed route stopped once with DRT-1231 and started again),-57.3,-309.9,-21.1,,396,6675.2,40815,,top_route_fourth.rst
 slice_x_grt,dir_slice,global route (trial: no M5 straps in the macro channels),-85.3,-55394.7,-15.3,1318,,8416.5,61709,58.01,slice_channel_straps.rst
 slice_x_drt,dir_slice,detailed route (trial: no M5 straps in the macro channels; 5 passes),-108.2,-89638.0,-15.2,,704,8416.5,61709,58.01,slice_channel_straps.rst
+slice_eco_3,dir_slice,ECO stage (sizing and Vt swaps kept in place; 352 hold buffers; 12 passes after one DRT-1231 restart),-212.8,-12667.8,-9.5,,434,8467.9,62064,58.17,slice_eco_third.rst
