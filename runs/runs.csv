@@ -74,3 +74,9 @@ top_eco_2,sifaka_dir,ECO stage on the slice route-stage views (2 trunk delay buf
 slice_x_grt,dir_slice,global route (trial: no M5 straps in the macro channels),-85.3,-55394.7,-15.3,1318,,8416.5,61709,58.01,slice_channel_straps.rst
 slice_x_drt,dir_slice,detailed route (trial: no M5 straps in the macro channels; 5 passes),-108.2,-89638.0,-15.2,,704,8416.5,61709,58.01,slice_channel_straps.rst
 slice_eco_3,dir_slice,ECO stage (sizing and Vt swaps kept in place; 352 hold buffers; 12 passes after one DRT-1231 restart),-212.8,-12667.8,-9.5,,434,8467.9,62064,58.17,slice_eco_third.rst
+top_place_6,sifaka_dir,detailed placement (test_mode port buffer),-188.7,-376.3,,,,5348.3,34686,90.08,top_route_fifth.rst
+top_cts_5a,sifaka_dir,clock tree (every tree net over 60 um split; stopped after it),-173.4,-1920.3,-152.4,,,6101.1,35683,,top_route_fifth.rst
+top_cts_5,sifaka_dir,clock tree (leaf nets over 60 um split),-173.4,-1143.6,9.4,,,6015.5,34890,,top_route_fifth.rst
+top_grt_5,sifaka_dir,global route,-16.9,-23.3,8.1,0,,6074.2,35428,,top_route_fifth.rst
+top_drt_5,sifaka_dir,detailed route,-60.8,-2447.0,-28.7,,1,6074.2,35428,,top_route_fifth.rst
+top_eco_3,sifaka_dir,ECO stage (Vt swaps kept; second M8 pairs; one DRT-1231 restart; 30 passes),-37.4,-563.2,-29.4,,249,6123.9,35928,,top_route_fifth.rst
