@@ -12,7 +12,7 @@ Slice
 
     signoff run signoff/dir_slice.toml -j 5 --record --out build/signoff/dir_slice
 
-at commit ecd47d1, on ``slice_eco_3`` (flow of c4db4c5), its GDS and its final views. It took 43
+at commit ecd47d1, on ``slice_eco_3`` (flow of c4db4c5), its GDS and its final views. It took about 45
 minutes and ended ``SIGNOFF FAIL`` with 22 checks passed: lock, size, structure, placement,
 crossings, grid, design, equiv, rtl, parasitics, corners, power, bench, macros, constrained,
 clocks, exceptions, sdc, coverage, ir, gatesim and mutants. Antenna, frozen, rebuilt, levels, goals

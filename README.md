@@ -33,12 +33,12 @@ are on the frozen RTL and outline (see RTL freeze); those of earlier RTL are in 
 | core clock, slice, clock tree | 1.0 ns at SS | WNS -46.1 ps (TNS -14.5 ns); hold -23.4 ps at SS, -24.7 ps at FF (repair short of its margin) | `slice_cts_4`, 673a7a0 |
 | core clock, slice, global route | 1.0 ns at SS | WNS -128.0 ps (TNS -93.4 ns) after setup repair, -223.3 ps before; hold -66.9 ps at FF | `slice_grt_6`, 673a7a0 |
 | core clock, slice, detailed route (5 passes) | 1.0 ns at SS | WNS -172.5 ps (TNS -139.1 ns), S7 way register to the forwarding table's data registers; hold +3.3 ps at SS, -35.6 ps at FF | `slice_drt_4`, 961b638 |
-| core clock, slice, ECO stage | 1.0 ns at SS | sizing and Vt swaps saw -49.1 ps (TNS -2.8 ns); the stage was stopped in its detailed route, so no database | `slice_eco_2`, 878579c |
-| core clock, top, placed | 1.0 ns at SS | WNS -221.0 ps, on the raw `rst_n` paths at the placement estimate | `top_place_5`, fd817fc, on the slice's clock tree views |
-| core clock, top, clock tree | 1.0 ns at SS | WNS -189.4 ps (raw reset at the estimate), TNS -0.45 ns; hold +11.0 ps at SS, +8.6 ps at FF; slice insertion 272.1 ps at SS | `top_cts_4`, fd817fc |
-| core clock, top, global route | 1.0 ns at SS | WNS -19.8 ps, TNS -0.03 ns; hold +9.2 ps at FF; overflow 0 | `top_grt_4`, fd817fc |
-| core clock, top, detailed route | 1.0 ns at SS | WNS -82.7 ps (mid station response valid to the response queues' clock-gate enables), TNS -5.2 ns; hold -36.3 ps at FF | `top_drt_4`, fd817fc |
-| core clock, top, ECO stage | 1.0 ns at SS | WNS -57.3 ps (raw `rst_n` to `ack_ready`), TNS -0.31 ns; hold +18.6 ps at SS, -21.1 ps at FF; on the slice's route-stage views, after sizing, Vt swaps and 2 trunk delay buffers; 396 router violations left, after its detailed route stopped once with `DRT-1231` and started again | `top_eco_2`, 878579c |
+| core clock, slice, ECO stage | 1.0 ns at SS | WNS -212.8 ps (TNS -12.7 ns, -139.1 before it), the forwarding table's data register behind a delay cell (`HB1xp67`) that the stage's `repair_design` put on its input net; hold -7.3 ps at SS, -9.5 ps at FF | `slice_eco_3`, c4db4c5 |
+| core clock, top, placed | 1.0 ns at SS | WNS -188.7 ps, on the raw `rst_n` paths at the placement estimate | `top_place_6`, 15f3f11, on the slice's route-stage views |
+| core clock, top, clock tree | 1.0 ns at SS | WNS -173.4 ps (raw reset at the estimate), TNS -1.14 ns; hold +12.6 ps at SS, +9.4 ps at FF | `top_cts_5`, 15f3f11 |
+| core clock, top, global route | 1.0 ns at SS | WNS -16.9 ps, TNS -0.02 ns; hold +8.1 ps at FF; overflow 0 | `top_grt_5`, 15f3f11 |
+| core clock, top, detailed route | 1.0 ns at SS | WNS -60.8 ps (invalidation arbiter to `inv_data`), TNS -2.45 ns; raw `rst_n` to `ack_ready` -16.4 ps; hold -28.7 ps at FF | `top_drt_5`, 15f3f11 |
+| core clock, top, ECO stage | 1.0 ns at SS | WNS -37.4 ps (`u_ack.slice_data` to the mid station's `ack_data_out`), TNS -0.56 ns; raw `rst_n` to `ack_ready` -0.2 ps; hold +25.8 ps at SS, -29.4 ps at FF (`scan_in[61]` into `u_slice_7`); on the slice's route-stage views | `top_eco_3`, 2bda934 |
 | request latency, farthest slice | at most 12 cycles | 12 | bench `test=latency`, 961b638 |
 | acknowledgment latency | at most 6 cycles | 4 | bench `test=latency`, 961b638 |
 | requests accepted | 1,000 per 1,000 cycles | 1,000 | bench `test=workload`, 961b638 |
@@ -46,10 +46,10 @@ are on the frozen RTL and outline (see RTL freeze); those of earlier RTL are in 
 | single-sharer evictions | 1,000 x `RECALL_ENTRIES` / 16 = 500 | 507 (467 at a 128-cycle port-to-port agent delay) | bench `test=workload`, 961b638 |
 | slice utilization | 56% | 55.92% placed, 57.93% after the tree and repair, 58.01% after global route | `slice_place_8`, `slice_cts_4`, `slice_grt_6`, 673a7a0 |
 | slice macro channels | plan 14 um (10 um needed 82% of the tracks) | global route overflow 2,096 (1,683 in the macro band); 745 router violations after 5 passes, 466 of 505 (pass 10) at the foot of the channels | `slice_grt_6`, `slice_drt_3`, `slice_drt_4` |
-| slice routing | no router violation | 745 after the route stage's 5 passes; the 30-pass route was stopped in pass 13 at 372 | `slice_drt_4`, `slice_drt_3` |
-| top routing | no router violation | 0 after the route stage; 396 after the ECO stage, on M2 and M3 in the spine within 100 um of the south and north edges | `top_drt_4`, fd817fc; `top_eco_2`, 878579c |
+| slice routing | no router violation | 434 after the ECO stage (12 passes), 337 of them at the foot of pair 1's channel; 745 after the route stage's 5 passes; 704 in a trial without straps in the channels | `slice_eco_3`, c4db4c5; `slice_drt_4`; `slice_x_drt` |
+| top routing | no router violation | 1 after the route stage; 249 after the ECO stage, on M2 to M4 within 100 um of the spine's south and north ends | `top_drt_5`, 15f3f11; `top_eco_3`, 2bda934 |
 | plain channels between slices | at most 10 um | 8.016 um | `top_place_5`, fd817fc |
-| SLVT share | at most 35% per level | 0% (the flow maps to LVT and RVT only); slice route stage 0 of 61,701 cells | `scripts/vt_share.tcl` on the slice's sign-off netlist, 0881ad6 |
+| SLVT share | at most 35% per level | 0% at both levels (the flow maps to LVT and RVT only): slice 0 of 62,064 cells, top 0 of 35,928 | `scripts/vt_share.tcl` on `12_eco.v` and `10_final.v`, c4db4c5 and 2bda934 |
 | scan shift on the final netlist | every chain | slice route stage: 8 chains of up to 924 flops pass; top not run | `scripts/scan_shift.sh` on the slice's sign-off netlist, 0881ad6 |
 | slice cells | plan 27,000 (size check 81,000) | 52,507 synthesized, 55,677 placed, 61,701 after the tree and repair | `slice_synth_6`, `slice_place_8`, `slice_grt_6` |
 | spine cells | plan 16,000 (size check 48,000) | 20,519 synthesized, 35,968 placed with taps, scan and repair, 40,078 after the tree and repair | `top_synth_4`, `top_place_5`, `top_grt_4` |
