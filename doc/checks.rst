@@ -93,7 +93,15 @@ the resets high, runs every clock at the 10 ns shift period, shifts zeros for
 longer than the longest chain and then 0011 repeated, and compares each
 ``scan_out`` in every cycle with its ``scan_in`` delayed by the traced length
 and inverted by the traced parity. The zeros ahead of the pattern make a
-length error of any size visible. ``tests/cases/scan_two_level.v`` is a small
+length error of any size visible. Every scan flop is instantiated through a
+wrapper that delays its ``QN`` by 50 ps. Without it, a flop whose clock
+passes more zero-delay buffers than its predecessor's takes the
+predecessor's new value at the same edge: on the top, clock gates and the
+tree's delay buffers differ by up to 13 cells between neighbours, and three
+spine chains lost 27 to 106 stages in the simulation while sign-off's
+shift-mode hold on every ``SI`` pin is positive. Hold on the scan paths is
+left to sign-off. The top's netlists take about 35 minutes in Icarus, so
+``make scan-shift`` gives the top an hour. ``tests/cases/scan_two_level.v`` is a small
 stitched two-level netlist for trying the check, and
 ``scan_two_level_broken.v`` the same with one chain broken.
 

@@ -64,7 +64,7 @@ ir-total:
 scan-shift:
 	status=0; \
 	CHECKS_BUILD=$(CHECKS_BUILD)/dir_slice bash scripts/scan_shift.sh $(CHECK_SLICE_NETLIST) $(CHECK_SLICE_CHAINS) || status=1; \
-	CHECKS_BUILD=$(CHECKS_BUILD)/sifaka_dir bash scripts/scan_shift.sh $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) || status=1; \
+	SCAN_SECONDS=3600 CHECKS_BUILD=$(CHECKS_BUILD)/sifaka_dir bash scripts/scan_shift.sh $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) || status=1; \
 	exit $$status
 
 bench-figures:

@@ -315,6 +315,35 @@ with open(f"{build}/flavours.v", "w") as handle:
         twin = ", ".join(f".{pin}({pin})" for pin in pins)
         handle.write(f"  {name}_ASAP7_75t_R twin ({twin});\nendmodule\n")
 
+# scan flops with a clock-to-output delay
+# With zero-delay cells, a flop whose clock passes more buffers than its predecessor's samples the
+# predecessor's new output in the same edge, and the chain loses a stage; on the top, clock gates
+# and delay buffers of the tree differ by up to 13 cells between neighbours. Every scan flop is
+# instantiated through a wrapper that delays its QN by 50 ps, so that every clock pin sees the edge
+# before any output changes. Hold on the scan paths is sign-off's.
+delayed = sorted({cell for module in modules.values() for cell in module.cells.values()
+                  if re.match(r"^SDFH\w*_ASAP7_75t_(R|L|SL)$", cell)})
+with open(f"{build}/flavours.v", "a") as handle:
+    handle.write("`timescale 1ns/1ps\n")
+    for cell in delayed:
+        name = cell.rsplit("_ASAP7_75t_", 1)[0]
+        if name not in model_ports:
+            problems.append(f"no model for {cell}")
+            continue
+        pins = [pin.strip() for _, group in model_ports[name] for pin in group.split(",")]
+        outputs = [pin.strip() for direction, group in model_ports[name] if direction == "output" for pin in group.split(",")]
+        handle.write(f"module {cell}_shift ({', '.join(pins)});\n")
+        for direction, group in model_ports[name]:
+            handle.write(f"  {direction} {group.strip()};\n")
+        for pin in outputs:
+            handle.write(f"  wire {pin}_state;\n  assign #0.05 {pin} = {pin}_state;\n")
+        core = ", ".join(f".{pin}({pin}_state)" if pin in outputs else f".{pin}({pin})" for pin in pins)
+        handle.write(f"  {name}_ASAP7_75t_R core ({core});\nendmodule\n")
+with open(f"{build}/delayed_cells", "w") as handle:
+    handle.write("\n".join(delayed) + "\n")
+if not delayed:
+    problems.append("no scan flop in the netlists")
+
 for problem in problems:
     print(f"problem: {problem}")
 sys.exit(1 if problems else 0)
@@ -325,9 +354,18 @@ grep '^problem' "$build/trace.log" | head -6 | sed 's/^/  /'
 chains=$(grep -c '^chain' "$build/trace.log")
 longest=$(cat "$build/max_length")
 
+# netlists with the delayed scan flops
+delayed_netlists=()
+pattern=$(paste -sd'|' "$build/delayed_cells")
+for netlist in "${netlists[@]}"; do
+  copy=$build/$(basename "$netlist" .v).shift.v
+  sed -E "s/(^|[^A-Za-z0-9_])($pattern)([^A-Za-z0-9_]|$)/\1\2_shift\3/g" "$netlist" >"$copy"
+  delayed_netlists+=("$copy")
+done
+
 # compile
 iverilog -g2012 -o "$build/scan_shift.vvp" -s scan_shift_tb -P scan_shift_tb.CHAINS="$chains" -P scan_shift_tb.MAX_LENGTH="$longest" \
-  tests/cases/scan_shift_tb.sv "$build/scan_dut.v" "${netlists[@]}" "${models[@]}" "$build/flavours.v" \
+  tests/cases/scan_shift_tb.sv "$build/scan_dut.v" "${delayed_netlists[@]}" "${models[@]}" "$build/flavours.v" \
   $(grep -q fakeram "${netlists[@]}" && echo tb/models/fakeram_256x128.v) >"$build/compile.log" 2>&1 \
   || fail "iverilog stopped, first error: $(grep -m1 -i 'error' "$build/compile.log")"
 
