@@ -44,17 +44,17 @@ are on the frozen RTL and outline (see RTL freeze); those of earlier RTL are in 
 | requests accepted | 1,000 per 1,000 cycles | 1,000 | bench `test=workload`, 961b638 |
 | one slice, one query per cycle | 1,000 per 1,000 cycles | 1,000 | bench `test=single_slice`, 6817216 |
 | single-sharer evictions | 1,000 x `RECALL_ENTRIES` / 16 = 500 | 507 (467 at a 128-cycle port-to-port agent delay) | bench `test=workload`, 961b638 |
-| slice utilization | 56% | 55.92% placed, 57.93% after the tree and repair, 58.01% after global route | `slice_place_8`, `slice_cts_4`, `slice_grt_6`, 673a7a0 |
-| slice macro channels | plan 14 um (10 um needed 82% of the tracks) | global route overflow 2,096 (1,683 in the macro band); 745 router violations after 5 passes, 466 of 505 (pass 10) at the foot of the channels | `slice_grt_6`, `slice_drt_3`, `slice_drt_4` |
+| slice utilization | 56% | 55.92% placed, 57.93% after the tree and repair, 58.01% after global route, 58.17% after the ECO stage | `slice_place_8`, `slice_cts_4`, `slice_grt_6`, 673a7a0; `slice_eco_3`, c4db4c5 |
+| slice macro channels | plan 14 um (10 um needed 82% of the tracks) | global route overflow 2,096 (1,683 in the macro band), 1,318 without straps in the channels; router violations at the channels' feet, most at pair 1's: 337 of 434 after the ECO stage | `slice_grt_6`, `slice_x_grt`, `slice_eco_3` |
 | slice routing | no router violation | 434 after the ECO stage (12 passes), 337 of them at the foot of pair 1's channel; 745 after the route stage's 5 passes; 704 in a trial without straps in the channels | `slice_eco_3`, c4db4c5; `slice_drt_4`; `slice_x_drt` |
 | top routing | no router violation | 1 after the route stage; 249 after the ECO stage, on M2 to M4 within 100 um of the spine's south and north ends | `top_drt_5`, 15f3f11; `top_eco_3`, 2bda934 |
 | plain channels between slices | at most 10 um | 8.016 um | `top_place_5`, fd817fc |
 | SLVT share | at most 35% per level | 0% at both levels (the flow maps to LVT and RVT only): slice 0 of 62,064 cells, top 0 of 35,928 | `scripts/vt_share.tcl` on `12_eco.v` and `10_final.v`, c4db4c5 and 2bda934 |
-| scan shift on the final netlist | every chain | slice route stage: 8 chains of up to 924 flops pass; top not run | `scripts/scan_shift.sh` on the slice's sign-off netlist, 0881ad6 |
-| slice cells | plan 27,000 (size check 81,000) | 52,507 synthesized, 55,677 placed, 61,701 after the tree and repair | `slice_synth_6`, `slice_place_8`, `slice_grt_6` |
-| spine cells | plan 16,000 (size check 48,000) | 20,519 synthesized, 35,968 placed with taps, scan and repair, 40,078 after the tree and repair | `top_synth_4`, `top_place_5`, `top_grt_4` |
+| scan shift on the final netlist | every chain | slice: 8 chains of up to 924 flops pass, with the scan flops' 50 ps clock-to-output delay; top: see `runs/checks_final.rst` | `scripts/scan_shift.sh` on `12_eco.v` and `10_final.v`, 4aabca2 |
+| slice cells | plan 27,000 (size check 81,000) | 52,507 synthesized, 55,677 placed, 61,701 after the tree and repair, 62,064 after the ECO stage | `slice_synth_6`, `slice_place_8`, `slice_grt_6`, `slice_eco_3` |
+| spine cells | plan 16,000 (size check 48,000) | 20,519 synthesized, 34,686 placed with taps, scan and repair, 35,928 after the ECO stage | `top_synth_4`, `top_place_6`, `top_eco_3` |
 | outline | fixed at RTL freeze | slice 190.810 x 178.992 um; top 418.042 x 740.016 um | `slice_place_8`, `top_place_5` |
-| static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.32% (2.27 mV on VSS, 2.06 mV on VDD, ideal supplies at its M5 pins); top, with each slice at the 45.54 mW of its own run: VSS 2.22% (15.5 mV at `u_slice_6`), VDD 1.99%, with the bump grid's 1,080 source points a rail and the new M8 and M9 grid (VDD 6.55% before it). The route-stage run's 0.69% counted no slice power, since the slice's run had not ended | `signoff run` of the slice's route stage, 0881ad6; of the top's ECO stage, 877933d |
+| static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.32% (2.27 mV on VSS, 2.07 mV on VDD, ideal supplies at its M5 pins); top, with each slice at the 45.56 mW of its own run: VSS 1.83% (12.8 mV), VDD 1.60% (11.2 mV), with a bump feeding every M9 strap of its net under its pad (2,970 and 2,835 points) and the second M8 pairs; sum 2.16% (`scripts/ir_total.py`). The full top run read 0.58% because it started before the slice's run had ended and counted no slice power | `signoff run` of the slice, ecd47d1; `signoff run --only power,ir` of the top, 4aabca2, on `top_eco_3` |
 | flat timing across both levels | every mode | not run on this rebuild: it reads both levels' final sign-off folders, and neither level has reached its ECO stage's database | none |
 | coverage | 90% of lines and branches at each level | slice 703/703 lines, 332/333 branches; top 1,081/1,081 lines, 475/477 branches | `signoff run` of the slice's route stage, 0881ad6; `signoff run --only coverage`, 6817216 |
 | mutants caught | 85% of 30, 70% of 20 more | slice 26/30 and 20/20 on the ten-entry table (again in the slice's sign-off run); top 27/30 and 18/20 | `signoff run --only mutants`, 961b638; `signoff run` of the slice, 0881ad6; top `build/top_func6`, c3d7c6d |
@@ -80,71 +80,60 @@ The outlines are not yet part of the locked limits, which only the specification
 ## Status
 
 The full RTL at full size, its testbench and models, constraints by mode, and both levels taken
-through detailed routing, GDS and `signoff run`; the top also through its ECO stage and views.
-The RTL is frozen (see RTL freeze) and both levels were rebuilt on it from synthesis
-(`runs/slice_route_fourth.rst`, `runs/top_route_fourth.rst`); their sign-off runs are in
-`runs/signoff_second.rst`. The design is not signed off.
+through detailed routing, their ECO stages, GDS, hand-off views and a full `signoff run` on their
+final databases. The RTL is frozen (see RTL freeze). The slice's ECO stage and the top's fifth
+route are in `runs/slice_eco_third.rst` and `runs/top_route_fifth.rst`, their sign-off runs in
+`runs/signoff_third.rst`, and the project's own checks on the final netlists in
+`runs/checks_final.rst`. The design is not signed off.
 
 Closed:
 
 - Specification (`doc/plan.rst`, `doc/interface.rst`), review table, Murphi models (`make model`,
   every fix shown necessary by a counterexample), reference model and testbench.
-- All twelve testbench runs pass at both levels, coverage passes at both levels, and the slice's
-  mutants pass both bars since the testbench fills eight forwarding entries at once and checks the
-  latency of requests behind a request that waits on a recall (`doc/verification.rst`, section
-  Mutants).
-- The four-state reset check passes on the RTL (`runs/checks_xcheck.rst`).
-- The top's structure and crossings lists, the shift mode's APB crossing constraints, the mid
-  station's own reset synchronizer, the spine's rows clear of the die's edges and of the slices'
-  rails, and one tie cell for each constant output.
-- The top's route stage detail-routes without a violation, with its south and north pins clear of
-  the M5 straps, and its grid, routing and LVS pass sign-off on its route and ECO stages.
-- Each synchronizer's first stage is followed in its scan chain by its own second stage.
+- All twelve testbench runs pass at both levels, coverage passes at both levels, and the mutants
+  pass both bars at both levels. Two new checks (the response merge's round robin and
+  back-to-back read-shared misses in a full set) catch the top's former survivors all 19 and
+  control 96; the others are equivalent (`doc/verification.rst`, section Mutants).
+- The four-state reset check passes on the RTL and on both final netlists.
+- The top's static drop, with each slice at the 45.56 mW of its own run: VSS 1.83% and VDD 1.60%
+  against 2%, after a bump was taken to feed every M9 strap of its net under its 16 um pad and the
+  top's ECO stage added a second M8 pair between each two (`runs/top_ir_estimate.rst`). With the
+  slice's 0.32% the sum is 2.16% against 3%.
+- The slice abstract's obstructions span its outline at every stage, so the top's layout matches
+  the final abstract and sign-off's `macros` check passes.
+- Scan shift passes through every chain of the slice's final netlist; the check now gives the scan
+  flops a clock-to-output delay, since zero-delay clock buffers made neighbours on three of the
+  top's spine chains race in simulation while sign-off's shift hold on every scan input is positive.
+- The top's structure and crossings lists, grid, LVS and the functional groups pass sign-off.
 
 Open, each with its figure in the table above or in `signoff/pending`:
 
-- Slice routing: the foot of each macro channel overflows at global route (2,096, 1,683 in the
-  macro band) and the detailed router cannot clear it: 372 violations when the route of 30 passes
-  was stopped in pass 13, 745 after the five passes of the route that was kept, and 23 shorts at
-  LVS, all at the channels' feet, most at pair 1's (`runs/slice_route_fourth.rst`). The global
-  router does not count the M5 keep-out over the macros, which a scratch run showed. Soft
-  placement blockages below the channel mouths, or the SRAM clock buffers placed away from them,
-  are the next trials.
-- Slice timing: -172.5 ps at SS on the route stage, from the S7 way register to the forwarding
-  table's data registers, through an `AOI21x1` (the largest of its kind) that drives 21.6 fF. The
-  ECO stage's sizing saw -49.1 ps before the stage was stopped; the rest needs a buffer or a
-  placement of the table's data registers near their logic. Hold: -35.6 ps at FF at the SRAM write
-  data and -20.7 ps at TT at the `ack_data` inputs before the ECO stage.
-- Slice ECO stage: its detailed route stopped with `DRT-1231` (a pin without access point at a
-  scan enable); the stage now reroutes that cell's nets and starts again, and was stopped on its
-  second start to free the cores, so the slice has no final database or final views from this
-  rebuild.
-- Top timing on the route stage, on the slice's route-stage views: setup -82.7 ps from the mid
-  station's response valid to the response queues' clock-gate enables, -58.0 ps on the raw
-  `rst_n` to `ack_ready`, hold -33.6 ps at FF into `u_slice_2/ack_valid`. The top was built on the
-  slice's clock tree views. Its ECO stage, on the route-stage views, brought setup to -57.3 ps (the
-  raw reset alone) and hold to -21.1 ps at FF, but its second detailed route, after `DRT-1231`,
-  started from 15,852 violations and ended at 396 in the spine near the south and north edges,
-  where the route stage had left none.
-- Top clock slew: 160.4 ps at TT at 40 register clock pins, the worst at the north reset
-  synchronizer, on leaf nets that the tree's `max_length` buffers drive over 90 to 150 um of the
-  spine; port skew 50.9 ps at FF against 50 ps. A tree with smaller sink clusters made it worse
-  (307.9 ps), so the cause lies in the leaf nets' repair (`runs/top_route_fourth.rst`).
-- The top's layout was made with the slice's clock tree stage abstract, whose obstructions differ
-  from the routed slice's by 0.216 um at its south edge, so sign-off's `macros` check fails. The
-  abstract's obstructions should span the slice's outline whatever its wires.
-- Top IR drop: VSS 2.22% (15.5 mV at `u_slice_6`) and VDD 1.99% against 2% on the ECO stage's
-  database, with each slice at the 45.54 mW of its own run. The M8 pairs across every slice's
-  supply midline and the denser M9 took VDD from 6.55%; M8 and M9 are already at the deck's widest
-  strap, so more straps or more source points a bump are what is left. The route-stage run read
-  0.69% because it counted no slice power.
-- Electrical: slew up to 0.467 ns in the slice on its route stage and 0.637 ns at the top after its
-  ECO stage, at the `test_mode` input and the scan enable's wire buffers.
-- Not run on this rebuild: `drc` and levels of the top's sign-off (its runs left them out to end
-  before the landing), flat timing, the top's scan shift, the IR sum script and the four-state
-  check on final netlists.
-- The top's ECO stage left 396 violations in the router's report that sign-off's routing check did
-  not find; drc, which would judge them, did not run.
+- Slice routing: the foot of pair 1's macro channel, where the west macro's pins face east, keeps
+  434 router violations after the ECO stage (745 after the route stage), and sign-off reads 13
+  shorts at LVS and 12 DRC markers there. A trial without supply straps in the channels took a
+  third of the global route's overflow but left 704 violations after five passes
+  (`runs/slice_channel_straps.rst`), so the cause is the turn of the pair's wires at the channel's
+  foot, not the straps.
+- Slice timing: -212.8 ps at SS after the ECO stage (TNS -12.7 ns, -139.1 ns before it), on the
+  forwarding table's data register behind a delay cell (`HB1xp67`) that the stage's
+  `repair_design` put on its input net and that the sizing repair timed by wire load models. The
+  next ECO round should keep delay cells out of that repair. Hold -25.2 ps at SS at the `ack_data`
+  inputs (33 endpoints).
+- Top timing on the ECO stage: setup -37.7 ps from `u_spine.u_ack.slice_data` to the mid station,
+  hold -30.4 ps at FF into `u_slice_6/ack_data` (143 endpoints). The top was built and repaired on
+  the slice's route-stage views and judged on its final views.
+- Top clock slew: 420.6 ps at TT at 116 register clock pins. The clock tree stage's split of long
+  leaf nets put a buffer at the centre of a leaf whose registers spread over 335 um of the spine,
+  beside the old driver; the registers of such a leaf have to be clustered first.
+- Top pins: the power stage's `place_pins` moved 172 of the 233 APB and test pins off the west
+  edge, where the floorplan had placed them without fixing them, and put `scan_in[11]` 24 nm from
+  `u_slice_1`, which now meets the slice's full obstruction (2 routing violations).
+- Top routing: the ECO stage left 249 router violations in the spine within 100 um of its south and
+  north ends, where the route stage had left one.
+- Electrical: slew up to 0.481 ns in the slice and 0.500 ns at the top against 0.32 ns.
+- Raw reset: `rst_n` to `ack_ready` reads -0.2 ps after the ECO stage; the pin sits on the south
+  edge and the output on the north, 740 um apart.
+- Flat timing across both levels fails where the levels do (the slice's setup, hold at FF).
 
 Weaknesses found and not yet acted on:
 
