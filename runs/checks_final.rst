@@ -5,7 +5,7 @@ The project's own checks (``doc/checks.rst``) ran on both levels' final database
 the slice's ECO stage (``slice_eco_3``) and the top's (``top_eco_3``). Flat timing, the four-state
 check, the SLVT share and the bench figures ran through ``make`` on the sign-off folders of
 ``runs/signoff_third.rst`` at commit 4acc2bf; scan shift ran on the flow's final netlists
-(``12_eco.v``, ``10_final.v``), which are the ones that sign-off exports.
+(``12_eco.v``, ``10_final.v``), written from the databases that sign-off reads.
 
 .. list-table::
    :header-rows: 1
