@@ -50,17 +50,17 @@ are on the frozen RTL and outline (see RTL freeze); those of earlier RTL are in 
 | top routing | no router violation | 1 after the route stage; 249 after the ECO stage, on M2 to M4 within 100 um of the spine's south and north ends | `top_drt_5`, 15f3f11; `top_eco_3`, 2bda934 |
 | plain channels between slices | at most 10 um | 8.016 um | `top_place_5`, fd817fc |
 | SLVT share | at most 35% per level | 0% at both levels (the flow maps to LVT and RVT only): slice 0 of 62,064 cells, top 0 of 35,928 | `scripts/vt_share.tcl` on `12_eco.v` and `10_final.v`, c4db4c5 and 2bda934 |
-| scan shift on the final netlist | every chain | slice: 8 chains of up to 924 flops pass, with the scan flops' 50 ps clock-to-output delay; top: see `runs/checks_final.rst` | `scripts/scan_shift.sh` on `12_eco.v` and `10_final.v`, 4aabca2 |
+| scan shift on the final netlist | every chain | slice: 8 chains of up to 924 flops pass; top: 74 chains of up to 924 flops pass; both with the scan flops' 50 ps clock-to-output delay (without it three spine chains raced in the zero-delay simulation) | `scripts/scan_shift.sh` on `12_eco.v` and `10_final.v`, 4aabca2 (`runs/checks_final.rst`) |
 | slice cells | plan 27,000 (size check 81,000) | 52,507 synthesized, 55,677 placed, 61,701 after the tree and repair, 62,064 after the ECO stage | `slice_synth_6`, `slice_place_8`, `slice_grt_6`, `slice_eco_3` |
 | spine cells | plan 16,000 (size check 48,000) | 20,519 synthesized, 34,686 placed with taps, scan and repair, 35,928 after the ECO stage | `top_synth_4`, `top_place_6`, `top_eco_3` |
 | outline | fixed at RTL freeze | slice 190.810 x 178.992 um; top 418.042 x 740.016 um | `slice_place_8`, `top_place_5` |
-| static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.32% (2.27 mV on VSS, 2.07 mV on VDD, ideal supplies at its M5 pins); top, with each slice at the 45.56 mW of its own run: VSS 1.83% (12.8 mV), VDD 1.60% (11.2 mV), with a bump feeding every M9 strap of its net under its pad (2,970 and 2,835 points) and the second M8 pairs; sum 2.16% (`scripts/ir_total.py`). The full top run read 0.58% because it started before the slice's run had ended and counted no slice power | `signoff run` of the slice, ecd47d1; `signoff run --only power,ir` of the top, 4aabca2, on `top_eco_3` |
-| flat timing across both levels | every mode | not run on this rebuild: it reads both levels' final sign-off folders, and neither level has reached its ECO stage's database | none |
-| coverage | 90% of lines and branches at each level | slice 703/703 lines, 332/333 branches; top 1,081/1,081 lines, 475/477 branches | `signoff run` of the slice's route stage, 0881ad6; `signoff run --only coverage`, 6817216 |
-| mutants caught | 85% of 30, 70% of 20 more | slice 26/30 and 20/20 on the ten-entry table (again in the slice's sign-off run); top 27/30 and 18/20 | `signoff run --only mutants`, 961b638; `signoff run` of the slice, 0881ad6; top `build/top_func6`, c3d7c6d |
-| gate-level simulation | every run on both netlists | slice: 24/24 on the synthesized and the route stage's netlist | `signoff run` of the slice's route stage, 0881ad6 |
-| equivalence | netlist against RTL and synthesis | slice: equiv 6/6 and rtl 7/7 on the route stage's netlist | `signoff run` of the slice's route stage, 0881ad6 |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | Slice, route stage of five passes: SIGNOFF FAIL, 21 checks pass (grid, ir, bench, coverage, mutants, gatesim, equiv and rtl among them); clocks passed under its pending row, which goes; drc (22 markers at the channel of pair 1) and record fail, both now pending; routing, lvs, slack and electrical open. Top, ECO stage without drc, levels and the functional groups: SIGNOFF FAIL, 15 checks pass, grid, routing and lvs among them (their pending rows go); ir fails at 2.22% on VSS (now pending); macros (the abstract it was built with), slack, clocks and electrical open (`runs/signoff_second.rst`); the top's bench (16/16) and coverage pass in its functional run | `signoff run` of the slice's route stage, 0881ad6; of the top's route stage, c50d35e, and ECO stage, 877933d; `build/top_func6`, c3d7c6d |
+| static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.32% (2.27 mV on VSS, 2.07 mV on VDD, ideal supplies at its M5 pins); top, with each slice at the 45.56 mW of its own run: VSS 1.83% (12.8 mV), VDD 1.60% (11.2 mV), with a bump feeding every M9 strap of its net under its pad (2,970 and 2,835 points) and the second M8 pairs; sum 2.16% (`scripts/ir_total.py`). The full top run read 0.58% because it started before the slice's run had ended and counted no slice power | `signoff run` of the slice, ecd47d1; `signoff run --only power,ir` of the top, acb76b3, on `top_eco_3` |
+| flat timing across both levels | every mode | func SS setup -209.2 ps (the slice's forwarding table path), func FF hold -35.0 ps (`u_ack.slice_data` into `u_slice_6`), shift SS passes, shift FF hold -31.3 ps | `make flat-timing` on both sign-off folders, 4acc2bf (`runs/checks_final.rst`) |
+| coverage | 90% of lines and branches at each level | slice 703/703 lines, 332/333 branches; top 1,084/1,084 lines, 477/479 branches | `signoff run` of the slice, ecd47d1, and of the top, 74f0108 |
+| mutants caught | 85% of 30, 70% of 20 more | slice 26/30 and 20/20; top 28/30 and 19/20 with the new round-robin and latency checks (27/30 and 18/20 before) | `signoff run` of the slice, ecd47d1, and of the top, 74f0108 |
+| gate-level simulation | every run on both netlists | 24/24 at each level, on the synthesized and the final netlists | `signoff run` of the slice, ecd47d1, and of the top, 74f0108 |
+| equivalence | netlist against RTL and synthesis | equiv and rtl pass at both levels on the final netlists | `signoff run` of the slice, ecd47d1, and of the top, 74f0108 |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | Not signed off. Slice, final database: SIGNOFF FAIL with 22 checks passed, record failing only on its stale pending row (removed) and routing, drc, lvs, slack and electrical open; see the rerun in `runs/signoff_third.rst`. Top, final database: SIGNOFF FAIL with 21 checks passed; macros and ir failing only on stale pending rows (removed; ir judged again with the slices counted, 1.83%); routing (2 violations at `scan_in[11]`), drc (M6.W.2 at the grid's stacks) and levels fail; slack, clocks and electrical open | `signoff run` of the slice, ecd47d1; of the top, 74f0108 (`runs/signoff_third.rst`) |
 
 ## RTL freeze
 
