@@ -299,9 +299,9 @@ Mutants
 
 The ``mutants`` check of each level draws 30 mutants over all its modules
 and 20 more in control logic, and runs the twelve runs against each. The
-specification's bars are 26 of 30 and 14 of 20. The slice's figures ran on
-the RTL of 673a7a0 (ten forwarding entries) with the testbench changes of
-this record, the top's on c3d7c6d with the same RTL and testbench.
+specification's bars are 26 of 30 and 14 of 20. Both levels' figures are
+those of their sign-off runs on the final databases, on the frozen RTL of
+673a7a0 with the testbench of 7c61a61 (slice at ecd47d1, top at 74f0108).
 
 .. list-table::
    :header-rows: 1
@@ -311,13 +311,13 @@ this record, the top's on c3d7c6d with the same RTL and testbench.
      - All modules
      - Control logic
    * - ``dir_slice``
-     - ``/var/cache/sifaka-build/helper_mut/run1``
+     - ``build/signoff/dir_slice``
      - 26 of 30 (26 needed)
      - 20 of 20 (14 needed)
    * - ``sifaka_dir``
-     - ``/var/cache/sifaka-build/top_func6``
-     - 27 of 30 (26 needed)
-     - 18 of 20 (14 needed)
+     - ``build/signoff/sifaka_dir``
+     - 28 of 30 (26 needed)
+     - 19 of 20 (14 needed)
 
 On the RTL with ten entries the slice first caught 24 of 30 and 19 of 20
 (``/var/cache/sifaka-build/slice_func6``). Two sequences were added for its
@@ -373,14 +373,14 @@ proved one more equivalent.
        resets, and the payload loads on the same edge as the valid bit
        rises, so the reset value never reaches a valid slot.
 
-The top passes both bars. Its survivors of the run on c3d7c6d are below (the
-slice numbers are those of the instance in which the draw placed the
-mutant). Two of them are caught by checks added since that run. Each new
-check was shown only on a hand-made mutant, a copy of the RTL with the one
-change applied to the same instance, where the run fails while the same run
-passes on the unchanged RTL. The sign-off ``mutants`` check has not been
-rerun with the new checks yet, so the figures in the table above are still
-those of c3d7c6d.
+The top passes both bars. Its survivors of the run on c3d7c6d (27 of 30 and
+18 of 20) are below (the slice numbers are those of the instance in which
+the draw placed the mutant). Two of them are caught by checks added since
+that run. Each new check was first shown on a hand-made mutant, a copy of the
+RTL with the one change applied to the same instance, where the run fails
+while the same run passes on the unchanged RTL. The sign-off run at 74f0108
+draws the same mutants and catches both, all 19 in ``test=backpressure`` and
+control 96 in ``test=latency``; all 3, all 13 and control 100 survive.
 
 .. list-table::
    :header-rows: 1
