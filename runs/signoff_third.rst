@@ -33,3 +33,42 @@ and faults had nothing to judge.
   - routing: 443 violations, 196 of them shorts, at the foot of pair 1's channel;
   - drc: 12 markers of M4.S.2, M5.S.2 and V4.S.1-2-3 at the same place;
   - lvs: 13 shorts at the same place, one of them VDD to VSS.
+
+Top
+---
+
+::
+
+    signoff run signoff/sifaka_dir.toml -j 5 --record --out build/signoff/sifaka_dir
+
+at commit 74f0108, on ``top_eco_3`` (names stage, views and GDS merged with the slice's final
+GDS), with the slice's final views. It took 84 minutes, most of them in drc (630 of the die's
+3,150 windows), and ended ``SIGNOFF FAIL`` with 21 checks passed: lock, size, structure,
+crossings, equiv, design, rtl, parasitics, corners, lvs, grid, power, coverage, placement,
+constrained, exceptions, sdc, bench, gatesim, mutants and goals.
+
+- coverage: 1,084 of 1,084 lines and 477 of 479 branches; mutants 28 of 30 and 19 of 20, the new
+  checks catching all 19 and control 96; gatesim 24 of 24.
+- lvs and grid pass on the final database with the second M8 pairs.
+- macros passes its comparisons now that the slice abstract's obstructions span the outline; it
+  failed only on its stale pending row, which was removed.
+- ir failed only on its stale pending row, but its figure is not the top's: the run started
+  before the slice's own run had ended, so it counted no slice power (5.73 mW in all) and read
+  0.58%. ``signoff run --only power,ir`` at acb76b3, after the slice's run, counted each slice at
+  45.56 mW (370.2 mW in all) and read VSS 1.83% (12.8 mV) and VDD 1.60% (11.2 mV), as the
+  scratch estimate had predicted (1.85% and 1.63%). The row was removed.
+- record wrote the top's 17 figures to ``runs/signoff.csv``; its power figure, 5.73 mW, is that
+  of the run without slice power, and ``signoff run --only power --record`` renews it.
+- routing fails on 2 violations between ``scan_in[11]`` and ``u_slice_1`` at the south edge. The
+  power stage's ``place_pins`` moved 172 of the 233 APB and test pins off the west edge, this one
+  to 24 nm from the slice, which the slice's full obstruction now meets. New row
+  ``sifaka_dir:routing``.
+- drc fails on 1,669 markers of M6.W.2 (M6 at most 640 nm tall), at the M6 landings of the grid's
+  M5-M8 stacks, 1.97 um tall under the 2 um M8 straps, over slices and spine alike, and on 18
+  markers of M4.S.1 and M4.AUX.3 inside the slices at their channels' feet. New row
+  ``sifaka_dir:drc``.
+- levels fails, because the slice's run did not end ``SIGNOFF PASS`` or ``OPEN``.
+- Open on their rows: slack (setup -37.7 ps from ``u_spine.u_ack.slice_data[23]``, hold -30.4 ps
+  at FF into ``u_slice_6/ack_data[3]``, output setup -0.2 ps on the raw reset), clocks (clock slew
+  420.6 ps at TT at 116 pins behind the leaf split, port skew 59.8 ps at SS) and electrical (slew
+  up to 0.500 ns at SS on 42 pins).
