@@ -101,9 +101,10 @@ Closed:
   slice's 0.32% the sum is 2.16% against 3%.
 - The slice abstract's obstructions span its outline at every stage, so the top's layout matches
   the final abstract and sign-off's `macros` check passes.
-- Scan shift passes through every chain of the slice's final netlist; the check now gives the scan
-  flops a clock-to-output delay, since zero-delay clock buffers made neighbours on three of the
-  top's spine chains race in simulation while sign-off's shift hold on every scan input is positive.
+- Scan shift passes through every chain of both levels' final netlists (8 in the slice, 74 at the
+  top). The check now gives the scan flops a clock-to-output delay, since zero-delay clock buffers
+  made neighbours on three of the top's spine chains race in simulation while sign-off's shift
+  hold on every scan input is positive.
 - The top's structure and crossings lists, grid, LVS and the functional groups pass sign-off.
 
 Open, each with its figure in the table above or in `signoff/pending`:
@@ -112,8 +113,9 @@ Open, each with its figure in the table above or in `signoff/pending`:
   434 router violations after the ECO stage (745 after the route stage), and sign-off reads 13
   shorts at LVS and 12 DRC markers there. A trial without supply straps in the channels took a
   third of the global route's overflow but left 704 violations after five passes
-  (`runs/slice_channel_straps.rst`), so the cause is the turn of the pair's wires at the channel's
-  foot, not the straps.
+  (`runs/slice_channel_straps.rst`), so the straps are not what binds there. The violations sit
+  where the pair's wires leave the channel and turn west under the west macro; that turn has not
+  been measured yet.
 - Slice timing: -212.8 ps at SS after the ECO stage (TNS -12.7 ns, -139.1 ns before it), on the
   forwarding table's data register behind a delay cell (`HB1xp67`) that the stage's
   `repair_design` put on its input net and that the sizing repair timed by wire load models. The
@@ -130,7 +132,13 @@ Open, each with its figure in the table above or in `signoff/pending`:
   `u_slice_1`, which now meets the slice's full obstruction (2 routing violations).
 - Top routing: the ECO stage left 249 router violations in the spine within 100 um of its south and
   north ends, where the route stage had left one.
+- Top DRC: 1,669 markers of M6.W.2 on 630 of 3,150 windows, at the M6 landings of the grid's M5-M8
+  stacks, 1.97 um tall under the 2 um M8 straps against 640 nm; the stacks need arrays no taller
+  than that. The top's levels check fails while the slice's own run is not `SIGNOFF PASS`.
 - Electrical: slew up to 0.481 ns in the slice and 0.500 ns at the top against 0.32 ns.
+- The top's ECO stage, names and hand-off views read the slice's route-stage views (the make
+  default `TOP_SLICE_ECO`), so the top's Liberty carries the slice's timing before its ECO stage;
+  sign-off judged the top with the slice's final views.
 - Raw reset: `rst_n` to `ack_ready` reads -0.2 ps after the ECO stage; the pin sits on the south
   edge and the output on the north, 740 um apart.
 - Flat timing across both levels fails where the levels do (the slice's setup, hold at FF).
