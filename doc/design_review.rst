@@ -87,7 +87,10 @@ Serious findings
        foot of the macros; detailed route at 6c01496 (``runs/slice_route_third.rst``):
        22 violations after the route stage's 30 passes and 11 after the ECO stage, all
        at the macros' pin edges, where wires run on M5 over a macro and drop into its M4
-       obstruction (the channels themselves route)
+       obstruction (the channels themselves route); frozen RTL with M5 kept off the macros:
+       overflow 2,096 and 745 violations after five passes, 434 after the ECO stage, most at the
+       foot of pair 1's channel, and 1,318 and 704 in a trial without straps in the channels
+       (``runs/slice_eco_third.rst``, ``runs/slice_channel_straps.rst``); open
    * - R9
      - S4 with a population count did not fit 1 ns at SS.
      - The entry stores its count, and one more stage is allowed within the
@@ -98,7 +101,9 @@ Serious findings
        hit's buffer tree to the S5 way registers, with the capture clock 58.6 ps early; -240.5 ps
        after the ECO stage, whose repair timed changed nets without wires (``runs/slice_route_third.rst``);
        frozen RTL at 673a7a0: -13.4 ps placed, -172.5 ps after a route stage of five passes, now on the
-       S7 way register to the forwarding table's data registers (``runs/slice_route_fourth.rst``)
+       S7 way register to the forwarding table's data registers (``runs/slice_route_fourth.rst``);
+       -212.8 ps at sign-off after the ECO stage, behind a delay cell that its repair put on that
+       path (``runs/signoff_third.rst``); open
 
 Second review
 -------------
