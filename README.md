@@ -13,11 +13,13 @@ top-level logic (`sifaka_dir`).
 
 The placed slice of run `slice_place_8` on the frozen RTL at commit 673a7a0 (macros in orange, four
 facing pairs with 14 um channels along the north edge, standard cells in blue below, M5 straps in
-green, pins on the east edge). The slice after its five-pass route stage (run `slice_drt_4`, commit
-961b638; cells and fillers in blue, no wires drawn) is in `runs/dir_slice_route.png`. The placed top
-of run `top_place_5` (418.042 x 740.016 um, the M8 pairs and M9 straps in green over the slices and
-the spine) is in `runs/sifaka_dir_place.png`, and the top after its route stage (run `top_drt_4`,
-commit fd817fc) in `runs/sifaka_dir_route.png`.
+green, pins on the east edge). The slice after its ECO stage (run `slice_eco_3`, commit c4db4c5;
+cells and fillers in blue, no wires drawn) is in `runs/dir_slice_route.png`, and the wires of its
+GDS at the foot of pair 1's channel, where the router's violations lie (x 52 to 84 um, y 84 to
+106 um; M2 blue, M3 green, M4 red, M5 purple), in `runs/dir_slice_channel_foot.png`, drawn by
+`flow/zoom.py`. The placed top of run `top_place_5` (418.042 x 740.016 um, the M8 pairs and M9
+straps in green over the slices and the spine) is in `runs/sifaka_dir_place.png`, and the top after
+its ECO stage (run `top_eco_3`, commit 2bda934) in `runs/sifaka_dir_route.png`.
 
 ## Targets and measured results
 
