@@ -225,7 +225,10 @@ with 1.5 mW for each macro.
 The top's M8 straps run in VSS and VDD pairs, 2 um wide with 1 um between
 them, twelve pairs to a row pitch of slices, so that one pair crosses every
 slice at the midline of its M5 supply pins, where sign-off feeds the slice's
-current. M9 runs at the same width and spacing on a 6 um pitch. Both are at
+current. A second pair midway between each two joins M9 only, with no stack
+down to the slices, so that it takes no M6 or M7 track over a slice. The
+ECO stage adds these pairs on the routed database, since M8 carries no
+signal. M9 runs at the same width and spacing on a 6 um pitch. Both are at
 the deck's widest strap (2 um) and its spacing for wide metal (1 um). Each
 bump is taken as a 16 um square pad over M9, which joins every M9 strap of
 its net that it covers (two or three), fed at points 2 um apart along each.
