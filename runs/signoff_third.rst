@@ -34,6 +34,10 @@ and faults had nothing to judge.
   - drc: 12 markers of M4.S.2, M5.S.2 and V4.S.1-2-3 at the same place;
   - lvs: 13 shorts at the same place, one of them VDD to VSS.
 
+The same run again at commit 4acc2bf, with the record row gone (``-j 8``, about 30 minutes),
+ended ``SIGNOFF OPEN``: 23 checks passed, record among them, and routing, drc, lvs, slack and
+electrical open on their rows with the same figures.
+
 Top
 ---
 

@@ -62,7 +62,7 @@ are on the frozen RTL and outline (see RTL freeze); those of earlier RTL are in 
 | mutants caught | 85% of 30, 70% of 20 more | slice 26/30 and 20/20; top 28/30 and 19/20 with the new round-robin and latency checks (27/30 and 18/20 before) | `signoff run` of the slice, ecd47d1, and of the top, 74f0108 |
 | gate-level simulation | every run on both netlists | 24/24 at each level, on the synthesized and the final netlists | `signoff run` of the slice, ecd47d1, and of the top, 74f0108 |
 | equivalence | netlist against RTL and synthesis | equiv and rtl pass at both levels on the final netlists | `signoff run` of the slice, ecd47d1, and of the top, 74f0108 |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | Not signed off. Slice, final database: SIGNOFF FAIL with 22 checks passed, record failing only on its stale pending row (removed) and routing, drc, lvs, slack and electrical open; see the rerun in `runs/signoff_third.rst`. Top, final database: SIGNOFF FAIL with 21 checks passed; macros and ir failing only on stale pending rows (removed; ir judged again with the slices counted, 1.83%); routing (2 violations at `scan_in[11]`), drc (M6.W.2 at the grid's stacks) and levels fail; slack, clocks and electrical open | `signoff run` of the slice, ecd47d1; of the top, 74f0108 (`runs/signoff_third.rst`) |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | Not signed off. Slice, final database: SIGNOFF OPEN, 23 checks passed, routing, drc, lvs, slack and electrical open on their pending rows (the first run, before the stale record row went, ended FAIL with 22). Top, final database: SIGNOFF FAIL with 21 checks passed; macros and ir failing only on stale pending rows (removed; ir judged again with the slices counted, 1.83%); routing (2 violations at `scan_in[11]`), drc (M6.W.2 at the grid's stacks) and levels fail; slack, clocks and electrical open | `signoff run` of the slice, ecd47d1 and 4acc2bf; of the top, 74f0108 (`runs/signoff_third.rst`) |
 
 ## RTL freeze
 
