@@ -71,7 +71,9 @@ constrained, exceptions, sdc, bench, gatesim, mutants and goals.
   M5-M8 stacks, 1.97 um tall under the 2 um M8 straps, over slices and spine alike, and on 18
   markers of M4.S.1 and M4.AUX.3 inside the slices at their channels' feet. New row
   ``sifaka_dir:drc``.
-- levels fails, because the slice's run did not end ``SIGNOFF PASS`` or ``OPEN``.
+- levels failed, because the slice's first run ended ``SIGNOFF FAIL``. Run alone
+  (``--only levels``) after the slice's second run, it is open: the slice's report says
+  ``OPEN``.
 - Open on their rows: slack (setup -37.7 ps from ``u_spine.u_ack.slice_data[23]``, hold -30.4 ps
   at FF into ``u_slice_6/ack_data[3]``, output setup -0.2 ps on the raw reset), clocks (clock slew
   420.6 ps at TT at 116 pins behind the leaf split, port skew 59.8 ps at SS) and electrical (slew

@@ -62,7 +62,7 @@ are on the frozen RTL and outline (see RTL freeze); those of earlier RTL are in 
 | mutants caught | 85% of 30, 70% of 20 more | slice 26/30 and 20/20; top 28/30 and 19/20 with the new round-robin and latency checks (27/30 and 18/20 before) | `signoff run` of the slice, ecd47d1, and of the top, 74f0108 |
 | gate-level simulation | every run on both netlists | 24/24 at each level, on the synthesized and the final netlists | `signoff run` of the slice, ecd47d1, and of the top, 74f0108 |
 | equivalence | netlist against RTL and synthesis | equiv and rtl pass at both levels on the final netlists | `signoff run` of the slice, ecd47d1, and of the top, 74f0108 |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | Not signed off. Slice, final database: SIGNOFF OPEN, 23 checks passed, routing, drc, lvs, slack and electrical open on their pending rows (the first run, before the stale record row went, ended FAIL with 22). Top, final database: SIGNOFF FAIL with 21 checks passed; macros and ir failing only on stale pending rows (removed; ir judged again with the slices counted, 1.83%); routing (2 violations at `scan_in[11]`), drc (M6.W.2 at the grid's stacks) and levels fail; slack, clocks and electrical open | `signoff run` of the slice, ecd47d1 and 4acc2bf; of the top, 74f0108 (`runs/signoff_third.rst`) |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | Not signed off. Slice, final database: SIGNOFF OPEN, 23 checks passed, routing, drc, lvs, slack and electrical open on their pending rows (the first run, before the stale record row went, ended FAIL with 22). Top, final database: SIGNOFF FAIL with 21 checks passed; macros and ir failing only on stale pending rows (removed; ir judged again with the slices counted, 1.83%); routing (2 violations at `scan_in[11]`) and drc (M6.W.2 at the grid's stacks) fail; slack, clocks and electrical open; levels open while the slice is OPEN (`--only levels` after the slice's second run) | `signoff run` of the slice, ecd47d1 and 4acc2bf; of the top, 74f0108 (`runs/signoff_third.rst`) |
 
 ## RTL freeze
 
@@ -136,7 +136,7 @@ Open, each with its figure in the table above or in `signoff/pending`:
   north ends, where the route stage had left one.
 - Top DRC: 1,669 markers of M6.W.2 on 630 of 3,150 windows, at the M6 landings of the grid's M5-M8
   stacks, 1.97 um tall under the 2 um M8 straps against 640 nm; the stacks need arrays no taller
-  than that. The top's levels check fails while the slice's own run is not `SIGNOFF PASS`.
+  than that. The top's levels check stays open while the slice's own run is `SIGNOFF OPEN`.
 - Electrical: slew up to 0.481 ns in the slice and 0.500 ns at the top against 0.32 ns.
 - The top's ECO stage, names and hand-off views read the slice's route-stage views (the make
   default `TOP_SLICE_ECO`), so the top's Liberty carries the slice's timing before its ECO stage;
