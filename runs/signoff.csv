@@ -27,7 +27,7 @@ sifaka_dir,exceptions,24
 sifaka_dir,hold_slack_ns,-0.030392
 sifaka_dir,max_delays_ns,11
 sifaka_dir,period_ns,1
-sifaka_dir,power_mw,5.72687
+sifaka_dir,power_mw,370.233
 sifaka_dir,setup_slack_ns,-0.037665
 sifaka_dir,synth_cells,20511
 sifaka_dir,timed_endpoints,35596

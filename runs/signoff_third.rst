@@ -61,8 +61,10 @@ constrained, exceptions, sdc, bench, gatesim, mutants and goals.
   0.58%. ``signoff run --only power,ir`` at acb76b3, after the slice's run, counted each slice at
   45.56 mW (370.2 mW in all) and read VSS 1.83% (12.8 mV) and VDD 1.60% (11.2 mV), as the
   scratch estimate had predicted (1.85% and 1.63%). The row was removed.
-- record wrote the top's 17 figures to ``runs/signoff.csv``; its power figure, 5.73 mW, is that
-  of the run without slice power, and ``signoff run --only power --record`` renews it.
+- record wrote the top's 17 figures to ``runs/signoff.csv``; its power figure, 5.73 mW, was that
+  of the run without slice power. ``signoff run --only power --record`` after the slice's second
+  run renewed it to 370.2 mW (a first try of it, during that slice run, again found no slice
+  report and read 5.73 mW).
 - routing fails on 2 violations between ``scan_in[11]`` and ``u_slice_1`` at the south edge. The
   power stage's ``place_pins`` moved 172 of the 233 APB and test pins off the west edge, this one
   to 24 nm from the slice, which the slice's full obstruction now meets. New row
