@@ -355,10 +355,12 @@ chains=$(grep -c '^chain' "$build/trace.log")
 longest=$(cat "$build/max_length")
 
 # netlists with the delayed scan flops
+# The copies are numbered, since make passes both levels' sign-off netlists, which share the name
+# final.v.
 delayed_netlists=()
 pattern=$(paste -sd'|' "$build/delayed_cells")
 for netlist in "${netlists[@]}"; do
-  copy=$build/$(basename "$netlist" .v).shift.v
+  copy=$build/netlist_${#delayed_netlists[@]}.v
   sed -E "s/(^|[^A-Za-z0-9_])($pattern)([^A-Za-z0-9_]|$)/\1\2_shift\3/g" "$netlist" >"$copy"
   delayed_netlists+=("$copy")
 done
