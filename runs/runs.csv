@@ -80,3 +80,5 @@ top_cts_5,sifaka_dir,clock tree (leaf nets over 60 um split),-173.4,-1143.6,9.4,
 top_grt_5,sifaka_dir,global route,-16.9,-23.3,8.1,0,,6074.2,35428,,top_route_fifth.rst
 top_drt_5,sifaka_dir,detailed route,-60.8,-2447.0,-28.7,,1,6074.2,35428,,top_route_fifth.rst
 top_eco_3,sifaka_dir,ECO stage (Vt swaps kept; second M8 pairs; one DRT-1231 restart; 30 passes),-37.4,-563.2,-29.4,,249,6123.9,35928,,top_route_fifth.rst
+slice_eco_3a,dir_slice,ECO stage (every touched cell's nets rerouted: 4650 nets; stopped in pass 1 at 34442 violations after pass 0; no database),,,,,34442,,,,slice_eco_third.rst
+top_eco_3a,sifaka_dir,ECO stage (killed by the kernel in pass 0 when three runs shared the memory; no database),,,,,,,,,top_route_fifth.rst
