@@ -159,3 +159,31 @@ proc pin_shapes {mterm} {
   }
   return [lsort $shapes]
 }
+
+# Delay cells out of the setup and slew repair
+# The resizer's repair_design and sizing put HB*xp67 delay cells on signal nets although the flow
+# lists them as not to be used: the slice's third ECO stage left an HB1xp67 as a wire buffer in
+# front of the forwarding table's data register, 135 ps of its -212.8 ps at sign-off. Every cell
+# that the repair added or changed into a delay cell becomes the buffer of the same threshold
+# voltage (BUFx2), ahead of the hold repair, which uses delay cells on purpose. Returns the count.
+proc replace_repair_delay_cells {masters} {
+  set db [ord::get_db]
+  set replaced 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^HB\dxp67_ASAP7_75t_([LRS]+)$} $master -> vt]} {
+      continue
+    }
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq $master} {
+      continue
+    }
+    set buffer [$db findMaster BUFx2_ASAP7_75t_$vt]
+    if {$buffer eq "NULL"} {
+      error "no BUFx2_ASAP7_75t_$vt for the delay cell $name"
+    }
+    $inst swapMaster $buffer
+    incr replaced
+  }
+  return $replaced
+}

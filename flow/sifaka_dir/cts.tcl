@@ -280,13 +280,14 @@ proc balance_groups {corner rounds threshold report} {
 # The tree builder's max_length buffers can stand far from the registers that they drive: one
 # BUFx24 drove the north reset synchronizer and four queue flags over 150 um of the spine, and
 # sign-off read 135 ps of clock slew at TT there against 60 ps (41 pins). Each leaf net (registers
-# only) whose farthest load lies more than max_um from its driver gets a buffer at its loads'
-# centre, and repeaters back towards the driver at most max_um apart. Nets above the leaves are
+# only) whose farthest load lies more than max_um from its driver gets a buffer at the centre of
+# each group of its loads (clock_load_groups), and repeaters back towards the driver at most
+# max_um apart. Nets above the leaves are
 # left alone: split at their loads' centre, a first trial slowed the whole tree by 220 ps. The
 # groups are balanced afterwards.
 proc split_long_clock_nets {max_um} {
   set block [ord::get_db_block]
-  set added 0
+  set groups 0
   set split 0
   # every net of the tree, behind the clock gates too
   set nets {}
@@ -315,8 +316,6 @@ proc split_long_clock_nets {max_um} {
     lassign [[$driver findITerm $output] getAvgXY] - dx dy
     set loads {}
     set far 0
-    set sx 0
-    set sy 0
     set leaf 1
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
@@ -328,36 +327,76 @@ proc split_long_clock_nets {max_um} {
       }
       lassign [$iterm getAvgXY] - x y
       set far [expr {max($far, abs($x - $dx) + abs($y - $dy))}]
-      set sx [expr {$sx + $x}]
-      set sy [expr {$sy + $y}]
-      lappend loads [get_pins "[string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+      lappend loads [list $x $y [get_pins "[string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]]
     }
     if {!$leaf || ![llength $loads] || $far <= $max_um * 1e3} {
       continue
     }
     incr split
-    set x [expr {$sx / [llength $loads]}]
-    set y [expr {$sy / [llength $loads]}]
-    while {1} {
-      incr added
-      set name clock_leaf_$added
-      # insert_buffer appends a number to both names
-      set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $loads \
-        -location [list [expr {$x / 1e3}] [expr {$y / 1e3}]] -buffer_name $name -net_name ${name}_net]
-      set inst [$block findInst [get_full_name $buffer]]
-      [[$inst findITerm Y] getNet] setSigType CLOCK
-      [[$inst findITerm A] getNet] setSigType CLOCK
-      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
-      if {$distance <= $max_um * 1e3} {
-        break
+    foreach group [clock_load_groups $loads $max_um] {
+      incr groups
+      set sx 0
+      set sy 0
+      foreach load $group {
+        set sx [expr {$sx + [lindex $load 0]}]
+        set sy [expr {$sy + [lindex $load 1]}]
       }
-      set step [expr {$max_um * 1e3 / $distance}]
-      set x [expr {$x + ($dx - $x) * $step}]
-      set y [expr {$y + ($dy - $y) * $step}]
-      set loads [list [get_pins [get_full_name $buffer]/A]]
+      set x [expr {$sx / [llength $group]}]
+      set y [expr {$sy / [llength $group]}]
+      set pins [lmap load $group {lindex $load 2}]
+      add_leaf_buffers $pins $x $y $dx $dy $max_um
     }
   }
-  puts "long clock leaves: $split nets over $max_um um, $added buffers"
+  puts "long clock leaves: $split nets over $max_um um, $groups groups, $::leaf_buffers buffers"
+}
+
+# A leaf's registers in groups along the spine, each spanning at most max_um (half perimeter), so
+# that no group buffer drives a longer net than the limit. The first trial put one buffer at the
+# centre of a leaf whose twelve registers spread over 335 um, and sign-off read 420.6 ps of clock
+# slew there.
+proc clock_load_groups {loads max_um} {
+  set groups {}
+  set group {}
+  foreach load [lsort -real -index 1 $loads] {
+    if {[llength $group]} {
+      set members [concat $group [list $load]]
+      set xs [lmap member $members {lindex $member 0}]
+      set ys [lmap member $members {lindex $member 1}]
+      set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      if {$span > $max_um * 1e3} {
+        lappend groups $group
+        set group {}
+      }
+    }
+    lappend group $load
+  }
+  lappend groups $group
+  return $groups
+}
+
+# one buffer at a group's centre and repeaters back towards the leaf's driver at most max_um apart
+set leaf_buffers 0
+proc add_leaf_buffers {loads x y dx dy max_um} {
+  set block [ord::get_db_block]
+  while {1} {
+    incr ::leaf_buffers
+    set name clock_leaf_$::leaf_buffers
+    # insert_buffer appends a number to both names
+    set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $loads \
+      -location [list [expr {$x / 1e3}] [expr {$y / 1e3}]] -buffer_name $name -net_name ${name}_net]
+    set inst [$block findInst [get_full_name $buffer]]
+    [[$inst findITerm Y] getNet] setSigType CLOCK
+    [[$inst findITerm A] getNet] setSigType CLOCK
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    if {$distance <= $max_um * 1e3} {
+      break
+    }
+    set step [expr {$max_um * 1e3 / $distance}]
+    set x [expr {$x + ($dx - $x) * $step}]
+    set y [expr {$y + ($dy - $y) * $step}]
+    set loads [list [get_pins [get_full_name $buffer]/A]]
+  }
 }
 split_long_clock_nets 60
 estimate_parasitics -placement

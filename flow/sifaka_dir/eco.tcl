@@ -109,6 +109,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $route_violations 
   }
   repair_timing -setup -setup_margin 0 -max_passes 30 -skip_last_gasp -skip_buffering \
     -skip_gate_cloning -skip_buffer_removal
+  puts "eco: [replace_repair_delay_cells $masters] delay cells from the setup and slew repair made buffers"
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 
   # only new and resized cells move
@@ -169,60 +170,6 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $route_violations 
 set handle [open $build_dir/reports/eco.txt a]
 puts $handle "drc $eco_violations"
 close $handle
-
-# second M8 pairs
-# The static drop at the slices' midlines was 2.22% against 2% on VSS. A second M8 pair midway
-# between each two, joined to M9 only, spreads the slices' current to the bumps' M9 straps. pdngen
-# would also stack every new strap onto each slice strap that it crosses, and each stack takes M6
-# and M7 tracks over a slice, so the pairs are copies of the first set with their M8-M9 cuts. M8
-# carries no signal, so they are added here on the routed database.
-set die [$block getDieArea]
-set m8_low {}
-foreach swire [[$block findNet VSS] getSWires] {
-  foreach box [$swire getWires] {
-    if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
-      lappend m8_low [$box yMin]
-    }
-  }
-}
-set m8_low [lsort -integer -unique $m8_low]
-if {[llength $m8_low] < 2} {
-  error "eco: fewer than two VSS straps on M8"
-}
-set m8_pitch [tcl::mathfunc::min {*}[lmap low [lrange $m8_low 1 end] previous [lrange $m8_low 0 end-1] {expr {$low - $previous}}]]
-set shift [expr {$m8_pitch / 2}]
-set added_straps 0
-foreach name {VDD VSS} {
-  foreach swire [[$block findNet $name] getSWires] {
-    set straps {}
-    set cuts {}
-    foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        set via [$box getBlockVia]
-        if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M8"} {
-          lappend cuts [list $via {*}[$box getViaXY]]
-        }
-      } elseif {[[$box getTechLayer] getName] eq "M8"} {
-        lappend straps $box
-      }
-    }
-    foreach strap $straps {
-      if {[$strap yMax] + $shift > [$die yMax]} {
-        continue
-      }
-      odb::dbSBox_create $swire [$strap getTechLayer] [$strap xMin] [expr {[$strap yMin] + $shift}] \
-        [$strap xMax] [expr {[$strap yMax] + $shift}] STRIPE
-      incr added_straps
-      foreach cut $cuts {
-        lassign $cut via x y
-        if {$y > [$strap yMin] && $y < [$strap yMax]} {
-          odb::dbSBox_create $swire $via $x [expr {$y + $shift}] STRIPE
-        }
-      }
-    }
-  }
-}
-puts [format "eco: %d M8 straps added %.3f um above the first set" $added_straps [expr {$shift / 1e3}]]
 
 save_stage 9_eco.odb
 write_def $build_dir/9_eco.def

@@ -70,6 +70,99 @@ define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master -
 add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch {0.34 0.08}
 pdngen
 
+# M6 landings at most 640 nm tall
+# The deck allows M6 (M6.W.2) and M7 shapes up to 640 nm across, and pdngen's M5-M8 via stacks
+# fill the whole 2 um of an M8 strap, so their M6 landings stood 1.97 um tall (1,669 markers at
+# the first sign-off). Each stack of more than eight cut rows becomes as many stacks of eight rows
+# as fit in its span, 80 nm apart between cut groups: a 25-row stack gives three of 592 nm, whose
+# landings are at most 614 nm tall and 58 nm apart (M6.S.1 asks 32 nm), with 24 cuts for 25.
+proc split_via_stacks {max_rows gap} {
+  set block [ord::get_db_block]
+  set made {}
+  set split 0
+  set cuts_before 0
+  set cuts_after 0
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          continue
+        }
+        set via [$box getBlockVia]
+        if {$via eq "NULL" || [[$via getBottomLayer] getName] ni {M5 M6 M7}} {
+          continue
+        }
+        if {![$via hasParams]} {
+          error "power: via [$via getName] has no parameters"
+        }
+        set params [$via getViaParams]
+        set rows [$params getNumCutRows]
+        set columns [$params getNumCutCols]
+        incr cuts_before [expr {$rows * $columns}]
+        if {$rows <= $max_rows} {
+          incr cuts_after [expr {$rows * $columns}]
+          continue
+        }
+        set cut [$params getYCutSize]
+        set space [$params getYCutSpacing]
+        set span [expr {$rows * $cut + ($rows - 1) * $space}]
+        set group [expr {$max_rows * $cut + ($max_rows - 1) * $space}]
+        set count [expr {($span - $group) / ($group + $gap) + 1}]
+        set key [$via getName]
+        if {![dict exists $made $key]} {
+          $params setNumCutRows $max_rows
+          set new [odb::dbVia_create $block ${key}_r$max_rows]
+          $new setViaParams $params
+          dict set made $key $new
+        }
+        set new [dict get $made $key]
+        lassign [$box getViaXY] x y
+        set total [expr {$count * $group + ($count - 1) * $gap}]
+        set first [expr {$y - $total / 2 + $group / 2}]
+        set type [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+        for {set i 0} {$i < $count} {incr i} {
+          odb::dbSBox_create $swire $new $x [expr {$first + $i * ($group + $gap)}] $type
+        }
+        incr split
+        incr cuts_after [expr {$count * $max_rows * $columns}]
+      }
+    }
+  }
+  puts [format "power: %d via stack layers split into stacks of %d rows, %d cuts for %d" $split $max_rows $cuts_after $cuts_before]
+}
+split_via_stacks 8 80
+
+# The M6 and M7 landings of every supply via, checked: at most 640 nm across (M6.W.2, M7.W.2).
+proc check_via_landings {} {
+  set block [ord::get_db_block]
+  set checked {}
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] || [$box getBlockVia] eq "NULL"} {
+          continue
+        }
+        set via [$box getBlockVia]
+        if {[dict exists $checked [$via getName]]} {
+          continue
+        }
+        dict set checked [$via getName] 1
+        foreach shape [$via getBoxes] {
+          set layer [[$shape getTechLayer] getName]
+          set height [expr {[$shape yMax] - [$shape yMin]}]
+          set width [expr {[$shape xMax] - [$shape xMin]}]
+          if {($layer eq "M6" && $height > 640) || ($layer eq "M7" && $width > 640)} {
+            error [format "power: via %s has a %s landing of %d x %d nm" [$via getName] $layer $width $height]
+          }
+        }
+      }
+    }
+  }
+  puts "power: [dict size $checked] supply via definitions checked, M6 and M7 landings at most 640 nm"
+}
+check_via_landings
+
 # each row's midline between one VDD and one VSS strap on M8
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
@@ -91,6 +184,61 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# second M8 pairs
+# The static drop at the slices' midlines was 2.22% against 2% on VSS. A second M8 pair midway
+# between each two, joined to M9 only, spreads the slices' current to the bumps' M9 straps
+# (runs/top_ir_estimate.rst). pdngen would also stack every new strap onto each slice strap that it
+# crosses, and each stack takes M6 and M7 tracks over a slice, so the pairs are copies of the first
+# set with their M8-M9 cuts. They were added by the ECO stage on the routed database until the
+# grid's M6 landings were split; M8 carries no signal, so the grid takes them here.
+set die [$block getDieArea]
+set m8_low {}
+foreach swire [[$block findNet VSS] getSWires] {
+  foreach box [$swire getWires] {
+    if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
+      lappend m8_low [$box yMin]
+    }
+  }
+}
+set m8_low [lsort -integer -unique $m8_low]
+if {[llength $m8_low] < 2} {
+  error "power: fewer than two VSS straps on M8"
+}
+set m8_step [tcl::mathfunc::min {*}[lmap low [lrange $m8_low 1 end] previous [lrange $m8_low 0 end-1] {expr {$low - $previous}}]]
+set shift [expr {$m8_step / 2}]
+set added_straps 0
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    set straps {}
+    set cuts {}
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M8"} {
+          lappend cuts [list $via {*}[$box getViaXY]]
+        }
+      } elseif {[[$box getTechLayer] getName] eq "M8"} {
+        lappend straps $box
+      }
+    }
+    foreach strap $straps {
+      if {[$strap yMax] + $shift > [$die yMax]} {
+        continue
+      }
+      odb::dbSBox_create $swire [$strap getTechLayer] [$strap xMin] [expr {[$strap yMin] + $shift}] \
+        [$strap xMax] [expr {[$strap yMax] + $shift}] STRIPE
+      incr added_straps
+      foreach cut $cuts {
+        lassign $cut via x y
+        if {$y > [$strap yMin] && $y < [$strap yMax]} {
+          odb::dbSBox_create $swire $via $x [expr {$y + $shift}] STRIPE
+        }
+      }
+    }
+  }
+}
+puts [format "power: %d M8 straps added %.3f um above the first set" $added_straps [expr {$shift / 1e3}]]
 
 # south and north pins
 # The IO placer does not see the supply straps. On the first route two south pins on M5 stood
@@ -121,9 +269,34 @@ puts "pins: [llength $spans] strap spans left out at the south and north edges"
 set slice_width [expr {[$slice getWidth] / 1e3}]
 set spine_from [expr {$slice_width + 1.0}]
 set spine_to [expr {[$die xMax] / 1e3 - $slice_width - 1.0}]
-set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $spine_from $spine_to] -pin_names [matching $south_pins]
-set_io_pin_constraint -region [format "top:%.3f-%.3f" $spine_from $spine_to] -pin_names [matching $north_pins]
+# pins placed in the floorplan (the raw reset, the outputs that it gates, and the APB and test
+# pins on the west edge) are fixed first: place_pins moves every pin that is only placed, and on
+# the fifth route it took 172 of the 233 west pins off the west edge.
+set fixed_pins 0
+set fixed_boxes {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    if {[$bpin getPlacementStatus] ne "NONE"} {
+      $bpin setPlacementStatus FIRM
+      incr fixed_pins
+      set box [$bpin getBBox]
+      dict set fixed_boxes [$bterm getName] [list [$box xMin] [$box yMin]]
+    }
+  }
+}
+puts "pins: $fixed_pins placed pins fixed"
+# the constraints name only the pins that place_pins moves (PPL-0107 with a fixed pin among them)
+set south [lmap name [matching $south_pins] {expr {[dict exists $fixed_boxes $name] ? [continue] : $name}}]
+set north [lmap name [matching $north_pins] {expr {[dict exists $fixed_boxes $name] ? [continue] : $name}}]
+set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $spine_from $spine_to] -pin_names $south
+set_io_pin_constraint -region [format "top:%.3f-%.3f" $spine_from $spine_to] -pin_names $north
 place_pins -hor_layers M6 -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks {*}$excludes
+dict for {name corner} $fixed_boxes {
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  if {[list [$box xMin] [$box yMin]] ne $corner} {
+    error "power: place_pins moved the fixed pin $name"
+  }
+}
 
 report_stage power
 save_stage 3_power.odb
