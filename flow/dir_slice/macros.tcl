@@ -21,14 +21,65 @@ set macro_width [expr {[$master getWidth] / 1e3}]
 set macro_height [expr {[$master getHeight] / 1e3}]
 set pair_width [expr {2 * $macro_width + $channel_width}]
 set macro_y [expr {$die_height - $macro_height}]
+# Pin edges on the M3 track grid
+# The macros' pins are 24 nm squares on M4 at their channel-facing edge, inside an obstruction on
+# M1 to M4 that covers the whole macro, and the router reaches them on the M3 tracks beside that
+# edge (pitch 36 nm from 9 nm). On the frozen slice's route stage the violations at the macros'
+# channel-facing corners followed the distance from each pin edge to the first M3 track outside
+# it: 1 nm at pair 1's west macro (about 400 violations), 9 nm at pair 2's (106), 17 nm at pair
+# 3's (66) and 29 nm at pair 0's (none); of the east macros, the one whose first outside track
+# lay 15 nm away had none, and the one at 3 nm the most (23). Each macro therefore moves by less
+# than one track pitch (and by a whole pitch more where it would otherwise overlap its neighbour)
+# so that its first outside track
+# lies 29 nm beyond a west macro's pin edge and 15 nm beyond an east macro's, as at the two clean
+# corners. The channels stay within 44 nm of their planned width and the outline is unchanged.
+set m3_pitch 36
+set m3_offset 9
+proc pin_edge_shift {edge_nm pins_east pitch offset} {
+  # distance from the pin edge to the first track outside the macro, and the wanted one
+  if {$pins_east} {
+    set gap [expr {($offset - $edge_nm) % $pitch}]
+    set wanted 29
+    return [expr {($gap - $wanted) % $pitch}]
+  }
+  set gap [expr {($edge_nm - $offset) % $pitch}]
+  set wanted 15
+  return [expr {($wanted - $gap) % $pitch}]
+}
+set placed {}
 foreach inst $macros {
   lassign [macro_slot [$inst getName]] bank pair
   set x [expr {$pair * $pair_width + $bank * ($macro_width + $channel_width)}]
+  lappend placed [list [expr {int(round($x * 1e3))}] $inst $bank $pair]
+}
+set width_nm [$master getWidth]
+set previous_right 0
+set die_right [$die xMax]
+foreach entry [lsort -integer -index 0 $placed] {
+  lassign $entry x_nm inst bank pair
   set orient [expr {$bank == 0 ? "MY" : "R0"}]
+  set edge [expr {$bank == 0 ? $x_nm + $width_nm : $x_nm}]
+  set shift [pin_edge_shift $edge [expr {$bank == 0}] $m3_pitch $m3_offset]
+  # the smallest move to that phase that keeps the macro inside the die and off its neighbour
+  set chosen ""
+  foreach candidate [lsort -command {apply {{a b} {expr {abs($a) - abs($b)}}}} \
+      [list $shift [expr {$shift - $m3_pitch}] [expr {$shift + $m3_pitch}] [expr {$shift - 2 * $m3_pitch}]]] {
+    set left [expr {$x_nm + $candidate}]
+    if {$left >= $previous_right && $left + $width_nm <= $die_right} {
+      set chosen $candidate
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    error "macros: no place for [$inst getName] with its pin edge on the track phase"
+  }
+  set x_nm [expr {$x_nm + $chosen}]
+  set previous_right [expr {$x_nm + $width_nm}]
   $inst setOrient $orient
-  $inst setLocation [expr {int(round($x * 1e3))}] [expr {int(round($macro_y * 1e3))}]
+  $inst setLocation $x_nm [expr {int(round($macro_y * 1e3))}]
   $inst setPlacementStatus FIRM
-  puts [format "macro %s bank %d pair %d at %.3f %.3f %s" [$inst getName] $bank $pair $x $macro_y $orient]
+  puts [format "macro %s bank %d pair %d at %.3f %.3f %s, moved %d nm for its pin edge" [$inst getName] $bank \
+    $pair [expr {$x_nm / 1e3}] $macro_y $orient $chosen]
 }
 
 # keep-out
