@@ -136,11 +136,14 @@ place_pin -pin_name $reset_port -layer M7 -location [list $centre 0] -pin_size {
   -placed_status
 
 # The west column covers the west edge, so the APB and test pins are placed one by one on M6,
-# which is free over a slice, upward from the south corner.
+# which is free over a slice, upward from the south corner. Their wires cross the slice on M6
+# between the grid's via stacks, and packed at four tracks over 60 um they overflowed the global
+# route there (462 on M6), so they are spread over the whole span at a whole number of tracks.
 set west [matching $west_pins]
 set y 2.016
-set step 0.256
-if {$y + [llength $west] * $step > $west_span} {
+set m6_pitch 0.064
+set step [expr {floor(($west_span - $y) / [llength $west] / $m6_pitch) * $m6_pitch}]
+if {$step < 0.256} {
   error "[llength $west] west pins need more than $west_span um"
 }
 foreach name $west {
