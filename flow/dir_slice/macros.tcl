@@ -27,12 +27,11 @@ set macro_y [expr {$die_height - $macro_height}]
 # edge (pitch 36 nm from 9 nm). On the frozen slice's route stage the violations at the macros'
 # channel-facing corners followed the distance from each pin edge to the first M3 track outside
 # it: 1 nm at pair 1's west macro (about 400 violations), 9 nm at pair 2's (106), 17 nm at pair
-# 3's (66) and 29 nm at pair 0's (none); of the east macros, the one whose first outside track
-# lay 15 nm away had none, and the one at 3 nm the most (23). Each macro therefore moves by less
-# than one track pitch (and by a whole pitch more where it would otherwise overlap its neighbour)
-# so that its first outside track
-# lies 29 nm beyond a west macro's pin edge and 15 nm beyond an east macro's, as at the two clean
-# corners. The channels stay within 44 nm of their planned width and the outline is unchanged.
+# 3's (66) and 29 nm at pair 0's (none). Each macro therefore moves by less than one track pitch
+# (and by a whole pitch more where it would otherwise overlap its neighbour) so that its first
+# outside track lies 29 nm beyond its pin edge. A first try put the east macros at 15 nm, where
+# the outer pair's east macro had been clean, and the inner pairs' east corners then held 180 of
+# 444 violations after five passes (runs/slice_macro_phase.rst).
 set m3_pitch 36
 set m3_offset 9
 proc pin_edge_shift {edge_nm pins_east pitch offset} {
@@ -43,7 +42,7 @@ proc pin_edge_shift {edge_nm pins_east pitch offset} {
     return [expr {($gap - $wanted) % $pitch}]
   }
   set gap [expr {($edge_nm - $offset) % $pitch}]
-  set wanted 15
+  set wanted 29
   return [expr {($wanted - $gap) % $pitch}]
 }
 set placed {}
