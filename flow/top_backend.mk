@@ -7,12 +7,13 @@ TOP_SLICE_GDS ?= $(SLICE_BUILD)/dir_slice.gds
 top_slice_gds_stage = $(if $(filter $(abspath $(SLICE_BUILD)/dir_slice.gds),$(abspath $(TOP_SLICE_GDS))),slice-gds)
 TOP_LEFS := $(SLICE_LEFS) $(abspath $(TOP_SLICE)/dir_slice.lef)
 
-# slice views from the ECO stage on: those the top was built on by default, or the final views
-# after a top run built on earlier ones (cts_views, route_views). The ECO stage then measures the
-# trunk and the slices' ports against the final views. The slice's outline and pins are fixed at
-# its floorplan, so its abstract's pins are the same in each; the check below stops on any
-# difference outside the obstructions, which follow the slice's wires.
-TOP_SLICE_ECO ?= $(TOP_SLICE)
+# slice views from the ECO stage on: the slice's final views by default, so that the ECO stage
+# measures the trunk and repairs the slices' ports against what sign-off reads, or another set
+# (TOP_SLICE_ECO=...). The slice's outline and pins are fixed at its floorplan, so its abstract's
+# pins are the same in each; the check below stops on any difference outside the obstructions,
+# which follow the slice's wires.
+TOP_SLICE_ECO ?= $(SLICE_BUILD)/views
+top_slice_eco_stage = $(if $(filter $(abspath $(SLICE_BUILD)/views),$(abspath $(TOP_SLICE_ECO))),slice-views)
 TOP_ECO_CORNERS := $(TOP_SLICE_ECO)/dir_slice_SS.lib $(TOP_SLICE_ECO)/dir_slice_FF.lib
 top_eco_openroad = env BUILD_DIR=$(abspath $(TOP_BUILD)) ASAP7_USE_VT="$(FLOW_VT)" $(TOP_ENV) \
 	EXTRA_LIBS=$(abspath $(TOP_SLICE_ECO)/dir_slice_SS.lib) TOP_SLICE_DIR=$(abspath $(TOP_SLICE_ECO)) \
@@ -31,7 +32,7 @@ top-route: top-cts
 	$(call top_stage,global_route,8_global_route.odb,$(TOP_BUILD)/7_cts.odb $(TOP_SLICE_CORNERS) $(TOP_BACKEND),flow/sifaka_dir/global_route.tcl)
 	$(call top_stage,route,8_route.odb,$(TOP_BUILD)/8_global_route.odb $(TOP_SLICE_CORNERS) $(TOP_BACKEND),flow/sifaka_dir/route.tcl)
 
-top-eco: top-route
+top-eco: top-route $(top_slice_eco_stage)
 	$(call top_eco_stage,eco,9_eco.odb,$(TOP_BUILD)/8_route.odb $(TOP_BUILD)/8_route.spef $(TOP_ECO_CORNERS) $(TOP_BACKEND) flow/route_violations.tcl,flow/sifaka_dir/eco.tcl)
 
 # the ECO stage's database with no net named like a cell
