@@ -36,7 +36,12 @@ proc read_libraries {} {
 }
 
 # cells the flow must not add, from the flow's settings
+# make exports FLOW_DONT_USE; a stage started without it would be free to use every cell, as the
+# top's sixth route was when its stages were run by hand (HB1xp67 delay cells as wire buffers).
 proc apply_dont_use {} {
+  if {![info exists ::env(FLOW_DONT_USE)] || $::env(FLOW_DONT_USE) eq ""} {
+    error "FLOW_DONT_USE is not set"
+  }
   foreach pattern [env_list FLOW_DONT_USE] {
     set cells [get_lib_cells -quiet $pattern]
     if {[llength $cells]} {

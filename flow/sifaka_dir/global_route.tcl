@@ -29,11 +29,15 @@ puts "raw reset: [llength $reset_nets] nets on M6 and M7: [lmap net $reset_nets 
 
 # global route
 # The slices block M1 to M5 under their abstract, so the top's wires cross them on M6 and M7 only.
-# The usual quarter of each layer is held back for the detailed router.
+# The usual quarter of each layer is held back for the detailed router. The clock layer range held
+# the raw reset's chain only by chance: on the sixth route its last two nets took 178 um of M5 and
+# the reset outputs missed by 63 ps. Routed resistance-aware, with the worst 5% of nets first, the
+# chain kept to M7 (154 um a net) and the outputs met by 57 ps before repair.
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M6-M7
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
 set congestion $build_dir/reports/route_congestion.rpt
-set text [captured [list global_route -congestion_iterations 30 -congestion_report_file $congestion -verbose]]
+set text [captured [list global_route -congestion_iterations 30 -congestion_report_file $congestion -verbose \
+  -critical_nets_percentage 5 -resistance_aware]]
 if {[regexp -line {^\[ERROR.*$} $text line]} {
   error "global route: $line"
 }
