@@ -227,3 +227,17 @@ proc drc_count {report} {
   close $handle
   return $count
 }
+
+# hold repair with delay cells
+# The flow leaves out every *xp* cell, and with that the HB delay cells too, so the tree stage's
+# hold repair at FF took 8,496 BUFx2 where HB4xp67 had served with 4,560. The delay cells are free
+# for the hold repair only, so that no other repair takes them as buffers.
+proc repair_hold {args} {
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  unset_dont_use $delay_cells
+  set failed [catch {repair_timing -hold {*}$args} message]
+  set_dont_use $delay_cells
+  if {$failed} {
+    error $message
+  }
+}

@@ -587,7 +587,7 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 30 -skip_last_gasp
 # Hold repair stops with RSZ-0060 at its buffer limit, and the stage then goes on with what it
 # reached, since the route stage repairs hold again on its own parasitics.
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30} message]} {
+if {[catch {repair_hold -hold_margin $hold_margin -max_buffer_percent 30} message]} {
   puts "hold repair: $message"
 }
 detailed_placement -max_displacement {200 20}

@@ -110,7 +110,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $route_violations 
   repair_timing -setup -setup_margin 0 -max_passes 30 -skip_last_gasp -skip_buffering \
     -skip_gate_cloning -skip_buffer_removal
   puts "eco: [replace_repair_delay_cells $masters] delay cells from the setup and slew repair made buffers"
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+  repair_hold -hold_margin $hold_margin -max_buffer_percent 10
 
   # only new and resized cells move
   # A Vt swap keeps the cell's outline and pins, so its cell stays and its nets keep their wires.

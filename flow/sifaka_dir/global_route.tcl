@@ -66,7 +66,7 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 30 -skip_last_gasp
 # Hold repair on global-route parasitics takes about a minute for each 100 endpoints, so it is
 # held to a tenth of the cells, and the eco stage repairs what is left on extracted parasitics.
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10} message]} {
+if {[catch {repair_hold -hold_margin $hold_margin -max_buffer_percent 10} message]} {
   puts "hold repair: $message"
 }
 global_route -start_incremental
