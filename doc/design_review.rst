@@ -187,10 +187,12 @@ stress bench of the reviewer's own.
        out of order (serious).
      - A request waits on the oldest recall entry of its line, and a replayed
        request only moves to newer entries.
-     - the reviewer's stress bench (20,000 requests on 24 lines, seeds 1 to
-       4 and 9); ``test=random`` checks per-line order
-     - passes at 85c0110 (2 errors before the fix); not yet in the committed
-       bench or the pipeline model
+     - ``test=random`` (its second part, also ``test=line_order``: 20,000
+       requests on 24 lines of one set); the scoreboard checks per-line order
+     - passes on seeds 1 to 4 and 9 (3.6 to 3.9 s each); with the fix taken
+       out of a scratch copy of the RTL, seeds 1 to 3 fail ("line 0000fe5a
+       answered out of order: tag 21ce before tag 21cc" on seed 1), and 35 of
+       seeds 1 to 40; not in the pipeline model
    * - A2
      - A read-shared hit made the next request of its set wait up to two
        cycles, even a hit or an allocation with an empty recall buffer; 240

@@ -227,7 +227,13 @@ Runs
        accepted in 32 cycles
    * - ``+test=random +seed=1``
      - random mix of every opcode and no-op on hot sets and scattered lines,
-       with random response, credit and acknowledgment backpressure
+       with random response, credit and acknowledgment backpressure; then
+       20,000 requests on 24 lines of one set of slice 1, mostly read-shared,
+       with recalls of 5 to 30 cycles and the same backpressure, so that lines
+       are recalled again while requests still wait on their last recall.
+       It fails on any response out of line order, and when fewer than 200
+       such recalls occur. The second part also runs alone as
+       ``+test=line_order``, since the bench holds twelve runs.
 
 The review findings R8 (channel width) and R9 (S4 timing) are physical and
 have no bench run.

@@ -46,6 +46,7 @@ package dir_scoreboard_pkg;
     int live_by_line [bit [31:0]];
     int evicted_by_line [bit [31:0]];
     longint last_response_edge [bit [31:0]];
+    longint retire_edge [bit [31:0]];
     bit entry_busy [SLICES][32];
 
     // expected register values
@@ -60,6 +61,7 @@ package dir_scoreboard_pkg;
     longint evictions;
     longint invalidations;
     longint acks;
+    longint repeat_recalls;
     answer_t last_answer [int];
     bit keep_answers;
     int last_eviction_slice;
@@ -88,6 +90,7 @@ package dir_scoreboard_pkg;
       live_by_line.delete();
       evicted_by_line.delete();
       last_response_edge.delete();
+      retire_edge.delete();
       ecc_corrected = 0;
       ecc_uncorrectable = 0;
       ecc_log = '0;
@@ -261,6 +264,12 @@ package dir_scoreboard_pkg;
         fail($sformatf("second invalidation of line %08h while the first still has acknowledgments due", inv.addr));
       end
 
+      // a recall of a line whose oldest unanswered request was accepted before its last recall ended
+      if (line_order.exists(inv.addr) && retire_edge.exists(inv.addr)
+          && pending[line_order[inv.addr][0]].accept_edge <= retire_edge[inv.addr]) begin
+        repeat_recalls++;
+      end
+
       found = -1;
       foreach (expected[slice][i]) begin
         if (found < 0 && recalls[expected[slice][i]].line == inv.addr) begin
@@ -308,6 +317,7 @@ package dir_scoreboard_pkg;
       recalls[id].acks_left--;
       if (recalls[id].acks_left == 0) begin
         recalls[id].last_ack_edge = edge_index;
+        retire_edge[addr] = edge_index;
         live_by_line.delete(addr);
         entry_busy[recalls[id].slice][recalls[id].entry] = 0;
       end

@@ -2096,6 +2096,85 @@ module sifaka_dir_tb;
     check_counters();
   endtask
 
+  // 20,000 requests on 24 lines of one set, mostly read-shared, with short recalls. Nearly every
+  // miss evicts, so a line is often allocated again and recalled again while requests to it still
+  // wait on its last recall, and held requests go round the retry queue.
+  task automatic test_line_order();
+    bit [31:0] lines [24];
+    bit [31:0] line;
+    int agent;
+    int gap;
+    bit done;
+
+    foreach (lines[i]) begin
+      lines[i] = line_in_set(1, 90, i);
+    end
+    agents.ack_delay_min = 5;
+    agents.ack_delay_max = 30;
+    agents.credit_delay = 1;
+    agents.credit_delay_max = 30;
+    responses.low_percent = 20;
+    for (int i = 0; i < 20000; i++) begin
+      line = lines[random_range(0, 23)];
+      agent = random_range(0, 63);
+      gap = random_range(0, 2);
+      case (random_range(0, 9))
+        0, 1, 2, 3, 4, 5: void'(send(READ_SHARED, agent, line, gap));
+        6: void'(send(READ_OWN, agent, line, gap));
+        7: void'(send(DROP, agent % 16, line, gap));
+        8: void'(send(QUERY, agent, line, gap));
+        default: begin
+          if (random_range(0, 1) == 0) begin
+            void'(send(4'(random_range(4, 15)), agent, line, gap));
+          end else begin
+            void'(send_reserved(4'(random_range(0, 3)), agent, line, random_range(0, 37)));
+          end
+        end
+      endcase
+    end
+
+    done = 0;
+    fork
+      begin
+        wait_sent(80000);
+        done = 1;
+      end
+      begin
+        while (!done) begin
+          wait_cycles(random_range(200, 800));
+          case (random_range(0, 2))
+            0: begin
+              responses.hold_low = 1;
+              wait_cycles(random_range(20, 200));
+              responses.hold_low = 0;
+            end
+            1: begin
+              agents.credit_hold = 1;
+              wait_cycles(random_range(20, 200));
+              agents.credit_hold = 0;
+            end
+            default: begin
+              agents.ack_hold = 1;
+              wait_cycles(random_range(20, 200));
+              agents.ack_hold = 0;
+            end
+          endcase
+        end
+      end
+    join
+    responses.low_percent = 0;
+    drain();
+    check_counters();
+
+    // Seeds 1 to 40 give 300 to 390 such recalls, so fewer than 200 means that the traffic no
+    // longer reaches the case.
+    $display("line_order: %0d recalls of a line with a request still unanswered from before its last recall ended", board.repeat_recalls);
+    if (board.repeat_recalls < 200) begin
+      fail($sformatf("line order test recalled a line with a request waiting from its last recall only %0d times, at least 200 expected",
+                     board.repeat_recalls));
+    end
+  endtask
+
   task automatic run(string name);
     wait_cycles(20);
     $asserton;
@@ -2117,7 +2196,12 @@ module sifaka_dir_tb;
       "apb_reset": test_apb_reset();
       "backpressure": test_backpressure();
       "single_slice": test_single_slice();
-      "random": test_random();
+      // the line-order stress shares the random run, since the bench holds twelve runs
+      "random": begin
+        test_random();
+        test_line_order();
+      end
+      "line_order": test_line_order();
       default: fail($sformatf("unknown test %s", name));
     endcase
     drain();
