@@ -82,3 +82,9 @@ top_drt_5,sifaka_dir,detailed route,-60.8,-2447.0,-28.7,,1,6074.2,35428,,top_rou
 top_eco_3,sifaka_dir,ECO stage (Vt swaps kept; second M8 pairs; one DRT-1231 restart; 30 passes),-37.4,-563.2,-29.4,,249,6123.9,35928,,top_route_fifth.rst
 slice_eco_3a,dir_slice,ECO stage (every touched cell's nets rerouted: 4650 nets; stopped in pass 1 at 34442 violations after pass 0; no database),,,,,34442,,,,slice_eco_third.rst
 top_eco_3a,sifaka_dir,ECO stage (killed by the kernel in pass 0 when three runs shared the memory; no database),,,,,,,,,top_route_fifth.rst
+slice_drt_5a,dir_slice,"detailed route on a first macro phase (west macros 29 nm from the first outside M3 track, east 15 nm; global route overflow 2024; stopped in pass 8 at 362 violations; 444 after pass 5)",,,,,362,,,,slice_macro_phase.rst
+slice_place_9,dir_slice,detail placement (every macro 29 nm from the first outside M3 track),-39.5,-72.5,,,,7739.4,55961,56.01,slice_macro_phase.rst
+slice_cts_5,dir_slice,clock tree and repair,-66.5,-30752.9,-18.0,,,8450.7,62250,58.11,slice_macro_phase.rst
+slice_grt_7,dir_slice,global route after setup repair,-126.7,-74886.0,-25.2,1986,,8475.7,62368,58.19,slice_macro_phase.rst
+slice_drt_5,dir_slice,detailed route (30 passes; 606 after pass 5),-155.9,-97587.9,-24.6,,43,8475.7,62368,58.19,slice_macro_phase.rst
+slice_eco_4,dir_slice,ECO stage (12 passes; hold repair at the ack_data inputs blocked by 28 ps of setup slack),-160.1,-45151.6,-24.4,,35,8513.4,62593,58.30,slice_macro_phase.rst
