@@ -103,6 +103,28 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and capacitance misses" $setup_slack $hold_slack $electrical]
 
 if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $route_violations > 0 || $added > 0} {
+  # port nets keep their wires
+  # Rerouted from a pin on the die's edge, the west pins' nets stopped this stage's detailed route
+  # with DRT-0206 (checkConnectivity) after the slew repair had put buffers on four of them, so no
+  # repair touches a net that has a port, nor a cell on one.
+  set port_nets 0
+  set port_cells 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    $net setDoNotTouch 1
+    incr port_nets
+    foreach iterm [$net getITerms] {
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        [$iterm getInst] setDoNotTouch 1
+        incr port_cells
+      }
+    }
+  }
+  puts "eco: $port_nets port nets and $port_cells cells on them kept as routed"
+
   # setup by sizing and Vt swaps only, which keep the extracted wires of every net valid
   if {$electrical > 0} {
     repair_design -slew_margin 10 -cap_margin 10
