@@ -88,3 +88,10 @@ slice_cts_5,dir_slice,clock tree and repair,-66.5,-30752.9,-18.0,,,8450.7,62250,
 slice_grt_7,dir_slice,global route after setup repair,-126.7,-74886.0,-25.2,1986,,8475.7,62368,58.19,slice_macro_phase.rst
 slice_drt_5,dir_slice,detailed route (30 passes; 606 after pass 5),-155.9,-97587.9,-24.6,,43,8475.7,62368,58.19,slice_macro_phase.rst
 slice_eco_4,dir_slice,ECO stage (12 passes; hold repair at the ack_data inputs blocked by 28 ps of setup slack),-160.1,-45151.6,-24.4,,35,8513.4,62593,58.30,slice_macro_phase.rst
+top_grt_6a,sifaka_dir,"global route with the 235 west pins fixed at four M6 tracks (M6 462, M7 28; stopped)",,,,490,,,,,top_route_sixth.rst
+top_eco_4a,sifaka_dir,"ECO stage of a sixth route run by hand without the cell list (159 HB1xp67 wire buffers; not taken)",-70.8,-629.2,-2.4,,0,6210.3,36835,,top_route_sixth.rst
+top_place_7,sifaka_dir,detail placement (new grid; west pins fixed and spread),-204.7,-399.5,,,,5661.9,35947,90.18,top_route_sixth.rst
+top_cts_6,sifaka_dir,"clock tree (leaf groups; HB delay cells for hold: 5,180 buffers)",-178.5,-1548.1,0.8,,,6351.4,36085,,top_route_sixth.rst
+top_grt_6,sifaka_dir,global route (resistance-aware),-46.6,-377.8,-10.8,0,,6438.8,36646,,top_route_sixth.rst
+top_drt_6,sifaka_dir,detailed route,-53.5,-3709.3,-20.9,,0,6438.8,36646,,top_route_sixth.rst
+top_eco_4,sifaka_dir,"ECO stage on the slice's final views (port nets kept; 7 hold buffers)",-118.9,-325.3,-11.7,,0,6450.9,36766,,top_route_sixth.rst
