@@ -13,13 +13,14 @@ top-level logic (`sifaka_dir`).
 
 The placed slice of run `slice_place_8` on the frozen RTL at commit 673a7a0 (macros in orange, four
 facing pairs with 14 um channels along the north edge, standard cells in blue below, M5 straps in
-green, pins on the east edge). The slice after its ECO stage (run `slice_eco_3`, commit c4db4c5;
+green, pins on the east edge); the final slice moves each macro by at most 24 nm for its pin edge,
+which this scale does not show. The slice after its ECO stage (run `slice_eco_4`, commit 7799aa1;
 cells and fillers in blue, no wires drawn) is in `runs/dir_slice_route.png`, and the wires of its
-GDS at the foot of pair 1's channel, where the router's violations lie (x 52 to 84 um, y 84 to
-106 um; M2 blue, M3 green, M4 red, M5 purple), in `runs/dir_slice_channel_foot.png`, drawn by
-`flow/zoom.py`. The placed top of run `top_place_5` (418.042 x 740.016 um, the M8 pairs and M9
-straps in green over the slices and the spine) is in `runs/sifaka_dir_place.png`, and the top after
-its ECO stage (run `top_eco_3`, commit 2bda934) in `runs/sifaka_dir_route.png`.
+GDS at the foot of pair 1's channel, where most of its last router violations lie (x 52 to 84 um,
+y 84 to 106 um; M2 blue, M3 green, M4 red, M5 purple), in `runs/dir_slice_channel_foot.png`,
+drawn by `flow/zoom.py`. The placed top of run `top_place_5` (418.042 x 740.016 um, the M8 pairs
+and M9 straps in green over the slices and the spine) is in `runs/sifaka_dir_place.png`, and the
+top after its ECO stage (run `top_eco_4`, commit 7c858ca) in `runs/sifaka_dir_route.png`.
 
 ## Targets and measured results
 
@@ -31,30 +32,30 @@ are on the frozen RTL and outline (see RTL freeze); those of earlier RTL are in 
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock, slice, placed | 1.0 ns at SS | WNS -13.4 ps (TNS -25.0 ps), ideal clock | `slice_place_8`, 673a7a0 |
-| core clock, slice, clock tree | 1.0 ns at SS | WNS -46.1 ps (TNS -14.5 ns); hold -23.4 ps at SS, -24.7 ps at FF (repair short of its margin) | `slice_cts_4`, 673a7a0 |
-| core clock, slice, global route | 1.0 ns at SS | WNS -128.0 ps (TNS -93.4 ns) after setup repair, -223.3 ps before; hold -66.9 ps at FF | `slice_grt_6`, 673a7a0 |
-| core clock, slice, detailed route (5 passes) | 1.0 ns at SS | WNS -172.5 ps (TNS -139.1 ns), S7 way register to the forwarding table's data registers; hold +3.3 ps at SS, -35.6 ps at FF | `slice_drt_4`, 961b638 |
-| core clock, slice, ECO stage | 1.0 ns at SS | WNS -212.8 ps (TNS -12.7 ns, -139.1 before it), the forwarding table's data register behind a delay cell (`HB1xp67`) that the stage's `repair_design` put on its input net; hold -7.3 ps at SS, -9.5 ps at FF | `slice_eco_3`, c4db4c5 |
-| core clock, top, placed | 1.0 ns at SS | WNS -188.7 ps, on the raw `rst_n` paths at the placement estimate | `top_place_6`, 15f3f11, on the slice's route-stage views |
-| core clock, top, clock tree | 1.0 ns at SS | WNS -173.4 ps (raw reset at the estimate), TNS -1.14 ns; hold +12.6 ps at SS, +9.4 ps at FF | `top_cts_5`, 15f3f11 |
-| core clock, top, global route | 1.0 ns at SS | WNS -16.9 ps, TNS -0.02 ns; hold +8.1 ps at FF; overflow 0 | `top_grt_5`, 15f3f11 |
-| core clock, top, detailed route | 1.0 ns at SS | WNS -60.8 ps (invalidation arbiter to `inv_data`), TNS -2.45 ns; raw `rst_n` to `ack_ready` -16.4 ps; hold -28.7 ps at FF | `top_drt_5`, 15f3f11 |
-| core clock, top, ECO stage | 1.0 ns at SS | WNS -37.4 ps (`u_ack.slice_data` to the mid station's `ack_data_out`), TNS -0.56 ns; raw `rst_n` to `ack_ready` -0.2 ps; hold +25.8 ps at SS, -29.4 ps at FF (`scan_in[61]` into `u_slice_7`); on the slice's route-stage views | `top_eco_3`, 2bda934 |
+| core clock, slice, placed | 1.0 ns at SS | WNS -39.5 ps (TNS -72.5 ps), ideal clock | `slice_place_9`, e2eba4e |
+| core clock, slice, clock tree | 1.0 ns at SS | WNS -66.5 ps (TNS -30.8 ns); hold -13.6 ps at SS, -18.0 ps at FF | `slice_cts_5`, e2eba4e |
+| core clock, slice, global route | 1.0 ns at SS | WNS -126.7 ps (TNS -74.9 ns) after setup repair; hold -25.2 ps at FF | `slice_grt_7`, e2eba4e |
+| core clock, slice, detailed route (30 passes) | 1.0 ns at SS | WNS -155.9 ps (TNS -97.6 ns), S7 way register to the forwarding table's data registers; hold -18.1 ps at SS, -24.6 ps at FF | `slice_drt_5`, e2eba4e |
+| core clock, slice, ECO stage | 1.0 ns at SS | WNS -160.1 ps (TNS -45.2 ns); hold -17.8 ps at SS, -24.4 ps at FF, at the `ack_data` inputs, where 28 ps of setup slack blocks the repair | `slice_eco_4`, 7799aa1 |
+| core clock, top, placed | 1.0 ns at SS | WNS -204.7 ps, on the raw `rst_n` paths at the placement estimate | `top_place_7`, 7799aa1, on the slice's route-stage views of `slice_drt_4` |
+| core clock, top, clock tree | 1.0 ns at SS | WNS -178.5 ps (raw reset at the estimate), TNS -1.55 ns; hold +9.4 ps at SS, +0.8 ps at FF (5,180 hold buffers) | `top_cts_6`, 7799aa1 |
+| core clock, top, global route | 1.0 ns at SS | WNS -46.6 ps (`req_data` into the request hash), TNS -0.38 ns; raw reset +43.4 ps; hold -10.8 ps at FF; overflow 0 | `top_grt_6`, 7799aa1 |
+| core clock, top, detailed route | 1.0 ns at SS | WNS -53.5 ps (mid station to the error log), TNS -3.71 ns; raw `rst_n` to `ack_ready` -10.6 ps; hold -20.9 ps at FF | `top_drt_6`, 7799aa1 |
+| core clock, top, ECO stage | 1.0 ns at SS | WNS -118.9 ps (`ack_valid` behind an HB4xp67 that the hold repair added), TNS -0.33 ns; raw `rst_n` to `ack_ready` -10.2 ps; hold +16.4 ps at SS, -11.7 ps at FF; on the slice's final views | `top_eco_4`, 7c858ca |
 | request latency, farthest slice | at most 12 cycles | 12 | bench `test=latency`, 961b638 |
 | acknowledgment latency | at most 6 cycles | 4 | bench `test=latency`, 961b638 |
 | requests accepted | 1,000 per 1,000 cycles | 1,000 | bench `test=workload`, 961b638 |
 | one slice, one query per cycle | 1,000 per 1,000 cycles | 1,000 | bench `test=single_slice`, 6817216 |
 | single-sharer evictions | 1,000 x `RECALL_ENTRIES` / 16 = 500 | 507 (467 at a 128-cycle port-to-port agent delay) | bench `test=workload`, 961b638 |
-| slice utilization | 56% | 55.92% placed, 57.93% after the tree and repair, 58.01% after global route, 58.17% after the ECO stage | `slice_place_8`, `slice_cts_4`, `slice_grt_6`, 673a7a0; `slice_eco_3`, c4db4c5 |
-| slice macro channels | plan 14 um (10 um needed 82% of the tracks) | global route overflow 2,096 (1,683 in the macro band), 1,318 without straps in the channels; router violations at the channels' feet, most at pair 1's: 337 of 434 after the ECO stage | `slice_grt_6`, `slice_x_grt`, `slice_eco_3` |
-| slice routing | no router violation | 434 after the ECO stage (12 passes), 337 of them at the foot of pair 1's channel; 745 after the route stage's 5 passes; 704 in a trial without straps in the channels | `slice_eco_3`, c4db4c5; `slice_drt_4`; `slice_x_drt` |
-| top routing | no router violation | 1 after the route stage; 249 after the ECO stage, on M2 to M4 within 100 um of the spine's south and north ends | `top_drt_5`, 15f3f11; `top_eco_3`, 2bda934 |
+| slice utilization | 56% | 56.01% placed, 58.11% after the tree and repair, 58.19% after global route, 58.30% after the ECO stage | `slice_place_9`, `slice_cts_5`, `slice_grt_7`, `slice_eco_4` |
+| slice macro channels | plan 14 um (10 um needed 82% of the tracks) | 13.990 um, each macro moved by up to 24 nm so that the first M3 track outside its pin edge lies 29 nm away; global route overflow 1,986 | `slice_grt_7`, e2eba4e (`runs/slice_macro_phase.rst`) |
+| slice routing | no router violation | 35 after the ECO stage (12 passes), 43 after the route stage (30 passes), 22 of them at the foot of pair 1's west macro; 745 after five passes on the plan's grid | `slice_eco_4`, `slice_drt_5`, `slice_drt_4` |
+| top routing | no router violation | 0 after the route stage and 0 after the ECO stage | `top_drt_6`, `top_eco_4`, 7c858ca |
 | plain channels between slices | at most 10 um | 8.016 um | `top_place_5`, fd817fc |
 | SLVT share | at most 35% per level | 0% at both levels (the flow maps to LVT and RVT only): slice 0 of 62,064 cells, top 0 of 35,928 | `scripts/vt_share.tcl` on `12_eco.v` and `10_final.v`, c4db4c5 and 2bda934 |
 | scan shift on the final netlist | every chain | slice: 8 chains of up to 924 flops pass; top: 74 chains of up to 924 flops pass; both with the scan flops' 50 ps clock-to-output delay (without it three spine chains raced in the zero-delay simulation) | `scripts/scan_shift.sh` on `12_eco.v` and `10_final.v`, 4aabca2 (`runs/checks_final.rst`) |
-| slice cells | plan 27,000 (size check 81,000) | 52,507 synthesized, 55,677 placed, 61,701 after the tree and repair, 62,064 after the ECO stage | `slice_synth_6`, `slice_place_8`, `slice_grt_6`, `slice_eco_3` |
-| spine cells | plan 16,000 (size check 48,000) | 20,519 synthesized, 34,686 placed with taps, scan and repair, 35,928 after the ECO stage | `top_synth_4`, `top_place_6`, `top_eco_3` |
+| slice cells | plan 27,000 (size check 81,000) | 52,499 synthesized, 55,961 placed, 62,250 after the tree and repair, 62,593 after the ECO stage | `slice_place_9`, `slice_cts_5`, `slice_eco_4` |
+| spine cells | plan 16,000 (size check 48,000) | 20,511 synthesized, 35,947 placed with taps, scan and repair, 36,085 after the tree, 36,766 after the ECO stage | `top_place_7`, `top_cts_6`, `top_eco_4` |
 | outline | fixed at RTL freeze | slice 190.810 x 178.992 um; top 418.042 x 740.016 um | `slice_place_8`, `top_place_5` |
 | static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.32% (2.27 mV on VSS, 2.07 mV on VDD, ideal supplies at its M5 pins); top, with each slice at the 45.56 mW of its own run: VSS 1.83% (12.8 mV), VDD 1.60% (11.2 mV), with a bump feeding every M9 strap of its net under its pad (2,970 and 2,835 points) and the second M8 pairs; sum 2.16% (`scripts/ir_total.py`). The full top run read 0.58% because it started before the slice's run had ended and counted no slice power | `signoff run` of the slice, ecd47d1; `signoff run --only power,ir` of the top, acb76b3, on `top_eco_3` |
 | flat timing across both levels | every mode | func SS setup -209.2 ps (the slice's forwarding table path), func FF hold -35.0 ps (`u_ack.slice_data` into `u_slice_6`), shift SS passes, shift FF hold -31.3 ps | `make flat-timing` on both sign-off folders, 4acc2bf (`runs/checks_final.rst`) |
@@ -83,17 +84,18 @@ The outlines are not yet part of the locked limits, which only the specification
 
 The full RTL at full size, its testbench and models, constraints by mode, and both levels taken
 through detailed routing, their ECO stages, GDS, hand-off views and a full `signoff run` on their
-final databases. The RTL is frozen (see RTL freeze). The slice's ECO stage and the top's fifth
-route are in `runs/slice_eco_third.rst` and `runs/top_route_fifth.rst`, their sign-off runs in
-`runs/signoff_third.rst`, and the project's own checks on the final netlists in
-`runs/checks_final.rst`. The design is not signed off.
+final databases. The RTL is frozen (see RTL freeze). This pass's slice, with its macros on the
+track grid, is in `runs/slice_macro_phase.rst`, the top's sixth route in
+`runs/top_route_sixth.rst`, and both sign-off runs in `runs/signoff_fourth.rst`. The design is not
+signed off.
 
 Closed:
 
 - Specification (`doc/plan.rst`, `doc/interface.rst`), review table, Murphi models (`make model`,
   every fix shown necessary by a counterexample), reference model and testbench.
 - All twelve testbench runs pass at both levels, coverage passes at both levels, and the mutants
-  pass both bars at both levels. Two new checks (the response merge's round robin and
+  pass both bars at both levels. The random run now ends with a 20,000-request stress on 24 lines
+  of one set, which catches review finding A1 with its fix taken out. Two new checks (the response merge's round robin and
   back-to-back read-shared misses in a full set) catch the top's former survivors all 19 and
   control 96; the others are equivalent (`doc/verification.rst`, section Mutants).
 - The four-state reset check passes on the RTL and on both final netlists.
@@ -103,6 +105,8 @@ Closed:
   slice's 0.32% the sum is 2.16% against 3%.
 - The slice abstract's obstructions span its outline at every stage, so the top's layout matches
   the final abstract and sign-off's `macros` check passes.
+- The slice's drc and electrical checks pass, and the top routes with no violation after its route
+  and ECO stages.
 - Scan shift passes through every chain of both levels' final netlists (8 in the slice, 74 at the
   top). The check now gives the scan flops a clock-to-output delay, since zero-delay clock buffers
   made neighbours on three of the top's spine chains race in simulation while sign-off's shift
@@ -111,39 +115,36 @@ Closed:
 
 Open, each with its figure in the table above or in `signoff/pending`:
 
-- Slice routing: the foot of pair 1's macro channel, where the west macro's pins face east, keeps
-  434 router violations after the ECO stage (745 after the route stage), and sign-off reads 13
-  shorts at LVS and 12 DRC markers there. A trial without supply straps in the channels took a
-  third of the global route's overflow but left 704 violations after five passes
-  (`runs/slice_channel_straps.rst`), so the straps are not what binds there. The violations sit
-  where the pair's wires leave the channel and turn west under the west macro; that turn has not
-  been measured yet.
-- Slice timing: -212.8 ps at SS after the ECO stage (TNS -12.7 ns, -139.1 ns before it), on the
-  forwarding table's data register behind a delay cell (`HB1xp67`) that the stage's
-  `repair_design` put on its input net and that the sizing repair timed by wire load models. The
-  next ECO round should keep delay cells out of that repair. Hold -25.2 ps at SS at the `ack_data`
-  inputs (33 endpoints).
-- Top timing on the ECO stage: setup -37.7 ps from `u_spine.u_ack.slice_data` to the mid station,
-  hold -30.4 ps at FF into `u_slice_6/ack_data` (143 endpoints). The top was built and repaired on
-  the slice's route-stage views and judged on its final views.
-- Top clock slew: 420.6 ps at TT at 116 register clock pins. The clock tree stage's split of long
-  leaf nets put a buffer at the centre of a leaf whose registers spread over 335 um of the spine,
-  beside the old driver; the registers of such a leaf have to be clustered first.
-- Top pins: the power stage's `place_pins` moved 172 of the 233 APB and test pins off the west
-  edge, where the floorplan had placed them without fixing them, and put `scan_in[11]` 24 nm from
-  `u_slice_1`, which now meets the slice's full obstruction (2 routing violations).
-- Top routing: the ECO stage left 249 router violations in the spine within 100 um of its south and
-  north ends, where the route stage had left one.
-- Top DRC: 1,669 markers of M6.W.2 on 630 of 3,150 windows, at the M6 landings of the grid's M5-M8
-  stacks, 1.97 um tall under the 2 um M8 straps against 640 nm; the stacks need arrays no taller
-  than that. The top's levels check stays open while the slice's own run is `SIGNOFF OPEN`.
-- Electrical: slew up to 0.481 ns in the slice and 0.500 ns at the top against 0.32 ns.
-- The top's ECO stage, names and hand-off views read the slice's route-stage views (the make
-  default `TOP_SLICE_ECO`), so the top's Liberty carries the slice's timing before its ECO stage;
-  sign-off judged the top with the slice's final views.
-- Raw reset: `rst_n` to `ack_ready` reads -0.2 ps after the ECO stage; the pin sits on the south
-  edge and the output on the north, 740 um apart.
-- Flat timing across both levels fails where the levels do (the slice's setup, hold at FF).
+- Slice routing: 35 router violations after the ECO stage, 22 of them at the foot of pair 1's west
+  macro and the rest along pair 3's east pin edge; sign-off reads 17 shorts and 7 LVS shorts there
+  (one from VDD to three signal nets on M4 over pair 3's east macro). Moving each macro by up to
+  24 nm, so that the first M3 track outside its pin edge lies 29 nm away, took the route stage
+  from 745 violations after five passes to 43 after thirty (`runs/slice_macro_phase.rst`). The
+  same corner at the same gap read 65 and 244 violations after five passes in two placements, so
+  the gap is not the only cause; soft blockages at the inner pairs' channel mouths are untried.
+- Slice timing: -160.1 ps at SS on the S7 way register to the forwarding table's data registers
+  (2,134 endpoints, 45.3 ns). Hold -15.4 ps at FF at the `ack_data` inputs, where the capture
+  registers are clocked 70 ps after the register at the tree's mean arrival and only 28 ps of setup
+  slack remains, so the fix lies in the slice's clock tree.
+- Slice clock slew: 68.1 ps at TT against 60 ps at 2 register clock pins of the recall buffer.
+- Top timing on the ECO stage: setup -118.9 ps on `ack_valid`, behind an HB4xp67 that the ECO
+  stage's hold repair put on a longer wire than it estimated (the route stage read -53.5 ps
+  elsewhere, TNS -3.71 ns, against -0.33 ns now); hold -11.7 ps at FF. Most of the hold misses into
+  the slices cannot be repaired without breaking setup on the same paths.
+- Top electrical: the 235 APB and test pins stand on the west edge, as the plan asks, and their
+  wires cross the west column on 190 um of M6 with no place for a repeater, so sign-off's BUFx2
+  port driver gives up to 1.31 ns of slew at their first loads against 0.32 ns (route-stage
+  sign-off). Pins in the 8 um channels between slice rows, with repeaters there, would cut that;
+  the fifth route hid it by letting `place_pins` move 172 of those pins off the west edge.
+- Raw reset: `rst_n` to `ack_ready` reads -10.2 ps after the ECO stage; the pin sits on the south
+  edge and the output on the north, 740 um apart, and its repeater chain now keeps to M7 through a
+  resistance-aware global route.
+- The top's levels check stays failed while the slice's own run fails.
+- Flat timing, the scan shift check and the IR sum have not been run on this pass's databases;
+  their figures above are from the previous pass.
+- The top's flow up to its route stage read the previous slice's route-stage views; the slice's
+  abstract pins are identical (checked by `make`), and the ECO stage and sign-off read the final
+  views.
 
 Weaknesses found and not yet acted on:
 
@@ -166,7 +167,7 @@ Weaknesses found and not yet acted on:
 | `make bench` | every testbench run on the RTL |
 | `make model` | the Murphi models of the messages and the slice pipeline (needs the Debian package `rumur`; outside CI) |
 | `make slice-place`, `make top-place` | the flow of each level through detailed placement |
-| `make slice-final`, `make top-final` | each level through clock tree, route, ECO stage, GDS and hand-off views; the top's flow reads the views that the slice's route stage writes (`make slice-route-views`), so that it can start while the slice's ECO stage runs, and sign-off reads the slice's final views |
+| `make slice-final`, `make top-final` | each level through clock tree, route, ECO stage, GDS and hand-off views; the top's flow reads the views that the slice's route stage writes (`make slice-route-views`) up to its route stage, so that it can start while the slice's ECO stage runs, and its ECO stage, like sign-off, reads the slice's final views. Every stage needs the variables that `make` exports (the flow stops without `FLOW_DONT_USE`) |
 | `TOP_SLICE=...`, `TOP_SLICE_ECO=...` | the slice views that the top's flow reads up to its route stage (the clock tree stage's from `make slice-cts-views`, the route stage's, or the final ones) and from its ECO stage on; `make` stops if their pins differ |
 | `make slice-route-gds`, `make top-route-gds` | each level's route stage as GDS, for a sign-off run with `-D stage=... -D gds=...` (see the comments in `signoff/*.toml`); `ROUTE_PASSES=N` in `FLOW_ENV` cuts the slice's route stage short |
 | `make checks` | the project's own checks (four-state reset, SLVT share, flat timing, IR sum, scan shift, bench figures) |
