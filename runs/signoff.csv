@@ -19,16 +19,16 @@ sifaka_dir,bench_ack_latency_cycles,4
 sifaka_dir,bench_evict_per_kcycle,507
 sifaka_dir,bench_req_latency_cycles,12
 sifaka_dir,bench_req_per_kcycle,1000
-sifaka_dir,cell_area_um2,6123.88
+sifaka_dir,cell_area_um2,6450.94
 sifaka_dir,core_area_um2,309247
 sifaka_dir,die_area_um2,309358
 sifaka_dir,excepted_endpoints,620
 sifaka_dir,exceptions,24
-sifaka_dir,hold_slack_ns,-0.030392
+sifaka_dir,hold_slack_ns,-0.002989
 sifaka_dir,max_delays_ns,11
 sifaka_dir,period_ns,1
-sifaka_dir,power_mw,370.233
-sifaka_dir,setup_slack_ns,-0.037665
+sifaka_dir,power_mw,369.923
+sifaka_dir,setup_slack_ns,-0.135686
 sifaka_dir,synth_cells,20511
 sifaka_dir,timed_endpoints,35596
-sifaka_dir,wire_length_um,874531
+sifaka_dir,wire_length_um,898048
