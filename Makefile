@@ -30,9 +30,23 @@ test:
 clean:
 	rm -rf $(BUILD)/*
 
-# every level to GDS, then sign-off, slice first, and the own checks
-signoff: slice-final top-final
-	bash scripts/signoff_all.sh
+# every level to GDS, then sign-off, and the own checks
+# The slice and the top are built side by side (the top takes the slice's clock tree views until its
+# ECO stage, which reads the final ones), the slice is signed off while the top's flow goes on, and
+# the top after it, since the top's levels check reads the slice's verdict.
+SIGNOFF_JOBS ?= 3
+SLICE_SIGNOFF_CORES ?= 8
+TOP_SIGNOFF_CORES ?= 12
+signoff:
+	$(MAKE) -j$(SIGNOFF_JOBS) signoff-sifaka_dir
+	bash scripts/signoff_all.sh checks
+
+.PHONY: signoff-dir_slice signoff-sifaka_dir
+signoff-dir_slice: slice-final
+	bash scripts/signoff_all.sh dir_slice $(SLICE_SIGNOFF_CORES)
+
+signoff-sifaka_dir: top-final signoff-dir_slice
+	bash scripts/signoff_all.sh sifaka_dir $(TOP_SIGNOFF_CORES)
 
 # the top's power sources for sign-off, a 50 um bump grid on M9 (committed, regenerated here)
 top-sources: top-place

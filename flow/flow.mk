@@ -7,11 +7,14 @@ SLICE_BUILD ?= build/dir_slice
 TOP_BUILD ?= build/sifaka_dir
 TOP_CORES ?= 6
 
-# slice views that the top's flow reads: the route stage's by default ($(SLICE_BUILD)/route_views),
-# or the final views ($(SLICE_BUILD)/views), the clock tree stage's ($(SLICE_BUILD)/cts_views), the
-# placement abstract ($(SLICE_BUILD)/abstract), or a
-# copy of any of them for an early top run. Sign-off reads the final views.
-TOP_SLICE ?= $(SLICE_BUILD)/route_views
+# slice views that the top's flow reads up to its route stage: the clock tree stage's by default
+# ($(SLICE_BUILD)/cts_views), so that the top is placed and routed while the slice is, or the route
+# stage's ($(SLICE_BUILD)/route_views), the final views ($(SLICE_BUILD)/views), the placement
+# abstract ($(SLICE_BUILD)/abstract), or a copy of any of them. The abstract's obstructions cover
+# the whole outline on each layer that they name, so its pins and obstructions are the same in each.
+# The clock tree stage's latency differs from the routed slice's, so the top's ECO stage balances
+# the trunk again and repairs the slices' ports on the final views, which sign-off reads too.
+TOP_SLICE ?= $(SLICE_BUILD)/cts_views
 top_slice_stage = $(if $(filter $(abspath $(SLICE_BUILD)/route_views),$(abspath $(TOP_SLICE))),slice-route-views,$(if \
 	$(filter $(abspath $(SLICE_BUILD)/views),$(abspath $(TOP_SLICE))),slice-views,$(if \
 	$(filter $(abspath $(SLICE_BUILD)/abstract),$(abspath $(TOP_SLICE))),slice-abstract,$(if \

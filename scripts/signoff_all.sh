@@ -1,19 +1,35 @@
 #!/bin/bash
-# signoff at both levels, slice first, since the top's levels check reads the slice's verdict,
-# then the project's own checks; prints one verdict line per step
+# signoff_all.sh LEVEL CORES: signoff run on one level, its verdict line kept in OUT/LEVEL.verdict
+# signoff_all.sh checks: the project's own checks, then one verdict line for each level and for the
+# checks; exits 1 unless both levels read SIGNOFF PASS and every own check passes
+# The top's levels check reads the slice's verdict, so the slice is signed off first (make orders it).
 set -uo pipefail
 
 out=${SIGNOFF_OUT:-build/signoff}
-status=0
-summary=()
+mkdir -p "$out"
 
-for level in dir_slice sifaka_dir; do
+if [ "${1:-}" != checks ]; then
+  level=${1:?level}
+  cores=${2:-8}
   log=$out/$level.log
-  mkdir -p "$out"
-  signoff run signoff/$level.toml --out "$out/$level" >"$log" 2>&1
+  signoff run signoff/$level.toml -j "$cores" --out "$out/$level" >"$log" 2>&1
   result=$?
   verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log" | tail -1)
   [ -n "$verdict" ] || verdict="no verdict (exit $result)"
+  echo "$verdict" >"$out/$level.verdict"
+  echo "$level: $verdict"
+  # a failing verdict is reported by the checks step, so that the other level is still signed off
+  exit 0
+fi
+
+status=0
+summary=()
+for level in dir_slice sifaka_dir; do
+  if [ -s "$out/$level.verdict" ]; then
+    verdict=$(cat "$out/$level.verdict")
+  else
+    verdict="no verdict: not signed off"
+  fi
   summary+=("$level: $verdict")
   case "$verdict" in
     "SIGNOFF PASS"*) ;;

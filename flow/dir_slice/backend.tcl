@@ -173,3 +173,89 @@ proc report_clock_arrivals {name} {
   }
   close $handle
 }
+
+# hold at the inputs by delay cells at the port
+# The capturing registers' hold repair puts its delay at their D pins, where a short path from one
+# input and a long path from another meet, and the long one's setup slack then blocks it: the
+# fourth ECO stage left -24.4 ps of hold at FF from the ack_data inputs with 28 ps of setup slack on
+# the same registers. Delaying one input's whole net costs only that input's own setup slack. For
+# each input (the clock and the test inputs aside) whose worst hold slack at FF is below the margin,
+# delay cells go one at a time after its port buffer, on all of its loads, while its worst setup
+# slack at SS stays at or above setup_floor; a cell that takes setup below the floor comes out again.
+# Times in ps. Writes one line for each input that it looked at and returns the cells kept.
+proc port_slack {port delay scene} {
+  set ends [find_timing_paths -from $port -path_delay $delay -scenes $scene -group_path_count 1]
+  if {![llength $ends]} {
+    return 1e9
+  }
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+
+proc repair_input_hold {hold_margin setup_floor report} {
+  set block [ord::get_db_block]
+  set delay_cell HB1xp67_ASAP7_75t_L
+  set handle [open $report w]
+  set kept 0
+  unset_dont_use [get_lib_cells */$delay_cell]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || $name in {clk scan_en test_mode} || [string match scan_in* $name]} {
+      continue
+    }
+    set port [get_ports $name]
+    set hold [port_slack $port min FF]
+    if {$hold >= $hold_margin} {
+      continue
+    }
+    # between the port and its port buffer, so that the port buffer still drives the long wire
+    set net [$bterm getNet]
+    set setup [port_slack $port max SS]
+    set start_hold $hold
+    set start_setup $setup
+    set added 0
+    while {$hold < $hold_margin && $added < 6} {
+      set load_pins {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend load_pins [get_pins "[string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+        }
+      }
+      set cell_name port_hold_${name}_$added
+      regsub -all {[\[\]]} $cell_name _ cell_name
+      set box [[[lindex [$net getITerms] 0] getInst] getBBox]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set box [[$iterm getInst] getBBox]
+        }
+      }
+      insert_buffer -buffer_cell $delay_cell -load_pins $load_pins -buffer_name $cell_name -net_name ${cell_name}_net \
+        -location [list [expr {[$box xMin] / 1e3}] [expr {[$box yMin] / 1e3}]]
+      set new_setup [port_slack $port max SS]
+      if {$new_setup < $setup_floor} {
+        # the cell comes out by odb: remove_buffers with an unmatched name strips every buffer
+        set inst [$block findInst $cell_name]
+        set in_net [[$inst findITerm A] getNet]
+        set out_net [[$inst findITerm Y] getNet]
+        foreach iterm [$out_net getITerms] {
+          if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $in_net
+          }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out_net
+        break
+      }
+      incr added
+      set setup $new_setup
+      set hold [port_slack $port min FF]
+      set net [[[$block findInst $cell_name] findITerm Y] getNet]
+    }
+    incr kept $added
+    puts $handle [format "%s: hold %.1f -> %.1f ps at FF, setup %.1f -> %.1f ps at SS, %d delay cells" $name \
+      $start_hold $hold $start_setup $setup $added]
+  }
+  set_dont_use [get_lib_cells */$delay_cell]
+  close $handle
+  return $kept
+}

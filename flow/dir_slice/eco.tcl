@@ -4,19 +4,6 @@ set ::clock_tree_built 1
 read_constraints $slice_sdc
 set block [ord::get_db_block]
 
-# The register whose clock pin the constraints' minimum input delays count from, as read.
-proc input_reference_pin {} {
-  global build_dir
-  set file $build_dir/reports/eco_constraints.sdc
-  write_sdc -no_timestamp $file
-  set handle [open $file]
-  set text [read $handle]
-  close $handle
-  if {![regexp {set_input_delay \S+ -clock \[get_clocks \{clk\}\] -min -add_delay -reference_pin \[get_pins \{([^\}]+)\}\]} $text -> pin]} {
-    error "eco: no minimum input delay with a reference pin in the constraints"
-  }
-  return [list -clock clk -reference_pin [get_pins $pin]]
-}
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 
 # parasitics of the routed slice
@@ -67,16 +54,12 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $route_violations 
     -skip_gate_cloning -skip_buffer_removal
   puts "eco: [replace_repair_delay_cells $masters] delay cells from the setup and slew repair made buffers"
   # hold at the ports
-  # The third ECO stage read -7.3 ps of hold at SS and sign-off -25.2 ps, on paths from the
-  # ack_data inputs, whose minimum delay counts from the register at the clock tree's mean arrival
-  # (at_mean_arrival): the capturing registers' leaves lie later than the mean, and the two
-  # extractions differ there. The inputs' minimum delay is 20 ps lower for this repair only, and
-  # the constraint as written stands again for the stage's reports and the views.
-  set spine_reference [input_reference_pin]
-  set slice_inputs [get_ports -filter "direction == input && name != clk"]
-  set_input_delay {*}$spine_reference -min -20 $slice_inputs
+  # The fourth ECO stage lowered the inputs' minimum delay by 20 ps for its hold repair, which
+  # changed nothing: the repair puts its delay at the capturing registers, whose setup slack of
+  # 28 ps blocked it. Delay cells at the inputs' port buffers cost only each input's own setup
+  # slack (repair_input_hold), and the registers' hold repair follows for the rest.
+  puts "eco: [repair_input_hold [expr {$hold_margin + 5}] 5 $build_dir/reports/eco_input_hold.txt] delay cells at the inputs"
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
-  set_input_delay {*}$spine_reference -min 0 $slice_inputs
 
   # only new and resized cells move
   # A Vt swap keeps the cell's outline and pins, so its cell stays and its nets keep their wires.

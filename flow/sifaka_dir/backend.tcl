@@ -241,3 +241,93 @@ proc repair_hold {args} {
     error $message
   }
 }
+
+# DRCFILL patches of the detailed router on the supply nets
+# The router fills a gap between two shapes of one net that is narrower than the technology's
+# spacing for them; on the grid's M6 and M7 via landings such a patch joins landings into one shape
+# wider than the deck allows (M6.W.2, M7.W.2). Every M6 or M7 patch on VDD or VSS, in the special
+# wiring or in a regular wire, is written to the report, and any one of them fails the stage.
+proc check_supply_fill {report} {
+  set block [ord::get_db_block]
+  set patches {}
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getWireShapeType] ne "DRCFILL"} {
+          continue
+        }
+        set layer [[$box getTechLayer] getName]
+        if {$layer in {M6 M7}} {
+          lappend patches [format "%s %s special %.3f %.3f %.3f %.3f" $name $layer [expr {[$box xMin] / 1e3}] \
+            [expr {[$box yMin] / 1e3}] [expr {[$box xMax] / 1e3}] [expr {[$box yMax] / 1e3}]]
+        }
+      }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set shapes [odb::dbWireShapeItr]
+      $shapes begin $wire
+      set shape [odb::dbShape]
+      while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+          continue
+        }
+        set layer [[$shape getTechLayer] getName]
+        if {$layer in {M6 M7}} {
+          lappend patches [format "%s %s wire %.3f %.3f %.3f %.3f" $name $layer [expr {[$shape xMin] / 1e3}] \
+            [expr {[$shape yMin] / 1e3}] [expr {[$shape xMax] / 1e3}] [expr {[$shape yMax] / 1e3}]]
+        }
+      }
+    }
+  }
+  set handle [open $report w]
+  puts $handle "M6 and M7 patches on the supply nets: [llength $patches]"
+  foreach patch $patches {
+    puts $handle $patch
+  }
+  close $handle
+  if {[llength $patches] > 0} {
+    error "[llength $patches] M6 or M7 patches on the supply nets (see $report)"
+  }
+  puts "supply fill: no M6 or M7 patch on VDD or VSS"
+}
+
+# hold delay cells beside their loads
+# The hold repair places a delay cell where the estimate puts it, and on a routed database its
+# output net is routed only afterwards. At the fourth sign-off an HB4xp67 drove the long wire from
+# ack_valid's input buffer to u_spine.u_ack.port_valid_q, and the path missed setup by 135.7 ps.
+# Each delay cell that the repair added (an HB cell not in the given dict of names) is moved to the
+# centre of its loads, so that the wire ahead of it stays on the stronger driver; the legalizer
+# then places it. Returns the number moved.
+proc move_delay_cells_to_loads {masters} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $masters [$inst getName]] || ![string match HB* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set box [$iterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+    if {[llength $xs] == 0} {
+      continue
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  return $moved
+}

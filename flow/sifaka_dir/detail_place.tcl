@@ -30,6 +30,139 @@ foreach name {test_mode} {
   puts "port $name: one buffer for [llength $loads] loads"
 }
 
+# west port buffers at their pins
+# buffer_ports leaves an input whose net already ends at one buffer, which timing-driven global
+# placement may have put there, in the spine, since the channels are kept from the global placer:
+# the port then drove 190 um of wire to it. Each west pin's only buffer moves to the pin, in its
+# channel's rows, and repair buffers the rest of the wire along the channel.
+set moved_port_buffers 0
+foreach name [matching $west_pins] {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set cells [lmap iterm [$net getITerms] {$iterm getInst}]
+  if {[llength $cells] != 1 || ![string match BUF* [[[lindex $cells 0] getMaster] getName]]} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {[$box xMax] + 1000}]
+  set y [$box yMin]
+  lassign [[lindex $cells 0] getLocation] cell_x cell_y
+  if {abs($cell_x - $x) + abs($cell_y - $y) > 10000} {
+    [lindex $cells 0] setLocation $x $y
+    incr moved_port_buffers
+  }
+}
+puts "west ports: $moved_port_buffers port buffers moved to their pins"
+
+# west pin repeaters along the channels
+# Repair buffers a long wire along its estimated route, and from a pin in a channel to the spine
+# that route crosses the west column, where no row lies: on the first placement with the pins in
+# the channels, 69 pins read up to 621 ps of slew against 320 ps, on nets from the spine's edge to
+# the channel's west end. Each west pin's net therefore gets two repeaters on the pin's track, at
+# the middle of the channel and at its mouth by the spine, between its port buffer and the spine;
+# the nets between them are kept, and repair may size the repeaters.
+set west_master BUFx4f_ASAP7_75t_[lindex $vt_tags 0]
+set slice_width_dbu [[[ord::get_db] findMaster $slice_master] getWidth]
+set mid_x [expr {$slice_width_dbu / 2e3}]
+set mouth_x [expr {($slice_width_dbu - 3000) / 1e3}]
+set west_repeaters 0
+set west_nets {}
+proc load_pin_names {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [get_pins "[string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $pins
+}
+foreach name [matching $west_pins] {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set y [expr {[[[lindex [$bterm getBPins] 0] getBBox] yMin] / 1e3}]
+  set tag [regsub -all {[^A-Za-z0-9]} $name _]
+  set cells [lmap iterm [$net getITerms] {$iterm getInst}]
+  if {[llength $cells] != 1 || ![string match BUF* [[[lindex $cells 0] getMaster] getName]]} {
+    puts "west ports: $name has no port buffer of its own, no repeaters"
+    continue
+  }
+  set port_buffer [lindex $cells 0]
+  if {[$bterm getIoType] eq "INPUT"} {
+    # port buffer, then the middle, then the mouth, then the loads
+    set out_net [[$port_buffer findITerm Y] getNet]
+    set mouth [get_full_name [insert_buffer -buffer_cell $west_master -load_pins [load_pin_names $out_net] \
+      -location [list $mouth_x $y] -buffer_name west_mouth_$tag -net_name west_mouth_${tag}_in]]
+    set mid [get_full_name [insert_buffer -buffer_cell $west_master -load_pins [get_pins $mouth/A] \
+      -location [list $mid_x $y] -buffer_name west_mid_$tag -net_name west_mid_${tag}_in]]
+    lappend west_nets [[[$block findInst $mid] findITerm A] getNet] [[[$block findInst $mid] findITerm Y] getNet]
+  } else {
+    # the logic, then the mouth, then the middle, then the port buffer
+    set port_name "[string map {\\ ""} [$port_buffer getName]]/A"
+    set mid [get_full_name [insert_buffer -buffer_cell $west_master -load_pins [get_pins $port_name] \
+      -location [list $mid_x $y] -buffer_name west_mid_$tag -net_name west_mid_${tag}_out]]
+    set mouth [get_full_name [insert_buffer -buffer_cell $west_master -load_pins [get_pins $mid/A] \
+      -location [list $mouth_x $y] -buffer_name west_mouth_$tag -net_name west_mouth_${tag}_out]]
+    lappend west_nets [[[$block findInst $mid] findITerm A] getNet] [[[$block findInst $mid] findITerm Y] getNet]
+  }
+  incr west_repeaters 2
+}
+set_dont_touch [get_nets [lmap net $west_nets {$net getName}]]
+puts "west ports: $west_repeaters repeaters in the channels, [llength $west_nets] nets kept"
+
+# the channels' rows for the west pins' cells
+# A few cells end global placement over the columns, up to a slice width from the spine, and the
+# legalizer would put those near a channel into its rows, far from their logic: on the first
+# placement with rows in the channels, such buffers strung nets from the spine to a channel's
+# west end and back. Every cell west of the spine but the west pins' port buffers and repeaters
+# and the channels' taps and end caps moves to the spine's edge before repair and again before legalization. An exclusive
+# region over the channels' rows, which would keep the cells of later stages out too, failed the
+# legalizer's region check at its own taps and end caps and at port buffers that it had placed
+# inside (DPL-0008), so later stages are not fenced: their new cells are legalized near where
+# repair puts them, which is along the nets' routes in the spine.
+proc move_strays_to_spine {} {
+  global slice_master west_pins spine_rail_gap
+  set block [ord::get_db_block]
+  set spine_low [[[ord::get_db] findMaster $slice_master] getWidth]
+  set members {}
+  foreach name [matching $west_pins] {
+    set net [[$block findBTerm $name] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set cells [lmap iterm [$net getITerms] {$iterm getInst}]
+    if {[llength $cells] == 1 && [string match BUF* [[[lindex $cells 0] getMaster] getName]]} {
+      dict set members [[lindex $cells 0] getName] 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match west_mid_* [$inst getName]] || [string match west_mouth_* [$inst getName]]} {
+      dict set members [$inst getName] 1
+    }
+  }
+  set spine_x [expr {$spine_low + int(round($spine_rail_gap * 1e3))}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [dict exists $members [$inst getName]]
+        || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$x < $spine_low} {
+      $inst setLocation $spine_x $y
+      incr moved
+    }
+  }
+  puts "west channels: [dict size $members] port buffers and repeaters, $moved other cells moved to the spine's edge"
+}
+move_strays_to_spine
+
 # raw reset gates at their ports
 # The buffers that timing-driven placement put on the raw reset, behind the gates that it feeds
 # and between each gated output's AND gate and its port buffer are taken out, and repair buffers
@@ -199,8 +332,9 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0 -repair_tns 20
 global_connect
 
+move_strays_to_spine
+
 # legalization
-# a few cells end global placement over the columns, up to a slice width from the spine
 detailed_placement -max_displacement {200 20}
 check_placement -verbose
 

@@ -133,6 +133,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $route_violations 
     -skip_gate_cloning -skip_buffer_removal
   puts "eco: [replace_repair_delay_cells $masters] delay cells from the setup and slew repair made buffers"
   repair_hold -hold_margin $hold_margin -max_buffer_percent 10
+  puts "eco: [move_delay_cells_to_loads $masters] hold delay cells moved beside their loads"
 
   # only new and resized cells move
   # A Vt swap keeps the cell's outline and pins, so its cell stays and its nets keep their wires.
@@ -197,6 +198,9 @@ save_stage 9_eco.odb
 write_def $build_dir/9_eco.def
 write_verilog $build_dir/9_eco.v
 
+# supply patches, read before the extraction drops them; a patch fails the stage at its end
+set fill_failed [catch {check_supply_fill $build_dir/reports/eco_supply_fill.txt} fill_message]
+
 # extraction for the timing views and the record
 # extract_parasitics drops the router's patches in the database, so it runs after the database is
 # written.
@@ -209,3 +213,7 @@ foreach corner $repair_corners {
 report_corners eco
 report_paths eco
 report_clock_arrivals eco
+
+if {$fill_failed} {
+  error $fill_message
+}

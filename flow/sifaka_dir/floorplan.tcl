@@ -40,10 +40,14 @@ foreach inst [$block getInsts] {
     [expr {$row * $row_pitch}] [$inst getOrient]]
 }
 
-# rows in the spine only
-# Nothing of the top is placed over a slice or in the channels between them. The rows stop
-# short of the slices, whose M1 rails end at their edges with either polarity, and of the
-# south and north edges, where pdngen drops the vias of a rail that lies on the die's edge.
+# rows in the spine, and in the west half of the pin channels
+# Nothing of the top is placed over a slice. The rows stop short of the slices, whose M1 rails end
+# at their edges with either polarity, and of the south and north edges, where pdngen drops the
+# vias of a rail that lies on the die's edge. The APB and test pins stand on the west edge in the
+# channels between the lower slice rows (west_channels), and the rows of those channels run from
+# the west edge to the spine, so that each pin gets its port buffer at the pin and repeaters along
+# the channel: across the west column on M6 with no repeater, the pins' nets read up to 1.313 ns
+# of slew against 0.32 ns at the fourth sign-off.
 set spine_low [expr {int(round($slice_width * 1e3))}]
 set spine_high [expr {int(round($east_x * 1e3))}]
 set rail_gap [expr {int(round($spine_rail_gap * 1e3))}]
@@ -58,23 +62,51 @@ foreach row [$block getRows] {
   lappend rows [list [lindex [$row getOrigin] 1] [$row getOrient]]
   odb::dbRow_destroy $row
 }
+set channel_bands {}
+foreach channel $west_channels {
+  lappend channel_bands [list [expr {int(round(($channel * $row_pitch + $slice_height) * 1e3)) + $rail_gap}] \
+    [expr {int(round(($channel + 1) * $row_pitch * 1e3)) - $rail_gap}]]
+}
+set west_first [expr {($rail_gap + $site_width - 1) / $site_width * $site_width}]
 set kept 0
+set channel_rows 0
 foreach row $rows {
   lassign $row y orient
   if {$y < $row_height || $y + 2 * $row_height > $die_top_dbu} {
     continue
   }
-  odb::dbRow_create $block "spine_row_$y" $site $first $y $orient HORIZONTAL $sites $site_width
+  set row_first $first
+  foreach band $channel_bands {
+    if {$y >= [lindex $band 0] && $y + $row_height <= [lindex $band 1]} {
+      set row_first $west_first
+      incr channel_rows
+    }
+  }
+  set row_sites [expr {($spine_high - $rail_gap - $row_first) / $site_width}]
+  odb::dbRow_create $block "spine_row_$y" $site $row_first $y $orient HORIZONTAL $row_sites $site_width
   incr kept
 }
+if {$channel_rows < 10 * [llength $west_channels]} {
+  error "floorplan: only $channel_rows rows in the [llength $west_channels] west pin channels"
+}
+puts [format "%d rows reach the west edge in channels %s" $channel_rows $west_channels]
 set row_low [lindex [lsort -integer [lmap row [$block getRows] {lindex [$row getOrigin] 1}]] 0]
 set row_high [lindex [lsort -integer [lmap row [$block getRows] {lindex [$row getOrigin] 1}]] end]
 puts [format "%d spine rows of %d sites from %.3f to %.3f um" $kept $sites [expr {$first / 1e3}] \
   [expr {($first + $sites * $site_width) / 1e3}]]
 
-# hard blockages over both columns, so that neither the placer nor repair puts a cell there
+# hard blockages over both columns, so that neither the placer nor repair puts a cell there,
+# but for the west pin channels' rows, which a soft blockage keeps from the global placer only:
+# port buffers and repeaters go there, and the spine's logic stays in the spine.
 set die [$block getDieArea]
-odb::dbBlockage_create $block 0 0 $spine_low [$die yMax]
+set low 0
+foreach band $channel_bands {
+  odb::dbBlockage_create $block 0 $low $spine_low [lindex $band 0]
+  set soft [odb::dbBlockage_create $block 0 [lindex $band 0] $spine_low [lindex $band 1]]
+  $soft setSoft
+  set low [lindex $band 1]
+}
+odb::dbBlockage_create $block 0 $low $spine_low [$die yMax]
 odb::dbBlockage_create $block $spine_high 0 [$die xMax] [$die yMax]
 
 # station bands
@@ -135,23 +167,8 @@ foreach name $reset_outputs {
 place_pin -pin_name $reset_port -layer M7 -location [list $centre 0] -pin_size {0.032 0.256} -force_to_die_boundary \
   -placed_status
 
-# The west column covers the west edge, so the APB and test pins are placed one by one on M6,
-# which is free over a slice, upward from the south corner. Their wires cross the slice on M6
-# between the grid's via stacks, and packed at four tracks over 60 um they overflowed the global
-# route there (462 on M6), so they are spread over the whole span at a whole number of tracks.
-set west [matching $west_pins]
-set y 2.016
-set m6_pitch 0.064
-set step [expr {floor(($west_span - $y) / [llength $west] / $m6_pitch) * $m6_pitch}]
-if {$step < 0.256} {
-  error "[llength $west] west pins need more than $west_span um"
-}
-foreach name $west {
-  place_pin -pin_name $name -layer M6 -location [list 0 $y] -pin_size {0.256 0.032} -force_to_die_boundary -placed_status
-  set y [expr {$y + $step}]
-}
-# The south and north pins are placed in the power stage, where the straps that they must keep
-# clear of exist.
+# The west, south and north pins are placed in the power stage, where the straps that they must
+# keep clear of exist.
 
 # the tie cells of the netlist each get one load
 # One tie cell drove the ten constant outputs' buffers across the spine, at 2 ns of slew.

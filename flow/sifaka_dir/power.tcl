@@ -73,9 +73,13 @@ pdngen
 # M6 landings at most 640 nm tall
 # The deck allows M6 (M6.W.2) and M7 shapes up to 640 nm across, and pdngen's M5-M8 via stacks
 # fill the whole 2 um of an M8 strap, so their M6 landings stood 1.97 um tall (1,669 markers at
-# the first sign-off). Each stack of more than eight cut rows becomes as many stacks of eight rows
-# as fit in its span, 80 nm apart between cut groups: a 25-row stack gives three of 592 nm, whose
-# landings are at most 614 nm tall and 58 nm apart (M6.S.1 asks 32 nm), with 24 cuts for 25.
+# the first sign-off). Each stack of more than seven cut rows becomes as many stacks of seven rows
+# as fit in its span, 112 nm apart between cut groups: a 25-row stack gives three of 512 nm, whose
+# landings are at most 534 nm tall and 90 nm apart, with 21 cuts for 25. The technology asks
+# 72 nm between M6 shapes wider than 33 nm, and the landings are 46 to 54 nm wide: at the 58 nm
+# gaps of stacks of eight rows 80 nm apart, the detailed router bridged every gap with a DRCFILL
+# patch on the supply net, and the deck read the bridged landings as 1.97 um tall again (1,674
+# markers at the fourth sign-off). check_supply_fill after the route stage looks for such patches.
 proc split_via_stacks {max_rows gap} {
   set block [ord::get_db_block]
   set made {}
@@ -131,7 +135,7 @@ proc split_via_stacks {max_rows gap} {
   }
   puts [format "power: %d via stack layers split into stacks of %d rows, %d cuts for %d" $split $max_rows $cuts_after $cuts_before]
 }
-split_via_stacks 8 80
+split_via_stacks 7 112
 
 # The M6 and M7 landings of every supply via, checked: at most 640 nm across (M6.W.2, M7.W.2).
 proc check_via_landings {} {
@@ -240,6 +244,85 @@ foreach name {VDD VSS} {
 }
 puts [format "power: %d M8 straps added %.3f um above the first set" $added_straps [expr {$shift / 1e3}]]
 
+# west pins in the channels
+# The APB and test pins stand on the west edge in the channels of west_channels, on M4 and M6 tracks
+# at least two tracks apart on each layer, the APB pins first from the south. A track is left out
+# where a supply shape of its layer, a via landing among them, lies within 1 um of the west edge and
+# 0.1 um of the track, since the IO placer does not see the straps.
+proc supply_boxes {layer x_high} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          if {$via eq "NULL"} {
+            set via [$box getTechVia]
+          }
+          lassign [$box getViaXY] x y
+          foreach shape [$via getBoxes] {
+            if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq $layer
+                && $x + [$shape xMin] < $x_high} {
+              lappend boxes [list [expr {$y + [$shape yMin]}] [expr {$y + [$shape yMax]}]]
+            }
+          }
+        } elseif {[[$box getTechLayer] getName] eq $layer && [$box xMin] < $x_high} {
+          lappend boxes [list [$box yMin] [$box yMax]]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+set slice_height_um [expr {[$slice getHeight] / 1e3}]
+set west_names {}
+foreach pattern $west_pins {
+  foreach name [matching [list $pattern]] {
+    if {$name ni $west_names} {
+      lappend west_names $name
+    }
+  }
+}
+set tracks {}
+foreach channel $west_channels {
+  set low [expr {int(round(($channel * $row_pitch + $slice_height_um + 0.5) * 1e3))}]
+  set high [expr {int(round((($channel + 1) * $row_pitch - 0.5) * 1e3))}]
+  foreach {layer offset pitch} {M4 12 48 M6 16 64} {
+    set busy [supply_boxes $layer 1000]
+    set last -1000000
+    for {set y [expr {$offset + (($low - $offset + $pitch - 1) / $pitch) * $pitch}]} {$y <= $high} {incr y $pitch} {
+      if {$y - $last < 2 * $pitch} {
+        continue
+      }
+      set free 1
+      foreach span $busy {
+        if {[lindex $span 0] < $y + 100 && [lindex $span 1] > $y - 100} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        lappend tracks [list $channel $y $layer]
+        set last $y
+      }
+    }
+  }
+}
+set tracks [lsort -integer -index 1 $tracks]
+if {[llength $tracks] < [llength $west_names]} {
+  error "power: [llength $west_names] west pins, [llength $tracks] free tracks in channels $west_channels"
+}
+set used {}
+foreach name $west_names track [lrange $tracks 0 [expr {[llength $west_names] - 1}]] {
+  lassign $track channel y layer
+  set size [expr {$layer eq "M4" ? {0.256 0.024} : {0.256 0.032}}]
+  place_pin -pin_name $name -layer $layer -location [list 0 [expr {$y / 1e3}]] -pin_size $size \
+    -force_to_die_boundary -placed_status
+  dict incr used $channel
+}
+puts "pins: [llength $west_names] west pins on [llength $tracks] free M4 and M6 tracks, by channel: $used"
+
 # south and north pins
 # The IO placer does not see the supply straps. On the first route two south pins on M5 stood
 # against a VSS strap that runs to the edge, and no pass of the router could part them
@@ -269,8 +352,8 @@ puts "pins: [llength $spans] strap spans left out at the south and north edges"
 set slice_width [expr {[$slice getWidth] / 1e3}]
 set spine_from [expr {$slice_width + 1.0}]
 set spine_to [expr {[$die xMax] / 1e3 - $slice_width - 1.0}]
-# pins placed in the floorplan (the raw reset, the outputs that it gates, and the APB and test
-# pins on the west edge) are fixed first: place_pins moves every pin that is only placed, and on
+# pins placed so far (the raw reset and the outputs that it gates in the floorplan, and the APB
+# and test pins on the west edge above) are fixed first: place_pins moves every pin that is only placed, and on
 # the fifth route it took 172 of the 233 west pins off the west edge.
 set fixed_pins 0
 set fixed_boxes {}

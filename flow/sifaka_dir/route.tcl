@@ -35,6 +35,9 @@ save_stage 8_route.odb
 write_def $build_dir/8_route.def
 write_verilog $build_dir/8_route.v
 
+# supply patches, read before the extraction drops them; a patch fails the stage at its end
+set fill_failed [catch {check_supply_fill $build_dir/reports/route_supply_fill.txt} fill_message]
+
 # extraction for the record and the eco stage
 # extract_parasitics drops the router's patches in the database, so it runs after the database is
 # written.
@@ -47,3 +50,7 @@ foreach corner $repair_corners {
 report_corners route
 report_paths route
 report_clock_arrivals route
+
+if {$fill_failed} {
+  error $fill_message
+}

@@ -20,7 +20,9 @@ proc slice_number {name} {
 set south_pins {clk rst_n req_valid req_data* req_ready rsp_valid rsp_data* rsp_ready}
 set north_pins {inv_valid inv_data* inv_credit ack_valid ack_data* ack_ready}
 set west_pins {pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr scan_en test_mode scan_in* scan_out*}
-set west_span 160.0
+# the channels, counted from the south, whose west half holds the APB and test pins and their
+# port buffers and repeaters, the APB pins in the first
+set west_channels {0 1}
 
 proc matching {patterns} {
   set names {}
