@@ -54,11 +54,13 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $route_violations 
     -skip_gate_cloning -skip_buffer_removal
   puts "eco: [replace_repair_delay_cells $masters] delay cells from the setup and slew repair made buffers"
   # hold at the ports
-  # The fourth ECO stage lowered the inputs' minimum delay by 20 ps for its hold repair, which
-  # changed nothing: the repair puts its delay at the capturing registers, whose setup slack of
-  # 28 ps blocked it. Delay cells at the inputs' port buffers cost only each input's own setup
-  # slack (repair_input_hold), and the registers' hold repair follows for the rest.
-  puts "eco: [repair_input_hold [expr {$hold_margin + 5}] 5 $build_dir/reports/eco_input_hold.txt] delay cells at the inputs"
+  # The ack_data inputs miss hold at FF and have little setup slack at SS on the same direct path
+  # (port buffer, reset gate, input register): on the clock tree stage's database, ack_data[5] read
+  # -29.7 ps of hold at FF and +24.8 ps of setup at SS, and a delay cell that gains 10 ps at FF
+  # costs about 22 ps at SS. With the minimum input delay of 0 and the maximum of 800 ps, both
+  # counted from the register at the tree's mean arrival, and 5% OCV on both clock branches, no
+  # delay and no skew closes both (runs/signoff_fifth.rst); the registers' hold repair below acts
+  # where setup slack allows.
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 
   # only new and resized cells move
