@@ -173,3 +173,54 @@ proc report_clock_arrivals {name} {
   }
   close $handle
 }
+
+# clock leaves with slow edges
+# The tree builder drives some leaf nets that spread far, such as the sharer registers of one
+# recall entry over 70 um, with a BUFx8: the fourth sign-off read 68.1 ps of clock slew at TT
+# against 60 ps at two of them. Each buffer that drives a clock net on which a register's clock pin
+# reads more than the given slew (ps, at the worst corner loaded) is sized up one step, in up to two
+# rounds. The macros' clock pins are left out: their buffers set the macros' clock offset. Returns
+# the number of steps; a line for each goes to the report.
+proc upsize_slow_clock_leaves {threshold report} {
+  set block [ord::get_db_block]
+  set steps {BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f}
+  set handle [open $report w]
+  set sized 0
+  for {set round 1} {$round <= 2} {incr round} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[[[$iterm getInst] getMaster] isSequential] && ![[[$iterm getInst] getMaster] isBlock]} {
+        set pin [get_pins "[string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$driver eq "" || $worst <= $threshold} {
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(BUF[^_]+)_(ASAP7_75t_\w+)$} $master -> size tail]} {
+      puts $handle [format "%s: %.1f ps, driven by %s, not a buffer, left" [$net getName] $worst $master]
+      continue
+    }
+    set index [lsearch -exact $steps $size]
+    if {$index < 0 || $index == [llength $steps] - 1} {
+      puts $handle [format "%s: %.1f ps, driven by %s, no larger step, left" [$net getName] $worst $master]
+      continue
+    }
+    set new [[ord::get_db] findMaster [lindex $steps [expr {$index + 1}]]_$tail]
+    $driver swapMaster $new
+    incr sized
+    puts $handle [format "round %d, %s: %.1f ps, %s sized from %s to %s" $round [$net getName] $worst [$driver getName] \
+      $master [$new getName]]
+  }
+  }
+  close $handle
+  return $sized
+}

@@ -53,6 +53,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $route_violations 
   repair_timing -setup -setup_margin 0 -max_passes 30 -skip_last_gasp -skip_buffering \
     -skip_gate_cloning -skip_buffer_removal
   puts "eco: [replace_repair_delay_cells $masters] delay cells from the setup and slew repair made buffers"
+  puts "eco: [upsize_slow_clock_leaves 55.0 $build_dir/reports/eco_clock_leaves.txt] clock leaf buffers sized up"
   # hold at the ports
   # The ack_data inputs miss hold at FF and have little setup slack at SS on the same direct path
   # (port buffer, reset gate, input register): on the clock tree stage's database, ack_data[5] read
