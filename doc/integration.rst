@@ -85,6 +85,6 @@ Test
 
 ``scan_en`` and ``test_mode`` are low in functional use. The block has
 ``TOP_CHAINS`` scan chains, each with its own ``scan_in`` and ``scan_out``
-pin on the west edge. Chains invert at every flop (``SDFHx1`` has only an
+pin on the west edge, in the two lower channels between slice rows. Chains invert at every flop (``SDFHx1`` has only an
 inverted output), so the expected scan-out pattern is the shifted pattern,
 inverted once per flop of the chain.

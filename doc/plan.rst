@@ -209,8 +209,14 @@ slices carrying only top-level signals and power vias, and M8 and M9 carry
 power. Request and response pins lie on the south edge at the spine,
 invalidation and acknowledgment pins on the north edge at the spine, and
 APB, ``pclk``, ``presetn`` and the test ports on the west edge near the
-south corner. The outline is fixed at RTL freeze from the measured cell
-areas and never grows.
+south corner. The west column covers the west edge but for the channels, so
+these pins stand in the west halves of the two lower channels, the APB pins
+in the lowest, on M4 and M6. Those channel halves hold rows: each pin's port
+buffer stands at the pin, and two repeaters on its track, at the middle of
+the channel and at its mouth by the spine, take its wire to the spine. The
+placement stage moves every other cell out of them before legalization. Across the west column on M6 with no repeater,
+these pins' wires read up to 1.3 ns of slew against 0.32 ns. The outline is
+fixed at RTL freeze from the measured cell areas and never grows.
 
 Power
 -----
