@@ -11,7 +11,9 @@ done
 root=$(pwd)
 work=$build/orfs
 rm -rf "$work"
-make -C "$FLOW_HOME" -f "$FLOW_HOME/Makefile" \
+# -j1: the two targets run in order; under a parallel make (make signoff) the jobserver otherwise
+# starts do-yosys before the canonical RTLIL that it reads is written.
+make -j1 -C "$FLOW_HOME" -f "$FLOW_HOME/Makefile" \
   DESIGN_CONFIG="$root/flow/$design/config.mk" \
   WORK_HOME="$work" \
   PROJECT_ROOT="$root" \

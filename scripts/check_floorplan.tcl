@@ -73,6 +73,13 @@ verdict [expr {abs($percent - 56.0) <= 1.0}] [format "utilization %.2f%% (56 +/-
 # macro row
 set macro_count [llength $macros]
 verdict [expr {$macro_count == 8}] "$macro_count macros (8)"
+# Each macro stands at its slot of the plan's row (pairs of two macros around a 14 um channel,
+# back to back), moved by less than two M3 pitches so that the first M3 track outside its pin edge
+# lies 29 nm beyond that edge (the slice's macro placement gives the reason). A channel or a gap
+# between pairs therefore differs from the plan by at most the two macros' moves.
+set m3_pitch 36
+set m3_offset 9
+set move_limit [expr {2 * $m3_pitch}]
 set slots {}
 foreach inst $macros {
   lassign [macro_slot [$inst getName]] bank pair
@@ -82,7 +89,19 @@ foreach inst $macros {
   verdict [expr {[$inst getOrient] eq $want}] "[$inst getName] bank $bank in [$inst getOrient] ($want)"
   verdict [expr {[$box yMax] == [$die yMax]}] "[$inst getName] on the north edge"
   verdict [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "[$inst getName] is fixed"
+  set macro_width_nm [[$inst getMaster] getWidth]
+  set slot_nm [expr {int(round(($pair * (2 * $macro_width_nm / 1e3 + $channel_width)
+    + $bank * ($macro_width_nm / 1e3 + $channel_width)) * 1e3))}]
+  set moved [expr {[$box xMin] - $slot_nm}]
+  verdict [expr {abs($moved) <= $move_limit}] "[$inst getName] $moved nm from its slot (at most $move_limit)"
+  if {$bank == 0} {
+    set outside [expr {($m3_offset - [$box xMax]) % $m3_pitch}]
+  } else {
+    set outside [expr {([$box xMin] - $m3_offset) % $m3_pitch}]
+  }
+  verdict [expr {$outside == 29}] "[$inst getName] first M3 track $outside nm outside its pin edge (29)"
 }
+set spread [expr {2 * $move_limit / 1e3}]
 for {set pair 0} {$pair < $macro_count / 2} {incr pair} {
   if {![dict exists $slots $pair 0] || ![dict exists $slots $pair 1]} {
     verdict 0 "pair $pair has an even and an odd macro"
@@ -91,10 +110,12 @@ for {set pair 0} {$pair < $macro_count / 2} {incr pair} {
   set even [[dict get $slots $pair 0] getBBox]
   set odd [[dict get $slots $pair 1] getBBox]
   set channel [expr {([$odd xMin] - [$even xMax]) / 1e3}]
-  verdict [expr {abs($channel - 14.0) < 0.001}] [format "pair %d channel %.3f um (14)" $pair $channel]
+  verdict [expr {abs($channel - 14.0) <= $spread + 1e-6}] [format "pair %d channel %.3f um (14 +/- %.3f)" $pair $channel $spread]
   if {[dict exists $slots [expr {$pair + 1}] 0]} {
     set next [[dict get $slots [expr {$pair + 1}] 0] getBBox]
-    verdict [expr {[$next xMin] == [$odd xMax]}] "pairs $pair and [expr {$pair + 1}] back to back"
+    set gap [expr {([$next xMin] - [$odd xMax]) / 1e3}]
+    verdict [expr {$gap >= 0 && $gap <= $spread + 1e-6}] \
+      [format "pairs %d and %d back to back (%.3f um apart, at most %.3f)" $pair [expr {$pair + 1}] $gap $spread]
   }
 }
 

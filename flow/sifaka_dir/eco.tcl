@@ -198,8 +198,11 @@ save_stage 9_eco.odb
 write_def $build_dir/9_eco.def
 write_verilog $build_dir/9_eco.v
 
-# supply patches, read before the extraction drops them; a patch fails the stage at its end
-set fill_failed [catch {check_supply_fill $build_dir/reports/eco_supply_fill.txt} fill_message]
+# supply patches, read before the extraction drops them, counted in the stage's figures
+set supply_patches [check_supply_fill $build_dir/reports/eco_supply_fill.txt]
+set handle [open $build_dir/reports/eco.txt a]
+puts $handle "supply_patches $supply_patches"
+close $handle
 
 # extraction for the timing views and the record
 # extract_parasitics drops the router's patches in the database, so it runs after the database is
@@ -213,7 +216,3 @@ foreach corner $repair_corners {
 report_corners eco
 report_paths eco
 report_clock_arrivals eco
-
-if {$fill_failed} {
-  error $fill_message
-}

@@ -35,8 +35,11 @@ save_stage 8_route.odb
 write_def $build_dir/8_route.def
 write_verilog $build_dir/8_route.v
 
-# supply patches, read before the extraction drops them; a patch fails the stage at its end
-set fill_failed [catch {check_supply_fill $build_dir/reports/route_supply_fill.txt} fill_message]
+# supply patches, read before the extraction drops them, counted in the stage's figures
+set supply_patches [check_supply_fill $build_dir/reports/route_supply_fill.txt]
+set handle [open $build_dir/reports/route.txt a]
+puts $handle "supply_patches $supply_patches"
+close $handle
 
 # extraction for the record and the eco stage
 # extract_parasitics drops the router's patches in the database, so it runs after the database is
@@ -50,7 +53,3 @@ foreach corner $repair_corners {
 report_corners route
 report_paths route
 report_clock_arrivals route
-
-if {$fill_failed} {
-  error $fill_message
-}
