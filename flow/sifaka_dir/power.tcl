@@ -137,6 +137,99 @@ proc split_via_stacks {max_rows gap} {
 }
 split_via_stacks 7 112
 
+# M6 fill of the split stacks
+# pdngen covers each M5-M8 stack's M6 landing with a DRCFILL rectangle of the net (the M5-M6 cut's
+# upper enclosure is 46 x 534 nm and the M6-M7 cut's lower one 54 x 512 nm per seven rows, so the
+# landing alone is a cross, which RECTONLY forbids). The rectangle spans the whole stack as pdngen
+# built it, 1.974 um tall, and it outlives the split: the top's seventh route found 7,040 of them,
+# all there from the power stage on, and these, not the router, had joined the landings again
+# (the fourth sign-off's M6.W.2 markers). Each such fill is replaced by one rectangle a sub-stack,
+# as wide as the fill and as tall as that sub-stack's M6 landings, so that the gaps between
+# sub-stacks stay open. Any M6 fill over 640 nm tall, or M7 fill over 640 nm wide, that remains stops the stage.
+proc split_stack_fill {} {
+  set block [ord::get_db_block]
+  set m6 [[[ord::get_db] getTech] findLayer M6]
+  set replaced 0
+  set made 0
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      # M6 landings of the split vias, by the via's x
+      set landings {}
+      set fills {}
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          if {$via eq "NULL"} {
+            continue
+          }
+          lassign [$box getViaXY] x y
+          foreach shape [$via getBoxes] {
+            if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq "M6"} {
+              dict lappend landings $x [list $y [expr {$y + [$shape yMin]}] [expr {$y + [$shape yMax]}]]
+            }
+          }
+        } elseif {[[$box getTechLayer] getName] eq "M6" && [$box getWireShapeType] eq "DRCFILL"
+                  && [$box yMax] - [$box yMin] > 640} {
+          lappend fills $box
+        }
+      }
+      foreach fill $fills {
+        set x0 [$fill xMin]
+        set x1 [$fill xMax]
+        set y0 [$fill yMin]
+        set y1 [$fill yMax]
+        set spans {}
+        dict for {x items} $landings {
+          if {$x <= $x0 || $x >= $x1} {
+            continue
+          }
+          foreach item $items {
+            lassign $item y low high
+            if {$y < $y0 || $y > $y1} {
+              continue
+            }
+            if {[dict exists $spans $y]} {
+              lassign [dict get $spans $y] a b
+              dict set spans $y [list [expr {min($a, $low)}] [expr {max($b, $high)}]]
+            } else {
+              dict set spans $y [list $low $high]
+            }
+          }
+        }
+        if {[dict size $spans] < 2} {
+          continue
+        }
+        odb::dbSBox_destroy $fill
+        incr replaced
+        dict for {y span} $spans {
+          lassign $span low high
+          odb::dbSBox_create $swire $m6 $x0 $low $x1 $high DRCFILL
+          incr made
+        }
+      }
+    }
+  }
+  set tall 0
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getWireShapeType] ne "DRCFILL"} {
+          continue
+        }
+        set layer [[$box getTechLayer] getName]
+        if {($layer eq "M6" && [$box yMax] - [$box yMin] > 640) || ($layer eq "M7" && [$box xMax] - [$box xMin] > 640)} {
+          incr tall
+        }
+      }
+    }
+  }
+  puts "power: $replaced M6 fills over split stacks replaced by $made, one a sub-stack"
+  if {$tall > 0} {
+    error "power: $tall M6 or M7 fills over 640 nm remain on the supply nets"
+  }
+}
+split_stack_fill
+
 # The M6 and M7 landings of every supply via, checked: at most 640 nm across (M6.W.2, M7.W.2).
 proc check_via_landings {} {
   set block [ord::get_db_block]
