@@ -54,10 +54,24 @@ First try: stopped at the top's route stage
 
 The first ``make -k signoff`` of this pass reproduced the fourth pass's slice exactly through
 global route (WNS -126.7 ps, TNS -74.9 ns, as ``slice_grt_7``). The top's route stage ran for
-5,166 s and then failed on its own supply-patch check: the detailed router had left 7,040
-``DRCFILL`` patches on M6 or M7 of VDD and VSS although the split landings now stand 90 nm apart.
-The stage wrote its database before it failed, but with ``-k`` the top's ECO stage, GDS, views and
-sign-off did not run, and the session ended before they could be run by hand. The check now writes
-its count, by layer and by the patches' longer side, to the stage's report and figures, and
-sign-off's drc group judges the layout; it had been seen failing on a real route with that count.
+5,166 s and then failed on its own supply-patch check: 7,040 ``DRCFILL`` shapes on M6 of VDD and
+VSS although the split landings now stand 90 nm apart. The stage wrote its database before it
+failed, but with ``-k`` the top's ECO stage, GDS, views and sign-off did not run, and the session
+ended before they could be run by hand. The check had thereby been seen failing on a real route.
+
+In this pass the same count came out of the top's route stage again, and the report now gives the
+shapes: all 7,040 are 54 nm wide and 1.974 um tall, one over each M5-M8 stack of the grid (46 on
+each M5 strap position), and the same 7,040 are in the power stage's database (``3_power.odb``:
+M6 ``DRCFILL`` 7,040, M3 ``DRCFILL`` 17,624, before any routing). They are pdngen's fills over the
+whole stack, which make each stack's cross-shaped M6 landing (the M5-M6 cut's upper enclosure
+46 x 534 nm, the M6-M7 cut's lower one 54 x 512 nm) a rectangle, and they outlive the split of
+the stacks; so it was pdngen, not the detailed router as the fourth sign-off's record supposed,
+that joined the landings into the shapes that M6.W.2 flagged. The power stage now replaces each
+such fill by one rectangle a sub-stack, as wide as the fill and as tall as the sub-stack's
+landings (``split_stack_fill``); in a scratch run of the power stage it replaced 7,040 fills by
+21,120 and left none over 640 nm. The supply-patch check now writes its count by layer and size
+to the stage's report and lets the stage go on; sign-off's drc group judges the layout.
+
+The top's route that this pass had already built with the old fills (``top_drt_7a``) was kept
+for its figures only, and the top was run again from its power stage.
 

@@ -243,14 +243,14 @@ proc repair_hold {args} {
 }
 
 # DRCFILL patches of the detailed router on the supply nets
-# The router fills a gap between two shapes of one net that is narrower than the technology's
-# spacing for them; on the grid's M6 and M7 via landings such a patch can join landings into one
-# shape taller than the deck allows (M6.W.2, M7.W.2). Every M6 or M7 patch on VDD or VSS, in the
-# special wiring or in a regular wire, is written to the report with its size, and the report
-# counts them by layer and by their longer side. A patch is a diagnosis, not a verdict: the route
-# stage of the seventh top route found 7,040 of them with the stacks 112 nm apart, and stopped there
-# while this check failed the stage, so that no sign-off ran on it. The stage now goes on, and
-# sign-off's drc group judges the layout; the count goes to the stage's figures. Returns the count.
+# A DRCFILL shape on the grid's M6 or M7 via landings that spans more than one split stack joins
+# them into one shape taller than the deck allows (M6.W.2, M7.W.2). Every M6 or M7 fill on VDD or
+# VSS, in the special wiring or in a regular wire, is written to the report with its size, and the
+# report counts them by layer and by their longer side (the power stage's fills of one sub-stack
+# are 534 nm at most). The count is a diagnosis, not a verdict: in an earlier form this check failed
+# the route stage on 7,040 fills of 1.974 um, which turned out to be pdngen's and there since the
+# power stage, and no sign-off ran on that route. The stage now goes on, and sign-off's drc group
+# judges the layout; the count goes to the stage's figures. Returns the count.
 proc check_supply_fill {report} {
   set block [ord::get_db_block]
   set patches {}

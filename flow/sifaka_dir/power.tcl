@@ -76,10 +76,11 @@ pdngen
 # the first sign-off). Each stack of more than seven cut rows becomes as many stacks of seven rows
 # as fit in its span, 112 nm apart between cut groups: a 25-row stack gives three of 512 nm, whose
 # landings are at most 534 nm tall and 90 nm apart, with 21 cuts for 25. The technology asks
-# 72 nm between M6 shapes wider than 33 nm, and the landings are 46 to 54 nm wide: at the 58 nm
-# gaps of stacks of eight rows 80 nm apart, the detailed router bridged every gap with a DRCFILL
-# patch on the supply net, and the deck read the bridged landings as 1.97 um tall again (1,674
-# markers at the fourth sign-off). check_supply_fill after the route stage looks for such patches.
+# 72 nm between M6 shapes wider than 33 nm, and the landings are 46 to 54 nm wide. The fourth
+# sign-off still read 1,674 markers with stacks of eight rows 80 nm apart, which were taken then
+# for the detailed router's patches; the DRCFILL that bridges the sub-stacks is pdngen's own fill
+# over each whole stack, and split_stack_fill below cuts it up. check_supply_fill after the route
+# stage counts the fills on M6 and M7 of the supply nets.
 proc split_via_stacks {max_rows gap} {
   set block [ord::get_db_block]
   set made {}
