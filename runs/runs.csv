@@ -95,3 +95,13 @@ top_cts_6,sifaka_dir,"clock tree (leaf groups; HB delay cells for hold: 5,180 bu
 top_grt_6,sifaka_dir,global route (resistance-aware),-46.6,-377.8,-10.8,0,,6438.8,36646,,top_route_sixth.rst
 top_drt_6,sifaka_dir,detailed route,-53.5,-3709.3,-20.9,,0,6438.8,36646,,top_route_sixth.rst
 top_eco_4,sifaka_dir,"ECO stage on the slice's final views (port nets kept; 7 hold buffers)",-118.9,-325.3,-11.7,,0,6450.9,36766,,top_route_sixth.rst
+slice_place_10,dir_slice,detail placement (clean rebuild by make signoff; same figures as slice_place_9),-39.5,-72.5,,,,7739.4,55961,56.01,signoff_fifth.rst
+slice_cts_6,dir_slice,clock tree and repair (same figures as slice_cts_5),-66.5,-30752.9,-18.0,,,8450.7,62250,58.11,signoff_fifth.rst
+slice_grt_8,dir_slice,global route after setup repair (same figures as slice_grt_7),-126.7,-74886.0,-25.2,1986,,8475.7,62368,58.19,signoff_fifth.rst
+slice_drt_6,dir_slice,detailed route (30 passes; same figures as slice_drt_5),-155.9,-97587.9,-24.6,,43,8475.7,62368,58.19,signoff_fifth.rst
+top_place_8,sifaka_dir,"detail placement (APB and test pins in the lower channels' west halves, port buffers and two repeaters a pin)",-205.4,-400.9,,,,5669.5,36302,90.19,signoff_fifth.rst
+top_cts_7,sifaka_dir,clock tree (152 hold buffers),-178.1,-1921.9,-25.7,,,6337.0,36417,,signoff_fifth.rst
+top_grt_7a,sifaka_dir,global route (pdngen's M6 fills over whole via stacks),-0.2,-0.2,-18.2,0,,6355.9,36591,,signoff_fifth.rst
+top_drt_7a,sifaka_dir,"detailed route (pdngen's 7,040 M6 fills of 1.974 um over whole via stacks; figures only, run again from the power stage)",-125.2,-9959.3,-37.3,,0,6355.9,36591,,signoff_fifth.rst
+top_grt_7,sifaka_dir,"global route (one M6 fill a split sub-stack; placement and tree as top_place_8 and top_cts_7)",0.1,0.0,-18.2,0,,6356.4,36599,,signoff_fifth.rst
+top_drt_7,sifaka_dir,"detailed route (21,120 M6 fills of at most 534 nm, none over 640)",-90.8,-7096.2,-42.0,,0,6356.4,36599,,signoff_fifth.rst

@@ -12,7 +12,8 @@ if [ "${1:-}" != checks ]; then
   level=${1:?level}
   cores=${2:-8}
   log=$out/$level.log
-  signoff run signoff/$level.toml -j "$cores" --out "$out/$level" >"$log" 2>&1
+  # --record: the run's figures go to runs/signoff.csv, to be committed with the run's record
+  signoff run signoff/$level.toml -j "$cores" --record --out "$out/$level" >"$log" 2>&1
   result=$?
   verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log" | tail -1)
   [ -n "$verdict" ] || verdict="no verdict (exit $result)"
