@@ -105,3 +105,5 @@ top_grt_7a,sifaka_dir,global route (pdngen's M6 fills over whole via stacks),-0.
 top_drt_7a,sifaka_dir,"detailed route (pdngen's 7,040 M6 fills of 1.974 um over whole via stacks; figures only, run again from the power stage)",-125.2,-9959.3,-37.3,,0,6355.9,36591,,signoff_fifth.rst
 top_grt_7,sifaka_dir,"global route (one M6 fill a split sub-stack; placement and tree as top_place_8 and top_cts_7)",0.1,0.0,-18.2,0,,6356.4,36599,,signoff_fifth.rst
 top_drt_7,sifaka_dir,"detailed route (21,120 M6 fills of at most 534 nm, none over 640)",-90.8,-7096.2,-42.0,,0,6356.4,36599,,signoff_fifth.rst
+slice_eco_5,dir_slice,"ECO stage (12 passes; nine clock leaf buffer steps for clock slew; no input delay cells)",-163.0,-44071.3,-24.5,,35,8507.4,62501,58.28,signoff_fifth.rst
+top_eco_5,sifaka_dir,"ECO stage on the slice final views (155 hold delay cells moved beside their loads; port nets kept)",-35.5,-464.1,-32.5,,0,6374.6,36774,,signoff_fifth.rst

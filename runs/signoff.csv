@@ -3,32 +3,32 @@ dir_slice,bench_ack_latency_cycles,4
 dir_slice,bench_evict_per_kcycle,507
 dir_slice,bench_req_latency_cycles,12
 dir_slice,bench_req_per_kcycle,1000
-dir_slice,cell_area_um2,8513.42
+dir_slice,cell_area_um2,8507.42
 dir_slice,core_area_um2,33875.4
 dir_slice,die_area_um2,34153.5
 dir_slice,excepted_endpoints,0
 dir_slice,exceptions,4
-dir_slice,hold_slack_ns,-0.015431
+dir_slice,hold_slack_ns,-0.015423
 dir_slice,period_ns,1
 dir_slice,power_mw,45.5241
-dir_slice,setup_slack_ns,-0.160064
+dir_slice,setup_slack_ns,-0.163031
 dir_slice,synth_cells,52499
 dir_slice,timed_endpoints,32198
-dir_slice,wire_length_um,726277
+dir_slice,wire_length_um,726185
 sifaka_dir,bench_ack_latency_cycles,4
 sifaka_dir,bench_evict_per_kcycle,507
 sifaka_dir,bench_req_latency_cycles,12
 sifaka_dir,bench_req_per_kcycle,1000
-sifaka_dir,cell_area_um2,6450.94
+sifaka_dir,cell_area_um2,6374.59
 sifaka_dir,core_area_um2,309247
 sifaka_dir,die_area_um2,309358
 sifaka_dir,excepted_endpoints,620
 sifaka_dir,exceptions,24
-sifaka_dir,hold_slack_ns,-0.002989
+sifaka_dir,hold_slack_ns,-0.022521
 sifaka_dir,max_delays_ns,11
 sifaka_dir,period_ns,1
-sifaka_dir,power_mw,369.923
-sifaka_dir,setup_slack_ns,-0.135686
+sifaka_dir,power_mw,369.943
+sifaka_dir,setup_slack_ns,-0.058992
 sifaka_dir,synth_cells,20511
 sifaka_dir,timed_endpoints,35596
-sifaka_dir,wire_length_um,898048
+sifaka_dir,wire_length_um,865138

@@ -75,3 +75,87 @@ to the stage's report and lets the stage go on; sign-off's drc group judges the 
 The top's route that this pass had already built with the old fills (``top_drt_7a``) was kept
 for its figures only, and the top was run again from its power stage.
 
+The clean rebuild
+-----------------
+
+On a new machine, with an empty build folder, ``make -k signoff SIGNOFF_JOBS=3`` at e803cf2
+rebuilt the slice and the top's first route; the top was then run again from its power stage at
+ecb9bef (``make top-route``), and the slice's ECO stage, GDS and views, the top's ECO stage, names,
+GDS and views, and both sign-off runs followed by ``make`` and ``scripts/signoff_all.sh`` in the
+order that ``make signoff`` gives (the top's ECO stage started as soon as the slice's views were
+written). Stage figures (``runs/runs.csv``):
+
+- Slice: every stage through detailed route gave the same figures as the fourth pass
+  (``slice_place_10`` to ``slice_drt_6``: WNS -39.5, -66.5, -126.7 and -155.9 ps; 43 router
+  violations after 30 passes), since the flow through the route stage did not change and the
+  thread count is fixed at 8. The ECO stage (``slice_eco_5``) sized nine clock leaf buffer steps,
+  added no input delay cell, and ended at WNS -163.0 ps (TNS -44.1 ns), hold -24.5 ps at FF,
+  35 router violations after 12 passes, 62,501 cells at 58.28%.
+- Top: ``top_place_8`` WNS -205.4 ps at the estimate (36,302 cells, 90.19%); ``top_cts_7``
+  -178.1 ps; ``top_grt_7`` +0.1 ps with no overflow; ``top_drt_7`` -90.8 ps (the invalidation
+  queue's ``nonempty`` register to ``inv_data`` through a BUFx6f with 83 loads), 0 router
+  violations, 21,120 M6 fills of at most 534 nm and none over 640 nm; ``top_eco_5`` -35.5 ps
+  (TNS -0.46 ns), hold -32.5 ps at FF on the flow's own extraction, 0 router violations, 36,774
+  cells. With pdngen's whole-stack fills, the first route of this pass (``top_drt_7a``) had read
+  -125.2 ps.
+
+Slice sign-off
+~~~~~~~~~~~~~~
+
+``scripts/signoff_all.sh dir_slice 8`` (``signoff run signoff/dir_slice.toml -j 8 --record``) on
+``slice_eco_5``, its GDS and its final views: ``SIGNOFF FAIL`` with 23 checks passed; failed:
+clocks; open: routing, lvs, slack. It took 32 minutes.
+
+- clocks failed only because its pending row had nothing under it: the leaf sizing took the two
+  register clock pins of the recall buffer under the 60 ps limit. The row was removed.
+- drc, electrical, ir, power, equiv, rtl, coverage, bench, gatesim and mutants pass.
+- slack: setup -163.0 ps at SS from ``u_lookup.stage7_way_q[0]`` to ``u_forward.data_q[600]``
+  (2,064 of 15,923 endpoints, 44.15 ns in all); output setup -7.7 ps at ``inv_data[94]``; hold
+  -6.3 ps at SS, -11.1 ps at TT and -15.4 ps at FF from ``ack_data[1]`` to ``ack_data_q[1]``
+  (20 endpoints at FF).
+- routing: 35 rule markers, 14 shorts, at the foot of pair 1's west macro and on M4 at x 181.4 um;
+  lvs: 5 shorts (7 in the fourth pass), one from VDD to three signal nets on M4 at x 181.4 um.
+
+Top sign-off
+~~~~~~~~~~~~
+
+``scripts/signoff_all.sh sifaka_dir 12`` on ``top_eco_5`` with the slice's final views and GDS:
+``SIGNOFF FAIL`` with 25 checks passed; failed: drc, levels; open: slack, electrical. It took
+34 minutes.
+
+- drc failed only because its pending row had nothing under it: with one fill a sub-stack, the
+  deck judged no M6.W.2 marker on its 630 sampled windows (1,674 in the fourth pass). The row was
+  removed.
+- routing, lvs, clocks, grid, macros, crossings, ir, power and the functional groups pass.
+- levels fails because the slice's own run fails.
+- slack: setup -59.0 ps at SS from ``rsp_ready`` to ``u_spine.u_response.output_valid_q``
+  (47 of 17,496 endpoints, 0.65 ns in all); output setup -14.5 ps on the raw ``rst_n`` to
+  ``ack_ready``; hold -22.5 ps at FF from ``req_data[66]`` to ``u_spine.u_request.slice_data[58]``
+  (1 endpoint).
+- electrical: one pin over the slew limit, 0.328 ns against 0.32 ns at
+  ``west_mouth_test_mode19184/Y``, the channel-mouth repeater of ``test_mode`` (120 pins and up to
+  1.313 ns in the fourth pass, before the pins moved into the channels).
+
+Both runs' figures went to ``runs/signoff.csv``.
+
+Own checks
+~~~~~~~~~~
+
+``make checks`` stopped at its first failure, so it was run again as ``make -k checks``:
+
+- xcheck: passes on the RTL (528 samples) and FAILS on the top's final netlist: ``prdata while
+  pready unknown at 460000 ps (after walk)``, in the first APB read after the SRAM walk. The
+  fourth pass's netlist passed. The cause was not found in this session; a zero-delay race behind
+  the netlist's clock buffers in the APB crossing, as the scan shift check met before, is one
+  guess that has not been tested.
+- SLVT share: 0 of 62,501 slice cells and 0 of 36,774 top cells.
+- flat timing, func at SS: FAIL, setup -158.7 ps (the slice's forwarding-table path), hold
+  +18.2 ps, eight slice copies.
+
+After the sign-off runs, ``make slice-route-picture FLOW_CORES=1`` was started for a picture. The
+thread count is part of each stage's command and so of its digest, and make ran the slice's
+stages from the floorplan again at one thread, overwriting ``2_floorplan.odb`` to ``10_cts.odb``
+and their reports in the build folder before it was stopped in global route. The route, ECO,
+GDS and views of ``slice_eco_5``, which both sign-off runs read, were not touched, and the figures
+above were read before. The next ``make`` at eight threads rebuilds the slice from its floorplan.
+The pictures were drawn by the picture command of ``flow/flow.mk`` run directly.

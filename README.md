@@ -14,13 +14,13 @@ top-level logic (`sifaka_dir`).
 The placed slice of run `slice_place_8` on the frozen RTL at commit 673a7a0 (macros in orange, four
 facing pairs with 14 um channels along the north edge, standard cells in blue below, M5 straps in
 green, pins on the east edge); the final slice moves each macro by at most 24 nm for its pin edge,
-which this scale does not show. The slice after its ECO stage (run `slice_eco_4`, commit 7799aa1;
-cells and fillers in blue, no wires drawn) is in `runs/dir_slice_route.png`, and the wires of its
-GDS at the foot of pair 1's channel, where most of its last router violations lie (x 52 to 84 um,
-y 84 to 106 um; M2 blue, M3 green, M4 red, M5 purple), in `runs/dir_slice_channel_foot.png`,
-drawn by `flow/zoom.py`. The placed top of run `top_place_5` (418.042 x 740.016 um, the M8 pairs
-and M9 straps in green over the slices and the spine) is in `runs/sifaka_dir_place.png`, and the
-top after its ECO stage (run `top_eco_4`, commit 7c858ca) in `runs/sifaka_dir_route.png`.
+which this scale does not show. The slice after its ECO stage (run `slice_eco_5`, commit e803cf2;
+cells and fillers in blue, no wires drawn) is in `runs/dir_slice_route.png`, and the wires of an
+earlier GDS at the foot of pair 1's channel, where most of its last router violations lie (x 52 to
+84 um, y 84 to 106 um, run `slice_eco_4`), in `runs/dir_slice_channel_foot.png`, drawn by
+`flow/zoom.py`. The placed top of run `top_place_5` (418.042 x 740.016 um, the M8 pairs and M9
+straps in green over the slices and the spine) is in `runs/sifaka_dir_place.png`, and the top
+after its ECO stage (run `top_eco_5`, commit ecb9bef) in `runs/sifaka_dir_route.png`.
 
 ## Targets and measured results
 
@@ -32,38 +32,38 @@ are on the frozen RTL and outline (see RTL freeze); those of earlier RTL are in 
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock, slice, placed | 1.0 ns at SS | WNS -39.5 ps (TNS -72.5 ps), ideal clock | `slice_place_9`, e2eba4e |
-| core clock, slice, clock tree | 1.0 ns at SS | WNS -66.5 ps (TNS -30.8 ns); hold -13.6 ps at SS, -18.0 ps at FF | `slice_cts_5`, e2eba4e |
-| core clock, slice, global route | 1.0 ns at SS | WNS -126.7 ps (TNS -74.9 ns) after setup repair; hold -25.2 ps at FF | `slice_grt_7`, e2eba4e |
-| core clock, slice, detailed route (30 passes) | 1.0 ns at SS | WNS -155.9 ps (TNS -97.6 ns), S7 way register to the forwarding table's data registers; hold -18.1 ps at SS, -24.6 ps at FF | `slice_drt_5`, e2eba4e |
-| core clock, slice, ECO stage | 1.0 ns at SS | WNS -160.1 ps (TNS -45.2 ns); hold -17.8 ps at SS, -24.4 ps at FF, at the `ack_data` inputs, where 28 ps of setup slack blocks the repair | `slice_eco_4`, 7799aa1 |
-| core clock, top, placed | 1.0 ns at SS | WNS -204.7 ps, on the raw `rst_n` paths at the placement estimate | `top_place_7`, 7799aa1, on the slice's route-stage views of `slice_drt_4` |
-| core clock, top, clock tree | 1.0 ns at SS | WNS -178.5 ps (raw reset at the estimate), TNS -1.55 ns; hold +9.4 ps at SS, +0.8 ps at FF (5,180 hold buffers) | `top_cts_6`, 7799aa1 |
-| core clock, top, global route | 1.0 ns at SS | WNS -46.6 ps (`req_data` into the request hash), TNS -0.38 ns; raw reset +43.4 ps; hold -10.8 ps at FF; overflow 0 | `top_grt_6`, 7799aa1 |
-| core clock, top, detailed route | 1.0 ns at SS | WNS -53.5 ps (mid station to the error log), TNS -3.71 ns; raw `rst_n` to `ack_ready` -10.6 ps; hold -20.9 ps at FF | `top_drt_6`, 7799aa1 |
-| core clock, top, ECO stage | 1.0 ns at SS | WNS -118.9 ps (`ack_valid` behind an HB4xp67 that the hold repair added), TNS -0.33 ns; raw `rst_n` to `ack_ready` -10.2 ps; hold +16.4 ps at SS, -11.7 ps at FF; on the slice's final views | `top_eco_4`, 7c858ca |
+| core clock, slice, placed | 1.0 ns at SS | WNS -39.5 ps (TNS -72.5 ps), ideal clock | `slice_place_10`, e803cf2 (the same as `slice_place_9`, e2eba4e) |
+| core clock, slice, clock tree | 1.0 ns at SS | WNS -66.5 ps (TNS -30.8 ns); hold -13.6 ps at SS, -18.0 ps at FF | `slice_cts_6`, e803cf2 (the same as `slice_cts_5`) |
+| core clock, slice, global route | 1.0 ns at SS | WNS -126.7 ps (TNS -74.9 ns) after setup repair; hold -25.2 ps at FF | `slice_grt_8`, e803cf2 (the same as `slice_grt_7`) |
+| core clock, slice, detailed route (30 passes) | 1.0 ns at SS | WNS -155.9 ps (TNS -97.6 ns), S7 way register to the forwarding table's data registers; hold -18.1 ps at SS, -24.6 ps at FF | `slice_drt_6`, e803cf2 (the same as `slice_drt_5`) |
+| core clock, slice, ECO stage | 1.0 ns at SS | WNS -163.0 ps (TNS -44.1 ns), S7 way register to `u_forward.data_q[600]`; hold -18.0 ps at SS, -24.5 ps at FF, at the `ack_data` inputs, where the input delays leave no window (`runs/signoff_fifth.rst`) | `slice_eco_5`, e803cf2 |
+| core clock, top, placed | 1.0 ns at SS | WNS -205.4 ps (TNS -0.40 ns), on the raw `rst_n` paths at the placement estimate | `top_place_8`, e803cf2, on the slice's clock tree views of `slice_cts_6` |
+| core clock, top, clock tree | 1.0 ns at SS | WNS -178.1 ps (raw reset at the estimate), TNS -1.92 ns; hold -14.4 ps at SS, -25.7 ps at FF (152 hold buffers) | `top_cts_7`, e803cf2 |
+| core clock, top, global route | 1.0 ns at SS | WNS +0.1 ps; hold -12.2 ps at SS, -18.2 ps at FF; overflow 0 | `top_grt_7`, ecb9bef |
+| core clock, top, detailed route | 1.0 ns at SS | WNS -90.8 ps (the invalidation queue's `nonempty` register to `inv_data`, through a BUFx6f with 83 loads), TNS -7.10 ns; raw `rst_n` to `ack_ready` -16.2 ps; hold -33.6 ps at SS, -42.0 ps at FF; 0 router violations | `top_drt_7`, ecb9bef |
+| core clock, top, ECO stage | 1.0 ns at SS | WNS -35.5 ps, TNS -0.46 ns; hold -32.3 ps at SS, -32.5 ps at FF, on the flow's extraction with the slice's final views; 0 router violations | `top_eco_5`, ecb9bef |
 | request latency, farthest slice | at most 12 cycles | 12 | bench `test=latency`, 961b638 |
 | acknowledgment latency | at most 6 cycles | 4 | bench `test=latency`, 961b638 |
 | requests accepted | 1,000 per 1,000 cycles | 1,000 | bench `test=workload`, 961b638 |
 | one slice, one query per cycle | 1,000 per 1,000 cycles | 1,000 | bench `test=single_slice`, 6817216 |
 | single-sharer evictions | 1,000 x `RECALL_ENTRIES` / 16 = 500 | 507 (467 at a 128-cycle port-to-port agent delay) | bench `test=workload`, 961b638 |
-| slice utilization | 56% | 56.01% placed, 58.11% after the tree and repair, 58.19% after global route, 58.30% after the ECO stage | `slice_place_9`, `slice_cts_5`, `slice_grt_7`, `slice_eco_4` |
+| slice utilization | 56% | 56.01% placed, 58.11% after the tree and repair, 58.19% after global route, 58.28% after the ECO stage | `slice_place_10`, `slice_cts_6`, `slice_grt_8`, `slice_eco_5` |
 | slice macro channels | plan 14 um (10 um needed 82% of the tracks) | 13.990 um, each macro moved by up to 24 nm so that the first M3 track outside its pin edge lies 29 nm away; global route overflow 1,986 | `slice_grt_7`, e2eba4e (`runs/slice_macro_phase.rst`) |
-| slice routing | no router violation | 35 after the ECO stage (12 passes), 43 after the route stage (30 passes), 22 of them at the foot of pair 1's west macro; 745 after five passes on the plan's grid | `slice_eco_4`, `slice_drt_5`, `slice_drt_4` |
-| top routing | no router violation | 0 after the route stage and 0 after the ECO stage | `top_drt_6`, `top_eco_4`, 7c858ca |
+| slice routing | no router violation | 35 after the ECO stage (12 passes), 43 after the route stage (30 passes); 745 after five passes on the plan's grid | `slice_eco_5`, `slice_drt_6` (as `slice_eco_4`, `slice_drt_5`), `slice_drt_4` |
+| top routing | no router violation | 0 after the route stage and 0 after the ECO stage; 21,120 grid M6 fills of at most 534 nm (pdngen's 7,040 whole-stack fills of 1.974 um cut up) | `top_drt_7`, `top_eco_5`, ecb9bef |
 | plain channels between slices | at most 10 um | 8.016 um | `top_place_5`, fd817fc |
-| SLVT share | at most 35% per level | 0% at both levels (the flow maps to LVT and RVT only): slice 0 of 62,064 cells, top 0 of 35,928 | `scripts/vt_share.tcl` on `12_eco.v` and `10_final.v`, c4db4c5 and 2bda934 |
+| SLVT share | at most 35% per level | 0% at both levels (the flow maps to LVT and RVT only): slice 0 of 62,501 cells, top 0 of 36,774 | `scripts/vt_share.tcl` on `slice_eco_5` and `top_eco_5`, a35b226 (`runs/signoff_fifth.rst`) |
 | scan shift on the final netlist | every chain | slice: 8 chains of up to 924 flops pass; top: 74 chains of up to 924 flops pass; both with the scan flops' 50 ps clock-to-output delay (without it three spine chains raced in the zero-delay simulation) | `scripts/scan_shift.sh` on `12_eco.v` and `10_final.v`, 4aabca2 (`runs/checks_final.rst`) |
-| slice cells | plan 27,000 (size check 81,000) | 52,499 synthesized, 55,961 placed, 62,250 after the tree and repair, 62,593 after the ECO stage | `slice_place_9`, `slice_cts_5`, `slice_eco_4` |
-| spine cells | plan 16,000 (size check 48,000) | 20,511 synthesized, 35,947 placed with taps, scan and repair, 36,085 after the tree, 36,766 after the ECO stage | `top_place_7`, `top_cts_6`, `top_eco_4` |
+| slice cells | plan 27,000 (size check 81,000) | 52,499 synthesized, 55,961 placed, 62,250 after the tree and repair, 62,501 after the ECO stage | `slice_place_10`, `slice_cts_6`, `slice_eco_5` |
+| spine cells | plan 16,000 (size check 48,000) | 20,511 synthesized, 36,302 placed with taps, scan, port repeaters and repair, 36,417 after the tree, 36,774 after the ECO stage | `top_place_8`, `top_cts_7`, `top_eco_5` |
 | outline | fixed at RTL freeze | slice 190.810 x 178.992 um; top 418.042 x 740.016 um | `slice_place_8`, `top_place_5` |
 | static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.32% (2.27 mV on VSS, 2.07 mV on VDD, ideal supplies at its M5 pins); top, with each slice at the 45.56 mW of its own run: VSS 1.83% (12.8 mV), VDD 1.60% (11.2 mV), with a bump feeding every M9 strap of its net under its pad (2,970 and 2,835 points) and the second M8 pairs; sum 2.16% (`scripts/ir_total.py`). The full top run read 0.58% because it started before the slice's run had ended and counted no slice power | `signoff run` of the slice, ecd47d1; `signoff run --only power,ir` of the top, acb76b3, on `top_eco_3` |
-| flat timing across both levels | every mode | func SS setup -209.2 ps (the slice's forwarding table path), func FF hold -35.0 ps (`u_ack.slice_data` into `u_slice_6`), shift SS passes, shift FF hold -31.3 ps | `make flat-timing` on both sign-off folders, 4acc2bf (`runs/checks_final.rst`) |
+| flat timing across both levels | every mode | func SS setup -158.7 ps (the slice's forwarding-table path), hold +18.2 ps; func FF setup +111.6 ps, hold +2.3 ps; shift modes in `runs/signoff_fifth.rst` | `make -k checks` on both sign-off folders of `slice_eco_5` and `top_eco_5`, a35b226 |
 | coverage | 90% of lines and branches at each level | slice 703/703 lines, 332/333 branches; top 1,084/1,084 lines, 477/479 branches | `signoff run` of the slice, ecd47d1, and of the top, 74f0108 |
 | mutants caught | 85% of 30, 70% of 20 more | slice 26/30 and 20/20; top 28/30 and 19/20 with the new round-robin and latency checks (27/30 and 18/20 before) | `signoff run` of the slice, ecd47d1, and of the top, 74f0108 |
 | gate-level simulation | every run on both netlists | 24/24 at each level, on the synthesized and the final netlists | `signoff run` of the slice, ecd47d1, and of the top, 74f0108 |
 | equivalence | netlist against RTL and synthesis | equiv and rtl pass at both levels on the final netlists | `signoff run` of the slice, ecd47d1, and of the top, 74f0108 |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | Not signed off. Slice, final database: SIGNOFF OPEN, 23 checks passed, routing, drc, lvs, slack and electrical open on their pending rows (the first run, before the stale record row went, ended FAIL with 22). Top, final database: SIGNOFF FAIL with 21 checks passed; macros and ir failing only on stale pending rows (removed; ir judged again with the slices counted, 1.83%); routing (2 violations at `scan_in[11]`) and drc (M6.W.2 at the grid's stacks) fail; slack, clocks and electrical open; levels open while the slice is OPEN (`--only levels` after the slice's second run) | `signoff run` of the slice, ecd47d1 and 4acc2bf; of the top, 74f0108 (`runs/signoff_third.rst`) |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | Not signed off. Slice: SIGNOFF FAIL with 23 checks passed; clocks failed only on its stale pending row (removed: the clock slew now passes); routing (35 markers, 14 shorts), lvs (5 shorts) and slack (setup -163.0 ps, hold -15.4 ps at FF) open. Top: SIGNOFF FAIL with 25 checks passed; drc failed only on its stale pending row (removed: no M6.W.2 marker now); levels fails while the slice fails; slack (setup -59.0 ps, hold -22.5 ps at FF) and electrical (one pin at 0.328 ns against 0.32 ns) open | `signoff run` of the slice on `slice_eco_5` and of the top on `top_eco_5`, a35b226 (`runs/signoff_fifth.rst`) |
 
 ## RTL freeze
 
@@ -84,67 +84,52 @@ The outlines are not yet part of the locked limits, which only the specification
 
 The full RTL at full size, its testbench and models, constraints by mode, and both levels taken
 through detailed routing, their ECO stages, GDS, hand-off views and a full `signoff run` on their
-final databases. The RTL is frozen (see RTL freeze). This pass's slice, with its macros on the
-track grid, is in `runs/slice_macro_phase.rst`, the top's sixth route in
-`runs/top_route_sixth.rst`, and both sign-off runs in `runs/signoff_fourth.rst`. The design is not
-signed off.
+final databases. The RTL is frozen (see RTL freeze). The last pass (`runs/signoff_fifth.rst`)
+rebuilt both levels from an empty build folder with `make signoff` (the top run again from its
+power stage after a fix) and signed both off; the design is not signed off.
 
 Closed:
 
 - Specification (`doc/plan.rst`, `doc/interface.rst`), review table, Murphi models (`make model`,
   every fix shown necessary by a counterexample), reference model and testbench.
 - All twelve testbench runs pass at both levels, coverage passes at both levels, and the mutants
-  pass both bars at both levels. The random run now ends with a 20,000-request stress on 24 lines
-  of one set, which catches review finding A1 with its fix taken out. Two new checks (the response merge's round robin and
-  back-to-back read-shared misses in a full set) catch the top's former survivors all 19 and
-  control 96; the others are equivalent (`doc/verification.rst`, section Mutants).
-- The four-state reset check passes on the RTL and on both final netlists.
-- The top's static drop, with each slice at the 45.56 mW of its own run: VSS 1.83% and VDD 1.60%
-  against 2%, after a bump was taken to feed every M9 strap of its net under its 16 um pad and the
-  top's ECO stage added a second M8 pair between each two (`runs/top_ir_estimate.rst`). With the
-  slice's 0.32% the sum is 2.16% against 3%.
-- The slice abstract's obstructions span its outline at every stage, so the top's layout matches
-  the final abstract and sign-off's `macros` check passes.
-- The slice's drc and electrical checks pass, and the top routes with no violation after its route
-  and ECO stages.
-- Scan shift passes through every chain of both levels' final netlists (8 in the slice, 74 at the
-  top). The check now gives the scan flops a clock-to-output delay, since zero-delay clock buffers
-  made neighbours on three of the top's spine chains race in simulation while sign-off's shift
-  hold on every scan input is positive.
-- The top's structure and crossings lists, grid, LVS and the functional groups pass sign-off.
+  pass both bars at both levels. Two checks (the response merge's round robin and back-to-back
+  read-shared misses in a full set) catch the top's former survivors all 19 and control 96; the
+  others are equivalent (`doc/verification.rst`, section Mutants).
+- The slice's clock slew: clock leaf buffers with slow edges are sized up in the ECO stage, and
+  sign-off's clocks check passes at both levels.
+- The top's drc: the bridging M6 shapes at the grid's via stacks were pdngen's own fills over each
+  whole stack, not the router's; the power stage now gives each split sub-stack its own fill, and
+  the deck judges no marker.
+- The top's pins: the APB and test pins stand in the west halves of the two lower channels with
+  port buffers and repeaters; sign-off's slew misses fell from 120 pins (1.313 ns) to one
+  (0.328 ns against 0.32 ns).
+- The slice's drc and electrical checks pass; the top routes with no violation, and its lvs,
+  routing, grid, macros, ir and functional groups pass.
+- `make signoff` runs both levels' flows side by side to sign-off and the own checks.
 
 Open, each with its figure in the table above or in `signoff/pending`:
 
-- Slice routing: 35 router violations after the ECO stage, 22 of them at the foot of pair 1's west
-  macro and the rest along pair 3's east pin edge; sign-off reads 17 shorts and 7 LVS shorts there
-  (one from VDD to three signal nets on M4 over pair 3's east macro). Moving each macro by up to
-  24 nm, so that the first M3 track outside its pin edge lies 29 nm away, took the route stage
-  from 745 violations after five passes to 43 after thirty (`runs/slice_macro_phase.rst`). The
-  same corner at the same gap read 65 and 244 violations after five passes in two placements, so
-  the gap is not the only cause; soft blockages at the inner pairs' channel mouths are untried.
-- Slice timing: -160.1 ps at SS on the S7 way register to the forwarding table's data registers
-  (2,134 endpoints, 45.3 ns). Hold -15.4 ps at FF at the `ack_data` inputs, where the capture
-  registers are clocked 70 ps after the register at the tree's mean arrival and only 28 ps of setup
-  slack remains, so the fix lies in the slice's clock tree.
-- Slice clock slew: 68.1 ps at TT against 60 ps at 2 register clock pins of the recall buffer.
-- Top timing on the ECO stage: setup -118.9 ps on `ack_valid`, behind an HB4xp67 that the ECO
-  stage's hold repair put on a longer wire than it estimated (the route stage read -53.5 ps
-  elsewhere, TNS -3.71 ns, against -0.33 ns now); hold -11.7 ps at FF. Most of the hold misses into
-  the slices cannot be repaired without breaking setup on the same paths.
-- Top electrical: the 235 APB and test pins stand on the west edge, as the plan asks, and their
-  wires cross the west column on 190 um of M6 with no place for a repeater, so sign-off's BUFx2
-  port driver gives up to 1.31 ns of slew at their first loads against 0.32 ns (route-stage
-  sign-off). Pins in the 8 um channels between slice rows, with repeaters there, would cut that;
-  the fifth route hid it by letting `place_pins` move 172 of those pins off the west edge.
-- Raw reset: `rst_n` to `ack_ready` reads -10.2 ps after the ECO stage; the pin sits on the south
-  edge and the output on the north, 740 um apart, and its repeater chain now keeps to M7 through a
-  resistance-aware global route.
+- Slice routing: 35 router violations after the ECO stage, most at the foot of pair 1's west
+  macro and on M4 at x 181.4 um; sign-off reads 14 shorts and 5 LVS shorts, one from VDD to three
+  signal nets over pair 3's east macro. Soft blockages at the inner pairs' channel mouths are
+  untried.
+- Slice timing: -163.0 ps at SS on the S7 way register to the forwarding table's data registers
+  (2,064 endpoints, 44.15 ns). Hold -15.4 ps at FF at the `ack_data` inputs, where with the ports'
+  input delays neither a delay cell nor a skew of the capture register closes both setup and hold
+  (`runs/signoff_fifth.rst`).
+- Top timing on the ECO stage: setup -59.0 ps from `rsp_ready` into
+  `u_spine.u_response.output_valid_q` (47 endpoints), -14.5 ps on the raw `rst_n` to `ack_ready`,
+  hold -22.5 ps at FF at one `req_data` input.
+- Top electrical: one channel-mouth repeater of `test_mode` at 0.328 ns of slew against 0.32 ns.
 - The top's levels check stays failed while the slice's own run fails.
-- Flat timing, the scan shift check and the IR sum have not been run on this pass's databases;
-  their figures above are from the previous pass.
-- The top's flow up to its route stage read the previous slice's route-stage views; the slice's
-  abstract pins are identical (checked by `make`), and the ECO stage and sign-off read the final
-  views.
+- The four-state check fails on the top's final netlist: `prdata` unknown while `pready` is high
+  in the first APB read after the SRAM walk; it passes on the RTL. The cause is not yet found.
+- Flat timing on this pass: func at SS misses setup by 158.7 ps (the slice's forwarding-table
+  path); func at FF passes (hold +2.3 ps); the other results of `make -k checks` are in
+  `runs/signoff_fifth.rst`.
+- The build folder of the last session holds the slice's pre-route databases of a one-thread run
+  (see the record); the next `make` at eight threads rebuilds them.
 
 Weaknesses found and not yet acted on:
 
