@@ -159,3 +159,13 @@ and their reports in the build folder before it was stopped in global route. The
 GDS and views of ``slice_eco_5``, which both sign-off runs read, were not touched, and the figures
 above were read before. The next ``make`` at eight threads rebuilds the slice from its floorplan.
 The pictures were drawn by the picture command of ``flow/flow.mk`` run directly.
+- flat timing, func at FF: PASS, setup +111.6 ps, hold +2.3 ps; shift at SS: PASS, hold +33.8 ps;
+  shift at FF: PASS, hold +6.0 ps.
+- IR sum: PASS, slice 0.246% + top 1.974% = 2.220% against 3%.
+- scan shift on the slice's final netlist: PASS, 8 chains, the longest 924 flops.
+  It read the slice's chain list from ``build/dir_slice/reports/scan_chains.txt``, which the
+  one-thread run described above had rewritten; whether that list differs from the eight-thread
+  run's was not checked.
+- scan shift on the top's final netlist and the bench figures had not finished when this record
+  was committed at the session's end, so they stand as not run for this pass; the fourth pass's
+  top netlist passed its 74 chains.

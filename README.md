@@ -53,12 +53,12 @@ are on the frozen RTL and outline (see RTL freeze); those of earlier RTL are in 
 | top routing | no router violation | 0 after the route stage and 0 after the ECO stage; 21,120 grid M6 fills of at most 534 nm (pdngen's 7,040 whole-stack fills of 1.974 um cut up) | `top_drt_7`, `top_eco_5`, ecb9bef |
 | plain channels between slices | at most 10 um | 8.016 um | `top_place_5`, fd817fc |
 | SLVT share | at most 35% per level | 0% at both levels (the flow maps to LVT and RVT only): slice 0 of 62,501 cells, top 0 of 36,774 | `scripts/vt_share.tcl` on `slice_eco_5` and `top_eco_5`, a35b226 (`runs/signoff_fifth.rst`) |
-| scan shift on the final netlist | every chain | slice: 8 chains of up to 924 flops pass; top: 74 chains of up to 924 flops pass; both with the scan flops' 50 ps clock-to-output delay (without it three spine chains raced in the zero-delay simulation) | `scripts/scan_shift.sh` on `12_eco.v` and `10_final.v`, 4aabca2 (`runs/checks_final.rst`) |
+| scan shift on the final netlist | every chain | slice: 8 chains of up to 924 flops pass on `slice_eco_5`; top: not finished in the session on `top_eco_5` (74 chains of up to 924 flops passed on `top_eco_4`, 4aabca2) | `scripts/scan_shift.sh`, `make -k checks`, a35b226 (`runs/signoff_fifth.rst`) |
 | slice cells | plan 27,000 (size check 81,000) | 52,499 synthesized, 55,961 placed, 62,250 after the tree and repair, 62,501 after the ECO stage | `slice_place_10`, `slice_cts_6`, `slice_eco_5` |
 | spine cells | plan 16,000 (size check 48,000) | 20,511 synthesized, 36,302 placed with taps, scan, port repeaters and repair, 36,417 after the tree, 36,774 after the ECO stage | `top_place_8`, `top_cts_7`, `top_eco_5` |
 | outline | fixed at RTL freeze | slice 190.810 x 178.992 um; top 418.042 x 740.016 um | `slice_place_8`, `top_place_5` |
-| static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.32% (2.27 mV on VSS, 2.07 mV on VDD, ideal supplies at its M5 pins); top, with each slice at the 45.56 mW of its own run: VSS 1.83% (12.8 mV), VDD 1.60% (11.2 mV), with a bump feeding every M9 strap of its net under its pad (2,970 and 2,835 points) and the second M8 pairs; sum 2.16% (`scripts/ir_total.py`). The full top run read 0.58% because it started before the slice's run had ended and counted no slice power | `signoff run` of the slice, ecd47d1; `signoff run --only power,ir` of the top, acb76b3, on `top_eco_3` |
-| flat timing across both levels | every mode | func SS setup -158.7 ps (the slice's forwarding-table path), hold +18.2 ps; func FF setup +111.6 ps, hold +2.3 ps; shift modes in `runs/signoff_fifth.rst` | `make -k checks` on both sign-off folders of `slice_eco_5` and `top_eco_5`, a35b226 |
+| static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.246%, top 1.974% (with each slice's power counted, a bump feeding every M9 strap of its net under its pad), sum 2.220% (`scripts/ir_total.py`); power 45.52 mW a slice, 369.94 mW the top | `signoff run` of the slice on `slice_eco_5` and of the top on `top_eco_5`, and `make -k checks`, a35b226 |
+| flat timing across both levels | every mode | func SS setup -158.7 ps (the slice's forwarding-table path), hold +18.2 ps; func FF setup +111.6 ps, hold +2.3 ps; shift SS hold +33.8 ps; shift FF hold +6.0 ps | `make -k checks` on both sign-off folders of `slice_eco_5` and `top_eco_5`, a35b226 (`runs/signoff_fifth.rst`) |
 | coverage | 90% of lines and branches at each level | slice 703/703 lines, 332/333 branches; top 1,084/1,084 lines, 477/479 branches | `signoff run` of the slice, ecd47d1, and of the top, 74f0108 |
 | mutants caught | 85% of 30, 70% of 20 more | slice 26/30 and 20/20; top 28/30 and 19/20 with the new round-robin and latency checks (27/30 and 18/20 before) | `signoff run` of the slice, ecd47d1, and of the top, 74f0108 |
 | gate-level simulation | every run on both netlists | 24/24 at each level, on the synthesized and the final netlists | `signoff run` of the slice, ecd47d1, and of the top, 74f0108 |
@@ -126,8 +126,8 @@ Open, each with its figure in the table above or in `signoff/pending`:
 - The four-state check fails on the top's final netlist: `prdata` unknown while `pready` is high
   in the first APB read after the SRAM walk; it passes on the RTL. The cause is not yet found.
 - Flat timing on this pass: func at SS misses setup by 158.7 ps (the slice's forwarding-table
-  path); func at FF passes (hold +2.3 ps); the other results of `make -k checks` are in
-  `runs/signoff_fifth.rst`.
+  path); func at FF and both shift corners pass. The top's scan shift and the bench figures did not
+  finish in the session.
 - The build folder of the last session holds the slice's pre-route databases of a one-thread run
   (see the record); the next `make` at eight threads rebuilds them.
 
