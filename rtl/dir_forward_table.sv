@@ -239,7 +239,7 @@ module dir_forward_table
       || (landed && ((read3_move && read3_set == set_q[entry]) || (read4_held && read4_set == set_q[entry])));
     assign stays = valid_q[entry] && (pending_kept != 3'd0 || reader_next);
 
-    // the data load only when S7 may write, and an update that changes
+    // the entry loads only when S7 may write, and an update that changes
     // nothing reloads the newest copy of its own pair. The gate opens on
     // the registered create_enable alone, since its clock arrives ahead of
     // the registers below it; the late target selects the entry.
@@ -252,23 +252,51 @@ module dir_forward_table
 
     logic [8:0] set_reg;
     logic [1:0] pair_reg;
-    logic [1:0][56:0] data_reg;
 
     always_ff @(posedge entry_clk) begin
       if (!rst_n) begin
         set_reg <= '0;
         pair_reg <= '0;
-        data_reg <= '0;
       end else if (target[entry]) begin
         set_reg <= create_set;
         pair_reg <= create_pair;
-        data_reg <= create_data;
+      end
+    end
+
+    // data one edge late
+    // the S7 update ends at the newest-update register, not at every entry,
+    // so an entry copies its data from that register at the next edge and
+    // reads take the register until then.
+    logic loaded_q;
+    logic data_clk;
+    logic [1:0][56:0] data_reg;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        loaded_q <= 1'b0;
+      end else begin
+        loaded_q <= create_enable && target[entry];
+      end
+    end
+
+    dir_clock_gate u_data_gate (
+      .clk(clk),
+      .enable(loaded_q || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk(data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      if (!rst_n) begin
+        data_reg <= '0;
+      end else begin
+        data_reg <= last_data;
       end
     end
 
     assign set_q[entry] = set_reg;
     assign pair_q[entry] = pair_reg;
-    assign data_q[entry] = data_reg;
+    assign data_q[entry] = loaded_q ? last_data : data_reg;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
