@@ -102,3 +102,57 @@ Not run
 The netlist run on the final netlists of ``sifaka_dir`` with ``dir_slice``
 runs in ``make checks`` once both levels' sign-off folders hold them; the
 records of the sign-off runs give its result.
+
+Final netlists of the fifth pass
+--------------------------------
+
+On the final netlists of ``top_eco_5`` and ``slice_eco_5`` the check failed
+with ``prdata`` unknown while ``pready`` was high, in the first read that
+crosses into the core clock (``STATUS``, after the walk), and took 517
+samples where the RTL takes 528::
+
+    xcheck: prdata while pready unknown at 460000 ps (after walk)
+    xcheck netlist top_final.v FAIL: unknown=1 samples=517
+
+The unknown was traced back through a dump of the simulation. ``prdata[3]``
+comes from ``u_spine.u_apb.prdata[3]``, which loads ``u_crossing.reply[3]``,
+which loads ``u_crossing.answer_q[3]``. That register has no reset, as its RTL
+intends, and is written while ``arrive`` (``request_sync && !acknowledge_q &&
+ready_q``) is high for one core cycle. In the netlist ``answer_q[3]``,
+``ready_q`` and the request synchronizer hang on a leaf of 19 clock buffers,
+while ``acknowledge_q`` and the other half of ``answer_q`` hang on the
+register tree's branch of 30 buffers. The kit's cell models have no delay, so
+the edge reaches the short branch first, ``arrive`` rises, and the same edge
+then reaches ``acknowledge_q`` on the long branch, which takes ``arrive`` and
+drops it again in zero time. Only the ``answer_q`` bits of the long branch
+load, and exactly those ``prdata`` bits come out known (0, 1, 2, 5, 21 to 24
+and 27). In the layout the tree balances both branches, and sign-off's hold
+check times these paths, so this is a race of the zero-delay simulation and
+not a fault of the design.
+
+The check now simulates with a copy of the kit's sequential models in which
+every flop and latch output has a delay of 10 ps (the clock gates and clock
+buffers keep none). The same netlists then pass, and the bad inputs still
+fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - final netlists of ``top_eco_5`` and ``slice_eco_5``, before
+     - FAIL, ``prdata`` at 460000 ps, 517 samples
+   * - the same, with the flop delay
+     - PASS, 528 samples
+   * - RTL, with the flop delay
+     - PASS, 528 samples
+   * - top netlist with ``pslverr`` on a flop without reset that is never
+       written
+     - FAIL, ``pslverr`` unknown from 60000 ps, 48 unknowns
+   * - top netlist with ``reply[3]`` on a flop without reset that is never
+       loaded
+     - FAIL, ``prdata`` while ``pready`` unknown at 470000 ps
+   * - RTL with the reset of ``pslverr_q`` removed, with the flop delay
+     - FAIL, 35 unknowns
+
+The path between the two branches was not timed on its own for this record.

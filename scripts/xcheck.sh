@@ -30,6 +30,14 @@ for file in "${models[@]}"; do
   [ -s "$file" ] || fail "missing cell model $file"
 done
 
+# flop delay
+# The kit's cells have no delay, so a flop on a longer clock branch can take data launched by the same
+# edge. A copy of the sequential models gives flop and latch outputs 10 ps.
+sequential=$build/seq_delayed.v
+sed -E 's/^(\s*)buf \((QN?), (int_fwire_IQN?)\);/\1buf #0.01 (\2, \3);/' "${models[4]}" >"$sequential"
+grep -q 'buf #0.01' "$sequential" || fail "no flop delay in $sequential"
+models[4]=$sequential
+
 # sources
 # dir_pkg goes first. An RTL file is left out when a netlist defines one of its modules.
 rtl=${XCHECK_RTL:-rtl}
@@ -76,7 +84,7 @@ with open(out, "w") as handle:
 EOF
   sources+=("${models[@]}" "$build/flavours.v")
 else
-  sources+=("$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v")
+  sources+=("$sequential")
 fi
 sources+=(tests/cases/xcheck_tb.sv)
 
