@@ -48,6 +48,16 @@ set core_area [expr {([llength $macros] * $macro_area + $std_area) / $utilizatio
 set track_pitch 0.048
 set row_height 0.27
 set die_height [expr {round(($core_area / $core_width + $row_height) / $track_pitch) * $track_pitch}]
+
+# outline fixed at RTL freeze
+# A netlist that needs less area keeps the frozen height, so the top and the hand-off views stay as
+# they are; one that needs more stops here, since the outline never grows.
+if {$die_height > $frozen_die_height + 1e-6} {
+  error [format "floorplan: %.1f um2 of cells need a die %.3f um high, over the frozen %.3f um" \
+    $std_area $die_height $frozen_die_height]
+}
+puts [format "floorplan: %.3f um from the cells' area, %.3f um as frozen" $die_height $frozen_die_height]
+set die_height $frozen_die_height
 puts [format "floorplan: %d macros, std area %.1f um2, die %.3f x %.3f um" \
   [llength $macros] $std_area [expr {$core_width + $pin_margin}] $die_height]
 

@@ -4,6 +4,8 @@ set macro_master fakeram_256x128
 set channel_width 14.0
 set macro_halo 2.0
 set repair_allowance 0.075
+# die height fixed at RTL freeze
+set frozen_die_height 178.992
 
 # pins
 set pin_layer M4

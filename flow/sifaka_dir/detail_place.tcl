@@ -65,6 +65,11 @@ puts "west ports: $moved_port_buffers port buffers moved to their pins"
 # the middle of the channel and at its mouth by the spine, between its port buffer and the spine;
 # the nets between them are kept, and repair may size the repeaters.
 set west_master BUFx4f_ASAP7_75t_[lindex $vt_tags 0]
+# An input that reaches every slice runs the spine's length from the mouth, and such a net
+# (test_mode, ten loads) read 0.328 ns of slew at sign-off against 0.32 ns behind a BUFx4f, while
+# the flow's own estimate stayed under its 20% margin, so its mouth repeater is the strongest buffer.
+set wide_fanout 4
+set wide_master BUFx12f_ASAP7_75t_[lindex $vt_tags 0]
 set slice_width_dbu [[[ord::get_db] findMaster $slice_master] getWidth]
 set mid_x [expr {$slice_width_dbu / 2e3}]
 set mouth_x [expr {($slice_width_dbu - 3000) / 1e3}]
@@ -97,7 +102,11 @@ foreach name [matching $west_pins] {
   if {[$bterm getIoType] eq "INPUT"} {
     # port buffer, then the middle, then the mouth, then the loads
     set out_net [[$port_buffer findITerm Y] getNet]
-    set mouth [get_full_name [insert_buffer -buffer_cell $west_master -load_pins [load_pin_names $out_net] \
+    set mouth_master $west_master
+    if {[llength [load_pin_names $out_net]] > $wide_fanout} {
+      set mouth_master $wide_master
+    }
+    set mouth [get_full_name [insert_buffer -buffer_cell $mouth_master -load_pins [load_pin_names $out_net] \
       -location [list $mouth_x $y] -buffer_name west_mouth_$tag -net_name west_mouth_${tag}_in]]
     set mid [get_full_name [insert_buffer -buffer_cell $west_master -load_pins [get_pins $mouth/A] \
       -location [list $mid_x $y] -buffer_name west_mid_$tag -net_name west_mid_${tag}_in]]
