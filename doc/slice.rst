@@ -151,6 +151,11 @@ Updates are written back later than younger requests read the SRAM. Every
 update of S7 enters the forwarding table with both entries of its pair
 (set, pair). An update of a (set, pair) already in the table replaces its
 data in place, so the table holds at most one, newest, copy of each pair.
+The set and pair of an entry load at the edge that ends S7, and its data one
+edge later, copied from the newest-update register. Until then a read of the
+entry takes that register, so reads see the update from the first edge on,
+while the sharer update of S7 ends at the 114 bits of the newest-update
+register and not at every entry of the table.
 
 .. list-table::
    :header-rows: 1
@@ -459,9 +464,12 @@ forced high during reset, so gated registers see the synchronous reset.
    * - recall entry line and sharers
      - ``RECALL_ENTRIES``
      - load from S6
-   * - forwarding table data
+   * - forwarding table set and pair
      - ``FORWARD_ENTRIES``
      - S7 may write the entry's pair
+   * - forwarding table data
+     - ``FORWARD_ENTRIES``
+     - the entry's set and pair loaded at the last edge
    * - response tracker places
      - ``RSP_CREDITS``
      - response leaves
@@ -473,7 +481,7 @@ Size and depth
 --------------
 
 The flow's own synthesis of the slice with ``RECALL_ENTRIES = 8``
-(``make slice-place``) gives the counts below.
+(``make slice-place``, RTL of commit 5c35bf8) gives the counts below.
 
 .. list-table::
    :header-rows: 1
@@ -481,15 +489,16 @@ The flow's own synthesis of the slice with ``RECALL_ENTRIES = 8``
    * - Item
      - Count
    * - cells after synthesis
-     - 52,566
+     - 52,947
    * - flip-flops
-     - 7,951
+     - 7,397
    * - clock gates
-     - 49
-   * - standard-cell area with scan flip-flops, as the floorplan measures it
-     - 7,946 um2
+     - 55
+   * - standard-cell area with scan flip-flops and the 7.5% repair
+       allowance, as the floorplan measures it
+     - 7,707 um2
 
-The largest registers are the forwarding table (2,002 bits with its check
+The largest registers are the forwarding table (2,012 bits with its check
 bits and bookkeeping), the macro registers (1,104), the recall entries (744
 with their allocation order), the read register (512), the replay queue
 (462), the S5 and S6 entries (440 each) and the response tracker (396). The
