@@ -107,3 +107,11 @@ top_grt_7,sifaka_dir,"global route (one M6 fill a split sub-stack; placement and
 top_drt_7,sifaka_dir,"detailed route (21,120 M6 fills of at most 534 nm, none over 640)",-90.8,-7096.2,-42.0,,0,6356.4,36599,,signoff_fifth.rst
 slice_eco_5,dir_slice,"ECO stage (12 passes; nine clock leaf buffer steps for clock slew; no input delay cells)",-163.0,-44071.3,-24.5,,35,8507.4,62501,58.28,signoff_fifth.rst
 top_eco_5,sifaka_dir,"ECO stage on the slice final views (155 hold delay cells moved beside their loads; port nets kept)",-35.5,-464.1,-32.5,,0,6374.6,36774,,signoff_fifth.rst
+slice_synth_7,dir_slice,synthesis (RTL 5c35bf8: the forwarding table's late data copy),,,,,,17638,52947,,signoff_sixth.rst
+slice_place_11a,dir_slice,"detail placement on a die 178.464 um high from the new netlist's area (stopped at global route; not used)",-13.6,-25.4,,,,7733.9,56634,56.17,signoff_sixth.rst
+slice_place_11,dir_slice,detail placement (frozen die height 178.992 um),-9.2,-43.6,,,,7707.6,56405,55.92,signoff_sixth.rst
+slice_cts_7,dir_slice,clock tree and repair (8607 hold buffers),-44.8,-7949.3,-20.3,,,8527.9,64323,58.34,signoff_sixth.rst
+slice_grt_9,dir_slice,global route after setup repair,-81.4,-26219.4,-16.5,1948,,8538.9,64383,58.38,signoff_sixth.rst
+top_place_9,sifaka_dir,"detail placement (clock-tree views of slice_cts_7; BUFx12f mouth repeaters for west inputs of more than four loads)",-213.9,-428.9,,,,5601.8,35902,,signoff_sixth.rst
+top_cts_8,sifaka_dir,"clock tree and repair (slice insertion 230.2 ps at SS; 97 hold buffers; req_data hold -107.0 ps left behind -115.7 ps of setup at the estimate)",-171.7,-1751.2,-107.0,,,6203.6,35316,,signoff_sixth.rst
+top_grt_8,sifaka_dir,global route after repair,-41.9,-271.9,0.5,0,,6233.6,35570,,signoff_sixth.rst
