@@ -73,7 +73,12 @@ elaborate the concurrent assertions, with ``rtl/dir_pkg.sv`` first,
 (``scripts/xcheck.sh TOP.v SLICE.v``), the script drops every RTL file that
 defines a module of theirs and adds the kit's cell models. The kit models
 only the RVT flavour, so each LVT and SLVT cell gets a generated wrapper
-around its RVT twin. ``XCHECK_RTL`` points the check at another RTL folder.
+around its RVT twin. The kit's cells have no delay, so a register on a long
+clock branch can take data launched by the same edge in a netlist, which
+silicon with a balanced tree never does. The script therefore reads a copy of
+the sequential models in which every flop and latch output has 10 ps of
+delay, while clock gates and buffers keep none. ``XCHECK_RTL`` points the
+check at another RTL folder.
 
 Scan shift
 ----------
