@@ -115,3 +115,6 @@ slice_grt_9,dir_slice,global route after setup repair,-81.4,-26219.4,-16.5,1948,
 top_place_9,sifaka_dir,"detail placement (clock-tree views of slice_cts_7; BUFx12f mouth repeaters for west inputs of more than four loads)",-213.9,-428.9,,,,5601.8,35902,,signoff_sixth.rst
 top_cts_8,sifaka_dir,"clock tree and repair (slice insertion 230.2 ps at SS; 97 hold buffers; req_data hold -107.0 ps left behind -115.7 ps of setup at the estimate)",-171.7,-1751.2,-107.0,,,6203.6,35316,,signoff_sixth.rst
 top_grt_8,sifaka_dir,global route after repair,-41.9,-271.9,0.5,0,,6233.6,35570,,signoff_sixth.rst
+slice_drt_7,dir_slice,"detailed route (30 passes in 48 minutes; M4 shorts over pair 3's east macro and at pair 0 and 1's feet)",-97.1,-41647.1,-9.9,,35,8538.9,64383,58.38,signoff_sixth.rst
+top_drt_8,sifaka_dir,detailed route,-76.5,-12086.6,-77.7,,0,6233.6,35570,,signoff_sixth.rst
+slice_eco_6,dir_slice,"ECO stage (15 clock leaf buffer steps, 108 hold buffers, 670 Vt swaps; 768 nets rerouted, 12 passes)",-102.4,-14361.4,-9.6,,48,8558.3,64491,58.43,signoff_sixth.rst

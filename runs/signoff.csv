@@ -3,18 +3,18 @@ dir_slice,bench_ack_latency_cycles,4
 dir_slice,bench_evict_per_kcycle,507
 dir_slice,bench_req_latency_cycles,12
 dir_slice,bench_req_per_kcycle,1000
-dir_slice,cell_area_um2,8507.42
+dir_slice,cell_area_um2,8558.31
 dir_slice,core_area_um2,33875.4
 dir_slice,die_area_um2,34153.5
 dir_slice,excepted_endpoints,0
 dir_slice,exceptions,4
-dir_slice,hold_slack_ns,-0.015423
+dir_slice,hold_slack_ns,-0.014201
 dir_slice,period_ns,1
-dir_slice,power_mw,45.5241
-dir_slice,setup_slack_ns,-0.163031
-dir_slice,synth_cells,52499
-dir_slice,timed_endpoints,32198
-dir_slice,wire_length_um,726185
+dir_slice,power_mw,44.9754
+dir_slice,setup_slack_ns,-0.102422
+dir_slice,synth_cells,52939
+dir_slice,timed_endpoints,32258
+dir_slice,wire_length_um,643314
 sifaka_dir,bench_ack_latency_cycles,4
 sifaka_dir,bench_evict_per_kcycle,507
 sifaka_dir,bench_req_latency_cycles,12

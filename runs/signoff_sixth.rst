@@ -70,3 +70,60 @@ assertion through step 15 (two reset cycles and six free clock cycles) before it
 stopped it in step 16; a broken copy, whose reads skip ``last_data`` in the cycle after a load,
 fails in step 6. This is a bounded result from reset, and the bench runs are the rest of the
 evidence.
+
+The rebuild
+-----------
+
+``make signoff`` at fc3efc4 rebuilt both levels side by side from the changed RTL and flow (the
+build folder of the fifth pass was in place, and every stage whose inputs changed ran again; the
+top's synthesis, which holds the slice as a black box, gave the same netlist). Stage figures
+(``runs/runs.csv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Fifth pass
+     - This pass
+   * - slice, detail placement
+     - -39.5 ps, 55,961 cells, 56.01%
+     - -9.2 ps, 56,405 cells, 55.92%
+   * - slice, clock tree
+     - -66.5 ps (TNS -30.8 ns)
+     - -44.8 ps (TNS -7.9 ns), 8,607 hold buffers
+   * - slice, global route
+     - -126.7 ps (TNS -74.9 ns), overflow 1,986
+     - -81.4 ps (TNS -26.2 ns), overflow 1,948
+   * - slice, detailed route (30 passes)
+     - -155.9 ps (TNS -97.6 ns), 43 violations, about two hours
+     - -97.1 ps (TNS -41.6 ns), 35 violations, 48 minutes
+   * - slice, ECO stage
+     - -163.0 ps (TNS -44.1 ns), hold -24.5 ps at FF, 35 violations
+     - -102.4 ps (TNS -14.4 ns), hold -9.6 ps at FF, 48 violations
+   * - top, detailed route
+     - -90.8 ps, hold -42.0 ps at FF
+     - -76.5 ps, hold -77.7 ps at FF
+
+The forwarding table's paths left the worst list of every slice stage. From the clock tree on,
+the worst paths run from the address compare registers (``u_lookup.compare_line``) into the S5
+way registers (``u_lookup.stage5_way_q``), whose gated clock arrives early, and from
+``u_lookup.stage5_first_set_q`` into the S6 way registers. The ECO stage's 108 hold buffers and
+770 rerouted nets took the router's count from 35 to 48.
+
+Slice sign-off
+~~~~~~~~~~~~~~
+
+``scripts/signoff_all.sh dir_slice 8`` on ``slice_eco_6``: ``SIGNOFF OPEN`` with 24 checks passed
+and none failed; open: routing, lvs, slack. It took 30 minutes.
+
+- slack: setup -102.4 ps at SS from ``u_lookup.compare_line[5]`` to
+  ``u_lookup.stage5_way_q[301]`` (895 of 15,953 endpoints, 14.26 ns in all). The capture clock,
+  behind the S5 way gate (``u_lookup.u_way_gate``), arrives at 294.7 ps against the launch's
+  351.7 ps, and two cells on long wires (an OR4x2 of 106 ps and an OA211x2 of 175 ps) end the
+  path. Output setup -15.2 ps at ``rsp_data[0]`` (6 endpoints). Hold -8.8 ps at TT and -14.2 ps
+  at FF from ``ack_data[27]`` (33 endpoints at FF), in both modes.
+- lvs: 1 short (5 in the fifth pass), joining VDD, VSS and two read data nets of the macros.
+- routing: 44 M4 shorts, 13 M3 shorts and 3 M2 spacing markers, 15 shorts; the M4 shorts lie over
+  pair 3's east macro at x 181.4 um, as before, and at the feet of the macros from x 12 to 127 um.
+- drc, electrical, ir (0.306% on VDD), power (44.98 mW), equiv, rtl, coverage (712 of 712 lines,
+  338 of 339 branches), bench, gatesim and mutants (26 of 30 and 20 of 20) pass on the new RTL.
