@@ -108,7 +108,7 @@ The forwarding table's paths left the worst list of every slice stage. From the 
 the worst paths run from the address compare registers (``u_lookup.compare_line``) into the S5
 way registers (``u_lookup.stage5_way_q``), whose gated clock arrives early, and from
 ``u_lookup.stage5_first_set_q`` into the S6 way registers. The ECO stage's 108 hold buffers and
-770 rerouted nets took the router's count from 35 to 48.
+768 rerouted nets took the router's count from 35 to 48.
 
 Slice sign-off
 ~~~~~~~~~~~~~~
