@@ -103,7 +103,10 @@ Serious findings
        frozen RTL at 673a7a0: -13.4 ps placed, -172.5 ps after a route stage of five passes, now on the
        S7 way register to the forwarding table's data registers (``runs/slice_route_fourth.rst``);
        -212.8 ps at sign-off after the ECO stage, behind a delay cell that its repair put on that
-       path (``runs/signoff_third.rst``); open
+       path (``runs/signoff_third.rst``); RTL at 5c35bf8, whose forwarding table copies its data
+       one edge late: -9.2 ps placed, -102.4 ps at sign-off after the ECO stage, again from the
+       S4 compare to the S5 way registers with the capture clock 57 ps early
+       (``runs/signoff_sixth.rst``); open
 
 Second review
 -------------

@@ -118,3 +118,4 @@ top_grt_8,sifaka_dir,global route after repair,-41.9,-271.9,0.5,0,,6233.6,35570,
 slice_drt_7,dir_slice,"detailed route (30 passes in 48 minutes; M4 shorts over pair 3's east macro and at pair 0 and 1's feet)",-97.1,-41647.1,-9.9,,35,8538.9,64383,58.38,signoff_sixth.rst
 top_drt_8,sifaka_dir,detailed route,-76.5,-12086.6,-77.7,,0,6233.6,35570,,signoff_sixth.rst
 slice_eco_6,dir_slice,"ECO stage (15 clock leaf buffer steps, 108 hold buffers, 670 Vt swaps; 768 nets rerouted, 12 passes)",-102.4,-14361.4,-9.6,,48,8558.3,64491,58.43,signoff_sixth.rst
+top_eco_6,sifaka_dir,"ECO stage on the slice final views (191 hold buffers; 944 hold delay cells moved beside their loads; 2048 nets rerouted, one DRT-1231 restart; 460 violations left after 30 passes, in the spine's north and south ends)",-46.1,-1043.9,-82.3,,460,6334.0,36551,,signoff_sixth.rst

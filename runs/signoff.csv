@@ -19,16 +19,16 @@ sifaka_dir,bench_ack_latency_cycles,4
 sifaka_dir,bench_evict_per_kcycle,507
 sifaka_dir,bench_req_latency_cycles,12
 sifaka_dir,bench_req_per_kcycle,1000
-sifaka_dir,cell_area_um2,6374.59
+sifaka_dir,cell_area_um2,6333.96
 sifaka_dir,core_area_um2,309247
 sifaka_dir,die_area_um2,309358
 sifaka_dir,excepted_endpoints,620
 sifaka_dir,exceptions,24
-sifaka_dir,hold_slack_ns,-0.022521
+sifaka_dir,hold_slack_ns,-0.080334
 sifaka_dir,max_delays_ns,11
 sifaka_dir,period_ns,1
-sifaka_dir,power_mw,369.943
-sifaka_dir,setup_slack_ns,-0.058992
+sifaka_dir,power_mw,365.603
+sifaka_dir,setup_slack_ns,-0.051251
 sifaka_dir,synth_cells,20511
 sifaka_dir,timed_endpoints,35596
-sifaka_dir,wire_length_um,865138
+sifaka_dir,wire_length_um,897203

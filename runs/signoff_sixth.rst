@@ -127,3 +127,79 @@ and none failed; open: routing, lvs, slack. It took 30 minutes.
   pair 3's east macro at x 181.4 um, as before, and at the feet of the macros from x 12 to 127 um.
 - drc, electrical, ir (0.306% on VDD), power (44.98 mW), equiv, rtl, coverage (712 of 712 lines,
   338 of 339 branches), bench, gatesim and mutants (26 of 30 and 20 of 20) pass on the new RTL.
+
+Top stages and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top ran on the slice's new clock tree views (slice insertion 230.2 ps at SS and 151.1 ps at
+FF). Its clock tree stage found 4,683 hold misses (TNS -29.3 ns) and left -107.0 ps at the
+``req_data`` port registers (``u_spine.u_request.slice_data``), whose setup missed by 115.7 ps
+at the placement estimate, so its hold repair could add no delay there; global route repaired them
+(hold +0.5 ps at FF). The route stage read -76.5 ps (the invalidation queue's ``nonempty``
+register to ``inv_data``, as in the fifth pass) and hold -77.7 ps at FF with no router violation.
+The ECO stage found 478 hold misses, inserted 191 hold buffers and moved 944 hold delay cells
+beside their loads (155 in the fifth pass). It rerouted 2,048 nets, restarted once after
+DRT-1231 at a response queue flop's ``SE`` pin, and its router stopped at 460 violations after
+30 passes, all in the spine's north end (y 680 to 720 um) and south end (y 0 to 100 um), where
+5,985 HB delay cells now stand (5,056 after the route stage): 135 M2 end-of-line keep-outs,
+78 M2 and 47 M3 shorts, 41 M3 metal spacings and others. This pass did not run a further ECO.
+
+``scripts/signoff_all.sh sifaka_dir 12`` on ``top_eco_6`` with the slice's final views and GDS:
+``SIGNOFF FAIL`` with 24 checks passed; failed: drc, clocks, electrical; open: slack, levels. It
+took 41 minutes.
+
+- electrical failed only because its pending row had nothing under it: the BUFx12f mouth
+  repeater took ``test_mode`` under the limit, and the worst pin reads 0.3187 ns against 0.32 ns
+  (``_19285_/Y``). The row was removed.
+- clocks: port register skew 59.6 ps at TT and 67.6 ps at FF against 50 ps, 67 of 306 port
+  registers over, the latest ``u_spine.u_request.slice_data[4]``; 40.9 ps at SS passes. Now a
+  pending row.
+- drc: 14 markers in the 630 sampled windows, all on M4 inside slices, at slice coordinates of
+  about (81.3, 102.0), (32.7, 105.0) and (16.5, 108.1) um, the macros' feet, where the slice's
+  router left its M4 shorts (6 M4.AUX.3 bends, 8 M4.S.1 spacings). Now a pending row.
+- slack: setup -51.3 ps at SS from ``req_data[42]`` to ``u_spine.u_request.ready_q`` (99 of
+  17,496 endpoints, 1.02 ns); output setup -37.2 ps on the raw ``rst_n`` to ``inv_valid``; hold
+  -41.9 ps at SS, -67.6 ps at TT and -80.3 ps at FF from ``req_data[76]`` to
+  ``u_spine.u_request.slice_data[58]`` (89 endpoints at FF, 1.63 ns), in both modes.
+- routing and lvs pass: sign-off's own router check and extraction do not see the flow's 460
+  markers as errors, and its drc windows did not fall on the spine's ends.
+- levels is open, since the slice's run is open.
+- ir (1.950% on VSS, 1.711% on VDD), power (365.6 mW), grid, macros, crossings, coverage
+  (1,093 of 1,093 lines, 483 of 485 branches), mutants (28 of 30 and 19 of 20), bench, gatesim,
+  equiv and rtl pass.
+
+Both runs' figures went to ``runs/signoff.csv``.
+
+Own checks
+~~~~~~~~~~
+
+Run one by one on both sign-off folders while ``make signoff`` went on to its own ``make checks``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - four-state simulation, RTL and both final netlists
+     - PASS, 528 samples each
+   * - SLVT share
+     - PASS, 0 of 64,491 slice cells and 0 of 36,551 top cells
+   * - flat timing, func SS
+     - FAIL, setup -112.7 ps, hold +1.4 ps
+   * - flat timing, func FF
+     - FAIL, setup +84.1 ps, hold -32.6 ps (``req_data[76]`` into
+       ``u_spine.u_request.slice_data[58]``, the mid station's ``ack_data_out`` registers, and
+       the spine's ``ack`` data into the slices' ``ack_data_q``)
+   * - flat timing, shift SS
+     - PASS, hold +30.6 ps
+   * - flat timing, shift FF
+     - FAIL, hold -8.4 ps (``u_spine.u_response.slice_credit[0]`` into
+       ``u_slice_0/rsp_credit_q``, across the slice boundary)
+   * - IR sum
+     - PASS, 0.306% + 1.950% = 2.256% of 3%
+   * - scan shift, slice
+     - PASS, 8 chains, the longest 925 flops
+   * - scan shift, top with its slices
+     - PASS, 74 chains, the longest 925 flops
+   * - bench figures
+     - PASS, 12 and 4 cycles, 1,000 requests and 507 evictions per 1,000 cycles

@@ -11,16 +11,16 @@ top-level logic (`sifaka_dir`).
 
 ![Placed slice: eight SRAM macros in facing pairs along the north edge, logic below, pins on the east edge](runs/dir_slice_place.png)
 
-The placed slice of run `slice_place_8` on the frozen RTL at commit 673a7a0 (macros in orange, four
+The placed slice of run `slice_place_8` on the RTL of commit 673a7a0, with the same outline (macros in orange, four
 facing pairs with 14 um channels along the north edge, standard cells in blue below, M5 straps in
 green, pins on the east edge); the final slice moves each macro by at most 24 nm for its pin edge,
-which this scale does not show. The slice after its ECO stage (run `slice_eco_5`, commit e803cf2;
+which this scale does not show. The slice after its ECO stage (run `slice_eco_6`, commit fc3efc4;
 cells and fillers in blue, no wires drawn) is in `runs/dir_slice_route.png`, and the wires of an
 earlier GDS at the foot of pair 1's channel, where most of its last router violations lie (x 52 to
 84 um, y 84 to 106 um, run `slice_eco_4`), in `runs/dir_slice_channel_foot.png`, drawn by
 `flow/zoom.py`. The placed top of run `top_place_5` (418.042 x 740.016 um, the M8 pairs and M9
 straps in green over the slices and the spine) is in `runs/sifaka_dir_place.png`, and the top
-after its ECO stage (run `top_eco_5`, commit ecb9bef) in `runs/sifaka_dir_route.png`.
+after its ECO stage (run `top_eco_6`, commit fc3efc4) in `runs/sifaka_dir_route.png`.
 
 ## Targets and measured results
 
@@ -32,46 +32,53 @@ are on the frozen RTL and outline (see RTL freeze); those of earlier RTL are in 
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock, slice, placed | 1.0 ns at SS | WNS -39.5 ps (TNS -72.5 ps), ideal clock | `slice_place_10`, e803cf2 (the same as `slice_place_9`, e2eba4e) |
-| core clock, slice, clock tree | 1.0 ns at SS | WNS -66.5 ps (TNS -30.8 ns); hold -13.6 ps at SS, -18.0 ps at FF | `slice_cts_6`, e803cf2 (the same as `slice_cts_5`) |
-| core clock, slice, global route | 1.0 ns at SS | WNS -126.7 ps (TNS -74.9 ns) after setup repair; hold -25.2 ps at FF | `slice_grt_8`, e803cf2 (the same as `slice_grt_7`) |
-| core clock, slice, detailed route (30 passes) | 1.0 ns at SS | WNS -155.9 ps (TNS -97.6 ns), S7 way register to the forwarding table's data registers; hold -18.1 ps at SS, -24.6 ps at FF | `slice_drt_6`, e803cf2 (the same as `slice_drt_5`) |
-| core clock, slice, ECO stage | 1.0 ns at SS | WNS -163.0 ps (TNS -44.1 ns), S7 way register to `u_forward.data_q[600]`; hold -18.0 ps at SS, -24.5 ps at FF, at the `ack_data` inputs, where the input delays leave no window (`runs/signoff_fifth.rst`) | `slice_eco_5`, e803cf2 |
-| core clock, top, placed | 1.0 ns at SS | WNS -205.4 ps (TNS -0.40 ns), on the raw `rst_n` paths at the placement estimate | `top_place_8`, e803cf2, on the slice's clock tree views of `slice_cts_6` |
-| core clock, top, clock tree | 1.0 ns at SS | WNS -178.1 ps (raw reset at the estimate), TNS -1.92 ns; hold -14.4 ps at SS, -25.7 ps at FF (152 hold buffers) | `top_cts_7`, e803cf2 |
-| core clock, top, global route | 1.0 ns at SS | WNS +0.1 ps; hold -12.2 ps at SS, -18.2 ps at FF; overflow 0 | `top_grt_7`, ecb9bef |
-| core clock, top, detailed route | 1.0 ns at SS | WNS -90.8 ps (the invalidation queue's `nonempty` register to `inv_data`, through a BUFx6f with 83 loads), TNS -7.10 ns; raw `rst_n` to `ack_ready` -16.2 ps; hold -33.6 ps at SS, -42.0 ps at FF; 0 router violations | `top_drt_7`, ecb9bef |
-| core clock, top, ECO stage | 1.0 ns at SS | WNS -35.5 ps, TNS -0.46 ns; hold -32.3 ps at SS, -32.5 ps at FF, on the flow's extraction with the slice's final views; 0 router violations | `top_eco_5`, ecb9bef |
+| core clock, slice, placed | 1.0 ns at SS | WNS -9.2 ps (TNS -43.6 ps), ideal clock | `slice_place_11`, fc3efc4 |
+| core clock, slice, clock tree | 1.0 ns at SS | WNS -44.8 ps (TNS -7.9 ns); hold -6.6 ps at SS, -20.3 ps at FF | `slice_cts_7`, fc3efc4 |
+| core clock, slice, global route | 1.0 ns at SS | WNS -81.4 ps (TNS -26.2 ns) after setup repair; hold -16.5 ps at FF | `slice_grt_9`, fc3efc4 |
+| core clock, slice, detailed route (30 passes) | 1.0 ns at SS | WNS -97.1 ps (TNS -41.6 ns), address compare registers to the S5 way registers; hold +13.0 ps at SS, -9.9 ps at FF | `slice_drt_7`, fc3efc4 |
+| core clock, slice, ECO stage | 1.0 ns at SS | WNS -102.4 ps (TNS -14.4 ns), `u_lookup.compare_line[5]` to `u_lookup.stage5_way_q[301]`, whose gated clock arrives 57 ps early; hold +13.3 ps at SS, -9.6 ps at FF, at the `ack_data` inputs, where the input delays leave no window (`runs/signoff_sixth.rst`) | `slice_eco_6`, fc3efc4 |
+| core clock, top, placed | 1.0 ns at SS | WNS -213.9 ps (TNS -0.43 ns), on the raw `rst_n` paths at the placement estimate | `top_place_9`, fc3efc4, on the slice's clock tree views of `slice_cts_7` |
+| core clock, top, clock tree | 1.0 ns at SS | WNS -171.7 ps (raw reset at the estimate), TNS -1.75 ns; hold -107.0 ps at SS, -103.6 ps at FF at the `req_data` port registers, which 97 hold buffers left behind their setup misses at the estimate | `top_cts_8`, fc3efc4 |
+| core clock, top, global route | 1.0 ns at SS | WNS -41.9 ps (`req_data[42]` to `u_spine.u_request.ready_q`); hold +20.9 ps at SS, +0.5 ps at FF; overflow 0 | `top_grt_8`, fc3efc4 |
+| core clock, top, detailed route | 1.0 ns at SS | WNS -76.5 ps (the invalidation queue's `nonempty` register to `inv_data`), TNS -12.09 ns; hold -36.7 ps at SS, -77.7 ps at FF; 0 router violations | `top_drt_8`, fc3efc4 |
+| core clock, top, ECO stage | 1.0 ns at SS | WNS -46.1 ps, TNS -1.04 ns; hold -44.4 ps at SS, -82.3 ps at FF, on the flow's extraction with the slice's final views; 460 router violations in the spine's two ends | `top_eco_6`, fc3efc4 |
 | request latency, farthest slice | at most 12 cycles | 12 | bench `test=latency`, 961b638 |
 | acknowledgment latency | at most 6 cycles | 4 | bench `test=latency`, 961b638 |
 | requests accepted | 1,000 per 1,000 cycles | 1,000 | bench `test=workload`, 961b638 |
 | one slice, one query per cycle | 1,000 per 1,000 cycles | 1,000 | bench `test=single_slice`, 6817216 |
 | single-sharer evictions | 1,000 x `RECALL_ENTRIES` / 16 = 500 | 507 (467 at a 128-cycle port-to-port agent delay) | bench `test=workload`, 961b638 |
-| slice utilization | 56% | 56.01% placed, 58.11% after the tree and repair, 58.19% after global route, 58.28% after the ECO stage | `slice_place_10`, `slice_cts_6`, `slice_grt_8`, `slice_eco_5` |
+| slice utilization | 56% | 55.92% placed, 58.34% after the tree and repair, 58.38% after global route, 58.43% after the ECO stage | `slice_place_11`, `slice_cts_7`, `slice_grt_9`, `slice_eco_6` |
 | slice macro channels | plan 14 um (10 um needed 82% of the tracks) | 13.990 um, each macro moved by up to 24 nm so that the first M3 track outside its pin edge lies 29 nm away; global route overflow 1,986 | `slice_grt_7`, e2eba4e (`runs/slice_macro_phase.rst`) |
-| slice routing | no router violation | 35 after the ECO stage (12 passes), 43 after the route stage (30 passes); 745 after five passes on the plan's grid | `slice_eco_5`, `slice_drt_6` (as `slice_eco_4`, `slice_drt_5`), `slice_drt_4` |
-| top routing | no router violation | 0 after the route stage and 0 after the ECO stage; 21,120 grid M6 fills of at most 534 nm (pdngen's 7,040 whole-stack fills of 1.974 um cut up) | `top_drt_7`, `top_eco_5`, ecb9bef |
+| slice routing | no router violation | 48 after the ECO stage (12 passes), 35 after the route stage (30 passes); 745 after five passes on the plan's grid | `slice_eco_6`, `slice_drt_7`, `slice_drt_4` |
+| top routing | no router violation | 460 after the ECO stage (0 after the route stage), which sign-off's routing, lvs and sampled drc windows do not show except for the slices' own M4 markers; 0 after both stages in the fifth pass | `top_eco_6`, `top_drt_8`, fc3efc4; `top_eco_5`, ecb9bef |
 | plain channels between slices | at most 10 um | 8.016 um | `top_place_5`, fd817fc |
-| SLVT share | at most 35% per level | 0% at both levels (the flow maps to LVT and RVT only): slice 0 of 62,501 cells, top 0 of 36,774 | `scripts/vt_share.tcl` on `slice_eco_5` and `top_eco_5`, a35b226 (`runs/signoff_fifth.rst`) |
-| scan shift on the final netlist | every chain | slice: 8 chains of up to 924 flops pass on `slice_eco_5`; top: not finished in the session on `top_eco_5` (74 chains of up to 924 flops passed on `top_eco_4`, 4aabca2) | `scripts/scan_shift.sh`, `make -k checks`, a35b226 (`runs/signoff_fifth.rst`) |
-| slice cells | plan 27,000 (size check 81,000) | 52,499 synthesized, 55,961 placed, 62,250 after the tree and repair, 62,501 after the ECO stage | `slice_place_10`, `slice_cts_6`, `slice_eco_5` |
-| spine cells | plan 16,000 (size check 48,000) | 20,511 synthesized, 36,302 placed with taps, scan, port repeaters and repair, 36,417 after the tree, 36,774 after the ECO stage | `top_place_8`, `top_cts_7`, `top_eco_5` |
+| SLVT share | at most 35% per level | 0% at both levels (the flow maps to LVT and RVT only): slice 0 of 64,491 cells, top 0 of 36,551 | `scripts/vt_share.tcl` on `slice_eco_6` and `top_eco_6`, fc3efc4 (`runs/signoff_sixth.rst`) |
+| scan shift on the final netlist | every chain | slice: 8 chains of up to 925 flops pass on `slice_eco_6`; top: 74 chains of up to 925 flops pass on `top_eco_6` (and on `top_eco_5`) | `scripts/scan_shift.sh`, fc3efc4 (`runs/signoff_sixth.rst`) |
+| slice cells | plan 27,000 (size check 81,000) | 52,947 synthesized, 56,405 placed, 64,323 after the tree and repair, 64,491 after the ECO stage | `slice_synth_7`, `slice_place_11`, `slice_cts_7`, `slice_eco_6` |
+| spine cells | plan 16,000 (size check 48,000) | 20,511 synthesized, 35,902 placed with taps, scan, port repeaters and repair, 36,551 after the ECO stage | `top_place_9`, `top_eco_6` |
 | outline | fixed at RTL freeze | slice 190.810 x 178.992 um; top 418.042 x 740.016 um | `slice_place_8`, `top_place_5` |
-| static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.246%, top 1.974% (with each slice's power counted, a bump feeding every M9 strap of its net under its pad), sum 2.220% (`scripts/ir_total.py`); power 45.52 mW a slice, 369.94 mW the top | `signoff run` of the slice on `slice_eco_5` and of the top on `top_eco_5`, and `make -k checks`, a35b226 |
-| flat timing across both levels | every mode | func SS setup -158.7 ps (the slice's forwarding-table path), hold +18.2 ps; func FF setup +111.6 ps, hold +2.3 ps; shift SS hold +33.8 ps; shift FF hold +6.0 ps | `make -k checks` on both sign-off folders of `slice_eco_5` and `top_eco_5`, a35b226 (`runs/signoff_fifth.rst`) |
-| coverage | 90% of lines and branches at each level | slice 703/703 lines, 332/333 branches; top 1,084/1,084 lines, 477/479 branches | `signoff run` of the slice, ecd47d1, and of the top, 74f0108 |
-| mutants caught | 85% of 30, 70% of 20 more | slice 26/30 and 20/20; top 28/30 and 19/20 with the new round-robin and latency checks (27/30 and 18/20 before) | `signoff run` of the slice, ecd47d1, and of the top, 74f0108 |
-| gate-level simulation | every run on both netlists | 24/24 at each level, on the synthesized and the final netlists | `signoff run` of the slice, ecd47d1, and of the top, 74f0108 |
-| equivalence | netlist against RTL and synthesis | equiv and rtl pass at both levels on the final netlists | `signoff run` of the slice, ecd47d1, and of the top, 74f0108 |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | Not signed off. Slice: SIGNOFF FAIL with 23 checks passed; clocks failed only on its stale pending row (removed: the clock slew now passes); routing (35 markers, 14 shorts), lvs (5 shorts) and slack (setup -163.0 ps, hold -15.4 ps at FF) open. Top: SIGNOFF FAIL with 25 checks passed; drc failed only on its stale pending row (removed: no M6.W.2 marker now); levels fails while the slice fails; slack (setup -59.0 ps, hold -22.5 ps at FF) and electrical (one pin at 0.328 ns against 0.32 ns) open | `signoff run` of the slice on `slice_eco_5` and of the top on `top_eco_5`, a35b226 (`runs/signoff_fifth.rst`) |
+| static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.306%, top 1.950% (with each slice's power counted, a bump feeding every M9 strap of its net under its pad), sum 2.256% (`scripts/ir_total.py`); power 44.98 mW a slice, 365.6 mW the top | `signoff run` of the slice on `slice_eco_6` and of the top on `top_eco_6`, fc3efc4 |
+| flat timing across both levels | every mode | func SS setup -112.7 ps (the slice's compare-to-S5 paths), hold +1.4 ps; func FF setup +84.1 ps, hold -32.6 ps (`req_data[76]` into the request port registers, and spine-to-slice `ack_data`); shift SS hold +30.6 ps; shift FF hold -8.4 ps | flat timing of `make checks` scripts on both sign-off folders of `slice_eco_6` and `top_eco_6`, fc3efc4 (`runs/signoff_sixth.rst`) |
+| coverage | 90% of lines and branches at each level | slice 712/712 lines, 338/339 branches; top 1,093/1,093 lines, 483/485 branches | `signoff run` of both levels on `slice_eco_6` and `top_eco_6`, fc3efc4 |
+| mutants caught | 85% of 30, 70% of 20 more | slice 26/30 and 20/20; top 28/30 and 19/20 | `signoff run` of both levels on `slice_eco_6` and `top_eco_6`, fc3efc4 |
+| gate-level simulation | every run on both netlists | 24/24 at each level, on the synthesized and the final netlists | `signoff run` of both levels, fc3efc4 |
+| equivalence | netlist against RTL and synthesis | equiv and rtl pass at both levels on the final netlists | `signoff run` of both levels, fc3efc4 |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | Not signed off. Slice: SIGNOFF OPEN with 24 checks passed and none failed; routing (44 M4 shorts), lvs (1 short) and slack (setup -102.4 ps, hold -14.2 ps at FF) open. Top: SIGNOFF FAIL with 24 checks passed; electrical failed only on its stale pending row (removed: no pin over the slew limit now); clocks (port register skew 67.6 ps at FF against 50 ps) and drc (14 M4 markers inside the slices at their macros' feet) failed, now listed; slack (setup -51.3 ps, hold -80.3 ps at FF) and levels open | `signoff run` of the slice on `slice_eco_6` and of the top on `top_eco_6`, fc3efc4 (`runs/signoff_sixth.rst`) |
 
 ## RTL freeze
 
-The RTL is frozen at commit 673a7a0: every file under `rtl/` is as it stands there. All twelve
-testbench runs pass on it at both levels, coverage passes at both levels, the slice's mutants pass
-both bars (26 of 30 and 20 of 20, with the testbench of 961b638), the top's too (27 of 30 and 18 of 20),
-and the four-state check passes.
-The 56% utilization of the slice's floorplan fixes the outlines, which never grow:
+The RTL is frozen at commit 5c35bf8: every file under `rtl/` is as it stands there. The freeze
+first stood at 673a7a0. The fifth sign-off pass missed setup in the slice by 163 ps on the
+forwarding table's data registers, and 5c35bf8 is the one change that it called for: each
+table entry copies its data from the newest-update register one edge after the update, and reads
+take that register meanwhile (`doc/slice.rst`, `runs/signoff_sixth.rst`). Every output of the
+table is unchanged, which a bounded equivalence check of the old and new table shows for six free
+cycles (`runs/forward_table_equiv/`). On 5c35bf8 every bench run passes at both levels, coverage
+and the slice's mutants pass (26 of 30 and 20 of 20), and the four-state check passes on the RTL
+and on both final netlists; the top's figures are in the table above.
+
+The 56% utilization of the slice's floorplan at 673a7a0 fixed the outlines, which never grow. The
+new netlist needs less area, and the slice's floorplan keeps the frozen height:
 
 | level | width | height | area | from |
 |---|---|---|---|---|
@@ -84,9 +91,9 @@ The outlines are not yet part of the locked limits, which only the specification
 
 The full RTL at full size, its testbench and models, constraints by mode, and both levels taken
 through detailed routing, their ECO stages, GDS, hand-off views and a full `signoff run` on their
-final databases. The RTL is frozen (see RTL freeze). The last pass (`runs/signoff_fifth.rst`)
-rebuilt both levels from an empty build folder with `make signoff` (the top run again from its
-power stage after a fix) and signed both off; the design is not signed off.
+final databases. The RTL is frozen at 5c35bf8 (see RTL freeze). The last pass
+(`runs/signoff_sixth.rst`) rebuilt both levels with `make signoff` on that RTL and signed both
+off; the design is not signed off.
 
 Closed:
 
@@ -96,40 +103,38 @@ Closed:
   pass both bars at both levels. Two checks (the response merge's round robin and back-to-back
   read-shared misses in a full set) catch the top's former survivors all 19 and control 96; the
   others are equivalent (`doc/verification.rst`, section Mutants).
-- The slice's clock slew: clock leaf buffers with slow edges are sized up in the ECO stage, and
-  sign-off's clocks check passes at both levels.
-- The top's drc: the bridging M6 shapes at the grid's via stacks were pdngen's own fills over each
-  whole stack, not the router's; the power stage now gives each split sub-stack its own fill, and
-  the deck judges no marker.
-- The top's pins: the APB and test pins stand in the west halves of the two lower channels with
-  port buffers and repeaters; sign-off's slew misses fell from 120 pins (1.313 ns) to one
-  (0.328 ns against 0.32 ns).
-- The slice's drc and electrical checks pass; the top routes with no violation, and its lvs,
-  routing, grid, macros, ir and functional groups pass.
+- The forwarding table's fan-out: the S7 update ends at the newest-update register, and the
+  slice's worst setup path at sign-off went from -163.0 ps to -102.4 ps (TNS from 44.15 to
+  14.26 ns).
+- The clock slew at both levels and the top's electrical check: the `test_mode` mouth repeater is
+  a BUFx12f, and no pin of the top is over the slew limit.
+- The top's grid fills: each split sub-stack has its own M6 fill (`runs/signoff_fifth.rst`).
+- The four-state check passes on both final netlists, now that flops in its simulation have an
+  output delay (`runs/checks_xcheck.rst`); scan shift passes on both final netlists, the IR sum
+  is 2.256% of 3%, and the bench figures pass.
+- The slice's drc and electrical checks pass; the top's lvs, routing, grid, macros, ir and
+  functional groups pass.
 - `make signoff` runs both levels' flows side by side to sign-off and the own checks.
 
 Open, each with its figure in the table above or in `signoff/pending`:
 
-- Slice routing: 35 router violations after the ECO stage, most at the foot of pair 1's west
-  macro and on M4 at x 181.4 um; sign-off reads 14 shorts and 5 LVS shorts, one from VDD to three
-  signal nets over pair 3's east macro. Soft blockages at the inner pairs' channel mouths are
-  untried.
-- Slice timing: -163.0 ps at SS on the S7 way register to the forwarding table's data registers
-  (2,064 endpoints, 44.15 ns). Hold -15.4 ps at FF at the `ack_data` inputs, where with the ports'
-  input delays neither a delay cell nor a skew of the capture register closes both setup and hold
-  (`runs/signoff_fifth.rst`).
-- Top timing on the ECO stage: setup -59.0 ps from `rsp_ready` into
-  `u_spine.u_response.output_valid_q` (47 endpoints), -14.5 ps on the raw `rst_n` to `ack_ready`,
-  hold -22.5 ps at FF at one `req_data` input.
-- Top electrical: one channel-mouth repeater of `test_mode` at 0.328 ns of slew against 0.32 ns.
-- The top's levels check stays failed while the slice's own run fails.
-- The four-state check fails on the top's final netlist: `prdata` unknown while `pready` is high
-  in the first APB read after the SRAM walk; it passes on the RTL. The cause is not yet found.
-- Flat timing on this pass: func at SS misses setup by 158.7 ps (the slice's forwarding-table
-  path); func at FF and both shift corners pass. The top's scan shift and the bench figures did not
-  finish in the session.
-- The build folder of the last session holds the slice's pre-route databases of a one-thread run
-  (see the record); the next `make` at eight threads rebuilds them.
+- Slice timing: -102.4 ps at SS from the address compare registers into the S5 way registers,
+  whose gated clock arrives 57 ps early (895 endpoints, 14.26 ns). Hold -14.2 ps at FF at the
+  `ack_data` inputs, where with the ports' input delays neither a delay cell nor a skew of the
+  capture register closes both setup and hold.
+- Slice routing: 48 router violations after the ECO stage (35 after the route stage), on M4 at
+  the macros' feet and over pair 3's east macro at x 181.4 um; sign-off reads 44 M4 shorts and
+  one LVS short. The top's drc reads 14 M4 markers at the same places in the slices. Soft
+  blockages at the inner pairs' channel mouths are untried.
+- Top timing on the ECO stage: setup -51.3 ps from `req_data[42]` (99 endpoints), -37.2 ps on
+  the raw `rst_n` to `inv_valid`, hold -80.3 ps at FF into the request port registers
+  (89 endpoints), whose clock arrives up to 68 ps after the spine's mean, so that the clocks
+  check fails on port register skew (67 of 306 over 50 ps at TT and FF).
+- The top's ECO stage left 460 router violations in the spine's two ends after moving 944 hold
+  delay cells beside their loads; the fifth pass's ECO stage left none.
+- The top's levels check stays open while the slice's own run is open.
+- Flat timing: func at SS misses setup by 112.7 ps, func at FF hold by 32.6 ps and shift at FF
+  hold by 8.4 ps; shift at SS passes (0 misses in the fifth pass at FF).
 
 Weaknesses found and not yet acted on:
 
