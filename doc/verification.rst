@@ -307,7 +307,9 @@ The ``mutants`` check of each level draws 30 mutants over all its modules
 and 20 more in control logic, and runs the twelve runs against each. The
 specification's bars are 26 of 30 and 14 of 20. Both levels' figures are
 those of their sign-off runs on the final databases, on the frozen RTL of
-673a7a0 with the testbench of 7c61a61 (slice at ecd47d1, top at 74f0108).
+5c35bf8 (commit fc3efc4 of the flow, ``runs/signoff_sixth.rst``). On the RTL
+of 673a7a0 with the testbench of 7c61a61 they were the same (slice at
+ecd47d1, top at 74f0108).
 
 .. list-table::
    :header-rows: 1

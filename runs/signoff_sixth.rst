@@ -203,3 +203,17 @@ Run one by one on both sign-off folders while ``make signoff`` went on to its ow
      - PASS, 74 chains, the longest 925 flops
    * - bench figures
      - PASS, 12 and 4 cycles, 1,000 requests and 507 evictions per 1,000 cycles
+
+Not done in this pass
+---------------------
+
+- The top's port register skew grew between its stages: at FF the port registers stood from
+  -24.2 to +33.7 ps of the spine's mean after the clock tree stage, from -25.9 to +63.0 ps after
+  detailed route and from -20.9 to +67.6 ps after the ECO stage (``reports/*.clock.txt`` of the
+  top's build). The same registers carry the ``req_data`` hold misses. Whether the routed clock
+  wires or the crowding of the spine's ends causes the growth was not traced.
+- No second top ECO was run for its 460 router violations, and the slice's M4 shorts at the
+  macros' feet were not worked on; both stay listed.
+- ``make signoff`` ran its own ``make checks`` after the top's sign-off. That step stops at the
+  first failing check (flat timing), and its figures were not read for this record; the table
+  above comes from the same scripts run one by one.
