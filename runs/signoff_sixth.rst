@@ -214,6 +214,8 @@ Not done in this pass
   wires or the crowding of the spine's ends causes the growth was not traced.
 - No second top ECO was run for its 460 router violations, and the slice's M4 shorts at the
   macros' feet were not worked on; both stay listed.
-- ``make signoff`` ran its own ``make checks`` after the top's sign-off. That step stops at the
-  first failing check (flat timing), and its figures were not read for this record; the table
-  above comes from the same scripts run one by one.
+- ``make signoff`` ran its own ``make checks`` after the top's sign-off, which stops at the first
+  failing check (flat timing). It was stopped while it ran, to free the top's sign-off folder for
+  the second top run below, and its figures were not read; the table above comes from the same
+  scripts run one by one. ``scripts/signoff_all.sh`` now runs ``make -k checks``, so that every
+  check reports.

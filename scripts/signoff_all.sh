@@ -38,7 +38,8 @@ for level in dir_slice sifaka_dir; do
   esac
 done
 
-if make checks >"$out/checks.log" 2>&1; then
+# -k: every check runs and reports, whichever fails first
+if make -k checks >"$out/checks.log" 2>&1; then
   summary+=("own checks: pass")
 else
   summary+=("own checks: FAIL (see $out/checks.log)")

@@ -153,14 +153,14 @@ Weaknesses found and not yet acted on:
 | command | what it does |
 |---|---|
 | `make test` | the landing test that CI runs: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice through global placement, `signoff run --early` at both levels and the floorplan check |
-| `make signoff` | both levels to GDS and hand-off views side by side, then `signoff run --record` at each level, slice first, and `make checks` (keep `FLOW_CORES` at its default: the thread count is part of each stage's digest, so another count rebuilds every stage) |
+| `make signoff` | both levels to GDS and hand-off views side by side, then `signoff run --record` at each level, slice first, and `make -k checks`, so that every check reports (keep `FLOW_CORES` at its default: the thread count is part of each stage's digest, so another count rebuilds every stage) |
 | `make bench` | every testbench run on the RTL |
 | `make model` | the Murphi models of the messages and the slice pipeline (needs the Debian package `rumur`; outside CI) |
 | `make slice-place`, `make top-place` | the flow of each level through detailed placement |
 | `make slice-final`, `make top-final` | each level through clock tree, route, ECO stage, GDS and hand-off views; the top's flow reads the views that the slice's clock tree stage writes (`make slice-cts-views`, the default of `TOP_SLICE`) up to its route stage, so that it runs beside the slice's route, and its ECO stage, like sign-off, reads the slice's final views. Every stage needs the variables that `make` exports (the flow stops without `FLOW_DONT_USE`) |
 | `TOP_SLICE=...`, `TOP_SLICE_ECO=...` | the slice views that the top's flow reads up to its route stage (the clock tree stage's from `make slice-cts-views`, the route stage's, or the final ones) and from its ECO stage on; `make` stops if their pins differ |
 | `make slice-route-gds`, `make top-route-gds` | each level's route stage as GDS, for a sign-off run with `-D stage=... -D gds=...` (see the comments in `signoff/*.toml`); `ROUTE_PASSES=N` in `FLOW_ENV` cuts the slice's route stage short |
-| `make checks` | the project's own checks (four-state reset, SLVT share, flat timing, IR sum, scan shift, bench figures) |
+| `make checks` | the project's own checks (four-state reset, SLVT share, flat timing, IR sum, scan shift, bench figures); it stops at the first failing one unless run with `-k` |
 
 The flow needs the tools of this machine: OpenROAD-flow-scripts with the ASAP7
 platform in `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator, Icarus
