@@ -170,6 +170,12 @@ took 41 minutes.
 
 Both runs' figures went to ``runs/signoff.csv``.
 
+With ``sifaka_dir:electrical`` removed and the clocks and drc rows written (c0b367c), the top was
+signed off again on the same database and views (``scripts/signoff_all.sh sifaka_dir 12``, 39
+minutes): ``SIGNOFF OPEN`` with 25 checks passed and none failed; open: drc, slack, clocks,
+levels. Every figure equals the first run's (the drc sample drew the same 630 windows and the
+same 14 markers), so both levels now stand with every miss in ``signoff/pending``.
+
 Own checks
 ~~~~~~~~~~
 

@@ -63,7 +63,7 @@ are on the frozen RTL and outline (see RTL freeze); those of earlier RTL are in 
 | mutants caught | 85% of 30, 70% of 20 more | slice 26/30 and 20/20; top 28/30 and 19/20 | `signoff run` of both levels on `slice_eco_6` and `top_eco_6`, fc3efc4 |
 | gate-level simulation | every run on both netlists | 24/24 at each level, on the synthesized and the final netlists | `signoff run` of both levels, fc3efc4 |
 | equivalence | netlist against RTL and synthesis | equiv and rtl pass at both levels on the final netlists | `signoff run` of both levels, fc3efc4 |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | Not signed off. Slice: SIGNOFF OPEN with 24 checks passed and none failed; routing (44 M4 shorts), lvs (1 short) and slack (setup -102.4 ps, hold -14.2 ps at FF) open. Top: SIGNOFF FAIL with 24 checks passed; electrical failed only on its stale pending row (removed: no pin over the slew limit now); clocks (port register skew 67.6 ps at FF against 50 ps) and drc (14 M4 markers inside the slices at their macros' feet) failed, now listed; slack (setup -51.3 ps, hold -80.3 ps at FF) and levels open | `signoff run` of the slice on `slice_eco_6` and of the top on `top_eco_6`, fc3efc4 (`runs/signoff_sixth.rst`) |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | Not signed off. Slice: SIGNOFF OPEN with 24 checks passed and none failed; routing (44 M4 shorts), lvs (1 short) and slack (setup -102.4 ps, hold -14.2 ps at FF) open. Top: SIGNOFF OPEN with 25 checks passed and none failed; drc (14 M4 markers inside the slices at their macros' feet), clocks (port register skew 67.6 ps at FF against 50 ps), slack (setup -51.3 ps, hold -80.3 ps at FF) and levels open. A first top run on the same database failed electrical on its stale pending row and clocks and drc before their rows were written | `signoff run` of the slice on `slice_eco_6` and of the top on `top_eco_6` (second run at c0b367c), fc3efc4 (`runs/signoff_sixth.rst`) |
 
 ## RTL freeze
 
@@ -128,8 +128,8 @@ Open, each with its figure in the table above or in `signoff/pending`:
   blockages at the inner pairs' channel mouths are untried.
 - Top timing on the ECO stage: setup -51.3 ps from `req_data[42]` (99 endpoints), -37.2 ps on
   the raw `rst_n` to `inv_valid`, hold -80.3 ps at FF into the request port registers
-  (89 endpoints), whose clock arrives up to 68 ps after the spine's mean, so that the clocks
-  check fails on port register skew (67 of 306 over 50 ps at TT and FF).
+  (89 endpoints), whose clock arrives up to 68 ps after the spine's mean; the clocks check is
+  open on port register skew (67 of 306 over 50 ps at TT and FF).
 - The top's ECO stage left 460 router violations in the spine's two ends after moving 944 hold
   delay cells beside their loads; the fifth pass's ECO stage left none.
 - The top's levels check stays open while the slice's own run is open.
