@@ -135,8 +135,15 @@ Open, each with its figure in the table above or in `signoff/pending`:
 - The top's levels check stays open while the slice's own run is open.
 - Flat timing: func at SS misses setup by 112.7 ps, func at FF hold by 32.6 ps and shift at FF
   hold by 8.4 ps; shift at SS passes (0 misses in the fifth pass at FF).
+- This pass ran `make signoff` on the build folder of the fifth, where every stage whose inputs
+  changed ran again; a rebuild from an empty build folder on 5c35bf8 has not been run.
 
 Weaknesses found and not yet acted on:
+
+- The top's port registers' clock moved from at most +33.7 ps of the spine's mean after the tree
+  to +67.6 ps after the ECO stage at FF; the cause was not traced.
+- The slice's ECO stage raised the router's count from 35 to 48 while rerouting 768 nets, and the
+  top's worst slew pin stands at 0.3187 ns against 0.32 ns.
 
 - ECC write-back: a request writes back only the pair that it updates, so a corrected or
   uncorrectable entry in another pair of the set is written back, or dropped, only by a later request
