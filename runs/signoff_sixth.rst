@@ -218,6 +218,13 @@ Not done in this pass
   detailed route and from -20.9 to +67.6 ps after the ECO stage (``reports/*.clock.txt`` of the
   top's build). The same registers carry the ``req_data`` hold misses. Whether the routed clock
   wires or the crowding of the spine's ends causes the growth was not traced.
+- The slice's worst path is a matter of the clock as much as of logic. Its launch register
+  hangs on the register tree behind the SRAM offset's delay buffers (``delaybuf_17_clk``,
+  ``delaybuf_18_clk``, then ``clkbuf_regs_0_clk``), while the S5 way gate (``u_lookup.u_way_gate``)
+  hangs on the other branch of the root (``clkbuf_0_clk``), which also feeds the macros. The tree
+  stage put that group 3.1 ps before the registers' mean on its estimate
+  (``reports/cts_gated_groups.txt``); sign-off reads it 57 ps early. Balancing the gated groups
+  on extracted wires, as the top's ECO stage does for its trunk, was not tried.
 - No second top ECO was run for its 460 router violations, and the slice's M4 shorts at the
   macros' feet were not worked on; both stay listed.
 - ``make signoff`` ran its own ``make checks`` after the top's sign-off, which stops at the first
