@@ -170,6 +170,11 @@ took 41 minutes.
 
 Both runs' figures went to ``runs/signoff.csv``.
 
+The pictures were drawn by the picture command of ``flow/flow.mk`` run directly, on
+``12_eco.odb`` of ``slice_eco_6`` and ``10_final.odb`` of ``top_eco_6``. The slice's picture
+(``runs/dir_slice_route.png``) came out byte for byte the same as the fifth pass's: it draws no
+wires, and at 600 pixels the moved cells do not show.
+
 With ``sifaka_dir:electrical`` removed and the clocks and drc rows written (c0b367c), the top was
 signed off again on the same database and views (``scripts/signoff_all.sh sifaka_dir 12``, 39
 minutes): ``SIGNOFF OPEN`` with 25 checks passed and none failed; open: drc, slack, clocks,

@@ -42,11 +42,11 @@ are on the frozen RTL and outline (see RTL freeze); those of earlier RTL are in 
 | core clock, top, global route | 1.0 ns at SS | WNS -41.9 ps (`req_data[42]` to `u_spine.u_request.ready_q`); hold +20.9 ps at SS, +0.5 ps at FF; overflow 0 | `top_grt_8`, fc3efc4 |
 | core clock, top, detailed route | 1.0 ns at SS | WNS -76.5 ps (the invalidation queue's `nonempty` register to `inv_data`), TNS -12.09 ns; hold -36.7 ps at SS, -77.7 ps at FF; 0 router violations | `top_drt_8`, fc3efc4 |
 | core clock, top, ECO stage | 1.0 ns at SS | WNS -46.1 ps, TNS -1.04 ns; hold -44.4 ps at SS, -82.3 ps at FF, on the flow's extraction with the slice's final views; 460 router violations in the spine's two ends | `top_eco_6`, fc3efc4 |
-| request latency, farthest slice | at most 12 cycles | 12 | bench `test=latency`, 961b638 |
-| acknowledgment latency | at most 6 cycles | 4 | bench `test=latency`, 961b638 |
-| requests accepted | 1,000 per 1,000 cycles | 1,000 | bench `test=workload`, 961b638 |
+| request latency, farthest slice | at most 12 cycles | 12 | bench `test=latency` in `signoff run` of the top on `top_eco_6`, fc3efc4 (the same at 961b638) |
+| acknowledgment latency | at most 6 cycles | 4 | bench `test=latency` in `signoff run` of the top on `top_eco_6`, fc3efc4 (the same at 961b638) |
+| requests accepted | 1,000 per 1,000 cycles | 1,000 | bench `test=workload` in `signoff run` of the top on `top_eco_6`, fc3efc4 (the same at 961b638) |
 | one slice, one query per cycle | 1,000 per 1,000 cycles | 1,000 | bench `test=single_slice`, 6817216 |
-| single-sharer evictions | 1,000 x `RECALL_ENTRIES` / 16 = 500 | 507 (467 at a 128-cycle port-to-port agent delay) | bench `test=workload`, 961b638 |
+| single-sharer evictions | 1,000 x `RECALL_ENTRIES` / 16 = 500 | 507 in `signoff run` of the top on `top_eco_6`, fc3efc4 (467 at a 128-cycle port-to-port agent delay, 961b638) | bench `test=workload`, fc3efc4 and 961b638 |
 | slice utilization | 56% | 55.92% placed, 58.34% after the tree and repair, 58.38% after global route, 58.43% after the ECO stage | `slice_place_11`, `slice_cts_7`, `slice_grt_9`, `slice_eco_6` |
 | slice macro channels | plan 14 um (10 um needed 82% of the tracks) | 13.990 um, each macro moved by up to 24 nm so that the first M3 track outside its pin edge lies 29 nm away; global route overflow 1,986 | `slice_grt_7`, e2eba4e (`runs/slice_macro_phase.rst`) |
 | slice routing | no router violation | 48 after the ECO stage (12 passes), 35 after the route stage (30 passes); 745 after five passes on the plan's grid | `slice_eco_6`, `slice_drt_7`, `slice_drt_4` |
