@@ -23,7 +23,8 @@ xcheck:
 	@if [ -s $(CHECK_TOP_NETLIST) ] && [ -s $(CHECK_SLICE_NETLIST) ]; then \
 		CHECKS_BUILD=$(CHECKS_BUILD)/final bash scripts/xcheck.sh $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST); \
 	else \
-		echo "xcheck netlist: not run, $(CHECK_TOP_NETLIST) or $(CHECK_SLICE_NETLIST) is not built"; \
+		echo "xcheck netlist FAIL: not run, $(CHECK_TOP_NETLIST) or $(CHECK_SLICE_NETLIST) is not built"; \
+		exit 1; \
 	fi
 
 vt-share:

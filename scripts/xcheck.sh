@@ -25,7 +25,8 @@ done
 for file in rtl/dir_pkg.sv tb/models/fakeram_256x128.v tests/cases/xcheck_tb.sv "${netlists[@]}"; do
   [ -s "$file" ] || fail "missing $file"
 done
-models=("$cells"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v "$cells"/asap7sc7p5t_SEQ_RVT_TT_220101.v "$cells"/empty.v)
+sequential_model=$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v
+models=("$cells"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v "$sequential_model" "$cells"/empty.v)
 for file in "${models[@]}"; do
   [ -s "$file" ] || fail "missing cell model $file"
 done
@@ -34,9 +35,10 @@ done
 # The kit's cells have no delay, so a flop on a longer clock branch can take data launched by the same
 # edge. A copy of the sequential models gives flop and latch outputs 10 ps.
 sequential=$build/seq_delayed.v
-sed -E 's/^(\s*)buf \((QN?), (int_fwire_IQN?)\);/\1buf #0.01 (\2, \3);/' "${models[4]}" >"$sequential"
+sed -E 's/^(\s*)buf \((QN?), (int_fwire_IQN?)\);/\1buf #0.01 (\2, \3);/' "$sequential_model" >"$sequential"
 grep -q 'buf #0.01' "$sequential" || fail "no flop delay in $sequential"
-models[4]=$sequential
+models=("${models[@]/"$sequential_model"/"$sequential"}")
+[ "$(printf '%s\n' "${models[@]}" | grep -cxF "$sequential")" -eq 1 ] || fail "the delayed copy did not replace $sequential_model"
 
 # sources
 # dir_pkg goes first. An RTL file is left out when a netlist defines one of its modules.
