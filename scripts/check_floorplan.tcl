@@ -77,8 +77,13 @@ verdict [expr {$macro_count == 8}] "$macro_count macros (8)"
 # back to back), moved by less than two M3 pitches so that the first M3 track outside its pin edge
 # lies 29 nm beyond that edge (the slice's macro placement gives the reason). A channel or a gap
 # between pairs therefore differs from the plan by at most the two macros' moves.
-set m3_pitch 36
-set m3_offset 9
+set m3_tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M3]]
+if {$m3_tracks eq "NULL" || [$m3_tracks getNumGridPatternsX] != 1} {
+  verdict 0 "one pattern of vertical M3 tracks"
+  exit 1
+}
+lassign [$m3_tracks getGridX] m3_offset m3_second
+set m3_pitch [expr {$m3_second - $m3_offset}]
 set move_limit [expr {2 * $m3_pitch}]
 set slots {}
 foreach inst $macros {
