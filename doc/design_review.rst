@@ -106,7 +106,10 @@ Serious findings
        path (``runs/signoff_third.rst``); RTL at 5c35bf8, whose forwarding table copies its data
        one edge late: -9.2 ps placed, -102.4 ps at sign-off after the ECO stage, again from the
        S4 compare to the S5 way registers with the capture clock 57 ps early
-       (``runs/signoff_sixth.rst``); open
+       (``runs/signoff_sixth.rst``), 52 ps of it the derate of two clock branches that share
+       only the ``clk`` port, since the tree builder puts the clock gates on a tree of their
+       own, and the same figures after a rebuild from an empty build folder
+       (``runs/signoff_seventh.rst``); open
 
 Second review
 -------------

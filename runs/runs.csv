@@ -119,3 +119,17 @@ slice_drt_7,dir_slice,"detailed route (30 passes in 48 minutes; M4 shorts over p
 top_drt_8,sifaka_dir,detailed route,-76.5,-12086.6,-77.7,,0,6233.6,35570,,signoff_sixth.rst
 slice_eco_6,dir_slice,"ECO stage (15 clock leaf buffer steps, 108 hold buffers, 670 Vt swaps; 768 nets rerouted, 12 passes)",-102.4,-14361.4,-9.6,,48,8558.3,64491,58.43,signoff_sixth.rst
 top_eco_6,sifaka_dir,"ECO stage on the slice final views (191 hold buffers; 944 hold delay cells moved beside their loads; 2048 nets rerouted, one DRT-1231 restart; 460 violations left after 30 passes, in the spine's north and south ends)",-46.1,-1043.9,-82.3,,460,6334.0,36551,,signoff_sixth.rst
+slice_synth_8,dir_slice,"synthesis, rebuilt from an empty build folder at 9fff7d0 (every report as in slice_synth_7)",,,,,,17638,52947,,signoff_seventh.rst
+slice_place_12,dir_slice,"detail placement, rebuilt from an empty build folder at 9fff7d0 (every report as in slice_place_11)",-9.2,-43.6,,,,7707.6,56405,55.92,signoff_seventh.rst
+slice_cts_8,dir_slice,"clock tree and repair, rebuilt from an empty build folder at 9fff7d0 (every report as in slice_cts_7)",-44.8,-7949.3,-20.3,,,8527.9,64323,58.34,signoff_seventh.rst
+slice_grt_10,dir_slice,"global route after setup repair, rebuilt from an empty build folder at 9fff7d0 (every report as in slice_grt_9)",-81.4,-26219.4,-16.5,1948,,8538.9,64383,58.38,signoff_seventh.rst
+slice_drt_8,dir_slice,"detailed route, rebuilt from an empty build folder at 9fff7d0 (every report as in slice_drt_7)",-97.1,-41647.1,-9.9,,35,8538.9,64383,58.38,signoff_seventh.rst
+slice_eco_7,dir_slice,"ECO stage, rebuilt from an empty build folder at 9fff7d0 (every report as in slice_eco_6)",-102.4,-14361.4,-9.6,,48,8558.3,64491,58.43,signoff_seventh.rst
+top_place_10,sifaka_dir,"detail placement, rebuilt from an empty build folder at 9fff7d0 (every report as in top_place_9)",-213.9,-428.9,,,,5601.8,35902,,signoff_seventh.rst
+top_cts_9,sifaka_dir,"clock tree and repair, rebuilt from an empty build folder at 9fff7d0 (every report as in top_cts_8)",-171.7,-1751.2,-107.0,,,6203.6,35316,,signoff_seventh.rst
+top_grt_9,sifaka_dir,"global route after repair, rebuilt from an empty build folder at 9fff7d0 (every report as in top_grt_8)",-41.9,-271.9,0.5,0,,6233.6,35570,,signoff_seventh.rst
+top_drt_9,sifaka_dir,"detailed route, rebuilt from an empty build folder at 9fff7d0 (every report as in top_drt_8)",-76.5,-12086.6,-77.7,,0,6233.6,35570,,signoff_seventh.rst
+slice_cts_exp1,dir_slice,"clock tree with -no_insertion_delay and the top's group balance, on slice_place_11 (registers 251.8 to 371.8 ps at SS, port registers over 87.6 ps; figures of the tree before repair, where it was stopped)",-104.1,-37146.8,-62.5,,,7906.4,55782,56.51,signoff_seventh.rst
+top_cts_exp1,sifaka_dir,"clock tree with far gate leaves moved and a two-corner group balance, on top_place_9 (runs/top_cts_exp1)",-171.7,-1691.1,-6.8,,,6210.4,35387,,top_cts_exp1/README.rst
+top_grt_exp1,sifaka_dir,global route after repair on top_cts_exp1,-40.3,-86.3,-4.0,0,,6244.4,35683,,top_cts_exp1/README.rst
+top_drt_exp1,sifaka_dir,detailed route on top_grt_exp1 (port registers -28.8 to +21.9 ps at FF and -55.1 to +13.2 ps at SS),-73.6,-9773.0,-23.8,,0,6244.4,35683,,top_cts_exp1/README.rst
