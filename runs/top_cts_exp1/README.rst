@@ -1,5 +1,5 @@
 Top clock tree: far gate leaves and two-corner balance (``top_cts_exp1``)
-========================================================================
+=========================================================================
 
 The sixth pass's top failed the clocks check on 67 port registers behind
 ``u_spine.u_request.u_port_gate``, up to 67.6 ps after the registers' mean at FF. The tree builder

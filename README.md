@@ -28,42 +28,45 @@ Figures are from the runs named, at the commit given; `runs/runs.csv` lists ever
 at SS (0.63 V, 100 C) with 5% OCV, 30 ps setup and 10 ps hold uncertainty, on the flow's own
 estimates or extraction unless a `signoff` run is named. The SRAM has a typical view only,
 derated by 10%, so every SRAM path is an estimate. No level has been signed off. The runs below
-are on the frozen RTL and outline (see RTL freeze); those of earlier RTL are in `runs/`.
+are on the frozen RTL and outline (see RTL freeze); those of earlier RTL are in `runs/`. The
+seventh pass rebuilt both levels from an empty build folder at 9fff7d0, whose RTL and flow are
+those of fc3efc4, and every stage report and sign-off figure came out as in the sixth pass
+(`slice_eco_6`, `top_eco_6` and the stages before them, `runs/signoff_seventh.rst`).
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock, slice, placed | 1.0 ns at SS | WNS -9.2 ps (TNS -43.6 ps), ideal clock | `slice_place_11`, fc3efc4 |
-| core clock, slice, clock tree | 1.0 ns at SS | WNS -44.8 ps (TNS -7.9 ns); hold -6.6 ps at SS, -20.3 ps at FF | `slice_cts_7`, fc3efc4 |
-| core clock, slice, global route | 1.0 ns at SS | WNS -81.4 ps (TNS -26.2 ns) after setup repair; hold -16.5 ps at FF | `slice_grt_9`, fc3efc4 |
-| core clock, slice, detailed route (30 passes) | 1.0 ns at SS | WNS -97.1 ps (TNS -41.6 ns), address compare registers to the S5 way registers; hold +13.0 ps at SS, -9.9 ps at FF | `slice_drt_7`, fc3efc4 |
-| core clock, slice, ECO stage | 1.0 ns at SS | WNS -102.4 ps (TNS -14.4 ns), `u_lookup.compare_line[5]` to `u_lookup.stage5_way_q[301]`, whose gated clock arrives 57 ps early; hold +13.3 ps at SS, -9.6 ps at FF, at the `ack_data` inputs, where the input delays leave no window (`runs/signoff_sixth.rst`) | `slice_eco_6`, fc3efc4 |
-| core clock, top, placed | 1.0 ns at SS | WNS -213.9 ps (TNS -0.43 ns), on the raw `rst_n` paths at the placement estimate | `top_place_9`, fc3efc4, on the slice's clock tree views of `slice_cts_7` |
-| core clock, top, clock tree | 1.0 ns at SS | WNS -171.7 ps (raw reset at the estimate), TNS -1.75 ns; hold -107.0 ps at SS, -103.6 ps at FF at the `req_data` port registers, which 97 hold buffers left behind their setup misses at the estimate | `top_cts_8`, fc3efc4 |
-| core clock, top, global route | 1.0 ns at SS | WNS -41.9 ps (`req_data[42]` to `u_spine.u_request.ready_q`); hold +20.9 ps at SS, +0.5 ps at FF; overflow 0 | `top_grt_8`, fc3efc4 |
-| core clock, top, detailed route | 1.0 ns at SS | WNS -76.5 ps (the invalidation queue's `nonempty` register to `inv_data`), TNS -12.09 ns; hold -36.7 ps at SS, -77.7 ps at FF; 0 router violations | `top_drt_8`, fc3efc4 |
-| core clock, top, ECO stage | 1.0 ns at SS | WNS -46.1 ps, TNS -1.04 ns; hold -44.4 ps at SS, -82.3 ps at FF, on the flow's extraction with the slice's final views; 460 router violations in the spine's two ends | `top_eco_6`, fc3efc4 |
-| request latency, farthest slice | at most 12 cycles | 12 | bench `test=latency` in `signoff run` of the top on `top_eco_6`, fc3efc4 (the same at 961b638) |
-| acknowledgment latency | at most 6 cycles | 4 | bench `test=latency` in `signoff run` of the top on `top_eco_6`, fc3efc4 (the same at 961b638) |
-| requests accepted | 1,000 per 1,000 cycles | 1,000 | bench `test=workload` in `signoff run` of the top on `top_eco_6`, fc3efc4 (the same at 961b638) |
+| core clock, slice, placed | 1.0 ns at SS | WNS -9.2 ps (TNS -43.6 ps), ideal clock | `slice_place_12`, 9fff7d0 |
+| core clock, slice, clock tree | 1.0 ns at SS | WNS -44.8 ps (TNS -7.9 ns); hold -6.6 ps at SS, -20.3 ps at FF | `slice_cts_8`, 9fff7d0 |
+| core clock, slice, global route | 1.0 ns at SS | WNS -81.4 ps (TNS -26.2 ns) after setup repair; hold -16.5 ps at FF | `slice_grt_10`, 9fff7d0 |
+| core clock, slice, detailed route (30 passes) | 1.0 ns at SS | WNS -97.1 ps (TNS -41.6 ns), address compare registers to the S5 way registers; hold +13.0 ps at SS, -9.9 ps at FF | `slice_drt_8`, 9fff7d0 |
+| core clock, slice, ECO stage | 1.0 ns at SS | WNS -102.4 ps (TNS -14.4 ns), `u_lookup.compare_line[5]` to `u_lookup.stage5_way_q[301]`, whose gated clock arrives 57 ps before the launch's, 52 ps of it derate on clock branches that share only the `clk` port; hold +13.3 ps at SS, -9.6 ps at FF, at the `ack_data` inputs, where the input delays leave no window (`runs/signoff_sixth.rst`) | `slice_eco_7`, 9fff7d0 |
+| core clock, top, placed | 1.0 ns at SS | WNS -213.9 ps (TNS -0.43 ns), on the raw `rst_n` paths at the placement estimate | `top_place_10`, 9fff7d0, on the slice's clock tree views of `slice_cts_8` |
+| core clock, top, clock tree | 1.0 ns at SS | WNS -171.7 ps (raw reset at the estimate), TNS -1.75 ns; hold -107.0 ps at SS, -103.6 ps at FF at the `req_data` port registers, which 97 hold buffers left behind their setup misses at the estimate | `top_cts_9`, 9fff7d0 |
+| core clock, top, global route | 1.0 ns at SS | WNS -41.9 ps (`req_data[42]` to `u_spine.u_request.ready_q`); hold +20.9 ps at SS, +0.5 ps at FF; overflow 0 | `top_grt_9`, 9fff7d0 |
+| core clock, top, detailed route | 1.0 ns at SS | WNS -76.5 ps (the invalidation queue's `nonempty` register to `inv_data`), TNS -12.09 ns; hold -36.7 ps at SS, -77.7 ps at FF; 0 router violations | `top_drt_9`, 9fff7d0 |
+| core clock, top, ECO stage | 1.0 ns at SS | WNS -46.1 ps, TNS -1.04 ns; hold -44.4 ps at SS, -82.3 ps at FF, on the flow's extraction with the slice's final views; 460 router violations in the spine's two ends | `top_eco_7`, 9fff7d0 |
+| request latency, farthest slice | at most 12 cycles | 12 | bench `test=latency` in `signoff run` of the top on `top_eco_7`, 9fff7d0 (the same at 961b638) |
+| acknowledgment latency | at most 6 cycles | 4 | bench `test=latency` in `signoff run` of the top on `top_eco_7`, 9fff7d0 (the same at 961b638) |
+| requests accepted | 1,000 per 1,000 cycles | 1,000 | bench `test=workload` in `signoff run` of the top on `top_eco_7`, 9fff7d0 (the same at 961b638) |
 | one slice, one query per cycle | 1,000 per 1,000 cycles | 1,000 | bench `test=single_slice`, 6817216 |
-| single-sharer evictions | 1,000 x `RECALL_ENTRIES` / 16 = 500 | 507 in `signoff run` of the top on `top_eco_6`, fc3efc4 (467 at a 128-cycle port-to-port agent delay, 961b638) | bench `test=workload`, fc3efc4 and 961b638 |
-| slice utilization | 56% | 55.92% placed, 58.34% after the tree and repair, 58.38% after global route, 58.43% after the ECO stage | `slice_place_11`, `slice_cts_7`, `slice_grt_9`, `slice_eco_6` |
+| single-sharer evictions | 1,000 x `RECALL_ENTRIES` / 16 = 500 | 507 in `signoff run` of the top on `top_eco_7`, 9fff7d0 (467 at a 128-cycle port-to-port agent delay, 961b638) | bench `test=workload`, 9fff7d0 and 961b638 |
+| slice utilization | 56% | 55.92% placed, 58.34% after the tree and repair, 58.38% after global route, 58.43% after the ECO stage | `slice_place_12`, `slice_cts_8`, `slice_grt_10`, `slice_eco_7` |
 | slice macro channels | plan 14 um (10 um needed 82% of the tracks) | 13.990 um, each macro moved by up to 24 nm so that the first M3 track outside its pin edge lies 29 nm away; global route overflow 1,986 | `slice_grt_7`, e2eba4e (`runs/slice_macro_phase.rst`) |
-| slice routing | no router violation | 48 after the ECO stage (12 passes), 35 after the route stage (30 passes); 745 after five passes on the plan's grid | `slice_eco_6`, `slice_drt_7`, `slice_drt_4` |
-| top routing | no router violation | 460 after the ECO stage (0 after the route stage), which sign-off's routing, lvs and sampled drc windows do not show except for the slices' own M4 markers; 0 after both stages in the fifth pass | `top_eco_6`, `top_drt_8`, fc3efc4; `top_eco_5`, ecb9bef |
+| slice routing | no router violation | 48 after the ECO stage (12 passes), 35 after the route stage (30 passes); 745 after five passes on the plan's grid | `slice_eco_7`, `slice_drt_8`, `slice_drt_4` |
+| top routing | no router violation | 460 after the ECO stage (0 after the route stage), which sign-off's routing, lvs and sampled drc windows do not show except for the slices' own M4 markers; 0 after both stages in the fifth pass | `top_eco_7`, `top_drt_9`, 9fff7d0; `top_eco_5`, ecb9bef |
 | plain channels between slices | at most 10 um | 8.016 um | `top_place_5`, fd817fc |
-| SLVT share | at most 35% per level | 0% at both levels (the flow maps to LVT and RVT only): slice 0 of 64,491 cells, top 0 of 36,551 | `scripts/vt_share.tcl` on `slice_eco_6` and `top_eco_6`, fc3efc4 (`runs/signoff_sixth.rst`) |
-| scan shift on the final netlist | every chain | slice: 8 chains of up to 925 flops pass on `slice_eco_6`; top: 74 chains of up to 925 flops pass on `top_eco_6` (and on `top_eco_5`) | `scripts/scan_shift.sh`, fc3efc4 (`runs/signoff_sixth.rst`) |
-| slice cells | plan 27,000 (size check 81,000) | 52,947 synthesized, 56,405 placed, 64,323 after the tree and repair, 64,491 after the ECO stage | `slice_synth_7`, `slice_place_11`, `slice_cts_7`, `slice_eco_6` |
-| spine cells | plan 16,000 (size check 48,000) | 20,511 synthesized, 35,902 placed with taps, scan, port repeaters and repair, 36,551 after the ECO stage | `top_place_9`, `top_eco_6` |
+| SLVT share | at most 35% per level | 0% at both levels (the flow maps to LVT and RVT only): slice 0 of 64,491 cells, top 0 of 36,551 | `scripts/vt_share.tcl` on `slice_eco_7` and `top_eco_7`, 9fff7d0 (`runs/signoff_seventh.rst`) |
+| scan shift on the final netlist | every chain | slice: 8 chains of up to 925 flops pass on `slice_eco_7`; top: 74 chains of up to 925 flops pass on `top_eco_7` (and on `top_eco_6` and `top_eco_5`) | `scripts/scan_shift.sh`, 9fff7d0 (`runs/signoff_seventh.rst`) |
+| slice cells | plan 27,000 (size check 81,000) | 52,947 synthesized, 56,405 placed, 64,323 after the tree and repair, 64,491 after the ECO stage | `slice_synth_8`, `slice_place_12`, `slice_cts_8`, `slice_eco_7` |
+| spine cells | plan 16,000 (size check 48,000) | 20,511 synthesized, 35,902 placed with taps, scan, port repeaters and repair, 36,551 after the ECO stage | `top_place_10`, `top_eco_7` |
 | outline | fixed at RTL freeze | slice 190.810 x 178.992 um; top 418.042 x 740.016 um | `slice_place_8`, `top_place_5` |
-| static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.306%, top 1.950% (with each slice's power counted, a bump feeding every M9 strap of its net under its pad), sum 2.256% (`scripts/ir_total.py`); power 44.98 mW a slice, 365.6 mW the top | `signoff run` of the slice on `slice_eco_6` and of the top on `top_eco_6`, fc3efc4 |
-| flat timing across both levels | every mode | func SS setup -112.7 ps (the slice's compare-to-S5 paths), hold +1.4 ps; func FF setup +84.1 ps, hold -32.6 ps (`req_data[76]` into the request port registers, and spine-to-slice `ack_data`); shift SS hold +30.6 ps; shift FF hold -8.4 ps | flat timing of `make checks` scripts on both sign-off folders of `slice_eco_6` and `top_eco_6`, fc3efc4 (`runs/signoff_sixth.rst`) |
-| coverage | 90% of lines and branches at each level | slice 712/712 lines, 338/339 branches; top 1,093/1,093 lines, 483/485 branches | `signoff run` of both levels on `slice_eco_6` and `top_eco_6`, fc3efc4 |
-| mutants caught | 85% of 30, 70% of 20 more | slice 26/30 and 20/20; top 28/30 and 19/20 | `signoff run` of both levels on `slice_eco_6` and `top_eco_6`, fc3efc4 |
-| gate-level simulation | every run on both netlists | 24/24 at each level, on the synthesized and the final netlists | `signoff run` of both levels, fc3efc4 |
-| equivalence | netlist against RTL and synthesis | equiv and rtl pass at both levels on the final netlists | `signoff run` of both levels, fc3efc4 |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | Not signed off. Slice: SIGNOFF OPEN with 24 checks passed and none failed; routing (44 M4 shorts), lvs (1 short) and slack (setup -102.4 ps, hold -14.2 ps at FF) open. Top: SIGNOFF OPEN with 25 checks passed and none failed; drc (14 M4 markers inside the slices at their macros' feet), clocks (port register skew 67.6 ps at FF against 50 ps), slack (setup -51.3 ps, hold -80.3 ps at FF) and levels open. A first top run on the same database failed electrical on its stale pending row and clocks and drc before their rows were written | `signoff run` of the slice on `slice_eco_6` and of the top on `top_eco_6` (second run at c0b367c), fc3efc4 (`runs/signoff_sixth.rst`) |
+| static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.306%, top 1.950% (with each slice's power counted, a bump feeding every M9 strap of its net under its pad), sum 2.256% (`scripts/ir_total.py`); power 44.98 mW a slice, 365.6 mW the top | `signoff run` of the slice on `slice_eco_7` and of the top on `top_eco_7`, 9fff7d0 |
+| flat timing across both levels | every mode | func SS setup -112.7 ps (the slice's compare-to-S5 paths), hold +1.4 ps; func FF setup +84.1 ps, hold -32.6 ps (`req_data[76]` into the request port registers, and spine-to-slice `ack_data`); shift SS hold +30.6 ps; shift FF hold -8.4 ps | flat timing of `make checks` scripts on both sign-off folders of `slice_eco_7` and `top_eco_7`, 9fff7d0 (`runs/signoff_seventh.rst`) |
+| coverage | 90% of lines and branches at each level | slice 712/712 lines, 338/339 branches; top 1,093/1,093 lines, 483/485 branches | `signoff run` of both levels on `slice_eco_7` and `top_eco_7`, 9fff7d0 |
+| mutants caught | 85% of 30, 70% of 20 more | slice 26/30 and 20/20; top 28/30 and 19/20 | `signoff run` of both levels on `slice_eco_7` and `top_eco_7`, 9fff7d0 |
+| gate-level simulation | every run on both netlists | 24/24 at each level, on the synthesized and the final netlists | `signoff run` of both levels, 9fff7d0 |
+| equivalence | netlist against RTL and synthesis | equiv and rtl pass at both levels on the final netlists | `signoff run` of both levels, 9fff7d0 |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | Not signed off. Slice: SIGNOFF OPEN with 24 checks passed and none failed; routing (44 M4 shorts), lvs (1 short) and slack (setup -102.4 ps, hold -14.2 ps at FF) open. Top: SIGNOFF OPEN with 25 checks passed and none failed; drc (14 M4 markers inside the slices at their macros' feet), clocks (port register skew 67.6 ps at FF against 50 ps), slack (setup -51.3 ps, hold -80.3 ps at FF) and levels open. The same verdicts and figures as the sixth pass's runs on `slice_eco_6` and `top_eco_6` | `signoff run` of the slice on `slice_eco_7` and of the top on `top_eco_7`, 9fff7d0 (`runs/signoff_seventh.rst`) |
 
 ## RTL freeze
 
@@ -92,8 +95,9 @@ The outlines are not yet part of the locked limits, which only the specification
 The full RTL at full size, its testbench and models, constraints by mode, and both levels taken
 through detailed routing, their ECO stages, GDS, hand-off views and a full `signoff run` on their
 final databases. The RTL is frozen at 5c35bf8 (see RTL freeze). The last pass
-(`runs/signoff_sixth.rst`) rebuilt both levels with `make signoff` on that RTL and signed both
-off; the design is not signed off.
+(`runs/signoff_seventh.rst`) rebuilt both levels with `make signoff` from a fresh clone at
+9fff7d0 into an empty build folder, and reproduced every figure of the sixth pass
+(`runs/signoff_sixth.rst`); the design is not signed off.
 
 Closed:
 
@@ -114,14 +118,16 @@ Closed:
   is 2.256% of 3%, and the bench figures pass.
 - The slice's drc and electrical checks pass; the top's lvs, routing, grid, macros, ir and
   functional groups pass.
-- `make signoff` runs both levels' flows side by side to sign-off and the own checks.
+- `make signoff` runs both levels' flows side by side to sign-off and the own checks, and from a
+  fresh clone into an empty build folder it gives every stage report and sign-off figure of the
+  warm-folder pass (`runs/signoff_seventh.rst`).
 
 Open, each with its figure in the table above or in `signoff/pending`:
 
 - Slice timing: -102.4 ps at SS from the address compare registers into the S5 way registers,
-  whose gated clock arrives 57 ps early (895 endpoints, 14.26 ns). Hold -14.2 ps at FF at the
-  `ack_data` inputs, where with the ports' input delays neither a delay cell nor a skew of the
-  capture register closes both setup and hold.
+  whose gated clock arrives 57 ps before the launch's, almost all of it derate (895 endpoints,
+  14.26 ns). Hold -14.2 ps at FF at the `ack_data` inputs, where with the ports' input delays
+  neither a delay cell nor a skew of the capture register closes both setup and hold.
 - Slice routing: 48 router violations after the ECO stage (35 after the route stage), on M4 at
   the macros' feet and over pair 3's east macro at x 181.4 um; sign-off reads 44 M4 shorts and
   one LVS short. The top's drc reads 14 M4 markers at the same places in the slices. Soft
@@ -135,13 +141,20 @@ Open, each with its figure in the table above or in `signoff/pending`:
 - The top's levels check stays open while the slice's own run is open.
 - Flat timing: func at SS misses setup by 112.7 ps, func at FF hold by 32.6 ps and shift at FF
   hold by 8.4 ps; shift at SS passes (0 misses in the fifth pass at FF).
-- This pass ran `make signoff` on the build folder of the fifth, where every stage whose inputs
-  changed ran again; a rebuild from an empty build folder on 5c35bf8 has not been run.
+- The top's ECO stage of the rebuild was stopped once by the out-of-memory killer, while a
+  scratch router ran beside the slice's sign-off, and the rest of `make signoff`'s recipe was
+  then run by hand in the same build folder (`runs/signoff_seventh.rst`).
 
 Weaknesses found and not yet acted on:
 
-- The top's port registers' clock moved from at most +33.7 ps of the spine's mean after the tree
-  to +67.6 ps after the ECO stage at FF; the cause was not traced.
+- The top's late port registers all hang behind `u_spine.u_request.u_port_gate`, whose leaf the
+  tree builder fed from the north branch down 465 um of coupled M7. A scratch tree stage that moves
+  such leaves to the nearest branch and balances on SS and FF together brought them to +21.9 ps at
+  FF after detailed route, but left one port register 55.1 ps early at SS (`runs/top_cts_exp1/`);
+  the flow does not have the change.
+- The slice's worst path loses 52 ps to derate because the tree builder puts the clock gates on a
+  tree of their own that meets the register tree only at the `clk` port; a single tree with the
+  gates among the registers spread the registers over 120 ps (`runs/signoff_seventh.rst`).
 - The slice's ECO stage raised the router's count from 35 to 48 while rerouting 768 nets, and the
   top's worst slew pin stands at 0.3187 ns against 0.32 ns.
 
