@@ -45,11 +45,13 @@ attributes, and the GDS files in their time stamps.
 The top's ECO stage did not finish in the first ``make signoff``. The kernel's out-of-memory killer
 stopped it 10 minutes in, while the slice's sign-off compiled its gate-level benches (two compilers
 of about 11 GB each) and a router of the experiment below (about 12 GB) shared the machine's 47 GB.
-``make signoff`` then ended with an error after the slice's sign-off. The experiment was stopped,
-and the rest of ``make signoff``'s recipe was run by hand in the same checkout and build folder,
-as ``make top-final``, ``scripts/signoff_all.sh sifaka_dir 12`` and ``scripts/signoff_all.sh
-checks``. ``make`` found every earlier stage's inputs unchanged by their digests, so only the top's
-ECO stage and the stages after it ran again. The slice's sign-off was not repeated.
+``make signoff`` then ended with an error after the slice's sign-off. The experiment's router was
+stopped (and run again from its start beside the top's ECO stage once the slice's sign-off had
+ended), and the rest of ``make signoff``'s recipe was run as separate commands in the same checkout
+and build folder: ``make top-final``, ``scripts/signoff_all.sh sifaka_dir 12`` and
+``scripts/signoff_all.sh checks``. ``make`` found every earlier stage's inputs unchanged by their
+digests, so only the top's ECO stage and the stages after it ran again. The slice's sign-off was
+not repeated.
 
 Sign-off
 ~~~~~~~~

@@ -143,7 +143,7 @@ Open, each with its figure in the table above or in `signoff/pending`:
   hold by 8.4 ps; shift at SS passes (0 misses in the fifth pass at FF).
 - The top's ECO stage of the rebuild was stopped once by the out-of-memory killer, while a
   scratch router ran beside the slice's sign-off, and the rest of `make signoff`'s recipe was
-  then run by hand in the same build folder (`runs/signoff_seventh.rst`).
+  then run as its three separate commands in the same build folder (`runs/signoff_seventh.rst`).
 
 Weaknesses found and not yet acted on:
 
