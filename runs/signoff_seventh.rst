@@ -176,10 +176,12 @@ Own checks
 ----------
 
 ``scripts/signoff_all.sh checks`` ran ``make -k checks`` on both sign-off folders after the top's
-run. At the landing it had finished the four-state check, the SLVT share and flat timing in func
-mode, and was still in shift mode. The other checks were run one by one beside it, with the
-scripts of this commit on the same sign-off folders (the four-state check with the change of
-3f1113a, which names the sequential model; the others unchanged since 9fff7d0):
+run. When this record was written it had finished every check but the top's scan shift and the
+bench figures, and was still simulating the top's chains. Those two, flat timing in shift mode and
+the IR sum were also run one by one beside it, with the scripts of this commit on the same
+sign-off folders, and the four-state check once more with the change of 3f1113a, which names the
+sequential model (the other scripts are unchanged since 9fff7d0). Where both ran, both gave the
+same result:
 
 .. list-table::
    :header-rows: 1
@@ -201,16 +203,16 @@ scripts of this commit on the same sign-off folders (the four-state check with t
      - ``make -k checks``
    * - flat timing, shift SS
      - PASS, hold +30.6 ps
-     - one by one
+     - ``make -k checks`` and one by one
    * - flat timing, shift FF
      - FAIL, hold -8.4 ps
-     - one by one
+     - ``make -k checks`` and one by one
    * - IR sum
      - PASS, 0.306% + 1.950% = 2.256% of 3%
-     - one by one
+     - ``make -k checks`` and one by one
    * - scan shift, slice
      - PASS, 8 chains, the longest 925 flops
-     - one by one
+     - ``make -k checks`` and one by one
    * - scan shift, top with its slices
      - PASS, 74 chains, the longest 925 flops
      - one by one
