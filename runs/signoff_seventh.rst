@@ -180,8 +180,10 @@ run. When this record was written it had finished every check but the top's scan
 bench figures, and was still simulating the top's chains. Those two, flat timing in shift mode and
 the IR sum were also run one by one beside it, with the scripts of this commit on the same
 sign-off folders, and the four-state check once more with the change of 3f1113a, which names the
-sequential model (the other scripts are unchanged since 9fff7d0). Where both ran, both gave the
-same result:
+sequential model (the other scripts are unchanged since 9fff7d0). ``make -k checks`` then finished
+its last two as well (top scan shift PASS with 74 chains, bench figures PASS), and
+``signoff_all.sh checks`` ended with its two verdict lines and "own checks: FAIL", from flat
+timing. Where both ran, both gave the same result:
 
 .. list-table::
    :header-rows: 1
@@ -215,10 +217,10 @@ same result:
      - ``make -k checks`` and one by one
    * - scan shift, top with its slices
      - PASS, 74 chains, the longest 925 flops
-     - one by one
+     - ``make -k checks`` and one by one
    * - bench figures
      - PASS, 12 and 4 cycles, 1,000 requests and 507 evictions per 1,000 cycles
-     - one by one
+     - ``make -k checks`` and one by one
 
 Every figure equals the sixth pass's.
 
