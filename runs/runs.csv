@@ -129,7 +129,7 @@ top_place_10,sifaka_dir,"detail placement, rebuilt from an empty build folder at
 top_cts_9,sifaka_dir,"clock tree and repair, rebuilt from an empty build folder at 9fff7d0 (every report as in top_cts_8)",-171.7,-1751.2,-107.0,,,6203.6,35316,,signoff_seventh.rst
 top_grt_9,sifaka_dir,"global route after repair, rebuilt from an empty build folder at 9fff7d0 (every report as in top_grt_8)",-41.9,-271.9,0.5,0,,6233.6,35570,,signoff_seventh.rst
 top_drt_9,sifaka_dir,"detailed route, rebuilt from an empty build folder at 9fff7d0 (every report as in top_drt_8)",-76.5,-12086.6,-77.7,,0,6233.6,35570,,signoff_seventh.rst
-slice_cts_exp1,dir_slice,"clock tree with -no_insertion_delay and the top's group balance, on slice_place_11 (registers 251.8 to 371.8 ps at SS, port registers over 87.6 ps; figures of the tree before repair, where it was stopped)",-104.1,-37146.8,-62.5,,,7906.4,55782,56.51,signoff_seventh.rst
+slice_cts_exp1,dir_slice,"clock tree with -no_insertion_delay and the top's group balance, on slice_place_11 (registers 251.8 to 371.8 ps at SS, port registers over 87.6 ps; figures of the tree before repair, where it was stopped)",-104.1,-37146.8,-62.5,,,7906.4,55782,56.51,slice_cts_exp1/README.rst
 top_cts_exp1,sifaka_dir,"clock tree with far gate leaves moved and a two-corner group balance, on top_place_9 (runs/top_cts_exp1)",-171.7,-1691.1,-6.8,,,6210.4,35387,,top_cts_exp1/README.rst
 top_grt_exp1,sifaka_dir,global route after repair on top_cts_exp1,-40.3,-86.3,-4.0,0,,6244.4,35683,,top_cts_exp1/README.rst
 top_drt_exp1,sifaka_dir,detailed route on top_grt_exp1 (port registers -28.8 to +21.9 ps at FF and -55.1 to +13.2 ps at SS),-73.6,-9773.0,-23.8,,0,6244.4,35683,,top_cts_exp1/README.rst

@@ -120,7 +120,7 @@ edited to match, gained the shared trunk's pessimism but lost elsewhere:
      - -12.0 ps
 
 A tree with the gates among the registers was then built in a scratch copy of the tree stage
-(``slice_cts_exp1``: ``clock_tree_synthesis -no_insertion_delay``, one tree of 3,209 sinks, then
+(``runs/slice_cts_exp1/``: ``clock_tree_synthesis -no_insertion_delay``, one tree of 3,209 sinks, then
 the top's group balance of two rounds). It spread the registers from 251.8 to 371.8 ps at SS
 against 301.3 to 346.0 ps in ``slice_cts_7``, the port registers over 87.6 ps against 18.9 ps,
 and left -104.1 ps before repair against -64.2 ps. It was stopped in its repair, and the gates

@@ -5,6 +5,8 @@
 # flow's own global route and route stages, all writing into EXP_DIR.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
+# the figures of README.rst came from the flow and constraints of 9fff7d0
+git diff --quiet 9fff7d0 -- flow constraints || { echo "run.sh: flow or constraints differ from 9fff7d0"; exit 1; }
 exp=$(realpath "$1")
 views=$(realpath "$2")
 mkdir -p "$exp/reports"
