@@ -68,3 +68,11 @@ max = 12
 [[goal]]
 figure = "bench_ack_latency_cycles"
 max = 6
+
+[[goal]]
+figure = "bench_evict_per_kcycle"
+min = 500
+
+[[goal]]
+figure = "die_area_um2"
+max = 309358
