@@ -134,3 +134,7 @@ top_cts_exp1,sifaka_dir,"clock tree with far gate leaves moved and a two-corner 
 top_grt_exp1,sifaka_dir,global route after repair on top_cts_exp1,-40.3,-86.3,-4.0,0,,6244.4,35683,,top_cts_exp1/README.rst
 top_drt_exp1,sifaka_dir,detailed route on top_grt_exp1 (port registers -28.8 to +21.9 ps at FF and -55.1 to +13.2 ps at SS),-73.6,-9773.0,-23.8,,0,6244.4,35683,,top_cts_exp1/README.rst
 top_eco_7,sifaka_dir,"ECO stage on the slice final views, rebuilt from an empty build folder at 9fff7d0 after one stop by the out-of-memory killer (every report as in top_eco_6)",-46.1,-1043.9,-82.3,,460,6334.0,36551,,signoff_seventh.rst
+top_cts_exp2,sifaka_dir,"clock tree with gate drivers moved off repeated wires and a two-corner group balance, flow of this record, on top_place_10 (runs/top_clock_ports)",-171.7,-1691.1,-6.8,,,6210.4,35387,,top_clock_ports/README.rst
+top_grt_exp2,sifaka_dir,global route after repair on top_cts_exp2,-40.3,-86.3,-4.0,,,6244.4,35683,,top_clock_ports/README.rst
+top_drt_exp2,sifaka_dir,detailed route on top_grt_exp2 (port registers -28.8 to +21.9 ps at FF),-73.6,-9773.0,-23.8,,0,6244.4,35683,,top_clock_ports/README.rst
+top_eco_exp2,sifaka_dir,"ECO stage with the two-corner trunk balance and early port registers on the slice final views of slice_eco_7 (port registers -24.5 to +13.0 ps at SS and -15.1 to +21.7 ps at FF), no sign-off",-73.0,-547.4,-23.1,,277,6271.2,35951,,top_clock_ports/README.rst

@@ -45,11 +45,10 @@ proc is_gate {inst} {
   return [string match ICG* [[$inst getMaster] getName]]
 }
 
-# nets of the main tree, from the clock port down to the gates and the registers
-proc main_tree {} {
-  set block [ord::get_db_block]
+# nets of the tree below a net, through buffers but not through gates
+proc tree_below {net} {
   set found {}
-  set open [list [[$block findBTerm clk] getNet]]
+  set open [list $net]
   while {[llength $open]} {
     set net [lindex $open 0]
     set open [lrange $open 1 end]
@@ -62,6 +61,11 @@ proc main_tree {} {
     }
   }
   return $found
+}
+
+# nets of the main tree, from the clock port down to the gates and the registers
+proc main_tree {} {
+  return [tree_below [[[ord::get_db_block] findBTerm clk] getNet]]
 }
 
 # clock pins below a group's output, through buffers but not through further gates
@@ -88,16 +92,38 @@ proc group_sinks {net} {
   return $found
 }
 
-proc iterm_arrival {iterm corner} {
-  set pin [get_pins "[string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
-  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  if {![dict exists $arrivals clk $corner]} {
-    return ""
+# mean of a pin's arrivals over the given corners
+proc corner_mean {arrivals corners} {
+  set sum 0.0
+  foreach corner $corners {
+    if {![dict exists $arrivals $corner]} {
+      return ""
+    }
+    set sum [expr {$sum + [dict get $arrivals $corner]}]
   }
-  return [dict get $arrivals clk $corner]
+  return [expr {$sum / [llength $corners]}]
 }
 
-proc balance_groups {corner rounds threshold report} {
+proc iterm_arrival {iterm corners} {
+  set pin [get_pins "[string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrivals clk]} {
+    return ""
+  }
+  return [corner_mean [dict get $arrivals clk] $corners]
+}
+
+# every register's arrival, the mean over the given corners
+proc register_latencies {corners} {
+  sta::worst_slack_cmd max
+  set latencies {}
+  dict for {pin arrivals} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    dict set latencies [get_full_name $pin] [corner_mean $arrivals $corners]
+  }
+  return $latencies
+}
+
+proc balance_groups {corners rounds threshold report} {
   global build_dir
   # groups: the gates, and the buffers of the main tree whose loads are registers only
   set groups {}
@@ -130,11 +156,7 @@ proc balance_groups {corner rounds threshold report} {
   set delays {}
   set best_spread 1.0
   for {set round 0} {$round <= $rounds} {incr round} {
-    sta::worst_slack_cmd max
-    set latencies {}
-    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-      dict set latencies [get_full_name $pin] [dict get $corners $corner]
-    }
+    set latencies [register_latencies $corners]
     set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
     set errors {}
     dict for {name input} $groups {
@@ -171,7 +193,7 @@ proc balance_groups {corner rounds threshold report} {
     # measured delay from each group's source net to its input
     set arrivals {}
     foreach net $candidates {
-      set time [iterm_arrival [[clock_driver $net] findITerm Y] $corner]
+      set time [iterm_arrival [[clock_driver $net] findITerm Y] $corners]
       if {$time ne ""} {
         dict set arrivals [$net getName] $time
       }
@@ -181,9 +203,9 @@ proc balance_groups {corner rounds threshold report} {
       if {![dict exists $errors $name]} {
         continue
       }
-      set here [iterm_arrival $input $corner]
+      set here [iterm_arrival $input $corners]
       set source [[clock_driver [$input getNet]] findITerm Y]
-      dict set delays $name [expr {$here - [iterm_arrival $source $corner]}]
+      dict set delays $name [expr {$here - [iterm_arrival $source $corners]}]
       if {abs([dict get $errors $name]) > $threshold} {
         dict set targets $name [expr {$here - [dict get $errors $name]}]
       }
@@ -228,11 +250,7 @@ proc balance_groups {corner rounds threshold report} {
   puts $handle [format "kept the round with groups within %.1f ps" [expr {$best_spread * 1e12}]]
 
   # Groups that no net of the tree reaches late enough get delay buffers ahead of their input.
-  sta::worst_slack_cmd max
-  set latencies {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-    dict set latencies [get_full_name $pin] [dict get $corners $corner]
-  }
+  set latencies [register_latencies $corners]
   set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
   set step 16e-12
   set added 0
@@ -265,11 +283,7 @@ proc balance_groups {corner rounds threshold report} {
     puts $handle [format "%s %+.1f ps: %d delay buffers" $name [expr {$error * 1e12}] $count]
   }
   estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  set all {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-    lappend all [dict get $corners $corner]
-  }
+  set all [dict values [register_latencies $corners]]
   puts $handle [format "%d delay buffers; registers from %.1f to %.1f ps, mean %.1f ps" $added \
     [expr {[tcl::mathfunc::min {*}$all] * 1e12}] [expr {[tcl::mathfunc::max {*}$all] * 1e12}] \
     [expr {[tcl::mathop::+ {*}$all] / [llength $all] * 1e12}]]
@@ -401,7 +415,131 @@ proc add_leaf_buffers {loads x y dx dy max_um} {
 split_long_clock_nets 60
 estimate_parasitics -placement
 
-balance_groups SS 2 10e-12 cts_groups
+# gate drivers at the end of long repeated wires
+# The tree builder can hang a clock gate's driver on a far branch through its long-wire repeaters
+# (wire*): the request port gate's leaf hung 509 um down the north branch, on 465 um of coupled
+# M7, and its 67 port registers arrived 63 ps after the mean at FF once routed. Such a driver moves
+# to the nearest net of the tree that drives buffers, outside its own subtree, and the repeaters
+# left without a load go.
+proc is_repeater {inst} {
+  return [expr {[is_buffer $inst] && [string match wire* [$inst getName]]}]
+}
+
+# wire length from a buffer up to the first driver that is not a repeater, and the repeaters' nets
+proc repeated_wire {inst} {
+  set length 0
+  set nets {}
+  while {1} {
+    set net [[$inst findITerm A] getNet]
+    set driver [clock_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    lassign [$inst getLocation] x y
+    lassign [$driver getLocation] dx dy
+    set length [expr {$length + (abs($dx - $x) + abs($dy - $y)) / 1e3}]
+    if {![is_repeater $driver]} {
+      break
+    }
+    lappend nets $net
+    set inst $driver
+  }
+  return [list $length $nets]
+}
+
+proc drives_gate {inst} {
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal] && [is_gate [$iterm getInst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc move_gate_drivers {max_um} {
+  set tree [main_tree]
+  set wire_nets {}
+  set movers {}
+  foreach net $tree {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![is_buffer $inst] || [is_repeater $inst] || ![drives_gate $inst]} {
+        continue
+      }
+      lassign [repeated_wire $inst] length nets
+      if {[llength $nets] && $length > $max_um} {
+        lappend movers [list $inst $length]
+        foreach item $nets {
+          dict set wire_nets [$item getName] 1
+        }
+      }
+    }
+  }
+
+  set moved 0
+  set removed 0
+  foreach mover $movers {
+    lassign $mover inst length
+    set own [lmap net [tree_below [[$inst findITerm Y] getNet]] {$net getName}]
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 1e9
+    foreach candidate $tree {
+      set name [$candidate getName]
+      if {[dict exists $wire_nets $name] || $name in $own || [clock_driver $candidate] eq ""} {
+        continue
+      }
+      set has_buffer 0
+      set near 1e9
+      foreach iterm [$candidate getITerms] {
+        if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+          set has_buffer 1
+        }
+        lassign [[$iterm getInst] getLocation] px py
+        set near [expr {min($near, (abs($px - $x) + abs($py - $y)) / 1e3)}]
+      }
+      if {$has_buffer && $near < $best_distance} {
+        set best_distance $near
+        set best $candidate
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    set old_net [[$inst findITerm A] getNet]
+    puts [format "gate driver %s: %.0f um down a repeated wire, now on %s %.1f um away" [$inst getName] $length \
+      [$best getName] $best_distance]
+    [$inst findITerm A] disconnect
+    [$inst findITerm A] connect $best
+    incr moved
+
+    # the abandoned wire, from its far end back while a repeater has no load left
+    set net $old_net
+    while {$net ne "NULL"} {
+      set loads [llength [lsearch -all [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1]]
+      set driver [clock_driver $net]
+      if {$loads || $driver eq "" || ![is_repeater $driver]} {
+        break
+      }
+      set input [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
+      set net $input
+    }
+  }
+  estimate_parasitics -placement
+  puts "gate drivers: $moved moved, $removed repeaters removed"
+}
+move_gate_drivers 150
+
+# Groups are balanced to the mean of SS and FF, since a group that is right at SS alone stood
+# 20 ps further from the mean at FF.
+balance_groups {SS FF} 2 10e-12 cts_groups
 
 # clock input buffer
 # One buffer at the pin drives the spine's tree and the slice trunk, so the port sees one load.
@@ -569,7 +707,7 @@ set_dont_touch [get_cells clock_input]
 # Legalization moves the tree's buffers by up to a few um, which shifts some groups again, so the
 # early ones get their delay buffers once more.
 detailed_placement -max_displacement {200 20}
-balance_groups SS 0 10e-12 cts_groups_placed
+balance_groups {SS FF} 0 10e-12 cts_groups_placed
 detailed_placement -max_displacement {200 20}
 
 # port budgets follow the tree

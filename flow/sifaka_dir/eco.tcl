@@ -25,10 +25,17 @@ report_paths eco_before
 # extracted ones. Delay buffers go at the trunk's head while the slices are early by more than
 # half a buffer, or at the spine's root pins while they are late, as in the tree stage, and the
 # repair below then sees the result.
+# The error is the mean of those at SS and FF, because the slices' insertion delay and the spine's
+# tree scale differently between the corners: balanced at SS alone, the slices stood 23 ps later
+# at FF than at SS, and flat timing's FF hold into the slices took it.
 proc trunk_error {} {
-  set arrivals [lmap inst [slice_instances] {slice_clock_arrival $inst SS}]
-  set slice_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  return [expr {$slice_mean + [slice_insertion SS] - [mean_register_arrival SS]}]
+  set errors {}
+  foreach corner {SS FF} {
+    set arrivals [lmap inst [slice_instances] {slice_clock_arrival $inst $corner}]
+    set slice_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    lappend errors [expr {$slice_mean + [slice_insertion $corner] - [mean_register_arrival $corner]}]
+  }
+  return [expr {[tcl::mathop::+ {*}$errors] / [llength $errors]}]
 }
 set trunk_head [$block findInst slice_trunk_1]
 if {$trunk_head eq "NULL"} {
@@ -58,7 +65,7 @@ foreach inst [$block getInsts] {
 }
 set trunk_handle [open $build_dir/reports/eco_trunk.txt w]
 set error [trunk_error]
-puts $trunk_handle [format "before: slices %+.1f ps from the spine's mean at SS" [expr {$error * 1e12}]]
+puts $trunk_handle [format "before: slices %+.1f ps from the spine's mean, mean of SS and FF" [expr {$error * 1e12}]]
 flush $trunk_handle
 set step 16e-12
 set added 0
@@ -81,11 +88,65 @@ for {set round 1} {abs($error) > $step / 2 && $round <= 4} {incr round} {
   set previous $error
   set error [trunk_error]
   set step [expr {max(abs($previous - $error) / $count, 5e-12)}]
-  puts $trunk_handle [format "round %d: %d delay buffers, %.1f ps each, slices now %+.1f ps from the spine's mean at SS" \
+  puts $trunk_handle [format "round %d: %d delay buffers, %.1f ps each, slices now %+.1f ps from the spine's mean" \
     $round $count [expr {$step * 1e12}] [expr {$error * 1e12}]]
 }
 close $trunk_handle
-puts [format "eco: %d trunk delay buffers, slices %+.1f ps from the spine's mean at SS" $added [expr {$error * 1e12}]]
+puts [format "eco: %d trunk delay buffers, slices %+.1f ps from the spine's mean" $added [expr {$error * 1e12}]]
+
+# early port registers
+# Routing moved some register leaves after the tree stage's balance: one leaf's port register
+# (u_spine.u_response.skid_valid_q) stood 55 ps before the registers' mean at SS. A port register
+# more than port_early before the mean at SS or FF on the extracted wires gets delay buffers at its
+# clock pin, one at a time while the mean of its two errors asks for more than half a buffer. A
+# late one cannot be mended here and is only reported.
+set port_early 30e-12
+set port_handle [open $build_dir/reports/eco_port_clock.txt w]
+set port_pins {}
+set port_names [port_registers]
+dict for {pin arrivals} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+  if {[dict exists $port_names [get_full_name [$pin instance]]]} {
+    lappend port_pins [get_full_name $pin]
+  }
+}
+set port_means [lmap corner {SS FF} {mean_register_arrival $corner}]
+proc port_errors {pin_name} {
+  global port_means
+  sta::worst_slack_cmd max
+  set pin [get_pins $pin_name]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [lmap corner {SS FF} mean $port_means {expr {[dict get $arrivals clk $corner] - $mean}}]
+}
+set port_delays 0
+foreach pin_name $port_pins {
+  lassign [port_errors $pin_name] slow fast
+  if {max($slow, $fast) > $port_early} {
+    puts $port_handle [format "%s late: %+.1f ps at SS, %+.1f ps at FF" $pin_name [expr {$slow * 1e12}] [expr {$fast * 1e12}]]
+  }
+  if {min($slow, $fast) > -$port_early} {
+    continue
+  }
+  set before [format "%+.1f ps at SS, %+.1f ps at FF" [expr {$slow * 1e12}] [expr {$fast * 1e12}]]
+  set step 12e-12
+  set count 0
+  while {($slow + $fast) / 2 < -$step / 2 && $count < 4} {
+    set box [[sta::sta_to_db_pin [get_pins $pin_name]] getBBox]
+    incr port_delays
+    incr count
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pin_name] \
+      -location [list [expr {[$box xMin] / 1e3}] [expr {[$box yMin] / 1e3}]] \
+      -buffer_name eco_port_delay_$port_delays -net_name eco_port_delay_$port_delays
+    [[sta::sta_to_db_pin [get_pins $pin_name]] getNet] setSigType CLOCK
+    set previous [expr {($slow + $fast) / 2}]
+    lassign [port_errors $pin_name] slow fast
+    set step [expr {max(($slow + $fast) / 2 - $previous, 5e-12)}]
+  }
+  puts $port_handle [format "%s early: %s, %d delay buffers, now %+.1f ps at SS, %+.1f ps at FF" $pin_name $before \
+    $count [expr {$slow * 1e12}] [expr {$fast * 1e12}]]
+}
+close $port_handle
+puts "eco: $port_delays delay buffers at early port registers"
+incr added $port_delays
 
 # routing violations left by the route stage
 # Each net named in a violation of the route stage's report loses its wires below and is routed
