@@ -1,5 +1,5 @@
 Top clock tree: gate drivers off repeated wires, two-corner balance, early port registers (``top_cts_exp2`` to ``top_eco_exp2``)
-==========================================================================================================================
+================================================================================================================================
 
 The seventh pass's top failed the clocks check on 67 port registers behind
 ``u_spine.u_request.u_port_gate``, up to 67.6 ps after the registers' mean at FF, and its FF hold
