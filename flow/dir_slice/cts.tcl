@@ -21,6 +21,334 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers -sin
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# clock pins below a net, through the tree's buffers
+proc sinks_below {net} {
+  set found {}
+  set open [list $net]
+  while {[llength $open]} {
+    set net [lindex $open 0]
+    set open [lrange $open 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        # the tree's dummy loads drive nothing
+        if {[[$inst findITerm Y] getNet] ne "NULL"} {
+          lappend open [[$inst findITerm Y] getNet]
+        }
+      } else {
+        lappend found "[string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $found
+}
+
+# live loads of a net: cells other than buffers, and buffers that drive something
+proc live_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [[$inst findITerm Y] getNet] ne "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# clock gates onto the register tree
+# The tree builder files the 55 clock gates with the macros (CTS-0011) and builds them a tree of
+# their own that meets the register tree only at clk, so a path between a free and a gated
+# register has no common clock path to credit, and the worst path lost 52 ps to derate there.
+# Each leaf of that tree, the buffer that drives a few gates, moves to the net of the register
+# tree whose arrival, plus the measured delay from that net to the buffer, comes nearest the free
+# registers' mean less the buffer's own delay to its registers. Wire length and the leaves
+# already on a net are the tie-breaks, and each leaf hangs through a buffer of its own beside the
+# net's driver, since a first trial that hung the 55 gates themselves loaded the trunk with their
+# wires and slowed every register by 34 ps. The delays are measured again after each round, and
+# the branch that the leaves leave goes.
+proc register_tree_nets {} {
+  set block [ord::get_db_block]
+  set root [$block findNet clk_regs]
+  if {$root eq "NULL"} {
+    error "cts: no register tree net clk_regs"
+  }
+  set found {}
+  set open [list $root]
+  while {[llength $open]} {
+    set net [lindex $open 0]
+    set open [lrange $open 1 end]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"
+          && ![string match gate_tap_* [$inst getName]]} {
+        lappend open [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# nets from the clock port down to clk_regs, which every register shares
+proc register_trunk_nets {} {
+  set block [ord::get_db_block]
+  set found {}
+  set driver [clock_driver_inst [$block findNet clk_regs]]
+  while {$driver ne ""} {
+    set net [[$driver findITerm A] getNet]
+    if {[$net getBTermCount]} {
+      break
+    }
+    lappend found $net
+    set driver [clock_driver_inst $net]
+  }
+  return $found
+}
+
+# mean arrival of the registers outside the given set of clock pins
+proc free_register_mean {gated corner} {
+  set times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    if {![dict exists $gated [get_full_name $pin]]} {
+      lappend times [dict get $corners $corner]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc pin_arrival {iterm corner} {
+  sta::worst_slack_cmd max
+  set pin [get_pins "[string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrivals clk $corner]} {
+    return ""
+  }
+  return [dict get $arrivals clk $corner]
+}
+
+# register clock pins below a net, through buffers and gates
+proc group_registers {net} {
+  set found {}
+  set open [list $net]
+  while {[llength $open]} {
+    set net [lindex $open 0]
+    set open [lrange $open 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        if {[[$inst findITerm Y] getNet] ne "NULL"} {
+          lappend open [[$inst findITerm Y] getNet]
+        }
+      } elseif {[string match ICG* $master]} {
+        if {[[$inst findITerm GCLK] getNet] ne "NULL"} {
+          lappend open [[$inst findITerm GCLK] getNet]
+        }
+      } else {
+        lappend found "[string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $found
+}
+
+proc hang_gates {corner rounds} {
+  global build_dir
+  set block [ord::get_db_block]
+  set register_nets {}
+  foreach net [register_tree_nets] {
+    dict set register_nets [$net getName] 1
+  }
+
+  # the leaves: drivers of the nets that feed gates, off the register tree
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {[dict exists $register_nets [$net getName]]} {
+      continue
+    }
+    set driver [clock_driver_inst $net]
+    if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+      dict set groups [$driver getName] [$driver findITerm A]
+    } else {
+      dict set groups [$inst getName] [$inst findITerm CLK]
+    }
+  }
+
+  # each leaf's delay from its input to its registers
+  sta::worst_slack_cmd max
+  set latencies {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    dict set latencies [get_full_name $pin] [dict get $corners $corner]
+  }
+  set insertions {}
+  set gated {}
+  dict for {name input} $groups {
+    set inst [$input getInst]
+    set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+    set times {}
+    foreach sink [group_registers [[$inst findITerm $output] getNet]] {
+      if {[dict exists $latencies $sink]} {
+        lappend times [dict get $latencies $sink]
+        dict set gated $sink 1
+      }
+    }
+    set here [pin_arrival $input $corner]
+    if {[llength $times] && $here ne ""} {
+      dict set insertions $name [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $here}]
+    }
+  }
+
+  set handle [open $build_dir/reports/cts_gates.txt w]
+  puts $handle "[dict size $insertions] leaves of the gates' tree"
+  set delays {}
+  set taps {}
+  set tap_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set mean [free_register_mean $gated $corner]
+    set candidates {}
+    foreach net [concat [register_trunk_nets] [register_tree_nets]] {
+      set arrival [net_arrival $net $corner]
+      if {$arrival ne ""} {
+        lappend candidates [list $net $arrival [clock_driver_inst $net]]
+      }
+    }
+    set taken {}
+    dict for {name insertion} $insertions {
+      set input [dict get $groups $name]
+      set delay [expr {[dict exists $delays $name] ? [dict get $delays $name] : 10e-12}]
+      set target [expr {$mean - $insertion - $delay}]
+      lassign [[$input getInst] getLocation] x y
+      set best ""
+      set best_cost 1e9
+      foreach candidate $candidates {
+        lassign $candidate net arrival driver
+        lassign [$driver getLocation] dx dy
+        set distance [expr {(abs($dx - $x) + abs($dy - $y)) / 1e3}]
+        # 1 ps of arrival counts as 2 um of wire, and each leaf already on the net as 3 ps. Late
+        # counts twice, since the gated groups' delay step below mends an early group only.
+        set others [expr {[dict exists $taken [$net getName]] ? [dict get $taken [$net getName]] : 0}]
+        set error [expr {($arrival - $target) * 1e12}]
+        set cost [expr {($error > 0 ? 2.0 * $error : -$error) + $distance / 2.0 + 3.0 * $others}]
+        if {$cost < $best_cost} {
+          set best_cost $cost
+          set best $net
+        }
+      }
+      dict incr taken [$best getName]
+      if {![dict exists $taps $name]} {
+        set tap [odb::dbInst_create $block $tap_master gate_tap_[dict size $taps]]
+        set tap_net [odb::dbNet_create $block [$tap getName]_out]
+        $tap_net setSigType CLOCK
+        $input disconnect
+        $input connect $tap_net
+        [$tap findITerm Y] connect $tap_net
+        dict set taps $name $tap
+      }
+      set tap [dict get $taps $name]
+      if {[[$tap findITerm A] getNet] ne $best} {
+        if {[[$tap findITerm A] getNet] ne "NULL"} {
+          [$tap findITerm A] disconnect
+        }
+        [$tap findITerm A] connect $best
+        lassign [[clock_driver_inst $best] getLocation] dx dy
+        $tap setLocation $dx [expr {$dy + 270}]
+        $tap setPlacementStatus PLACED
+      }
+    }
+    global_connect
+    estimate_parasitics -placement
+
+    set mean [free_register_mean $gated $corner]
+    set worst 0.0
+    dict for {name insertion} $insertions {
+      set input [dict get $groups $name]
+      set arrival [pin_arrival $input $corner]
+      set source [net_arrival [[[dict get $taps $name] findITerm A] getNet] $corner]
+      dict set delays $name [expr {$arrival - $source}]
+      set worst [expr {max($worst, abs($arrival + $insertion - $mean))}]
+    }
+    puts $handle [format "round %d: free registers' mean %.1f ps, worst leaf %.1f ps from it at %s" $round \
+      [expr {$mean * 1e12}] [expr {$worst * 1e12}] $corner]
+    flush $handle
+    if {$round == 1 || $worst < $best_worst} {
+      set best_worst $worst
+      set best_round {}
+      dict for {name tap} $taps {
+        dict set best_round $name [[$tap findITerm A] getNet]
+      }
+    }
+  }
+
+  # the best round stands
+  dict for {name tap} $taps {
+    set net [dict get $best_round $name]
+    if {[[$tap findITerm A] getNet] ne $net} {
+      [$tap findITerm A] disconnect
+      [$tap findITerm A] connect $net
+      lassign [[clock_driver_inst $net] getLocation] dx dy
+      $tap setLocation $dx [expr {$dy + 270}]
+    }
+  }
+  estimate_parasitics -placement
+  puts $handle [format "kept the round with the worst leaf %.1f ps from the mean" [expr {$best_worst * 1e12}]]
+
+  # the branch left behind, from its leaves up
+  set removed 1
+  set count 0
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || [live_loads $output]} {
+        continue
+      }
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          odb::dbInst_destroy [$iterm getInst]
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr count
+      set removed 1
+    }
+  }
+  estimate_parasitics -placement
+  dict for {name tap} $taps {
+    set net [[$tap findITerm A] getNet]
+    puts $handle [format "%s on %s at %.1f ps, %+.1f ps at its registers" $name [$net getName] \
+      [expr {[net_arrival $net $corner] * 1e12}] \
+      [expr {([pin_arrival [dict get $groups $name] $corner] + [dict get $insertions $name] - [free_register_mean $gated $corner]) * 1e12}]]
+  }
+  puts $handle "$count buffers of the gates' branch removed"
+  close $handle
+}
+
+proc clock_driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 # tree nets below each sram's own clock net
 # Only the tree's buffers are followed, so a macro stays behind the same clock gate as in the
 # netlist and never hangs on another macro's buffer.
@@ -71,6 +399,8 @@ proc mean_register_arrival {corner} {
   }
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
+
+hang_gates SS 4
 
 # One clock buffer for each macro at the top of the logic below its clock pin, so that the pin's
 # 25 fF and the 84 um up the channel load no register leaf.
@@ -245,30 +575,6 @@ close $handle
 # The tree builder balances the branches behind clock gates against the free registers coarsely, and
 # left some gated groups 15 to 25 ps early, which paths into them lose at SS. A buffer after the
 # gate, ahead of its own subtree, brings such a group back towards the mean.
-proc sinks_below {net} {
-  set found {}
-  set open [list $net]
-  while {[llength $open]} {
-    set net [lindex $open 0]
-    set open [lrange $open 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
-        # the tree's dummy loads drive nothing
-        if {[[$inst findITerm Y] getNet] ne "NULL"} {
-          lappend open [[$inst findITerm Y] getNet]
-        }
-      } else {
-        lappend found "[string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]"
-      }
-    }
-  }
-  return $found
-}
-
 set latencies {}
 dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
   dict set latencies [get_full_name $pin] [dict get $corners SS]
@@ -330,8 +636,10 @@ report_corners cts_tree
 # Setup repair works on the worst path of each pass only. With every endpoint in scope, its first
 # pass had not ended after 15 minutes on the clock gates' enables, which sizing cannot mend.
 # Hold is repaired with a margin, because flat timing across the levels read hold inside a block a
-# few ps worse than the block alone.
-set hold_margin 15
+# few ps worse than the block alone. The ECO stage repairs hold again on the extracted wires with a
+# 10 ps margin, so this one covers the estimate's error only. At 15 ps it inserted 8,607 buffers,
+# 6,162 of them on scan links that the tree had left with about 14 ps.
+set hold_margin 8
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 20 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30

@@ -14,7 +14,10 @@ pin_access
 # The gcells along the macros' pin edges read no capacity, because the macros block M1 to M4 over
 # most of each such gcell, so their overflow cannot be removed and the global router is allowed
 # to end with it. The detailed router, which sees the pins themselves, decides.
-set text [captured [list global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $congestion -verbose]]
+# Layers are assigned by resistance as well, because the default put 90 um of a critical S4 to S5
+# net (net7288, 144 um routed, 6.2 kohm) on M2 and M3, which cost that path 79 ps at routing.
+set text [captured [list global_route -congestion_iterations 10 -allow_congestion -resistance_aware \
+  -congestion_report_file $congestion -verbose]]
 if {[regexp -line {^\[ERROR.*$} $text line]} {
   error "global route: $line"
 }
