@@ -5,15 +5,22 @@ read_constraints $slice_sdc
 set block [ord::get_db_block]
 
 # global route
-# A slice has no layer above M5, so the channels between facing macros carry all of a pair's
-# wires on M3 and M5. The usual quarter of each layer is held back for the detailed router.
+# A slice has no layer above M5, so the channels between facing macros carry all of a pair's 534
+# wires on M3 and M5. M2 and M4 keep the usual quarter back for the detailed router's pin access.
+# M5 keeps none, because it holds no cell pin and its straps and the keep-out over the macros are
+# already taken from its capacity. M3 keeps 15%. With a quarter of both held back the channels
+# read fewer tracks than their wires, and the global router sent the rest over the macros' M1 to
+# M4 obstruction, where the detailed router left them as shorts (runs/slice_route_fix).
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
-set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.15
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5 0.0
 set congestion $build_dir/reports/route_congestion.rpt
+file delete -force $congestion
 pin_access
-# The gcells along the macros' pin edges read no capacity, because the macros block M1 to M4 over
-# most of each such gcell, so their overflow cannot be removed and the global router is allowed
-# to end with it. The detailed router, which sees the pins themselves, decides.
+# The router may still end with overflow, so that the stage writes its congestion report. The
+# detailed router leaves any overflow in the macro band as shorts.
 set text [captured [list global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $congestion -verbose]]
 if {[regexp -line {^\[ERROR.*$} $text line]} {
   error "global route: $line"
@@ -36,7 +43,8 @@ if {[file exists $congestion]} {
   }
   close $handle
 }
-set handle [open $build_dir/reports/global_route.txt w]
+# report_corners below writes global_route.txt, so the overflow has its own report
+set handle [open $build_dir/reports/global_route_overflow.txt w]
 puts $handle "overflow $overflow"
 puts $handle "macro_band_markers $band_markers"
 close $handle
@@ -52,9 +60,18 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 20 -skip_last_gasp -verbose
 global_route -start_incremental
 detailed_placement
-# The repair's reroute may end with the same macro-edge overflow as the first route.
-global_route -end_incremental -congestion_iterations 10 -allow_congestion \
-  -congestion_report_file $build_dir/reports/route_congestion_repair.rpt
+set repair_congestion $build_dir/reports/route_congestion_repair.rpt
+file delete -force $repair_congestion
+global_route -end_incremental -congestion_iterations 10 -allow_congestion -congestion_report_file $repair_congestion
+set repair_markers 0
+if {[file exists $repair_congestion]} {
+  set handle [open $repair_congestion]
+  set repair_markers [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+}
+set handle [open $build_dir/reports/global_route_overflow.txt a]
+puts $handle "repair_congestion_markers $repair_markers"
+close $handle
 estimate_parasitics -global_routing
 report_corners global_route
 report_paths global_route
