@@ -134,3 +134,5 @@ top_cts_exp1,sifaka_dir,"clock tree with far gate leaves moved and a two-corner 
 top_grt_exp1,sifaka_dir,global route after repair on top_cts_exp1,-40.3,-86.3,-4.0,0,,6244.4,35683,,top_cts_exp1/README.rst
 top_drt_exp1,sifaka_dir,detailed route on top_grt_exp1 (port registers -28.8 to +21.9 ps at FF and -55.1 to +13.2 ps at SS),-73.6,-9773.0,-23.8,,0,6244.4,35683,,top_cts_exp1/README.rst
 top_eco_7,sifaka_dir,"ECO stage on the slice final views, rebuilt from an empty build folder at 9fff7d0 after one stop by the out-of-memory killer (every report as in top_eco_6)",-46.1,-1043.9,-82.3,,460,6334.0,36551,,signoff_seventh.rst
+slice_grt_fix1,dir_slice,"global route after setup repair on slice_cts_8 with M3 15% and M5 0% held back (4 threads; no overflow, no band marker)",-55.6,-21521.7,-32.7,0,,8529.1,64333,58.35,slice_route_fix/README.rst
+slice_drt_fix1,dir_slice,"detailed route on slice_grt_fix1 (30 passes in 48 minutes at 4 threads; one M2 spacing at pair 1's east macro left from pass 7)",-92.6,-41081.9,-28.3,,1,8529.1,64333,58.35,slice_route_fix/README.rst
