@@ -138,3 +138,5 @@ top_cts_exp2,sifaka_dir,"clock tree with gate drivers moved off repeated wires a
 top_grt_exp2,sifaka_dir,global route after repair on top_cts_exp2,-40.3,-86.3,-4.0,,,6244.4,35683,,top_clock_ports/README.rst
 top_drt_exp2,sifaka_dir,detailed route on top_grt_exp2 (port registers -28.8 to +21.9 ps at FF),-73.6,-9773.0,-23.8,,0,6244.4,35683,,top_clock_ports/README.rst
 top_eco_exp2,sifaka_dir,"ECO stage with the two-corner trunk balance and early port registers on the slice final views of slice_eco_7 (port registers -24.5 to +13.0 ps at SS and -15.1 to +21.7 ps at FF), no sign-off",-73.0,-547.4,-23.1,,277,6271.2,35951,,top_clock_ports/README.rst
+slice_grt_fix1,dir_slice,"global route after setup repair on slice_cts_8 with M3 15% and M5 0% held back (4 threads; no overflow, no band marker)",-55.6,-21521.7,-32.7,0,,8529.1,64333,58.35,slice_route_fix/README.rst
+slice_drt_fix1,dir_slice,"detailed route on slice_grt_fix1 (30 passes in 48 minutes at 4 threads; one M2 spacing at pair 1's east macro left from pass 7)",-92.6,-41081.9,-28.3,,1,8529.1,64333,58.35,slice_route_fix/README.rst
