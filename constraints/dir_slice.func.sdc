@@ -28,8 +28,10 @@ set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram_256x128]
 
 # spine interface
-# each port group gets the spine's share of the cycle from the bus plan's port budget, and the
-# slice keeps the rest; groups that the budget leaves at the default split get 600 ps
+# Each port group gets the spine's longest part at SS as its maximum and its shortest part at FF
+# as its minimum, from the bus plan's slice port budget. A negative minimum is real: at FF the
+# top's clock reaches the slices' registers after the spine's, so the spine's data can reach a
+# slice pin before the slice's own registers are clocked.
 source /opt/signoff/sdc.tcl
 set spine [at_mean_arrival clk]
 set_input_delay {*}$spine -max 600 $slice_inputs
@@ -37,17 +39,29 @@ set_input_delay {*}$spine -min 0 $slice_inputs
 set_output_delay {*}$spine -max 600 $slice_outputs
 set_output_delay {*}$spine -min 0 $slice_outputs
 
-# request and configuration inputs
-set_input_delay {*}$spine -max 650 [get_ports {req_valid req_data[*]}]
-set_input_delay {*}$spine -max 700 [get_ports {cfg_valid cfg_data[*]}]
+# request, credit, configuration and reset inputs
+set_input_delay {*}$spine -min -50 [get_ports {req_valid req_data[*]}]
+set_input_delay {*}$spine -min -70 [get_ports rsp_credit]
+set_input_delay {*}$spine -min -30 [get_ports inv_credit]
+set_input_delay {*}$spine -min -20 [get_ports {cfg_valid cfg_data[*]}]
+set_input_delay {*}$spine -min -60 [get_ports rst_n]
+
+# scan inputs, from the top's own scan ports
+set_input_delay {*}$spine -min -20 [get_ports {scan_in[*]}]
 
 # acknowledgment inputs, behind the spine's slice hash
-set_input_delay {*}$spine -max 800 [get_ports {ack_valid ack_data[*]}]
+set_input_delay {*}$spine -max 750 [get_ports {ack_valid ack_data[*]}]
+set_input_delay {*}$spine -min -40 [get_ports {ack_valid ack_data[*]}]
 
 # request credit, responses and invalidations
 set_output_delay {*}$spine -max 700 [get_ports req_credit]
-set_output_delay {*}$spine -max 800 [get_ports {rsp_valid rsp_data[*]}]
-set_output_delay {*}$spine -max 750 [get_ports {inv_valid inv_data[*]}]
+set_output_delay {*}$spine -min -20 [get_ports req_credit]
+set_output_delay {*}$spine -max 750 [get_ports {rsp_valid rsp_data[*]}]
+set_output_delay {*}$spine -min -50 [get_ports {rsp_valid rsp_data[*]}]
+set_output_delay {*}$spine -max 800 [get_ports {inv_valid inv_data[*]}]
 
-# status
-set_output_delay {*}$spine -max 650 [get_ports {init_done inject_armed}]
+# error events and status
+set_output_delay {*}$spine -max 650 [get_ports {err_*}]
+set_output_delay {*}$spine -min -30 [get_ports {err_*}]
+set_output_delay {*}$spine -max 700 [get_ports {init_done inject_armed}]
+set_output_delay {*}$spine -min -30 [get_ports {init_done inject_armed}]

@@ -633,98 +633,148 @@ Slice port budget
 Every slice port is registered within about 20 um of its pin on the slice
 side and connects to one spine register or clock-gate enable. The slice's
 constraints model the spine's part of each port as an input or output delay
-relative to ``clk``, counted from the mean arrival of the clock at the
-slice's registers. The same paths are timed flat at the top.
+relative to ``clk``, counted from the clock at the slice's reference register,
+the register nearest the mean arrival of the slice's tree. Each group has a
+maximum, met at SS, and a minimum, met at FF. The same paths are timed flat
+at the top.
 
-The slices' clock pins hang on a trunk of their own up the spine, apart from
-the tree of the spine's registers, so a slice port path has almost no
-common clock path. The 5% OCV on both branches of about 870 ps costs about
-85 ps at SS on every port, and it is part of the spine's share below.
+The spine's part is measured on the final top with the slice's views by
+``flow/sifaka_dir/port_paths.tcl``, for every pin of every slice and both
+transitions, with the common clock path's credit and without the clock
+uncertainty, which both levels carry. At an input it is the arrival at the
+pin from the spine's launching register, clock included, against the clock at
+the slice's clock pin. At an output it is the time after the slice's clock
+pin at which the spine's capture register or clock gate can take the data.
+``flow/dir_slice/port_frame.tcl`` reads on the slice's own database how far
+its reference register lies behind its clock pin, and that latency converts
+the part to the slice's frame. At FF the reference register is clocked 146 ps
+(early) after the pin (late), at SS 307 ps (late) after the pin (early).
 
-The table gives the parts of each port group as measured in
-``top_segments_1``, the worse of its two segments. The slice's part is the
-slice view's setup at an input pin or its clock-to-output delay at an output
-pin, plus the 30 ps setup uncertainty. The spine's part is the period less
-the slice's part and the slack, so it holds the spine's wire, logic,
-register, setup and clock skew. The budget keeps the split of 600 and 400 ps
-where the spine's part fits it with at least 25 ps to spare. Elsewhere it
-gives the spine its measured part with at least 25 ps to spare, rounded up
-to 50 ps, and the slice the rest. The acknowledgment inputs are the
-exception. That rule would leave the slice 15 ps over its part there, so
-they are split at 800 ps.
+The maximum gives the spine its longest part at SS with at least 25 ps to
+spare, rounded up to 50 ps, and never less than 600 ps, so the slice keeps at
+least 400 ps of the cycle at SS. The minimum is the shortest part at FF in the
+functional and the shift mode, less 20 ps, rounded down to 10 ps, and never
+above 0. The shift mode keeps the functional minima, because both modes share
+the clock tree and the functional paths are timed in shift too, and its
+maximum stays at 6 ns.
 
-.. list-table::
+.. list-table:: Port budgets in the slice's frame, slice_eco_7 and top_eco_7
    :header-rows: 1
 
    * - Slice ports
      - Direction
-     - Spine part (ps)
-     - Slice part (ps)
-     - Budget, spine and slice (ps)
+     - Shortest part at FF (ps)
+     - Minimum (ps)
+     - Longest part at SS (ps)
+     - Maximum (ps)
    * - ``req_valid``, ``req_data``
      - in
-     - 608
-     - 129
-     - 650 and 350
+     - -29.5
+     - -50
+     - 441.8
+     - 600
    * - ``rsp_credit``
      - in
-     - 452
-     - 128
-     - 600 and 400
+     - -41.0
+     - -70
+     - 397.0
+     - 600
    * - ``inv_credit``
      - in
-     - 510
-     - 135
-     - 600 and 400
+     - -0.9
+     - -30
+     - 442.1
+     - 600
    * - ``ack_valid``, ``ack_data``
      - in
-     - 793
-     - 135
-     - 800 and 200
+     - -14.0
+     - -40
+     - 697.0
+     - 750
    * - ``cfg_valid``, ``cfg_data``
      - in
-     - 639
-     - 167
-     - 700 and 300
+     - 4.6
+     - -20
+     - 488.5
+     - 600
    * - ``rst_n``
      - in
-     - 473
-     - 86
-     - 600 and 400
+     - -38.3
+     - -60
+     - 353.0
+     - 600
+   * - ``scan_in``
+     - in
+     - 5.8
+     - -20
+     - not timed
+     - 600
    * - ``req_credit``
      - out
-     - 658
-     - 176
-     - 700 and 300
+     - 8.2
+     - -20
+     - 657.3
+     - 700
    * - ``rsp_valid``, ``rsp_data``
      - out
-     - 774
-     - 181
-     - 800 and 200
+     - -25.0
+     - -50
+     - 688.2
+     - 750
    * - ``inv_valid``, ``inv_data``
      - out
-     - 698
-     - 171
-     - 750 and 250
+     - 27.7
+     - 0
+     - 772.2
+     - 800
    * - ``err_*``
      - out
-     - 536
-     - 198
-     - 600 and 400
+     - -2.3
+     - -30
+     - 623.0
+     - 650
    * - ``init_done``, ``inject_armed``
      - out
-     - 604
-     - 322
-     - 650 and 350
+     - -4.8
+     - -30
+     - 628.0
+     - 700
+   * - ``scan_out``
+     - out
+     - 198.2
+     - 0
+     - not timed
+     - 600
 
-The acknowledgment inputs and the response outputs leave the spine only 7 and
-26 ps over its part at 800 ps, and the slice 65 and 19 ps over its placed
-part at 200 ps. Both are taken by the spine's own structure, the slice hash
-behind the acknowledgment port register and the response queues' clock-gate
-enables, and both lose about 85 ps to the separate clock branches.
+The ``scan_in`` and ``scan_out`` parts come from the top's own scan ports,
+whose functional setup check is cut. Ports outside the table (``scan_en``,
+``test_mode``) keep 600 ps and 0.
 
-The slice's functional constraints give each port group the spine's part of
-the budget as its input or output delay, and the slice's sign-off
-configuration requires the same figure for each group in a
-``[[timing.port]]`` entry. Ports outside the table keep 600 ps. The first
-slice built under these constraints has not reached sign-off yet.
+Most minima are below zero because of the top's clock tree, not the spine's
+wires. The top balances its tree at SS, where the slices' registers sit 20
+to 32 ps after the spine's mean, but at FF they sit 45 to 54 ps after it,
+and the spine's port registers at the north end are among the earliest
+(``u_spine.u_ack.slice_data`` 38 ps before the spine's mean). Data launched
+by the spine therefore reaches a slice pin up to 41 ps before the slice's own
+reference register is clocked, although each path holds a register's
+clock-to-output delay and a wire. A top tree that is balanced at FF as well
+as at SS would raise every minimum by about the slices' offset.
+
+The maximum side was first derived on the top's global route with the
+slice's placement abstract, which has no clock tree, so the spine's part
+was counted from the slice's clock pin. With the slice's built tree the
+reference register lies about 300 ps behind the pin at SS, and the top's tree
+was balanced against that. In the slice's frame the spine then needs 100 to
+250 ps less than the first budgets gave it on every input, 112 ps less at
+the response outputs, and 22 to 23 ps more at the invalidation and error
+outputs. The response outputs missed at 800 ps because the slice's path from
+its clock to ``rsp_data[0]`` takes 215 ps at SS, uncertainty included, where
+the budget left it 200 ps. The spine's
+longest part there (``u_slice_3/rsp_valid`` into a response queue entry's
+clock-gate enable) is 688 ps, so the budget of 750 ps leaves the slice 250 ps.
+
+The slice's functional and shift constraints give each group these figures
+as its input or output delays, and the slice's sign-off configuration requires
+the same figures in its ``[[timing.port]]`` entries. To remake the table, run
+``runs/slice_port_budgets/run.sh`` on the slice's build folder and both
+sign-off folders.
