@@ -41,27 +41,28 @@ set_output_delay {*}$spine -min 0 $slice_outputs
 
 # request, credit, configuration and reset inputs
 set_input_delay {*}$spine -min -50 [get_ports {req_valid req_data[*]}]
-set_input_delay {*}$spine -min -70 [get_ports rsp_credit]
-set_input_delay {*}$spine -min -30 [get_ports inv_credit]
+set_input_delay {*}$spine -min -40 [get_ports rsp_credit]
+set_input_delay {*}$spine -min 0 [get_ports inv_credit]
 set_input_delay {*}$spine -min -20 [get_ports {cfg_valid cfg_data[*]}]
-set_input_delay {*}$spine -min -60 [get_ports rst_n]
+set_input_delay {*}$spine -min -40 [get_ports rst_n]
 
 # scan inputs, from the top's own scan ports
-set_input_delay {*}$spine -min -20 [get_ports {scan_in[*]}]
+set_input_delay {*}$spine -min 0 [get_ports {scan_in[*]}]
 
 # acknowledgment inputs, behind the spine's slice hash
 set_input_delay {*}$spine -max 750 [get_ports {ack_valid ack_data[*]}]
-set_input_delay {*}$spine -min -40 [get_ports {ack_valid ack_data[*]}]
+set_input_delay {*}$spine -min -20 [get_ports {ack_valid ack_data[*]}]
 
 # request credit, responses and invalidations
-set_output_delay {*}$spine -max 700 [get_ports req_credit]
-set_output_delay {*}$spine -min -20 [get_ports req_credit]
+set_output_delay {*}$spine -max 650 [get_ports req_credit]
+set_output_delay {*}$spine -min 0 [get_ports req_credit]
 set_output_delay {*}$spine -max 750 [get_ports {rsp_valid rsp_data[*]}]
-set_output_delay {*}$spine -min -50 [get_ports {rsp_valid rsp_data[*]}]
+set_output_delay {*}$spine -min -40 [get_ports {rsp_valid rsp_data[*]}]
 set_output_delay {*}$spine -max 800 [get_ports {inv_valid inv_data[*]}]
+set_output_delay {*}$spine -min -20 [get_ports {inv_valid inv_data[*]}]
 
 # error events and status
 set_output_delay {*}$spine -max 650 [get_ports {err_*}]
-set_output_delay {*}$spine -min -30 [get_ports {err_*}]
-set_output_delay {*}$spine -max 700 [get_ports {init_done inject_armed}]
-set_output_delay {*}$spine -min -30 [get_ports {init_done inject_armed}]
+set_output_delay {*}$spine -min -20 [get_ports {err_*}]
+set_output_delay {*}$spine -max 650 [get_ports {init_done inject_armed}]
+set_output_delay {*}$spine -min -20 [get_ports {init_done inject_armed}]

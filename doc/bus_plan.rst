@@ -658,7 +658,7 @@ above 0. The shift mode keeps the functional minima, because both modes share
 the clock tree and the functional paths are timed in shift too, and its
 maximum stays at 6 ns.
 
-.. list-table:: Port budgets in the slice's frame, slice_eco_7 and top_eco_7
+.. list-table:: Port budgets in the slice's frame, slice_eco_7 and top_eco_exp2
    :header-rows: 1
 
    * - Slice ports
@@ -669,79 +669,79 @@ maximum stays at 6 ns.
      - Maximum (ps)
    * - ``req_valid``, ``req_data``
      - in
-     - -29.5
+     - -26.4
      - -50
-     - 441.8
+     - 481.5
      - 600
    * - ``rsp_credit``
      - in
-     - -41.0
-     - -70
-     - 397.0
+     - -18.5
+     - -40
+     - 353.5
      - 600
    * - ``inv_credit``
      - in
-     - -0.9
-     - -30
-     - 442.1
+     - 23.7
+     - 0
+     - 483.4
      - 600
    * - ``ack_valid``, ``ack_data``
      - in
-     - -14.0
-     - -40
-     - 697.0
+     - 0.2
+     - -20
+     - 706.0
      - 750
    * - ``cfg_valid``, ``cfg_data``
      - in
-     - 4.6
+     - 2.1
      - -20
-     - 488.5
+     - 518.2
      - 600
    * - ``rst_n``
      - in
-     - -38.3
-     - -60
-     - 353.0
+     - -17.7
+     - -40
+     - 402.5
      - 600
    * - ``scan_in``
      - in
-     - 5.8
-     - -20
+     - 27.7
+     - 0
      - not timed
      - 600
    * - ``req_credit``
      - out
-     - 8.2
-     - -20
-     - 657.3
-     - 700
+     - 20.0
+     - 0
+     - 618.4
+     - 650
    * - ``rsp_valid``, ``rsp_data``
      - out
-     - -25.0
-     - -50
-     - 688.2
+     - -16.8
+     - -40
+     - 697.4
      - 750
    * - ``inv_valid``, ``inv_data``
      - out
-     - 27.7
-     - 0
-     - 772.2
+     - 9.9
+     - -20
+     - 750.9
      - 800
    * - ``err_*``
      - out
-     - -2.3
-     - -30
-     - 623.0
+     - 5.2
+     - -20
+     - 589.3
      - 650
    * - ``init_done``, ``inject_armed``
      - out
-     - -4.8
-     - -30
-     - 628.0
-     - 700
+     - 5.7
+     - -20
+     - 598.4
+     - 650
    * - ``scan_out``
      - out
-     - 198.2
+     - 187.3
      - 0
      - not timed
      - 600
@@ -751,14 +751,16 @@ whose functional setup check is cut. Ports outside the table (``scan_en``,
 ``test_mode``) keep 600 ps and 0.
 
 Most minima are below zero because of the top's clock tree, not the spine's
-wires. The top balances its tree at SS, where the slices' registers sit 20
-to 32 ps after the spine's mean, but at FF they sit 45 to 54 ps after it,
-and the spine's port registers at the north end are among the earliest
-(``u_spine.u_ack.slice_data`` 38 ps before the spine's mean). Data launched
-by the spine therefore reaches a slice pin up to 41 ps before the slice's own
-reference register is clocked, although each path holds a register's
-clock-to-output delay and a wire. A top tree that is balanced at FF as well
-as at SS would raise every minimum by about the slices' offset.
+wires. The top's ECO stage balances the slices' trunk to the mean of its
+errors at SS and FF, and on ``top_eco_exp2`` the slices' registers still sit
+-2 to +18 ps from the spine's mean at SS and 26 to 43 ps after it at FF,
+because the delay buffers of that balance are timed on estimated wires
+(``runs/top_clock_ports``). Data launched by the spine therefore reaches a
+slice pin up to 27 ps before the slice's own reference register is clocked,
+although each path holds a register's clock-to-output delay and a wire. A
+trunk balanced on its extracted wires would raise every minimum by about the
+slices' offset at FF. On ``top_eco_7``, with the trunk balanced at SS alone,
+the shortest parts were 4 to 24 ps lower (``ack_data`` -14.0 ps).
 
 The maximum side was first derived on the top's global route with the
 slice's placement abstract, which has no clock tree, so the spine's part
@@ -777,4 +779,6 @@ The slice's functional and shift constraints give each group these figures
 as its input or output delays, and the slice's sign-off configuration requires
 the same figures in its ``[[timing.port]]`` entries. To remake the table, run
 ``runs/slice_port_budgets/run.sh`` on the slice's build folder and both
-sign-off folders.
+sign-off folders. The table above came from ``flow/sifaka_dir/port_paths.tcl`` on
+``top_eco_exp2`` with its own extraction, against the slice frame of
+``slice_eco_7`` (``runs/slice_port_budgets/exp2``).

@@ -52,107 +52,112 @@ input_ns = [-0.05, 6.0]
 [[timing.port]]
 name = "rsp_credit"
 modes = ["func"]
-input_ns = [-0.07, 0.6]
+input_ns = [-0.04, 0.6]
 
 [[timing.port]]
 name = "rsp_credit"
 modes = ["shift"]
-input_ns = [-0.07, 6.0]
+input_ns = [-0.04, 6.0]
 
 [[timing.port]]
 name = "inv_credit"
 modes = ["func"]
-input_ns = [-0.03, 0.6]
+input_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = "inv_credit"
 modes = ["shift"]
-input_ns = [-0.03, 6.0]
+input_ns = [0.0, 6.0]
 
 [[timing.port]]
 name = ["ack_valid", "ack_data"]
 modes = ["func"]
-input_ns = [-0.04, 0.75]
+input_ns = [-0.02, 0.75]
 
 [[timing.port]]
 name = ["ack_valid", "ack_data"]
+modes = ["shift"]
+input_ns = [-0.02, 6.0]
+
+[[timing.port]]
+name = ["cfg_valid", "cfg_data"]
+modes = ["func"]
+input_ns = [-0.02, 0.6]
+
+[[timing.port]]
+name = ["cfg_valid", "cfg_data"]
+modes = ["shift"]
+input_ns = [-0.02, 6.0]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [-0.04, 0.6]
+
+[[timing.port]]
+name = "rst_n"
 modes = ["shift"]
 input_ns = [-0.04, 6.0]
 
 [[timing.port]]
-name = ["cfg_valid", "cfg_data"]
-modes = ["func"]
-input_ns = [-0.02, 0.6]
-
-[[timing.port]]
-name = ["cfg_valid", "cfg_data"]
-modes = ["shift"]
-input_ns = [-0.02, 6.0]
-
-[[timing.port]]
-name = "rst_n"
-modes = ["func"]
-input_ns = [-0.06, 0.6]
-
-[[timing.port]]
-name = "rst_n"
-modes = ["shift"]
-input_ns = [-0.06, 6.0]
-
-[[timing.port]]
 name = "scan_in"
 modes = ["func"]
-input_ns = [-0.02, 0.6]
+input_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = "scan_in"
 modes = ["shift"]
-input_ns = [-0.02, 6.0]
+input_ns = [0.0, 6.0]
 
 [[timing.port]]
 name = "req_credit"
 modes = ["func"]
-output_ns = [-0.02, 0.7]
+output_ns = [0.0, 0.65]
 
 [[timing.port]]
 name = "req_credit"
 modes = ["shift"]
-output_ns = [-0.02, 6.0]
+output_ns = [0.0, 6.0]
 
 [[timing.port]]
 name = ["rsp_valid", "rsp_data"]
 modes = ["func"]
-output_ns = [-0.05, 0.75]
+output_ns = [-0.04, 0.75]
 
 [[timing.port]]
 name = ["rsp_valid", "rsp_data"]
 modes = ["shift"]
-output_ns = [-0.05, 6.0]
+output_ns = [-0.04, 6.0]
 
 [[timing.port]]
 name = ["inv_valid", "inv_data"]
 modes = ["func"]
-output_ns = [0.0, 0.8]
+output_ns = [-0.02, 0.8]
+
+[[timing.port]]
+name = ["inv_valid", "inv_data"]
+modes = ["shift"]
+output_ns = [-0.02, 6.0]
 
 [[timing.port]]
 name = ["err_ack", "err_corrected", "err_uncorrectable", "err_log"]
 modes = ["func"]
-output_ns = [-0.03, 0.65]
+output_ns = [-0.02, 0.65]
 
 [[timing.port]]
 name = ["err_ack", "err_corrected", "err_uncorrectable", "err_log"]
 modes = ["shift"]
-output_ns = [-0.03, 6.0]
+output_ns = [-0.02, 6.0]
 
 [[timing.port]]
 name = ["init_done", "inject_armed"]
 modes = ["func"]
-output_ns = [-0.03, 0.7]
+output_ns = [-0.02, 0.65]
 
 [[timing.port]]
 name = ["init_done", "inject_armed"]
 modes = ["shift"]
-output_ns = [-0.03, 6.0]
+output_ns = [-0.02, 6.0]
 
 [[macro]]
 name = "fakeram_256x128"

@@ -207,3 +207,18 @@ Not done
 - The generator's tables were produced before ``PORT_RUN`` was added, and
   their first line was added by the same words; ``run.sh`` was not run in
   full.
+
+Budgets on the top's new clock tree
+-----------------------------------
+
+The figures above were measured on ``top_eco_7``, whose slices' trunk was balanced at SS alone.
+``runs/top_clock_ports`` balances it to the mean of SS and FF, and ``exp2/run.sh`` measured the
+spine's parts again on that run's ECO database (``top_eco_exp2``, its own extraction
+``9_eco.spef``), against the same slice frame of ``slice_eco_7``. The shortest parts at FF rose by
+4 to 24 ps at every input (``ack_data`` -14.0 to +0.2 ps, ``rsp_credit`` -41.0 to -18.5 ps) and the
+constraints now carry the budgets of that run, which doc/bus_plan.rst lists (section Slice port
+budget). The ``ack_data`` minimum is -20 ps instead of -40 ps, the request credit, the
+invalidation credit and the scan inputs have 0 ps, and the invalidation outputs -20 ps, since their
+shortest part there is 9.9 ps. Neither level was rebuilt with these budgets, and the slice's own
+timing was not run on them. The top's ECO database is not its final one (no names stage), and its
+extraction is the flow's, not sign-off's.
