@@ -760,7 +760,7 @@ slice pin up to 27 ps before the slice's own reference register is clocked,
 although each path holds a register's clock-to-output delay and a wire. A
 trunk balanced on its extracted wires would raise every minimum by about the
 slices' offset at FF. On ``top_eco_7``, with the trunk balanced at SS alone,
-the shortest parts were 4 to 24 ps lower (``ack_data`` -14.0 ps).
+the shortest inputs were up to 24.6 ps lower (``ack_data`` -14.0 ps).
 
 The maximum side was first derived on the top's global route with the
 slice's placement abstract, which has no clock tree, so the spine's part

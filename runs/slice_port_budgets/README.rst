@@ -215,7 +215,8 @@ The figures above were measured on ``top_eco_7``, whose slices' trunk was balanc
 ``runs/top_clock_ports`` balances it to the mean of SS and FF, and ``exp2/run.sh`` measured the
 spine's parts again on that run's ECO database (``top_eco_exp2``, its own extraction
 ``9_eco.spef``), against the same slice frame of ``slice_eco_7``. The shortest parts at FF rose by
-4 to 24 ps at every input (``ack_data`` -14.0 to +0.2 ps, ``rsp_credit`` -41.0 to -18.5 ps) and the
+3.1 to 24.6 ps at every input but the configuration inputs, which fell by 2.5 ps (``ack_data``
+-14.0 to +0.2 ps, ``rsp_credit`` -41.0 to -18.5 ps) and the
 constraints now carry the budgets of that run, which doc/bus_plan.rst lists (section Slice port
 budget). The ``ack_data`` minimum is -20 ps instead of -40 ps, the request credit, the
 invalidation credit and the scan inputs have 0 ps, and the invalidation outputs -20 ps, since their
