@@ -1579,7 +1579,50 @@ module sifaka_dir_tb;
     single(QUERY, 0, line_in_set(1, 0, 0), answer);
     check_counters();
 
+    writeback_other_pair(2, 9'h077);
+    writeback_other_pair(5, 9'h0B9);
+
     correction_sweep(6, 9'h1A6, 6);
+    check_counters();
+  endtask
+
+  // An error found by a request that updates another pair of the set must still be written back,
+  // or the next read finds it again. Ways 0 and 1 form pair 0, ways 2 and 3 pair 1.
+  task automatic writeback_other_pair(int slice, int set);
+    answer_t answer;
+    string place;
+
+    place = $sformatf("slice %0d set %03h", slice, set);
+    fill_set(slice, set, 4, 60);
+    drain();
+
+    // two single flips in way 0, a read-shared hit in pair 1 between them
+    inject(slice, 7, 0, 1);
+    single(READ_SHARED, 1, line_in_set(slice, set, 0), answer);
+    single(READ_SHARED, 2, line_in_set(slice, set, 2), answer);
+    reg_expect(REG_ECC_CORRECTED, saturate(board.ecc_corrected), {"ECC_CORRECTED after the first flip of way 0, ", place});
+    inject(slice, 44, 0, 1);
+    single(READ_SHARED, 3, line_in_set(slice, set, 0), answer);
+    reg_expect(REG_ECC_CORRECTED, saturate(board.ecc_corrected),
+               {"ECC_CORRECTED after a second flip of way 0, whose first one a read-shared of pair 1 corrected, ", place});
+    single(QUERY, 0, line_in_set(slice, set, 0), answer);
+
+    // a query hit in pair 1 finds a flip in pair 0
+    inject(slice, 21, 0, 1);
+    single(READ_SHARED, 4, line_in_set(slice, set, 1), answer);
+    single(QUERY, 0, line_in_set(slice, set, 3), answer);
+    single(QUERY, 0, line_in_set(slice, set, 3), answer);
+    reg_expect(REG_ECC_CORRECTED, saturate(board.ecc_corrected), {"ECC_CORRECTED after two queries of pair 1 with way 1 flipped, ", place});
+
+    // an uncorrectable way in pair 0 found by a read-shared of pair 1 is dropped for good
+    inject(slice, 2, 50, 2);
+    single(READ_SHARED, 5, line_in_set(slice, set, 0), answer);
+    single(READ_SHARED, 6, line_in_set(slice, set, 3), answer);
+    single(QUERY, 0, line_in_set(slice, set, 2), answer);
+    if (answer.response.status != 3'b000) begin
+      fail({"uncorrectable way 0 reported again after a read-shared of pair 1 dropped it, ", place});
+    end
+    drain();
     check_counters();
   endtask
 
@@ -2175,6 +2218,55 @@ module sifaka_dir_tb;
     end
   endtask
 
+  // An allocation waits only behind a full recall buffer. A read-shared hit one or two places
+  // ahead of a miss in its full set must not delay the miss while a recall entry is free.
+  task automatic expect_no_allocation_wait(int tag, int slice, string step);
+    answer_t answer;
+    int live;
+    int value;
+
+    live = 0;
+    foreach (board.live_by_line[line]) begin
+      if (slice_of(line) == 3'(slice)) begin
+        live++;
+      end
+    end
+    wait_answer(tag, answer);
+    value = latency(answer);
+    if (live < RECALL_ENTRIES && value != expected_latency(slice)) begin
+      fail($sformatf("allocation waited %0d cycles in slice %0d (%s) with %0d of %0d recall entries free: latency %0d, table %0d",
+                     value - expected_latency(slice), slice, step, RECALL_ENTRIES - live, RECALL_ENTRIES, value, expected_latency(slice)));
+    end
+  endtask
+
+  task automatic test_allocation_wait();
+    int miss;
+    int set;
+
+    board.keep_answers = 1;
+    agents.ack_delay_min = 40;
+    agents.ack_delay_max = 40;
+    for (int s = 0; s < SLICES; s++) begin
+      set = 29 + 50 * s;
+      fill_set(s, set, WAYS, 32);
+      drain();
+
+      // miss right behind the hit
+      void'(send(READ_SHARED, 50, line_in_set(s, set, 0)));
+      miss = send(READ_SHARED, 51, line_in_set(s, set, WAYS));
+      expect_no_allocation_wait(miss, s, "one place behind a read-shared hit of its set");
+      drain();
+
+      // miss two places behind the hit, a query of another set between them
+      void'(send(READ_SHARED, 52, line_in_set(s, set, 1)));
+      void'(send(QUERY, 0, line_in_set(s, set + 1, 0)));
+      miss = send(READ_SHARED, 53, line_in_set(s, set, WAYS + 1));
+      expect_no_allocation_wait(miss, s, "two places behind a read-shared hit of its set");
+      drain();
+    end
+    check_counters();
+  endtask
+
   task automatic run(string name);
     wait_cycles(20);
     $asserton;
@@ -2202,6 +2294,7 @@ module sifaka_dir_tb;
         test_line_order();
       end
       "line_order": test_line_order();
+      "allocation_wait": test_allocation_wait();
       default: fail($sformatf("unknown test %s", name));
     endcase
     drain();
