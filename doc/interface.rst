@@ -430,6 +430,17 @@ by three more cycles. It never occurs in a stream of read-shared requests
 to one line or in back-to-back misses of one set. The responses and the
 directory contents are those of the order of acceptance.
 
+The wait of a miss behind a read-shared of another line breaks the
+requirement that allocation stalls only behind a full recall buffer. A
+change is proposed that removes it (slice microarchitecture, section
+Proposed hold rule) and is not part of this build. With it, a read-shared or
+read-own waits behind an update of its set only in the two cases of a drop
+above, and a miss in a full set directly behind a read-shared hit of
+another line keeps the latency of the table while a recall entry is free.
+The testbench run ``test=allocation_wait`` checks this and fails on this
+build.
+
+
 The slice recall buffer holds ``RECALL_ENTRIES`` recalls (8 in this build). A miss
 that needs a victim while every recall entry is live waits in the slice and
 holds the slice's later requests. With the round trip above, each slice

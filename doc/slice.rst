@@ -200,6 +200,59 @@ is the only hold besides the full recall buffer and a missing response
 credit. The requests ahead are those ahead in S5, which can be replayed or
 retried requests as well as the ones accepted just before.
 
+Proposed hold rule
+^^^^^^^^^^^^^^^^^^
+
+The wait of a miss in a full set behind a read-shared of another line
+departs from the requirement that allocation stalls only behind a full
+recall buffer, and the ``allocation_wait`` run of the testbench fails on
+it. The change below removes that wait. It is not built, and it is to be
+reviewed as a change of the pipeline before it is implemented.
+
+A read-shared hit never lowers the sharer count of its way. A pointer add
+raises it by one, a conversion to the coarse format raises it from four to
+at least eight, and an add to a coarse entry raises it by four or leaves
+it. Victim selection on the counts before the update therefore picks the
+same way as after it, unless it picks the updated way. Only then is the new
+count needed, and it is known one stage later than the miss's S5:
+
+* S5 of the miss runs victim selection as now, and a second time without
+  the ways of the read-shared hits one and two ahead in its set, and
+  registers both choices.
+* A read-shared hit computes in S6 the sharer count that its S7 update
+  will give its way, from the entry that S6 merges and from the agent and
+  opcode of the request one ahead when that request updates the same way,
+  and keeps it in its S7 register. An assertion compares it with the count
+  of the S7 sharer update.
+* S6 of the miss keeps the first choice unless it is an updated way.
+  Otherwise it takes, among the second choice and the updated ways at their
+  new counts, the way with the fewest sharers, ties going by the rotating
+  way pointer. A new count comes from the S7 register of a read-shared one
+  ahead, and from the newest-update register when the read-shared has
+  written at the last edge.
+* The recall entry loads the victim chosen in S6. When that is an updated
+  way, its sharer field, format and acknowledgment count are loaded again
+  from the newest-update register at the next edge, once the read-shared has
+  written. The invalidation cannot leave before then, because it waits for
+  every earlier response to its line.
+* The request behind the miss compares its line in S4 with the tags of both
+  choices, and the choice of S6 selects the result of the recall match in
+  S5, one multiplexer more on that path.
+* The write of the miss takes its pair as now, from the newest-update
+  register when the update ahead was made at the last edge.
+
+A read-shared never frees a way, so whether the miss needs a victim and a
+recall entry is still decided in S5. The two waits behind a drop remain,
+behind a drop of the request's own line and for a miss behind a drop of
+another line, because a drop can free its way and so decide in S5 whether
+the miss evicts at all. They still depart from the requirement. Removing
+them needs the drop's result for every way in S5, computed beside the tag
+compare, and is left to the review of this change. The logic added is a
+second victim selection in S5, which ends at the S6 registers and stays off
+the path from the S4 compare to the S5 way registers, a count update and a
+sharer-count compare in S6, and the reload of the sharer field, format and
+acknowledgment count of the recall entry.
+
 Table lifetime
 ^^^^^^^^^^^^^^
 
