@@ -440,7 +440,6 @@ another line keeps the latency of the table while a recall entry is free.
 The testbench run ``test=allocation_wait`` checks this and fails on this
 build.
 
-
 The slice recall buffer holds ``RECALL_ENTRIES`` recalls (8 in this build). A miss
 that needs a victim while every recall entry is live waits in the slice and
 holds the slice's later requests. With the round trip above, each slice
@@ -538,7 +537,10 @@ injection is then disarmed. A write with flips 0 disarms a pending
 injection.
 
 When a request later reads the set, a single flipped bit is corrected, the
-corrected entry is written back and ``ECC_CORRECTED`` counts one. A double
+corrected entry is written back and ``ECC_CORRECTED`` counts one. This holds
+for an entry in any way of the set, also when the request updates another
+way or none. The write-back of an entry outside the pair of ways that the
+request updates takes no injection. A double
 flip makes the entry uncorrectable: it is dropped from the set (written as
 invalid), ``ECC_UNCORRECTABLE`` counts one, ``ECC_LOG`` records it, and the
 response of the request that found it has status bit 1 set. The request

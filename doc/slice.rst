@@ -144,6 +144,32 @@ its entry takes the check bits from that encoder directly, which works on
 the newest-update register alone. The chosen codeword bits of an armed
 injection are flipped as the write pops.
 
+Repair write
+^^^^^^^^^^^^
+
+S4 finds the errors of all eight ways, but a request updates one pair. S6
+picks the lowest other pair that holds a corrected or dropped entry and
+carries its two entries, a dropped one as invalid, in the S7 register. At
+the end of S7 they are encoded into the repair register of the forwarding
+table. A pair updated by a request ahead is left out: an update made before
+the request's S5 has replaced the pair in S4 or S5, which clears its error
+flags, and one made while the request was in S5 or S6 excludes the pair by
+the flags of the update made at the last edge. Such an update carries the
+corrected entries, so a repair never holds older entries than the SRAM will.
+
+The repair register holds one write. It is written in a cycle in which its
+bank is neither read nor writes from its queue, so it never delays a read
+or a queued write, and the write data select between the queue and the
+repair by the registered queue count. An update of the same pair made
+before the repair is written cancels it, because the update carries the
+corrected entries and would otherwise be overwritten. A repair write takes
+no injection. A second repair replaces a first that has not been written
+yet, and a read that finds errors in two pairs besides its own repairs only
+the lower one. In both cases the next read of the set corrects the other
+entry again. The error injection cannot place two errors in one set
+without a read of the set between them, so the testbench never meets
+either case.
+
 Forwarding
 ~~~~~~~~~~
 
@@ -320,8 +346,10 @@ acknowledgment is counted in the same cycle. With no such entry, S5 holds.
 The recall match and the allocation are decided in the same cycle, so a
 request sees every entry that the requests ahead of it have taken.
 
-A request writes at most one pair: the pair of its hit or allocated way,
-else the lowest pair with a corrected or dropped entry.
+A request updates at most one pair: the pair of its hit or allocated way,
+else the lowest pair with a corrected or dropped entry. A corrected or
+dropped entry in another pair of the set is written back by a repair write
+(below).
 
 S6
 --
@@ -339,7 +367,7 @@ S7 takes the newest copy of its pair, runs ``dir_sharer_update`` on the
 target way and writes the pair when the update changes it or when the pair
 holds an entry to correct or drop. The write enters the forwarding table,
 the newest-update register and the bank's write queue, and consumes an
-armed injection. The table entry's data registers load whenever S7 may
+armed injection. A pair to repair is encoded into the repair register. The table entry's data registers load whenever S7 may
 write, so their clock gate does not wait for the update's result. A
 diverted request enters the replay queue.
 

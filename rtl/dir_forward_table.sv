@@ -25,6 +25,12 @@ module dir_forward_table
   input  logic [5:0] create_first_bit,
   input  logic [5:0] create_second_bit,
 
+  // write-back of a corrected pair that the update does not cover
+  input  logic repair,
+  input  logic [8:0] repair_set,
+  input  logic [1:0] repair_pair,
+  input  logic [1:0][56:0] repair_data,
+
   // requests that have read their set and not yet looked up the table
   input  logic read3_move,
   input  logic [8:0] read3_set,
@@ -110,6 +116,45 @@ module dir_forward_table
 
   assign unused_code = ^last_code;
 
+  // repair write
+  // it waits for a cycle in which its bank is neither read nor writing from
+  // its queue, and a later update of the same pair cancels it, because that
+  // update carries the corrected entries and must not be overwritten.
+  logic repair_valid_q;
+  logic [8:0] repair_set_q;
+  logic [1:0] repair_pair_q;
+  logic [1:0][63:0] repair_code_q;
+  logic [1:0][63:0] repair_code;
+  logic [1:0] repair_pop;
+  logic repair_cancel;
+
+  for (genvar way = 0; way < 2; way++) begin : g_repair_encode
+    dir_ecc_encode u_encode (
+      .data(repair_data[way]),
+      .code(repair_code[way])
+    );
+  end
+
+  assign repair_cancel = create && create_set == repair_set_q && create_pair == repair_pair_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      repair_valid_q <= 1'b0;
+      repair_set_q <= '0;
+      repair_pair_q <= '0;
+      repair_code_q <= '0;
+    end else begin
+      if (repair) begin
+        repair_valid_q <= 1'b1;
+        repair_set_q <= repair_set;
+        repair_pair_q <= repair_pair;
+        repair_code_q <= repair_code;
+      end else if (|repair_pop || repair_cancel) begin
+        repair_valid_q <= 1'b0;
+      end
+    end
+  end
+
   // write queues, one per bank
   typedef struct packed {
     logic [FB-1:0] entry;
@@ -157,7 +202,8 @@ module dir_forward_table
     assign head_data = data_q[head_index];
     assign head_check = filled_q[head_index] ? last_check : check_q[head_index];
     assign queue_count[bank] = count_q;
-    assign write_valid[bank] = pop;
+    assign repair_pop[bank] = repair_valid_q && repair_set_q[0] == 1'(bank) && count_q == 3'd0 && !bank_read[bank];
+    assign write_valid[bank] = pop || repair_pop[bank];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -205,16 +251,21 @@ module dir_forward_table
       end
     end
 
+    // an empty queue hands the write port to the repair, selected by the
+    // registered count so that the late read check stays on the valid alone
+    logic from_queue;
+
+    assign from_queue = count_q != 3'd0;
     assign flip = head.inject ? (64'd1 << head.first_bit) | (head.flips == 2'd2 ? 64'd1 << head.second_bit : 64'd0) : 64'd0;
-    assign write_code[bank][63:0] = code[0] ^ (head.inject_way ? 64'd0 : flip);
-    assign write_code[bank][127:64] = code[1] ^ (head.inject_way ? flip : 64'd0);
-    assign write_row[bank] = head_set[8:1];
+    assign write_code[bank][63:0] = from_queue ? code[0] ^ (head.inject_way ? 64'd0 : flip) : repair_code_q[0];
+    assign write_code[bank][127:64] = from_queue ? code[1] ^ (head.inject_way ? flip : 64'd0) : repair_code_q[1];
+    assign write_row[bank] = from_queue ? head_set[8:1] : repair_set_q[8:1];
 
     // the bank bit of the set is the queue's own
     logic unused_bank_bit;
 
     assign unused_bank_bit = head_set[0];
-    assign write_pair[bank] = pair_q[head_index];
+    assign write_pair[bank] = from_queue ? pair_q[head_index] : repair_pair_q;
   end
 
   // entry lifetime

@@ -37,6 +37,10 @@ module dir_lookup
   output logic [1:0] create_pair,
   output logic [1:0][56:0] create_data,
   output logic create_inject_way,
+  output logic repair,
+  output logic [8:0] repair_set,
+  output logic [1:0] repair_pair,
+  output logic [1:0][56:0] repair_data,
   output logic read3_move,
   output logic [8:0] read3_set,
   output logic read4_held,
@@ -146,6 +150,9 @@ module dir_lookup
   logic [7:0] stage7_corrected_q;
   logic [7:0] stage7_uncorrectable_way_q;
   logic [3:0] stage7_last_q;
+  logic stage7_repair_q;
+  logic [1:0] stage7_repair_pair_q;
+  entry_t [1:0] stage7_repair_data_q;
 
   // issue counters
   logic [3:0] reserved_q;
@@ -700,6 +707,36 @@ module dir_lookup
     assign next_last7[index] = create && create_set == stage6_q.request.addr[8:0] && create_pair == 2'(index);
   end
 
+  // S6 pair to repair
+  // a request writes one pair, so a corrected or dropped entry in another
+  // pair of its set is written back on its own. A pair written since this
+  // request's lookup already holds the corrected entries.
+  logic [3:0] repair_pairs6;
+  logic [3:0] repair_lowest6;
+  logic [1:0] repair_pair6;
+  entry_t [1:0] repair_entry6;
+
+  assign repair_pairs6 = stage6_valid_q ? pair_error6 & ~stage6_last_q & ~(4'd1 << pair6) : 4'd0;
+  assign repair_lowest6 = repair_pairs6 & ~(repair_pairs6 - 4'd1);
+
+  always_comb begin
+    repair_pair6 = '0;
+    for (int index = 0; index < 4; index++) begin
+      if (repair_lowest6[index]) begin
+        repair_pair6 = repair_pair6 | 2'(index);
+      end
+    end
+  end
+
+  for (genvar half = 0; half < 2; half++) begin : g_repair
+    always_comb begin
+      repair_entry6[half] = stage6_way_q[2 * repair_pair6 + half];
+      if (stage6_uncorrectable_q[2 * repair_pair6 + half]) begin
+        repair_entry6[half] = '0;
+      end
+    end
+  end
+
   logic [IB-1:0] divert_index6;
 
   always_comb begin
@@ -780,6 +817,8 @@ module dir_lookup
       stage7_corrected_q <= '0;
       stage7_uncorrectable_way_q <= '0;
       stage7_last_q <= '0;
+      stage7_repair_q <= 1'b0;
+      stage7_repair_pair_q <= '0;
     end else begin
       stage7_valid_q <= stage6_valid_q;
       stage7_request_q <= stage6_q.request;
@@ -796,6 +835,17 @@ module dir_lookup
       stage7_corrected_q <= stage6_corrected_q;
       stage7_uncorrectable_way_q <= stage6_uncorrectable_q;
       stage7_last_q <= next_last7;
+      stage7_repair_q <= |repair_pairs6;
+      stage7_repair_pair_q <= repair_pair6;
+    end
+  end
+
+  // repair data, loaded only with a pair to repair
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage7_repair_data_q <= '0;
+    end else if (|repair_pairs6) begin
+      stage7_repair_data_q <= repair_entry6;
     end
   end
 
@@ -891,6 +941,13 @@ module dir_lookup
   assign create_pair = stage7_way_q[2:1];
   assign create_data = pair_out;
   assign create_inject_way = stage7_way_q[0];
+
+  // S7 repair of another pair, unless an update of that pair was made while
+  // this request was in S6
+  assign repair = stage7_valid_q && stage7_repair_q && !stage7_last_q[stage7_repair_pair_q];
+  assign repair_set = stage7_request_q.addr[8:0];
+  assign repair_pair = stage7_repair_pair_q;
+  assign repair_data = stage7_repair_data_q;
 
   // S7 response and replay
   // unused pointers of a pointer-format entry are sent as copies of the

@@ -184,6 +184,10 @@ module dir_slice
   logic [1:0][56:0] create_data;
   logic create_enable;
   logic create_inject_way;
+  logic repair;
+  logic [8:0] repair_set;
+  logic [1:0] repair_pair;
+  logic [1:0][56:0] repair_data;
   logic read3_move;
   logic [8:0] read3_set;
   logic read4_held;
@@ -241,6 +245,10 @@ module dir_slice
     .create_pair(create_pair),
     .create_data(create_data),
     .create_inject_way(create_inject_way),
+    .repair(repair),
+    .repair_set(repair_set),
+    .repair_pair(repair_pair),
+    .repair_data(repair_data),
     .read3_move(read3_move),
     .read3_set(read3_set),
     .read4_held(read4_held),
@@ -299,6 +307,10 @@ module dir_slice
     .create_flips(inject_q.flips),
     .create_first_bit(inject_q.first_bit),
     .create_second_bit(inject_q.second_bit),
+    .repair(repair),
+    .repair_set(repair_set),
+    .repair_pair(repair_pair),
+    .repair_data(repair_data),
     .read3_move(read3_move),
     .read3_set(read3_set),
     .read4_held(read4_held),
