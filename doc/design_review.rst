@@ -210,7 +210,12 @@ stress bench of the reviewer's own.
      - ``test=same_set``
      - narrowed at 85c0110 (240 hits in 240 cycles); a miss in a full set
        still waits behind a read-shared of its set, which departs from
-       "allocation stalls only behind a full recall buffer" and stays open
+       "allocation stalls only behind a full recall buffer" and stays open.
+       ``test=allocation_wait`` fails on it: "allocation waited 2 cycles in
+       slice 0 (one place behind a read-shared hit of its set) with 8 of 8
+       recall entries free: latency 12, table 10" (seed 1). The run is not
+       in the design's list of twelve, and the fix is proposed in the slice
+       microarchitecture (section Proposed hold rule), not built
    * - A3
      - Replay places held until S6 cut the issue rate whenever requests
        wait on recalls (minor).
@@ -235,6 +240,35 @@ stress bench of the reviewer's own.
      - The interface document says S5 order.
      - document
      - corrected at 85c0110
+
+Findings from tests
+-------------------
+
+This finding came from a comparison of the RTL with the interface
+specification, not from a review of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 25 20 20
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+     - Result
+   * - E1
+     - A request writes back only the pair that it updates. A single flip
+       in way 0 found by a read-shared of pair 1 stays in the SRAM, so the
+       next read counts it again, and an uncorrectable way found that way
+       is found again (serious: a second upset in that entry makes it
+       uncorrectable).
+     - S6 picks the lowest other pair with a corrected or dropped entry,
+       and a repair register in the forwarding table writes it back in a
+       cycle in which its bank is idle. A later update of the pair cancels
+       it. No stall and no latency change.
+     - ``test=ecc`` (pair 0 errors found from pair 1 in slices 2 and 5)
+     - passes with the repair write; on the frozen RTL the run fails (see
+       the verification document, section Checks seen to fail)
 
 Minor findings
 --------------

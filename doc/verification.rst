@@ -196,7 +196,11 @@ Runs
        every slice, at sets and ways chosen so that every bit of
        ``ECC_LOG`` is seen set and clear, and both in pair 0 of set 0; each
        of the 64 codeword positions of way 6 flipped once and corrected, in
-       an entry whose every data bit shows in the response (below)
+       an entry whose every data bit shows in the response (below); in
+       slices 2 and 5, an error in pair 0 found by a request that updates
+       pair 1 or by a query of pair 1 must be written back (a second single
+       flip of the same entry is counted once, a dropped entry is not found
+       again)
    * - ``+test=core_reset``
      - R5, R6 and review case 4: ``rst_n`` alone with recalls live,
        invalidations held at zero credits, waiters, responses held and the
@@ -234,6 +238,25 @@ Runs
        It fails on any response out of line order, and when fewer than 200
        such recalls occur. The second part also runs alone as
        ``+test=line_order``, since the bench holds twelve runs.
+
+Two more runs are not in the design's list of twelve:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``+test=line_order``
+     - the second part of ``+test=random`` alone
+   * - ``+test=allocation_wait``
+     - in every slice, a read-shared miss in a full set one place and two
+       places behind a read-shared hit of another line of the set, with the
+       recall buffer empty. It fails when the miss does not keep the
+       table's latency while a recall entry is free. The interface
+       specification still allows this wait, which departs from the
+       requirement that allocation stalls only behind a full recall buffer,
+       so the run fails on this build and stays out of the list until the
+       proposed hold rule of the slice microarchitecture is built.
 
 The review findings R8 (channel width) and R9 (S4 timing) are physical and
 have no bench run.
@@ -273,8 +296,48 @@ from a tighter bound (the slice document, section Table size), and
 ``table_eight`` fills entry 7 (see Mutants): a copy of the bench with
 counters on the table saw it filled once in slice 0, with at most seven
 valid bits set at any edge, since the eighth entry is the one being filled.
-The assertions that guard the bound are not compiled into the sign-off
-bench, which runs Verilator without ``--assert``.
+The assertions that guard the bound (that a new update finds its entry or
+a free one, and the sum of the two write queues) are compiled into every
+bench build of the sign-off checks, because Verilator 5 compiles immediate
+and concurrent assertions unless it is given ``--no-assert``, and the
+testbench turns them on with ``$asserton`` once the reset has reached every
+register. A failed assertion fails its run. A copy of the RTL with
+``FORWARD_ENTRIES = WRITE_QUEUE_DEPTH + 2`` shows this (see Checks seen to
+fail).
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Each run below was made with ``signoff run signoff/dir_slice.toml --only
+design,bench`` on a copy of the repository, so that the bench was built and
+run exactly as the sign-off check builds it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Run
+     - Result
+   * - frozen RTL with the testbench of this change, runs ``test=ecc`` and
+       ``test=allocation_wait``
+     - ``test=ecc``
+     - "ECC_CORRECTED after a second flip of way 0, whose first one a
+       read-shared of pair 1 corrected, slice 2 set 077 reads 0000000f,
+       expected 0000000e (cycle 11393)"
+   * - same copy
+     - ``test=allocation_wait``
+     - "allocation waited 2 cycles in slice 0 (one place behind a read-shared
+       hit of its set) with 8 of 8 recall entries free: latency 12, table 10
+       (cycle 489)"
+   * - RTL with the repair write and ``FORWARD_ENTRIES = WRITE_QUEUE_DEPTH +
+       2``
+     - ``test=same_set``
+     - "Assertion failed in sifaka_dir_tb.dut.u_slice_0.u_forward", the
+       assertion that a new update finds its entry or a free one; the other
+       eleven runs pass
+   * - RTL with the repair write
+     - all twelve runs
+     - pass; ``test=allocation_wait`` fails as on the frozen RTL
 
 Figures
 -------
