@@ -443,6 +443,24 @@ proved one more equivalent.
      - Equivalent. The payload is read only with the slot's valid bit, which
        resets, and the payload loads on the same edge as the valid bit
        rises, so the reset value never reaches a valid slot.
+   * - all 25 (RTL with the repair write)
+     - reset value of a flips bit of write queue slot 1 of the odd bank
+     - Equivalent. A slot is read only while the queue count is above zero,
+       and the count rises at the edge that loads the slot, so the reset
+       value is never written. With an empty queue the write data come from
+       the repair register.
+
+On the RTL with the repair write the slice run
+(``signoff run signoff/dir_slice.toml --only
+lock,design,bench,coverage,mutants -j 3``, folder
+``/var/cache/sifaka-rtl/so_slice``) caught 26 of 30 and 20 of 20. Its
+survivors are all 2, 15 and 30 above and all 25, and it set aside one more
+mutant. Two of the mutants it drew lie in the repair logic (an encoder
+constant of the repair register and the cancel term of its valid bit), and
+``test=ecc`` catches both. Coverage in the same run was 100% of lines (750
+of 750) and 99.7% of branches (360 of 361), the branch missed being the
+saturation of the pending corrected pulses below. The top level was not
+run on this RTL.
 
 The top passes both bars. Its survivors of the run on c3d7c6d (27 of 30 and
 18 of 20) are below (the slice numbers are those of the instance in which
