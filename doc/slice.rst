@@ -144,6 +144,32 @@ its entry takes the check bits from that encoder directly, which works on
 the newest-update register alone. The chosen codeword bits of an armed
 injection are flipped as the write pops.
 
+Repair write
+^^^^^^^^^^^^
+
+S4 finds the errors of all eight ways, but a request updates one pair. S6
+picks the lowest other pair that holds a corrected or dropped entry and
+carries its two entries, a dropped one as invalid, in the S7 register. At
+the end of S7 they are encoded into the repair register of the forwarding
+table. A pair updated by a request ahead is left out: an update made before
+the request's S5 has replaced the pair in S4 or S5, which clears its error
+flags, and one made while the request was in S5 or S6 excludes the pair by
+the flags of the update made at the last edge. Such an update carries the
+corrected entries, so a repair never holds older entries than the SRAM will.
+
+The repair register holds one write. It is written in a cycle in which its
+bank is neither read nor writes from its queue, so it never delays a read
+or a queued write, and the write data select between the queue and the
+repair by the registered queue count. An update of the same pair made
+before the repair is written cancels it, because the update carries the
+corrected entries and would otherwise be overwritten. A repair write takes
+no injection. A second repair replaces a first that has not been written
+yet, and a read that finds errors in two pairs besides its own repairs only
+the lower one. In both cases the next read of the set corrects the other
+entry again. The error injection cannot place two errors in one set
+without a read of the set between them, so the testbench never meets
+either case.
+
 Forwarding
 ~~~~~~~~~~
 
@@ -199,6 +225,59 @@ picks up the update in S6 or S7 from the newest-update register. This wait
 is the only hold besides the full recall buffer and a missing response
 credit. The requests ahead are those ahead in S5, which can be replayed or
 retried requests as well as the ones accepted just before.
+
+Proposed hold rule
+^^^^^^^^^^^^^^^^^^
+
+The wait of a miss in a full set behind a read-shared of another line
+departs from the requirement that allocation stalls only behind a full
+recall buffer, and the ``allocation_wait`` run of the testbench fails on
+it. The change below removes that wait. It is not built, and it is to be
+reviewed as a change of the pipeline before it is implemented.
+
+A read-shared hit never lowers the sharer count of its way. A pointer add
+raises it by one, a conversion to the coarse format raises it from four to
+at least eight, and an add to a coarse entry raises it by four or leaves
+it. Victim selection on the counts before the update therefore picks the
+same way as after it, unless it picks the updated way. Only then is the new
+count needed, and it is known one stage later than the miss's S5:
+
+* S5 of the miss runs victim selection as now, and a second time without
+  the ways of the read-shared hits one and two ahead in its set, and
+  registers both choices.
+* A read-shared hit computes in S6 the sharer count that its S7 update
+  will give its way, from the entry that S6 merges and from the agent and
+  opcode of the request one ahead when that request updates the same way,
+  and keeps it in its S7 register. An assertion compares it with the count
+  of the S7 sharer update.
+* S6 of the miss keeps the first choice unless it is an updated way.
+  Otherwise it takes, among the second choice and the updated ways at their
+  new counts, the way with the fewest sharers, ties going by the rotating
+  way pointer. A new count comes from the S7 register of a read-shared one
+  ahead, and from the newest-update register when the read-shared has
+  written at the last edge.
+* The recall entry loads the victim chosen in S6. When that is an updated
+  way, its sharer field, format and acknowledgment count are loaded again
+  from the newest-update register at the next edge, once the read-shared has
+  written. The invalidation cannot leave before then, because it waits for
+  every earlier response to its line.
+* The request behind the miss compares its line in S4 with the tags of both
+  choices, and the choice of S6 selects the result of the recall match in
+  S5, one multiplexer more on that path.
+* The write of the miss takes its pair as now, from the newest-update
+  register when the update ahead was made at the last edge.
+
+A read-shared never frees a way, so whether the miss needs a victim and a
+recall entry is still decided in S5. The two waits behind a drop remain,
+behind a drop of the request's own line and for a miss behind a drop of
+another line, because a drop can free its way and so decide in S5 whether
+the miss evicts at all. They still depart from the requirement. Removing
+them needs the drop's result for every way in S5, computed beside the tag
+compare, and is left to the review of this change. The logic added is a
+second victim selection in S5, which ends at the S6 registers and stays off
+the path from the S4 compare to the S5 way registers, a count update and a
+sharer-count compare in S6, and the reload of the sharer field, format and
+acknowledgment count of the recall entry.
 
 Table lifetime
 ^^^^^^^^^^^^^^
@@ -267,8 +346,10 @@ acknowledgment is counted in the same cycle. With no such entry, S5 holds.
 The recall match and the allocation are decided in the same cycle, so a
 request sees every entry that the requests ahead of it have taken.
 
-A request writes at most one pair: the pair of its hit or allocated way,
-else the lowest pair with a corrected or dropped entry.
+A request updates at most one pair: the pair of its hit or allocated way,
+else the lowest pair with a corrected or dropped entry. A corrected or
+dropped entry in another pair of the set is written back by a repair write
+(below).
 
 S6
 --
@@ -286,7 +367,7 @@ S7 takes the newest copy of its pair, runs ``dir_sharer_update`` on the
 target way and writes the pair when the update changes it or when the pair
 holds an entry to correct or drop. The write enters the forwarding table,
 the newest-update register and the bank's write queue, and consumes an
-armed injection. The table entry's data registers load whenever S7 may
+armed injection. A pair to repair is encoded into the repair register. The table entry's data registers load whenever S7 may
 write, so their clock gate does not wait for the update's result. A
 diverted request enters the replay queue.
 
