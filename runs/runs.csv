@@ -140,3 +140,10 @@ top_drt_exp2,sifaka_dir,detailed route on top_grt_exp2 (port registers -28.8 to 
 top_eco_exp2,sifaka_dir,"ECO stage with the two-corner trunk balance and early port registers on the slice final views of slice_eco_7 (port registers -24.5 to +13.0 ps at SS and -15.1 to +21.7 ps at FF), no sign-off",-73.0,-547.4,-23.1,,277,6271.2,35951,,top_clock_ports/README.rst
 slice_grt_fix1,dir_slice,"global route after setup repair on slice_cts_8 with M3 15% and M5 0% held back (4 threads; no overflow, no band marker)",-55.6,-21521.7,-32.7,0,,8529.1,64333,58.35,slice_route_fix/README.rst
 slice_drt_fix1,dir_slice,"detailed route on slice_grt_fix1 (30 passes in 48 minutes at 4 threads; one M2 spacing at pair 1's east macro left from pass 7)",-92.6,-41081.9,-28.3,,1,8529.1,64333,58.35,slice_route_fix/README.rst
+slice_full1_cts,dir_slice,"clock tree with the gates' leaves on the register tree and an 8 ps hold margin, on slice_place_12, six threads (runs/slice_cts_gates)",-28.1,-1798.9,-17.0,,,8195.2,59782,57.36,slice_cts_gates/README.rst
+slice_full1_grt,dir_slice,global route with resistance-aware layers and the old reserves on slice_full1_cts,-47.0,-9760.4,-22.4,1971,,8206.4,59847,57.39,slice_cts_gates/README.rst
+slice_full1_drt,dir_slice,detailed route on slice_full1_grt,-83.7,-30611.7,-15.9,,39,8206.4,59847,57.39,slice_cts_gates/README.rst
+slice_full1_eco,dir_slice,ECO stage on slice_full1_drt with the seventh pass's port budgets,-70.6,-11087.7,-12.9,,1462,8284.9,60814,57.62,slice_cts_gates/README.rst
+slice_full2_grt,dir_slice,"global route with resistance-aware layers and the M3 15%, M5 0% reserves on slice_full1_cts",-28.5,-1506.2,-34.7,0,,8195.7,59786,57.36,slice_cts_gates/README.rst
+slice_full2_drt,dir_slice,detailed route on slice_full2_grt,-57.6,-9100.0,-51.2,,1,8195.7,59786,57.36,slice_cts_gates/README.rst
+slice_full2_eco,dir_slice,ECO stage on slice_full2_drt with the negative port minima of runs/slice_port_budgets (worst path req_data[27] into u_input.input_q[27]),-132.6,-11758.5,-39.7,,0,8310.5,61320,57.70,slice_cts_gates/README.rst
