@@ -241,6 +241,70 @@ stress bench of the reviewer's own.
      - document
      - corrected at 85c0110
 
+Review of the proposed hold rule
+--------------------------------
+
+The hold rule proposed for A2 (slice microarchitecture, section Proposed hold rule) was read by
+one reviewer who had no part in it, from the requirements and the changed plan only. Its core
+argument was judged sound: a read-shared hit never lowers a sharer count, so a first victim choice
+that is not an updated way is final, and allocation stays decided in S5. The faults below stop the
+rule from being built as written. Each has its sequence in the review's notes, and none has a
+bench run yet, since the rule is not built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 30 20
+
+   * - Id
+     - Failing case
+     - Test proposed
+     - Result
+   * - R1
+     - The request behind the miss needs the miss's final way in its S5, which exists only as S6
+       logic; with the registered first choice it hits the wrong way or recalls a line twice
+       (serious).
+     - ``allocation_wait`` cases against the reference model; assertion that no two live recall
+       entries hold one line
+     - open
+   * - R2
+     - The recall match against the two choices misses a third candidate, the way of the
+       read-shared two ahead, and an invalidation is lost (serious).
+     - the four-step sequence of the notes; keep the eight per-way compares and select them by
+       the final way
+     - open
+   * - R3
+     - The count of an updated way ignores a younger read-own or allocation of that way, and two
+       read-shared hits to one way have no stated priority (serious).
+     - three sequences against the reference model's victims
+     - open
+   * - R4
+     - The reload from the newest-update register takes another pair's sharers when the victim is
+       the way of the request two ahead, or when the read-shared wrote nothing (serious).
+     - two sequences checking the invalidation mask and acknowledgment count
+     - open
+   * - R5
+     - The pointer value that breaks ties in S6 is not stated (minor).
+     - tie sequence; the plan must register the pointer from S5
+     - open
+   * - R6
+     - The request two behind must also compare with the victim being loaded (minor).
+     - four-step sequence of the notes
+     - open
+   * - R7
+     - S6 gets deeper than stated: the final choice precedes the victim multiplexer, the tracker
+       compares, the invalidation choice and the pair selects (minor).
+     - S6 depth from synthesis and a timing run at SS
+     - open
+   * - R8
+     - Clock-gate enable of the reload, added assertions and register count not stated (minor).
+     - document
+     - open
+   * - R9
+     - Allocation still stalls behind a drop, so the requirement stays unmet (serious for the
+       requirement).
+     - ``allocation_wait`` with the drop cases
+     - open
+
 Findings from tests
 -------------------
 
