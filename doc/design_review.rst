@@ -248,7 +248,7 @@ The hold rule proposed for A2 (slice microarchitecture, section Proposed hold ru
 one reviewer who had no part in it, from the requirements and the changed plan only. Its core
 argument was judged sound: a read-shared hit never lowers a sharer count, so a first victim choice
 that is not an updated way is final, and allocation stays decided in S5. The faults below stop the
-rule from being built as written. Each has its sequence in the review's notes, and none has a
+rule from being built as written. Each has its sequence in ``runs/a2_hold_rule_review.md``, and none has a
 bench run yet, since the rule is not built.
 
 .. list-table::
