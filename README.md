@@ -88,7 +88,19 @@ new netlist needs less area, and the slice's floorplan keeps the frozen height:
 | `dir_slice` | 190.810 um | 178.992 um | 34,153.7 um2 | 7,763.7 um2 of standard cells at 56%, eight macros in a row of 189.8 um (run `slice_place_8`) |
 | `sifaka_dir` | 418.042 um | 740.016 um | 309,357.8 um2 | two columns of four slices, a 36.4 um spine, 8.016 um channels (run `top_place_5`) |
 
-The outlines are not yet part of the locked limits, which only the specification's owners change.
+The outlines are now goals of the locked limits (`die_area_um2`: 34,154 and 309,358 um2), which
+the seventh pass meets.
+
+After the seventh pass the freeze was broken once, for a failing test: `test=ecc` showed that an
+error found in another pair of a set was not written back ("ECC_CORRECTED after a second flip of
+way 0, whose first one a read-shared of pair 1 corrected", seed 1). The slice now writes a
+corrected or dropped entry of such a pair back through a repair register of the forwarding table,
+in a cycle in which its bank is neither read nor popping, with no stall and no latency change
+(`doc/slice.rst`, `doc/design_review.rst`, finding E1). On that RTL the slice's function groups
+pass (bench, coverage 100% lines and 99.7% branches, mutants 26 of 30 and 20 of 20), and so do the
+top's (`signoff run signoff/sifaka_dir.toml --only lock,design,bench,coverage,mutants`: 5 passed).
+Neither level has been synthesized or laid out on it, so gate-level simulation, equivalence and
+every layout figure below still belong to 5c35bf8.
 
 ## Status
 
@@ -121,6 +133,28 @@ Closed:
 - `make signoff` runs both levels' flows side by side to sign-off and the own checks, and from a
   fresh clone into an empty build folder it gives every stage report and sign-off figure of the
   warm-folder pass (`runs/signoff_seventh.rst`).
+
+Flow changes after the seventh pass, judged on its placement and not yet signed off (each run's
+record names its figures; the table above still gives the seventh pass):
+
+- Top clock tree: gate drivers leave long repeated wires, groups and the slices' trunk balance to
+  the mean of SS and FF, and the ECO stage delays early port registers. Port registers lie within
+  -24.5..+13.0 ps at SS and -15.1..+21.7 ps at FF of the mean (was up to +67.6 ps at FF), FF hold
+  -23.1 ps (was -82.3), 277 router violations at the spine's ends (was 460); the slices still sit
+  26 to 43 ps late at FF (`runs/top_clock_ports/`, run `top_eco_exp2`).
+- Slice clock tree: the gates' leaves hang on the register tree, so gated and free registers share
+  the trunk (15.5 to 32.6 ps of CRPR on the worst paths, none before); tree stage hold margin 8 ps
+  (59,782 cells after the tree instead of 64,323, `runs/slice_hold_buffers/`); global route with
+  resistance-aware layers and the layer reserves of `runs/slice_route_fix/` (no overflow). On
+  `slice_full2` the route stage ends at -57.6 ps with 1 router violation (was -97.1 ps and 35) and
+  the ECO stage with none, but the ECO stage's hold repair for the new negative input minima took
+  the request inputs to -132.6 ps (`runs/slice_cts_gates/`).
+- Slice port budgets: each group's minimum comes from the spine's shortest part at FF and its
+  maximum from its longest at SS, both in the slice's frame (`doc/bus_plan.rst`, section Slice
+  port budget, `runs/slice_port_budgets/`). The minima are below zero for most inputs while the
+  slices arrive late at FF, and `slice_full2` shows that the request inputs cannot hold both sides.
+- The proposed A2 hold rule had a fresh review with four serious findings and is not built
+  (`doc/design_review.rst`, section Review of the proposed hold rule).
 
 Open, each with its figure in the table above or in `signoff/pending`:
 
@@ -158,15 +192,19 @@ Weaknesses found and not yet acted on:
 - The slice's ECO stage raised the router's count from 35 to 48 while rerouting 768 nets, and the
   top's worst slew pin stands at 0.3187 ns against 0.32 ns.
 
-- ECC write-back: a request writes back only the pair that it updates, so a corrected or
-  uncorrectable entry in another pair of the set is written back, or dropped, only by a later request
-  that writes that pair. The specification asks for the write-back at once; the testbench reads the
-  flipped line itself and does not show the difference.
-- A miss in a full set still waits up to two cycles behind a read-shared of another line of its set
-  (review finding A2), which departs from "allocation stalls only behind a full recall buffer".
-- The forwarding table's bound (the two write queues hold at most `WRITE_QUEUE_DEPTH` writes) is
-  guarded by assertions that the sign-off bench does not compile, since it runs Verilator without
-  `--assert`.
+- ECC write-back: the repair register holds one write, so a second repair before the first is
+  written replaces it, and a read that finds errors in two other pairs repairs the lower one; the
+  next read corrects the entry again. The bench cannot stack two flips in one codeword, so it shows
+  the missing write-back as a second count of one flip.
+- A miss in a full set still waits up to two cycles behind a read-shared of another line of its set,
+  and allocation waits behind a drop (review finding A2), which departs from "allocation stalls
+  only behind a full recall buffer". `test=allocation_wait` fails on it and is outside the list of
+  twelve runs.
+- The slices' trunk balance of the top's ECO stage is measured on estimated wires for its new
+  buffers, and the final extraction reads the slices 20 ps later than the stage did.
+- The SRAM clock offset at FF stays short of its target (asked -32.6 ps, reached -15.0 ps), because
+  the 84 um wire up the channel to each macro's clock pin does not scale with the corner and the
+  channels have no rows for a buffer beside the pin.
 
 ## Using the repository
 
