@@ -21,8 +21,8 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers -sin
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# clock pins below a net, through the tree's buffers
-proc sinks_below {net} {
+# clock pins below a net, through the tree's buffers, and through clock gates when asked
+proc sinks_below {net {through_gates 0}} {
   set found {}
   set open [list $net]
   while {[llength $open]} {
@@ -33,10 +33,15 @@ proc sinks_below {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
         # the tree's dummy loads drive nothing
         if {[[$inst findITerm Y] getNet] ne "NULL"} {
           lappend open [[$inst findITerm Y] getNet]
+        }
+      } elseif {$through_gates && [string match ICG* $master]} {
+        if {[[$inst findITerm GCLK] getNet] ne "NULL"} {
+          lappend open [[$inst findITerm GCLK] getNet]
         }
       } else {
         lappend found "[string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]"
@@ -72,27 +77,45 @@ proc live_loads {net} {
 # net's driver, since a first trial that hung the 55 gates themselves loaded the trunk with their
 # wires and slowed every register by 34 ps. The delays are measured again after each round, and
 # the branch that the leaves leave goes.
-proc register_tree_nets {} {
+# tree nets below a net, through buffers other than those named in skip
+# Only the tree's buffers are followed, so a macro stays behind the same clock gate as in the
+# netlist and never hangs on another macro's buffer.
+proc tree_nets {net_name {skip {sram_clkbuf*}}} {
   set block [ord::get_db_block]
-  set root [$block findNet clk_regs]
-  if {$root eq "NULL"} {
-    error "cts: no register tree net clk_regs"
-  }
   set found {}
-  set open [list $root]
+  set open [list [$block findNet $net_name]]
   while {[llength $open]} {
     set net [lindex $open 0]
     set open [lrange $open 1 end]
     lappend found $net
     foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"
-          && ![string match gate_tap_* [$inst getName]]} {
-        lappend open [[$inst findITerm Y] getNet]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set skipped 0
+      foreach pattern $skip {
+        if {[string match $pattern [$inst getName]]} {
+          set skipped 1
+        }
+      }
+      set output [$inst findITerm Y]
+      if {!$skipped && [$output getNet] ne "NULL"} {
+        lappend open [$output getNet]
       }
     }
   }
   return $found
+}
+
+proc register_tree_nets {} {
+  if {[[ord::get_db_block] findNet clk_regs] eq "NULL"} {
+    error "cts: no register tree net clk_regs"
+  }
+  return [tree_nets clk_regs {sram_clkbuf* gate_tap_*}]
 }
 
 # nets from the clock port down to clk_regs, which every register shares
@@ -130,35 +153,6 @@ proc pin_arrival {iterm corner} {
     return ""
   }
   return [dict get $arrivals clk $corner]
-}
-
-# register clock pins below a net, through buffers and gates
-proc group_registers {net} {
-  set found {}
-  set open [list $net]
-  while {[llength $open]} {
-    set net [lindex $open 0]
-    set open [lrange $open 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master]} {
-        if {[[$inst findITerm Y] getNet] ne "NULL"} {
-          lappend open [[$inst findITerm Y] getNet]
-        }
-      } elseif {[string match ICG* $master]} {
-        if {[[$inst findITerm GCLK] getNet] ne "NULL"} {
-          lappend open [[$inst findITerm GCLK] getNet]
-        }
-      } else {
-        lappend found "[string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]"
-      }
-    }
-  }
-  return $found
 }
 
 proc hang_gates {corner rounds} {
@@ -199,7 +193,7 @@ proc hang_gates {corner rounds} {
     set inst [$input getInst]
     set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
     set times {}
-    foreach sink [group_registers [[$inst findITerm $output] getNet]] {
+    foreach sink [sinks_below [[$inst findITerm $output] getNet] 1] {
       if {[dict exists $latencies $sink]} {
         lappend times [dict get $latencies $sink]
         dict set gated $sink 1
@@ -347,33 +341,6 @@ proc clock_driver_inst {net} {
     }
   }
   return ""
-}
-
-# tree nets below each sram's own clock net
-# Only the tree's buffers are followed, so a macro stays behind the same clock gate as in the
-# netlist and never hangs on another macro's buffer.
-proc tree_nets {net_name} {
-  set block [ord::get_db_block]
-  set found {}
-  set open [list [$block findNet $net_name]]
-  while {[llength $open]} {
-    set net [lindex $open 0]
-    set open [lrange $open 1 end]
-    lappend found $net
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set master [[$iterm getInst] getMaster]
-      if {[string match BUF* [$master getName]] && ![string match sram_clkbuf* [[$iterm getInst] getName]]} {
-        set output [[$iterm getInst] findITerm Y]
-        if {[$output getNet] ne "NULL"} {
-          lappend open [$output getNet]
-        }
-      }
-    }
-  }
-  return $found
 }
 
 # arrival at SS of the net's driver, a buffer's output or the clock port
