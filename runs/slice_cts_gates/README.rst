@@ -87,3 +87,7 @@ Sign-off was not run on either database, nor flat timing. The runs used the seve
 placement at six threads, with the frozen RTL of 5c35bf8, not the repair write RTL now merged.
 The gated groups were not measured on extracted wires, and the SRAM clock offset at FF (asked
 -32.6 ps, reached -15.0 ps) is as far from its target as before.
+
+``runs/slice_full2_eco.png`` is the flow's picture of ``slice_full2``'s ECO database
+(``flow/picture.tcl``, ``flow/picture.py``); it shows the macros, the cell area and the straps, not
+the signal wires at the macro feet.

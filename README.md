@@ -91,7 +91,7 @@ new netlist needs less area, and the slice's floorplan keeps the frozen height:
 The outlines are now goals of the locked limits (`die_area_um2`: 34,154 and 309,358 um2), which
 the seventh pass meets.
 
-After the seventh pass the freeze was broken once, for a failing test: `test=ecc` showed that an
+After the seventh pass the freeze was broken once (75c5c5b), for a failing test: `test=ecc` showed that an
 error found in another pair of a set was not written back ("ECC_CORRECTED after a second flip of
 way 0, whose first one a read-shared of pair 1 corrected", seed 1). The slice now writes a
 corrected or dropped entry of such a pair back through a repair register of the forwarding table,
@@ -141,17 +141,18 @@ record names its figures; the table above still gives the seventh pass):
   the mean of SS and FF, and the ECO stage delays early port registers. Port registers lie within
   -24.5..+13.0 ps at SS and -15.1..+21.7 ps at FF of the mean (was up to +67.6 ps at FF), FF hold
   -23.1 ps (was -82.3), 277 router violations at the spine's ends (was 460); the slices still sit
-  26 to 43 ps late at FF (`runs/top_clock_ports/`, run `top_eco_exp2`).
+  26 to 43 ps late at FF (`runs/top_clock_ports/`, run `top_eco_exp2`, flow of 3ea2841).
 - Slice clock tree: the gates' leaves hang on the register tree, so gated and free registers share
   the trunk (15.5 to 32.6 ps of CRPR on the worst paths, none before); tree stage hold margin 8 ps
   (59,782 cells after the tree instead of 64,323, `runs/slice_hold_buffers/`); global route with
   resistance-aware layers and the layer reserves of `runs/slice_route_fix/` (no overflow). On
   `slice_full2` the route stage ends at -57.6 ps with 1 router violation (was -97.1 ps and 35) and
   the ECO stage with none, but the ECO stage's hold repair for the new negative input minima took
-  the request inputs to -132.6 ps (`runs/slice_cts_gates/`).
+  the request inputs to -132.6 ps (`runs/slice_cts_gates/`, runs `slice_full1` and `slice_full2`, flow of
+  f9cd958 and 70fcd6a; picture `runs/slice_full2_eco.png`, macros and grid only).
 - Slice port budgets: each group's minimum comes from the spine's shortest part at FF and its
   maximum from its longest at SS, both in the slice's frame (`doc/bus_plan.rst`, section Slice
-  port budget, `runs/slice_port_budgets/`). The minima are below zero for most inputs while the
+  port budget, `runs/slice_port_budgets/`, budgets of ec9e992 from `top_eco_exp2`). The minima are below zero for most inputs while the
   slices arrive late at FF, and `slice_full2` shows that the request inputs cannot hold both sides.
 - The proposed A2 hold rule had a fresh review with four serious findings and is not built
   (`doc/design_review.rst`, section Review of the proposed hold rule).
