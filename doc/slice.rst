@@ -148,14 +148,16 @@ Repair write
 ^^^^^^^^^^^^
 
 S4 finds the errors of all eight ways, but a request updates one pair. S6
-picks the lowest other pair that holds a corrected or dropped entry and
-carries its two entries, a dropped one as invalid, in the S7 register. At
-the end of S7 they are encoded into the repair register of the forwarding
-table. A pair updated by a request ahead is left out: an update made before
-the request's S5 has replaced the pair in S4 or S5, which clears its error
-flags, and one made while the request was in S5 or S6 excludes the pair by
-the flags of the update made at the last edge. Such an update carries the
-corrected entries, so a repair never holds older entries than the SRAM will.
+picks the lowest other pair that holds a corrected or dropped entry, and at
+the end of S6 its two entries, a dropped one as invalid, load the repair
+register of the forwarding table. The register holds them as data, and they
+are encoded on their way to the write port. A pair updated by a request
+ahead is left out: an update made before the request's S5 has replaced the
+pair in S4 or S5, which clears its error flags, one made while the request
+was in S5 excludes the pair by the flags of the update made at the last
+edge, and one made in the request's S6 cycle stops the load. Such an update
+carries the corrected entries, so a repair never holds older entries than
+the SRAM will.
 
 The repair register holds one write. It is written in a cycle in which its
 bank is neither read nor writes from its queue, so it never delays a read
@@ -358,7 +360,8 @@ S6 loads the victim's line, format, count and sharers into the recall entry
 taken at the end of S5, with its acknowledgments due, and applies the
 waiting counts of the S5 decision. It selects
 the target pair from the eight merged entries and merges the update of the
-last edge into it.
+last edge into it. It also loads the repair register with the lowest other
+pair to repair (above).
 
 S7
 --
@@ -367,7 +370,7 @@ S7 takes the newest copy of its pair, runs ``dir_sharer_update`` on the
 target way and writes the pair when the update changes it or when the pair
 holds an entry to correct or drop. The write enters the forwarding table,
 the newest-update register and the bank's write queue, and consumes an
-armed injection. A pair to repair is encoded into the repair register. The table entry's data registers load whenever S7 may
+armed injection. The table entry's data registers load whenever S7 may
 write, so their clock gate does not wait for the update's result. A
 diverted request enters the replay queue.
 

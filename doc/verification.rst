@@ -462,6 +462,29 @@ of 750) and 99.7% of branches (360 of 361), the branch missed being the
 saturation of the pending corrected pulses below. The top level was not
 run on this RTL.
 
+The repair register was then moved one stage earlier: it loads from S6 and
+holds the entries as data, which removes the S7 copy and the stored check
+bits (126 flip-flops fewer), because the first version of the repair did
+not fit the frozen outline at the plan's utilization. The slice run on that
+RTL (same command, ``-j 4``, folder ``/var/cache/sifaka-rtl/so_slice_fn``)
+caught 26 of 30 and 19 of 20, with coverage passing. The new control
+survivor is below. It is not equivalent, and no run of the bench catches it
+yet, so it stands as a miss until a sequence keeps a repair waiting.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Reason it survives
+   * - control 109 (repair loaded from S6)
+     - the cancel term of the repair's valid bit inverted, so a repair that
+       is not written in the cycle after it loads is dropped
+     - Not equivalent. A repair now loads one edge before the update of its
+       request enters the bank's queue, so with the queue empty and no read
+       of the bank it is written at once. ``test=ecc`` never keeps the bank
+       busy in that cycle, so the dropped repair is never seen.
+
 The top passes both bars. Its survivors of the run on c3d7c6d (27 of 30 and
 18 of 20) are below (the slice numbers are those of the instance in which
 the draw placed the mutant). Two of them are caught by checks added since

@@ -117,20 +117,22 @@ module dir_forward_table
   assign unused_code = ^last_code;
 
   // repair write
-  // it waits for a cycle in which its bank is neither read nor writing from
-  // its queue, and a later update of the same pair cancels it, because that
-  // update carries the corrected entries and must not be overwritten.
+  // loaded from S6, it waits for a cycle in which its bank is neither read
+  // nor writing from its queue, and a later update of the same pair cancels
+  // it, because that update carries the corrected entries and must not be
+  // overwritten. The entries are held as data and encoded on their way to
+  // the write port.
   logic repair_valid_q;
   logic [8:0] repair_set_q;
   logic [1:0] repair_pair_q;
-  logic [1:0][63:0] repair_code_q;
+  logic [1:0][56:0] repair_data_q;
   logic [1:0][63:0] repair_code;
   logic [1:0] repair_pop;
   logic repair_cancel;
 
   for (genvar way = 0; way < 2; way++) begin : g_repair_encode
     dir_ecc_encode u_encode (
-      .data(repair_data[way]),
+      .data(repair_data_q[way]),
       .code(repair_code[way])
     );
   end
@@ -142,13 +144,13 @@ module dir_forward_table
       repair_valid_q <= 1'b0;
       repair_set_q <= '0;
       repair_pair_q <= '0;
-      repair_code_q <= '0;
+      repair_data_q <= '0;
     end else begin
       if (repair) begin
         repair_valid_q <= 1'b1;
         repair_set_q <= repair_set;
         repair_pair_q <= repair_pair;
-        repair_code_q <= repair_code;
+        repair_data_q <= repair_data;
       end else if (|repair_pop || repair_cancel) begin
         repair_valid_q <= 1'b0;
       end
@@ -257,8 +259,8 @@ module dir_forward_table
 
     assign from_queue = count_q != 3'd0;
     assign flip = head.inject ? (64'd1 << head.first_bit) | (head.flips == 2'd2 ? 64'd1 << head.second_bit : 64'd0) : 64'd0;
-    assign write_code[bank][63:0] = from_queue ? code[0] ^ (head.inject_way ? 64'd0 : flip) : repair_code_q[0];
-    assign write_code[bank][127:64] = from_queue ? code[1] ^ (head.inject_way ? flip : 64'd0) : repair_code_q[1];
+    assign write_code[bank][63:0] = from_queue ? code[0] ^ (head.inject_way ? 64'd0 : flip) : repair_code[0];
+    assign write_code[bank][127:64] = from_queue ? code[1] ^ (head.inject_way ? flip : 64'd0) : repair_code[1];
     assign write_row[bank] = from_queue ? head_set[8:1] : repair_set_q[8:1];
 
     // the bank bit of the set is the queue's own

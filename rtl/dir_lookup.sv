@@ -150,9 +150,6 @@ module dir_lookup
   logic [7:0] stage7_corrected_q;
   logic [7:0] stage7_uncorrectable_way_q;
   logic [3:0] stage7_last_q;
-  logic stage7_repair_q;
-  logic [1:0] stage7_repair_pair_q;
-  entry_t [1:0] stage7_repair_data_q;
 
   // issue counters
   logic [3:0] reserved_q;
@@ -817,8 +814,6 @@ module dir_lookup
       stage7_corrected_q <= '0;
       stage7_uncorrectable_way_q <= '0;
       stage7_last_q <= '0;
-      stage7_repair_q <= 1'b0;
-      stage7_repair_pair_q <= '0;
     end else begin
       stage7_valid_q <= stage6_valid_q;
       stage7_request_q <= stage6_q.request;
@@ -835,19 +830,9 @@ module dir_lookup
       stage7_corrected_q <= stage6_corrected_q;
       stage7_uncorrectable_way_q <= stage6_uncorrectable_q;
       stage7_last_q <= next_last7;
-      stage7_repair_q <= |repair_pairs6;
-      stage7_repair_pair_q <= repair_pair6;
     end
   end
 
-  // repair data, loaded only with a pair to repair
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage7_repair_data_q <= '0;
-    end else if (|repair_pairs6) begin
-      stage7_repair_data_q <= repair_entry6;
-    end
-  end
 
   // replay places, response credits and rotating way pointer
   logic [3:0][3:0] reserved_step;
@@ -942,12 +927,12 @@ module dir_lookup
   assign create_data = pair_out;
   assign create_inject_way = stage7_way_q[0];
 
-  // S7 repair of another pair, unless an update of that pair was made while
-  // this request was in S6
-  assign repair = stage7_valid_q && stage7_repair_q && !stage7_last_q[stage7_repair_pair_q];
-  assign repair_set = stage7_request_q.addr[8:0];
-  assign repair_pair = stage7_repair_pair_q;
-  assign repair_data = stage7_repair_data_q;
+  // S6 repair of another pair, unless an update of that pair is made in this
+  // cycle; the forwarding table holds it from the next edge
+  assign repair = |repair_pairs6 && !next_last7[repair_pair6];
+  assign repair_set = stage6_q.request.addr[8:0];
+  assign repair_pair = repair_pair6;
+  assign repair_data = repair_entry6;
 
   // S7 response and replay
   // unused pointers of a pointer-format entry are sent as copies of the
