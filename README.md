@@ -102,6 +102,15 @@ top's (`signoff run signoff/sifaka_dir.toml --only lock,design,bench,coverage,mu
 Neither level has been synthesized or laid out on it, so gate-level simulation, equivalence and
 every layout figure below still belong to 5c35bf8.
 
+That RTL did not fit the frozen outline at 56%: the slice's floorplan stage stopped with "8053.3 um2
+of cells need a die 181.728 um high, over the frozen 178.992 um". The repair register now loads
+from S6 and holds its entries as data (a883354, 126 flip-flops fewer, 7,977.3 um2 as the floorplan
+estimates it), and the floorplan keeps the frozen outline as long as its estimate there stays within
+the band of 56 +/- 1% that the floorplan check holds the placed slice to. On a883354 the slice is
+placed at 56.42% (55.92% before the repair write), which is 0.42 points above the plan's 56%,
+in the run `repair_syn` (global placement only). The repair's cancel term now has a surviving
+mutant, listed in `doc/verification.rst` until a sequence keeps a repair waiting.
+
 ## Status
 
 The full RTL at full size, its testbench and models, constraints by mode, and both levels taken
