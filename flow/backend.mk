@@ -4,7 +4,8 @@ SLICE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 SLICE_CELL_GDS := $(foreach vt,$(FLOW_VT),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
 
-.PHONY: slice-cts slice-cts-views slice-global-route slice-route slice-route-gds slice-eco slice-gds slice-views slice-route-views slice-final slice-route-picture
+.PHONY: slice-cts slice-cts-views slice-global-route slice-route slice-route-gds slice-eco slice-gds slice-views slice-route-views slice-final slice-route-picture \
+	slice-picture-final slice-congestion-picture
 
 slice-cts: slice-place
 	$(call run_stage,cts,$(SLICE_BUILD),10_cts.odb,$(SLICE_BUILD)/9_detail_place.odb $(SLICE_BACKEND),flow/dir_slice/cts.tcl)
@@ -60,6 +61,18 @@ slice-cts-views: slice-cts
 		flow/dir_slice/views.tcl || exit 1; done'
 
 slice-route-picture: slice-eco
-	$(call picture,$(SLICE_BUILD),12_eco.odb,runs/dir_slice_route.png,600)
+	$(call picture,$(SLICE_BUILD)/12_eco.odb,runs/dir_slice_route.png,600)
+
+# The full view draws the channel wires only down to 15 um below the macros, so that the cells
+# under them stay visible. The M5 straps are thinned to every fourth.
+slice-picture-final: $(call picture_stage,$(SLICE_FINAL_ODB),$(SLICE_BUILD)/12_eco.odb,slice-eco)
+	$(call picture,$(SLICE_FINAL_ODB),runs/$(SLICE_PICTURE_NAME)_final.png,1200,PICTURE_WIRES="M3 M4 M5" \
+		PICTURE_MACRO_BAND=15 PICTURE_STRAPS=M5 PICTURE_STRAP_STEP=4)
+	$(call picture,$(SLICE_FINAL_ODB),runs/$(SLICE_PICTURE_NAME)_channel.png,1200,PICTURE_WIRES="M2 M3 M4 M5" \
+		PICTURE_CHANNEL=$(SLICE_PICTURE_PAIR) PICTURE_STRAPS=M5)
+
+slice-congestion-picture: $(call picture_stage,$(SLICE_ROUTE_ODB),$(SLICE_BUILD)/11_global_route.odb,slice-global-route)
+	$(call picture,$(SLICE_ROUTE_ODB),runs/$(SLICE_PICTURE_NAME)_congestion.png,1200,PICTURE_CELLS=0 PICTURE_STRAPS= \
+		PICTURE_GCELLS=1)
 
 slice-final: slice-gds slice-views

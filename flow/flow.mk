@@ -87,15 +87,44 @@ slice-abstract: slice-place
 		FLOW_CORNER=$$corner $(call openroad_in,$(SLICE_BUILD)) flow/dir_slice/abstract.tcl || exit 1; done'
 
 # layout pictures for the records
-picture = env BUILD_DIR=$(abspath $(1)) ASAP7_USE_VT="$(FLOW_VT)" PICTURE_ODB=$(1)/$(2) PICTURE_BOXES=$(1)/picture.boxes \
-	openroad -no_init -no_splash -exit flow/picture.tcl > $(1)/logs/picture.log 2>&1 && \
-	klayout -zz -r flow/picture.py -rd boxes=$(1)/picture.boxes -rd out=$(3) -rd width=$(4)
+# picture DATABASE, PNG, width in pixels, settings of flow/picture.tcl, settings of flow/picture.py
+# The boxes and the log of each picture are kept in PICTURE_BUILD under the picture's name. Every
+# setting of flow/picture.tcl is given its default first, so that none leaks in from the caller.
+PICTURE_BUILD ?= build/pictures
+PICTURE_CORES ?= 1
+picture_stem = $(PICTURE_BUILD)/$(basename $(notdir $(1)))
+picture_defaults = PICTURE_WINDOW= PICTURE_CHANNEL= PICTURE_MACRO_BAND= PICTURE_WIRES= PICTURE_GCELLS=0 \
+	PICTURE_CELLS=1 PICTURE_STRAPS="M5 M8 M9" PICTURE_STRAP_STEP=1
+define picture
+	mkdir -p $(PICTURE_BUILD)
+	env BUILD_DIR=$(abspath $(PICTURE_BUILD)) ASAP7_USE_VT="$(FLOW_VT)" PICTURE_ODB=$(1) \
+		PICTURE_BOXES=$(call picture_stem,$(2)).boxes $(picture_defaults) $(4) \
+		openroad -no_init -no_splash -exit -threads $(PICTURE_CORES) flow/picture.tcl \
+		> $(call picture_stem,$(2)).log 2>&1 || { tail -n 20 $(call picture_stem,$(2)).log >&2; exit 1; }
+	klayout -zz -r flow/picture.py -rd boxes=$(call picture_stem,$(2)).boxes -rd out=$(2) -rd width=$(3) $(5)
+	test -s $(2)
+endef
+
+# Pictures of the final databases and of the slice after global route. The databases default to
+# this checkout's build, and any other run's can be drawn with SLICE_FINAL_ODB, SLICE_ROUTE_ODB or
+# TOP_FINAL_ODB and a name for its pictures (SLICE_PICTURE_NAME, TOP_PICTURE_NAME).
+SLICE_FINAL_ODB ?= $(SLICE_BUILD)/12_eco.odb
+SLICE_ROUTE_ODB ?= $(SLICE_BUILD)/11_global_route.odb
+TOP_FINAL_ODB ?= $(TOP_BUILD)/10_final.odb
+SLICE_PICTURE_NAME ?= dir_slice
+TOP_PICTURE_NAME ?= sifaka_dir
+picture_stage = $(if $(filter $(abspath $(2)),$(abspath $(1))),$(3))
+
+# macro pair whose channel foot is drawn, and the spine window of the top (um) around the mid
+# station between slice rows 1 and 2
+SLICE_PICTURE_PAIR ?= 1
+TOP_SPINE_WINDOW ?= 170 320 250 420
 
 slice-picture: slice-place
-	$(call picture,$(SLICE_BUILD),9_detail_place.odb,runs/dir_slice_place.png,600)
+	$(call picture,$(SLICE_BUILD)/9_detail_place.odb,runs/dir_slice_place.png,600)
 
 top-picture: top-place
-	$(call picture,$(TOP_BUILD),6_place.odb,runs/sifaka_dir_place.png,400)
+	$(call picture,$(TOP_BUILD)/6_place.odb,runs/sifaka_dir_place.png,400)
 
 check-floorplan:
 	env BUILD_DIR=$(abspath $(SLICE_BUILD)) ASAP7_USE_VT="$(FLOW_VT)" openroad -no_init -no_splash -exit -threads $(FLOW_CORES) \

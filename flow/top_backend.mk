@@ -23,7 +23,8 @@ define top_eco_stage
 	$(STAGE) $(1) $(TOP_BUILD) $(TOP_BUILD)/$(2) $(3) flow/common.tcl $(4) -- $(top_eco_openroad) $(4)
 endef
 
-.PHONY: top-cts top-route top-route-gds top-eco top-names top-gds top-views top-final top-route-picture
+.PHONY: top-cts top-route top-route-gds top-eco top-names top-gds top-views top-final top-route-picture \
+	top-picture-final
 
 top-cts: top-place
 	$(call top_stage,cts,7_cts.odb,$(TOP_BUILD)/6_place.odb $(TOP_SLICE_CORNERS) $(TOP_BACKEND),flow/sifaka_dir/cts.tcl)
@@ -64,4 +65,12 @@ top-views: top-names
 top-final: top-gds top-views
 
 top-route-picture: top-names
-	$(call picture,$(TOP_BUILD),10_final.odb,runs/sifaka_dir_route.png,400)
+	$(call picture,$(TOP_BUILD)/10_final.odb,runs/sifaka_dir_route.png,400)
+
+# the spine's cells and its M6 and M7 wires over the slice outlines, the M8 and M9 grid thinned to
+# every twelfth strap of a net, and the spine around its mid station without the grid
+top-picture-final: $(call picture_stage,$(TOP_FINAL_ODB),$(TOP_BUILD)/10_final.odb,top-names)
+	$(call picture,$(TOP_FINAL_ODB),runs/$(TOP_PICTURE_NAME)_final.png,1200,PICTURE_WIRES="M6 M7" \
+		PICTURE_STRAPS="M8 M9" PICTURE_STRAP_STEP=12,-rd labels=macro)
+	$(call picture,$(TOP_FINAL_ODB),runs/$(TOP_PICTURE_NAME)_spine.png,1200,PICTURE_WIRES="M6 M7" \
+		PICTURE_STRAPS= PICTURE_WINDOW="$(TOP_SPINE_WINDOW)")
