@@ -3,7 +3,7 @@ BUILD ?= build
 THREADS ?= 8
 export THREADS
 
-.PHONY: all test bench model clean help signoff top-sources
+.PHONY: all test bench model clean help signoff handoff top-sources
 
 all: help
 
@@ -11,7 +11,8 @@ help:
 	@echo "make test      CI: lock, design, bench, coverage and mutants at both levels, slice through global placement, early checks"
 	@echo "make bench     the top-level testbench on the RTL, every run"
 	@echo "make model     the Murphi models (outside CI)"
-	@echo "make signoff   both levels to GDS and views, then signoff run at each level and the own checks"
+	@echo "make signoff   both levels to GDS and views, then signoff run at each level, the hand-off and the own checks"
+	@echo "make handoff   both levels to GDS and views, copied with their checksums to $(HANDOFF_DIR)"
 
 include flow/flow.mk
 include flow/backend.mk
@@ -30,16 +31,21 @@ test:
 clean:
 	rm -rf $(BUILD)/*
 
-# every level to GDS, then sign-off, and the own checks
+# every level to GDS, then sign-off, the hand-off and the own checks
 # The slice and the top are built side by side (the top takes the slice's clock tree views until its
 # ECO stage, which reads the final ones), the slice is signed off while the top's flow goes on, and
-# the top after it, since the top's levels check reads the slice's verdict.
+# the top after it, since the top's levels check reads the slice's verdict. The hand-off's stages
+# are among those of signoff-sifaka_dir, so its script runs directly; a failed hand-off fails the
+# target but leaves the own checks to run.
 SIGNOFF_JOBS ?= 3
 SLICE_SIGNOFF_CORES ?= 8
 TOP_SIGNOFF_CORES ?= 12
 signoff:
 	$(MAKE) -j$(SIGNOFF_JOBS) signoff-sifaka_dir
-	bash scripts/signoff_all.sh checks
+	status=0; \
+	$(handoff_views) || status=1; \
+	bash scripts/signoff_all.sh checks || status=1; \
+	exit $$status
 
 .PHONY: signoff-dir_slice signoff-sifaka_dir
 signoff-dir_slice: slice-final
@@ -47,6 +53,12 @@ signoff-dir_slice: slice-final
 
 signoff-sifaka_dir: top-final signoff-dir_slice
 	bash scripts/signoff_all.sh sifaka_dir $(TOP_SIGNOFF_CORES)
+
+# views for chip integration, from the same stages that sign-off reads
+HANDOFF_DIR ?= $(BUILD)/handoff
+handoff_views = bash scripts/handoff.sh $(SLICE_BUILD) $(TOP_BUILD) $(HANDOFF_DIR)
+handoff: slice-views top-final
+	$(handoff_views)
 
 # the top's power sources for sign-off, a 50 um bump grid on M9 (committed, regenerated here)
 top-sources: top-place
