@@ -3,7 +3,7 @@ BUILD ?= build
 THREADS ?= 8
 export THREADS
 
-.PHONY: all test bench model clean help signoff top-sources
+.PHONY: all test bench model clean help signoff top-sources size
 
 all: help
 
@@ -12,6 +12,7 @@ help:
 	@echo "make bench     the top-level testbench on the RTL, every run"
 	@echo "make model     the Murphi models (outside CI)"
 	@echo "make signoff   both levels to GDS and views, then signoff run at each level and the own checks"
+	@echo "make size      the plan's table of cells by unit from SLICE_BUILD and TOP_BUILD"
 
 include flow/flow.mk
 include flow/backend.mk
@@ -53,3 +54,10 @@ top-sources: top-place
 	env SOURCES_ODB=$(TOP_BUILD)/3_power.odb SOURCES_OUT=signoff/sifaka_dir.sources.toml \
 		openroad -no_init -no_splash -exit scripts/bump_sources.tcl
 	test -s signoff/sifaka_dir.sources.toml
+
+# cells by unit for the plan, from the synthesized netlists and latest placed databases of both levels
+SIZE_CORES ?= 2
+SIZE_ARGS ?=
+size:
+	env FLOW_CORES=$(SIZE_CORES) python3 scripts/size_by_unit.py --slice $(SLICE_BUILD) --top $(TOP_BUILD) \
+		--output doc/size_by_unit.inc $(SIZE_ARGS)
