@@ -239,24 +239,106 @@ the deck's widest strap (2 um) and its spacing for wide metal (1 um). Each
 bump is taken as a 16 um square pad over M9, which joins every M9 strap of
 its net that it covers (two or three), fed at points 2 um apart along each.
 
-Sizes
------
+Size estimate
+-------------
 
-.. list-table::
+The first estimate was about 27,000 cells per slice, with a placed
+standard-cell area ``A_std`` of about 4,000 um2, and 16,000 cells in the
+spine. The full RTL synthesizes and places to about twice that in the slice
+and 1.8 times in the spine. The corrected estimate below counts standard cells
+without taps and fill.
+
+.. list-table:: Size estimate
    :header-rows: 1
 
    * - Level
-     - Planned cells (placed, without taps and fill)
+     - First estimate
+     - Synthesized
+     - Placed
      - ``cells`` in the limits
    * - ``dir_slice``
-     - 27,000
+     - 27,000 cells, 4,000 um2
+     - 55,000 cells, 6,900 um2
+     - 56,000 cells, 7,800 um2
      - 54,000
    * - ``dir_spine`` in ``sifaka_dir``
-     - 16,000
+     - 16,000 cells
+     - 20,500 cells, 3,600 um2
+     - 29,000 cells, 5,400 um2
      - 32,000
 
-Sign-off holds the synthesized netlist to 1.5 times ``cells``. The measured
-counts are recorded in ``runs/``.
+The slice's figures come from synthesis and global placement of the slice on
+the RTL of commit a883354 (run repair_syn). The spine's come from synthesis
+and detail placement of the top on the RTL of commit 5c35bf8 (run top_place_9
+at commit fc3efc4, whose cells are those of top_place_10), and the spine's RTL
+has not changed since. At this ``A_std`` the slice fills its frozen outline to
+56.42%. Sign-off holds the synthesized netlist to 1.5 times ``cells`` (81,000
+and 48,000), which both levels meet. Later stages add cells that the estimate
+leaves out. The repair before detail placement added 1,131 cells to the slice
+on the RTL of 673a7a0 (slice_gp_8 to slice_place_8). On the frozen RTL the
+clock tree, repair and ECO stages added 8,086 cells to the slice (56,405 to
+64,491 with taps, slice_place_12 to slice_eco_7) and 649 to the top
+(top_place_10 to top_eco_7).
+
+Units
+~~~~~
+
+The tables below count each level three ways. The columns "alone" come from a
+separate synthesis with the flow's own script and settings in which every
+module keeps its hierarchy, so that each cell belongs to exactly one RTL
+instance. They include the buffers that Yosys inserts where a signal only
+passes through a module (most of the own logic of ``dir_spine``) and lack the
+optimization across module boundaries of the flow's flat synthesis. The
+columns "synthesized" and "placed" are the flow's own netlist and placed
+database. Flattening keeps the instance path only in the names of registers,
+clock gates and macros, so every other cell is counted with the nearest
+registers that drive it, or with the nearest registers that it drives when no
+register drives it. In the flow's netlist ``u_lookup`` counts 15% fewer cells
+than alone and ``u_forward`` 5% more, so units are compared on the columns
+alone. Cells that the flow added, whose names are not in the synthesized
+netlist, have rows of their own. The row "other" holds the tie cells and
+buffers that drive constant outputs (``scan_out`` before the chains are
+stitched). ``g_bank`` is the generate block of the SRAM input registers.
+
+.. include:: size_by_unit.inc
+
+``scripts/size_by_unit.py`` writes these tables into ``doc/size_by_unit.inc``
+from the build folders of both levels. After a full run they are refreshed
+with one command, which reads ``SLICE_BUILD`` and ``TOP_BUILD`` (by default
+``build/dir_slice`` and ``build/sifaka_dir``) and takes the RTL from the
+checkout::
+
+    make size SIZE_ARGS="--slice-run RUN --top-run RUN"
+
+The current tables were made with the build folders of the runs named above,
+and ``--slice-rtl`` named a folder with the RTL of a883354. The command fails
+on a missing input, on a netlist that it cannot read and on a placed database
+that lacks the netlist's registers, and it writes no table then.
+
+The lookup pipeline and the forwarding table make up three quarters of the
+slice alone (44,581 of 58,094 cells), more than the whole first estimate. The
+pipeline holds the 512-bit read register and the eight decoded entries in the
+S5 and S6 registers (440 flops each), 2,287 flops in all, and its eight ECC
+decoders take 2,296 cells. The forwarding table holds ``FORWARD_ENTRIES`` = 10
+table entries, each with the two directory entries of a pair (1,100 flops),
+with their set compares, the newest-update and repair registers, both write
+queues and four ECC encoders. Every macro keeps its own address and write data
+registers at its channel, which adds 1,104 flops. These SRAM input registers,
+the recall buffer at ``RECALL_ENTRIES`` = 8, the replay and input queues and
+the rest of the slice's own logic come to 13,513 cells alone, about half the
+first estimate. The slice's 7,519 scan flops take 2,741 um2 when placed, 35%
+of ``A_std``.
+
+From synthesis to global placement the slice gains about 950 um2. The scan
+swap adds 548 um2 to the flops and the repair 7,684 repeaters and buffers
+(872 um2), while about 6,400 synthesized buffers are removed.
+
+The spine synthesizes to 1.3 times its first estimate. Most of it is in its
+queues. The response merge's eight queues of 12 compact responses take 10,360
+cells alone, and the invalidation arbiter's eight queues of two entries take
+5,288. Placement adds 9,368 repeaters and repair buffers (1,224 um2) and 454
+port buffers, a third of the placed spine, whose logic stays near 19,000
+cells. The top's 7,009 taps are not counted.
 
 ``RECALL_ENTRIES`` is set to the value in the allowed range of 8 to 24 that
 brings the slice nearest the planned 27,000 cells. The first synthesis gave
