@@ -22,6 +22,15 @@ earlier GDS at the foot of pair 1's channel, where most of its last router viola
 straps in green over the slices and the spine) is in `runs/sifaka_dir_place.png`, and the top
 after its ECO stage (run `top_eco_6`, commit fc3efc4) in `runs/sifaka_dir_route.png`.
 
+Pictures that show the design rather than the grid (`runs/pictures.rst`): the slice of run
+`slice_full2` after its ECO stage with the channel wires (`runs/slice_full2_final.png`) and the
+foot of pair 1's channel with its M2 to M5 wires over the cells (`runs/slice_full2_channel.png`),
+its gcell load after global route (`runs/slice_full2_congestion.png`, no gcell over 100%), and the
+top of run `top_eco_exp2` with the slice outlines, the spine's cells and its M6 and M7 buses
+(`runs/top_exp2_final.png`, grid thinned) and the spine at its mid station
+(`runs/top_exp2_spine.png`). Both runs are experiments of the flow after the seventh pass, at
+3ea2841 and f9cd958, not sign-off runs.
+
 ## Targets and measured results
 
 Figures are from the runs named, at the commit given; `runs/runs.csv` lists every run. Timing is
@@ -222,6 +231,9 @@ Weaknesses found and not yet acted on:
 |---|---|
 | `make test` | the landing test that CI runs: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice through global placement, `signoff run --early` at both levels and the floorplan check |
 | `make signoff` | both levels to GDS and hand-off views side by side, then `signoff run --record` at each level, slice first, and `make -k checks`, so that every check reports (keep `FLOW_CORES` at its default: the thread count is part of each stage's digest, so another count rebuilds every stage) |
+| `make handoff` | both levels to their final stages, then the hand-off views copied to `build/handoff/` with a `MANIFEST` of size, SHA-256 and making target (below); `make signoff` writes the same folder |
+| `make size` | the plan's table of cells and area by unit (`doc/size_by_unit.inc`) from `SLICE_BUILD` and `TOP_BUILD` |
+| `make slice-picture-final`, `make slice-congestion-picture`, `make top-picture-final` | the layout pictures of `runs/pictures.rst`, from this build or any run's database (`SLICE_FINAL_ODB`, `SLICE_ROUTE_ODB`, `TOP_FINAL_ODB`) |
 | `make bench` | every testbench run on the RTL |
 | `make model` | the Murphi models of the messages and the slice pipeline (needs the Debian package `rumur`; outside CI) |
 | `make slice-place`, `make top-place` | the flow of each level through detailed placement |
@@ -229,6 +241,32 @@ Weaknesses found and not yet acted on:
 | `TOP_SLICE=...`, `TOP_SLICE_ECO=...` | the slice views that the top's flow reads up to its route stage (the clock tree stage's from `make slice-cts-views`, the route stage's, or the final ones) and from its ECO stage on; `make` stops if their pins differ |
 | `make slice-route-gds`, `make top-route-gds` | each level's route stage as GDS, for a sign-off run with `-D stage=... -D gds=...` (see the comments in `signoff/*.toml`); `ROUTE_PASSES=N` in `FLOW_ENV` cuts the slice's route stage short |
 | `make checks` | the project's own checks (four-state reset, SLVT share, flat timing, IR sum, scan shift, bench figures); it stops at the first failing one unless run with `-k` |
+
+The landing test (`make test`) took 1,847 s, about 31 minutes, in the last CI run on record
+(at 8d7c06a, where it stopped on the floorplan step); its three groups run side by side.
+
+## Hand-off views
+
+`make handoff` builds both levels to their final stages and copies the views to `build/handoff/`,
+with `build/handoff/MANIFEST` giving each file's size, SHA-256 and the make target that wrote it.
+Each Liberty file is written in a session of its own, one corner per session, from an SDC without
+`set_driving_cell`, and the script stops if that SDC sets one. None of them is committed.
+
+| view | path |
+|---|---|
+| subsystem GDS, slices merged (SRAM macros as empty cells) | `build/handoff/sifaka_dir.gds` |
+| slice abstract | `build/handoff/dir_slice.lef` |
+| slice Liberty, SS, TT, FF | `build/handoff/dir_slice_SS.lib`, `dir_slice_TT.lib`, `dir_slice_FF.lib` |
+| top abstract | `build/handoff/sifaka_dir.lef` |
+| top Liberty, SS, TT, FF | `build/handoff/sifaka_dir_SS.lib`, `sifaka_dir_TT.lib`, `sifaka_dir_FF.lib` |
+| top netlist | `build/handoff/sifaka_dir.v` |
+| top SPEF, SS, TT, FF (one extraction) | `build/handoff/sifaka_dir_SS.spef`, `sifaka_dir_TT.spef`, `sifaka_dir_FF.spef` |
+| top SDC by mode | `build/handoff/sifaka_dir.func.sdc`, `sifaka_dir.shift.sdc` |
+| bus plan and slice port budgets | `doc/bus_plan.rst` |
+
+Pins, power, clocks, resets and scan are described in `doc/integration.rst`. The script was run on
+copies of the seventh pass's views (15 views) and seen to fail on a missing Liberty, an empty SPEF
+and an SDC with a driving cell; `make handoff` has not yet run end to end on a full build.
 
 The flow needs the tools of this machine: OpenROAD-flow-scripts with the ASAP7
 platform in `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator, Icarus
