@@ -1,0 +1,99 @@
+Slice request inputs: the ECO stage's hold repair against the setup window
+==========================================================================
+
+Run ``slice_full2`` (flow of f9cd958 with the layer reserves of 70fcd6a, RTL 5c35bf8) ended its
+ECO stage with setup -132.6 ps at SS from ``req_data[27]`` into ``u_input.input_q[27]``, on
+inputs whose minimum delay is -50 ps against the register at the tree's mean arrival (the bus
+plan's slice port budget). The route stage's database had passed setup on the same paths by about
+150 ps. The scripts of this folder read both databases of that run with their own extraction.
+
+Tool lines
+----------
+
+``ports_before_eco.tcl`` on ``11_route.odb`` with ``11_route.spef`` (reference pin
+``u_forward.g_entry[1].data_reg[27]``, 187.0 ps at FF):
+
+::
+
+  req_data[27] setup_SS 149.112503 hold_FF -35.522625 hold_SS 9.191842
+  req_data[32] setup_SS 149.347534 hold_FF -36.215324 hold_SS 8.870016
+  req_data[0] setup_SS 147.137085 hold_FF -34.741932 hold_SS 11.561835
+  req_valid setup_SS 147.271301 hold_FF -33.496609 hold_SS 17.349733
+  ack_data[22] setup_SS 69.241165 hold_FF -51.188374 hold_SS -28.021696
+
+The ECO stage's hold repair then reported:
+
+::
+
+  [INFO RSZ-0046] Found 1186 endpoints with hold violations.
+          0 |       0 |       0 |            0 |    +0.0% | -51.188 | -4033.898 | ack_data_q[22]$_SDFF_PN0_/D
+      final |       0 |    1490 |            0 |    +0.6% | -40.323 | -1231.194 | ack_data_q[22]$_SDFF_PN0_/D
+
+``ports_after_eco.tcl`` on ``12_eco.odb`` with ``12_eco.spef`` (reference pin
+``u_forward.g_entry[7].data_reg[10]``, 203.8 ps at FF, 406.7 ps at SS), in
+``after_eco.txt``:
+
+::
+
+  req_data[0]    setup SS   -34.1  hold FF    43.4
+  req_data[27]   setup SS  -159.0  hold FF   104.9
+  req_data[32]   setup SS  -156.7  hold FF   101.6
+  req_valid      setup SS   -64.5  hold FF    59.6
+  ack_data[3]    setup SS     7.6  hold FF   -17.7
+
+The request inputs now hold 40 to 105 ps of hold slack at FF and miss setup at SS by 32 to
+159 ps on the same paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Route stage, setup SS / hold FF
+     - ECO stage, setup SS / hold FF
+   * - ``req_data[27]``
+     - +149.1 / -35.5 ps
+     - -159.0 / +104.9 ps
+   * - ``req_data[32]``
+     - +149.3 / -36.2 ps
+     - -156.7 / +101.6 ps
+   * - ``req_data[0]``
+     - +147.1 / -34.7 ps
+     - -34.1 / +43.4 ps
+   * - ``req_valid``
+     - +147.3 / -33.5 ps
+     - -64.5 / +59.6 ps
+
+Cause
+-----
+
+The repair needed 45.5 ps at FF on ``req_data[27]`` (-35.5 ps and the 10 ps margin) and put five
+BUFx2 on the path (``hold18103`` to ``hold18107``), beside the two of the tree stage. On the
+extracted wires the pin-to-register part of the path went from 57.0 ps to 181.3 ps at FF, so the
+repair overshot by about 80 ps at FF, and the same cells cost 308 ps at SS. The cells are not
+displaced: every cell of the path lies within 6 um of the pin (``cell_positions.tcl``: x 184.9 to
+189.4 um, y 3.2 to 9.2 um, pin at 190.62, 9.07 um). The repair times each new buffer on an
+estimated wire of a few um, but two of them drive about 10 fF after routing and take 20 to 30 ps
+at FF instead of about 12 ps. The ECO stage's comment that hold buffers are short and sit at
+their loads does not hold at the east edge's pins.
+
+The budget's reference pin also moves between sessions, since ``at_mean_arrival`` takes the
+register nearest the mean in the session's own timing: 187.0 ps at FF on the route stage's
+database and 203.8 ps on the ECO stage's, so the hold seen at a port shifts by about 17 ps
+between the two.
+
+Fix, for the next run
+---------------------
+
+Not built yet. A second round of the ECO stage on its own extraction: hold buffers on a path that
+misses setup at SS are taken out one at a time (``remove_buffers``) while the hold slack through
+them stays above the margin at both corners less the buffer's own delay, and only the nets that
+lose a buffer are routed again. The first round's numbers show room for it: ``req_data[27]``
+would keep about 105 - 80 = 25 ps of hold at FF with three of the five buffers out.
+
+Unchecked
+---------
+
+Why the routed nets of ``hold14131`` and ``hold18106`` carry about 10 fF within 6 um was not
+traced (detour at the pins, or pin access). The ``ack_data`` inputs keep their own window
+problem (hold -17.7 ps at FF beside +7.6 ps of setup at SS on ``ack_data[3]``), which the trim
+cannot help.
