@@ -150,8 +150,8 @@ Repair write
 S4 finds the errors of all eight ways, but a request updates one pair. S6
 picks the lowest other pair that holds a corrected or dropped entry, and at
 the end of S6 its two entries, a dropped one as invalid, load the repair
-register of the forwarding table. The register holds them as data, and they
-are encoded on their way to the write port. A pair updated by a request
+register of the forwarding table. The register holds them as data, and
+their check bits are encoded from it. A pair updated by a request
 ahead is left out: an update made before the request's S5 has replaced the
 pair in S4 or S5, which clears its error flags, one made while the request
 was in S5 excludes the pair by the flags of the update made at the last
@@ -161,8 +161,10 @@ the SRAM will.
 
 The repair register holds one write. It is written in a cycle in which its
 bank is neither read nor writes from its queue, so it never delays a read
-or a queued write, and the write data select between the queue and the
-repair by the registered queue count. An update of the same pair made
+or a queued write. The repair is one more input of the table's entry
+select, whose one-hot terms include the registered queue count, so the
+repair adds no logic level between the table and the macro registers. An
+update of the same pair made
 before the repair is written cancels it, because the update carries the
 corrected entries and would otherwise be overwritten. A repair write takes
 no injection. A second repair replaces a first that has not been written

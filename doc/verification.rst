@@ -485,6 +485,32 @@ yet, so it stands as a miss until a sequence keeps a repair waiting.
        of the bank it is written at once. ``test=ecc`` never keeps the bank
        busy in that cycle, so the dropped repair is never seen.
 
+The repair then became one more input of the table's entry select, with the
+queue count among the select's terms, because the global route of the
+previous version read -91.7 ps at SS from ``u_forward.g_bank[1].read_q[0]``
+to ``g_bank[1].g_pair[0].wdata_q[10]`` through the 2:1 select that it had
+added in front of the macro registers. The slice run on that RTL (same
+command, ``-j 3``, folder ``/var/cache/sifaka-rtl/so_slice_fn2``) passes:
+bench 15 of 15, coverage, and mutants with survivors all 0, 2, 16 and 26
+and control 109. All 2, 16 and 26 are the equivalent all 2, 15 and 25 above
+under the numbers of this draw, and control 109 is the miss above. All 0 is
+new and not shown equivalent, so it stands as a second miss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Reason it survives
+   * - all 0 (repair in the entry select)
+     - bit 1 of the odd bank's head index inverted in the entry select, so
+       the bank writes entry e XOR 2 (set, pair, data and check bits
+       together) and entry 8 or 9 selects nothing
+     - Not shown equivalent. The write of the head entry is lost and another
+       entry's contents are written to that entry's own place, which a
+       later read of either set after both entries have left the table
+       would show. No run of the bench reads such a set in that window.
+
 The top passes both bars. Its survivors of the run on c3d7c6d (27 of 30 and
 18 of 20) are below (the slice numbers are those of the instance in which
 the draw placed the mutant). Two of them are caught by checks added since

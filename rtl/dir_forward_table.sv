@@ -127,6 +127,7 @@ module dir_forward_table
   logic [1:0] repair_pair_q;
   logic [1:0][56:0] repair_data_q;
   logic [1:0][63:0] repair_code;
+  logic [1:0][6:0] repair_check;
   logic [1:0] repair_pop;
   logic repair_cancel;
 
@@ -135,7 +136,13 @@ module dir_forward_table
       .data(repair_data_q[way]),
       .code(repair_code[way])
     );
+
+    assign repair_check[way] = {repair_code[way][32], repair_code[way][16], repair_code[way][8], repair_code[way][4], repair_code[way][2], repair_code[way][1], repair_code[way][0]};
   end
+
+  logic unused_repair_code;
+
+  assign unused_repair_code = ^repair_code;
 
   assign repair_cancel = create && create_set == repair_set_q && create_pair == repair_pair_q;
 
@@ -200,9 +207,34 @@ module dir_forward_table
     assign pop = count_q != 3'd0 && !bank_read[bank];
     assign head = slot_q[read_q];
     assign head_index = head.entry;
-    assign head_set = set_q[head_index];
-    assign head_data = data_q[head_index];
-    assign head_check = filled_q[head_index] ? last_check : check_q[head_index];
+
+    // head entry or repair
+    // An empty queue hands the write port to the repair. The registered count
+    // joins the entry select, so the repair adds no level between the table
+    // and the macro registers.
+    logic from_queue;
+    logic [ENTRIES-1:0] head_select;
+    logic [1:0] head_pair;
+
+    assign from_queue = count_q != 3'd0;
+
+    for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_head_select
+      assign head_select[entry] = from_queue && head_index == FB'(entry);
+    end
+
+    always_comb begin
+      head_set = repair_set_q & {9{!from_queue}};
+      head_pair = repair_pair_q & {2{!from_queue}};
+      head_data = repair_data_q & {114{!from_queue}};
+      head_check = repair_check & {14{!from_queue}};
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        head_set = head_set | (set_q[entry] & {9{head_select[entry]}});
+        head_pair = head_pair | (pair_q[entry] & {2{head_select[entry]}});
+        head_data = head_data | (data_q[entry] & {114{head_select[entry]}});
+        head_check = head_check | ((filled_q[entry] ? last_check : check_q[entry]) & {14{head_select[entry]}});
+      end
+    end
+
     assign queue_count[bank] = count_q;
     assign repair_pop[bank] = repair_valid_q && repair_set_q[0] == 1'(bank) && count_q == 3'd0 && !bank_read[bank];
     assign write_valid[bank] = pop || repair_pop[bank];
@@ -253,21 +285,17 @@ module dir_forward_table
       end
     end
 
-    // an empty queue hands the write port to the repair, selected by the
-    // registered count so that the late read check stays on the valid alone
-    logic from_queue;
-
-    assign from_queue = count_q != 3'd0;
-    assign flip = head.inject ? (64'd1 << head.first_bit) | (head.flips == 2'd2 ? 64'd1 << head.second_bit : 64'd0) : 64'd0;
-    assign write_code[bank][63:0] = from_queue ? code[0] ^ (head.inject_way ? 64'd0 : flip) : repair_code[0];
-    assign write_code[bank][127:64] = from_queue ? code[1] ^ (head.inject_way ? flip : 64'd0) : repair_code[1];
-    assign write_row[bank] = from_queue ? head_set[8:1] : repair_set_q[8:1];
+    // a repair takes no injection
+    assign flip = head.inject && from_queue ? (64'd1 << head.first_bit) | (head.flips == 2'd2 ? 64'd1 << head.second_bit : 64'd0) : 64'd0;
+    assign write_code[bank][63:0] = code[0] ^ (head.inject_way ? 64'd0 : flip);
+    assign write_code[bank][127:64] = code[1] ^ (head.inject_way ? flip : 64'd0);
+    assign write_row[bank] = head_set[8:1];
 
     // the bank bit of the set is the queue's own
     logic unused_bank_bit;
 
     assign unused_bank_bit = head_set[0];
-    assign write_pair[bank] = from_queue ? pair_q[head_index] : repair_pair_q;
+    assign write_pair[bank] = head_pair;
   end
 
   // entry lifetime

@@ -50,17 +50,13 @@ set row_height 0.27
 set die_height [expr {round(($core_area / $core_width + $row_height) / $track_pitch) * $track_pitch}]
 
 # outline fixed at RTL freeze
-# The outline never grows, so a netlist keeps the frozen height. One that needs more area than the
-# plan's utilization gives there is placed denser, and stops here only when its estimate leaves the
-# band of 56 +/- 1% that the floorplan check holds the placed slice to.
-set frozen_core_area [expr {$core_width * ($frozen_die_height - $row_height)}]
-set frozen_utilization [expr {([llength $macros] * $macro_area + $std_area) / $frozen_core_area}]
-puts [format "floorplan: %.3f um from the cells' area, %.3f um as frozen, estimated utilization %.2f%% there" \
-  $die_height $frozen_die_height [expr {100.0 * $frozen_utilization}]]
-if {$frozen_utilization > $utilization + 0.01 + 1e-9} {
-  error [format "floorplan: %.1f um2 of cells need a die %.3f um high; at the frozen %.3f um the utilization would be %.2f%%, over %.1f%% + 1" \
-    $std_area $die_height $frozen_die_height [expr {100.0 * $frozen_utilization}] [expr {100.0 * $utilization}]]
+# A netlist that needs less area keeps the frozen height, so the top and the hand-off views stay as
+# they are; one that needs more stops here, since the outline never grows.
+if {$die_height > $frozen_die_height + 1e-6} {
+  error [format "floorplan: %.1f um2 of cells need a die %.3f um high, over the frozen %.3f um" \
+    $std_area $die_height $frozen_die_height]
 }
+puts [format "floorplan: %.3f um from the cells' area, %.3f um as frozen" $die_height $frozen_die_height]
 set die_height $frozen_die_height
 puts [format "floorplan: %d macros, std area %.1f um2, die %.3f x %.3f um" \
   [llength $macros] $std_area [expr {$core_width + $pin_margin}] $die_height]
