@@ -148,3 +148,5 @@ slice_full2_grt,dir_slice,"global route with resistance-aware layers and the M3 
 slice_full2_drt,dir_slice,detailed route on slice_full2_grt,-57.6,-9100.0,-51.2,,1,8195.7,59786,57.36,slice_cts_gates/README.rst
 slice_full2_eco,dir_slice,ECO stage on slice_full2_drt with the negative port minima of runs/slice_port_budgets (worst path req_data[27] into u_input.input_q[27]),-132.6,-11758.5,-39.7,,0,8310.5,61320,57.70,slice_cts_gates/README.rst
 slice_gp_repair,dir_slice,global placement (RTL a883354),-219.2,-182808.4,,,,7877.4,58146,56.42,slice_repair_area.rst
+repair2_cts,dir_slice,clock tree (RTL 4de1bb2; 4 threads),-25.6,-1137.8,-27.6,,,8180.9,58866,57.32,slice_repair_area.rst
+repair2_grt,dir_slice,global route (RTL 4de1bb2; 4 threads),-81.7,-53377.2,-65.6,793,,8205.7,59001,57.39,slice_repair_area.rst

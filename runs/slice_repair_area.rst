@@ -58,6 +58,45 @@ keeps the frozen height and stops only when its estimate there leaves the floorp
      - not placed
      - -219.2 ps
 
+Second fix
+----------
+
+The clean run at a883354 read at global route -91.7 ps (TNS -63.8 ns) at SS from
+``u_forward.g_bank[1].read_q[0]`` to ``g_bank[1].g_pair[0].wdata_q[10]``, and -124.5 ps
+(TNS -135.5 ns) after detailed route: the queue-or-repair select sat between the table's entry
+select and the macro registers, on a path that the SRAM clock offset already makes short. At
+4de1bb2 the repair register is one more input of the entry select, whose one-hot terms include
+the registered queue count, with its check bits encoded from the register. The write path has its
+former depth again, the estimate falls to 7,717.9 um2 (178.608 um at 56%, within the frozen
+178.992 um), and the floorplan's strict rule is restored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - a883354 (clean run, 8 threads)
+     - 4de1bb2 (run ``repair2``, 4 threads)
+   * - floorplan estimate
+     - 7,977.3 um2
+     - 7,717.9 um2
+   * - clock tree stage, SS
+     - -36.4 ps, TNS -8.17 ns, 63,025 cells
+     - -25.6 ps, TNS -1.14 ns, 58,866 cells
+   * - global route, SS
+     - -91.7 ps, TNS -63.8 ns, write data worst
+     - -81.7 ps, TNS -53.4 ns, ``compare_line`` to ``stage5_way_q`` worst
+   * - global route overflow
+     - 12
+     - 793
+   * - hold after global route, SS / FF
+     - +1.7 / -19.1 ps
+     - -65.6 / -61.9 ps
+
+The run ``repair2`` used 4 threads, so its placement differs from the clean run's, and its global
+route left 793 overflow and hold misses of about 60 ps on scan links into the table's gated
+registers, whose clock read 520 ps against about 370 ps at the clock tree stage. Neither is
+explained yet; the next full run at the flow's own thread count judges this RTL.
+
 Unchecked
 ---------
 

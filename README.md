@@ -112,13 +112,15 @@ Neither level has been synthesized or laid out on it, so gate-level simulation, 
 every layout figure below still belong to 5c35bf8.
 
 That RTL did not fit the frozen outline at 56%: the slice's floorplan stage stopped with "8053.3 um2
-of cells need a die 181.728 um high, over the frozen 178.992 um". The repair register now loads
-from S6 and holds its entries as data (a883354, 126 flip-flops fewer, 7,977.3 um2 as the floorplan
-estimates it), and the floorplan keeps the frozen outline as long as its estimate there stays within
-the band of 56 +/- 1% that the floorplan check holds the placed slice to. On a883354 the slice is
-placed at 56.42% (55.92% before the repair write), which is 0.42 points above the plan's 56%,
-in the run `repair_syn` (global placement only). The repair's cancel term now has a surviving
-mutant, listed in `doc/verification.rst` until a sequence keeps a repair waiting.
+of cells need a die 181.728 um high, over the frozen 178.992 um". The repair register then loaded
+from S6 and held its entries as data (a883354), with the floorplan allowed to stay within 56 +/- 1%
+at the frozen outline (56.42% placed), but its 2:1 select in front of the macro registers put the
+clean run's global route at -91.7 ps on the write data. At 4de1bb2 the repair is one more input of
+the table's entry select, which restores the write path's depth and the area (7,717.9 um2 as the
+floorplan estimates it, 178.608 um needed at 56%), so the floorplan's strict rule is back
+(`runs/slice_repair_area.rst`). The repair has two surviving mutants (its cancel term and a head
+index bit of the entry select), listed in `doc/verification.rst` as misses until the bench keeps a
+repair waiting and reads a set after its table entries have left.
 
 ## Status
 
