@@ -84,11 +84,42 @@ between the two.
 Fix, for the next run
 ---------------------
 
-Not built yet. A second round of the ECO stage on its own extraction: hold buffers on a path that
-misses setup at SS are taken out one at a time (``remove_buffers``) while the hold slack through
-them stays above the margin at both corners less the buffer's own delay, and only the nets that
-lose a buffer are routed again. The first round's numbers show room for it: ``req_data[27]``
-would keep about 105 - 80 = 25 ps of hold at FF with three of the five buffers out.
+``eco_trim.tcl`` is a second round for the ECO stage, on its own database and extraction: hold
+buffers on a path that misses setup at SS come out one at a time while the hold through each,
+less the buffer's own delay, keeps the 10 ps margin at SS and FF; only the nets that lose a buffer
+are routed again, and the stage extracts and reports once more. The resizer's ``remove_buffers``
+refused every one of them (``[WARNING RSZ-0097] Instance hold18103 cannot be removed because it
+is not a buffer, functions as a feedthrough port buffer, or is constrained`` and ``Removed 0
+buffers``, seen in a first listing that counted them as removed), so the script moves the loads
+onto the buffer's input net itself.
+
+Its decisions were judged before any routing with ``eco_trim_list.tcl`` (the same script up to
+the router, then the ports' slack) on a copy of ``slice_full2``'s ECO database, at 2 threads
+(``eco_trim_buffers.txt``, ``eco_trim_list.txt``): 184 of the 420 hold buffers on failing paths
+come out, and the merged nets carry no parasitics yet, which reads hold low and setup high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - ECO stage, setup SS / hold FF
+     - after the trim, before routing, setup SS / hold FF
+   * - ``req_data[27]``
+     - -159.0 / +104.9 ps
+     - +62.9 / +5.8 ps
+   * - ``req_data[32]``
+     - -156.7 / +101.6 ps
+     - +41.3 / +16.7 ps
+   * - ``req_data[0]``
+     - -34.1 / +43.4 ps
+     - +28.5 / +17.9 ps
+   * - ``req_valid``
+     - -64.5 / +59.6 ps
+     - +29.5 / +21.4 ps
+
+On ``req_data[27]`` five of its seven hold buffers come out, and ``hold18106`` and ``hold18107``
+stay (5.8 ps of hold left without their delays' worth of margin). The round has not been run
+through the router and extraction yet, and is not part of the flow.
 
 Unchecked
 ---------
