@@ -200,7 +200,11 @@ Runs
        slices 2 and 5, an error in pair 0 found by a request that updates
        pair 1 or by a query of pair 1 must be written back (a second single
        flip of the same entry is counted once, a dropped entry is not found
-       again)
+       again); in every slice, a flip in pair 0 found by a read-shared of
+       pair 1 with twelve queries (even bank) or twelve misses (odd bank) to
+       other sets of its bank right behind it, so that the repair waits
+       while the bank is read or writes from its queue, and the next read
+       of the set must find the entry clean
    * - ``+test=core_reset``
      - R5, R6 and review case 4: ``rst_n`` alone with recalls live,
        invalidations held at zero credits, waiters, responses held and the
@@ -468,22 +472,34 @@ bits (126 flip-flops fewer), because the first version of the repair did
 not fit the frozen outline at the plan's utilization. The slice run on that
 RTL (same command, ``-j 4``, folder ``/var/cache/sifaka-rtl/so_slice_fn``)
 caught 26 of 30 and 19 of 20, with coverage passing. The new control
-survivor is below. It is not equivalent, and no run of the bench catches it
-yet, so it stands as a miss until a sequence keeps a repair waiting.
+survivor is below. It is not equivalent, and ``test=ecc`` now holds a
+repair back behind traffic to its bank to catch it.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Change
-     - Reason it survives
+     - Result
    * - control 109 (repair loaded from S6)
      - the cancel term of the repair's valid bit inverted, so a repair that
        is not written in the cycle after it loads is dropped
-     - Not equivalent. A repair now loads one edge before the update of its
-       request enters the bank's queue, so with the queue empty and no read
-       of the bank it is written at once. ``test=ecc`` never keeps the bank
-       busy in that cycle, so the dropped repair is never seen.
+     - Caught by ``repair_behind_traffic`` in ``test=ecc``. A repair loads
+       one edge before the update of its request enters the bank's queue,
+       so with the queue empty and no read of the bank it is written at
+       once, and the earlier sequences of the run never delay it. The new
+       sequence sends twelve queries or twelve misses to other sets of the
+       same bank right behind the request that finds the flip, and then
+       reads the set again. On the hand-made mutant the run fails with
+       "repair of pair 0 lost, slice 0 set 0e0, behind queries of its
+       bank: the next read of way 0 found its flip again (ECC_CORRECTED
+       00000015, expected 00000014) (cycle 14063)", and every earlier check
+       of the run passes. On the unchanged RTL the run passes (27,843
+       cycles), and a monitor on the repair register (not part of the
+       repository) saw every such repair wait 8 cycles behind the queries
+       and 20 behind the misses, while the other repairs of the run were
+       written at once. Both benches were built with the bench check's
+       Verilator options from the design's bench list.
 
 The top passes both bars. Its survivors of the run on c3d7c6d (27 of 30 and
 18 of 20) are below (the slice numbers are those of the instance in which

@@ -1582,6 +1582,12 @@ module sifaka_dir_tb;
     writeback_other_pair(2, 9'h077);
     writeback_other_pair(5, 9'h0B9);
 
+    // repairs held back by reads of their bank, then by its queued writes
+    for (int s = 0; s < SLICES; s++) begin
+      repair_behind_traffic(s, 9'h0E0, 0);
+      repair_behind_traffic(s, 9'h0E1, 1);
+    end
+
     correction_sweep(6, 9'h1A6, 6);
     check_counters();
   endtask
@@ -1624,6 +1630,50 @@ module sifaka_dir_tb;
     end
     drain();
     check_counters();
+  endtask
+
+  // A repair is written only in a cycle in which its bank is neither read nor writing from its
+  // queue. Twelve requests to other sets of the same bank follow the read-shared of pair 1 that
+  // finds the flip in way 0, so the repair waits until they have passed: queries keep the bank
+  // read, and misses also keep its queue busy after the last read. The next read of the set must
+  // find way 0 clean.
+  task automatic repair_behind_traffic(int slice, int set, bit misses);
+    answer_t finder;
+    answer_t last;
+    bit [31:0] corrected;
+    int tag;
+    int last_tag;
+    int other;
+    string place;
+
+    place = $sformatf("slice %0d set %03h, behind %s", slice, set, misses ? "misses to its bank" : "queries of its bank");
+    fill_set(slice, set, 4, 60);
+    drain();
+
+    // flip in way 0, found by pair 1 with the traffic right behind
+    inject(slice, 29, 0, 1);
+    single(READ_SHARED, 1, line_in_set(slice, set, 0), finder);
+    tag = send(READ_SHARED, 2, line_in_set(slice, set, 2));
+    for (int i = 1; i <= 12; i++) begin
+      other = (set + 2 * (80 + i)) % SETS;
+      last_tag = send(misses ? READ_SHARED : QUERY, i, line_in_set(slice, other, 0));
+    end
+    drain();
+    wait_answer(tag, finder);
+    wait_answer(last_tag, last);
+    if (!misses && last.request_edge - finder.request_edge != 12) begin
+      fail($sformatf("12 queries behind the read-shared of pair 1 took %0d cycles to be accepted, %s",
+                     last.request_edge - finder.request_edge, place));
+    end
+    reg_expect(REG_ECC_CORRECTED, saturate(board.ecc_corrected), {"ECC_CORRECTED after the flip of way 0, ", place});
+
+    // the repair must have landed
+    single(QUERY, 0, line_in_set(slice, set, 0), last);
+    reg_read(REG_ECC_CORRECTED, corrected);
+    if (corrected != saturate(board.ecc_corrected)) begin
+      fail($sformatf("repair of pair 0 lost, %s: the next read of way 0 found its flip again (ECC_CORRECTED %08h, expected %08h)",
+                     place, corrected, saturate(board.ecc_corrected)));
+    end
   endtask
 
   // Every codeword position of one way is flipped once and must be corrected by the next read.
