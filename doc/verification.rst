@@ -501,6 +501,13 @@ repair back behind traffic to its bank to catch it.
        written at once. Both benches were built with the bench check's
        Verilator options from the design's bench list.
 
+With this sequence the slice run (same command, ``-j 3``, folder
+``/var/cache/sifaka-wt-bench/so_slice_fn``) caught 26 of 30 and 20 of 20,
+control 109 in ``test=ecc``. Its survivors are all 2, 15, 25 and 30 above,
+and it set aside one mutant. Coverage in the same run was 100% of lines
+(741 of 741) and 99.7% of branches (357 of 358), missing only the
+saturation of the pending corrected pulses.
+
 The top passes both bars. Its survivors of the run on c3d7c6d (27 of 30 and
 18 of 20) are below (the slice numbers are those of the instance in which
 the draw placed the mutant). Two of them are caught by checks added since
