@@ -516,8 +516,9 @@ added in front of the macro registers. The slice run on that RTL (same
 command, ``-j 3``, folder ``/var/cache/sifaka-rtl/so_slice_fn2``) passes:
 bench 15 of 15, coverage, and mutants with survivors all 0, 2, 16 and 26
 and control 109. All 2, 16 and 26 are the equivalent all 2, 15 and 25 above
-under the numbers of this draw, and control 109 is the miss above. All 0 is
-new and not shown equivalent, so it stands as a second miss:
+under the numbers of this draw, and that run's bench did not yet hold a
+repair back (the sequence above was written on the RTL before this one). All
+0 is new and not shown equivalent, so it stands as a miss:
 
 .. list-table::
    :header-rows: 1
