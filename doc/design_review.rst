@@ -305,6 +305,131 @@ bench run yet, since the rule is not built.
      - ``allocation_wait`` with the drop cases
      - open
 
+Review of the registered request input and the reset rule
+---------------------------------------------------------
+
+Two setup misses of the routed top changed the spine: the incoming address
+ran through the slice hash into ``req_ready`` (-51.3 ps), and the raw
+``rst_n`` crossed the outline to ``inv_valid`` (-37.2 ps). The plan for a
+registered request input and for port outputs gated by a core reset
+(Sifaka-DIR plan, sections Request input and Resets) was read by a reviewer
+who had no part in it, from the requirements and the plan alone. The faults
+below were fixed or answered in a revised plan before its RTL was written.
+That plan, its RTL and its bench checks are kept as patch series in
+``runs/spine_request_reset_proposal`` and are not part of the design, so
+the commit named under Result is one of that series, and every row stays
+open until the series is merged and its bench passes. The
+review kept the ready rule, the mid station's own hash, the credit spent at
+the same edge as before, the no-op flag register, ``rst_n`` reaching
+synchronizers only, and the bench checks of registered outputs,
+``held_link`` and ``reset_in_flight``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 25 20 20
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+     - Result
+   * - S1
+     - The mid station's request clock gate opened on the head's valid bit
+       alone, with the valid and credit-state registers behind it. A request
+       for slice 5 that leaves the head with nothing behind it stays valid
+       toward slice 5, which takes it at every edge, answers one tag more
+       than once and overflows its input queue (serious).
+     - The valid bit and the four credit states load at every edge, and
+       only the 59 data bits stand behind the gate.
+     - assertion ``far_request_as_sent`` in ``dir_spine`` (a far valid at
+       edge ``e + 1`` is the valid that the south end counted at ``e``, with
+       its data); a bench assertion of the same rule; single requests to
+       slices 4 to 7, each followed by idle cycles, with one response per
+       tag and never more than six requests in a slice's input
+     - fixed at 1121b81; ``far_request_as_sent`` holds in the eleven bench runs that pass there, ``test=latency`` among them (latency 12); a copy of the RTL with the valid and credit states behind the gate fails it at its first far request in a simulation of the spine alone; the bench assertion and the idle-cycle sequence are not in the bench yet
+   * - S2
+     - Three synchronizers sampled ``rst_n`` on their own. A change of
+       ``rst_n`` late in the cycle (about two thirds of it, also a driver
+       clocked by ``clk`` with the 450 ps input delay) reached the mid and
+       north ends one edge after the south end, so ``ack_ready`` could accept
+       an acknowledgment at an edge at which the south end, the mid station
+       and slices 0 to 3 were already in reset, and the three outputs
+       reconverged as a crossing (serious).
+     - One synchronizer at the south end. Its output runs north through one
+       register at the mid station and one at the north end, and the south
+       and mid copies are delayed to match, so every end holds ``rst_n`` as
+       sampled four edges before. The core reset is in effect at edges
+       ``A + 4`` to ``R + 3``, where ``A`` is the first edge that samples
+       ``rst_n`` low and ``R`` the first that samples it high again, and
+       every slice's at ``A + 7`` to ``R + 6``. The outputs fall just after
+       ``A + 3``, and a transfer at ``A`` to ``A + 3`` is void.
+     - every end's core reset switching at the same edge, seen at the ports
+       as all four outputs falling after edge ``A + 3``; no acknowledgment
+       accepted at an edge at which the core reset is in effect;
+       ``reset_in_flight`` in ``test=core_reset``; sign-off crossing check
+       on ``rst_n``
+     - fixed at 1121b81; in a simulation of the spine alone the three copies fall just after ``A + 3`` and the slice resets just after ``A + 4``, and a pulse of one cycle gives one edge of reset; ``test=core_reset`` fails there on the bench's earlier rule ("with rst_n low: req_ready 0 ack_ready 1 rsp_valid 1 inv_valid 0, all must be low (cycle 1260)"), and the checks of the new edges are not in the bench yet; crossing check not run; open
+   * - S3
+     - The second stage of each synchronizer was cleared by ``rst_n``
+       directly and fed the pin gates, so a late change could settle at the
+       pins after the receiver samples them (minor).
+     - ``rst_n`` reaches only the first stage of the one synchronizer. Every
+       copy after it is a clean register, and the pin gates take the copy of
+       their end. The plan states the resolution time assumed, with no
+       failure rate, since the kit has no metastability data.
+     - sign-off crossing check; no bench run exists for metastability
+     - fixed at 1121b81; crossing check not run; open
+   * - S4
+     - The hash, decode and credit gate (about 220 ps) now stand in front of
+       the near slices' request valid, whose spine part at the slice pins
+       was up to 481.5 ps against the 600 ps slice budget, and in front of
+       the far slices' valid at the mid station (minor, estimate).
+     - Estimated in the bus plan (section Logic depth of the changed paths)
+       at 140 to 220 ps more for the near valid. A trial placement must give
+       the spine's arrival at the pins of slices 0 to 7 before the slice
+       budgets change. The budget is then split anew or the decode moves
+       behind the slice's input register.
+     - sign-off port budget check of ``dir_slice``; flat timing at the
+       placement stage
+     - open: estimate only, no trial placement
+   * - S5
+     - Strict departure in the order of acceptance makes a request accepted
+       behind a held one wait for it, up to a recall's life, where the
+       interface specification had said that a request for a slice with
+       room is never held by another slice's (minor).
+     - Order of acceptance is kept, since a spare that passes the head needs
+       a second hash and credit test and a multiplexer in front of the run
+       to mid. The interface specification states the wait, and the latency
+       table holds only for requests that leave at the edge after their
+       acceptance.
+     - ``held_link`` in ``test=recall``: the request accepted behind the
+       held one stays unanswered while the held slice waits; ``test=latency``
+       leaves such requests out
+     - stated in the plan and the interface specification; ``held_link`` is not in the bench yet; ``test=latency`` gives 12 at 1121b81
+   * - S6
+     - After a reset of one cycle a far slice still running could return a
+       request credit through the mid station after the spine's release, so
+       a counter would reach 7 against a slice with six places; the head's
+       departure at the reset edge could be taken by a slice without the
+       spend (minor).
+     - No case exists in the RTL. The spine takes no slice pulse until the
+       walk after the core reset has ended, at both the mid station and the
+       south end, and a request taken by a slice at the reset edge is
+       cleared by the slice reset, which follows three edges later. The
+       plan states both.
+     - assertions ``never_above_start`` (request credits at most six) and
+       ``never_above_eight`` (link credits) in ``test=core_reset`` with
+       pulses of one cycle while slices 4 to 7 issue in every cycle
+     - answered; in a simulation of the spine alone with the far slices returning credits across pulses of one to three cycles the counters stay at six, and with the mid station's walk-done mask on request credits removed ``never_above_start`` fails after the pulse of one cycle; in the bench ``test=core_reset`` stops at its first reset (S2), so its short pulses did not run
+   * - S7
+     - In scan shift the pin gates follow the shifted data of their reset
+       register, and ``rst_n`` can no longer hold the outputs low (note).
+     - The interface specification states that the core port outputs carry
+       no meaning while ``scan_en`` is high. The paths from the copies to the
+       pins are timed in the shift mode with every other output.
+     - shift-mode timing at sign-off; scan shift simulation
+     - stated in the interface specification; shift-mode timing and the scan shift simulation not run
+
 Findings from tests
 -------------------
 

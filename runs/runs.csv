@@ -150,3 +150,15 @@ slice_full2_eco,dir_slice,ECO stage on slice_full2_drt with the negative port mi
 slice_gp_repair,dir_slice,global placement (RTL a883354),-219.2,-182808.4,,,,7877.4,58146,56.42,slice_repair_area.rst
 repair2_cts,dir_slice,clock tree (RTL 4de1bb2; 4 threads),-25.6,-1137.8,-27.6,,,8180.9,58866,57.32,slice_repair_area.rst
 repair2_grt,dir_slice,global route (RTL 4de1bb2; 4 threads),-81.7,-53377.2,-65.6,793,,8205.7,59001,57.39,slice_repair_area.rst
+slice_synth_9,dir_slice,synthesis (RTL a883354; clean run),,,,,,6705.6,54936,,signoff_eighth.rst
+slice_gp_9,dir_slice,global placement (RTL a883354; clean run),-219.2,-182808.4,,,,7877.4,58146,56.42,signoff_eighth.rst
+slice_place_13,dir_slice,detailed placement (RTL a883354; clean run),-1.5,-2.9,,,,8050.7,59443,56.93,signoff_eighth.rst
+slice_cts_9,dir_slice,clock tree (RTL a883354; clean run),-36.4,-8168.9,-30.7,,,8559.4,63025,58.44,signoff_eighth.rst
+slice_grt_11,dir_slice,global route (RTL a883354; clean run),-91.7,-63781.2,-19.1,12,,8565.7,63058,58.45,signoff_eighth.rst
+slice_drt_9,dir_slice,detailed route (RTL a883354; clean run),-124.5,-135501.0,-10.5,,1,8565.7,63058,58.45,signoff_eighth.rst
+slice_eco_8,dir_slice,ECO stage (RTL a883354; clean run; resumed once after the OOM killer stopped it),-96.8,-27805.5,-10.3,,1954,8664.4,64050,58.75,signoff_eighth.rst
+top_place_11,sifaka_dir,detailed placement (a883354; clean run),-202.9,-395.8,,,,5665.9,36328,,signoff_eighth.rst
+top_cts_10,sifaka_dir,clock tree (a883354; clean run),-178.2,-1313.5,-26.5,,,6295.2,36076,,signoff_eighth.rst
+top_grt_10,sifaka_dir,global route (a883354; clean run),-41.0,-84.8,-6.5,0,,6317.1,36277,,signoff_eighth.rst
+top_drt_10,sifaka_dir,detailed route (a883354; clean run),-59.3,-769.9,-19.7,,0,6317.1,36277,,signoff_eighth.rst
+top_eco_8,sifaka_dir,ECO stage (a883354; clean run; slice final views of slice_eco_8),-68.4,-182.4,-17.9,,0,6351.7,36687,,signoff_eighth.rst
