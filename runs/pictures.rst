@@ -111,3 +111,14 @@ on ``slice-eco``, ``slice-global-route`` and ``top-names`` were only read with `
 older pictures (``runs/dir_slice_place.png``, ``runs/dir_slice_route.png``,
 ``runs/sifaka_dir_place.png``, ``runs/sifaka_dir_route.png`` and ``runs/slice_full2_eco.png``)
 were not drawn again. Their targets now leave fillers out and add the legend.
+
+Eighth pass
+-----------
+
+The same targets drew the eighth pass's databases from its build folder (a883354):
+``make slice-picture-final slice-congestion-picture SLICE_FINAL_ODB=.../dir_slice/12_eco.odb
+SLICE_ROUTE_ODB=.../dir_slice/11_global_route.odb SLICE_PICTURE_NAME=slice_eco_8`` and ``make
+top-picture-final TOP_FINAL_ODB=.../sifaka_dir/10_final.odb TOP_PICTURE_NAME=top_eco_8``, giving
+``slice_eco_8_final.png`` and ``slice_eco_8_channel.png`` (run ``slice_eco_8``),
+``slice_eco_8_congestion.png`` (the global route of run ``slice_grt_11``), and
+``top_eco_8_final.png`` and ``top_eco_8_spine.png`` (run ``top_eco_8``).

@@ -9,9 +9,17 @@ eight hardened directory slices (`dir_slice`, 4,096 entries in eight
 `fakeram_256x128` macros each) in two mirrored columns around a spine of
 top-level logic (`sifaka_dir`).
 
-![Placed slice: eight SRAM macros in facing pairs along the north edge, logic below, pins on the east edge](runs/dir_slice_place.png)
+![Slice after its ECO stage: eight SRAM macros in facing pairs along the north edge, the signal wires of their channels and feet, logic below, pins on the east edge](runs/slice_eco_8_final.png)
 
-The placed slice of run `slice_place_8` on the RTL of commit 673a7a0, with the same outline (macros in orange, four
+The slice of the eighth pass after its ECO stage (run `slice_eco_8`, a883354; M3 to M5 signal
+wires in the channels and at the macros' feet, every fourth M5 strap). The top of the same pass
+with the slice outlines and the spine's M6 and M7 buses is in `runs/top_eco_8_final.png`, the
+spine at its mid station in `runs/top_eco_8_spine.png`, the foot of pair 1's channel in
+`runs/slice_eco_8_channel.png`, and the slice's gcell load after global route (run
+`slice_grt_11`) in `runs/slice_eco_8_congestion.png`.
+
+
+The placed slice of run `slice_place_8` on the RTL of commit 673a7a0 (`runs/dir_slice_place.png`), with the same outline (macros in orange, four
 facing pairs with 14 um channels along the north edge, standard cells in blue below, M5 straps in
 green, pins on the east edge); the final slice moves each macro by at most 24 nm for its pin edge,
 which this scale does not show. The slice after its ECO stage (run `slice_eco_6`, commit fc3efc4;
@@ -32,6 +40,30 @@ top of run `top_eco_exp2` with the slice outlines, the spine's cells and its M6 
 3ea2841 and f9cd958, not sign-off runs.
 
 ## Targets and measured results
+
+### Eighth pass
+
+`make -k signoff` from a fresh clone of a883354 into an empty build folder
+(`runs/signoff_eighth.rst`); the slice's ECO stage ran twice, because the out-of-memory killer
+stopped it once, with every earlier stage kept unchanged. Its RTL is that of a883354, not the
+head's (4de1bb2 has the repair write as an input of the table's entry select and no layout yet).
+Neither level is signed off.
+
+| target | required | measured | run, commit |
+|---|---|---|---|
+| slice sign-off | SIGNOFF PASS | FAIL: 24 passed; lvs fails only on its stale pending row (every lvs item passes, the row is removed); routing and slack open | `slice_eco_8`, a883354 |
+| core clock, slice, ECO stage | 1.0 ns at SS | sign-off setup -96.8 ps (1,478 endpoints, 27.54 ns), S6 valid through the S5 stall; hold -24.2 ps at FF at the `ack_data` inputs | `slice_eco_8`, a883354 |
+| slice routing | no violation | sign-off 1 M2 spacing marker at a macro; the flow's router report lists 1,954 after a restart on a pin without access point (not traced) | `slice_eco_8`, a883354 |
+| slice utilization | 56% | 56.93% placed, 58.75% after the ECO stage (a883354); 55.77% after global placement at 4de1bb2 (run `repair2`) | `slice_place_13`, `slice_eco_8`; `repair2` |
+| top sign-off | SIGNOFF PASS | not finished when this line was written: electrical fails (2 slew pins), clocks fails only on its stale pending row (removed), slack open, lvs, bench, coverage and power pass; drc, routing, gatesim, mutants and ir still running | `top_eco_8`, a883354 |
+| core clock, top, ECO stage | 1.0 ns at SS | sign-off setup -41.2 ps (`req_data[48]` to `u_spine.u_request.ready_q`), output setup -25.2 ps (raw `rst_n` to `ack_ready`), hold -25.0 ps at FF (`ack_data[28]` into `u_spine.u_ack.slice_data[28]`, 39 endpoints) | `top_eco_8`, a883354 |
+| port register skew | within 50 ps | clocks passes (its pending row is removed); -22.6 to +9.4 ps of the mean at SS, -11.7 to +21.0 ps at FF | `top_eco_8`, a883354 |
+| top routing | no router violation | 0 after the route stage and 0 after the ECO stage (460 in the seventh pass) | `top_drt_10`, `top_eco_8`, a883354 |
+| top slew | at most 0.32 ns | 2 pins over, worst 0.3237 ns at SS | `top_eco_8`, a883354 |
+| request latency, acknowledgment latency, requests, evictions | 12, 6, 1,000, 500 | 12, 4, 1,000, 507 (bench in both sign-off runs) | a883354 |
+| outlines | 34,154 and 309,358 um2 | 34,153 um2 (goals pass) | `slice_eco_8` |
+
+### Seventh pass
 
 Figures are from the runs named, at the commit given; `runs/runs.csv` lists every run. Timing is
 at SS (0.63 V, 100 C) with 5% OCV, 30 ps setup and 10 ps hold uncertainty, on the flow's own
@@ -126,7 +158,9 @@ repair waiting and reads a set after its table entries have left.
 
 The full RTL at full size, its testbench and models, constraints by mode, and both levels taken
 through detailed routing, their ECO stages, GDS, hand-off views and a full `signoff run` on their
-final databases. The RTL is frozen at 5c35bf8 (see RTL freeze). The last pass
+final databases. The RTL is frozen at 5c35bf8 (see RTL freeze), broken since for the repair
+write (75c5c5b, a883354, 4de1bb2). The eighth pass (`runs/signoff_eighth.rst`) rebuilt both levels
+from a fresh clone of a883354; its figures are in the first table above. The pass before it
 (`runs/signoff_seventh.rst`) rebuilt both levels with `make signoff` from a fresh clone at
 9fff7d0 into an empty build folder, and reproduced every figure of the sixth pass
 (`runs/signoff_sixth.rst`); the design is not signed off.
