@@ -99,7 +99,7 @@ leaves closed (``runs/slice_input_window``).
 Top sign-off
 ------------
 
-The top's sign-off run was not finished when this line was written: electrical fails (2 slew pins), clocks fails only on its stale pending row (removed), slack open, lvs, bench, coverage and power pass; drc, routing, gatesim, mutants and ir still running.
+The top's sign-off run was not finished when this line was written: electrical fails (2 slew pins), clocks fails only on its stale pending row (removed), slack open, lvs, bench, coverage, power, routing and ir pass; drc, gatesim and mutants still running.
 
 Not run or not checked
 ----------------------
