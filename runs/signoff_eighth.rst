@@ -99,7 +99,7 @@ leaves closed (``runs/slice_input_window``).
 Top sign-off
 ------------
 
-The top's sign-off run was not finished when this line was written: electrical fails (2 slew pins), clocks fails only on its stale pending row (removed), slack open, lvs, bench, coverage, power, routing and ir pass; drc, gatesim and mutants still running.
+The top's sign-off run was FAIL with 21 passed: electrical fails (2 slew pins); clocks and drc fail only on their stale pending rows (both removed: port registers within 50 ps, no marker in the 630 sampled windows); levels fails with the slice; slack open; gatesim and mutants ended in an error, "make had not finished after 60 minutes" on their bench compiles, while a memory guard of the machine held compiles back beside the flow, so neither is a result; lvs, bench, coverage, power, routing and ir pass.
 
 Not run or not checked
 ----------------------

@@ -55,7 +55,7 @@ Neither level is signed off.
 | core clock, slice, ECO stage | 1.0 ns at SS | sign-off setup -96.8 ps (1,478 endpoints, 27.54 ns), S6 valid through the S5 stall; hold -24.2 ps at FF at the `ack_data` inputs | `slice_eco_8`, a883354 |
 | slice routing | no violation | sign-off 1 M2 spacing marker at a macro; the flow's router report lists 1,954 after a restart on a pin without access point (not traced) | `slice_eco_8`, a883354 |
 | slice utilization | 56% | 56.93% placed, 58.75% after the ECO stage (a883354); 55.77% after global placement at 4de1bb2 (run `repair2`) | `slice_place_13`, `slice_eco_8`; `repair2` |
-| top sign-off | SIGNOFF PASS | not finished when this line was written: electrical fails (2 slew pins), clocks fails only on its stale pending row (removed), slack open, lvs, bench, coverage, power, routing and ir pass; drc, gatesim and mutants still running | `top_eco_8`, a883354 |
+| top sign-off | SIGNOFF PASS | FAIL with 21 passed: electrical fails (2 slew pins); clocks and drc fail only on their stale pending rows (both removed: port registers within 50 ps, no marker in the 630 sampled windows); levels fails with the slice; slack open; gatesim and mutants ended in an error, "make had not finished after 60 minutes" on their bench compiles, while a memory guard of the machine held compiles back beside the flow, so neither is a result; lvs, bench, coverage, power, routing and ir pass | `top_eco_8`, a883354 |
 | core clock, top, ECO stage | 1.0 ns at SS | sign-off setup -41.2 ps (`req_data[48]` to `u_spine.u_request.ready_q`), output setup -25.2 ps (raw `rst_n` to `ack_ready`), hold -25.0 ps at FF (`ack_data[28]` into `u_spine.u_ack.slice_data[28]`, 39 endpoints) | `top_eco_8`, a883354 |
 | port register skew | within 50 ps | clocks passes (its pending row is removed); -22.6 to +9.4 ps of the mean at SS, -11.7 to +21.0 ps at FF | `top_eco_8`, a883354 |
 | top routing | no router violation | 0 after the route stage and 0 after the ECO stage (460 in the seventh pass) | `top_drt_10`, `top_eco_8`, a883354 |
