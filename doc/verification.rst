@@ -518,7 +518,7 @@ bench 15 of 15, coverage, and mutants with survivors all 0, 2, 16 and 26
 and control 109. All 2, 16 and 26 are the equivalent all 2, 15 and 25 above
 under the numbers of this draw, and that run's bench did not yet hold a
 repair back (the sequence above was written on the RTL before this one). All
-0 is new and not shown equivalent, so it stands as a miss:
+0 is new and equivalent:
 
 .. list-table::
    :header-rows: 1
@@ -527,13 +527,33 @@ repair back (the sequence above was written on the RTL before this one). All
      - Change
      - Reason it survives
    * - all 0 (repair in the entry select)
-     - bit 1 of the odd bank's head index inverted in the entry select, so
-       the bank writes entry e XOR 2 (set, pair, data and check bits
-       together) and entry 8 or 9 selects nothing
-     - Not shown equivalent. The write of the head entry is lost and another
-       entry's contents are written to that entry's own place, which a
-       later read of either set after both entries have left the table
-       would show. No run of the bench reads such a set in that window.
+     - bit 1 of the odd bank's head index inverted in the compare with
+       entry 8 alone, so a head index of 8 selects nothing and its write
+       would carry the masked repair register (zero) to row 0, pair 0,
+       while the compare matches a head index of 10, which does not exist
+     - Equivalent. The compare differs only for head indices 8 and 10, and
+       no queue place ever holds an index above 7, because the table has
+       at most seven live entries when it fills one and a fill takes the
+       lowest free entry. An entry that is live when another is filled
+       either had a write queued at the start of the previous cycle or was
+       filled in that cycle, which is at most five entries because the two
+       queues hold at most four writes together. Every other live
+       entry has landed and waits for the request in S4. The update in S7
+       left S5 two cycles earlier, so that request entered S4 at the edge
+       that ended that cycle or later, and since one write of its bank
+       lands per cycle, at most two entries wait for it. A copy of the RTL
+       with this inversion in the odd bank of every slice passes all twelve
+       runs, and a monitor on the table (not part of the repository) saw
+       entry 7 filled once in each slice, in ``table_eight`` of
+       ``test=same_set`` with seven entries live, and no entry above it
+       filled in any run. The same inversion in the compares of all ten
+       entries makes the odd bank write entry e XOR 2 for every head entry
+       e, and every one of the twelve runs fails on it, ``test=same_set``
+       for example with "response tag c2 line 000012c9 slice 3 op 0 agent 9:
+       expected opcode 0 status 0 state 1 mask 0000000000000008, got
+       opcode 0 status 0 state 0 mask 0000000000000000 reserved 0 (cycle
+       892)", so the bench already reads odd-bank sets after their entries
+       have left the table.
 
 The top passes both bars. Its survivors of the run on c3d7c6d (27 of 30 and
 18 of 20) are below (the slice numbers are those of the instance in which
