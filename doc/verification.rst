@@ -555,6 +555,15 @@ repair back (the sequence above was written on the RTL before this one). All
        892)", so the bench already reads odd-bank sets after their entries
        have left the table.
 
+With the bench that holds a repair back, the slice run on this RTL (same
+command, ``-j 3``, at 39f2010, folder
+``/var/cache/sifaka-wt-bench/so_slice_fn3``) passes: bench 15 of 15,
+coverage 100% of lines (746 of 746) and 99.7% of branches (347 of 348,
+missing only the saturation of the pending corrected pulses), and mutants
+26 of 30 and 20 of 20, control 109 in ``test=ecc``. Its survivors are all 0,
+2, 16 and 26, the equivalent mutants above, and it set aside mutant 11 (the
+test enable of a response tracker clock gate).
+
 The top passes both bars. Its survivors of the run on c3d7c6d (27 of 30 and
 18 of 20) are below (the slice numbers are those of the instance in which
 the draw placed the mutant). Two of them are caught by checks added since
