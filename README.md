@@ -150,9 +150,11 @@ at the frozen outline (56.42% placed), but its 2:1 select in front of the macro 
 clean run's global route at -91.7 ps on the write data. At 4de1bb2 the repair is one more input of
 the table's entry select, which restores the write path's depth and the area (7,717.9 um2 as the
 floorplan estimates it, 178.608 um needed at 56%), so the floorplan's strict rule is back
-(`runs/slice_repair_area.rst`). The repair has two surviving mutants (its cancel term and a head
-index bit of the entry select), listed in `doc/verification.rst` as misses until the bench keeps a
-repair waiting and reads a set after its table entries have left.
+(`runs/slice_repair_area.rst`). Of the repair's two surviving mutants, the cancel term is now caught
+by `test=ecc`, which holds a repair behind traffic to its bank, and the head index bit of the
+entry select acts only on entry 8, which the table never fills (a written argument from the
+four-write queue bound, not a proof; `doc/verification.rst`). On 39f2010 the slice's function
+groups pass with 26 of 30 and 20 of 20.
 
 ## Status
 
