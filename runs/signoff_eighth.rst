@@ -101,6 +101,25 @@ Top sign-off
 
 The top's sign-off run was FAIL with 21 passed: electrical fails (2 slew pins); clocks and drc fail only on their stale pending rows (both removed: port registers within 50 ps, no marker in the 630 sampled windows); levels fails with the slice; slack open; gatesim and mutants ended in an error, "make had not finished after 60 minutes" on their bench compiles, while a memory guard of the machine held compiles back beside the flow, so neither is a result; lvs, bench, coverage, power, routing and ir pass.
 
+Flat timing
+-----------
+
+The project's flat timing, each slice's SPEF read with its instance path, on ``slice_eco_8`` and
+``top_eco_8``:
+
+::
+
+  flat_timing func SS FAIL: setup -96.8 ps, hold 4.5 ps, 8 slice copies, flavours R L; negative setup slack
+  flat_timing func FF FAIL: setup 101.3 ps, hold -21.9 ps, 8 slice copies, flavours R L; negative hold slack
+  flat_timing shift SS PASS: setup 4913.1 ps, hold 4.5 ps, 8 slice copies, flavours R L
+  flat_timing shift FF FAIL: setup 5358.9 ps, hold -14.6 ps, 8 slice copies, flavours R L; negative hold slack
+
+The worst setup path is the slice's own (``u_slice_3/u_lookup.stage6_valid_q`` to
+``stage5_corrected_q[0]``), as in the slice's sign-off. The worst hold paths cross the boundary:
+``ack_data[28]`` into ``u_spine.u_ack.slice_data[28]`` at func FF, and ``u_slice_5/err_log[0]`` into
+``u_spine.u_mid.error_log_out[60]`` at shift FF. The other own checks of the run were still going
+when this record was written.
+
 Not run or not checked
 ----------------------
 
