@@ -72,10 +72,10 @@ The GDS holds each cell once, the routed slice included, and references it.
 cells, and the chip must merge the SRAM's own layout before DRC and LVS.
 
 Both SDC files take ``at_mean_arrival`` from the sign-off command's SDC
-helper (``/opt/signoff/sdc.tcl``). It names as reference pin the register
+procedures (``/opt/signoff/sdc.tcl``). It names as reference pin the register
 clock pin nearest the mean arrival of the clock, so every input and output
 delay counts from the clock at that register and not at the ``clk`` pin
-(see Clocks). A flow without the helper must name such a reference pin
+(see Clocks). A flow without those procedures must name such a reference pin
 itself.
 
 Outline and pins

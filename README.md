@@ -213,28 +213,30 @@ record names its figures; the table above still gives the seventh pass):
 - The proposed A2 hold rule had a fresh review with four serious findings and is not built
   (`doc/design_review.rst`, section Review of the proposed hold rule).
 
-Open, each with its figure in the table above or in `signoff/pending`:
+Closed by the eighth pass (`runs/signoff_eighth.rst`, a883354):
 
-- Slice timing: -102.4 ps at SS from the address compare registers into the S5 way registers,
-  whose gated clock arrives 57 ps before the launch's, almost all of it derate (895 endpoints,
-  14.26 ns). Hold -14.2 ps at FF at the `ack_data` inputs, where with the ports' input delays
-  neither a delay cell nor a skew of the capture register closes both setup and hold.
-- Slice routing: 48 router violations after the ECO stage (35 after the route stage), on M4 at
-  the macros' feet and over pair 3's east macro at x 181.4 um; sign-off reads 44 M4 shorts and
-  one LVS short. The top's drc reads 14 M4 markers at the same places in the slices. Soft
-  blockages at the inner pairs' channel mouths are untried.
-- Top timing on the ECO stage: setup -51.3 ps from `req_data[42]` (99 endpoints), -37.2 ps on
-  the raw `rst_n` to `inv_valid`, hold -80.3 ps at FF into the request port registers
-  (89 endpoints), whose clock arrives up to 68 ps after the spine's mean; the clocks check is
-  open on port register skew (67 of 306 over 50 ps at TT and FF).
-- The top's ECO stage left 460 router violations in the spine's two ends after moving 944 hold
-  delay cells beside their loads; the fifth pass's ECO stage left none.
-- The top's levels check stays open while the slice's own run is open.
-- Flat timing: func at SS misses setup by 112.7 ps, func at FF hold by 32.6 ps and shift at FF
-  hold by 8.4 ps; shift at SS passes (0 misses in the fifth pass at FF).
-- The top's ECO stage of the rebuild was stopped once by the out-of-memory killer, while a
-  scratch router ran beside the slice's sign-off, and the rest of `make signoff`'s recipe was
-  then run as its three separate commands in the same build folder (`runs/signoff_seventh.rst`).
+- The slice's lvs: every item passes on `slice_eco_8`, and sign-off's routing reads one marker
+  where it read 44 M4 shorts (`slice_eco_7`).
+- The top's clocks: port registers within -22.6..+9.4 ps at SS and -11.7..+21.0 ps at FF of the
+  mean; its drc: no marker in 630 sampled windows; its ECO stage: 0 router violations.
+
+Open, each with its figure in the first table above or in `signoff/pending` (eighth pass,
+a883354, unless named otherwise):
+
+- Slice timing: setup -96.8 ps at SS from S6's valid through the S5 stall into a register behind
+  the way gate (1,478 endpoints, 27.54 ns); hold -24.2 ps at FF at the `ack_data` inputs.
+- Slice routing: 1 M2 spacing marker at the macro of bank 1, pair 2; the flow's own router
+  report lists 1,954 after a restart on a pin without access point, not traced.
+- Top timing: setup -41.2 ps from `req_data[48]` into `u_spine.u_request.ready_q` and -25.2 ps on
+  the raw `rst_n` to `ack_ready`, which need the spine change kept in
+  `runs/spine_request_reset_proposal/`; hold -25.0 ps at FF at the `ack_data` ports.
+- Top slew: 2 pins over 0.32 ns (worst 0.3237 ns at SS).
+- The top's gatesim and mutants gave no result: their bench compiles ran past the tool's
+  60 minutes while a memory guard held compiles back beside the flow. They must run again.
+- The top's levels check fails while the slice's run fails.
+- Flat timing: func at SS misses setup by 96.8 ps, func at FF hold by 21.9 ps and shift at FF
+  hold by 14.6 ps; shift at SS passes.
+- The repair write of 4de1bb2 and the ECO trim round (`runs/slice_input_window/`) have no layout.
 
 Weaknesses found and not yet acted on:
 
