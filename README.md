@@ -190,8 +190,8 @@ Closed:
   fresh clone into an empty build folder it gives every stage report and sign-off figure of the
   warm-folder pass (`runs/signoff_seventh.rst`).
 
-Flow changes after the seventh pass, judged on its placement and not yet signed off (each run's
-record names its figures; the table above still gives the seventh pass):
+Flow changes after the seventh pass, first judged on its placement (each run's record names its
+figures) and signed off for the first time in the eighth pass:
 
 - Top clock tree: gate drivers leave long repeated wires, groups and the slices' trunk balance to
   the mean of SS and FF, and the ECO stage delays early port registers. Port registers lie within
