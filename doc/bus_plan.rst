@@ -60,14 +60,17 @@ Stations
    * - Station
      - Registers
    * - south end
-     - core reset synchronizer, slice reset of rows 0 and 1, request port
-       register with the opcode and reserved-bit check and the slice hash,
-       request credit counters, ``req_ready`` register, response queues
+     - core reset synchronizer, slice reset of rows 0 and 1, request input
+       (head and spare places of raw requests with the opcode and
+       reserved-bit flag), slice hash of the head, request credit counters,
+       ``req_ready`` register, response queues
        with their head registers, response round robin, output and skid
        registers, response credit pulses, configuration register, error
        counters and APB block, walk-done copy
    * - mid station
-     - request bus and valids of slices 4 to 7, response buses of slices 4
+     - request bus with the head's valid bit and the credit states of
+       slices 4 to 7, and the slice hash that turns them into the valids of
+       slices 4 to 7, response buses of slices 4
        to 7, request credits from and response credits to slices 4 to 7,
        invalidation buses of slices 0 to 3, acknowledgment bus and valids
        of slices 0 to 3, invalidation credits to slices 0 to 3,
@@ -94,9 +97,10 @@ cycle before the output register. ``rsp_ready`` only decides whether the
 response output register is reloaded. A response that leaves its queue in a
 cycle in which the output register holds goes to a skid register, and the
 queues stop only while the skid register is full. ``req_ready`` and
-``ack_ready`` come from registers loaded with their next value, ``inv_credit``
-is registered as it arrives, and the raw reset gates each of the four ready
-and valid outputs with one AND gate at its pin.
+``ack_ready`` come from registers loaded with their next value from
+registered state, ``inv_credit`` is registered as it arrives, and each of the
+four ready and valid outputs is the AND of its register and its own end's
+core reset at its pin.
 
 Buses
 -----
@@ -117,10 +121,11 @@ path (section Segment timing).
      - Stations
      - Layers and repeaters
    * - request
-     - 59 + 8 valids
+     - 59 + 4 valids to rows 0 and 1, 59 + 1 valid + 4 credit states to
+       mid, 59 + 4 valids from mid
      - south to slices
-     - port register to rows 0 and 1, port register to mid, mid to rows
-       2 and 3
+     - head register to rows 0 and 1 through the hash, head register to
+       mid, mid to rows 2 and 3 through the mid station's hash
      - M3 and M5 in the spine, 6 repeaters to each row pair and 12 to mid
    * - response
      - 8 x 51
@@ -168,8 +173,8 @@ path (section Segment timing).
        both ends
      - M3 and M5, 6 or 7 repeaters
    * - core reset
-     - 2
-     - each end to its own registers
+     - 3
+     - each end to its own registers and its own port gates
      - a synchronizer at each of the south end, the mid station and the
        north end, each cleared by ``rst_n``
      - local to each station
@@ -181,9 +186,9 @@ path (section Segment timing).
      - M3 to M7, 6 repeaters to rows 0 and 1, 8 to mid, 2 from mid
    * - raw reset
      - 1
-     - ``rst_n`` pin to the ready and valid gates
-     - pin to the three synchronizers and to the four gated outputs,
-       about 790 um to the north pins with no register
+     - ``rst_n`` pin to the synchronizers
+     - pin to the three synchronizers only, a register input bounded to
+       one period
      - M7 on the spine's centre line, a ``BUFx16f`` every 160 um
 
 The slice reset of rows 2 and 3 is one cycle later than that of rows 0 and
@@ -262,7 +267,9 @@ confirms for the buses.
      - 12
 
 The spine contributes three edges for a near slice and five for a far one,
-the slice seven. The farthest slice meets the bound of 12 with no edge to
+the slice seven. The request port register is the head of the request
+input, and a request that can leave at once leaves from it at the next
+edge, so the input adds no edge. The farthest slice meets the bound of 12 with no edge to
 spare, so no station or stage can be added on the request and response
 buses.
 
@@ -601,6 +608,12 @@ counters (+5 ps), the responses into the response queues' clock gates
 (+54 and +56 ps) and the acknowledgment to rows 2 and 3 (+72 ps), whose slice
 hash (four levels of XOR) follows the port register.
 
+The table was measured on the frozen RTL. Its two raw reset rows belong to
+the pin gates that the changed plan removes (section Raw reset), and its
+request rows to the port register that the head and spare places replace.
+The changed request segments and their expected slack are given in the
+Sifaka-DIR plan, section Request input.
+
 Most segments end on M3 and M5 in the spine with several repeaters, where
 the plan put long runs on M7 with one repeater. The global router chose the
 lower layers because the spine had room on them, and the repeaters come from
@@ -609,23 +622,34 @@ the repair of the placement and route stages.
 Raw reset
 ---------
 
-The raw reset is the tightest wire of the spine, because it has to reach the
-north pins in the cycle in which it is asserted. The bound is one period less
-the 550 ps output delay, 450 ps from the ``rst_n`` pin at the south edge to
-``ack_ready`` and ``inv_valid`` at the north edge, 788 um apart. Its pin and
-the two north outputs stand on the spine's centre line, and the net runs
-through a chain of ``BUFx16f`` repeaters every 160 um, routed on M7 (776 um
-of M7 guides on the path). With global-route parasitics it arrives after
-436 ps, 15 ps inside the bound. On the lower layers a repeated wire takes
-about 72 ps per 100 um, so the chain must stay on M7 through detailed
-routing.
+``rst_n`` enters on the south edge and reaches only the three core reset
+synchronizers, at the south end, the mid station and the north end. Each of
+them is a register input under the one-period maximum delay of the
+constraints, so the net no longer has to reach a pin within the cycle. The
+chain of ``BUFx16f`` repeaters every 160 um on M7 along the spine's centre
+line stays, because the north synchronizer is about 780 um from the pin. On
+the frozen RTL's final database the same net reaches the mid station's
+synchronizer after 630 ps, 356 ps inside its bound.
 
-The mid station and the north end have reset synchronizers of their own for
-the same reason. The north end clears the registers behind ``ack_ready`` and
-``inv_valid`` with ``rst_n``, so that they stay low in the cycle after a
-short ``rst_n`` pulse. The three synchronizers can release one cycle apart,
-which is harmless because nothing crosses between the stations until the
-SRAM walk has ended.
+The frozen RTL also gated ``req_ready``, ``rsp_valid``, ``ack_ready`` and
+``inv_valid`` with ``rst_n`` at their pins, so that they fell in the cycle in
+which ``rst_n`` fell. The north pair then formed a path from the ``rst_n``
+pin to the north pins, bounded by one period less the 550 ps output delay,
+which missed by 37.2 ps at SS on the routed top and by 213.9 ps at the
+placement estimate. Each end now gates its own outputs with the second stage
+of its own synchronizer, which is cleared at the first edge at which
+``rst_n`` is sampled low. The outputs therefore fall just after that edge,
+which is when the core reset takes effect at that end, and the path to each
+pin starts at a register of its own station: the synchronizer, one AND gate
+and the pin's buffer. The north synchronizer stands by the north pins, and
+its output feeds the pin gates ahead of the reset tree of the north end.
+
+The three synchronizers can take a change of ``rst_n`` one edge apart when
+it arrives in the setup window of an edge. On release this is harmless,
+because nothing crosses between the stations until the SRAM walk has ended.
+On assertion each end gates its pins with its own core reset, so no port
+accepts a transfer once its own end is in reset, and whatever a slice or
+another station takes in the edge between is cleared one edge later.
 
 Slice port budget
 -----------------

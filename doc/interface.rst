@@ -109,7 +109,10 @@ Requests
 --------
 
 A request is offered with ``req_valid`` and held, with its data, until it is
-accepted. The block accepts at most one request per edge.
+accepted. The block accepts at most one request per edge. ``req_ready``
+comes from a register, so it is decided at the edge before from the block's
+own state and never depends on the request offered in the same cycle
+(section When the link stops).
 
 .. list-table:: Request fields (``req_data``)
    :header-rows: 1
@@ -449,17 +452,31 @@ slices sustain ``RECALL_ENTRIES / 16`` single-sharer evictions per cycle.
 When the link stops
 ~~~~~~~~~~~~~~~~~~~
 
-``req_ready`` is low:
+The input of the block holds up to two accepted requests that have not yet
+left for their slices. The oldest leaves at an edge at which its slice has
+room for it, at most one request leaves per edge, and requests leave in the
+order of acceptance. A slice has no room while its input queue and replay
+places are taken, because it waits on a full recall buffer, on recalls, or
+on a response port held by ``rsp_ready``.
 
-* while ``rst_n`` is low, and from its release until the SRAM walk ends;
-* when the request at the head of the input is for a slice that has no room
-  for it (its input queue and replay places are taken because it waits on a
-  full recall buffer, on recalls, or on a response port held by
-  ``rsp_ready``).
+``req_ready`` is high in the cycle after edge ``e`` when the SRAM walk has
+ended and ``h + r - l`` is at most 1, where ``h`` is the number of requests
+that the input held just before edge ``e``, ``r`` is 1 when ``req_ready``
+was high in the cycle that ends at edge ``e`` (whether or not a request was
+offered), and ``l`` is 1 when a request left at edge ``e``. It follows that:
 
-A request for a slice with room is never held by a request for another
-slice that has none once it has been accepted, but the link is one queue, so
-a request for a full slice holds every later request behind it.
+* the block accepts one request per cycle while every request can leave at
+  the edge after its acceptance;
+* once a request cannot leave, at most one more request is accepted behind
+  it, and exactly one when it is offered in the next cycle, and ``req_ready``
+  then stays low until the held request has left;
+* while a held request is alone in the input, ``req_ready`` is low in every
+  cycle that follows a cycle in which it was high and nothing was offered.
+
+``req_ready`` is also low while the core reset is in effect and from its
+release until the SRAM walk ends (section Resets). The input is one queue,
+so a request for a slice with no room holds every request accepted after it,
+whatever their slices.
 
 APB registers
 -------------
@@ -551,13 +568,31 @@ that finds it before the write-back.
 Resets
 ------
 
-Every register resets synchronously. Each reset input is asserted
-asynchronously in effect: the ready outputs fall in the cycle in which their
-reset is asserted.
+Every register resets synchronously, and each reset input enters its clock
+domain through a two-stage synchronizer. ``rst_n`` is sampled at every edge.
+If it is first sampled low at edge ``A`` and sampled high again from edge
+``R`` on, the core reset is in effect at edges ``A + 1`` to ``R + 1`` and
+released at edge ``R + 2``. A change of ``rst_n`` within the setup window of
+an edge can be taken one edge later at one end of the spine than at the
+other, so a system that needs the exact edges changes ``rst_n`` well away
+from the rising edge of ``clk``.
+
+Every output of the core ports (``req_ready``, ``rsp_valid``, ``rsp_data``,
+``inv_valid``, ``inv_data`` and ``ack_ready``) comes from a register, or
+from a register and the core reset of its own end of the spine, and never
+from an input through logic. It therefore changes only just after a rising
+edge of ``clk``, and ``rst_n`` reaches nothing but the synchronizers.
+``req_ready``, ``ack_ready``, ``rsp_valid`` and ``inv_valid`` fall just
+after edge ``A`` and are low at every edge at which the core reset is in
+effect, so no port accepts or offers a transfer while the logic behind it
+is in reset. A transfer at edge ``A`` itself, where an output is still high
+from the cycle before, is made before the reset takes effect and is then
+discarded with the rest of the block's contents. The other party is reset
+with ``rst_n`` at the same edge and must discard it too.
 
 **Core reset alone** (``rst_n`` low while ``presetn`` is high). ``req_ready``,
-``ack_ready``, ``rsp_valid`` and ``inv_valid`` are low from the cycle in
-which ``rst_n`` falls. Every request, response, recall, waiting request,
+``ack_ready``, ``rsp_valid`` and ``inv_valid`` are low from just after edge
+``A`` on. Every request, response, recall, waiting request,
 acknowledgment and invalidation inside the block is discarded, the credit
 counter returns to eight, and the error counters, ``ECC_LOG`` and the
 rotating way pointers clear. After ``rst_n`` rises, each slice writes every

@@ -45,10 +45,11 @@ Levels and names
 Data flow
 ---------
 
-A request enters at the south end of the spine, is checked for an undefined
-opcode or reserved bits, and is hashed to one of the eight slices by a 3-bit
-XOR fold of its line address. The request bus runs up the spine with one
-valid per slice. Each slice looks the line up in its 4,096 entries (8 ways
+A request is registered as it enters at the south end of the spine, is
+checked for an undefined opcode or reserved bits, and is hashed to one of
+the eight slices by a 3-bit XOR fold of its line address in the next cycle,
+behind the register. The request bus runs up the spine with one valid per
+slice. Each slice looks the line up in its 4,096 entries (8 ways
 by 512 sets), updates the entry, and returns a compact response (the sharer
 field, not the mask) to a queue of its own at the south end, where a
 round-robin merge expands the sharer field into the 64-bit prior mask and
@@ -100,6 +101,101 @@ slices 0 to 3, so a queue of two entries per slice gives one invalidation
 every two and a half to three and a half cycles per slice, more than the one
 every sixteen cycles that the recall rate needs.
 
+Request input
+~~~~~~~~~~~~~
+
+A register fed by a port has only its pin's wire and a place select in front
+of it. The request input at the south end therefore holds two raw requests
+(a head and a spare place), and the slice hash and the credit test work on
+the head register in the cycle after acceptance. The spare place takes the
+request accepted in a cycle in which the head cannot leave. Without it,
+``req_ready`` would have to be decided from the hash of the request being
+accepted, which was the failing path of the frozen RTL (setup -51.3 ps at
+SS from ``req_data[42]`` through the hash into ``ready_q``, 99 endpoints).
+The opcode and reserved-bit check stays in front of its own flag register,
+three gate levels off the ready path, because storing the 38 reserved bits
+instead would add 76 port-fed registers for one bit of result.
+
+``req_ready`` is a register loaded from the places in use, its own value and
+the head's departure, all registered state::
+
+    ready_next = walk_done && (held + ready - leaving <= 1)
+
+where ``held`` counts the full places, ``ready`` is the current
+``req_ready`` and ``leaving`` is 1 when the head has a credit for its slice
+in this cycle. Counting ``ready`` in place of the accepted request keeps
+``req_valid`` out of the register's input too. One request per cycle is
+kept, because a head that leaves at the edge after its acceptance leaves
+``held + ready - leaving`` at 1.
+
+The head register drives the near slices through the hash, its decode and
+the credit gate. For the far slices the mid station loads the head's data,
+its valid bit and the four credit states of slices 4 to 7 (whether each
+counter is above zero), all straight from south-end registers, and repeats
+the hash, decode and credit gate on its own registers. It thus forwards
+exactly the requests that the south end sent to slices 4 to 7 in the cycle
+before, and the hash never stands in front of the 409 um run to the mid
+station. The mid station's request clock gate opens on the head's valid bit
+alone.
+
+The edges are those of the frozen RTL, so the latency stays at 10 and 12
+cycles. The table gives the logic in front of each register of the request
+path, with the slack of the frozen RTL's final database (top ECO stage of the
+seventh pass, extracted parasitics, SS) and, for the new logic, that slack
+less about 220 ps for the hash, its decode and the credit gate, as read from
+the failing input path.
+
+.. list-table:: Request path, edges after acceptance and the logic in front of each register
+   :header-rows: 1
+   :widths: 12 12 38 38
+
+   * - Register
+     - Edge (near, far)
+     - Frozen RTL
+     - Changed plan
+   * - south input
+     - 0, 0
+     - pin, opcode and reserved-bit check, slice hash, into the port
+       register; pin, hash and the credit test of the incoming request into
+       ``ready_q`` (-51.3 ps)
+     - pin and place select into the head or spare place; check into its
+       flag; ``ready_q`` from registered state only
+   * - near slice input (S0)
+     - 1, -
+     - credit gate (+302 ps at ``req_valid``)
+     - hash, decode and credit gate (about +80 ps)
+   * - mid station
+     - -, 1
+     - credit gate (+155 ps at the valids, +14 ps at the clock gate
+       enable, +251 ps at the data)
+     - none on valid, data and credit states; clock gate enable from one
+       valid bit
+   * - far slice input (S0)
+     - -, 2
+     - none (+441 ps at ``req_valid``, +332 ps at the data)
+     - hash, decode and credit gate at the mid station (about +220 ps)
+   * - slice response register (S7)
+     - 8, 9
+     - slice pipeline, seven edges
+     - unchanged
+   * - mid station
+     - -, 10
+     - response bus
+     - unchanged
+   * - response queue
+     - 9, 11
+     - response bus
+     - unchanged
+   * - response output, ``rsp_valid``
+     - 10, 12
+     - round robin and mask expansion
+     - unchanged
+
+The near slices' request valids keep about 80 ps, the smallest margin of the
+change. A request credit is still spent at the edge that loads the near
+slice input or the mid station, so the credit loops and the six credits per
+slice stay as derived above.
+
 Clocks
 ------
 
@@ -147,10 +243,22 @@ Resets
 
 Every register resets synchronously, because no ASAP7 scan flop has an
 asynchronous reset. Each domain has a reset synchronizer (``dir_sync``
-cleared by the raw reset), and the ready outputs are gated by the raw reset
-so that they fall in the cycle in which it is asserted. ``dir_clock_gate``
-opens during reset, so that gated registers see it. The interface document
-states what a reset of each domain alone does.
+cleared by the raw reset), and ``clk`` has one at each end of the spine and
+one at the mid station, so that no reset has to run up the spine within a
+cycle. ``rst_n`` reaches only these synchronizers, as a register input
+bounded to one period. Each end clears its own port registers with its own
+core reset and gates its ready and valid outputs with it at the pins:
+``req_ready`` and ``rsp_valid`` at the south end, ``ack_ready`` and
+``inv_valid`` at the north end. The synchronizer's second stage is cleared
+at the first edge at which ``rst_n`` is sampled low, so these outputs fall
+just after that edge, which is the edge at which the core reset takes
+effect, and no port accepts or offers a transfer while the logic behind it
+is in reset. The frozen RTL gated the four outputs with the raw ``rst_n``
+instead, which put the pin-to-pin path from ``rst_n`` on the south edge to
+``inv_valid`` and ``ack_ready`` on the north edge against the 550 ps output
+delay (setup -37.2 ps at SS on the routed top, -213.9 ps at the placement
+estimate). ``dir_clock_gate`` opens during reset, so that gated registers see
+it. The interface document states what a reset of each domain alone does.
 
 Test
 ----
