@@ -60,9 +60,10 @@ Stations
    * - Station
      - Registers
    * - south end
-     - core reset synchronizer, slice reset of rows 0 and 1, request input
-       (head and spare places of raw requests with the opcode and
-       reserved-bit flag), slice hash of the head, request credit counters,
+     - core reset synchronizer and the south end's two core reset
+       registers, slice reset of rows 0 and 1, request input (head and spare
+       places of raw requests with the opcode and reserved-bit flag), slice
+       hash of the head, request credit counters and credit states,
        ``req_ready`` register, response queues
        with their head registers, response round robin, output and skid
        registers, response credit pulses, configuration register, error
@@ -76,9 +77,9 @@ Stations
        of slices 0 to 3, invalidation credits to slices 0 to 3,
        configuration and slice reset of rows 2 and 3, error events,
        ``init_done`` and ``inject_armed`` of every slice, walk done, core
-       reset synchronizer of the mid station
+       reset register on the way north and the station's own
    * - north end
-     - core reset synchronizer of the north end, invalidation queues with
+     - core reset register of the north end, invalidation queues with
        their head registers, invalidation round robin, ``inv_credit``
        register, link credit counter and output register, invalidation
        credit pulses, acknowledgment port register, ``ack_ready`` register,
@@ -100,7 +101,7 @@ queues stop only while the skid register is full. ``req_ready`` and
 ``ack_ready`` come from registers loaded with their next value from
 registered state, ``inv_credit`` is registered as it arrives, and each of the
 four ready and valid outputs is the AND of its register and its own end's
-core reset at its pin.
+core reset register at its pin.
 
 Buses
 -----
@@ -173,27 +174,28 @@ path (section Segment timing).
        both ends
      - M3 and M5, 6 or 7 repeaters
    * - core reset
-     - 3
-     - each end to its own registers and its own port gates
-     - a synchronizer at each of the south end, the mid station and the
-       north end, each cleared by ``rst_n``
-     - local to each station
+     - 1
+     - south to north
+     - synchronizer at the south end to a register at mid, mid to a register
+       at the north end; each end's own copy to its registers and port gates
+     - as the slice resets; local to each station from its copy
    * - slice resets
      - 2
-     - south to slices
-     - register at the south end to rows 0 and 1, a second register at
-       mid to rows 2 and 3
-     - M3 to M7, 6 repeaters to rows 0 and 1, 8 to mid, 2 from mid
+     - south and mid to slices
+     - register at the south end to rows 0 and 1, register at mid to rows
+       2 and 3, both loaded from their station's copy of the core reset
+     - M3 to M7, 6 repeaters to rows 0 and 1, 2 from mid
    * - raw reset
      - 1
-     - ``rst_n`` pin to the synchronizers
-     - pin to the three synchronizers only, a register input bounded to
-       one period
-     - M7 on the spine's centre line, a ``BUFx16f`` every 160 um
+     - ``rst_n`` pin to the synchronizer
+     - pin to the first stage of the south synchronizer, a register input
+       bounded to one period
+     - local to the south end
 
-The slice reset of rows 2 and 3 is one cycle later than that of rows 0 and
-1, so the far slices finish their SRAM walk one cycle later. The ready
-outputs wait for every slice. The spine ignores every slice output pulse
+Every copy of the core reset holds ``rst_n`` as sampled four edges before,
+and both slice resets are one register after their station's copy, so every
+station and every slice enters and leaves reset at the same edge. The ready
+outputs wait for every slice's walk. The spine ignores every slice output pulse
 (responses, invalidations, credits and error events) until the walk that
 follows a core reset has ended, because a slice leaves reset a few cycles
 after the spine and can still send from before the reset.
@@ -226,7 +228,7 @@ quarter of every layer held back for the detailed router, the global route
 placed the long vertical runs on M3 and M5 in the spine and ended without
 overflow. Over the whole top it used 56.3% of M3, 45.0% of M5, 0.8% of M6 and
 1.6% of M7, so M6 and M7 over the slices are almost free for the detailed
-router and for the raw reset.
+router.
 
 Latency
 -------
@@ -608,48 +610,114 @@ counters (+5 ps), the responses into the response queues' clock gates
 (+54 and +56 ps) and the acknowledgment to rows 2 and 3 (+72 ps), whose slice
 hash (four levels of XOR) follows the port register.
 
-The table was measured on the frozen RTL. Its two raw reset rows belong to
-the pin gates that the changed plan removes (section Raw reset), and its
-request rows to the port register that the head and spare places replace.
-The changed request segments and their expected slack are given in the
-Sifaka-DIR plan, section Request input.
+The table was measured on the frozen RTL. Its two raw reset rows and its
+core reset row belong to the pin gates and the three synchronizers that the
+present RTL has replaced (section Reset distribution), and its request rows
+to the port register that the head and spare places replace. Estimates for
+the changed segments follow in section Logic depth of the changed paths.
 
 Most segments end on M3 and M5 in the spine with several repeaters, where
 the plan put long runs on M7 with one repeater. The global router chose the
 lower layers because the spine had room on them, and the repeaters come from
 the repair of the placement and route stages.
 
-Raw reset
----------
+Reset distribution
+------------------
 
-``rst_n`` enters on the south edge and reaches only the three core reset
-synchronizers, at the south end, the mid station and the north end. Each of
-them is a register input under the one-period maximum delay of the
-constraints, so the net no longer has to reach a pin within the cycle. The
-chain of ``BUFx16f`` repeaters every 160 um on M7 along the spine's centre
-line stays, because the north synchronizer is about 780 um from the pin. On
-the frozen RTL's final database the same net reaches the mid station's
-synchronizer after 630 ps, 356 ps inside its bound.
+``rst_n`` enters on the south edge and reaches only the first stage of the
+core reset synchronizer at the south end, a register input under the
+one-period maximum delay of the constraints. The synchronizer's second stage
+drives the core reset bus, which runs up the spine as a plain register
+segment to one register at the mid station (about 390 um) and from it to one
+register at the north end (about 390 um), on the layers and repeaters of the
+slice resets. The south end passes the synchronizer's output through two
+registers of its own, and the mid station takes a second register after its
+relay, so that the copies at the three stations are equal at every edge.
+Each copy drives its station's reset tree and, at the two ends, the two pin
+gates of that end's ready and valid outputs. The north copy must stand by
+the north pins within the north band, and its pin-gate branch must leave it
+ahead of the reset tree.
 
-The frozen RTL also gated ``req_ready``, ``rsp_valid``, ``ack_ready`` and
+The frozen RTL gated ``req_ready``, ``rsp_valid``, ``ack_ready`` and
 ``inv_valid`` with ``rst_n`` at their pins, so that they fell in the cycle in
 which ``rst_n`` fell. The north pair then formed a path from the ``rst_n``
 pin to the north pins, bounded by one period less the 550 ps output delay,
 which missed by 37.2 ps at SS on the routed top and by 213.9 ps at the
-placement estimate. Each end now gates its own outputs with the second stage
-of its own synchronizer, which is cleared at the first edge at which
-``rst_n`` is sampled low. The outputs therefore fall just after that edge,
-which is when the core reset takes effect at that end, and the path to each
-pin starts at a register of its own station: the synchronizer, one AND gate
-and the pin's buffer. The north synchronizer stands by the north pins, and
-its output feeds the pin gates ahead of the reset tree of the north end.
+placement estimate, and the ``BUFx16f`` chain on M7 along the spine's centre
+line was built for it. It also had a synchronizer of ``rst_n`` at each
+station, which could take one change of ``rst_n`` at two different edges.
+Neither path remains, and the chain of repeaters has no load beyond the
+south end.
 
-The three synchronizers can take a change of ``rst_n`` one edge apart when
-it arrives in the setup window of an edge. On release this is harmless,
-because nothing crosses between the stations until the SRAM walk has ended.
-On assertion each end gates its pins with its own core reset, so no port
-accepts a transfer once its own end is in reset, and whatever a slice or
-another station takes in the edge between is cleared one edge later.
+Logic depth of the changed paths
+--------------------------------
+
+The table gives, for each register path that the registered request input
+and the reset distribution change, the logic between its launching register
+(or pin) and the next register or pin. The slack is an estimate: the frozen
+RTL's figure on its final database (top ECO stage of the seventh pass, SS)
+where the path existed, changed by the gate levels added or removed at 35 to
+55 ps per level (Sifaka-DIR plan, section Request input). None of these
+paths has been placed or timed.
+
+.. list-table:: Changed paths, estimate at SS
+   :header-rows: 1
+   :widths: 28 36 14 22
+
+   * - Path
+     - Logic in front of the capturing register or pin
+     - Length (um)
+     - Slack estimate (ps)
+   * - ``req_data`` pin to the head or spare place
+     - input buffer, head place select (one level); the spare place none;
+       the no-op flag behind a 38-bit OR (three levels)
+     - about 80
+     - positive, no hash on the path (frozen -51.3 into ``ready_q``)
+   * - ``req_valid`` pin to the places' clock-gate enables
+     - two to three levels, against the gate's early clock
+     - about 80
+     - not estimated, the frozen slack of this enable is not recorded
+   * - head to ``ready_q``
+     - hash, decode, credit state, departure and the place count, about
+       ten levels
+     - local
+     - +300 to +500
+   * - head to near slice ``req_valid``
+     - hash, decode and credit gate, about six levels (frozen two)
+     - 200
+     - +80 to +160 (frozen +302), spine part at the slice pin at risk
+       against its 600 ps budget
+   * - head, its valid and credit states to mid
+     - none, clock-gate enable from the head's valid bit
+     - 409
+     - about +250 at the data (frozen +251), +100 or more at the enable
+       (frozen +14 behind a credit gate)
+   * - mid station to far slice ``req_valid``
+     - hash, decode and credit gate, about six levels (frozen none)
+     - 209
+     - +110 to +230 (frozen +441)
+   * - ``rst_n`` pin to the synchronizer's first stage
+     - input buffer
+     - under 80
+     - about +900 against the one-period bound
+   * - synchronizer to mid relay, relay to north register
+     - none
+     - about 390 each
+     - about +300, as the slice reset from the south end to mid (+290)
+   * - core reset copy to ``req_ready`` and ``rsp_valid``
+     - AND gate and port buffer
+     - under 80
+     - that of ``rsp_data`` from its output register less one level
+       (frozen path from the ``rst_n`` pin +284 at global route)
+   * - core reset copy to ``ack_ready`` and ``inv_valid``
+     - AND gate and port buffer
+     - under 80
+     - that of ``inv_data`` from its output register less one level
+       (frozen path from the ``rst_n`` pin -37.2 routed)
+   * - each copy to its station's reset tree
+     - the tree's buffers
+     - local
+     - as the frozen synchronizers' outputs, which drove the same trees
 
 Slice port budget
 -----------------

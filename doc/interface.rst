@@ -476,7 +476,12 @@ offered), and ``l`` is 1 when a request left at edge ``e``. It follows that:
 ``req_ready`` is also low while the core reset is in effect and from its
 release until the SRAM walk ends (section Resets). The input is one queue,
 so a request for a slice with no room holds every request accepted after it,
-whatever their slices.
+whatever their slices. In particular the request accepted behind a held one
+waits in the input until the held request has left, even when its own slice
+has room, which can take as long as a recall's life. The latencies of
+section Latency and throughput hold for requests that leave the input at the
+edge after their acceptance, and a request accepted at an edge at which an
+earlier request stays in the input is not one of them.
 
 APB registers
 -------------
@@ -568,31 +573,55 @@ that finds it before the write-back.
 Resets
 ------
 
-Every register resets synchronously, and each reset input enters its clock
-domain through a two-stage synchronizer. ``rst_n`` is sampled at every edge.
-If it is first sampled low at edge ``A`` and sampled high again from edge
-``R`` on, the core reset is in effect at edges ``A + 1`` to ``R + 1`` and
-released at edge ``R + 2``. A change of ``rst_n`` within the setup window of
-an edge can be taken one edge later at one end of the spine than at the
-other, so a system that needs the exact edges changes ``rst_n`` well away
-from the rising edge of ``clk``.
+Every register resets synchronously. The core reset comes from one
+two-stage synchronizer of ``rst_n`` and is carried through the block so that
+both ends of the block, and so every port, take the reset at the same edge. ``rst_n`` is sampled at
+every edge, and the core reset is in effect at edge ``e`` when ``rst_n`` was
+sampled low at edge ``e - 4``. If ``rst_n`` is first sampled low at edge
+``A`` and sampled high again from edge ``R`` on, the core reset is in effect
+at edges ``A + 4`` to ``R + 3``, and the block leaves it at edge ``R + 4``. A
+change of ``rst_n`` close to an edge can be taken at that edge or at the
+next, and the whole block then follows the same one. A pulse of one cycle
+(``R = A + 1``) resets the block as a long one does.
 
-Every output of the core ports (``req_ready``, ``rsp_valid``, ``rsp_data``,
-``inv_valid``, ``inv_data`` and ``ack_ready``) comes from a register, or
-from a register and the core reset of its own end of the spine, and never
-from an input through logic. It therefore changes only just after a rising
-edge of ``clk``, and ``rst_n`` reaches nothing but the synchronizers.
-``req_ready``, ``ack_ready``, ``rsp_valid`` and ``inv_valid`` fall just
-after edge ``A`` and are low at every edge at which the core reset is in
-effect, so no port accepts or offers a transfer while the logic behind it
-is in reset. A transfer at edge ``A`` itself, where an output is still high
-from the cycle before, is made before the reset takes effect and is then
-discarded with the rest of the block's contents. The other party is reset
-with ``rst_n`` at the same edge and must discard it too.
+Every output of the core ports comes from registers and never from an input
+through logic. ``req_ready``, ``ack_ready``, ``rsp_valid`` and
+``inv_valid`` are each the AND of a register and a register of the core
+reset. They change only just after a rising edge of ``clk``, and ``rst_n``
+reaches nothing but the synchronizer. They fall just after edge ``A + 3`` and
+are low at every edge at which the core reset is in effect, so no port
+accepts or offers a transfer while the logic behind it is in reset.
+``req_ready`` and ``ack_ready`` stay low until the SRAM walk ends, and
+nothing is offered during the walk. ``rsp_data`` and ``inv_data`` carry no
+meaning while their valid is low.
+
+.. list-table:: Core reset edges, counted from edge ``A``
+   :header-rows: 1
+
+   * - Edges
+     - Block
+   * - ``A`` to ``A + 3``
+     - runs as before the reset; a transfer at these edges is void
+   * - ``A + 4`` to ``R + 3``
+     - core reset in effect; the four ready and valid outputs low;
+       ``inv_credit`` ignored
+   * - ``R + 4`` on
+     - out of reset; the SRAM walk runs, and ``req_ready`` and
+       ``ack_ready`` rise when it ends
+
+A transfer at edges ``A`` to ``A + 3``, where an output can still be high
+from before the reset, is void on both sides, also where ``rst_n`` is high
+again at that edge after a short pulse. A request or acknowledgment accepted
+there is discarded with the block's contents and gets no response. The
+system resets its own side of each link with ``rst_n`` and must discard a
+response or invalidation transferred there. A credit on ``inv_credit`` at
+these edges counts, and the counter then returns to eight. From edge
+``R + 4`` on, a credit that finds the counter at eight is a surplus, during
+the walk as at any other time.
 
 **Core reset alone** (``rst_n`` low while ``presetn`` is high). ``req_ready``,
 ``ack_ready``, ``rsp_valid`` and ``inv_valid`` are low from just after edge
-``A`` on. Every request, response, recall, waiting request,
+``A + 3`` on. Every request, response, recall, waiting request,
 acknowledgment and invalidation inside the block is discarded, the credit
 counter returns to eight, and the error counters, ``ECC_LOG`` and the
 rotating way pointers clear. After ``rst_n`` rises, each slice writes every
@@ -620,8 +649,10 @@ edges after ``presetn`` rises) completes normally.
 
 **APB accesses while the core is in reset.** An access that needs the core
 (a write to ``INJECT`` or a read of a core register) while the core is in
-reset or in its SRAM walk ends with ``pslverr`` and changes nothing. The
-decision is made before the access starts its crossing, and a crossing that
+reset or in its SRAM walk ends with ``pslverr`` and changes nothing. The APB
+side learns both from the core reset at the south end of the block through a
+synchronizer, so it can still start a crossing for a few ``pclk`` cycles after
+edge ``A + 4``. The decision is made before the access starts its crossing, and a crossing that
 has started is always completed: if ``rst_n`` falls during it, the access
 completes once the core leaves reset, a write then takes effect, and a read
 returns the reset values.
@@ -631,4 +662,6 @@ Test
 
 ``scan_en`` and ``test_mode`` are low in functional use. Scan chains are
 stitched by the flow. In ``test_mode`` every clock gate is open while
-``scan_en`` is high.
+``scan_en`` is high. While ``scan_en`` is high the registers behind the port
+outputs, the core reset's among them, hold shifted data, so every output of
+the core ports carries no meaning and ``rst_n`` cannot hold it low.

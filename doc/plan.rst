@@ -105,45 +105,54 @@ Request input
 ~~~~~~~~~~~~~
 
 A register fed by a port has only its pin's wire and a place select in front
-of it. The request input at the south end therefore holds two raw requests
-(a head and a spare place), and the slice hash and the credit test work on
-the head register in the cycle after acceptance. The spare place takes the
-request accepted in a cycle in which the head cannot leave. Without it,
+of it. The request input at the south end therefore holds two requests as
+they arrive at the pins, in a head and a spare place, and the slice hash and
+the credit test work on the head register in the cycle after acceptance. A
+request accepted while the head cannot leave goes to the spare place, and
+requests leave in the order of acceptance. Without the spare place
 ``req_ready`` would have to be decided from the hash of the request being
-accepted, which was the failing path of the frozen RTL (setup -51.3 ps at
-SS from ``req_data[42]`` through the hash into ``ready_q``, 99 endpoints).
-The opcode and reserved-bit check stays in front of its own flag register,
-three gate levels off the ready path, because storing the 38 reserved bits
-instead would add 76 port-fed registers for one bit of result.
+accepted, which was the failing path of the frozen RTL (setup -51.3 ps at SS
+from ``req_data[42]`` through the hash into ``ready_q``, 99 endpoints). The
+opcode and reserved-bit check stays in front of its own flag register, three
+gate levels off the ready path, because storing the 38 reserved bits instead
+would add 76 port-fed registers for one bit of result.
 
 ``req_ready`` is a register loaded from the places in use, its own value and
 the head's departure, all registered state::
 
     ready_next = walk_done && (held + ready - leaving <= 1)
 
-where ``held`` counts the full places, ``ready`` is the current
-``req_ready`` and ``leaving`` is 1 when the head has a credit for its slice
-in this cycle. Counting ``ready`` in place of the accepted request keeps
-``req_valid`` out of the register's input too. One request per cycle is
-kept, because a head that leaves at the edge after its acceptance leaves
-``held + ready - leaving`` at 1.
+where ``held`` counts the full places, ``ready`` is the current value of the
+register and ``leaving`` is 1 when the head has a credit for its slice in
+this cycle. Counting ``ready`` in place of the accepted request keeps
+``req_valid`` out of the register's input too. A head that leaves at the edge
+after its acceptance leaves ``held + ready - leaving`` at 1, so one request
+per cycle is kept, and at most one place is in use whenever ``req_ready`` is
+high, so the spare place never overflows.
 
 The head register drives the near slices through the hash, its decode and
-the credit gate. For the far slices the mid station loads the head's data,
-its valid bit and the four credit states of slices 4 to 7 (whether each
-counter is above zero), all straight from south-end registers, and repeats
-the hash, decode and credit gate on its own registers. It thus forwards
-exactly the requests that the south end sent to slices 4 to 7 in the cycle
-before, and the hash never stands in front of the 409 um run to the mid
-station. The mid station's request clock gate opens on the head's valid bit
-alone.
+the credit gate. A credit state is a register of its own per slice (the
+counter is above zero), loaded with the counter's next value. The mid station
+loads the head's data, its valid bit and the credit states of slices 4 to 7,
+all straight from south-end registers, and repeats the hash, decode and
+credit gate on its own registers. The valid bit and the four credit states
+load at every edge, and only the 59 data bits stand behind the station's
+request clock gate, which opens on the head's valid bit. A far valid at edge
+``e + 1`` is thus exactly the valid that the south end counted against the
+slice's credits at edge ``e``. Had the valid stood behind the gate too, a
+request that left the head with nothing behind it would have stayed valid
+toward its far slice and been taken again at every edge. The hash never stands
+in front of the 409 um run to the mid station.
 
 The edges are those of the frozen RTL, so the latency stays at 10 and 12
-cycles. The table gives the logic in front of each register of the request
-path, with the slack of the frozen RTL's final database (top ECO stage of the
-seventh pass, extracted parasitics, SS) and, for the new logic, that slack
-less about 220 ps for the hash, its decode and the credit gate, as read from
-the failing input path.
+cycles, with no edge spare for the far slices. The table gives the logic in
+front of each register of the request path. The slack of the frozen RTL is
+that of its final database (top ECO stage of the seventh pass, extracted
+parasitics, SS). The figures for the changed logic are estimates from gate
+levels, taken at 35 to 55 ps per level at SS. The failing input path gives
+that range: about 220 ps for its six levels of hash, decode and credit test,
+and about 550 ps for its ten levels from the pin with the input buffer and
+the wires.
 
 .. list-table:: Request path, edges after acceptance and the logic in front of each register
    :header-rows: 1
@@ -152,28 +161,32 @@ the failing input path.
    * - Register
      - Edge (near, far)
      - Frozen RTL
-     - Changed plan
+     - Changed plan (estimate)
    * - south input
      - 0, 0
      - pin, opcode and reserved-bit check, slice hash, into the port
        register; pin, hash and the credit test of the incoming request into
        ``ready_q`` (-51.3 ps)
-     - pin and place select into the head or spare place; check into its
-       flag; ``ready_q`` from registered state only
+     - pin and place select into the head, pin into the spare; check into
+       its flag; ``req_valid`` through two to three levels into the two
+       places' clock-gate enables; ``ready_q`` from registered state only
+       (about ten levels inside the south end)
    * - near slice input (S0)
      - 1, -
      - credit gate (+302 ps at ``req_valid``)
-     - hash, decode and credit gate (about +80 ps)
+     - hash, decode and credit gate, about six levels where the frozen RTL
+       had two (about +80 to +160 ps)
    * - mid station
      - -, 1
      - credit gate (+155 ps at the valids, +14 ps at the clock gate
        enable, +251 ps at the data)
-     - none on valid, data and credit states; clock gate enable from one
-       valid bit
+     - no logic on valid, data and credit states; clock-gate enable from
+       the head's valid bit and the station's core reset
    * - far slice input (S0)
      - -, 2
      - none (+441 ps at ``req_valid``, +332 ps at the data)
-     - hash, decode and credit gate at the mid station (about +220 ps)
+     - hash, decode and credit gate at the mid station, six levels (about
+       +110 to +230 ps at ``req_valid``)
    * - slice response register (S7)
      - 8, 9
      - slice pipeline, seven edges
@@ -191,10 +204,22 @@ the failing input path.
      - round robin and mask expansion
      - unchanged
 
-The near slices' request valids keep about 80 ps, the smallest margin of the
-change. A request credit is still spent at the edge that loads the near
-slice input or the mid station, so the credit loops and the six credits per
-slice stay as derived above.
+A request credit is still spent at the edge that loads the near slice input
+or the mid station, so the credit loops and the six credits per slice stay
+as derived above. The near slices' request valids have the smallest margin
+of the change. Their spine part at the slice pins was 481.5 ps at most for
+the valid and data together against the slice budget of 600 ps (bus plan,
+section Slice port budget), and four more levels (140 to 220 ps) can take
+the valid to 620 to 700 ps. The figure must come from a trial placement before the slice
+budgets are changed, and the budget is then either split anew between the
+spine and the slice or the decode moves behind the slice's input register.
+
+Requests leave in the order of acceptance, so a request accepted into the
+spare place waits for the held head even when its own slice has room. The
+interface specification states this, and the latency check leaves such a
+request out of the requests that never wait. A spare that could pass the
+head would need a second hash and credit test at the south end and a
+multiplexer of the two places in front of the run to the mid station.
 
 Clocks
 ------
@@ -242,23 +267,63 @@ Resets
 ------
 
 Every register resets synchronously, because no ASAP7 scan flop has an
-asynchronous reset. Each domain has a reset synchronizer (``dir_sync``
-cleared by the raw reset), and ``clk`` has one at each end of the spine and
-one at the mid station, so that no reset has to run up the spine within a
-cycle. ``rst_n`` reaches only these synchronizers, as a register input
-bounded to one period. Each end clears its own port registers with its own
-core reset and gates its ready and valid outputs with it at the pins:
-``req_ready`` and ``rsp_valid`` at the south end, ``ack_ready`` and
-``inv_valid`` at the north end. The synchronizer's second stage is cleared
-at the first edge at which ``rst_n`` is sampled low, so these outputs fall
-just after that edge, which is the edge at which the core reset takes
-effect, and no port accepts or offers a transfer while the logic behind it
-is in reset. The frozen RTL gated the four outputs with the raw ``rst_n``
-instead, which put the pin-to-pin path from ``rst_n`` on the south edge to
-``inv_valid`` and ``ack_ready`` on the north edge against the 550 ps output
-delay (setup -37.2 ps at SS on the routed top, -213.9 ps at the placement
-estimate). ``dir_clock_gate`` opens during reset, so that gated registers see
-it. The interface document states what a reset of each domain alone does.
+asynchronous reset. Each domain has one reset synchronizer (``dir_sync``),
+and ``dir_clock_gate`` opens during reset, so that gated registers see it.
+The interface document states what a reset of each domain alone does and at
+which edges.
+
+``rst_n`` reaches only the first stage of the core reset synchronizer at the
+south end, as a register input bounded to one period, so the synchronizer is
+a plain two-stage one and its second stage is a clean register. Its output
+is carried up the spine through one register at the mid station and one at
+the north end. The south end delays its own copy by two registers and the
+mid station by one, so the three copies of the core reset are equal at every
+edge: each holds ``rst_n`` as sampled four edges before. The slice reset of
+all four rows is one register after the copy of its station (rows 0 and 1
+from the south end, rows 2 and 3 from the mid station), so every slice
+enters and leaves reset at the same edge too. Each copy is kept apart in
+synthesis, since the copies are logically equal and would otherwise be
+merged into one register.
+
+Each end clears its port registers with its own copy and gates its ready
+and valid outputs with it at the pins (``req_ready`` and ``rsp_valid`` at
+the south end, ``ack_ready`` and ``inv_valid`` at the north end). Every such
+output is then the AND of two registers of its own end, and no port accepts
+or offers a transfer at an edge at which the logic behind it is in reset.
+The copy register of each end stands by its pins and feeds the two pin gates
+ahead of that end's reset tree. The pin gate can glitch just after the edge
+at which the copy falls if its other register rises at that edge, which a
+receiver that samples at the edges never sees.
+
+The frozen RTL gated the four outputs with the raw ``rst_n`` instead, which
+put the pin-to-pin path from ``rst_n`` on the south edge to ``inv_valid``
+and ``ack_ready`` on the north edge against the 550 ps output delay (setup
+-37.2 ps at SS on the routed top, -213.9 ps at the placement estimate). It
+also had a synchronizer at each end and one at the mid station, each
+sampling ``rst_n`` on its own. A change of ``rst_n`` late in a cycle could
+then be taken one edge later at the north end than at the south end, so a
+port could still accept a transfer at an edge at which the other end and the
+slices behind it were already in reset, and the three synchronizers formed a
+reconverging crossing. One synchronizer removes both, and costs three edges
+of assertion latency and two of release latency against the frozen RTL.
+
+Slices, the mid station and the south end can still send pulses from before
+a reset for a few cycles after it takes effect, because the slices' own
+reset follows three edges later. The spine takes no slice pulse (response,
+invalidation, request credit or error event) until the SRAM walk after the
+core reset has ended, so a credit counter never counts a credit from before
+the reset. A request that the head sent at the edge at which the reset takes
+effect is cleared in its slice by the slice reset.
+
+The resolution time of the core reset synchronizer is one period less the
+second stage's setup and clock-to-output delay, as for the APB crossings. No
+failure rate is computed, because the kit has no data on the metastability
+of its flops.
+
+In scan shift the copies are scan flops like every other register, so the
+four pin gates follow the shifted data and the port outputs carry no meaning
+while ``scan_en`` is high. Their paths from the copy registers to the pins
+are timed in the shift mode with every other output.
 
 Test
 ----
