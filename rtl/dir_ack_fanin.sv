@@ -1,8 +1,6 @@
 module dir_ack_fanin import dir_pkg::*; (
   input  logic clk,
   input  logic reset_n,
-  input  logic port_enable,
-  input  logic rst_n,
   input  logic scan_en,
   input  logic walk_done,
   input  logic ack_valid,
@@ -27,8 +25,8 @@ module dir_ack_fanin import dir_pkg::*; (
   assign walk_done_north = walk_done_q;
 
   // port register
-  // ack_ready comes from a register cleared by either reset, so the port gate needs rst_n
-  // alone. The acknowledgment is registered as it arrives and hashed behind the register.
+  // The acknowledgment is registered as it arrives and hashed behind the register. The core
+  // reset lowers ack_ready one edge ahead of the ready register's own clear.
   logic accept;
   logic ready_q;
   logic port_valid_q;
@@ -36,14 +34,14 @@ module dir_ack_fanin import dir_pkg::*; (
   logic port_clk;
 
   always_ff @(posedge clk) begin
-    if (!port_enable) begin
+    if (!reset_n) begin
       ready_q <= 1'b0;
     end else begin
       ready_q <= walk_done;
     end
   end
 
-  assign ack_ready = ready_q && rst_n;
+  assign ack_ready = ready_q && reset_n;
   assign accept = ack_valid && ack_ready;
 
   always_ff @(posedge clk) begin

@@ -1,8 +1,6 @@
 module dir_invalidation_arbiter import dir_pkg::*; (
   input  logic clk,
   input  logic reset_n,
-  input  logic port_enable,
-  input  logic rst_n,
   input  logic scan_en,
   input  logic [7:0] slice_valid,
   input  logic [7:0][100:0] slice_data,
@@ -95,9 +93,8 @@ module dir_invalidation_arbiter import dir_pkg::*; (
   logic [103:0] output_data_q;
   logic output_clk;
 
-  // the output valid also clears on the raw reset, so that the port gate needs rst_n alone
   always_ff @(posedge clk) begin
-    if (!port_enable) begin
+    if (!reset_n) begin
       output_valid_q <= 1'b0;
     end else begin
       output_valid_q <= send;
@@ -115,7 +112,8 @@ module dir_invalidation_arbiter import dir_pkg::*; (
     output_data_q <= {grant_index, selected.entry, selected.addr, selected.mask};
   end
 
-  assign inv_valid = output_valid_q && rst_n;
+  // the core reset lowers the valid one edge ahead of the register's own clear
+  assign inv_valid = output_valid_q && reset_n;
   assign inv_data = output_data_q;
 
   // queue place back to the slice, surplus link credit to the counters

@@ -1,10 +1,14 @@
-module dir_mid_station (
+module dir_mid_station import dir_pkg::*; (
   input  logic clk,
-  input  logic reset_n,
   input  logic scan_en,
 
+  // core reset, from the south synchronizer and on to the north end
+  input  logic reset_chain_in,
+  output logic reset_chain_out,
+
   // requests and response credits up to slices 4 to 7
-  input  logic [3:0] request_valid_in,
+  input  logic request_head_in,
+  input  logic [3:0] request_open_in,
   input  logic [58:0] request_data_in,
   output logic [3:0] request_valid_out,
   output logic [58:0] request_data_out,
@@ -38,7 +42,6 @@ module dir_mid_station (
   input  logic [16:0] config_data_in,
   output logic config_valid_out,
   output logic [16:0] config_data_out,
-  input  logic slice_reset_n_in,
   output logic slice_reset_n_out,
 
   // status and error events of every slice
@@ -58,11 +61,33 @@ module dir_mid_station (
   output logic credit_error_out
 );
 
+  // core reset
+  // One register passes the south synchronizer's output on to the north end and a second one
+  // resets this station, so that the station and both ends switch at the same edge. Each copy
+  // is kept, because synthesis would merge registers that equal those of the other stations.
+  logic reset_relay_q;
+  logic reset_local_q;
+  logic reset_n;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_relay_q <= reset_chain_in;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_local_q <= reset_relay_q;
+  end
+
+  assign reset_chain_out = reset_relay_q;
+  assign reset_n = reset_local_q;
+
   // valids, credits and events
   // slices leave reset after the spine and can still send for a few cycles from before it,
   // so their pulses are taken only once the walk after the core reset has ended.
   logic walk_done_q;
-  logic [3:0] request_valid_q;
+  logic request_head_q;
+  logic [3:0] request_open_q;
   logic [3:0] response_credit_q;
   logic [3:0] response_valid_q;
   logic [3:0] request_credit_q;
@@ -78,7 +103,8 @@ module dir_mid_station (
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      request_valid_q <= 4'd0;
+      request_head_q <= 1'b0;
+      request_open_q <= 4'd0;
       response_credit_q <= 4'd0;
       response_valid_q <= 4'd0;
       request_credit_q <= 4'd0;
@@ -92,7 +118,8 @@ module dir_mid_station (
       ack_error_q <= 8'd0;
       credit_error_q <= 1'b0;
     end else begin
-      request_valid_q <= request_valid_in;
+      request_head_q <= request_head_in;
+      request_open_q <= request_open_in;
       response_credit_q <= response_credit_in;
       response_valid_q <= response_valid_in & {4{walk_done_q}};
       request_credit_q <= request_credit_in & {4{walk_done_q}};
@@ -108,7 +135,6 @@ module dir_mid_station (
     end
   end
 
-  assign request_valid_out = request_valid_q;
   assign response_credit_out = response_credit_q;
   assign response_valid_out = response_valid_q;
   assign request_credit_out = request_credit_q;
@@ -122,26 +148,29 @@ module dir_mid_station (
   assign ack_error_out = ack_error_q;
   assign credit_error_out = credit_error_q;
 
-  // slice reset of rows 2 and 3, one edge after rows 0 and 1
+  // slice reset of rows 2 and 3, at the same edge as rows 0 and 1
   logic slice_reset_n_q;
 
+  (* keep *)
   always_ff @(posedge clk) begin
-    slice_reset_n_q <= slice_reset_n_in;
+    slice_reset_n_q <= reset_n;
   end
 
   assign slice_reset_n_out = slice_reset_n_q;
 
   // payload, gated by its valids
+  // The request data follows the south head whenever the head is valid. Its valid and the far
+  // credit states load at every edge above, or a request would stay valid toward its slice.
   logic request_clk;
   logic ack_clk;
   logic config_clk;
-  logic [58:0] request_data_q;
+  slice_request_t request_data_q;
   logic [31:0] ack_data_q;
   logic [16:0] config_data_q;
 
   dir_clock_gate u_request_gate (
     .clk(clk),
-    .enable(request_valid_in != 4'd0 || !reset_n),
+    .enable(request_head_in || !reset_n),
     .test_enable(scan_en),
     .gated_clk(request_clk)
   );
@@ -172,6 +201,13 @@ module dir_mid_station (
     config_data_q <= config_data_in;
   end
 
+  // slice hash of the copy, as at the south end
+  logic [2:0] request_slice;
+  logic [3:0] request_far;
+
+  assign request_slice = slice_of(request_data_q.addr);
+  assign request_far = {3'd0, request_slice[2]} << request_slice[1:0];
+  assign request_valid_out = request_far & request_open_q & {4{request_head_q}};
   assign request_data_out = request_data_q;
   assign ack_data_out = ack_data_q;
   assign config_data_out = config_data_q;

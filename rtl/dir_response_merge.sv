@@ -1,8 +1,6 @@
 module dir_response_merge import dir_pkg::*; (
   input  logic clk,
   input  logic reset_n,
-  input  logic port_enable,
-  input  logic rst_n,
   input  logic scan_en,
   input  logic [7:0] slice_valid,
   input  logic [7:0][49:0] slice_data,
@@ -101,14 +99,13 @@ module dir_response_merge import dir_pkg::*; (
   logic output_clk;
   logic skid_clk;
 
-  assign take = output_valid_q && rsp_ready && rst_n;
+  assign take = rsp_valid && rsp_ready;
   assign output_free = !output_valid_q || take;
   assign output_load = output_free && (skid_valid_q || pass);
   assign skid_load = pass && !output_free;
 
-  // the output valid also clears on the raw reset, so that the port gate needs rst_n alone
   always_ff @(posedge clk) begin
-    if (!port_enable) begin
+    if (!reset_n) begin
       output_valid_q <= 1'b0;
     end else if (output_free) begin
       output_valid_q <= skid_valid_q || pass;
@@ -149,7 +146,8 @@ module dir_response_merge import dir_pkg::*; (
     skid_slice_q <= grant_index;
   end
 
-  assign rsp_valid = output_valid_q && rst_n;
+  // the core reset lowers the valid one edge ahead of the register's own clear
+  assign rsp_valid = output_valid_q && reset_n;
   assign rsp_data = {7'd0, output_data_q};
 
   // credit back to the slice whose response left

@@ -59,50 +59,44 @@ module dir_spine import dir_pkg::*; (
   assign scan_out = '0;
 
   // core reset
-  // the mid station and the north end have synchronizers of their own on the same rst_n, so
-  // that no reset net has to run up the spine within one cycle.
+  // rst_n is synchronized once, at the south end, and carried north through one register at the
+  // mid station and one at the north end. The south copy is delayed by two registers and the mid
+  // copy by one, so that the whole spine enters and leaves reset at the same edge. Each copy is
+  // kept, because synthesis would merge registers that equal those of the other stations.
+  logic reset_sync_n;
+  logic [1:0] reset_south_q;
+  logic reset_chain_mid;
+  logic reset_north_q;
   logic core_reset_n;
-  logic mid_reset_n;
   logic north_reset_n;
-  logic port_enable;
-  logic north_port_enable;
 
   dir_sync #(
     .WIDTH(1)
   ) u_reset_sync (
     .clk(clk),
-    .clear_n(rst_n),
-    .d(1'b1),
-    .q(core_reset_n)
+    .clear_n(1'b1),
+    .d(rst_n),
+    .q(reset_sync_n)
   );
 
-  dir_sync #(
-    .WIDTH(1)
-  ) u_reset_sync_mid (
-    .clk(clk),
-    .clear_n(rst_n),
-    .d(1'b1),
-    .q(mid_reset_n)
-  );
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_south_q <= {reset_south_q[0], reset_sync_n};
+  end
 
-  dir_sync #(
-    .WIDTH(1)
-  ) u_reset_sync_north (
-    .clk(clk),
-    .clear_n(rst_n),
-    .d(1'b1),
-    .q(north_reset_n)
-  );
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_north_q <= reset_chain_mid;
+  end
 
-  // ready and valid outputs also follow the raw reset, so that they fall in the cycle in
-  // which rst_n is asserted and not two edges later at the synchronizer's output.
-  assign port_enable = rst_n && core_reset_n;
-  assign north_port_enable = rst_n && north_reset_n;
+  assign core_reset_n = reset_south_q[1];
+  assign north_reset_n = reset_north_q;
 
-  // slice reset, rows 0 and 1 from here, rows 2 and 3 through the mid station
+  // slice reset of rows 0 and 1; rows 2 and 3 take theirs at the same edge from the mid station
   logic slice_reset_near_q;
   logic slice_reset_far;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     slice_reset_near_q <= core_reset_n;
   end
@@ -156,6 +150,8 @@ module dir_spine import dir_pkg::*; (
   // request fan-out, south end
   logic [7:0] request_valid;
   logic [58:0] request_data;
+  logic request_head;
+  logic [3:0] request_open_far;
   logic [3:0] request_valid_far;
   logic [58:0] request_data_far;
   logic [3:0] request_credit_far;
@@ -163,8 +159,6 @@ module dir_spine import dir_pkg::*; (
   dir_request_fanout u_request (
     .clk(clk),
     .reset_n(core_reset_n),
-    .port_enable(port_enable),
-    .rst_n(rst_n),
     .scan_en(scan_en),
     .walk_done(walk_done_mid),
     .req_valid(req_valid),
@@ -173,11 +167,18 @@ module dir_spine import dir_pkg::*; (
     .slice_credit({request_credit_far, request_credit_near}),
     .slice_valid(request_valid),
     .slice_data(request_data),
+    .head_valid(request_head),
+    .far_open(request_open_far),
     .walk_done_south(walk_done_south)
   );
 
   assign slice_req_valid = {request_valid_far, request_valid[3:0]};
   assign slice_req_data = {{4{request_data_far}}, {4{request_data}}};
+
+  // the mid station sends a far slice exactly what this end counted against its credits
+  far_request_as_sent: assert property (@(posedge clk) disable iff (!core_reset_n)
+    request_valid_far == $past(request_valid[7:4])
+    && (request_valid_far == 4'd0 || request_data_far == $past(request_data)));
 
   // response data
   // status bit 2 is always zero, and a slice drives it from a tie cell, so it is not stored in
@@ -204,8 +205,6 @@ module dir_spine import dir_pkg::*; (
   dir_response_merge u_response (
     .clk(clk),
     .reset_n(core_reset_n),
-    .port_enable(port_enable),
-    .rst_n(rst_n),
     .scan_en(scan_en),
     .slice_valid({response_valid_far, response_valid_near}),
     .slice_data({response_data_far, response_data[3:0]}),
@@ -239,8 +238,6 @@ module dir_spine import dir_pkg::*; (
   dir_invalidation_arbiter u_invalidation (
     .clk(clk),
     .reset_n(north_reset_n),
-    .port_enable(north_port_enable),
-    .rst_n(rst_n),
     .scan_en(scan_en),
     .slice_valid({invalidation_valid_near, invalidation_valid_far}),
     .slice_data({invalidation_data[7:4], invalidation_data_far}),
@@ -262,8 +259,6 @@ module dir_spine import dir_pkg::*; (
   dir_ack_fanin u_ack (
     .clk(clk),
     .reset_n(north_reset_n),
-    .port_enable(north_port_enable),
-    .rst_n(rst_n),
     .scan_en(scan_en),
     .walk_done(walk_done_mid),
     .ack_valid(ack_valid),
@@ -287,9 +282,11 @@ module dir_spine import dir_pkg::*; (
 
   dir_mid_station u_mid (
     .clk(clk),
-    .reset_n(mid_reset_n),
     .scan_en(scan_en),
-    .request_valid_in(request_valid[7:4]),
+    .reset_chain_in(reset_sync_n),
+    .reset_chain_out(reset_chain_mid),
+    .request_head_in(request_head),
+    .request_open_in(request_open_far),
     .request_data_in(request_data),
     .request_valid_out(request_valid_far),
     .request_data_out(request_data_far),
@@ -315,7 +312,6 @@ module dir_spine import dir_pkg::*; (
     .config_data_in(config_data_q),
     .config_valid_out(config_valid_far),
     .config_data_out(config_data_far),
-    .slice_reset_n_in(slice_reset_near_q),
     .slice_reset_n_out(slice_reset_far),
     .init_done(slice_init_done),
     .inject_armed_in(slice_inject_armed),
