@@ -314,11 +314,7 @@ ran through the slice hash into ``req_ready`` (-51.3 ps), and the raw
 registered request input and for port outputs gated by a core reset
 (Sifaka-DIR plan, sections Request input and Resets) was read by a reviewer
 who had no part in it, from the requirements and the plan alone. The faults
-below were fixed or answered in a revised plan before its RTL was written.
-That plan, its RTL and its bench checks are kept as patch series in
-``runs/spine_request_reset_proposal`` and are not part of the design, so
-the commit named under Result is one of that series, and every row stays
-open until the series is merged and its bench passes. The
+below were fixed or answered in the plan before the RTL was written. The
 review kept the ready rule, the mid station's own hash, the credit spent at
 the same edge as before, the no-op flag register, ``rst_n`` reaching
 synchronizers only, and the bench checks of registered outputs,
@@ -487,7 +483,8 @@ Minor findings
      - Stated in the interface document.
      - ``test=recall``
    * - The ready outputs stayed high for two cycles after reset.
-     - They are gated by the raw reset.
+     - They are gated by the core reset of their own end, which every end
+       takes at the same edge (S2).
      - ``test=core_reset``, ``test=apb_reset``
    * - With ``scan_en`` at 1 the flow left gated registers untimed in shift.
      - The flow's constraints leave ``scan_en`` free, and no chain ends on a
