@@ -172,13 +172,13 @@ module dir_agent_model
       end
     end
 
-    // acknowledgment port
-    if (ack_valid && ack_ready) begin
+    // acknowledgment port, void at an edge at which rst_n is low
+    if (ack_valid && ack_ready && rst_n) begin
       board.acknowledgment(ack_data, current.surplus, longint'(cycle));
       acknowledged++;
       last_ack_edge = longint'(cycle);
     end
-    if (!(ack_valid && !ack_ready)) begin
+    if (!(ack_valid && !(ack_ready && rst_n))) begin
       if (acks.size() > 0 && (!ack_hold || acks[0].surplus) && acks[0].due <= longint'(cycle) + 1) begin
         current = acks.pop_front();
         ack_valid <= 1;

@@ -3,6 +3,7 @@ module dir_request_driver
   import dir_scoreboard_pkg::*;
 (
   input logic clk,
+  input logic rst_n,
   input logic req_ready,
   output logic req_valid,
   output logic [95:0] req_data
@@ -67,11 +68,15 @@ module dir_request_driver
     last_accept_edge = -1;
   endfunction
 
+  // The requester is reset with rst_n, so a transfer at an edge at which rst_n is low is void on
+  // both sides, and the request stays offered until the test withdraws it.
   always @(posedge clk) begin
+    bit taken;
     bit holding;
-    holding = req_valid && !req_ready;
+    taken = req_valid && req_ready && rst_n;
+    holding = req_valid && !taken;
 
-    if (req_valid && req_ready) begin
+    if (taken) begin
       if (items.size() == 0 || pack(items[0].request) != req_data) begin
         fail("request driver lost its offered request");
       end

@@ -17,6 +17,12 @@ module dir_reset_monitor
   longint walk_start;
   longint ready_edge;
   int resets;
+  bit low_last;
+  bit low_before;
+  int unregistered;
+  string first_unregistered;
+  logic [3:0] outputs;
+  logic [3:0] outputs_seen;
 
   initial begin
     in_reset = 0;
@@ -24,14 +30,53 @@ module dir_reset_monitor
     walk_start = -1;
     ready_edge = -1;
     resets = 0;
+    low_last = 1;
+    low_before = 1;
+    unregistered = 0;
+    first_unregistered = "";
+    outputs_seen = '0;
   end
+
+  // Every port output is driven from a register, so it changes only at a rising edge of clk and
+  // never follows rst_n or another input between edges. A change is recorded and reported at the
+  // end of the run, so that the rest of the run still checks the block.
+  assign outputs = {req_ready, ack_ready, rsp_valid, inv_valid};
+
+  always @(outputs) begin
+    if (cycle >= 4 && clk === 1'b0 && outputs !== outputs_seen) begin
+      if (unregistered == 0) begin
+        first_unregistered = $sformatf("req_ready %b to %b, ack_ready %b to %b, rsp_valid %b to %b, inv_valid %b to %b, after edge %0d with rst_n %b",
+                                       outputs_seen[3], outputs[3], outputs_seen[2], outputs[2], outputs_seen[1], outputs[1],
+                                       outputs_seen[0], outputs[0], cycle, rst_n);
+      end
+      unregistered++;
+    end
+    outputs_seen = outputs;
+  end
+
+  function void final_check();
+    if (unregistered != 0) begin
+      fail($sformatf("%0d port output changes between rising edges of clk, the first %s; every port output must come from a register",
+                     unregistered, first_unregistered));
+    end
+  endfunction
 
   function bit ready();
     return !in_reset && !walking;
   endfunction
 
-  // registers take the first reset only at its first edges, so outputs are judged from edge 4 on
+  // The core reset is in effect at an edge when rst_n was low at one of the two edges before it,
+  // from the edge after the first low sample until two edges after rst_n is sampled high again.
+  // At the first edge with rst_n low the outputs may still be high, and a transfer there is void.
+  // Registers take the first reset only at its first edges, so outputs are judged from edge 4 on.
   always @(posedge clk) begin
+    if (cycle >= 4 && (low_last || low_before) && (req_ready || ack_ready || rsp_valid || inv_valid)) begin
+      fail($sformatf("core reset in effect (rst_n low at edge %0d or %0d): req_ready %0b ack_ready %0b rsp_valid %0b inv_valid %0b, all must be low",
+                     cycle - 1, cycle - 2, req_ready, ack_ready, rsp_valid, inv_valid));
+    end
+    low_before = low_last;
+    low_last = !rst_n;
+
     if (!rst_n && cycle < 4) begin
       walking = 1;
       walk_start = -1;
@@ -43,10 +88,6 @@ module dir_reset_monitor
       in_reset = 1;
       walking = 1;
       walk_start = -1;
-      if (req_ready || ack_ready || rsp_valid || inv_valid) begin
-        fail($sformatf("with rst_n low: req_ready %0b ack_ready %0b rsp_valid %0b inv_valid %0b, all must be low",
-                       req_ready, ack_ready, rsp_valid, inv_valid));
-      end
     end else begin
       in_reset = 0;
       if (walking) begin

@@ -74,6 +74,7 @@ module sifaka_dir_tb;
 
   dir_request_driver requests (
     .clk(clk),
+    .rst_n(rst_n),
     .req_ready(req_ready),
     .req_valid(req_valid),
     .req_data(req_data)
@@ -1279,6 +1280,60 @@ module sifaka_dir_tb;
     agents.send_surplus_ack(32'h0BAD_0000);
     drain();
     check_counters();
+
+    held_link(0);
+    held_link(7);
+  endtask
+
+  // A slice held by a miss behind a full recall buffer stops taking requests. Requests for it and
+  // for the other slices are then offered alternately. The request link must stop with exactly one
+  // request accepted behind the first request that the slice could not take: the last request
+  // accepted is for another slice, it waits unanswered, and every earlier one for another slice
+  // has been answered.
+  task automatic held_link(int slice);
+    int other_tags [$];
+    longint accepted_before;
+    longint taken;
+    int last_other;
+    int next_line;
+
+    fill_set(slice, 55, WAYS);
+    fill_set(slice, 56, WAYS, 8);
+    drain();
+    next_line = WAYS;
+    fill_recall_buffer(slice, 55, next_line);
+    void'(send(READ_SHARED, 20, line_in_set(slice, 56, WAYS)));
+    wait_sent();
+    wait_cycles(20);
+
+    accepted_before = requests.accepted;
+    for (int i = 0; i < 40; i++) begin
+      void'(send(QUERY, i, line_in_set(slice, 57, i % WAYS)));
+      other_tags.push_back(send(QUERY, i, line_in_set((slice + 1 + i % (SLICES - 1)) % SLICES, 57, i % WAYS)));
+    end
+    wait_cycles(300);
+    taken = requests.accepted - accepted_before;
+    if (requests.queued() == 0 || longint'(cycle) - requests.last_accept_edge < 200) begin
+      fail($sformatf("held link: the request link did not stop while slice %0d waited on a full recall buffer (%0d of 80 accepted, last at edge %0d)",
+                     slice, taken, requests.last_accept_edge));
+    end
+
+    // offered as (held slice, other slice) pairs, so an even count ends on another slice's request
+    if (taken % 2 != 0) begin
+      fail($sformatf("held link: with slice %0d unable to take requests, the last of %0d requests accepted before the link stopped is for slice %0d, so none was accepted behind the held one; the interface specification accepts exactly one",
+                     slice, taken, slice));
+    end
+    last_other = int'(taken / 2) - 1;
+    if (!board.pending.exists(other_tags[last_other])) begin
+      fail($sformatf("held link: the request accepted behind the held request for slice %0d was answered while the held request waited", slice));
+    end
+    for (int i = 0; i < last_other; i++) begin
+      if (board.pending.exists(other_tags[i])) begin
+        fail($sformatf("held link: request %0d for another slice, accepted ahead of the held request for slice %0d, has no response", i, slice));
+      end
+    end
+    agents.ack_hold = 0;
+    drain();
   endtask
 
   // Two ways tie at the fewest sharers and the others hold two. Each miss evicts one of the
@@ -1848,6 +1903,58 @@ module sifaka_dir_tb;
 
     short_resets();
     reset_bursts();
+    reset_in_flight();
+  endtask
+
+  // rst_n falls in a cycle in which req_ready, ack_ready, rsp_valid and inv_valid are all high and
+  // a request, an acknowledgment and the response port offer transfers, and rises again with a
+  // request and an acknowledgment offered, so that both edges of the reset meet traffic at every
+  // port. The reset monitor holds the outputs low while the core reset is in effect.
+  task automatic reset_in_flight();
+    longint start;
+
+    agents.ack_delay_min = 4;
+    agents.ack_delay_max = 4;
+    for (int s = 0; s < SLICES; s++) begin
+      fill_set(s, 70, WAYS, s);
+    end
+    drain();
+    for (int k = 0; k < 48; k++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        queue_request(s, READ_SHARED, k, line_in_set(s, 70, WAYS + k));
+      end
+    end
+    send_schedules();
+
+    start = longint'(cycle);
+    forever begin
+      @(negedge clk);
+      if (req_valid && req_ready && ack_valid && ack_ready && rsp_valid && rsp_ready && inv_valid) begin
+        break;
+      end
+      if (longint'(cycle) - start > 4000) begin
+        fail("core reset test: no cycle with every port output high and transfers offered at every port before the reset");
+      end
+    end
+    $display("reset in flight: rst_n falls after edge %0d with every port output high", cycle);
+    rst_n = 0;
+    wait_cycles(3);
+    requests.flush();
+    wait_cycles(2);
+    void'(send(QUERY, 3, line_in_set(4, 71, 0)));
+    agents.send_surplus_ack(32'h0BAD_0003);
+    wait_cycles(5);
+    @(negedge clk);
+    rst_n = 1;
+    wait_ready();
+    wait_cycles(2);
+    if (requests.last_accept_edge != resets.ready_edge || agents.last_ack_edge != resets.ready_edge) begin
+      fail($sformatf("request (edge %0d) and acknowledgment (edge %0d) offered across the release were not accepted in the first cycle after the walk (edge %0d)",
+                     requests.last_accept_edge, agents.last_ack_edge, resets.ready_edge));
+    end
+    drain();
+    wait_core_access();
+    check_counters();
   endtask
 
   // The write queues must start empty after rst_n. In every slice, misses to 25 new sets of each
@@ -2349,6 +2456,7 @@ module sifaka_dir_tb;
     endcase
     drain();
     board.final_check();
+    resets.final_check();
     $display("test %s: %0d requests, %0d responses, %0d invalidations, %0d acknowledgments, %0d cycles",
              name, next_tag - 1, board.responses, agents.received, agents.acknowledged, cycle);
   endtask
