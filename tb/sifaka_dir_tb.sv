@@ -1281,8 +1281,7 @@ module sifaka_dir_tb;
     drain();
     check_counters();
 
-    held_link(0);
-    held_link(7);
+    held_link();
   endtask
 
   // A slice held by a miss behind a full recall buffer stops taking requests. Requests for it and
@@ -1290,50 +1289,68 @@ module sifaka_dir_tb;
   // request accepted behind the first request that the slice could not take: the last request
   // accepted is for another slice, it waits unanswered, and every earlier one for another slice
   // has been answered.
-  task automatic held_link(int slice);
+  task automatic held_link();
+    int held_slices [$];
     int other_tags [$];
     longint accepted_before;
     longint taken;
+    longint inv_count;
     int last_other;
-    int next_line;
+    int target;
+    int tag;
 
-    fill_set(slice, 55, WAYS);
-    fill_set(slice, 56, WAYS, 8);
-    drain();
-    next_line = WAYS;
-    fill_recall_buffer(slice, 55, next_line);
-    void'(send(READ_SHARED, 20, line_in_set(slice, 56, WAYS)));
-    wait_sent();
-    wait_cycles(20);
+    // a queue keeps the loop from being unrolled, so the sequence stands once in the test process
+    held_slices = '{0, SLICES - 1};
+    foreach (held_slices[round]) begin
+      int slice;
+      slice = held_slices[round];
+      other_tags.delete();
+      fill_set(slice, 55, WAYS);
+      drain();
 
-    accepted_before = requests.accepted;
-    for (int i = 0; i < 40; i++) begin
-      void'(send(QUERY, i, line_in_set(slice, 57, i % WAYS)));
-      other_tags.push_back(send(QUERY, i, line_in_set((slice + 1 + i % (SLICES - 1)) % SLICES, 57, i % WAYS)));
-    end
-    wait_cycles(300);
-    taken = requests.accepted - accepted_before;
-    if (requests.queued() == 0 || longint'(cycle) - requests.last_accept_edge < 200) begin
-      fail($sformatf("held link: the request link did not stop while slice %0d waited on a full recall buffer (%0d of 80 accepted, last at edge %0d)",
-                     slice, taken, requests.last_accept_edge));
-    end
-
-    // offered as (held slice, other slice) pairs, so an even count ends on another slice's request
-    if (taken % 2 != 0) begin
-      fail($sformatf("held link: with slice %0d unable to take requests, the last of %0d requests accepted before the link stopped is for slice %0d, so none was accepted behind the held one; the interface specification accepts exactly one",
-                     slice, taken, slice));
-    end
-    last_other = int'(taken / 2) - 1;
-    if (!board.pending.exists(other_tags[last_other])) begin
-      fail($sformatf("held link: the request accepted behind the held request for slice %0d was answered while the held request waited", slice));
-    end
-    for (int i = 0; i < last_other; i++) begin
-      if (board.pending.exists(other_tags[i])) begin
-        fail($sformatf("held link: request %0d for another slice, accepted ahead of the held request for slice %0d, has no response", i, slice));
+      // eight misses fill the recall buffer, and the ninth needs a victim and holds the slice
+      agents.ack_hold = 1;
+      inv_count = agents.received;
+      for (int i = 0; i <= RECALL_ENTRIES; i++) begin
+        void'(send(READ_SHARED, i, line_in_set(slice, 55, WAYS + i)));
       end
+      wait_invalidations(inv_count + RECALL_ENTRIES);
+      wait_sent();
+      wait_cycles(20);
+
+      // pairs of queries, the held slice first
+      accepted_before = requests.accepted;
+      for (int i = 0; i < 80; i++) begin
+        target = i % 2 == 0 ? slice : (slice + 1 + (i / 2) % (SLICES - 1)) % SLICES;
+        tag = send(QUERY, i / 2, line_in_set(target, 57, (i / 2) % WAYS));
+        if (i % 2 == 1) begin
+          other_tags.push_back(tag);
+        end
+      end
+      wait_cycles(300);
+      taken = requests.accepted - accepted_before;
+      if (requests.queued() == 0 || longint'(cycle) - requests.last_accept_edge < 200) begin
+        fail($sformatf("held link: the request link did not stop while slice %0d waited on a full recall buffer (%0d of 80 accepted, last at edge %0d)",
+                       slice, taken, requests.last_accept_edge));
+      end
+
+      // an even count ends on another slice's request
+      if (taken % 2 != 0) begin
+        fail($sformatf("held link: with slice %0d unable to take requests, the last of %0d requests accepted before the link stopped is for slice %0d, so none was accepted behind the held one; the interface specification accepts exactly one",
+                       slice, taken, slice));
+      end
+      last_other = int'(taken / 2) - 1;
+      if (!board.pending.exists(other_tags[last_other])) begin
+        fail($sformatf("held link: the request accepted behind the held request for slice %0d was answered while the held request waited", slice));
+      end
+      for (int i = 0; i < last_other; i++) begin
+        if (board.pending.exists(other_tags[i])) begin
+          fail($sformatf("held link: request %0d for another slice, accepted ahead of the held request for slice %0d, has no response", i, slice));
+        end
+      end
+      agents.ack_hold = 0;
+      drain();
     end
-    agents.ack_hold = 0;
-    drain();
   endtask
 
   // Two ways tie at the fewest sharers and the others hold two. Each miss evicts one of the
@@ -1911,7 +1928,9 @@ module sifaka_dir_tb;
   // request and an acknowledgment offered, so that both edges of the reset meet traffic at every
   // port. The reset monitor holds the outputs low while the core reset is in effect.
   task automatic reset_in_flight();
+    bit [31:0] line;
     longint start;
+    bit found;
 
     agents.ack_delay_min = 4;
     agents.ack_delay_max = 4;
@@ -1919,20 +1938,20 @@ module sifaka_dir_tb;
       fill_set(s, 70, WAYS, s);
     end
     drain();
-    for (int k = 0; k < 48; k++) begin
-      for (int s = 0; s < SLICES; s++) begin
-        queue_request(s, READ_SHARED, k, line_in_set(s, 70, WAYS + k));
-      end
+
+    // Loops of up to 64 turns are unrolled into the test process, which is close to the
+    // C++ compiler's limit of 32,768 lambdas in one function, so long sequences use one long loop.
+    for (int i = 0; i < 48 * SLICES; i++) begin
+      line = line_in_set(i % SLICES, 70, WAYS + i / SLICES);
+      void'(send(READ_SHARED, i / SLICES, line));
     end
-    send_schedules();
 
     start = longint'(cycle);
-    forever begin
+    found = 0;
+    while (!found) begin
       @(negedge clk);
-      if (req_valid && req_ready && ack_valid && ack_ready && rsp_valid && rsp_ready && inv_valid) begin
-        break;
-      end
-      if (longint'(cycle) - start > 4000) begin
+      found = req_valid && req_ready && ack_valid && ack_ready && rsp_valid && rsp_ready && inv_valid;
+      if (!found && longint'(cycle) - start > 4000) begin
         fail("core reset test: no cycle with every port output high and transfers offered at every port before the reset");
       end
     end
@@ -1941,7 +1960,7 @@ module sifaka_dir_tb;
     wait_cycles(3);
     requests.flush();
     wait_cycles(2);
-    void'(send(QUERY, 3, line_in_set(4, 71, 0)));
+    void'(send(QUERY, 3, line));
     agents.send_surplus_ack(32'h0BAD_0003);
     wait_cycles(5);
     @(negedge clk);
