@@ -134,7 +134,7 @@ module dir_agent_model
 
     if (rst_n) begin
       held = credits;
-      if (inv_valid) begin
+      if (inv_valid && !transfer_void(rst_n)) begin
         inv = invalidation_t'(inv_data);
         if (credits == 0) begin
           fail($sformatf("invalidation of line %08h sent with no credit", inv.addr));
@@ -172,13 +172,13 @@ module dir_agent_model
       end
     end
 
-    // acknowledgment port, void at an edge at which rst_n is low
-    if (ack_valid && ack_ready && rst_n) begin
+    // acknowledgment port
+    if (ack_valid && ack_ready && !transfer_void(rst_n)) begin
       board.acknowledgment(ack_data, current.surplus, longint'(cycle));
       acknowledged++;
       last_ack_edge = longint'(cycle);
     end
-    if (!(ack_valid && !(ack_ready && rst_n))) begin
+    if (!(ack_valid && !(ack_ready && !transfer_void(rst_n)))) begin
       if (acks.size() > 0 && (!ack_hold || acks[0].surplus) && acks[0].due <= longint'(cycle) + 1) begin
         current = acks.pop_front();
         ack_valid <= 1;

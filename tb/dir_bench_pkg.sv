@@ -44,6 +44,10 @@ package dir_bench_pkg;
   localparam int REQUEST_LATENCY_LIMIT = 12;
   localparam int WALK_CYCLES = 256;
 
+  // core reset edges: with rst_n first sampled low at edge A and sampled high again from edge R on,
+  // the core reset is in effect at edges A + RESET_EDGES to R + RESET_EDGES
+  localparam int RESET_EDGES = 1;
+
   typedef struct packed {
     bit [37:0] reserved;
     bit [31:0] addr;
@@ -87,6 +91,9 @@ package dir_bench_pkg;
   // edge counter, advanced by the top at every rising edge of clk
   longint unsigned cycle = 0;
 
+  // rst_n low at the edges before this one, bit 0 the latest, shifted by the top at every edge
+  bit [15:0] reset_samples = '0;
+
   bit failed = 0;
 
   function automatic void fail(string message);
@@ -96,6 +103,16 @@ package dir_bench_pkg;
       $error("%s", message);
     end
     $finish;
+  endfunction
+
+  function automatic bit core_reset_in_effect();
+    return reset_samples[RESET_EDGES - 1] || reset_samples[RESET_EDGES];
+  endfunction
+
+  // The other party is reset with rst_n, so a transfer is void on both sides from the first edge
+  // at which rst_n is low until the core reset has ended.
+  function automatic bit transfer_void(logic rst_n);
+    return !rst_n || reset_samples[RESET_EDGES:0] != '0;
   endfunction
 
   function automatic bit [2:0] slice_of(bit [31:0] addr);

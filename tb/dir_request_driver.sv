@@ -68,12 +68,11 @@ module dir_request_driver
     last_accept_edge = -1;
   endfunction
 
-  // The requester is reset with rst_n, so a transfer at an edge at which rst_n is low is void on
-  // both sides, and the request stays offered until the test withdraws it.
+  // a void transfer leaves the request offered until the test withdraws it
   always @(posedge clk) begin
     bit taken;
     bit holding;
-    taken = req_valid && req_ready && rst_n;
+    taken = req_valid && req_ready && !transfer_void(rst_n);
     holding = req_valid && !taken;
 
     if (taken) begin

@@ -17,8 +17,6 @@ module dir_reset_monitor
   longint walk_start;
   longint ready_edge;
   int resets;
-  bit low_last;
-  bit low_before;
   int unregistered;
   string first_unregistered;
   logic [3:0] outputs;
@@ -30,8 +28,6 @@ module dir_reset_monitor
     walk_start = -1;
     ready_edge = -1;
     resets = 0;
-    low_last = 1;
-    low_before = 1;
     unregistered = 0;
     first_unregistered = "";
     outputs_seen = '0;
@@ -65,17 +61,13 @@ module dir_reset_monitor
     return !in_reset && !walking;
   endfunction
 
-  // The core reset is in effect at an edge when rst_n was low at one of the two edges before it,
-  // from the edge after the first low sample until two edges after rst_n is sampled high again.
   // At the first edge with rst_n low the outputs may still be high, and a transfer there is void.
   // Registers take the first reset only at its first edges, so outputs are judged from edge 4 on.
   always @(posedge clk) begin
-    if (cycle >= 4 && (low_last || low_before) && (req_ready || ack_ready || rsp_valid || inv_valid)) begin
+    if (cycle >= 4 && core_reset_in_effect() && (req_ready || ack_ready || rsp_valid || inv_valid)) begin
       fail($sformatf("core reset in effect (rst_n low at edge %0d or %0d): req_ready %0b ack_ready %0b rsp_valid %0b inv_valid %0b, all must be low",
-                     cycle - 1, cycle - 2, req_ready, ack_ready, rsp_valid, inv_valid));
+                     cycle - RESET_EDGES, cycle - RESET_EDGES - 1, req_ready, ack_ready, rsp_valid, inv_valid));
     end
-    low_before = low_last;
-    low_last = !rst_n;
 
     if (!rst_n && cycle < 4) begin
       walking = 1;

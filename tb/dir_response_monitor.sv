@@ -47,7 +47,7 @@ module dir_response_monitor
   always @(posedge clk) begin
     bit next_ready;
 
-    if (!rst_n) begin
+    if (transfer_void(rst_n)) begin
       presenting = 0;
     end else if (rsp_valid) begin
       if (!presenting) begin

@@ -2504,6 +2504,7 @@ module sifaka_dir_tb;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    reset_samples <= {reset_samples[14:0], !rst_n};
     if (cycle > cycle_limit) begin
       fail($sformatf("watchdog: test %s still running after %0d cycles", test, cycle_limit));
     end
