@@ -41,20 +41,37 @@ module sifaka_dir_tb;
   logic [CHAINS-1:0] scan_in;
   logic [CHAINS-1:0] scan_out;
 
+  // Core inputs are inverted for a quarter of every low phase of clk and restored before the edge,
+  // so that an output that follows an input through logic changes between edges.
+  logic wiggle;
+  logic req_valid_pin;
+  logic [95:0] req_data_pin;
+  logic rsp_ready_pin;
+  logic inv_credit_pin;
+  logic ack_valid_pin;
+  logic [31:0] ack_data_pin;
+
+  assign req_valid_pin = req_valid ^ wiggle;
+  assign req_data_pin = req_data ^ {96{wiggle}};
+  assign rsp_ready_pin = rsp_ready ^ wiggle;
+  assign inv_credit_pin = inv_credit ^ wiggle;
+  assign ack_valid_pin = ack_valid ^ wiggle;
+  assign ack_data_pin = ack_data ^ {32{wiggle}};
+
   sifaka_dir dut (
     .clk(clk),
     .rst_n(rst_n),
-    .req_valid(req_valid),
-    .req_data(req_data),
+    .req_valid(req_valid_pin),
+    .req_data(req_data_pin),
     .req_ready(req_ready),
     .rsp_valid(rsp_valid),
     .rsp_data(rsp_data),
-    .rsp_ready(rsp_ready),
+    .rsp_ready(rsp_ready_pin),
     .inv_valid(inv_valid),
     .inv_data(inv_data),
-    .inv_credit(inv_credit),
-    .ack_valid(ack_valid),
-    .ack_data(ack_data),
+    .inv_credit(inv_credit_pin),
+    .ack_valid(ack_valid_pin),
+    .ack_data(ack_data_pin),
     .ack_ready(ack_ready),
     .pclk(pclk),
     .presetn(presetn),
@@ -118,7 +135,10 @@ module sifaka_dir_tb;
     .req_ready(req_ready),
     .ack_ready(ack_ready),
     .rsp_valid(rsp_valid),
-    .inv_valid(inv_valid)
+    .rsp_ready(rsp_ready),
+    .rsp_data(rsp_data),
+    .inv_valid(inv_valid),
+    .inv_data(inv_data)
   );
 
   // requests
@@ -1780,6 +1800,7 @@ module sifaka_dir_tb;
 
   // rst_n alone in mid-traffic
   task automatic test_core_reset();
+    bit hold_response [$];
     bit [31:0] victims_before [$];
     bit [31:0] status;
     bit [31:0] data;
@@ -1920,17 +1941,25 @@ module sifaka_dir_tb;
 
     short_resets();
     reset_bursts();
-    reset_in_flight();
+    // one call site, since the simulator copies a task's body into every place that calls it
+    hold_response = '{0, 1};
+    foreach (hold_response[i]) begin
+      reset_in_flight(hold_response[i]);
+    end
   endtask
 
   // rst_n falls in a cycle in which req_ready, ack_ready, rsp_valid and inv_valid are all high and
   // a request, an acknowledgment and the response port offer transfers, and rises again with a
   // request and an acknowledgment offered, so that both edges of the reset meet traffic at every
-  // port. The reset monitor holds the outputs low while the core reset is in effect.
-  task automatic reset_in_flight();
+  // port. The reset monitor holds the outputs low while the core reset is in effect. With
+  // hold_response, rsp_ready is low instead and the response has been held for two cycles, so
+  // that the reset monitor sees the south end's reset edge against ack_ready.
+  task automatic reset_in_flight(bit hold_response);
     bit [31:0] line;
     longint start;
     bit found;
+    bit held_before;
+    int withdrawn;
 
     agents.ack_delay_min = 4;
     agents.ack_delay_max = 4;
@@ -1946,19 +1975,30 @@ module sifaka_dir_tb;
       void'(send(READ_SHARED, i / SLICES, line));
     end
 
+    responses.hold_low = hold_response;
     start = longint'(cycle);
     found = 0;
+    held_before = 0;
     while (!found) begin
       @(negedge clk);
-      found = req_valid && req_ready && ack_valid && ack_ready && rsp_valid && rsp_ready && inv_valid;
+      found = req_valid && req_ready && ack_valid && ack_ready && rsp_valid && inv_valid
+              && (hold_response ? !rsp_ready && held_before : rsp_ready);
+      held_before = rsp_valid && !rsp_ready;
       if (!found && longint'(cycle) - start > 4000) begin
-        fail("core reset test: no cycle with every port output high and transfers offered at every port before the reset");
+        fail($sformatf("core reset test: no cycle with every port output high and transfers offered at every port before the reset (response %s)",
+                       hold_response ? "held" : "taken"));
       end
     end
-    $display("reset in flight: rst_n falls after edge %0d with every port output high", cycle);
+    $display("reset in flight: rst_n falls after edge %0d with every port output high and the response %s", cycle,
+             hold_response ? "held" : "taken");
+    withdrawn = resets.withdrawn;
     rst_n = 0;
     wait_cycles(3);
     requests.flush();
+    responses.hold_low = 0;
+    if (hold_response && resets.withdrawn == withdrawn) begin
+      fail("core reset test: the reset did not withdraw the held response");
+    end
     wait_cycles(2);
     void'(send(QUERY, 3, line));
     agents.send_surplus_ack(32'h0BAD_0003);
@@ -2499,6 +2539,17 @@ module sifaka_dir_tb;
     forever begin
       #5ns;
       pclk = ~pclk;
+    end
+  end
+
+  initial begin
+    wiggle = 0;
+    forever begin
+      @(negedge clk);
+      #(period_ns * 0.125 * 1ns);
+      wiggle = 1;
+      #(period_ns * 0.25 * 1ns);
+      wiggle = 0;
     end
   end
 
