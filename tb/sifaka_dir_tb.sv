@@ -495,6 +495,8 @@ module sifaka_dir_tb;
     string report;
 
     board.keep_answers = 1;
+    far_singles();
+
     agents.ack_delay_min = 40;
     agents.ack_delay_max = 40;
     worst_request = 0;
@@ -613,6 +615,38 @@ module sifaka_dir_tb;
       fail($sformatf("latency differs from the specification's table:%s", report));
     end
     check_counters();
+  endtask
+
+  // Single requests to slices 4 to 7, each after one to five idle cycles, so that the mid station
+  // sees its request input fall quiet behind every request. A request that a far slice takes
+  // twice is answered twice under one tag.
+  task automatic far_singles();
+    answer_t answer;
+    int idle [$];
+    int tags [$];
+    longint answered;
+    int value;
+
+    idle = '{1, 2, 3, 4, 5};
+    answered = board.responses;
+    foreach (idle[round]) begin
+      for (int s = SLICES / 2; s < SLICES; s++) begin
+        tags.push_back(send(READ_SHARED, 32 + s, line_in_set(s, 90, round), idle[round]));
+      end
+    end
+    foreach (tags[i]) begin
+      wait_answer(tags[i], answer);
+      value = latency(answer);
+      if (value != REQUEST_LATENCY_FAR) begin
+        fail($sformatf("far single request %0d to slice %0d after %0d idle cycles: latency %0d, table %0d",
+                       i, slice_of(answer.request.addr), idle[i / 4], value, REQUEST_LATENCY_FAR));
+      end
+    end
+    wait_cycles(40);
+    if (board.responses - answered != longint'(tags.size())) begin
+      fail($sformatf("far single requests: %0d responses to %0d requests", board.responses - answered, tags.size()));
+    end
+    drain();
   endtask
 
   // sustained workload on consecutive lines
