@@ -1980,6 +1980,81 @@ module sifaka_dir_tb;
     foreach (hold_response[i]) begin
       reset_in_flight(hold_response[i]);
     end
+    credit_pulses();
+  endtask
+
+  // Requests that a slice takes with rsp_ready held low before the link stops. Its response places
+  // and its request credits are then all in use, so every credit that the spine counts in excess
+  // lets one more request in.
+  task automatic held_intake(int slice, output longint taken);
+    longint accepted_before;
+
+    responses.hold_low = 1;
+    accepted_before = requests.accepted;
+    for (int i = 0; i < 80; i++) begin
+      void'(send(QUERY, i % AGENTS, line_in_set(slice, 95, i % WAYS)));
+    end
+    wait_cycles(200);
+    taken = requests.accepted - accepted_before;
+    if (requests.queued() == 0 || longint'(cycle) - requests.last_accept_edge < 100) begin
+      fail($sformatf("held intake: the request link did not stop with rsp_ready low (slice %0d, %0d of 80 accepted, last at edge %0d)",
+                     slice, taken, requests.last_accept_edge));
+    end
+  endtask
+
+  // Resets of one to three cycles while four slices work off full input queues, so that each
+  // returns request credits until its own reset takes effect. A credit from before the reset that
+  // the spine counts after it lets a held slice take more requests than before the resets, and
+  // its input queue overflows.
+  task automatic credit_pulses();
+    longint clean [SLICES];
+    longint taken;
+    int lengths [$];
+    int probed [$];
+    int first;
+
+    lengths = '{0, 1, 1, 2, 3};
+    foreach (lengths[round]) begin
+      probed.delete();
+      if (lengths[round] == 0) begin
+        for (int s = 0; s < SLICES; s++) begin
+          probed.push_back(s);
+        end
+      end else begin
+        first = round % 2 == 1 ? SLICES / 2 : 0;
+        responses.hold_low = 1;
+        for (int i = 0; i < 160; i++) begin
+          void'(send(QUERY, i % AGENTS, line_in_set(first + i % 4, 96, i % WAYS)));
+        end
+        for (int s = first; s < first + 4; s++) begin
+          probed.push_back(s);
+        end
+        wait_cycles(200);
+        responses.hold_low = 0;
+        wait_cycles(8 + 4 * round);
+        @(negedge clk);
+        requests.flush();
+        rst_n = 0;
+        repeat (lengths[round]) @(negedge clk);
+        rst_n = 1;
+        wait_ready();
+      end
+
+      foreach (probed[i]) begin
+        held_intake(probed[i], taken);
+        if (lengths[round] == 0) begin
+          clean[probed[i]] = taken;
+          $display("held intake of slice %0d before the resets: %0d requests", probed[i], taken);
+        end else if (taken != clean[probed[i]]) begin
+          fail($sformatf("held intake of slice %0d after a %0d-cycle reset: %0d requests, %0d before the resets; the spine counted a request credit from before the reset",
+                         probed[i], lengths[round], taken, clean[probed[i]]));
+        end
+        responses.hold_low = 0;
+        drain();
+      end
+    end
+    wait_core_access();
+    check_counters();
   endtask
 
   // rst_n falls in a cycle in which req_ready, ack_ready, rsp_valid and inv_valid are all high and
