@@ -35,13 +35,20 @@ Structure
    * - ``tb/dir_apb_driver.sv``
      - APB requester
    * - ``tb/dir_reset_monitor.sv``
-     - ready and valid outputs around ``rst_n`` and the SRAM walk
+     - ready and valid outputs around ``rst_n`` and the SRAM walk, the edge
+       at which each end of the spine enters reset, and the times at which
+       core port outputs change
    * - ``tb/sifaka_dir_tb.sv``
      - clocks, resets, the design and the tests
 
 ``clk`` has the period given by ``+period_ns`` and ``pclk`` runs at 10 ns,
 offset from ``clk``. Port monitors sample at the rising edge of ``clk`` and
-drive with non-blocking assignments. Resets change at a falling edge, and the
+drive with non-blocking assignments. The top inverts the core inputs
+(``req_valid``, ``req_data``, ``rsp_ready``, ``inv_credit``, ``ack_valid`` and
+``ack_data``) for the second quarter of every low phase of ``clk`` and
+restores them before the edge, so that the design samples what the bench
+drove while an output that follows an input through logic changes between
+edges. Resets change at a falling edge, and the
 APB requester changes its outputs at the falling edge of ``pclk`` and samples
 a quarter period before the rising edge, because a task resumed at a rising
 edge can race the design's registers in Verilator. Every run uses its own
@@ -109,10 +116,33 @@ Checks
    * - requests that the interface specification says never wait keep the
        table's latency
      - ``latency`` run
-   * - outputs low while ``rst_n`` is low, nothing valid during the walk,
-       ``req_ready`` and ``ack_ready`` rising together 256 to 272 edges after
-       ``rst_n`` rises, ``ack_ready`` high from then on
+   * - outputs low at every edge at which the core reset is in effect
+       (edges ``A + RESET_EDGES`` to ``R + RESET_EDGES``, below), nothing
+       valid during the walk, ``req_ready`` and ``ack_ready`` rising together
+       256 to 272 edges after ``rst_n`` rises, ``ack_ready`` high from then on
      - reset monitor
+   * - both ends of the spine enter reset at the same edge: ``ack_ready``
+       never low while ``req_ready``, ``rsp_valid`` or ``inv_valid`` is high,
+       and a response held for ``rsp_ready`` never withdrawn while
+       ``ack_ready`` is high
+     - reset monitor
+   * - ``req_ready``, ``ack_ready``, ``rsp_valid``, ``rsp_data``,
+       ``inv_valid`` and ``inv_data`` change only at a rising edge of ``clk``
+       (reported at the end of the run)
+     - reset monitor
+   * - a transfer at any edge from the first low sample of ``rst_n`` until
+       the core reset has ended is void at every port
+     - request driver, response monitor, agent model
+   * - a request held for want of room lets exactly one request in behind
+       it, which waits unanswered, and the link then stops
+     - ``recall`` run
+   * - a request to a far slice that follows idle cycles is answered
+       exactly once, with the table's latency
+     - ``latency`` run
+   * - a slice held at the response port takes as many requests after a
+       short reset as before it, so no request credit from before a reset
+       is counted after it
+     - ``core_reset`` run
    * - error counters, ``ECC_LOG`` and ``STATUS`` against the expected values
      - tests, through APB
    * - every request answered, every recall retired, every credit returned
@@ -142,7 +172,10 @@ Runs
        against the evicting response, last acknowledgment to a waiting
        response; in each slice, a drop and four queries behind a request
        waiting on a recall, and three read-shared misses back to back in a
-       full set; prints ``FIGURE req_latency_cycles`` and
+       full set; ``far_singles``: five rounds of one read-shared miss to
+       each of slices 4 to 7, the rounds after one to five idle cycles, each
+       answered once with a latency of 12 and nothing more in the 40 idle
+       cycles after the last; prints ``FIGURE req_latency_cycles`` and
        ``FIGURE ack_latency_cycles``, then fails on any value that differs
        from the specification's table
    * - ``+test=workload``
@@ -179,7 +212,12 @@ Runs
        retired; in every slice, 24 evicting misses each followed by two
        requests to the line it evicts, which keeps the replay queue full
        while recalls retire; an acknowledgment of a line never recalled,
-       counted in ``ACK_ERRORS``
+       counted in ``ACK_ERRORS``; in slices 0 and 7, ``held_link``: with the
+       slice held by a miss behind a full recall buffer, 40 pairs of
+       queries (the held slice, another slice) offered back to back, after
+       which the last request accepted must be for another slice and wait
+       unanswered, every earlier one for another slice must be answered,
+       and the link must stay stopped for 200 cycles
    * - ``+test=coarse``
      - pointer to coarse conversion, read-shared by all 64 agents, read-own
        and drop on coarse entries, three recalls of 64 agents in flight,
@@ -217,7 +255,17 @@ Runs
        resets of one to three cycles while every slice evicts and sends
        invalidations, and a reset in the middle of the walk; two more
        resets, each followed by 25 back-to-back misses to new sets of each
-       bank in every slice and a read-back
+       bank in every slice and a read-back; ``reset_in_flight`` twice:
+       ``rst_n`` falls in a cycle in which ``req_ready``, ``ack_ready``,
+       ``rsp_valid`` and ``inv_valid`` are all high with a request and an
+       acknowledgment offered, first with ``rsp_ready`` high and then with
+       the response held for two cycles, which the reset must withdraw, and
+       rises with a request and an acknowledgment offered, which must be
+       accepted in the first cycle after the walk; ``credit_pulses``: the
+       requests that each slice takes with ``rsp_ready`` held low before
+       the link stops, counted in every slice and again in slices 4 to 7 or
+       0 to 3 after each of four resets (one, one, two and three cycles)
+       that fall while those slices work off full input queues
    * - ``+test=apb_reset``
      - ``presetn`` alone in mid-traffic: no access completes during it, the
        first access after it completes, INJECT returns to zero and the armed
@@ -264,6 +312,137 @@ Two more runs are not in the design's list of twelve:
 
 The review findings R8 (channel width) and R9 (S4 timing) are physical and
 have no bench run.
+
+Reset edges
+~~~~~~~~~~~
+
+``rst_n`` is first sampled low at edge ``A`` and sampled high again from
+edge ``R`` on. The bench takes the core reset to be in effect at edges
+``A + RESET_EDGES`` to ``R + RESET_EDGES``, where ``RESET_EDGES`` in
+``tb/dir_bench_pkg.sv`` is the number of edges that the interface
+specification gives between the first low sample and the core reset. It is
+1, the edges of the changed plan's registered reset rule (in effect at
+``A + 1`` to ``R + 1``), which the RTL of this build also keeps inside the
+block. A reset rule with more
+registers between the synchronizer and the pins changes this constant and
+nothing else. The top shifts the samples of ``rst_n`` at every edge, and
+the monitors read them from the package.
+
+The reset monitor judges both edges of every reset. On assertion it allows
+a high output at the edges before ``A + RESET_EDGES``, where a transfer is
+void at every port of the bench, and requires all four outputs low from
+that edge. On release it requires them low until ``R + RESET_EDGES`` and
+through the walk. Before ``reset_in_flight`` the ``core_reset`` run met the
+assertion edge with ``req_ready`` low (the input was stopped) and
+``inv_valid`` low (the credits were held) in its main reset, and only by
+chance in the short resets, so the sequence now chooses the cycle.
+
+The edge at which each end of the spine enters reset is judged from two
+outputs that nothing but the core reset can lower. ``ack_ready`` stays high
+after the walk until the reset acts at the north end, and a response held
+for ``rsp_ready`` is withdrawn only when the reset acts at the south end. A
+low ``ack_ready`` beside a high ``req_ready``, ``rsp_valid`` or ``inv_valid``
+therefore shows the north end in reset first, and a held response that
+disappears while ``ack_ready`` is high shows the south end in reset first.
+The second ``reset_in_flight`` holds a response for two cycles before
+``rst_n`` falls and fails if the reset did not withdraw it, so that both
+witnesses meet every reset edge of that run. Both judge the order of the
+ends in the RTL. A difference of one edge that comes only from the arrival
+of ``rst_n`` at different synchronizers is a matter of wire delay, which a
+zero-delay simulation cannot show. No timed simulation of the routed top has
+been run for it.
+
+The registered-output check records every change of the six core outputs
+at a time other than a rising edge of ``clk``. ``rst_n`` moves at a falling
+edge and the core inputs are inverted in the low phase (section
+Structure), so an output gated by ``rst_n`` or computed from an input shows
+as a change between edges.
+
+The bench reaches nothing inside ``dut``, so the request path is judged at
+the ports. A far slice that loads a request again while the mid station's
+input is idle answers it twice under one tag, which the scoreboard fails
+(``far_singles``). A request credit that the spine counts in excess lets a
+held slice take one request more than before the reset
+(``credit_pulses``). The RTL's own assertions cover the same rules inside
+the block: the slice's input queue asserts that the spine never sends more
+than ``REQ_CREDITS`` requests ahead, and the request fan-out asserts that
+no credit counter exceeds its start value.
+
+Misses on the RTL of this build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The checks of the registered request input and of the reset rule (Sifaka-DIR
+plan, sections Request input and Resets) describe the changed plan. The RTL
+of a883354 fails two of the twelve runs on them and passes the other ten
+(bench check of the sign-off command on the RTL only). Each failure is kept
+as it is until the RTL change is made. Both are also the checks' own proof
+that they catch the behaviour that the plan removes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Message
+     - Cause in the RTL
+   * - ``core_reset``
+     - "15 port output changes between rising edges of clk, the first
+       req_ready 0 to 0, ack_ready 1 to 0, rsp_valid 1 to 0, inv_valid 0 to
+       0, rsp_data kept, inv_data kept, 0.500 ns after edge 1260 with rst_n
+       0; every port output must come from a register" (at the end of the
+       run)
+     - ``req_ready``, ``rsp_valid``, ``ack_ready`` and ``inv_valid`` are
+       gated with the raw ``rst_n`` at their pins
+   * - ``recall``
+     - "held link: with slice 0 unable to take requests, the last of 13
+       requests accepted before the link stopped is for slice 0, so none was
+       accepted behind the held one; the interface specification accepts
+       exactly one"
+     - the request port register is the only place of the input, and
+       ``ready_q`` is loaded from the hash and credit test of the request
+       being accepted
+
+The two witnesses of the reset edge, ``far_singles`` and ``credit_pulses``
+pass on this RTL. Each was seen to fail on a copy of the RTL outside the
+repository with one change, built and run with Verilator as in section
+Running one test (without C++ optimization), while the same run passes on the unchanged RTL. The
+copies of the last two rows also leave out the spine's credit assertion
+and the slice's input assertion, which otherwise fail first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change in the copy
+     - Run
+     - Result
+   * - ``ack_ready`` and ``inv_valid`` from their registers alone, without
+       the raw ``rst_n`` gate
+     - ``test=core_reset``
+     - "a response held for rsp_ready was withdrawn while ack_ready is high:
+       the south end is in reset and the north end is not (cycle 1260)"
+   * - ``req_ready`` and ``rsp_valid`` from their registers alone
+     - ``test=core_reset``
+     - "ack_ready low with req_ready 0 rsp_valid 1 inv_valid 0: the north end
+       is in reset and the south end is not (cycle 1260)"
+   * - ``req_ready`` also low while ``req_valid`` is high and ``req_data``
+       is all ones
+     - ``test=smoke``
+     - "1350 port output changes between rising edges of clk, the first
+       req_ready 1 to 0, ack_ready 1 to 1, rsp_valid 0 to 0, inv_valid 0 to
+       0, rsp_data kept, inv_data kept, 0.630 ns after edge 289 with rst_n 1"
+   * - the mid station's request valids load only while its request clock
+       gate is open
+     - ``test=latency``
+     - "response with unknown tag 1 (cycle 469)", the first request of
+       ``far_singles``
+   * - request credits of slices 0 to 3 counted during the walk
+     - ``test=core_reset``
+     - "held intake of slice 2 after a 1-cycle reset: 25 requests, 24 before
+       the resets; the spine counted a request credit from before the reset"
+   * - request credits of slices 4 to 7 counted at the mid station during
+       the walk
+     - ``test=core_reset``
+     - "held intake of slice 5 after a 1-cycle reset: 25 requests, 24 before
+       the resets; the spine counted a request credit from before the reset"
 
 Correction of every codeword position
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -726,4 +905,10 @@ gate::
 
 The build takes about ten minutes on four threads, and the twelve runs take
 about ten seconds together (9.0 s in the bench check of
-``/var/cache/sifaka/verif_slice_final``).
+``/var/cache/sifaka/verif_slice_final``). With the checks of the reset rule
+and of the request input, the runs took 14.3 s together in the bench check
+of ``/var/cache/sifaka-wt-spinebench/so_bench``, and the whole check took
+2,264 s on a machine busy with other builds. Nearly all of the build is
+the C++ compilation of the test process, one function of about 31,600
+lambdas against the compiler's limit of 32,768, so a new sequence must
+keep its loops as loops and have one call site.
