@@ -321,11 +321,11 @@ edge ``R`` on. The bench takes the core reset to be in effect at edges
 ``A + RESET_EDGES`` to ``R + RESET_EDGES``, where ``RESET_EDGES`` in
 ``tb/dir_bench_pkg.sv`` is the number of edges that the interface
 specification gives between the first low sample and the core reset. It is
-1, the edges of the changed plan's registered reset rule (in effect at
-``A + 1`` to ``R + 1``), which the RTL of this build also keeps inside the
-block. A reset rule with more
-registers between the synchronizer and the pins changes this constant and
-nothing else. The top shifts the samples of ``rst_n`` at every edge, and
+4, the interface specification's rule: the core reset is in effect at
+``A + 4`` to ``R + 3``, and the four ready and valid outputs, each the AND
+of a register and a register of the core reset, are still low at ``R + 4``.
+A reset rule with more or fewer registers between the synchronizer and the
+pins changes this constant and nothing else. The top shifts the samples of ``rst_n`` at every edge, and
 the monitors read them from the package.
 
 The reset monitor judges both edges of every reset. On assertion it allows

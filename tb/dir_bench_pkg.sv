@@ -45,8 +45,9 @@ package dir_bench_pkg;
   localparam int WALK_CYCLES = 256;
 
   // core reset edges: with rst_n first sampled low at edge A and sampled high again from edge R on,
-  // the core reset is in effect at edges A + RESET_EDGES to R + RESET_EDGES
-  localparam int RESET_EDGES = 1;
+  // the core reset is in effect at edges A + RESET_EDGES to R + RESET_EDGES - 1, and the registered
+  // ready and valid outputs are low at edges A + RESET_EDGES to R + RESET_EDGES
+  localparam int RESET_EDGES = 4;
 
   typedef struct packed {
     bit [37:0] reserved;
