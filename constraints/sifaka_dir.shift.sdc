@@ -62,9 +62,10 @@ set_output_delay {*}$apb -max 4000 [get_ports {scan_out[73]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[73]}]
 
 # resets
-# rst_n is asynchronous and lands on the core reset synchronizer, so it is bounded to one shift period without hold
+# rst_n is asynchronous and its only load is the d input of the core reset synchronizer's first
+# stage at the south end, so it is bounded to one shift period without hold
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
-# rst_n has no hold check, its synchronizer takes care of metastability
+# no hold check on rst_n, the synchronizer's second stage takes the metastability
 set_false_path -hold -from [get_ports rst_n]
 # presetn is asynchronous and lands on the apb reset synchronizer, so it is bounded to one apb period without hold
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
