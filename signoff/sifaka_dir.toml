@@ -84,24 +84,17 @@ reason = "INJECT uses write data bits 2 to 0 and 17 to 4 only, and its unused bi
 
 # clock-domain crossings
 
-# one pattern for the south, mid station and north reset synchronizers
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_spine.u_reset_sync*"]
-reason = "rst_n is the synchronous clear of both stages of each core reset synchronizer, so the core reset is asserted at the next clk edge and released two edges after rst_n rises"
+reason = "rst_n is the d input of the core reset synchronizer at the south end and reaches nothing else. The synchronizer's second stage feeds only registers of clk, which carry the core reset north to the mid station and the north end and give every station a copy that equals rst_n as sampled four edges before"
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
 to = ["u_spine.u_apb.u_reset_sync*"]
 reason = "presetn is the synchronous clear of both stages of the APB reset synchronizer, so the APB reset is asserted at the next pclk edge and released two edges after presetn rises"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_spine.u_request.*", "u_spine.u_response.*", "u_spine.u_ack.*", "u_spine.u_invalidation.*"]
-reason = "rst_n clears the ready and valid registers of the four ports and gates those outputs at their pins, so that they fall in the cycle in which rst_n is asserted, and through the pin gates it reaches the registers and clock-gate enables of each port handshake. A register or clock-gate enable that samples the falling edge late is overridden by the synchronized reset within two edges, while the pins stay low. The rising edge moves none of them, because the ready and valid registers are held low by the synchronized reset until two edges after rst_n rises."
 
 [[crossing]]
 scheme = "synchroniser"
