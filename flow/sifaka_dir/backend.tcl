@@ -106,17 +106,17 @@ proc report_corners {name} {
   close $handle
 }
 
-# worst paths at each corner, and the raw reset paths
+# worst paths at each corner, and those from the core reset's registers to the gated outputs
 proc report_paths {name} {
-  global build_dir repair_corners reset_port reset_outputs
+  global build_dir repair_corners reset_carry gated_outputs
   set report $build_dir/reports/$name.paths.txt
   file delete $report
   foreach corner $repair_corners {
     report_checks -scenes $corner -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $report
     report_checks -scenes $corner -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $report
   }
-  report_checks -scenes SS -from [get_ports $reset_port] -to [get_ports $reset_outputs] -group_path_count 4 \
-    -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 >> $report
+  report_checks -scenes SS -from [get_cells [concat {*}[dict values $reset_carry]]] -to [get_ports $gated_outputs] \
+    -group_path_count 4 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 >> $report
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 }
 

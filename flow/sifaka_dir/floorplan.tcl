@@ -110,15 +110,11 @@ odb::dbBlockage_create $block 0 $low $spine_low [$die yMax]
 odb::dbBlockage_create $block $spine_high 0 [$die xMax] [$die yMax]
 
 # station bands
-# The south band counts up from the south edge, the mid band from the middle of the channel
-# between rows 1 and 2, and the north band down from the north edge. The placer's regions
-# count the slices against every region's area and diverge (GPL-0304), so each station's
-# registers are set out on a grid over its band in name order instead, and held there through
-# global placement. Legalization and repair may move them again.
+# The placer's regions count the slices against every region's area and diverge (GPL-0304), so
+# each station's registers are set out on a grid over its band in name order instead, and held
+# there through global placement. Legalization and repair may move them again.
 foreach {station extent patterns} $stations {
-  lassign $extent low high
-  set base [dict get [list south 0 mid [expr {2 * $row_pitch - ($row_pitch - $slice_height) / 2.0}] \
-    north [expr {$die_top_dbu / 1e3}]] $station]
+  lassign [station_band $station] y_low y_high
   set members {}
   foreach inst [$block getInsts] {
     set name [string map {\\ ""} [$inst getName]]
@@ -130,9 +126,8 @@ foreach {station extent patterns} $stations {
     }
   }
   set members [lsort -dictionary -index 0 $members]
-  set y_low [expr {int(($base + $low) * 1e3)}]
   set width [expr {$sites * $site_width}]
-  set height [expr {int(($high - $low) * 1e3)}]
+  set height [expr {$y_high - $y_low}]
   set columns [expr {int(ceil(sqrt([llength $members] * double($width) / $height)))}]
   set grid_rows [expr {int(ceil(double([llength $members]) / $columns))}]
   set step_x [expr {$width / $columns / $site_width * $site_width}]
@@ -148,23 +143,21 @@ foreach {station extent patterns} $stations {
     incr index
   }
   puts [format "station %s: %d cells from %.1f to %.1f um, %d by %d" $station [llength $members] \
-    [expr {$base + $low}] [expr {$base + $high}] $columns $grid_rows]
+    [expr {$y_low / 1e3}] [expr {$y_high / 1e3}] $columns $grid_rows]
 }
 
-# pins
-# The raw reset and the outputs that it gates stand on the spine's centre line on M7, the reset
-# at the south edge and the north outputs straight above it, so that its repeater chain runs
-# straight up the spine.
+# pins on the spine's centre line
+# rst_n and the four gated outputs stand at the south and north edges on M7, rst_n in the middle.
 set centre [expr {($slice_width + $east_x) / 2.0}]
 set die_top [expr {[[$block getDieArea] yMax] / 1e3}]
 set offset -0.64
-foreach name $reset_outputs {
+foreach name $gated_outputs {
   set y [expr {$name in [matching $north_pins] ? $die_top : 0}]
   place_pin -pin_name $name -layer M7 -location [list [expr {$centre + $offset}] $y] -pin_size {0.032 0.256} \
     -force_to_die_boundary -placed_status
   set offset [expr {$offset > 0 ? -0.64 : 0.64}]
 }
-place_pin -pin_name $reset_port -layer M7 -location [list $centre 0] -pin_size {0.032 0.256} -force_to_die_boundary \
+place_pin -pin_name rst_n -layer M7 -location [list $centre 0] -pin_size {0.032 0.256} -force_to_die_boundary \
   -placed_status
 
 # The west, south and north pins are placed in the power stage, where the straps that they must

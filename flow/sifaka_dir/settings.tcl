@@ -46,15 +46,10 @@ set min_clock_layer M4
 set chain_limit 1000
 set sync_first_stage {stage1_q}
 
-# raw reset
-# rst_n gates four ready and valid outputs, two of them on the north edge, in the cycle in which
-# it is asserted. Its pin and those two outputs stand on the spine's centre line, and the net
-# north is a chain of repeaters of its own. At 160 um a stage is near the fastest both with the
-# placement estimate's mean wire and with the wire of M7.
-set reset_port rst_n
-set reset_outputs {req_ready rsp_valid ack_ready inv_valid}
-set reset_repeater BUFx16f_ASAP7_75t_L
-set reset_repeater_pitch 160.0
+# ready and valid outputs
+# Each of the four is the AND of its register and its end's copy of the core reset. They and rst_n
+# keep their places on the spine's centre line, so that the pin map does not move.
+set gated_outputs {req_ready rsp_valid ack_ready inv_valid}
 
 # scan enable at the shift pace
 # The flow leaves scan_en free, and its input delay counts from clk, so the bound on crossings
@@ -71,15 +66,52 @@ proc scan_enable_pace {} {
 # stay free: they are one full cycle from both their slice and their head register.
 set stations {
   south {0 80} {
-    u_spine.u_request.* u_spine.u_errors.* u_spine.u_apb.* u_spine.u_reset_sync.* u_spine.u_config_gate.*
-    u_spine.config_* u_spine.slice_reset* u_spine.u_response.u_* u_spine.u_response.output*
+    u_spine.u_request.* u_spine.u_errors.* u_spine.u_apb.* u_spine.u_reset_sync.* u_spine.reset_south_q*
+    u_spine.u_config_gate.* u_spine.config_* u_spine.slice_reset* u_spine.u_response.u_* u_spine.u_response.output*
     u_spine.u_response.skid* u_spine.u_response.slice_credit* u_spine.u_response.g_queue*.u_queue.head*
     u_spine.u_response.g_queue*.u_queue.nonempty* u_spine.u_response.g_queue*.u_queue.u_head_gate*
   }
   mid {-40 40} {
-    u_spine.u_mid.* u_spine.u_reset_sync_mid.*
+    u_spine.u_mid.*
   }
   north {-80 0} {
-    u_spine.u_invalidation.* u_spine.u_ack.* u_spine.u_reset_sync_north.*
+    u_spine.u_invalidation.* u_spine.u_ack.* u_spine.north_reset_n*
   }
+}
+
+# core reset carry
+# The synchronizer at the south end, the south end's two copies, the mid station's relay and own
+# copy, and the north end's copy, by station. Each register must end placement inside its
+# station's band, because the relay segments and the pin gates are timed from there.
+set reset_carry {
+  south {u_spine.u_reset_sync.* u_spine.reset_south_q*}
+  mid {u_spine.u_mid.reset_chain_out* u_spine.u_mid.reset_local_q*}
+  north {u_spine.north_reset_n*}
+}
+
+# lower and upper edge of a station's band in dbu, once the slices are placed
+# The south band counts up from the south edge, the mid band from the middle of the channel
+# between rows 1 and 2, and the north band down from the north edge.
+proc station_band {station} {
+  global stations slice_master
+  set block [ord::get_db_block]
+  set slice_height [[[ord::get_db] findMaster $slice_master] getHeight]
+  set row_1 ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $slice_master && [slice_number [$inst getName]] == 2} {
+      set row_1 [lindex [$inst getLocation] 1]
+    }
+  }
+  if {$row_1 eq ""} {
+    error "station_band: no slice 2 placed"
+  }
+  set base [dict get [list south 0 mid [expr {$row_1 + $slice_height + ($row_1 - $slice_height) / 2}] \
+    north [[$block getDieArea] yMax]] $station]
+  foreach {name extent patterns} $stations {
+    if {$name eq $station} {
+      lassign $extent low high
+      return [list [expr {$base + int(round($low * 1e3))}] [expr {$base + int(round($high * 1e3))}]]
+    }
+  }
+  error "station_band: no station $station"
 }
