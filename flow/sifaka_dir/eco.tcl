@@ -52,8 +52,7 @@ foreach iterm [[[$input_buffer findITerm Y] getNet] getITerms] {
   }
 }
 # Incremental global routing starts ahead of any change: a net that the trunk's delay buffers make
-# before it has no segments there, and repair_timing then stopped with GRT-0703. The raw reset's
-# nets keep the clock's range M6 to M7, as in the route stage.
+# before it has no segments there, and repair_timing then stopped with GRT-0703.
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M6-M7
 remove_fillers
 global_route -start_incremental

@@ -2,37 +2,12 @@ source flow/sifaka_dir/backend.tcl
 load_corners 7_cts.odb
 set ::clock_tree_built 1
 read_top_constraints
-set block [ord::get_db_block]
-
-# raw reset on M6 and M7
-# The global router takes no layer range for a single net, but it keeps the clock's non-leaf nets
-# to their own range. The raw reset's port net and every net of its buffer tree are typed as clock
-# nets, so that they join the trunk on M6 and M7, the only layers on which 800 um meet 450 ps.
-proc buffer_tree_nets {net} {
-  set found [list $net]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend found {*}[buffer_tree_nets $output]
-      }
-    }
-  }
-  return $found
-}
-set reset_nets [buffer_tree_nets [[$block findBTerm $reset_port] getNet]]
-foreach net $reset_nets {
-  $net setSigType CLOCK
-}
-puts "raw reset: [llength $reset_nets] nets on M6 and M7: [lmap net $reset_nets {$net getName}]"
 
 # global route
 # The slices block M1 to M5 under their abstract, so the top's wires cross them on M6 and M7 only.
-# The usual quarter of each layer is held back for the detailed router. The clock layer range held
-# the raw reset's chain only by chance: on the sixth route its last two nets took 178 um of M5 and
-# the reset outputs missed by 63 ps. Routed resistance-aware, with the worst 5% of nets first, the
-# chain kept to M7 (154 um a net) and the outputs met by 57 ps before repair.
+# The usual quarter of each layer is held back for the detailed router. The worst 5% of nets are
+# routed first and resistance-aware, so that the long critical nets up the spine take the upper
+# layers.
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M6-M7
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
 set congestion $build_dir/reports/route_congestion.rpt
@@ -46,14 +21,6 @@ if {![regexp -line {^Total\s.*\s(\d+)\s*$} $text -> overflow]} {
 }
 set handle [open $build_dir/reports/global_route_overflow.txt w]
 puts $handle "overflow $overflow"
-foreach net $reset_nets {
-  set lengths {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    dict incr lengths [[$guide getLayer] getName] [expr {max([$box dx], [$box dy]) / 1000}]
-  }
-  puts $handle "guides of [$net getName] (um by layer): $lengths"
-}
 close $handle
 puts "global route: overflow $overflow"
 

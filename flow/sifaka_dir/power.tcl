@@ -446,7 +446,7 @@ puts "pins: [llength $spans] strap spans left out at the south and north edges"
 set slice_width [expr {[$slice getWidth] / 1e3}]
 set spine_from [expr {$slice_width + 1.0}]
 set spine_to [expr {[$die xMax] / 1e3 - $slice_width - 1.0}]
-# pins placed so far (the raw reset and the outputs that it gates in the floorplan, and the APB
+# pins placed so far (rst_n and the four gated outputs in the floorplan, and the APB
 # and test pins on the west edge above) are fixed first: place_pins moves every pin that is only placed, and on
 # the fifth route it took 172 of the 233 west pins off the west edge.
 set fixed_pins 0

@@ -4,7 +4,7 @@ set ::clock_tree_built 1
 read_top_constraints
 
 # detailed route
-# The routing layers and the raw reset's layer rule come with the global route's guides.
+# The routing layers come with the global route's guides.
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M6-M7
 set drc_report $build_dir/reports/route_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
