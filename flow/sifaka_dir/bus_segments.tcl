@@ -185,10 +185,17 @@ proc segment {name args} {
     $start_name $end_name]
 }
 
+# request input
+segment "request input, pins to the south end" -from [get_ports {req_valid req_data*}] -to [spine u_request.*]
+segment "request ready, south end to req_ready" -from [spine u_request.*] -to [get_ports req_ready]
+
 # request fan-out
 segment "request, south end to rows 0 and 1" -from [spine u_request.*] -to [slice_pins {0 1 2 3} req_valid req_data*]
-segment "request, south end to mid" -from [spine u_request.*] -to [spine u_mid.request_data_out* u_mid.request_valid_out*]
+segment "request valid, south end to rows 0 and 1" -from [spine u_request.*] -to [slice_pins {0 1 2 3} req_valid]
+segment "request, south end to mid" -from [spine u_request.*] \
+  -to [spine u_mid.request_data_out* u_mid.request_head_q* u_mid.request_open_q*]
 segment "request, mid to rows 2 and 3" -from [spine u_mid.*] -to [slice_pins {4 5 6 7} req_valid req_data*]
+segment "request valid, mid to rows 2 and 3" -from [spine u_mid.*] -to [slice_pins {4 5 6 7} req_valid]
 segment "request credit, rows 0 and 1 to south end" -through [slice_pins {0 1 2 3} req_credit] -to [spine u_request.*]
 segment "request credit, rows 2 and 3 to mid" -through [slice_pins {4 5 6 7} req_credit] -to [spine u_mid.*]
 segment "request credit, mid to south end" -from [spine u_mid.request_credit_out*] -to [spine u_request.*]
@@ -225,10 +232,11 @@ segment "status, slices to mid" -through [slice_pins {0 1 2 3 4 5 6 7} init_done
 segment "error events, mid to the counters" -from [spine u_mid.*] -to [spine u_errors.*]
 
 # resets
+segment "rst_n to the synchronizer" -from [get_ports rst_n] -to [spine u_reset_sync.*]
+segment "core reset, synchronizer to mid" -from [spine u_reset_sync.*] -to [spine u_mid.reset_chain_out*]
+segment "core reset, mid to north end" -from [spine u_mid.reset_chain_out*] -to [spine north_reset_n*]
+segment "core reset, south end to req_ready and rsp_valid" -from [spine reset_south_q*] -to [get_ports {req_ready rsp_valid}]
+segment "core reset, north end to ack_ready and inv_valid" -from [spine north_reset_n*] -to [get_ports {ack_ready inv_valid}]
 segment "slice reset, south end to rows 0 and 1" -from [spine slice_reset_near_q*] -to [slice_pins {0 1 2 3} rst_n]
-segment "slice reset, south end to mid" -from [spine slice_reset_near_q*] -to [spine u_mid.slice_reset_n_out*]
 segment "slice reset, mid to rows 2 and 3" -from [spine u_mid.slice_reset_n_out*] -to [slice_pins {4 5 6 7} rst_n]
-segment "rst_n to the mid and north synchronizers" -from [get_ports rst_n] -to [spine u_reset_sync_mid.* u_reset_sync_north.*]
-segment "rst_n to req_ready and rsp_valid" -from [get_ports rst_n] -to [get_ports {req_ready rsp_valid}]
-segment "rst_n to ack_ready and inv_valid" -from [get_ports rst_n] -to [get_ports {ack_ready inv_valid}]
 close $handle
