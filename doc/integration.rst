@@ -373,9 +373,12 @@ Resets
 ------
 
 Both resets are active low and may be asserted at any time. Every register
-resets synchronously, each domain through a synchronizer cleared by its raw
-reset, and the ready outputs are gated by the raw reset so that they fall in
-the cycle in which it is asserted.
+resets synchronously. ``rst_n`` reaches only the first stage of one core reset
+synchronizer at the south end, and registers carry the core reset from it to
+the mid station and the north end, so that every station takes it at the same
+edge, four edges after ``rst_n`` is sampled. ``presetn`` has a synchronizer
+of its own in the APB block. The four ready and valid outputs are each the
+AND of a register and their end's copy of the core reset.
 
 .. list-table::
    :header-rows: 1
@@ -384,8 +387,10 @@ the cycle in which it is asserted.
      - While asserted
      - First cycle after
    * - ``rst_n`` (``presetn`` high)
-     - ``req_ready``, ``ack_ready``, ``rsp_valid`` and ``inv_valid`` are low
-       from the cycle in which ``rst_n`` falls. Every request, response,
+     - ``req_ready``, ``ack_ready``, ``rsp_valid`` and ``inv_valid`` fall
+       just after edge ``A + 3``, where ``A`` is the first edge at which
+       ``rst_n`` is sampled low, and a transfer at edges ``A`` to ``A + 3``
+       is void. Every request, response,
        recall and invalidation inside is discarded, the credit counter
        returns to eight, and the error counters and ``ECC_LOG`` clear.
      - Each slice writes every entry invalid (256 cycles). ``req_ready`` and
@@ -405,11 +410,7 @@ walk ends with ``pslverr`` and changes nothing. A crossing that has already
 started completes once the core leaves reset. The interface document
 (section Resets) states each case in full.
 
-``rst_n`` reaches the four gated outputs with no register. To ``ack_ready``
-and ``inv_valid`` at the north edge it runs 788 um through repeaters on M7
-up the spine's centre line, and it has one period less their 550 ps output
-delay. Sign-off of ``top_eco_7`` misses that path by 37.2 ps at SS
-(``sifaka_dir:slack`` in ``signoff/pending``). Both resets are bounded by a
+No path runs from ``rst_n`` to an output. Both resets are bounded by a
 maximum delay of one period of their clock and have no hold check.
 
 Duties of the system
