@@ -160,6 +160,37 @@ foreach name $gated_outputs {
 place_pin -pin_name rst_n -layer M7 -location [list $centre 0] -pin_size {0.032 0.256} -force_to_die_boundary \
   -placed_status
 
+# core reset carry at both ends, by the centre pins
+# The synchronizer stands by rst_n, and each end's copy by the two outputs that it gates, so these
+# registers leave the band grid's name order for one row at the pin edge of their band. In name
+# order the north copy fell at the far edge of its band, 80 um from its pins.
+set centre_site [expr {$first + int(round(($centre * 1e3 - $first) / $site_width)) * $site_width}]
+foreach {station patterns} $reset_carry {
+  if {$station eq "mid"} {
+    continue
+  }
+  set y [expr {$station eq "south" ? $row_low : $row_high}]
+  set members {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend members [list $name $inst]
+        break
+      }
+    }
+  }
+  set x [expr {$centre_site - [llength $members] * 16 * $site_width}]
+  foreach member [lsort -dictionary -index 0 $members] {
+    set inst [lindex $member 1]
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr x [expr {32 * $site_width}]
+  }
+  puts [format "core reset carry: %d registers of the %s end at %.3f um" [llength $members] $station [expr {$y / 1e3}]]
+}
+
 # The west, south and north pins are placed in the power stage, where the straps that they must
 # keep clear of exist.
 
