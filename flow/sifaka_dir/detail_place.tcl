@@ -214,6 +214,54 @@ foreach name $gated_outputs {
   puts "[$gate getName] ([[$gate getMaster] getName]) and [$port_buffer getName] at $name"
 }
 
+# pin gates ahead of the reset trees
+# Global placement buffers each end's copy of the core reset as one tree over the station, and a
+# pin gate can end up deep in it: on a trial placement the south copy reached rsp_valid's gate
+# through two buffers. A gate input that buffers connect to a core reset register is moved to
+# that register's own net.
+set carry_patterns [concat {*}[dict values $reset_carry]]
+foreach name $gated_outputs {
+  set port_buffer [driver_of [[$block findBTerm $name] getNet]]
+  set gate [driver_of [[$port_buffer findITerm A] getNet]]
+  foreach input [$gate getITerms] {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+      continue
+    }
+    set net [$input getNet]
+    set driver [driver_of $net]
+    while {[string match BUF* [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm A] getNet]
+      set driver [driver_of $net]
+    }
+    set register [string map {\\ ""} [$driver getName]]
+    set carry 0
+    foreach pattern $carry_patterns {
+      if {[string match $pattern $register]} {
+        set carry 1
+      }
+    }
+    if {!$carry || $net eq [$input getNet]} {
+      continue
+    }
+    set old_net [$input getNet]
+    $input disconnect
+    $input connect $net
+    puts "$name: [$gate getName]/[[$input getMTerm] getName] on $register's own net"
+
+    # buffers left without a load go
+    while {![llength [$old_net getBTerms]] && [llength [$old_net getITerms]] == 1} {
+      set buffer [[lindex [$old_net getITerms] 0] getInst]
+      if {![string match BUF* [[$buffer getMaster] getName]]} {
+        break
+      }
+      set next [[$buffer findITerm A] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $old_net
+      set old_net $next
+    }
+  }
+}
+
 # repair
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0 -repair_tns 20
