@@ -187,6 +187,8 @@ proc segment {name args} {
 
 # request input
 segment "request input, pins to the south end" -from [get_ports {req_valid req_data*}] -to [spine u_request.*]
+segment "request input, req_valid to the places' gates" -from [get_ports req_valid] \
+  -to [spine u_request.u_head_gate.* u_request.u_spare_gate.*]
 segment "request ready, south end to req_ready" -from [spine u_request.*] -to [get_ports req_ready]
 
 # request fan-out
