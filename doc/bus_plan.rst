@@ -657,8 +657,8 @@ and the reset distribution change, the logic between its launching register
 (or pin) and the next register or pin. The slack is an estimate: the frozen
 RTL's figure on its final database (top ECO stage of the seventh pass, SS)
 where the path existed, changed by the gate levels added or removed at 35 to
-55 ps per level (Sifaka-DIR plan, section Request input). None of these
-paths has been placed or timed.
+55 ps per level (Sifaka-DIR plan, section Request input). The figures of
+the trial placement follow the table.
 
 .. list-table:: Changed paths, estimate at SS
    :header-rows: 1
@@ -718,6 +718,75 @@ paths has been placed or timed.
      - the tree's buffers
      - local
      - as the frozen synchronizers' outputs, which drove the same trees
+
+The trial placement ``top_spine_place`` timed these paths at SS with
+placement parasitics, ideal clocks and the slice's clock tree views. Each
+delay counts from the launching register's clock pin, or at an input pin
+from the clock edge with the pin's input delay (450 ps at the request pins,
+none at ``rst_n``), and runs to the capturing register or pin.
+
+.. list-table:: Changed paths at the trial placement, SS
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Path
+     - Length (um)
+     - Delay (ps)
+     - Slack (ps)
+   * - ``req_data`` pin to the head place
+     - 28
+     - 777.3
+     - +168.5
+   * - ``req_valid`` pin to the spare place's clock-gate enable
+     - 37
+     - 587.5
+     - +318.7
+   * - head to ``ready_q``
+     - local
+     - 626.5
+     - +319.6
+   * - head to ``req_valid`` of slice 3
+     - 196
+     - 605.7
+     - +193.8
+   * - head to the mid station
+     - 400
+     - 639.9
+     - +307.0
+   * - mid station to ``req_valid`` of slice 7
+     - 193
+     - 655.2
+     - +121.8
+   * - ``rst_n`` pin to the synchronizer's first stage
+     - 2
+     - 27.1
+     - +944.7
+   * - synchronizer to the mid relay
+     - 406
+     - 524.7
+     - +421.3
+   * - mid relay to the north register
+     - 343
+     - 447.9
+     - +483.7
+   * - south copy to ``rsp_valid``
+     - 2
+     - 251.3
+     - +268.7
+   * - north copy to ``ack_ready``
+     - 2
+     - 242.7
+     - +177.3
+
+Every changed path meets its cycle at this stage. The request valid reaches
+the pins of slices 2 and 3 605.7 ps after the head's clock and those of
+slices 6 and 7 655.2 ps after the mid station's. Once the tree clocks the
+slices' registers with the spine's, as the top's flow balances them, these
+are the spine's parts in the slice's frame, and both lie above the 600 ps
+maximum of the slices' request inputs. The flat slacks above come from ideal
+clocks and do not show that. The near slices' figure lies 15 ps below the
+estimate of 620 to 700 ps, which was made for the final database, where
+routing adds to it.
 
 Slice port budget
 -----------------
