@@ -784,7 +784,8 @@ slices 6 and 7 655.2 ps after the mid station's. Once the tree clocks the
 slices' registers with the spine's, as the top's flow balances them, these
 are the spine's parts in the slice's frame, and both lie above the 600 ps
 maximum of the slices' request inputs. The flat slacks above come from ideal
-clocks and do not show that. The near slices' figure lies 15 ps below the
+clocks and do not show that. At the trial's global route, with the tree
+built, the two read 614.5 ps (flat slack +34.9 ps) and 593.6 ps (+23.0 ps). The near slices' figure lies 15 ps below the
 estimate of 620 to 700 ps, which was made for the final database, where
 routing adds to it.
 

@@ -387,7 +387,7 @@ synchronizers only, and the bench checks of registered outputs,
        behind the slice's input register.
      - sign-off port budget check of ``dir_slice``; flat timing at the
        placement stage
-     - open: the trial placement ``top_spine_place`` gives 605.7 ps to the pins of slices 2 and 3 and 655.2 ps from the mid station to those of slices 6 and 7, both above 600 ps; neither the budget nor the decode has changed
+     - open: the trial placement ``top_spine_place`` gives 605.7 ps to the pins of slices 2 and 3 and 655.2 ps from the mid station to those of slices 6 and 7, both above 600 ps, and 614.5 and 593.6 ps at its global route with the tree built; neither the budget nor the decode has changed
    * - S5
      - Strict departure in the order of acceptance makes a request accepted
        behind a held one wait for it, up to a recall's life, where the

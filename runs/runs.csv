@@ -163,3 +163,5 @@ top_grt_10,sifaka_dir,global route (a883354; clean run),-41.0,-84.8,-6.5,0,,6317
 top_drt_10,sifaka_dir,detailed route (a883354; clean run),-59.3,-769.9,-19.7,,0,6317.1,36277,,signoff_eighth.rst
 top_eco_8,sifaka_dir,ECO stage (a883354; clean run; slice final views of slice_eco_8),-68.4,-182.4,-17.9,,0,6351.7,36687,,signoff_eighth.rst
 top_spine_place,sifaka_dir,"detailed placement (spine RTL of d2e1fab to 73034d6, flow of be7afd5; copy of the slice clock-tree views at 662bf7e)",-0.04,-0.04,,,,5711.2,36455,,top_spine_place/README.rst
+top_spine_cts,sifaka_dir,"clock tree on top_spine_place (flow of be7afd5)",-4.9,-7.5,-69.5,,,6367.4,36444,,top_spine_place/README.rst
+top_spine_grt,sifaka_dir,"global route on top_spine_cts (flow of be7afd5)",-2.2,-7.2,-16.7,0,,6385.4,36615,,top_spine_place/README.rst

@@ -201,12 +201,46 @@ Checks
 at ``u_spine.u_reset_sync.stage1_q`` alone (``reset/rst_n``). The shift mode was not searched by
 that check (it shifts scan chains only).
 
+Clock tree and global route
+---------------------------
+
+The clock tree stage (``make top-cts``, 403 s) and the global route stage (``flow/stage.sh
+global_route`` with the make target's command, 327 s) then ran on this placement, to run the
+changed reports of ``backend.tcl`` and the global route without clock-typed reset nets. The
+segments were read again on ``8_global_route.odb`` (``SEGMENTS_ODB``, ``SEGMENTS_PARASITICS =
+global_routing``, propagated clocks), into ``reports/bus_segments_grt.txt`` of the build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - SS setup WNS, TNS (ps)
+     - Hold SS, FF (ps)
+     - Other
+   * - clock tree
+     - -4.9, -7.5
+     - -69.5, -60.3
+     - port registers -24.8 to +40.6 ps of the mean at SS
+   * - global route
+     - -2.2, -7.2
+     - +19.3, -16.7
+     - overflow 0, 36,615 cells, 6,385.4 um2
+
+After the tree, hold repair left ``req_data[2]`` and ``req_data[3]`` into the spare place
+(``spare_q[56]``, ``spare_q[57]``) at -69.5 ps: the spare place takes the pins with no logic, and
+its clock through ``u_spare_gate`` arrived 112 ps after the input delay's reference. The global
+route stage's repair cleared them. Its worst setup paths run from ``req_data`` into the head place
+(-2.2 ps at ``slice_data[16]``), its worst hold is ``ack_valid`` into ``u_ack.port_valid_q`` at FF,
+the kind already listed in ``signoff/pending``. With the tree built, the request valid reaches
+``u_slice_3`` 614.5 ps after the head's clock with a flat slack of +34.9 ps against the clock tree
+view, and ``u_slice_6`` 593.6 ps after the mid station's clock with +23.0 ps. The four gated
+outputs meet by +146.0 ps (``ack_ready``) and more.
+
 Not checked
 -----------
 
-The clock tree, route and ECO stages were not run, so the routing changes (no clock-typed reset
-nets) are untested, and no figure here has propagated clocks, FF or extracted parasitics. The
-request valids' excess over the slice budget is read at placement with ideal clocks and is not
-confirmed after the tree. No bench, scan shift or four-state simulation ran on this netlist. The
+Detailed routing and the ECO stage were not run, and no figure here has extracted parasitics.
+The spine's parts in the slice's frame were not measured with ``port_paths.tcl``, which needs the
+final database, so the excess over the slice budget rests on the balance of the tree. No bench, scan shift or four-state simulation ran on this netlist. The
 other S4 remedies (a new split of the budget, or the decode behind the slice's input register)
 are RTL or budget decisions and were not tried.
