@@ -121,20 +121,26 @@ module dir_reset_monitor
         if (walk_start < 0) begin
           walk_start = longint'(cycle);
         end
-        if (rsp_valid || inv_valid) begin
-          fail("response or invalidation during the SRAM walk");
-        end
-        if (req_ready || ack_ready) begin
-          if (req_ready != ack_ready) begin
-            fail($sformatf("req_ready %0b and ack_ready %0b did not rise together after the walk", req_ready, ack_ready));
+
+        // After a pulse of one to three cycles rst_n is high again before the core reset takes
+        // effect, and the outputs run as before the reset until then, so the walk is judged only
+        // from the first edge at which no transfer is void.
+        if (!transfer_void(rst_n)) begin
+          if (rsp_valid || inv_valid) begin
+            fail("response or invalidation during the SRAM walk");
           end
-          if (longint'(cycle) - walk_start < WALK_CYCLES) begin
-            fail($sformatf("ready rose %0d edges after rst_n, before a %0d-cycle walk could end", longint'(cycle) - walk_start, WALK_CYCLES));
+          if (req_ready || ack_ready) begin
+            if (req_ready != ack_ready) begin
+              fail($sformatf("req_ready %0b and ack_ready %0b did not rise together after the walk", req_ready, ack_ready));
+            end
+            if (longint'(cycle) - walk_start < WALK_CYCLES) begin
+              fail($sformatf("ready rose %0d edges after rst_n, before a %0d-cycle walk could end", longint'(cycle) - walk_start, WALK_CYCLES));
+            end
+            walking = 0;
+            ready_edge = longint'(cycle);
+          end else if (longint'(cycle) - walk_start > WALK_CYCLES + WALK_SLACK) begin
+            fail($sformatf("ready still low %0d edges after rst_n rose", longint'(cycle) - walk_start));
           end
-          walking = 0;
-          ready_edge = longint'(cycle);
-        end else if (longint'(cycle) - walk_start > WALK_CYCLES + WALK_SLACK) begin
-          fail($sformatf("ready still low %0d edges after rst_n rose", longint'(cycle) - walk_start));
         end
       end else if (!ack_ready) begin
         fail("ack_ready low out of reset after the walk");
