@@ -209,6 +209,13 @@ module dir_mid_station import dir_pkg::*; (
   assign request_far = {3'd0, request_slice[2]} << request_slice[1:0];
   assign request_valid_out = request_far & request_open_q & {4{request_head_q}};
   assign request_data_out = request_data_q;
+
+  // A far valid comes from the head and credit states of the edge before, with that edge's data.
+  // The first edge after a reset is left out, since the south end may have been sending at the
+  // edge that cleared this station.
+  far_valid_from_head: assert property (@(posedge clk) disable iff (!reset_n) $past(reset_n) |->
+    request_valid_out == (request_far & $past(request_open_in) & {4{$past(request_head_in)}})
+    && (!$past(request_head_in) || request_data_q == $past(request_data_in)));
   assign ack_data_out = ack_data_q;
   assign config_data_out = config_data_q;
 
