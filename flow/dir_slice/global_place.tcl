@@ -5,7 +5,7 @@ load_stage 6_scan.odb
 read_constraints constraints/dir_slice.func.sdc
 
 # global placement
-set place_density 0.60
+set place_density 0.57
 global_placement -timing_driven -timing_driven_net_reweight_overflow {64 29} -routability_driven \
   -density $place_density -pad_left 1 -pad_right 1
 
