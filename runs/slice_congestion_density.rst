@@ -78,9 +78,10 @@ and the lookup into the east third. The netlist and every other setting are unch
 
 At 0.60 the worst hold paths at global route were scan links into the table's data registers
 (``u_lookup.stage6_way_q[42]`` to ``u_forward.g_entry[0].data_reg[52]/SI``), whose clock read
-520 ps against a mean of 387 ps at the tree stage. At 0.57 the same clocks read near the tree's
-figures and the hold misses shrank to -20.0 ps, which points at clock wires detoured around the
-overflowing gcells; the clock nets' routes were not compared one by one.
+520 ps against a mean of 387 ps at the tree stage. At 0.57 the capture clocks of the worst hold
+paths still read 486 to 530 ps (``u_forward.last_data[69]``, ``u_lookup.stage4_raw_q[157]``), so
+those late clocks do not come from the congestion; why the gated registers' clocks read 100 to
+140 ps later on global-route wires than on the tree stage's estimate was not traced.
 
 The price is setup: the spread places lengthen the table-to-lookup paths, and the worst one at
 global route runs from ``u_forward.last_data[23]`` through four placement buffers into
