@@ -165,3 +165,12 @@ top_eco_8,sifaka_dir,ECO stage (a883354; clean run; slice final views of slice_e
 top_spine_place,sifaka_dir,"detailed placement (spine RTL of d2e1fab to 73034d6, flow of be7afd5; copy of the slice clock-tree views at 662bf7e)",-0.04,-0.04,,,,5711.2,36455,,top_spine_place/README.rst
 top_spine_cts,sifaka_dir,"clock tree on top_spine_place (flow of be7afd5)",-4.9,-7.5,-69.5,,,6367.4,36444,,top_spine_place/README.rst
 top_spine_grt,sifaka_dir,"global route on top_spine_cts (flow of be7afd5)",-2.2,-7.2,-16.7,0,,6385.4,36615,,top_spine_place/README.rst
+slice_place_14,dir_slice,"detailed placement (ninth pass, 662bf7e, density 0.60)",-2.0,-3.4,,,,7657.5,55361,55.77,slice_congestion_density.rst
+slice_cts_10,dir_slice,"clock tree (ninth pass, 662bf7e, density 0.60)",-25.6,-1137.8,-27.6,,,8180.9,58866,57.32,slice_congestion_density.rst
+slice_grt_12,dir_slice,"global route (ninth pass, 662bf7e, density 0.60)",-81.7,-53377.2,-65.6,793,,8205.7,59001,57.39,slice_congestion_density.rst
+slice_drt_10,dir_slice,"detailed route stopped after 10 of 30 passes (ninth pass, 662bf7e, density 0.60)",,,,,6190,,,,slice_congestion_density.rst
+slice_place_15,dir_slice,"detailed placement (ninth pass, 9d2c630, density 0.57)",-2.8,-6.2,,,,7793.3,56362,56.17,slice_congestion_density.rst
+slice_cts_11,dir_slice,"clock tree (ninth pass, 9d2c630, density 0.57)",-48.5,-12514.8,-30.6,,,8300.2,59827,57.67,slice_congestion_density.rst
+slice_grt_13,dir_slice,"global route (ninth pass, 9d2c630, density 0.57)",-95.3,-132326.7,-28.9,51,,8331.4,59982,57.76,slice_congestion_density.rst
+top_grt_11,sifaka_dir,"global route (ninth pass, 75f55c6; slice clock-tree views of slice_cts_10)",-2.2,-7.2,-16.7,0,,6385.4,36615,,top_spine_place/README.rst
+top_drt_11,sifaka_dir,"detailed route (ninth pass, 75f55c6; slice clock-tree views of slice_cts_10)",-79.7,-10064.0,-24.6,,0,,,,top_spine_place/README.rst

@@ -244,3 +244,46 @@ The spine's parts in the slice's frame were not measured with ``port_paths.tcl``
 final database, so the excess over the slice budget rests on the balance of the tree. No bench, scan shift or four-state simulation ran on this netlist. The
 other S4 remedies (a new split of the budget, or the decode behind the slice's input register)
 are RTL or budget decisions and were not tried.
+
+Detailed route in the ninth pass
+--------------------------------
+
+The ninth pass built the top from synthesis on 75f55c6 (this RTL and flow) in the main build
+folder at the flow's six threads, on the clock tree views of the slice's first attempt of that
+pass (density 0.60, ``runs/slice_congestion_density.rst``). Run ``top_drt_11``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - SS setup WNS, TNS
+     - Hold SS, FF
+     - Other
+   * - global route (``top_grt_11``)
+     - -2.2 ps, -7.2 ps
+     - +19.3 ps, -16.7 ps
+     - overflow 0, 36,615 cells
+   * - detailed route (``top_drt_11``)
+     - -79.7 ps, -10.06 ns
+     - +7.0 ps, -24.6 ps
+     - 0 router violations
+
+The request input no longer appears among the worst paths, and the four gated outputs are not
+among them either. The worst setup paths run inside the response merge, from the far queues'
+``nonempty`` registers into ``g_queue[4].u_queue.head[7]`` and ``output_data_q[44]``::
+
+                      892.1  892.1   clock network delay (propagated)
+     1   20.5  325.9  176.3 1688.5 ^ _25064_/Y (AOI21x1_ASAP7_75t_R)
+                      752.8 1752.8   clock network delay (propagated)
+                       27.5 1750.3   clock reconvergence pessimism
+                             -79.7   slack (VIOLATED)
+
+The spine's registers have a mean clock arrival of 816.8 ps at SS (777.6 to 860.0 ps), because
+the spine's tree is made as long as the slices' pin-to-register insertion. With 5% derate on each
+side that length costs about 80 ps on a path whose launch and capture branches part early, and
+the common path credits only 27.5 ps. An AOI21x1 drives a routed load of 20.5 fF with a 326 ps
+slew on the same path. The route stage's repair does not size on detailed-route parasitics; the
+ECO stage sizes by Vt and drive, and the shared part of the spine's tree was not measured here.
+The worst hold at FF is ``ack_valid`` into ``u_spine.u_ack.port_valid_q`` (-24.6 ps), the port
+hold already listed in ``signoff/pending``. The ECO stage was not run on these databases in this
+pass.
