@@ -2102,7 +2102,10 @@ module sifaka_dir_tb;
              hold_response ? "held" : "taken");
     withdrawn = resets.withdrawn;
     rst_n = 0;
-    wait_cycles(3);
+
+    // the held response falls just after edge A + RESET_EDGES - 1, and the reset monitor counts it
+    // at edge A + RESET_EDGES, so it is looked for one edge later
+    wait_cycles(RESET_EDGES + 2);
     requests.flush();
     responses.hold_low = 0;
     if (hold_response && resets.withdrawn == withdrawn) begin
