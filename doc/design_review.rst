@@ -339,10 +339,19 @@ synchronizers only, and the bench checks of registered outputs,
        only the 59 data bits stand behind the gate.
      - assertion ``far_request_as_sent`` in ``dir_spine`` (a far valid at
        edge ``e + 1`` is the valid that the south end counted at ``e``, with
-       its data); a bench assertion of the same rule; single requests to
-       slices 4 to 7, each followed by idle cycles, with one response per
-       tag and never more than six requests in a slice's input
-     - fixed at 1121b81; ``far_request_as_sent`` holds in the eleven bench runs that pass there, ``test=latency`` among them (latency 12); a copy of the RTL with the valid and credit states behind the gate fails it at its first far request in a simulation of the spine alone; the bench assertion and the idle-cycle sequence are not in the bench yet
+       its data); assertion ``far_valid_from_head`` in ``dir_mid_station``
+       (a far valid comes from the head's valid and credit states of the
+       edge before, with that edge's data); ``far_singles`` in
+       ``test=latency``, the bench's form of the rule, judged at the ports:
+       single requests to slices 4 to 7 after one to five idle cycles, each
+       answered once with latency 12; the slice input queue's assertion
+       that no more than six requests are sent ahead
+     - fixed in d2e1fab; all twelve runs pass at f7d6759 with both
+       assertions holding and ``test=latency`` at 12; a copy of the RTL with
+       the valid and credit states behind the gate fails
+       ``far_valid_from_head`` in all twelve runs, ``test=latency`` at the
+       first far request of ``far_singles`` (copy outside the repository,
+       with ``far_request_as_sent`` removed so that it cannot fail first)
    * - S2
      - Three synchronizers sampled ``rst_n`` on their own. A change of
        ``rst_n`` late in the cycle (about two thirds of it, also a driver
@@ -364,7 +373,12 @@ synchronizers only, and the bench checks of registered outputs,
        accepted at an edge at which the core reset is in effect;
        ``reset_in_flight`` in ``test=core_reset``; sign-off crossing check
        on ``rst_n``
-     - fixed at 1121b81; in a simulation of the spine alone the three copies fall just after ``A + 3`` and the slice resets just after ``A + 4``, and a pulse of one cycle gives one edge of reset; ``test=core_reset`` fails there on the bench's earlier rule ("with rst_n low: req_ready 0 ack_ready 1 rsp_valid 1 inv_valid 0, all must be low (cycle 1260)"), and the checks of the new edges are not in the bench yet; crossing check not run; open
+     - fixed in d2e1fab; ``test=core_reset`` passes at f7d6759 with the
+       bench's reset edges at 4: all four outputs low from ``A + 4``, both
+       witnesses of the ends, ``reset_in_flight`` with the response taken
+       and held, pulses of one to three cycles; two bench faults of the
+       four-edge rule were fixed first (ebbad86, f7d6759); crossing check
+       not run; open
    * - S3
      - The second stage of each synchronizer was cleared by ``rst_n``
        directly and fed the pin gates, so a late change could settle at the
@@ -374,7 +388,7 @@ synchronizers only, and the bench checks of registered outputs,
        their end. The plan states the resolution time assumed, with no
        failure rate, since the kit has no metastability data.
      - sign-off crossing check; no bench run exists for metastability
-     - fixed at 1121b81; crossing check not run; open
+     - fixed in d2e1fab; crossing check not run; open
    * - S4
      - The hash, decode and credit gate (about 220 ps) now stand in front of
        the near slices' request valid, whose spine part at the slice pins
@@ -401,7 +415,9 @@ synchronizers only, and the bench checks of registered outputs,
      - ``held_link`` in ``test=recall``: the request accepted behind the
        held one stays unanswered while the held slice waits; ``test=latency``
        leaves such requests out
-     - stated in the plan and the interface specification; ``held_link`` is not in the bench yet; ``test=latency`` gives 12 at 1121b81
+     - stated in the plan and the interface specification; ``held_link``
+       in ``test=recall`` passes at f7d6759 (slices 0 and 7), and
+       ``test=latency`` gives 12 there
    * - S6
      - After a reset of one cycle a far slice still running could return a
        request credit through the mid station after the spine's release, so
@@ -414,9 +430,17 @@ synchronizers only, and the bench checks of registered outputs,
        cleared by the slice reset, which follows three edges later. The
        plan states both.
      - assertions ``never_above_start`` (request credits at most six) and
-       ``never_above_eight`` (link credits) in ``test=core_reset`` with
-       pulses of one cycle while slices 4 to 7 issue in every cycle
-     - answered; in a simulation of the spine alone with the far slices returning credits across pulses of one to three cycles the counters stay at six, and with the mid station's walk-done mask on request credits removed ``never_above_start`` fails after the pulse of one cycle; in the bench ``test=core_reset`` stops at its first reset (S2), so its short pulses did not run
+       ``never_above_eight`` (link credits); ``credit_pulses`` in
+       ``test=core_reset``: the requests that each slice takes with
+       ``rsp_ready`` held low, before and after resets of one, one, two and
+       three cycles that fall while slices 4 to 7 or 0 to 3 work off full
+       input queues
+     - answered; in a simulation of the spine alone with the far slices
+       returning credits across pulses of one to three cycles the counters
+       stay at six, and with the mid station's walk-done mask on request
+       credits removed ``never_above_start`` fails after the pulse of one
+       cycle; ``test=core_reset`` passes at f7d6759, every slice taking 25
+       requests before and after each reset, with both assertions holding
    * - S7
      - In scan shift the pin gates follow the shifted data of their reset
        register, and ``rst_n`` can no longer hold the outputs low (note).

@@ -332,7 +332,10 @@ The reset monitor judges both edges of every reset. On assertion it allows
 a high output at the edges before ``A + RESET_EDGES``, where a transfer is
 void at every port of the bench, and requires all four outputs low from
 that edge. On release it requires them low until ``R + RESET_EDGES`` and
-through the walk. Before ``reset_in_flight`` the ``core_reset`` run met the
+through the walk. After a pulse of one to three cycles ``rst_n`` is high
+again at some of the edges before ``A + RESET_EDGES``, where the outputs
+still run as before the reset, so the walk is judged only from the first
+edge at which no transfer is void. Before ``reset_in_flight`` the ``core_reset`` run met the
 assertion edge with ``req_ready`` low (the input was stopped) and
 ``inv_valid`` low (the credits were held) in its main reset, and only by
 chance in the short resets, so the sequence now chooses the cycle.
@@ -365,18 +368,56 @@ input is idle answers it twice under one tag, which the scoreboard fails
 held slice take one request more than before the reset
 (``credit_pulses``). The RTL's own assertions cover the same rules inside
 the block: the slice's input queue asserts that the spine never sends more
-than ``REQ_CREDITS`` requests ahead, and the request fan-out asserts that
-no credit counter exceeds its start value.
+than ``REQ_CREDITS`` requests ahead, the request fan-out asserts that no
+credit counter exceeds its start value, the spine asserts that a far valid
+is the one that the south end counted at the edge before
+(``far_request_as_sent``), and the mid station asserts that a far valid
+comes from the head's valid and credit states of the edge before, with that
+edge's data (``far_valid_from_head``). The mid station's assertion leaves
+out the first edge after a reset, at which the south end may have sent a
+request that the same reset cleared at the station.
 
-Misses on the RTL of this build
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Runs of the registered request input
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The checks of the registered request input and of the reset rule (Sifaka-DIR
-plan, sections Request input and Resets) describe the changed plan. The RTL
-of a883354 fails two of the twelve runs on them and passes the other ten
-(bench check of the sign-off command on the RTL only). Each failure is kept
-as it is until the RTL change is made. Both are also the checks' own proof
-that they catch the behaviour that the plan removes.
+The RTL of d2e1fab builds the registered request input and the reset rule
+of the plan (Sifaka-DIR plan, sections Request input and Resets). Its bench
+checks (``signoff run signoff/sifaka_dir.toml --only lock,design,bench``)
+failed twice on the bench itself before all twelve runs passed. Both faults
+came from edges that the bench still counted under the earlier two-edge
+rule, and in both the RTL followed the interface specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Result
+     - Cause and fix
+   * - 73034d6
+     - ``test=core_reset`` fails: "response or invalidation during the SRAM
+       walk (cycle 3763)", at the first pulse of one cycle in the short
+       resets
+     - The reset monitor took the edges after ``rst_n`` rose for the walk,
+       also those before ``A + 4`` at which the outputs still run. It now
+       judges the walk from the first edge at which no transfer is void
+       (ebbad86).
+   * - 67a760c
+     - ``test=core_reset`` fails: "core reset test: the reset did not
+       withdraw the held response (cycle 10499)", in the second
+       ``reset_in_flight``
+     - The sequence looked for the withdrawn response after edge
+       ``A + 2``. The response falls just after ``A + 3`` and the monitor
+       counts it at ``A + 4``, so the sequence now waits ``RESET_EDGES +
+       2`` edges (f7d6759).
+   * - f7d6759
+     - bench 16 of 16, all twelve runs pass, ``req_latency_cycles`` 12,
+       ``ack_latency_cycles`` 4, ``req_per_kcycle`` 1000,
+       ``evict_per_kcycle`` 507
+     - none
+
+The RTL of a883354, before the change, fails two of the twelve runs on
+these checks and passes the other ten. Both failures are the checks' own
+proof that they catch the behaviour that the plan removes.
 
 .. list-table::
    :header-rows: 1
@@ -402,7 +443,7 @@ that they catch the behaviour that the plan removes.
        being accepted
 
 The two witnesses of the reset edge, ``far_singles`` and ``credit_pulses``
-pass on this RTL. Each was seen to fail on a copy of the RTL outside the
+pass on the RTL of a883354 as well. Each was seen to fail on a copy of the RTL outside the
 repository with one change, built and run with Verilator as in section
 Running one test (without C++ optimization), while the same run passes on the unchanged RTL. The
 copies of the last two rows also leave out the spine's credit assertion
@@ -443,6 +484,21 @@ and the slice's input assertion, which otherwise fail first.
      - ``test=core_reset``
      - "held intake of slice 5 after a 1-cycle reset: 25 requests, 24 before
        the resets; the spine counted a request credit from before the reset"
+
+The mid station's own assertion ``far_valid_from_head`` was shown the same
+way with the sign-off command, ``--only design,bench`` on a copy of
+f7d6759 outside the repository (folder
+``/var/cache/sifaka-spineverif/s1_fault_out``). In the copy the station's
+request valid and its four credit states load only while the request clock
+gate is open, as before finding S1 of the review, and the spine's
+``far_request_as_sent`` is removed so that it cannot fail first. All twelve
+runs fail on the station's assertion, ``test=latency`` with "Assertion
+failed in sifaka_dir_tb.dut.u_spine.u_mid.far_valid_from_head" at 459 ns,
+at the first far request of ``far_singles``, and ``test=smoke`` at 1,063
+ns. The design check of the copy failed only on three files that were not
+copied (the interface document, the flow configuration and the functional
+constraints). On the unchanged RTL the assertion holds in all twelve runs
+(bench checks at f7d6759).
 
 Correction of every codeword position
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -824,6 +880,41 @@ Two sequences were added for these survivors:
   latency. The interface specification states that the wait behind an
   update of the set never occurs in back-to-back misses of one set.
 
+The top's run on the registered request input (``signoff run
+signoff/sifaka_dir.toml --only lock,design,bench,coverage,mutants`` at
+f7d6759, folder ``/var/cache/sifaka-spineverif/func``) passes both bars,
+with 28 of 30 and 19 of 20 caught in 1,267 s. It set aside all 24 (an idle
+RAM pin or scan mode) and proved one control mutant equivalent. Eight
+mutants fell in the changed spine modules, and all eight are caught
+(``test=smoke``, ``backpressure``, ``core_reset`` and ``apb_reset``). The
+three survivors are the changes that survived the run on c3d7c6d, under
+this draw's numbers, and lie in RTL that the change left alone or in a part
+of the spine that it did not alter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Reason it survives
+   * - all 2
+     - ``!rst_n`` inverted in the enable of the clock gate of replay slot
+       6 of slice 7, so the slot reloads in every cycle out of reset
+     - Equivalent, as all 3 above. The last slot reloads only its own
+       request and entry.
+   * - all 12
+     - ``!core_reset_n`` stuck at 0 in the enable of the spine's
+       configuration gate
+     - Equivalent, as all 13 above. ``config_data_q`` is read by slices 0
+       to 3 only behind ``config_valid_q``, and by the mid station only when
+       ``config_valid_q`` opens the station's own gate. Both valids load at
+       the edge at which ``apb_config_valid`` opens the spine's gate, so the
+       data read are the same in both versions.
+   * - control 100
+     - the chip enable of one macro of slice 3 held on in every cycle
+     - Equivalent, as control 100 above. Only reads are added, and their
+       data are never taken.
+
 Coverage
 --------
 
@@ -850,6 +941,10 @@ record.
      - 100% (1,081 of 1,081)
      - 99.6% (475 of 477)
      - 1,397 s
+
+The run of the registered request input at f7d6759 (same folder as its
+mutants) reached 100% of lines (1,147 of 1,147) and 99.6% of branches (493
+of 495) in 523 s. The two branches missed are the saturations below.
 
 Branches that no run reaches:
 
