@@ -415,6 +415,13 @@ rule, and in both the RTL followed the interface specification.
        ``evict_per_kcycle`` 507
      - none
 
+The gate-level check was not run on this RTL. The top's netlist was
+synthesized from f7d6759 outside the build folder (``make top-synth``,
+31 s), but the check stopped before building its bench ("corner SS: there
+is no file build/dir_slice/views/dir_slice_SS.lib", and "there is no file
+build/sifaka_dir/10_final.odb" for the final netlist), because neither the
+slice's views nor the top's final database exist for this RTL.
+
 The RTL of a883354, before the change, fails two of the twelve runs on
 these checks and passes the other ten. Both failures are the checks' own
 proof that they catch the behaviour that the plan removes.
