@@ -2176,11 +2176,15 @@ module sifaka_dir_tb;
       send_schedules();
       wait_invalidations(agents.received + 12 + 5 * pulse);
       wait_cycles(pulse);
+
+      // requests stay offered until the core reset takes effect, so that the head can still send
+      // to a slice at the reset edge itself
       @(negedge clk);
-      requests.flush();
       rst_n = 0;
       repeat (pulse % 3 + 1) @(negedge clk);
       rst_n = 1;
+      wait_cycles(RESET_EDGES);
+      requests.flush();
       wait_ready();
       wait_cycles(20);
       if (agents.received != 0 && agents.last_inv_edge > resets.ready_edge - WALK_CYCLES && agents.last_inv_edge < resets.ready_edge) begin
