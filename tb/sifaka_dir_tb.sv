@@ -2177,8 +2177,13 @@ module sifaka_dir_tb;
       wait_invalidations(agents.received + 12 + 5 * pulse);
       wait_cycles(pulse);
 
-      // requests stay offered until the core reset takes effect, so that the head can still send
-      // to a slice at the reset edge itself
+      // A stream of queries to slices 4 to 7 stays offered until the core reset takes effect, so
+      // that the head sends a far request at the reset edge itself.
+      requests.flush();
+      for (int i = 0; i < 32; i++) begin
+        void'(send(QUERY, i, line_in_set(SLICES / 2 + i % 4, 29, i / 4)));
+      end
+      wait_cycles(6);
       @(negedge clk);
       rst_n = 0;
       repeat (pulse % 3 + 1) @(negedge clk);
