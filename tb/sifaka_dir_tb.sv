@@ -2178,8 +2178,14 @@ module sifaka_dir_tb;
       wait_cycles(pulse);
 
       // A stream of queries to slices 4 to 7 stays offered until the core reset takes effect, so
-      // that the head sends a far request at the reset edge itself.
+      // that the head sends a far request at the reset edge itself. The driver is emptied only
+      // once its offered request has been taken, or that request would be lost.
+      requests.paused = 1;
+      do begin
+        @(negedge clk);
+      end while (req_valid);
       requests.flush();
+      requests.paused = 0;
       for (int i = 0; i < 32; i++) begin
         void'(send(QUERY, i, line_in_set(SLICES / 2 + i % 4, 29, i / 4)));
       end
