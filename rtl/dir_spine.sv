@@ -175,8 +175,9 @@ module dir_spine import dir_pkg::*; (
   assign slice_req_valid = {request_valid_far, request_valid[3:0]};
   assign slice_req_data = {{4{request_data_far}}, {4{request_data}}};
 
-  // the mid station sends a far slice exactly what this end counted against its credits
-  far_request_as_sent: assert property (@(posedge clk) disable iff (!core_reset_n)
+  // The mid station sends a far slice exactly what this end counted against its credits. The first
+  // edge after a reset is left out, since a request sent at the reset edge is cleared at the station.
+  far_request_as_sent: assert property (@(posedge clk) disable iff (!core_reset_n) $past(core_reset_n) |->
     request_valid_far == $past(request_valid[7:4])
     && (request_valid_far == 4'd0 || request_data_far == $past(request_data)));
 
