@@ -2177,8 +2177,9 @@ module sifaka_dir_tb;
       wait_invalidations(agents.received + 12 + 5 * pulse);
       wait_cycles(pulse);
 
-      // A stream of queries to slices 4 to 7 stays offered until the core reset takes effect, so
-      // that the head sends a far request at the reset edge itself. The driver is emptied only
+      // A stream of evicting misses to slices 4 to 7 stays offered until the core reset takes
+      // effect, so that the head sends a far request at the reset edge itself and slices 4 to 7
+      // still send invalidations in the edges before their own reset. The driver is emptied only
       // once its offered request has been taken, or that request would be lost.
       requests.paused = 1;
       do begin
@@ -2186,10 +2187,10 @@ module sifaka_dir_tb;
       end while (req_valid);
       requests.flush();
       requests.paused = 0;
-      for (int i = 0; i < 32; i++) begin
-        void'(send(QUERY, i, line_in_set(SLICES / 2 + i % 4, 29, i / 4)));
+      for (int i = 0; i < 40; i++) begin
+        void'(send(READ_SHARED, i, line_in_set(SLICES / 2 + i % 4, 30 + pulse, WAYS + 24 + i / 4)));
       end
-      wait_cycles(6);
+      wait_cycles(16);
       @(negedge clk);
       rst_n = 0;
       repeat (pulse % 3 + 1) @(negedge clk);
