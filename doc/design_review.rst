@@ -347,7 +347,11 @@ synchronizers only, and the bench checks of registered outputs,
        answered once with latency 12; the slice input queue's assertion
        that no more than six requests are sent ahead
      - fixed in d2e1fab; all twelve runs pass at f7d6759 with both
-       assertions holding and ``test=latency`` at 12; a copy of the RTL with
+       assertions holding and ``test=latency`` at 12;
+       ``far_request_as_sent`` failed at the first edge after a one-cycle
+       pulse that met a far request leaving the head at the reset edge
+       (``test=core_reset`` at a977c16), an assertion fault, and leaves that
+       edge out from 5c679ac, where all twelve runs pass, as at cff994e; a copy of the RTL with
        the valid and credit states behind the gate fails
        ``far_valid_from_head`` in all twelve runs, ``test=latency`` at the
        first far request of ``far_singles`` (copy outside the repository,
@@ -377,8 +381,9 @@ synchronizers only, and the bench checks of registered outputs,
        bench's reset edges at 4: all four outputs low from ``A + 4``, both
        witnesses of the ends, ``reset_in_flight`` with the response taken
        and held, pulses of one to three cycles; two bench faults of the
-       four-edge rule were fixed first (ebbad86, f7d6759); crossing check
-       not run; open
+       four-edge rule were fixed first (ebbad86, f7d6759); the run passes
+       again at 5c679ac and cff994e with a stream of far requests across
+       each short pulse; crossing check not run; open
    * - S3
      - The second stage of each synchronizer was cleared by ``rst_n``
        directly and fed the pin gates, so a late change could settle at the
@@ -439,8 +444,9 @@ synchronizers only, and the bench checks of registered outputs,
        returning credits across pulses of one to three cycles the counters
        stay at six, and with the mid station's walk-done mask on request
        credits removed ``never_above_start`` fails after the pulse of one
-       cycle; ``test=core_reset`` passes at f7d6759, every slice taking 25
-       requests before and after each reset, with both assertions holding
+       cycle; ``test=core_reset`` passes at f7d6759 and 5c679ac, every
+       slice taking 25 requests before and after each reset, with both
+       assertions holding
    * - S7
      - In scan shift the pin gates follow the shifted data of their reset
        register, and ``rst_n`` can no longer hold the outputs low (note).

@@ -253,7 +253,9 @@ Runs
        the reset; exactly eight invalidations with credits held; a read whose
        crossing started before a second reset returns the reset value;
        resets of one to three cycles while every slice evicts and sends
-       invalidations, and a reset in the middle of the walk; two more
+       invalidations and a stream of evicting misses to slices 4 to 7 stays
+       offered until the core reset takes effect, and a reset in the middle
+       of the walk; two more
        resets, each followed by 25 back-to-back misses to new sets of each
        bank in every slice and a read-back; ``reset_in_flight`` twice:
        ``rst_n`` falls in a cycle in which ``req_ready``, ``ack_ready``,
@@ -373,9 +375,9 @@ credit counter exceeds its start value, the spine asserts that a far valid
 is the one that the south end counted at the edge before
 (``far_request_as_sent``), and the mid station asserts that a far valid
 comes from the head's valid and credit states of the edge before, with that
-edge's data (``far_valid_from_head``). The mid station's assertion leaves
-out the first edge after a reset, at which the south end may have sent a
-request that the same reset cleared at the station.
+edge's data (``far_valid_from_head``). Both leave out the first edge
+after a reset, at which the south end may have sent a request that the
+same reset cleared at the station.
 
 Runs of the registered request input
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -385,7 +387,10 @@ of the plan (Sifaka-DIR plan, sections Request input and Resets). Its bench
 checks (``signoff run signoff/sifaka_dir.toml --only lock,design,bench``)
 failed twice on the bench itself before all twelve runs passed. Both faults
 came from edges that the bench still counted under the earlier two-edge
-rule, and in both the RTL followed the interface specification.
+rule, and in both the RTL followed the interface specification. A
+one-cycle pulse that meets a far request leaving the head at the reset
+edge then showed a fault of the spine's assertion ``far_request_as_sent``,
+fixed in 5c679ac without a change to the logic.
 
 .. list-table::
    :header-rows: 1
@@ -413,6 +418,39 @@ rule, and in both the RTL followed the interface specification.
      - bench 16 of 16, all twelve runs pass, ``req_latency_cycles`` 12,
        ``ack_latency_cycles`` 4, ``req_per_kcycle`` 1000,
        ``evict_per_kcycle`` 507
+     - Every short pulse stopped the request driver first, so no run had
+       the head send at the reset edge. A simulation of the spine alone
+       (outside the repository) with a request to slice 4 offered in every
+       cycle and one-cycle pulses failed ``far_request_as_sent`` at the
+       first edge after the first pulse, while ``far_valid_from_head``
+       held through six pulses.
+   * - 603239c
+     - bench 16 of 16
+     - ``short_resets`` kept the eviction traffic offered until the core
+       reset took effect, which did not reach the case either.
+   * - 48875a5
+     - ``test=core_reset`` fails: "request driver lost its offered request
+       (cycle 3761)"
+     - ``short_resets`` now offers a stream of queries to slices 4 to 7
+       across each pulse, but emptied the driver while a request was
+       offered, which the block then took. The sequence waits for
+       ``req_valid`` to fall first (a977c16).
+   * - a977c16
+     - ``test=core_reset`` fails: "Assertion failed in
+       sifaka_dir_tb.dut.u_spine.far_request_as_sent" at 3,774 ns, at the
+       first one-cycle pulse
+     - The south end sent a far request at the reset edge, which the plan
+       allows, and the same reset cleared the mid station. The assertion
+       compared that request with the cleared station. It now holds from
+       the second edge after a reset (5c679ac, a fix of the assertion in
+       the RTL, with no change to the logic).
+   * - 5c679ac
+     - bench 16 of 16, all twelve runs pass with the same four figures
+     - The mutants check of this commit let all 25 survive (section
+       Mutants), so ``short_resets`` now streams evicting misses to slices
+       4 to 7 in place of the queries (cff994e).
+   * - cff994e
+     - bench 16 of 16, all twelve runs pass with the same four figures
      - none
 
 The gate-level check was not run on this RTL. The top's netlist was
@@ -922,6 +960,36 @@ of the spine that it did not alter.
      - Equivalent, as control 100 above. Only reads are added, and their
        data are never taken.
 
+The run at 5c679ac (same command, folder
+``/var/cache/sifaka-spineverif/func2``) drew the same mutants and caught
+27 of 30 and 19 of 20 in 967 s. Its ``short_resets`` streamed queries to
+slices 4 to 7 across each pulse in place of eviction traffic, and all 25
+survived besides all 2, all 12 and control 100 above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Result
+   * - all 25
+     - ``walk_done_q`` of the acknowledgment fan-in stuck at 1, so the
+       north end takes invalidations of slices 4 to 7 during the walk,
+       among them those that the slices still send between the spine's
+       reset and their own
+     - Not equivalent. At f7d6759 ``test=core_reset`` caught it because
+       invalidations of those slices met a short pulse by chance ("ack_ready
+       low with req_ready 0 rsp_valid 0 inv_valid 1: the north end is in
+       reset and the south end is not (cycle 3769)"). ``short_resets`` now
+       streams evicting misses to slices 4 to 7 from 16 cycles before each
+       pulse until the core reset takes effect (cff994e). On a hand-made
+       mutant (a copy of cff994e outside the repository with
+       ``walk_done_north`` tied high, run with ``--only design,bench``)
+       ``test=core_reset`` fails at the first pulse with "ack_ready low
+       with req_ready 0 rsp_valid 0 inv_valid 1: the north end is in reset
+       and the south end is not (cycle 3785)", and the other eleven runs
+       pass, while all twelve pass on cff994e itself.
+
 Coverage
 --------
 
@@ -949,9 +1017,10 @@ record.
      - 99.6% (475 of 477)
      - 1,397 s
 
-The run of the registered request input at f7d6759 (same folder as its
-mutants) reached 100% of lines (1,147 of 1,147) and 99.6% of branches (493
-of 495) in 523 s. The two branches missed are the saturations below.
+The runs of the registered request input at f7d6759 and 5c679ac (same
+folders as their mutants) each reached 100% of lines (1,147 of 1,147) and
+99.6% of branches (493 of 495), in 523 s and 444 s. The two branches
+missed are the saturations below. Coverage was not run on cff994e.
 
 Branches that no run reaches:
 
