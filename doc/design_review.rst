@@ -351,8 +351,8 @@ synchronizers only, and the bench checks of registered outputs,
        ``far_request_as_sent`` failed at the first edge after a one-cycle
        pulse that met a far request leaving the head at the reset edge
        (``test=core_reset`` at a977c16), an assertion fault, and leaves that
-       edge out from 5c679ac, where all twelve runs pass, as at cff994e; a copy of the RTL with
-       the valid and credit states behind the gate fails
+       edge out from 5c679ac, where all twelve runs pass, as at cff994e; a
+       copy of the RTL with the valid and credit states behind the gate fails
        ``far_valid_from_head`` in all twelve runs, ``test=latency`` at the
        first far request of ``far_singles`` (copy outside the repository,
        with ``far_request_as_sent`` removed so that it cannot fail first)

@@ -988,7 +988,11 @@ survived besides all 2, all 12 and control 100 above.
        ``test=core_reset`` fails at the first pulse with "ack_ready low
        with req_ready 0 rsp_valid 0 inv_valid 1: the north end is in reset
        and the south end is not (cycle 3785)", and the other eleven runs
-       pass, while all twelve pass on cff994e itself.
+       pass, while all twelve pass on cff994e itself. The mutants check at
+       cff994e (``--only lock,design,bench,mutants``, folder
+       ``/var/cache/sifaka-spineverif/func3``) catches all 25 in
+       ``test=core_reset`` and passes with 28 of 30 and 19 of 20, the
+       survivors being all 2, all 12 and control 100 above.
 
 Coverage
 --------
