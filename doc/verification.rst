@@ -454,7 +454,7 @@ fixed in 5c679ac without a change to the logic.
      - none
 
 The gate-level check was not run on this RTL. The top's netlist was
-synthesized from f7d6759 outside the build folder (``make top-synth``,
+synthesized from 67a760c (the RTL of f7d6759) outside the build folder (``make top-synth``,
 31 s), but the check stopped before building its bench ("corner SS: there
 is no file build/dir_slice/views/dir_slice_SS.lib", and "there is no file
 build/sifaka_dir/10_final.odb" for the final netlist), because neither the
@@ -532,7 +532,7 @@ and the slice's input assertion, which otherwise fail first.
 
 The mid station's own assertion ``far_valid_from_head`` was shown the same
 way with the sign-off command, ``--only design,bench`` on a copy of
-f7d6759 outside the repository (folder
+67a760c (the RTL and assertion of f7d6759) outside the repository (folder
 ``/var/cache/sifaka-spineverif/s1_fault_out``). In the copy the station's
 request valid and its four credit states load only while the request clock
 gate is open, as before finding S1 of the review, and the spine's
