@@ -2102,7 +2102,10 @@ module sifaka_dir_tb;
              hold_response ? "held" : "taken");
     withdrawn = resets.withdrawn;
     rst_n = 0;
-    wait_cycles(3);
+
+    // the held response falls just after edge A + RESET_EDGES - 1, and the reset monitor counts it
+    // at edge A + RESET_EDGES, so it is looked for one edge later
+    wait_cycles(RESET_EDGES + 2);
     requests.flush();
     responses.hold_low = 0;
     if (hold_response && resets.withdrawn == withdrawn) begin
@@ -2173,11 +2176,27 @@ module sifaka_dir_tb;
       send_schedules();
       wait_invalidations(agents.received + 12 + 5 * pulse);
       wait_cycles(pulse);
-      @(negedge clk);
+
+      // A stream of evicting misses to slices 4 to 7 stays offered until the core reset takes
+      // effect, so that the head sends a far request at the reset edge itself and slices 4 to 7
+      // still send invalidations in the edges before their own reset. The driver is emptied only
+      // once its offered request has been taken, or that request would be lost.
+      requests.paused = 1;
+      do begin
+        @(negedge clk);
+      end while (req_valid);
       requests.flush();
+      requests.paused = 0;
+      for (int i = 0; i < 40; i++) begin
+        void'(send(READ_SHARED, i, line_in_set(SLICES / 2 + i % 4, 30 + pulse, WAYS + 24 + i / 4)));
+      end
+      wait_cycles(16);
+      @(negedge clk);
       rst_n = 0;
       repeat (pulse % 3 + 1) @(negedge clk);
       rst_n = 1;
+      wait_cycles(RESET_EDGES);
+      requests.flush();
       wait_ready();
       wait_cycles(20);
       if (agents.received != 0 && agents.last_inv_edge > resets.ready_edge - WALK_CYCLES && agents.last_inv_edge < resets.ready_edge) begin
