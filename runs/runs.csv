@@ -174,3 +174,4 @@ slice_cts_11,dir_slice,"clock tree (ninth pass, 9d2c630, density 0.57)",-48.5,-1
 slice_grt_13,dir_slice,"global route (ninth pass, 9d2c630, density 0.57)",-95.3,-132326.7,-28.9,51,,8331.4,59982,57.76,slice_congestion_density.rst
 top_grt_11,sifaka_dir,"global route (ninth pass, 75f55c6; slice clock-tree views of slice_cts_10)",-2.2,-7.2,-16.7,0,,6385.4,36615,,top_spine_place/README.rst
 top_drt_11,sifaka_dir,"detailed route (ninth pass, 75f55c6; slice clock-tree views of slice_cts_10)",-79.7,-10064.0,-24.6,,0,,,,top_spine_place/README.rst
+slice_drt_11,dir_slice,"detailed route, 30 passes (ninth pass, 9d2c630, density 0.57)",-134.1,-190079.1,-26.9,,76,8331.4,59982,57.76,signoff_ninth.rst

@@ -30,6 +30,8 @@ earlier GDS at the foot of pair 1's channel, where most of its last router viola
 straps in green over the slices and the spine) is in `runs/sifaka_dir_place.png`, and the top
 after its ECO stage (run `top_eco_6`, commit fc3efc4) in `runs/sifaka_dir_route.png`.
 
+The ninth pass's slice after its route stage (run `slice_drt_11`, 9d2c630, placement density 0.57) is in `runs/slice_drt_11_final.png` and its channel foot in `runs/slice_drt_11_channel.png`; the gcell load after global route at densities 0.60 and 0.57 is in `runs/slice_density060_congestion.png` and `runs/slice_density057_congestion.png`.
+
 Pictures that show the design rather than the grid (`runs/pictures.rst`): the slice of run
 `slice_full2` after its ECO stage with the channel wires (`runs/slice_full2_final.png`) and the
 foot of pair 1's channel with its M2 to M5 wires over the cells (`runs/slice_full2_channel.png`),
@@ -40,6 +42,25 @@ top of run `top_eco_exp2` with the slice outlines, the spine's cells and its M6 
 3ea2841 and f9cd958, not sign-off runs.
 
 ## Targets and measured results
+
+### Ninth pass
+
+Started from an empty build folder at 662bf7e at the flow's thread counts and carried on as the
+changes below were committed (`runs/signoff_ninth.rst`); it is not a clean `make signoff`, and
+neither level was signed off in it. The slice was built twice: at the old placement density of
+0.60 global route overflowed 793 times and the router stalled, and at 0.57 (9d2c630) it
+overflowed 51 times (`runs/slice_congestion_density.rst`). The top ran on the registered request
+input and carried core reset (d2e1fab, flow of `runs/top_spine_place`) through detailed route.
+
+| target | required | measured | run, commit |
+|---|---|---|---|
+| slice global route overflow | none | 793 at density 0.60; 51 at 0.57 | `slice_grt_12`, 662bf7e; `slice_grt_13`, 9d2c630 |
+| core clock, slice, detailed route | 1.0 ns at SS | -134.1 ps (TNS -190.1 ns), forwarding, address compare and write data paths; 76 router violations | `slice_drt_11`, 9d2c630 |
+| slice sign-off on the route stage (slack, clocks, electrical, sdc only) | SIGNOFF PASS | setup -134.15 ps (3,141 endpoints, 188.2 ns); hold -26.9 ps at FF on scan links into the table (304 endpoints); 24 data slew pins at SS (0.3571 ns); 3 clock pins at 139.76 ps at TT; sdc passes | `slice_drt_11`, 9d2c630 |
+| slice ECO stage | 1.0 ns at SS, no router violation | not finished: sizing reached -31.0 ps on its own estimate, its reroute of 4,640 nets stood at 41,151 violations after three of twelve passes and was stopped | `slice_eco_9`, 9d2c630 |
+| core clock, top, detailed route | 1.0 ns at SS | -79.7 ps (TNS -10.06 ns) inside the response merge; the request input and raw reset paths of the eighth pass are gone; hold -24.6 ps at FF (`ack_valid`); 0 router violations | `top_drt_11`, 75f55c6 |
+| request latency, acknowledgment latency, requests, evictions | 12, 6, 1,000, 500 | 12, 4, 1,000, 507 on the merged spine (bench, 12 runs) | 5c679ac |
+| top coverage and mutants | the tool's bars | lines 1,147 of 1,147, branches 493 of 495 (f7d6759); mutants 28 of 30 and 19 of 20 | cff994e |
 
 ### Eighth pass
 
@@ -161,7 +182,9 @@ groups pass with 26 of 30 and 20 of 20.
 The full RTL at full size, its testbench and models, constraints by mode, and both levels taken
 through detailed routing, their ECO stages, GDS, hand-off views and a full `signoff run` on their
 final databases. The RTL is frozen at 5c35bf8 (see RTL freeze), broken since for the repair
-write (75c5c5b, a883354, 4de1bb2). The eighth pass (`runs/signoff_eighth.rst`) rebuilt both levels
+write (75c5c5b, a883354, 4de1bb2) and since for the spine's registered request input and carried
+core reset (d2e1fab, after a fresh review). The ninth pass (`runs/signoff_ninth.rst`) built the
+slice of 4de1bb2 and the top of the new spine, without a sign-off run at the top. The eighth pass (`runs/signoff_eighth.rst`) rebuilt both levels
 from a fresh clone of a883354; its figures are in the first table above. The pass before it
 (`runs/signoff_seventh.rst`) rebuilt both levels with `make signoff` from a fresh clone at
 9fff7d0 into an empty build folder, and reproduced every figure of the sixth pass
@@ -220,23 +243,43 @@ Closed by the eighth pass (`runs/signoff_eighth.rst`, a883354):
 - The top's clocks: port registers within -22.6..+9.4 ps at SS and -11.7..+21.0 ps at FF of the
   mean; its drc: no marker in 630 sampled windows; its ECO stage: 0 router violations.
 
+Changed in the ninth pass:
+
+- The spine's request input is registered at the south end, with the slice hash and the credit
+  test behind the head register, and one core reset synchronizer at the south end is carried up
+  the spine, so no port output comes from `rst_n` through logic. Its fresh review found S1 to S7
+  (`doc/design_review.rst`), each with its test; S4 (the near request valid 605.7 ps into the
+  600 ps slice budget at placement, 614.5 ps with the tree built, flat slack +34.9 ps) stays open.
+  The bench, coverage and mutants pass on it at the top; gate-level simulation did not run. At
+  detailed route the top no longer shows the request and raw reset paths (`top_drt_11`).
+- The slice's global placement spreads to a density of 0.57, which takes global route from 793
+  overflows to 51 and lets the router converge, at a cost in setup
+  (`runs/slice_congestion_density.rst`).
+
 Open, each with its figure in the first table above or in `signoff/pending` (eighth pass,
 a883354, unless named otherwise):
+
+- Ninth pass: the slice's setup after detailed route on the spread placement (-134.1 ps, TNS
+  -190.1 ns, `slice_drt_11`) and what its ECO stage leaves (first table above); the top's
+  response merge at -79.7 ps after detailed route, where 5% derate on a spine tree of about 817 ps
+  at SS meets only 27.5 ps of common path (`top_drt_11`); the top's ECO stage, sign-off and the
+  hand-off views of the new spine.
 
 - Slice timing: setup -96.8 ps at SS from S6's valid through the S5 stall into a register behind
   the way gate (1,478 endpoints, 27.54 ns); hold -24.2 ps at FF at the `ack_data` inputs.
 - Slice routing: 1 M2 spacing marker at the macro of bank 1, pair 2; the flow's own router
   report lists 1,954 after a restart on a pin without access point, not traced.
-- Top timing: setup -41.2 ps from `req_data[48]` into `u_spine.u_request.ready_q` and -25.2 ps on
-  the raw `rst_n` to `ack_ready`, which need the spine change kept in
-  `runs/spine_request_reset_proposal/`; hold -25.0 ps at FF at the `ack_data` ports.
+- Top timing (eighth pass, old spine): setup -41.2 ps from `req_data[48]` into
+  `u_spine.u_request.ready_q` and -25.2 ps on the raw `rst_n` to `ack_ready`, whose paths the new
+  spine removes (not yet signed off); hold -25.0 ps at FF at the `ack_data` ports.
 - Top slew: 2 pins over 0.32 ns (worst 0.3237 ns at SS).
 - The top's gatesim and mutants gave no result: their bench compiles ran past the tool's
   60 minutes while a memory guard held compiles back beside the flow. They must run again.
 - The top's levels check fails while the slice's run fails.
 - Flat timing: func at SS misses setup by 96.8 ps, func at FF hold by 21.9 ps and shift at FF
   hold by 14.6 ps; shift at SS passes.
-- The repair write of 4de1bb2 and the ECO trim round (`runs/slice_input_window/`) have no layout.
+- The repair write of 4de1bb2 has a layout only in the ninth pass, which is not signed off; the
+  ECO trim round (`runs/slice_input_window/`) is not in the flow and has not run on a routed slice.
 
 Weaknesses found and not yet acted on:
 
