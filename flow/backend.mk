@@ -19,11 +19,15 @@ slice-route: slice-global-route
 # The route stage leaves violations at the foot of the macro channels that no number of passes has
 # cleared, so the ECO stage's router stops after a fixed number of passes.
 SLICE_ECO_PASSES := 12
+# The trim round (eco_trim.tcl) runs in a session of its own after the repair round, so that the
+# two routers never hold memory together. SLICE_ECO_TRIM = 0 leaves it out.
+SLICE_ECO_TRIM := 1
+slice_eco_session = env ECO_PASSES=$(SLICE_ECO_PASSES) $(call openroad_in,$(SLICE_BUILD))
 slice-eco: slice-route
 	$(STAGE) eco $(SLICE_BUILD) $(SLICE_BUILD)/12_eco.odb $(SLICE_BUILD)/11_route.odb $(SLICE_BUILD)/11_route.spef \
-		$(SLICE_BACKEND) flow/route_violations.tcl flow/common.tcl flow/dir_slice/eco.tcl -- \
-		env BUILD_DIR=$(abspath $(SLICE_BUILD)) ASAP7_USE_VT="$(FLOW_VT)" ECO_PASSES=$(SLICE_ECO_PASSES) $(FLOW_ENV) \
-		openroad -no_init -no_splash -exit -threads $(FLOW_CORES) flow/dir_slice/eco.tcl
+		$(SLICE_BACKEND) flow/route_violations.tcl flow/common.tcl flow/dir_slice/eco.tcl flow/dir_slice/eco_trim.tcl -- \
+		bash -c '$(slice_eco_session) flow/dir_slice/eco.tcl$(if $(filter 1,$(SLICE_ECO_TRIM)), && \
+		$(slice_eco_session) flow/dir_slice/eco_trim.tcl)'
 
 slice-gds: slice-eco
 	$(STAGE) gds $(SLICE_BUILD) $(SLICE_BUILD)/dir_slice.gds $(SLICE_BUILD)/12_eco.def flow/dir_slice/gds.py -- \
