@@ -84,19 +84,21 @@ between the two.
 Fix, for the next run
 ---------------------
 
-``eco_trim.tcl`` is a second round for the ECO stage, on its own database and extraction: hold
+A second round for the ECO stage, on its own database and extraction, was written: hold
 buffers on a path that misses setup at SS come out one at a time while the hold through each,
 less the buffer's own delay, keeps the 10 ps margin at SS and FF; only the nets that lose a buffer
 are routed again, and the stage extracts and reports once more. The resizer's ``remove_buffers``
 refused every one of them (``[WARNING RSZ-0097] Instance hold18103 cannot be removed because it
 is not a buffer, functions as a feedthrough port buffer, or is constrained`` and ``Removed 0
-buffers``, seen in a first listing that counted them as removed), so the script moves the loads
+buffers``, seen in a first listing that counted them as removed), so the round moves the loads
 onto the buffer's input net itself.
 
-Its decisions were judged before any routing with ``eco_trim_list.tcl`` (the same script up to
-the router, then the ports' slack) on a copy of ``slice_full2``'s ECO database, at 2 threads
+Its decisions were judged before any routing with a copy of that round cut short at the router,
+which then reported the ports' slack, on a copy of ``slice_full2``'s ECO database, at 2 threads
 (``eco_trim_buffers.txt``, ``eco_trim_list.txt``): 184 of the 420 hold buffers on failing paths
-come out, and the merged nets carry no parasitics yet, which reads hold low and setup high.
+come out, and the merged nets carry no parasitics yet, which reads hold low and setup high. Both
+scripts were kept in this folder at commit 9180d11. The flow's ``flow/dir_slice/eco_trim.tcl``
+replaces them, and its listing mode replaces the shortened copy.
 
 .. list-table::
    :header-rows: 1
@@ -118,8 +120,8 @@ come out, and the merged nets carry no parasitics yet, which reads hold low and 
      - +29.5 / +21.4 ps
 
 On ``req_data[27]`` five of its seven hold buffers come out, and ``hold18106`` and ``hold18107``
-stay (5.8 ps of hold left without their delays' worth of margin). The round has not been run
-through the router and extraction yet, and is not part of the flow.
+stay (5.8 ps of hold left without their delays' worth of margin). This listing was not run
+through the router and extraction.
 
 Unchecked
 ---------
