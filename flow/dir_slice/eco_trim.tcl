@@ -26,6 +26,10 @@ if {$estimated} {
   set wires "estimated from placement"
   estimate_parasitics -placement
 } else {
+  # read_parasitics lets a missing file through (its error carries no STA code)
+  if {![file exists $build_dir/12_eco.spef]} {
+    error "eco trim: no $build_dir/12_eco.spef"
+  }
   set wires "extracted, 12_eco.spef"
   foreach corner $repair_corners {
     read_parasitics $build_dir/12_eco.spef $corner
