@@ -130,3 +130,87 @@ Why the routed nets of ``hold14131`` and ``hold18106`` carry about 10 fF within 
 traced (detour at the pins, or pin access). The ``ack_data`` inputs keep their own window
 problem (hold -17.7 ps at FF beside +7.6 ps of setup at SS on ``ack_data[3]``), which the trim
 cannot help.
+
+Trim round in the flow
+----------------------
+
+The round is now ``flow/dir_slice/eco_trim.tcl``, which the ``slice-eco`` target runs in a second
+openroad session after ``eco.tcl``. It reads the first round's ``12_eco.odb`` and ``12_eco.spef``,
+and after a cut it writes ``12_eco.odb``, ``.def``, ``.v`` and ``.spef`` again, so that the GDS,
+the views and sign-off read the trimmed slice. Only the merged nets lose their wires ahead of the
+incremental global route and the detailed route. A round that takes nothing out writes its reports
+(``eco_trim.txt``, ``eco_trim_buffers.txt``) and leaves the first round's files as they are.
+``SLICE_ECO_TRIM=0`` leaves the round out of the stage. ``ECO_TRIM_LIST=1`` stops ahead of the
+router and writes ``eco_trim_list.txt`` and ``eco_trim_list_buffers.txt`` only, and with
+``ECO_TRIM_ODB`` it reads another stage's database on wires estimated from placement.
+
+The slice build of the ninth pass (commit 662bf7e) was still in its route stage at 02:18 UTC
+(pass 10 of 30, 6,190 violations), so the round ran on copies of its clock tree and global route
+databases only, in listing mode, at 4 threads:
+
+::
+
+  eco trim: 0 hold buffers on paths that miss setup at SS, 0 taken out, 0 nets merged
+  eco trim: setup at SS -41.0 to -41.0 ps, hold at FF -63.2 to -63.2 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Time
+     - Peak memory
+   * - listing on ``10_cts.odb``
+     - 298 endpoints miss setup at SS, none through a hold buffer, nothing cut
+     - 50 s
+     - 1.5 GB
+   * - listing on ``11_global_route.odb``
+     - nothing cut, setup -41.0 ps at SS, TNS -1,433 ps
+     - 53 s
+     - 1.5 GB
+   * - round on an empty build folder
+     - ``[ERROR ORD-0007] .../12_eco.odb does not exist.``, exit 1
+     - 10 s
+     - 0.5 GB
+   * - round on a database without ``12_eco.spef``
+     - first version: exit 0, timed without wires; now ``eco trim: no .../12_eco.spef``, exit 1
+     - 28 s
+     - 1.0 GB
+
+The empty listings are right for these databases. A separate session on the same copies timed the
+worst setup path through any of the 3,829 hold buffers: +18.1 ps at SS (``rsp_data[13]``) on wires
+estimated from placement, and +0.8 ps (``u_input.input_q[20]``) on the global route's estimate,
+with ``input_q[27]`` at +9.4 ps. That estimate reads the slice's worst setup at -81.7 ps, against
+-41.0 ps from placement. Before routing, the request inputs thus keep their setup through the tree
+stage's hold buffers, and the round has work only once the ECO stage's hold repair has met the
+routed wires.
+
+The missing SPEF went through because ``read_parasitics`` (``flow/common.tcl``) stops on messages
+with an STA code only, and ``read_spef`` reports a missing file without one. The round now checks
+for the file itself. The proc is left as it is, so that the other stages keep their digests.
+
+The cut, the incremental global route, the detailed route, the fill, the extraction and the second
+reading of the SPEF were run on a netlist of ten cells placed and routed in a scratch folder, with
+five hold buffers, one of them on an output port. Three came out, one stayed for its hold and one
+for its port. The router left no violation (12 s, 1.1 GB), and a second round on the result took
+nothing out and left all four files unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``reg_a/D`` of the small netlist
+     - setup SS, before / after
+     - hold FF, before / after
+   * - listing, merged net without wires
+     - -96.9 / -24.6 ps
+     - +149.8 / +113.1 ps
+   * - round, routed and extracted
+     - -96.9 / -27.2 ps
+     - +149.8 / +114.3 ps
+
+Not checked: a round on a routed slice, and so its time, its memory beside the first round's
+router (11 to 14 GB each, one after the other), the router's violations after it, the slack of the
+trimmed request inputs once their merged nets are routed, and the views and sign-off on a trimmed
+``12_eco``. The ``drc`` line that ``eco.tcl`` writes to ``eco.txt`` is overwritten by its own
+``report_corners eco``, which writes the same file, so the stage's router count stands only in
+``eco_drc.rpt``. The round's ``eco_trim.txt`` gives the count before and after it.
