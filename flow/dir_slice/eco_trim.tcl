@@ -110,8 +110,8 @@ proc cut_buffer {inst} {
   return $input
 }
 
-# Whether a buffer can come out: connected on both sides, to signal nets, and no port on its
-# output, since a port keeps its own net.
+# Whether a buffer can come out: connected on both sides, to signal nets, and with no port on
+# either net, since sign-off wants a buffer of its own at every port that switches.
 proc cut_refusal {inst} {
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
@@ -120,6 +120,9 @@ proc cut_refusal {inst} {
   }
   if {[$input getSigType] ne "SIGNAL" || [$output getSigType] ne "SIGNAL"} {
     return "not on signal nets"
+  }
+  if {[llength [$input getBTerms]]} {
+    return "fed by a port"
   }
   if {[llength [$output getBTerms]]} {
     return "drives a port"
