@@ -191,9 +191,9 @@ for the file itself. The proc is left as it is, so that the other stages keep th
 
 The cut, the incremental global route, the detailed route, the fill, the extraction and the second
 reading of the SPEF were run on a netlist of ten cells placed and routed in a scratch folder, with
-five hold buffers, one of them on an output port. Three came out, one stayed for its hold and one
-for its port. The router left no violation (12 s, 1.1 GB), and a second round on the result took
-nothing out and left all four files unchanged.
+five hold buffers, two of them at ports. Two came out, one stayed for its hold and two for their
+ports, which keep a buffer of their own. The router left no violation (11 s, 1.1 GB), and a second
+round on the result took nothing out and left all four files unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -201,12 +201,12 @@ nothing out and left all four files unchanged.
    * - ``reg_a/D`` of the small netlist
      - setup SS, before / after
      - hold FF, before / after
-   * - listing, merged net without wires
-     - -96.9 / -24.6 ps
-     - +149.8 / +113.1 ps
+   * - listing, merged nets without wires
+     - -96.9 / -49.8 ps
+     - +149.8 / +125.8 ps
    * - round, routed and extracted
-     - -96.9 / -27.2 ps
-     - +149.8 / +114.3 ps
+     - -96.9 / -50.5 ps
+     - +149.8 / +126.1 ps
 
 Not checked: a round on a routed slice, and so its time, its memory beside the first round's
 router (11 to 14 GB each, one after the other), the router's violations after it, the slack of the
