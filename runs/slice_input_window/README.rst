@@ -162,11 +162,11 @@ databases only, in listing mode, at 4 threads:
      - Peak memory
    * - listing on ``10_cts.odb``
      - 298 endpoints miss setup at SS, none through a hold buffer, nothing cut
-     - 50 s
+     - 61 s
      - 1.5 GB
    * - listing on ``11_global_route.odb``
      - nothing cut, setup -41.0 ps at SS, TNS -1,433 ps
-     - 53 s
+     - 64 s
      - 1.5 GB
    * - round on an empty build folder
      - ``[ERROR ORD-0007] .../12_eco.odb does not exist.``, exit 1
@@ -193,7 +193,11 @@ The cut, the incremental global route, the detailed route, the fill, the extract
 reading of the SPEF were run on a netlist of ten cells placed and routed in a scratch folder, with
 five hold buffers, two of them at ports. Two came out, one stayed for its hold and two for their
 ports, which keep a buffer of their own. The router left no violation (11 s, 1.1 GB), and a second
-round on the result took nothing out and left all four files unchanged.
+round on the result took nothing out and left all four files unchanged. The stage's own command
+was then run by make on the same netlist (``make -o slice-route slice-eco`` with ``SLICE_BUILD`` in
+the scratch folder): ``eco.tcl`` and then the round, which took out the same two buffers (setup at
+the register -67.9 to -33.8 ps at SS, hold +142.1 to +122.9 ps at FF). A second make kept the
+stage, and ``SLICE_ECO_TRIM=0`` ran it again without the round.
 
 .. list-table::
    :header-rows: 1
