@@ -20,8 +20,9 @@ slice-route: slice-global-route
 # cleared, so the ECO stage's router stops after a fixed number of passes.
 SLICE_ECO_PASSES := 12
 # The trim round (eco_trim.tcl) runs in a session of its own after the repair round, so that the
-# two routers never hold memory together. SLICE_ECO_TRIM = 0 leaves it out.
-SLICE_ECO_TRIM := 1
+# two routers never hold memory together. It is off until it has run on a routed slice
+# (runs/slice_input_window); SLICE_ECO_TRIM = 1 adds it.
+SLICE_ECO_TRIM ?= 0
 slice_eco_session = env ECO_PASSES=$(SLICE_ECO_PASSES) $(call openroad_in,$(SLICE_BUILD))
 slice-eco: slice-route
 	$(STAGE) eco $(SLICE_BUILD) $(SLICE_BUILD)/12_eco.odb $(SLICE_BUILD)/11_route.odb $(SLICE_BUILD)/11_route.spef \

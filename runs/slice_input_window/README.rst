@@ -218,3 +218,6 @@ trimmed request inputs once their merged nets are routed, and the views and sign
 ``12_eco``. The ``drc`` line that ``eco.tcl`` writes to ``eco.txt`` is overwritten by its own
 ``report_corners eco``, which writes the same file, so the stage's router count stands only in
 ``eco_drc.rpt``. The round's ``eco_trim.txt`` gives the count before and after it.
+
+The round is in the flow off by default (``SLICE_ECO_TRIM ?= 0`` in ``flow/backend.mk``) until it
+has run on a routed slice. The ninth pass's ECO stage ran without it.
