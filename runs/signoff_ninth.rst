@@ -120,8 +120,9 @@ on the clock tree views of ``slice_cts_10``:
      - -24.6 ps (FF), ``ack_valid`` into ``u_spine.u_ack.port_valid_q``
      - 0 router violations; port registers -37.1 to +43.2 ps of the mean at SS
 
-The request input's path into ``ready_q`` (-41.2 ps in the eighth pass) and the raw reset to the
-north outputs (-25.2 ps) are gone with the RTL change. The worst setup paths now lie inside the
+The RTL change removes the request input's path through the slice hash into ``ready_q``
+(-41.2 ps in the eighth pass) and the raw reset's path to the north outputs (-25.2 ps), and
+neither kind is among the route stage's worst paths. The worst setup paths now lie inside the
 response merge (``runs/top_spine_place/README.rst``, section Detailed route in the ninth pass).
 The top's ECO stage, views, GDS and sign-off did not run in this pass: the second slice build's
 final views were not ready in time for them.

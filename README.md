@@ -58,7 +58,7 @@ input and carried core reset (d2e1fab, flow of `runs/top_spine_place`) through d
 | core clock, slice, detailed route | 1.0 ns at SS | -134.1 ps (TNS -190.1 ns), forwarding, address compare and write data paths; 76 router violations | `slice_drt_11`, 9d2c630 |
 | slice sign-off on the route stage (slack, clocks, electrical, sdc only) | SIGNOFF PASS | setup -134.15 ps (3,141 endpoints, 188.2 ns); hold -26.9 ps at FF on scan links into the table (304 endpoints); 24 data slew pins at SS (0.3571 ns); 3 clock pins at 139.76 ps at TT; sdc passes | `slice_drt_11`, 9d2c630 |
 | slice ECO stage | 1.0 ns at SS, no router violation | not finished: sizing reached -31.0 ps on its own estimate, its reroute of 4,640 nets stood at 41,151 violations after three of twelve passes and was stopped | `slice_eco_9`, 9d2c630 |
-| core clock, top, detailed route | 1.0 ns at SS | -79.7 ps (TNS -10.06 ns) inside the response merge; the request input and raw reset paths of the eighth pass are gone; hold -24.6 ps at FF (`ack_valid`); 0 router violations | `top_drt_11`, 75f55c6 |
+| core clock, top, detailed route | 1.0 ns at SS | -79.7 ps (TNS -10.06 ns) inside the response merge; the request input and raw reset paths of the eighth pass are not among its worst paths; hold -24.6 ps at FF (`ack_valid`); 0 router violations | `top_drt_11`, 75f55c6 |
 | request latency, acknowledgment latency, requests, evictions | 12, 6, 1,000, 500 | 12, 4, 1,000, 507 on the merged spine (bench, 12 runs) | 5c679ac |
 | top coverage and mutants | the tool's bars | lines 1,147 of 1,147, branches 493 of 495 (f7d6759); mutants 28 of 30 and 19 of 20 | cff994e |
 
@@ -185,7 +185,7 @@ final databases. The RTL is frozen at 5c35bf8 (see RTL freeze), broken since for
 write (75c5c5b, a883354, 4de1bb2) and since for the spine's registered request input and carried
 core reset (d2e1fab, after a fresh review). The ninth pass (`runs/signoff_ninth.rst`) built the
 slice of 4de1bb2 and the top of the new spine, without a sign-off run at the top. The eighth pass (`runs/signoff_eighth.rst`) rebuilt both levels
-from a fresh clone of a883354; its figures are in the first table above. The pass before it
+from a fresh clone of a883354; its figures are in the second table above. The pass before it
 (`runs/signoff_seventh.rst`) rebuilt both levels with `make signoff` from a fresh clone at
 9fff7d0 into an empty build folder, and reproduced every figure of the sixth pass
 (`runs/signoff_sixth.rst`); the design is not signed off.
@@ -251,16 +251,16 @@ Changed in the ninth pass:
   (`doc/design_review.rst`), each with its test; S4 (the near request valid 605.7 ps into the
   600 ps slice budget at placement, 614.5 ps with the tree built, flat slack +34.9 ps) stays open.
   The bench, coverage and mutants pass on it at the top; gate-level simulation did not run. At
-  detailed route the top no longer shows the request and raw reset paths (`top_drt_11`).
+  detailed route the request and raw reset paths are not among the top's worst (`top_drt_11`).
 - The slice's global placement spreads to a density of 0.57, which takes global route from 793
   overflows to 51 and lets the router converge, at a cost in setup
   (`runs/slice_congestion_density.rst`).
 
-Open, each with its figure in the first table above or in `signoff/pending` (eighth pass,
-a883354, unless named otherwise):
+Open, each with its figure in the tables above or in `signoff/pending` (eighth pass, a883354,
+unless named otherwise):
 
 - Ninth pass: the slice's setup after detailed route on the spread placement (-134.1 ps, TNS
-  -190.1 ns, `slice_drt_11`) and what its ECO stage leaves (first table above); the top's
+  -190.1 ns, `slice_drt_11`) and its ECO stage, which did not finish (first table above); the top's
   response merge at -79.7 ps after detailed route, where 5% derate on a spine tree of about 817 ps
   at SS meets only 27.5 ps of common path (`top_drt_11`); the top's ECO stage, sign-off and the
   hand-off views of the new spine.
@@ -273,13 +273,15 @@ a883354, unless named otherwise):
   `u_spine.u_request.ready_q` and -25.2 ps on the raw `rst_n` to `ack_ready`, whose paths the new
   spine removes (not yet signed off); hold -25.0 ps at FF at the `ack_data` ports.
 - Top slew: 2 pins over 0.32 ns (worst 0.3237 ns at SS).
-- The top's gatesim and mutants gave no result: their bench compiles ran past the tool's
-  60 minutes while a memory guard held compiles back beside the flow. They must run again.
+- The top's gatesim and mutants gave no result in the eighth pass: their bench compiles ran past
+  the tool's 60 minutes while a memory guard held compiles back beside the flow. On the new spine
+  the mutants pass (cff994e) and gate-level simulation has not run.
 - The top's levels check fails while the slice's run fails.
 - Flat timing: func at SS misses setup by 96.8 ps, func at FF hold by 21.9 ps and shift at FF
   hold by 14.6 ps; shift at SS passes.
 - The repair write of 4de1bb2 has a layout only in the ninth pass, which is not signed off; the
-  ECO trim round (`runs/slice_input_window/`) is not in the flow and has not run on a routed slice.
+  ECO trim round (`runs/slice_input_window/`) is in the flow but off (`SLICE_ECO_TRIM`), since it
+  has not run on a routed slice.
 
 Weaknesses found and not yet acted on:
 
