@@ -259,6 +259,8 @@ Changed in the ninth pass:
 Open, each with its figure in the tables above or in `signoff/pending` (eighth pass, a883354,
 unless named otherwise):
 
+- The landing test fails on coverage at both levels, where the bench's coverage build no longer
+  assembles (section Using the repository).
 - Ninth pass: the slice's setup after detailed route on the spread placement (-134.1 ps, TNS
   -190.1 ns, `slice_drt_11`) and its ECO stage, which did not finish (first table above); the top's
   response merge at -79.7 ps after detailed route, where 5% derate on a spine tree of about 817 ps
@@ -327,8 +329,15 @@ Weaknesses found and not yet acted on:
 | `make slice-route-gds`, `make top-route-gds` | each level's route stage as GDS, for a sign-off run with `-D stage=... -D gds=...` (see the comments in `signoff/*.toml`); `ROUTE_PASSES=N` in `FLOW_ENV` cuts the slice's route stage short |
 | `make checks` | the project's own checks (four-state reset, SLVT share, flat timing, IR sum, scan shift, bench figures); it stops at the first failing one unless run with `-k` |
 
-The landing test (`make test`) took 1,847 s, about 31 minutes, in the last CI run on record
-(at 8d7c06a, where it stopped on the floorplan step); its three groups run side by side.
+The landing test (`make test`) took 2,061 s, about 34 minutes, from a fresh clone of 50f7dbd on
+this machine; its three groups run side by side. It fails there: the coverage item at both levels
+stops while the coverage build of the bench is assembled (`Error: symbol
+_ZZ51Vbench___024root___eval_initial__TOP__Vtiming__3__1P16Vbench___024rootENKUlvE_clEv is already
+defined`), since the streams that `short_resets` gained for mutant all 25 (48875a5 to cff994e) put
+one more set of timing lambdas into the bench's initial process. The plain bench build, the
+bench runs, the mutants at both levels, the floorplan check and both early checks pass. Keeping the
+task out of line (`no_inline_task`) is refused by Verilator, because the task reads the module's
+variables. The miss stays open until the test process is split.
 
 ## Hand-off views
 
