@@ -1973,7 +1973,8 @@ module sifaka_dir_tb;
     wait_core_access();
     check_counters();
 
-    short_resets();
+    -> short_resets_start;
+    @(short_resets_done);
     reset_bursts();
     // one call site, since the simulator copies a task's body into every place that calls it
     hold_response = '{0, 1};
@@ -2161,6 +2162,17 @@ module sifaka_dir_tb;
   // Resets of one to three cycles while every slice evicts and sends invalidations, then a
   // reset during the walk. The slices leave reset later than the spine, and nothing from before
   // a reset may leave after it.
+  // short_resets runs in a process of its own, so that its timing controls are not compiled into
+  // the main sequence's, which the C++ compiler of the coverage build can no longer take
+  event short_resets_start;
+  event short_resets_done;
+
+  initial begin
+    @(short_resets_start);
+    short_resets();
+    -> short_resets_done;
+  end
+
   task automatic short_resets();
     bit [31:0] data;
     bit error;

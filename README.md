@@ -259,8 +259,9 @@ Changed in the ninth pass:
 Open, each with its figure in the tables above or in `signoff/pending` (eighth pass, a883354,
 unless named otherwise):
 
-- The landing test fails on coverage at both levels, where the bench's coverage build no longer
-  assembles (section Using the repository).
+- The landing test failed on coverage at both levels, where the bench's coverage build no longer
+  assembled; the bench's split process mends it for coverage and the bench, and the full landing
+  test has not run on it (section Using the repository).
 - Ninth pass: the slice's setup after detailed route on the spread placement (-134.1 ps, TNS
   -190.1 ns, `slice_drt_11`) and its ECO stage, which did not finish (first table above); the top's
   response merge at -79.7 ps after detailed route, where 5% derate on a spine tree of about 817 ps
@@ -337,7 +338,9 @@ defined`), since the streams that `short_resets` gained for mutant all 25 (48875
 one more set of timing lambdas into the bench's initial process. The plain bench build, the
 bench runs, the mutants at both levels, the floorplan check and both early checks pass. Keeping the
 task out of line (`no_inline_task`) is refused by Verilator, because the task reads the module's
-variables. The miss stays open until the test process is split.
+variables. The next commit runs `short_resets` in a process of its own: on it, coverage passes (4 of 4 items)
+and the bench passes its runs (`signoff run --only design,bench,coverage` at the top); the mutants
+and the whole landing test were not run again on it.
 
 ## Hand-off views
 
