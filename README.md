@@ -331,14 +331,14 @@ Weaknesses found and not yet acted on:
 | `make checks` | the project's own checks (four-state reset, SLVT share, flat timing, IR sum, scan shift, bench figures); it stops at the first failing one unless run with `-k` |
 
 The landing test (`make test`) took 2,061 s, about 34 minutes, from a fresh clone of 50f7dbd on
-this machine; its three groups run side by side. It fails there: the coverage item at both levels
+this machine; its three groups run side by side. It failed there: the coverage item at both levels
 stops while the coverage build of the bench is assembled (`Error: symbol
 _ZZ51Vbench___024root___eval_initial__TOP__Vtiming__3__1P16Vbench___024rootENKUlvE_clEv is already
 defined`), since the streams that `short_resets` gained for mutant all 25 (48875a5 to cff994e) put
 one more set of timing lambdas into the bench's initial process. The plain bench build, the
 bench runs, the mutants at both levels, the floorplan check and both early checks pass. Keeping the
 task out of line (`no_inline_task`) is refused by Verilator, because the task reads the module's
-variables. The next commit runs `short_resets` in a process of its own: on it, coverage passes (4 of 4 items)
+variables. Commit 17968cd runs `short_resets` in a process of its own: on it, coverage passes (4 of 4 items)
 and the bench passes its runs (`signoff run --only design,bench,coverage` at the top); the mutants
 and the whole landing test were not run again on it.
 
