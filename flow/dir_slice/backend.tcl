@@ -94,6 +94,35 @@ proc report_paths {name} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 }
 
+# plain fillers in the free sites, then the supplies of every cell
+# Decap cells placed after routing can break spacing to the wires, so none are used.
+proc place_fillers {} {
+  global vt_tags
+  set fillers {}
+  foreach tag $vt_tags {
+    lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+  }
+  filler_placement $fillers
+  check_placement -verbose
+  global_connect
+}
+
+# database, DEF, netlist and extracted SPEF of a routed stage, the SPEF then read at each corner
+# extract_parasitics drops the router's patches in the database, so it runs after the database is
+# written.
+proc save_routed {stage} {
+  global build_dir platform_dir repair_corners
+  save_stage $stage.odb
+  write_def $build_dir/$stage.def
+  write_verilog $build_dir/$stage.v
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/$stage.spef
+  foreach corner $repair_corners {
+    read_parasitics $build_dir/$stage.spef $corner
+  }
+}
+
 proc sram_pins {name} {
   set found {}
   foreach cell [get_cells -filter "ref_name == fakeram_256x128" *] {

@@ -103,34 +103,17 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $route_violations 
   eco_detailed_route $build_dir/reports/eco_drc.rpt $passes
   set eco_violations [lindex [route_violations $build_dir/reports/eco_drc.rpt] 0]
 
-  set fillers {}
-  foreach tag $vt_tags {
-    lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
-  }
-  filler_placement $fillers
-  check_placement -verbose
-  global_connect
+  place_fillers
 }
-
-# route figure
-# Without a repair round the route stage's wires stand, and so does its count.
-set handle [open $build_dir/reports/eco.txt w]
-puts $handle "drc $eco_violations"
-close $handle
-
-save_stage 12_eco.odb
-write_def $build_dir/12_eco.def
-write_verilog $build_dir/12_eco.v
 
 # extraction for the timing views and the record
-# extract_parasitics drops the router's patches in the database, so it runs after the database is
-# written.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/12_eco.spef
-foreach corner $repair_corners {
-  read_parasitics $build_dir/12_eco.spef $corner
-}
+save_routed 12_eco
 report_corners eco
+
+# route figure, after report_corners, which starts the file
+# Without a repair round the route stage's wires stand, and so does its count.
+set handle [open $build_dir/reports/eco.txt a]
+puts $handle "drc $eco_violations"
+close $handle
 report_paths eco
 report_clock_arrivals eco

@@ -270,27 +270,10 @@ if {$listing} {
     }
   }
 
-  set fillers {}
-  foreach tag $vt_tags {
-    lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
-  }
-  filler_placement $fillers
-  check_placement -verbose
-  global_connect
-
-  save_stage 12_eco.odb
-  write_def $build_dir/12_eco.def
-  write_verilog $build_dir/12_eco.v
+  place_fillers
 
   # extraction for the timing views and the record
-  # extract_parasitics drops the router's patches in the database, so it runs after the database
-  # is written.
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/12_eco.spef
-  foreach corner $repair_corners {
-    read_parasitics $build_dir/12_eco.spef $corner
-  }
+  save_routed 12_eco
   set wires "extracted after routing, 12_eco.spef"
 }
 
@@ -323,6 +306,9 @@ puts "eco trim: [format {setup at SS %.1f to %.1f ps, hold at FF %.1f to %.1f ps
 
 if {!$listing && $removed > 0} {
   report_corners eco
+  set handle [open $build_dir/reports/eco.txt a]
+  puts $handle "drc $drc_after"
+  close $handle
   report_paths eco
   report_clock_arrivals eco
 }

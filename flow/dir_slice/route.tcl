@@ -29,40 +29,24 @@ if {$antennas > 0} {
 }
 
 # fill
-# Plain fillers only, since decap cells placed after routing can break spacing to the wires.
-set fillers {}
-foreach tag $vt_tags {
-  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
-}
-filler_placement $fillers
-check_placement -verbose
-global_connect
+place_fillers
 
-# route figures
+# router violations
 set violations 0
 if {[file exists $drc_report]} {
   set handle [open $drc_report]
   set violations [regexp -all -line {^\s*violation type:} [read $handle]]
   close $handle
 }
-set handle [open $build_dir/reports/route.txt w]
+
+# extraction for the record and the eco stage
+save_routed 11_route
+report_corners route
+
+# route figures, after report_corners, which starts the file
+set handle [open $build_dir/reports/route.txt a]
 puts $handle "drc $violations"
 puts $handle "antennas $antennas"
 close $handle
-
-save_stage 11_route.odb
-write_def $build_dir/11_route.def
-write_verilog $build_dir/11_route.v
-
-# extraction for the record and the eco stage
-# extract_parasitics drops the router's patches in the database, so it runs after the database is
-# written.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/11_route.spef
-foreach corner $repair_corners {
-  read_parasitics $build_dir/11_route.spef $corner
-}
-report_corners route
 report_paths route
 report_clock_arrivals route

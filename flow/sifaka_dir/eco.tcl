@@ -154,6 +154,7 @@ source flow/route_violations.tcl
 lassign [route_violations $build_dir/reports/route_drc.rpt] route_violations drc_nets
 puts "eco: route stage left $route_violations violations on [dict size $drc_nets] signal nets"
 file delete $build_dir/reports/eco_drc.rpt $build_dir/reports/eco.txt
+set eco_figures {}
 set eco_violations $route_violations
 
 set hold_margin 10
@@ -237,10 +238,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $route_violations 
   filler_placement [fillers]
   check_placement -verbose
   global_connect
-  set handle [open $build_dir/reports/eco.txt w]
-  puts $handle "cells [llength $touched]"
-  puts $handle "nets [dict size $nets]"
-  close $handle
+  set eco_figures [list "cells [llength $touched]" "nets [dict size $nets]"]
 } else {
   global_route -end_incremental
   filler_placement [fillers]
@@ -248,21 +246,12 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $route_violations 
   global_connect
 }
 
-# route figure
-# Without a repair round the route stage's wires stand, and so does its count.
-set handle [open $build_dir/reports/eco.txt a]
-puts $handle "drc $eco_violations"
-close $handle
-
 save_stage 9_eco.odb
 write_def $build_dir/9_eco.def
 write_verilog $build_dir/9_eco.v
 
 # supply patches, read before the extraction drops them, counted in the stage's figures
 set supply_patches [check_supply_fill $build_dir/reports/eco_supply_fill.txt]
-set handle [open $build_dir/reports/eco.txt a]
-puts $handle "supply_patches $supply_patches"
-close $handle
 
 # extraction for the timing views and the record
 # extract_parasitics drops the router's patches in the database, so it runs after the database is
@@ -274,5 +263,15 @@ foreach corner $repair_corners {
   read_parasitics $build_dir/9_eco.spef $corner
 }
 report_corners eco
+
+# route figures, after report_corners, which starts the file
+# Without a repair round the route stage's wires stand, and so does its count.
+set handle [open $build_dir/reports/eco.txt a]
+foreach line $eco_figures {
+  puts $handle $line
+}
+puts $handle "drc $eco_violations"
+puts $handle "supply_patches $supply_patches"
+close $handle
 report_paths eco
 report_clock_arrivals eco

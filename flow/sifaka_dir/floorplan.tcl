@@ -109,14 +109,10 @@ foreach band $channel_bands {
 odb::dbBlockage_create $block 0 $low $spine_low [$die yMax]
 odb::dbBlockage_create $block $spine_high 0 [$die xMax] [$die yMax]
 
-# station bands
-# The placer's regions count the slices against every region's area and diverge (GPL-0304), so
-# each station's registers are set out on a grid over its band in name order instead, and held
-# there through global placement. Legalization and repair may move them again.
-foreach {station extent patterns} $stations {
-  lassign [station_band $station] y_low y_high
+# instances whose names match any of the patterns, as {name instance} pairs in name order
+proc members_matching {patterns} {
   set members {}
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     set name [string map {\\ ""} [$inst getName]]
     foreach pattern $patterns {
       if {[string match $pattern $name]} {
@@ -125,7 +121,16 @@ foreach {station extent patterns} $stations {
       }
     }
   }
-  set members [lsort -dictionary -index 0 $members]
+  return [lsort -dictionary -index 0 $members]
+}
+
+# station bands
+# The placer's regions count the slices against every region's area and diverge (GPL-0304), so
+# each station's registers are set out on a grid over its band in name order instead, and held
+# there through global placement. Legalization and repair may move them again.
+foreach {station extent patterns} $stations {
+  lassign [station_band $station] y_low y_high
+  set members [members_matching $patterns]
   set width [expr {$sites * $site_width}]
   set height [expr {$y_high - $y_low}]
   set columns [expr {int(ceil(sqrt([llength $members] * double($width) / $height)))}]
@@ -170,18 +175,9 @@ foreach {station patterns} $reset_carry {
     continue
   }
   set y [expr {$station eq "south" ? $row_low : $row_high}]
-  set members {}
-  foreach inst [$block getInsts] {
-    set name [string map {\\ ""} [$inst getName]]
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        lappend members [list $name $inst]
-        break
-      }
-    }
-  }
+  set members [members_matching $patterns]
   set x [expr {$centre_site - [llength $members] * 16 * $site_width}]
-  foreach member [lsort -dictionary -index 0 $members] {
+  foreach member $members {
     set inst [lindex $member 1]
     $inst setPlacementStatus PLACED
     $inst setLocation $x $y

@@ -26,10 +26,7 @@ filler_placement [fillers]
 check_placement -verbose
 global_connect
 
-set handle [open $build_dir/reports/route.txt w]
-puts $handle "drc [drc_count $drc_report]"
-puts $handle "antennas $antennas"
-close $handle
+set drc [drc_count $drc_report]
 
 save_stage 8_route.odb
 write_def $build_dir/8_route.def
@@ -37,9 +34,6 @@ write_verilog $build_dir/8_route.v
 
 # supply patches, read before the extraction drops them, counted in the stage's figures
 set supply_patches [check_supply_fill $build_dir/reports/route_supply_fill.txt]
-set handle [open $build_dir/reports/route.txt a]
-puts $handle "supply_patches $supply_patches"
-close $handle
 
 # extraction for the record and the eco stage
 # extract_parasitics drops the router's patches in the database, so it runs after the database is
@@ -51,5 +45,12 @@ foreach corner $repair_corners {
   read_parasitics $build_dir/8_route.spef $corner
 }
 report_corners route
+
+# route figures, after report_corners, which starts the file
+set handle [open $build_dir/reports/route.txt a]
+puts $handle "drc $drc"
+puts $handle "antennas $antennas"
+puts $handle "supply_patches $supply_patches"
+close $handle
 report_paths route
 report_clock_arrivals route
