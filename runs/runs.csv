@@ -175,3 +175,5 @@ slice_grt_13,dir_slice,"global route (ninth pass, 9d2c630, density 0.57)",-95.3,
 top_grt_11,sifaka_dir,"global route (ninth pass, 75f55c6; slice clock-tree views of slice_cts_10)",-2.2,-7.2,-16.7,0,,6385.4,36615,,top_spine_place/README.rst
 top_drt_11,sifaka_dir,"detailed route (ninth pass, 75f55c6; slice clock-tree views of slice_cts_10)",-79.7,-10064.0,-24.6,,0,,,,top_spine_place/README.rst
 slice_drt_11,dir_slice,"detailed route, 30 passes (ninth pass, 9d2c630, density 0.57)",-134.1,-190079.1,-26.9,,76,8331.4,59982,57.76,signoff_ninth.rst
+slice_eco_9,dir_slice,"ECO stage stopped after 3 of 12 router passes at 41,151 violations (ninth pass, 9d2c630); sizing reached -31.0 ps on its own estimate",-31.0,-1355.8,,,41151,,,,signoff_ninth.rst
+slice_select_indexed,dir_slice,"synthesis and floorplan of the table's repair as an eleventh entry of an indexed select (662bf7e with one RTL change, not kept); floorplan stops at 7929.9 um2",,,,,,7929.9,,,slice_congestion_density.rst
