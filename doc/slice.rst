@@ -435,9 +435,12 @@ Invalidations
 
 An entry sends its invalidation when a spine credit is free
 (``INV_CREDITS`` after reset) and its hold is empty. Loaded entries go
-first, lowest number first. The entry that S6 loads goes in the same cycle,
-from the S6 victim, when no older one is ready, so its invalidation register
-is loaded one edge after the allocation when nothing is in the way.
+first, the oldest first by the allocation order (``newer``), chosen one cycle
+ahead. The entry that S6 loads goes in the same cycle, from the S6 victim,
+only when no loaded entry is ready, so its invalidation register is loaded
+one edge after the allocation when nothing is in the way. A steady stream
+of misses that reuses the same entries therefore never holds an older
+invalidation back.
 
 Response before invalidation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

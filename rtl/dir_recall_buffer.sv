@@ -195,9 +195,10 @@ module dir_recall_buffer
   );
 
   // invalidation choice
-  // loaded entries go first, lowest number first, chosen one cycle ahead.
-  // The entry that S6 loads has its hold computed in this cycle and goes
-  // when no older one is ready.
+  // loaded entries go oldest first by the allocation order, chosen one cycle
+  // ahead. The entry that S6 loads has its hold computed in this cycle and
+  // goes only when no loaded entry is ready, so that a stream of reused
+  // entries never holds an older one back.
   logic [ENTRIES-1:0] ready_old;
   logic [ENTRIES-1:0] choice;
   logic [ENTRIES-1:0] chosen_q;
@@ -221,14 +222,15 @@ module dir_recall_buffer
 
   assign ready_later = ready_old & ~(send && !send_new ? chosen_q : '0);
 
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_choice
+    assign choice[entry] = ready_later[entry] && !(|(ready_later & newer_q[entry]));
+  end
+
   always_comb begin
-    choice = '0;
     choice_index = '0;
-    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
-      if (ready_later[entry]) begin
-        choice = '0;
-        choice[entry] = 1'b1;
-        choice_index = IB'(entry);
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (choice[entry]) begin
+        choice_index = choice_index | IB'(entry);
       end
     end
   end
@@ -242,7 +244,7 @@ module dir_recall_buffer
       old_index <= choice_index;
     end
   end
-  assign new_ready = new_q && new_hold == '0;
+  assign new_ready = new_q && new_hold == '0 && ready_old == '0;
   assign send = credits_q != 3'd0 && (old_any || new_ready);
   assign send_new = !old_any;
   assign send_index = send_new ? new_index_q : old_index;
