@@ -152,7 +152,8 @@ module dir_apb
   end
 
   // reload of the core's copy of INJECT
-  // it is due whenever the core becomes ready (after either side's reset); a
+  // it is due whenever the core becomes ready and at the end of an apb reset,
+  // whose clear of ready_seen_q makes a core that stayed ready look new; a
   // configuration transfer that completes afterwards carries the same value,
   // so it serves as the reload
   always_ff @(posedge pclk) begin

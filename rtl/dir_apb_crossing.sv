@@ -69,9 +69,11 @@ module dir_apb_crossing (
     .q(acknowledge_sync)
   );
 
+  // the core's ready is not cleared by the apb reset, since a reset of the
+  // apb side alone leaves the core ready and its first access must pass
   dir_sync u_ready_sync (
     .clk(pclk),
-    .clear_n(apb_rst_n),
+    .clear_n(1'b1),
     .d(ready_q),
     .q(ready_sync)
   );

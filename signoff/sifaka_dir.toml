@@ -99,7 +99,7 @@ reason = "presetn is the synchronous clear of both stages of the APB reset synch
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_spine.u_apb.u_crossing.request_q", "u_spine.u_apb.u_crossing.acknowledge_q", "u_spine.u_apb.u_crossing.ready_q"]
-reason = "the request and acknowledge of the four-phase APB handshake and the core's ready level each enter a two-stage dir_sync in the other domain, cleared by that domain's synchronized reset"
+reason = "the request and acknowledge of the four-phase APB handshake and the core's ready level each enter a two-stage dir_sync in the other domain. The request and acknowledge synchronizers are cleared by their domain's synchronized reset. The ready synchronizer has no clear, because an APB reset alone leaves the core ready and the first access after it must pass"
 
 [[crossing]]
 scheme = "qualified"
