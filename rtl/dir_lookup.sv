@@ -37,6 +37,7 @@ module dir_lookup
   output logic [1:0] create_pair,
   output logic [1:0][56:0] create_data,
   output logic create_inject_way,
+  output logic create_update,
   output logic repair,
   output logic [8:0] repair_set,
   output logic [1:0] repair_pair,
@@ -926,6 +927,7 @@ module dir_lookup
   assign create_pair = stage7_way_q[2:1];
   assign create_data = pair_out;
   assign create_inject_way = stage7_way_q[0];
+  assign create_update = changed;
 
   // S6 repair of another pair, unless an update of that pair is made in this
   // cycle; the forwarding table holds it from the next edge

@@ -105,9 +105,11 @@ module dir_slice
   end
 
   // error injection setting
-  // a setting with no flips disarms every slice
+  // a setting with no flips disarms every slice. Only a write that updates
+  // the request's way takes the injection, never a write-back of its pair.
   inject_t inject_q;
   logic create;
+  logic create_update;
 
   always_ff @(posedge clk) begin
     if (!slice_rst_n) begin
@@ -116,7 +118,7 @@ module dir_slice
     end else if (cfg_valid_q && (cfg_q.slice == slice_id || cfg_q.flips == 2'd0)) begin
       inject_armed <= cfg_q.flips != 2'd0;
       inject_q <= cfg_q;
-    end else if (create) begin
+    end else if (create && create_update) begin
       inject_armed <= 1'b0;
     end
   end
@@ -245,6 +247,7 @@ module dir_slice
     .create_pair(create_pair),
     .create_data(create_data),
     .create_inject_way(create_inject_way),
+    .create_update(create_update),
     .repair(repair),
     .repair_set(repair_set),
     .repair_pair(repair_pair),
@@ -302,7 +305,7 @@ module dir_slice
     .create_set(create_set),
     .create_pair(create_pair),
     .create_data(create_data),
-    .create_inject(inject_armed),
+    .create_inject(inject_armed && create_update),
     .create_inject_way(create_inject_way),
     .create_flips(inject_q.flips),
     .create_first_bit(inject_q.first_bit),
