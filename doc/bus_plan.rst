@@ -814,7 +814,7 @@ the part to the slice's frame. At FF the reference register is clocked 146 ps
 
 The maximum gives the spine its longest part at SS with at least 25 ps to
 spare, rounded up to 50 ps, and never less than 600 ps, so the slice keeps at
-least 400 ps of the cycle at SS. The minimum is the shortest part at FF in the
+most 400 ps of the cycle at SS. The minimum is the shortest part at FF in the
 functional and the shift mode, less 20 ps, rounded down to 10 ps, and never
 above 0. The shift mode keeps the functional minima, because both modes share
 the clock tree and the functional paths are timed in shift too, and its

@@ -365,7 +365,8 @@ Configuration crosses into ``clk`` and status out of it through four-phase
 request and acknowledge handshakes with two-stage synchronizers. Each
 crossing is bounded by a maximum delay of one ``clk`` period, with no hold
 check between the clocks, and the chip needs no relation between them. A
-register that needs the core completes within about 20 ``pclk`` cycles.
+register that needs the core completes within 20 ``pclk`` cycles of the setup
+phase unless the core reset cuts its crossing.
 Sign-off's crossings check of ``top_eco_7`` passes with every crossing listed
 (258).
 
@@ -394,10 +395,12 @@ AND of a register and their end's copy of the core reset.
        recall and invalidation inside is discarded, the credit counter
        returns to eight, and the error counters and ``ECC_LOG`` clear.
      - Each slice writes every entry invalid (256 cycles). ``req_ready`` and
-       ``ack_ready`` rise together 256 to 272 edges after ``rst_n`` rises,
-       and a request or acknowledgment offered in that cycle is accepted. An
-       APB access that needs the core can still end with ``pslverr`` for up
-       to ten ``pclk`` cycles after ``req_ready`` rises.
+       ``ack_ready`` rise together just after an edge from ``R + 256`` to
+       ``R + 272``, where ``R`` is the first edge at which ``rst_n`` is
+       sampled high again, and a request or acknowledgment offered in that
+       cycle is accepted. An APB access that needs the core can still end
+       with ``pslverr`` for up to ten ``pclk`` cycles after ``req_ready``
+       rises.
    * - ``presetn`` (``rst_n`` high)
      - No APB access completes. ``INJECT`` returns to zero and the core's
        copy follows. The core keeps running and keeps its counters.
@@ -407,8 +410,9 @@ AND of a register and their end's copy of the core reset.
 
 An access that needs the core while ``rst_n`` is asserted or during the SRAM
 walk ends with ``pslverr`` and changes nothing. A crossing that has already
-started completes once the core leaves reset. The interface document
-(section Resets) states each case in full.
+started is always completed, after the walk if the core had not answered it
+before the reset. The interface document (section Resets) states each case
+in full.
 
 No path runs from ``rst_n`` to an output. Both resets are bounded by a
 maximum delay of one period of their clock and have no hold check.

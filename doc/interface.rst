@@ -149,8 +149,10 @@ to one slice.
 
 A request whose opcode is undefined, or with any reserved bit set, is a
 no-op. It is sent to the slice of its line and answered there with the
-request-error status, in order with the other requests to its line. It does
-not change the directory.
+request-error status, in order with the other requests to its line. It
+reads its set like any request, so it corrects or drops the errors that it
+finds, counts them and sets status bit 1. It does not change the directory
+otherwise.
 
 Opcodes
 ~~~~~~~
@@ -257,8 +259,10 @@ Order
 ~~~~~
 
 Requests to one line are answered in the order in which they were accepted.
-The responses of one slice leave in the order in which its requests take
-effect, and responses of different slices may leave in any order. The
+A slice answers the requests that wait on no recall in the order of
+acceptance. A replayed request can be answered between them. The responses
+of one slice leave in the order in which its requests take effect, and
+responses of different slices may leave in any order. The
 spine takes them from the slices in round-robin order, so a slice with a
 response waiting is served before any other slice is served twice. A
 response, once valid, holds its data until it is taken. Requests to one line
@@ -488,7 +492,8 @@ APB registers
 
 Word addresses, 32-bit accesses. ``pready`` is high in the access phase of
 every access, except for registers that need the core, which complete
-within about 20 ``pclk`` cycles. An address not in the table ends with
+within 20 ``pclk`` cycles of the setup phase unless the core reset cuts their
+crossing (section Resets). An address not in the table ends with
 ``pslverr`` and has no effect.
 
 .. list-table::
@@ -509,7 +514,8 @@ within about 20 ``pclk`` cycles. An address not in the table ends with
      - RW
      - 0
      - error injection: bits 2:0 slice, bits 9:4 first bit, bits 15:10
-       second bit, bits 17:16 flips (0 off, 1 one bit, 2 two bits)
+       second bit, bits 17:16 flips (0 off, 1 one bit, 2 two bits; 3 must
+       not be written)
    * - 0x008
      - ``STATUS``
      - RO, core
@@ -568,7 +574,10 @@ invalid), ``ECC_UNCORRECTABLE`` counts one, ``ECC_LOG`` records it, and the
 response of the request that found it has status bit 1 set. The request
 then takes effect as if the dropped way had been invalid. A read of a set
 in which several requests meet the same error counts it once for each read
-that finds it before the write-back.
+that finds it before the write-back. A write-back lands before the slice has
+had no request outstanding for eight cycles. Whether a request that the slice
+accepts before it has been idle for eight cycles after the injected write sees
+the flipped bits is free. Later reads find them.
 
 Resets
 ------
@@ -626,8 +635,8 @@ acknowledgment and invalidation inside the block is discarded, the credit
 counter returns to eight, and the error counters, ``ECC_LOG`` and the
 rotating way pointers clear. After ``rst_n`` rises, each slice writes every
 entry invalid (the SRAM walk, 256 cycles). ``req_ready`` and ``ack_ready``
-rise together when the walk ends, between 256 and 272 edges after ``rst_n``
-rises, and a request or acknowledgment offered in that first cycle is
+rise together when the walk ends, just after an edge from ``R + 256`` to
+``R + 272``, and a request or acknowledgment offered in that first cycle is
 accepted. The APB side learns that the core has left reset through a
 synchronizer, so an access that needs the core can still end with
 ``pslverr`` for up to ten ``pclk`` cycles after ``req_ready`` rises. The core then reloads its copy of ``INJECT``
@@ -653,9 +662,10 @@ reset or in its SRAM walk ends with ``pslverr`` and changes nothing. The APB
 side learns both from the core reset at the south end of the block through a
 synchronizer, so it can still start a crossing for a few ``pclk`` cycles after
 edge ``A + 4``. The decision is made before the access starts its crossing, and a crossing that
-has started is always completed: if ``rst_n`` falls during it, the access
-completes once the core leaves reset, a write then takes effect, and a read
-returns the reset values.
+has started is always completed. If ``rst_n`` falls during it, an access that
+the core has not answered completes after the walk, and a write then takes
+effect. A read returns the value from before the reset if the core answered
+it before the reset took effect, and the reset value otherwise.
 
 Test
 ----
