@@ -151,7 +151,7 @@ A request whose opcode is undefined, or with any reserved bit set, is a
 no-op. It is sent to the slice of its line and answered there with the
 request-error status, in order with the other requests to its line. It
 reads its set like any request, so it corrects or drops the errors that it
-finds, counts them and sets status bit 1. It does not change the directory
+finds, counts them and sets status bit 1 for an uncorrectable one. It does not change the directory
 otherwise.
 
 Opcodes

@@ -119,7 +119,7 @@ Checks
    * - outputs low at every edge at which the core reset is in effect
        (edges ``A + RESET_EDGES`` to ``R + RESET_EDGES``, below), nothing
        valid during the walk, ``req_ready`` and ``ack_ready`` rising together
-       256 to 272 edges after ``rst_n`` rises, ``ack_ready`` high from then on
+       just after an edge from ``R + 256`` to ``R + 272``, ``ack_ready`` high from then on
      - reset monitor
    * - both ends of the spine enter reset at the same edge: ``ack_ready``
        never low while ``req_ready``, ``rsp_valid`` or ``inv_valid`` is high,
