@@ -28,7 +28,10 @@ puts "eco: route stage left $route_violations violations on [dict size $drc_nets
 
 file delete $build_dir/reports/eco_drc.rpt
 set eco_violations $route_violations
-set hold_margin 10
+# The constraints' 10 ps hold uncertainty is the margin, and 2 ps more covers the difference
+# between this extraction and sign-off's. A margin of 10 ps found 1,351 endpoints and added
+# 1,624 buffers in the tenth pass.
+set hold_margin 2
 set setup_slack [sta::time_sta_ui [sta::worst_slack_scene SS max]]
 set hold_slack [tcl::mathfunc::min {*}[lmap corner $repair_corners {sta::time_sta_ui [sta::worst_slack_scene $corner min]}]]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
@@ -41,17 +44,18 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $route_violations 
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
 
-  # Setup is repaired by sizing and Vt swaps only, which keep every net's extracted wires valid.
-  # A buffer that the repair adds is timed by wire load models (EST-0027), which in the first run
-  # of this stage saw -3.4 ps where the routed result read -240.5 ps (runs/slice_route_third.rst).
-  # Hold buffers are short and sit at their loads, so they keep the same risk small.
+  # Setup is repaired by Vt swaps only, which keep every cell's outline and pins, so no net is
+  # routed again for them. A buffer that the repair adds is timed by wire load models (EST-0027),
+  # which in the first run of this stage saw -3.4 ps where the routed result read -240.5 ps
+  # (runs/slice_route_third.rst). Sizing up as well took 577 cells to new outlines in the tenth
+  # pass, and with 1,624 hold buffers at a 10 ps margin the router had 4,450 nets to route again
+  # and could not settle them within the stage (runs/signoff_tenth.rst).
   remove_fillers
   global_route -start_incremental
   if {$electrical > 0} {
     repair_design -slew_margin 10 -cap_margin 10
   }
-  repair_timing -setup -setup_margin 0 -max_passes 30 -skip_last_gasp -skip_buffering \
-    -skip_gate_cloning -skip_buffer_removal
+  repair_timing -setup -setup_margin 0 -max_passes 30 -skip_last_gasp -sequence vt_swap
   puts "eco: [replace_repair_delay_cells $masters] delay cells from the setup and slew repair made buffers"
   puts "eco: [upsize_slow_clock_leaves 55.0 $build_dir/reports/eco_clock_leaves.txt] clock leaf buffers sized up"
   # hold at the ports
