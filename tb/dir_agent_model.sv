@@ -25,6 +25,7 @@ module dir_agent_model
   bit credit_hold;
   int ack_delay_min;
   int ack_delay_max;
+  int slice_ack_delay [SLICES];
   bit ack_hold;
 
   int credits;
@@ -54,6 +55,9 @@ module dir_agent_model
     credit_hold = 0;
     ack_delay_min = 20;
     ack_delay_max = 20;
+    for (int s = 0; s < SLICES; s++) begin
+      slice_ack_delay[s] = 0;
+    end
     ack_hold = 0;
     credits = LINK_CREDITS;
     max_outstanding = 0;
@@ -156,7 +160,7 @@ module dir_agent_model
           last_credit_due = due;
         end
         credit_due.push_back(last_credit_due);
-        delay = random_range(ack_delay_min, ack_delay_max);
+        delay = random_range(ack_delay_min, ack_delay_max) + slice_ack_delay[inv.slice];
         for (int agent = 0; agent < AGENTS; agent++) begin
           if (inv.mask[agent]) begin
             add_ack(inv.addr, longint'(cycle) + delay, 0);

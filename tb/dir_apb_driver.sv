@@ -76,9 +76,10 @@ module dir_apb_driver
   endtask
 
   // setup phase in the pclk cycle that has just begun; called at a falling edge
-  task automatic read_now(input bit [11:0] addr, output bit [31:0] data, output bit error);
-    start_access(0, addr, '0);
-    finish_access(addr, data, error);
+  task automatic access_now(input bit write, input bit [11:0] addr, input bit [31:0] data,
+                            output bit [31:0] read_data, output bit error);
+    start_access(write, addr, data);
+    finish_access(addr, read_data, error);
   endtask
 
   // an access held in its access phase while presetn is low must not complete

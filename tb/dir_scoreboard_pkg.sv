@@ -19,6 +19,7 @@ package dir_scoreboard_pkg;
     longint before_edge;
     int acks_left;
     longint last_ack_edge;
+    longint evict_edge;
   } recall_t;
 
   typedef struct {
@@ -48,6 +49,10 @@ package dir_scoreboard_pkg;
     longint last_response_edge [bit [31:0]];
     longint retire_edge [bit [31:0]];
     bit entry_busy [SLICES][32];
+
+    // invalidations of one slice in allocation order, for streams in which no victim has a
+    // response in flight
+    bit check_order;
 
     // expected register values
     longint ecc_corrected;
@@ -216,16 +221,21 @@ package dir_scoreboard_pkg;
           found = i;
         end
       end
+      if (check_order && (found > 0 || (found < 0 && unmatched[slice].size() > 0))) begin
+        fail($sformatf("slice %0d sent the invalidation of line %08h (entry %0d) before that of line %08h, whose recall was allocated earlier",
+                       slice, recalls[unmatched[slice][0]].line, recalls[unmatched[slice][0]].entry, victim));
+      end
       if (found >= 0) begin
         id = unmatched[slice][found];
         unmatched[slice].delete(found);
         check_invalidation(id, mask, earlier);
         recalls[id].known = 1;
         recalls[id].before_edge = earlier;
+        recalls[id].evict_edge = edge_index;
       end else begin
         id = next_recall++;
         recalls[id] = '{slice: slice, line: victim, mask: mask, entry: -1, seen: 0, inv_edge: -1, known: 1,
-                        before_edge: earlier, acks_left: popcount(mask), last_ack_edge: -1};
+                        before_edge: earlier, acks_left: popcount(mask), last_ack_edge: -1, evict_edge: edge_index};
         expected[slice].push_back(id);
       end
       evicted_by_line[victim] = id;
@@ -276,6 +286,10 @@ package dir_scoreboard_pkg;
           found = i;
         end
       end
+      if (check_order && (found > 0 || (found < 0 && expected[slice].size() > 0))) begin
+        fail($sformatf("slice %0d sent the invalidation of line %08h (entry %0d) before that of line %08h, whose recall was allocated earlier",
+                       slice, inv.addr, inv.entry, recalls[expected[slice][0]].line));
+      end
       if (found >= 0) begin
         id = expected[slice][found];
         expected[slice].delete(found);
@@ -286,7 +300,7 @@ package dir_scoreboard_pkg;
       end else begin
         id = next_recall++;
         recalls[id] = '{slice: slice, line: inv.addr, mask: inv.mask, entry: int'(inv.entry), seen: 1, inv_edge: edge_index,
-                        known: 0, before_edge: -1, acks_left: popcount(inv.mask), last_ack_edge: -1};
+                        known: 0, before_edge: -1, acks_left: popcount(inv.mask), last_ack_edge: -1, evict_edge: -1};
         unmatched[slice].push_back(id);
       end
       live_by_line[inv.addr] = id;

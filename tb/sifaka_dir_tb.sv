@@ -649,39 +649,99 @@ module sifaka_dir_tb;
     drain();
   endtask
 
-  // sustained workload on consecutive lines
-  task automatic evict_phase(int first_block, int delay, output longint rate, output longint evicted);
+  // Read-shared misses into full sets of single-sharer lines, the slices in turn, one offered in
+  // every cycle, keep every recall buffer full. The requirement's agent round trip of 128 cycles
+  // is taken as a recall's life from allocation to retirement, which is the port-to-port agent
+  // delay plus 9 edges in slices 0 to 3 and plus 7 in slices 4 to 7, so the agents acknowledge
+  // after 119 and 121 cycles. The stream then goes on at a port-to-port delay of 128 in every
+  // slice, which is printed for information only, and is counted after it has settled for more
+  // than three recall lives.
+  localparam int WARMUP_CYCLES = 1500;
+  localparam int WINDOW_CYCLES = 4000;
+  localparam int SETTLE_CYCLES = 500;
+
+  longint sustained_rate [2];
+
+  event sustained_start;
+  event sustained_done;
+
+  initial begin
+    @(sustained_start);
+    sustained_evictions();
+    -> sustained_done;
+  end
+
+  task automatic sustained_evictions();
+    int delays [2][2] = '{'{119, 121}, '{128, 128}};
+    longint window_end;
     longint evictions;
-    longint requests_sent;
-    agents.ack_delay_min = delay;
-    agents.ack_delay_max = delay;
+    longint sent;
+    int phase;
+    int slice;
+    int group;
+    bit [31:0] line;
+
+    agents.credit_delay = 3;
+    agents.credit_delay_max = 3;
+    agents.ack_delay_min = delays[0][0];
+    agents.ack_delay_max = delays[0][0];
+    for (int s = SLICES / 2; s < SLICES; s++) begin
+      agents.slice_ack_delay[s] = delays[0][1] - delays[0][0];
+    end
     requests.restart_count();
     evictions = board.evictions;
-    requests_sent = 0;
-    for (int k = 0; k < 3; k++) begin
-      for (int i = 0; i < SETS; i++) begin
-        void'(send(READ_SHARED, (i + k) % AGENTS, zero_fold_block(first_block + k) + 32'(i)));
-        requests_sent++;
+    sent = 0;
+    phase = 0;
+    window_end = -1;
+    while (phase < 2) begin
+      @(negedge clk);
+
+      // group g of slice s is set 8g + (s ^ g[2:0] ^ g[5:3]), whose lines all fold to slice s
+      while (requests.queued() < 4) begin
+        slice = int'(sent % SLICES);
+        group = int'((sent / SLICES) % (SETS / SLICES));
+        line = zero_fold_block(WAYS + int'(sent / SETS)) + 32'(SLICES * group + (slice ^ group % 8 ^ group / 8));
+        if (slice_of(line) != 3'(slice)) begin
+          fail($sformatf("bench chose line %08h for slice %0d, its slice is %0d", line, slice, slice_of(line)));
+        end
+        void'(send(READ_SHARED, int'(sent % AGENTS), line));
+        sent++;
+      end
+
+      if (window_end < 0 && requests.first_accept_edge >= 0) begin
+        agents.open_window(requests.first_accept_edge + WARMUP_CYCLES, WINDOW_CYCLES);
+        window_end = requests.first_accept_edge + WARMUP_CYCLES + WINDOW_CYCLES;
+      end
+      if (window_end >= 0 && longint'(cycle) >= window_end) begin
+        sustained_rate[phase] = agents.window_count * 1000 / WINDOW_CYCLES;
+        $display("sustained evictions at a port-to-port agent delay of %0d (slices 0 to 3) and %0d (slices 4 to 7): %0d invalidations in the %0d cycles from edge %0d",
+                 delays[phase][0], delays[phase][1], agents.window_count, WINDOW_CYCLES, window_end - WINDOW_CYCLES);
+        phase++;
+        if (phase < 2) begin
+          agents.ack_delay_min = delays[phase][0];
+          agents.ack_delay_max = delays[phase][0];
+          for (int s = SLICES / 2; s < SLICES; s++) begin
+            agents.slice_ack_delay[s] = delays[phase][1] - delays[phase][0];
+          end
+          agents.open_window(longint'(cycle) + SETTLE_CYCLES, WINDOW_CYCLES);
+          window_end = longint'(cycle) + SETTLE_CYCLES + WINDOW_CYCLES;
+        end
       end
     end
-    while (requests.first_accept_edge < 0) begin
-      @(posedge clk);
-    end
-    agents.open_window(requests.first_accept_edge + 400, 1000);
     wait_sent();
     drain();
-    rate = agents.window_count;
-    evicted = board.evictions - evictions;
-    if (evicted != requests_sent) begin
-      fail($sformatf("workload eviction phase: %0d of %0d requests evicted", evicted, requests_sent));
+    if (board.evictions - evictions != sent) begin
+      fail($sformatf("sustained eviction stream: %0d of %0d requests evicted", board.evictions - evictions, sent));
     end
+    for (int s = 0; s < SLICES; s++) begin
+      agents.slice_ack_delay[s] = 0;
+    end
+    agents.credit_delay = 1;
+    agents.credit_delay_max = 1;
   endtask
 
   task automatic test_workload();
     longint hit_rate;
-    longint evict_rate;
-    longint evict_rate_128;
-    longint evicted;
     bit [31:0] line;
 
     // every set in use gets eight single-sharer lines
@@ -715,11 +775,11 @@ module sifaka_dir_tb;
     hit_rate = requests.window_count;
     $display("FIGURE req_per_kcycle %0d", hit_rate);
 
-    // eviction phases
-    evict_phase(8, 119, evict_rate, evicted);
-    $display("FIGURE evict_per_kcycle %0d", evict_rate);
-    evict_phase(11, 128, evict_rate_128, evicted);
-    $display("evict_per_kcycle_at_128 %0d", evict_rate_128);
+    // sustained evictions, judged by the goal and not by the bench
+    -> sustained_start;
+    @(sustained_done);
+    $display("FIGURE evict_per_kcycle %0d", sustained_rate[0]);
+    $display("evict_per_kcycle_at_128 %0d", sustained_rate[1]);
     check_counters();
   endtask
 
@@ -1321,6 +1381,95 @@ module sifaka_dir_tb;
     agents.ack_delay_max = 20;
   endtask
 
+  // Eight full sets of slice 0 take a read-shared miss in every cycle that the slice accepts, so
+  // recall entries are freed and reused while later recalls still wait to send. No victim has a
+  // response in flight, so the slice must send its invalidations in allocation order, and none may
+  // wait on the traffic of later recalls. A query right behind one of the misses asks for the line
+  // that the miss evicts, found from a copy of the slice's model, so it waits on a recall whose
+  // invalidation is not yet sent and must be answered after that recall's acknowledgment.
+  localparam int STREAM_CYCLES = 2000;
+  localparam int QUERY_CYCLE = 300;
+
+  // far above the time in which eight recalls send in turn
+  localparam int SEND_LIMIT = 500;
+
+  event order_stream_start;
+  event order_stream_done;
+
+  initial begin
+    @(order_stream_start);
+    order_stream();
+    -> order_stream_done;
+  end
+
+  task automatic order_stream();
+    dir_slice_model shadow;
+    request_t request;
+    effect_t effect;
+    answer_t answer;
+    recall_t oldest;
+    bit [31:0] query_line;
+    longint start;
+    int query_tag;
+    int sent;
+
+    board.keep_answers = 1;
+    for (int i = 0; i < WAYS; i++) begin
+      fill_set(0, 70 + i, WAYS, 8 * i);
+    end
+    drain();
+    shadow = new board.model[0];
+
+    agents.ack_delay_min = 10;
+    agents.ack_delay_max = 10;
+    agents.credit_delay = 2;
+    agents.credit_delay_max = 2;
+    board.check_order = 1;
+    query_tag = -1;
+    sent = 0;
+    start = longint'(cycle);
+    while (longint'(cycle) - start < STREAM_CYCLES) begin
+      @(negedge clk);
+      while (requests.queued() < 4) begin
+        request = make_request(READ_SHARED, sent % AGENTS, line_in_set(0, 70 + sent % WAYS, WAYS + sent / WAYS));
+        effect = shadow.apply(request);
+        requests.push(request, 0);
+        sent++;
+        if (query_tag < 0 && longint'(cycle) - start >= QUERY_CYCLE) begin
+          if (!effect.evicted) begin
+            fail($sformatf("invalidation order stream: the bench expected miss %0d to evict", sent - 1));
+          end
+          query_line = effect.victim;
+          query_tag = send(QUERY, 0, query_line);
+        end
+      end
+
+      if (board.expected[0].size() > 0) begin
+        oldest = board.recalls[board.expected[0][0]];
+        if (longint'(cycle) - oldest.evict_edge > SEND_LIMIT) begin
+          fail($sformatf("invalidation order stream: the recall of line %08h, evicted at edge %0d, has sent no invalidation after %0d cycles while credits come back",
+                         oldest.line, oldest.evict_edge, SEND_LIMIT));
+        end
+      end
+    end
+
+    wait_answer(query_tag, answer);
+    if (!board.retire_edge.exists(query_line) || answer.valid_edge < board.retire_edge[query_line] + 2) begin
+      fail($sformatf("invalidation order stream: the query of line %08h was answered before its recall's last acknowledgment", query_line));
+    end
+    if (answer.request_edge >= board.retire_edge[query_line]) begin
+      fail($sformatf("invalidation order stream: the query of line %08h was accepted after its recall retired, so it waited on nothing", query_line));
+    end
+    $display("invalidation order stream: %0d misses offered in %0d cycles, the query of line %08h accepted at edge %0d and valid at edge %0d, its recall retired at edge %0d",
+             sent, STREAM_CYCLES, query_line, answer.request_edge, answer.valid_edge, board.retire_edge[query_line]);
+    drain();
+    board.check_order = 0;
+    agents.ack_delay_min = 20;
+    agents.ack_delay_max = 20;
+    agents.credit_delay = 1;
+    agents.credit_delay_max = 1;
+  endtask
+
   task automatic test_recall();
     agents.ack_delay_min = 20;
     agents.ack_delay_max = 20;
@@ -1336,6 +1485,8 @@ module sifaka_dir_tb;
     check_counters();
 
     held_link();
+    -> order_stream_start;
+    @(order_stream_done);
   endtask
 
   // A slice held by a miss behind a full recall buffer stops taking requests. Requests for it and
@@ -1715,6 +1866,60 @@ module sifaka_dir_tb;
     end
 
     correction_sweep(6, 9'h1A6, 6);
+    check_counters();
+    -> own_pair_start;
+    @(own_pair_done);
+  endtask
+
+  // A query updates no way, so a write-back of its own pair that corrects the other way takes no
+  // injection. Way 1 holds a single flip, a double flip is armed, and a query of way 0 corrects
+  // way 1. The injection must stay armed, and a query of way 5 must find nothing wrong.
+  event own_pair_start;
+  event own_pair_done;
+
+  initial begin
+    @(own_pair_start);
+    own_pair_writeback();
+    -> own_pair_done;
+  end
+
+  task automatic own_pair_writeback();
+    answer_t answer;
+    string place;
+    int set;
+
+    set = 9'h05A;
+    for (int s = 0; s < SLICES; s++) begin
+      place = $sformatf("slice %0d set %03h", s, set);
+      fill_set(s, set, WAYS, 8);
+      drain();
+
+      // one flip stored in way 1 by a read-own of another agent
+      inject(s, 10, 0, 1);
+      single(READ_OWN, 40, line_in_set(s, set, 1), answer);
+      drain();
+
+      // two flips armed, then a query of way 0 corrects way 1
+      inject(s, 30, 31, 2);
+      reg_expect(REG_STATUS, 32'h3, {"STATUS with two flips armed, ", place});
+      single(QUERY, 0, line_in_set(s, set, 0), answer);
+      drain();
+      reg_expect(REG_ECC_CORRECTED, saturate(board.ecc_corrected), {"ECC_CORRECTED after a query of way 0 with way 1 flipped, ", place});
+      reg_expect(REG_STATUS, 32'h3, {"STATUS after a query of way 0 whose write-back corrected way 1, ", place});
+
+      // way 0 must still hold its line and sharer
+      single(QUERY, 0, line_in_set(s, set, 5), answer);
+      if (answer.response.status != 3'b000) begin
+        fail({"a query of way 5 found an uncorrectable entry after a query of way 0 corrected way 1, ", place});
+      end
+      reg_expect(REG_ECC_UNCORRECTABLE, saturate(board.ecc_uncorrectable), {"ECC_UNCORRECTABLE after a query of way 5, ", place});
+      single(QUERY, 0, line_in_set(s, set, 0), answer);
+      if (answer.response.state != SHARED || answer.response.mask != 64'h100) begin
+        fail($sformatf("way 0 of %s reads state %0d mask %016h after the queries, expected its line shared by agent 8",
+                       place, answer.response.state, answer.response.mask));
+      end
+      inject(s, 0, 0, 0);
+    end
     check_counters();
   endtask
 
@@ -2265,10 +2470,63 @@ module sifaka_dir_tb;
     end
   endtask
 
-  task automatic test_apb_reset();
+  // The first access after each APB reset has its setup phase sampled at the third or the fourth
+  // pclk edge after presetn rises, which is the first or the second cycle after the APB side
+  // leaves reset. A read of ACK_ERRORS comes first, an INJECT write after the next reset must arm
+  // slice 6 again, and a read of ID follows the last reset.
+  event apb_resets_start;
+  event apb_resets_done;
+
+  initial begin
+    @(apb_resets_start);
+    apb_resets();
+    -> apb_resets_done;
+  end
+
+  task automatic apb_resets();
+    bit [11:0] addresses [3] = '{REG_ACK_ERRORS, REG_INJECT, REG_ID};
+    int setup_edges [$];
+    int kinds [$];
     bit [31:0] data;
     bit error;
+    string place;
 
+    setup_edges = '{3, 3, 4, 4, 3};
+    kinds = '{0, 1, 0, 1, 2};
+    foreach (kinds[round]) begin
+      if (requests.queued() < 400) begin
+        traffic(600, 6, 1);
+      end
+      @(negedge pclk);
+      presetn = 0;
+      apb.access_in_reset(1 + round);
+      @(negedge pclk);
+      presetn = 1;
+      repeat (setup_edges[round] - 1) @(negedge pclk);
+      apb.access_now(kinds[round] == 1, addresses[kinds[round]], inject_value(6, 1, 2, 2), data, error);
+      place = $sformatf("access to %03h whose setup phase was sampled at pclk edge %0d after presetn rose", addresses[kinds[round]], setup_edges[round]);
+      if (error) begin
+        fail({"APB reset test: pslverr for the ", place});
+      end
+
+      if (kinds[round] == 1) begin
+        reg_expect(REG_STATUS, 32'h3, {"STATUS after the INJECT write, ", place});
+        reg_expect(REG_INJECT, inject_value(6, 1, 2, 2), {"INJECT after the INJECT write, ", place});
+      end else begin
+        if (data != (kinds[round] == 0 ? saturate(board.ack_errors) : ID_VALUE)) begin
+          fail($sformatf("APB reset test: %s read %08h", place, data));
+        end
+        reg_expect(REG_INJECT, 32'h0, "INJECT after presetn");
+        reg_expect(REG_STATUS, 32'h1, "STATUS after presetn");
+        reg_expect(REG_ACK_ERRORS, saturate(board.ack_errors), "ACK_ERRORS kept across presetn");
+      end
+    end
+    if (requests.queued() == 0) begin
+      fail("apb reset test: traffic ended before the APB resets were over");
+    end
+  endtask
+
+  task automatic test_apb_reset();
     agents.ack_delay_min = 10;
     agents.ack_delay_max = 80;
     agents.send_surplus_ack(32'h0BAD_0003);
@@ -2277,26 +2535,11 @@ module sifaka_dir_tb;
     reg_write(REG_INJECT, inject_value(6, 1, 2, 2));
     reg_expect(REG_STATUS, 32'h3, "STATUS with an injection armed");
 
-    // traffic keeps running in every slice but slice 6 across the APB reset
+    // traffic keeps running in every slice but slice 6 across the APB resets
     traffic(1500, 6, 1);
     wait_cycles(300);
-    @(negedge pclk);
-    presetn = 0;
-    apb.access_in_reset(6);
-    @(negedge pclk);
-    presetn = 1;
-    @(negedge pclk);
-    @(negedge pclk);
-    apb.read_now(REG_ID, data, error);
-    if (error || data != ID_VALUE) begin
-      fail($sformatf("first APB access after presetn read ID %08h with pslverr %0b", data, error));
-    end
-    reg_expect(REG_INJECT, 32'h0, "INJECT after presetn");
-    reg_expect(REG_STATUS, 32'h1, "STATUS after presetn");
-    reg_expect(REG_ACK_ERRORS, saturate(board.ack_errors), "ACK_ERRORS kept across presetn");
-    if (requests.queued() == 0) begin
-      fail("apb reset test: traffic ended before the APB reset was over");
-    end
+    -> apb_resets_start;
+    @(apb_resets_done);
     drain();
 
     // the disarmed injection must not hit slice 6
