@@ -312,8 +312,11 @@ credit that arrives in a cycle in which the counter holds eight and no
 invalidation is sent is counted in ``CREDIT_ERRORS`` and ignored.
 
 Every agent named in an invalidation's mask must send exactly one
-acknowledgment for it, whether or not it holds the line. Invalidations of
-different lines may leave in any order.
+acknowledgment for it, whether or not it holds the line. A slice sends the
+invalidations of its recalls in the order in which the recalls were
+allocated. An invalidation whose victim line still has a response in the
+slice lets the invalidations of later recalls pass until that response has
+left. Invalidations of different slices may leave in any order.
 
 **Response before invalidation.** An invalidation of line ``L`` leaves the
 block only after every response to ``L`` of a request that took effect

@@ -105,6 +105,9 @@ Checks
    * - an invalidation leaves after every earlier response to its line has
        been accepted
      - scoreboard
+   * - the invalidations of one slice leave in the order in which their
+       recalls were allocated, where no victim has a response in flight
+     - scoreboard, in ``order_stream`` of the ``recall`` run
    * - no invalidation sent without a credit, never more than eight
        outstanding
      - agent model
@@ -182,11 +185,20 @@ Runs
      - eight single-sharer lines in every set used, then the hit phase
        (read-own and query on consecutive lines, one offered per cycle,
        ``FIGURE req_per_kcycle`` over 1,000 cycles from 100 cycles after the
-       first acceptance), then two eviction phases of 1,536 requests that
-       each evict a single-sharer victim (invalidations in 1,000 cycles from
-       400 cycles after the first acceptance): ``FIGURE evict_per_kcycle`` at
-       a port-to-port agent delay of 119 cycles and ``evict_per_kcycle_at_128``
-       at 128
+       first acceptance), then a sustained eviction stream: read-shared
+       misses into those full sets, the eight slices in turn, one offered in
+       every cycle, so that every recall buffer stays full, with each credit
+       returned 3 edges after its invalidation. The requirement's agent
+       round trip of 128 cycles is read as a recall's life from allocation
+       to retirement (interface specification, Latency and throughput), so
+       the agents acknowledge 119 cycles after the edge that transfers an
+       invalidation of slices 0 to 3 and 121 cycles after one of slices 4
+       to 7. ``FIGURE evict_per_kcycle`` is the number of invalidations per
+       1,000 cycles over the 4,000 cycles that start 1,500 cycles after the
+       first acceptance. The stream then goes on with a port-to-port delay
+       of 128 cycles in every slice, and ``evict_per_kcycle_at_128``, for
+       information, counts the 4,000 cycles that start 500 cycles after the
+       change. The bench judges neither figure.
    * - ``+test=same_set``
      - misses and updates to one set back to back; 64 agents reading one line
        back to back (at least one request every two cycles); 32 queries to
@@ -217,7 +229,16 @@ Runs
        queries (the held slice, another slice) offered back to back, after
        which the last request accepted must be for another slice and wait
        unanswered, every earlier one for another slice must be answered,
-       and the link must stay stopped for 200 cycles
+       and the link must stay stopped for 200 cycles; ``order_stream``:
+       eight full sets of slice 0 take a read-shared miss offered in every
+       cycle for 2,000 cycles, each invalidation acknowledged 10 edges and
+       its credit returned 2 edges after the edge that transfers it, so
+       recall entries are reused while later recalls wait to send; the
+       slice's invalidations must leave in the order in which their recalls
+       were allocated, none may stay unsent 500 cycles after its eviction,
+       and a query offered 300 cycles in, right behind the miss that evicts
+       its line, must wait on that recall and be answered after its last
+       acknowledgment
    * - ``+test=coarse``
      - pointer to coarse conversion, read-shared by all 64 agents, read-own
        and drop on coarse entries, three recalls of 64 agents in flight,
@@ -242,7 +263,11 @@ Runs
        pair 1 with twelve queries (even bank) or twelve misses (odd bank) to
        other sets of its bank right behind it, so that the repair waits
        while the bank is read or writes from its queue, and the next read
-       of the set must find the entry clean
+       of the set must find the entry clean; in every slice, a query of way
+       0 whose write-back of its own pair corrects a single flip in way 1
+       while a double flip is armed must leave the injection armed
+       (``STATUS`` 3), after which a query of way 5 finds nothing wrong and
+       way 0 keeps its line and sharer
    * - ``+test=core_reset``
      - R5, R6 and review case 4: ``rst_n`` alone with recalls live,
        invalidations held at zero credits, waiters, responses held and the
@@ -269,9 +294,17 @@ Runs
        0 to 3 after each of four resets (one, one, two and three cycles)
        that fall while those slices work off full input queues
    * - ``+test=apb_reset``
-     - ``presetn`` alone in mid-traffic: no access completes during it, the
-       first access after it completes, INJECT returns to zero and the armed
-       injection is dropped, the core's counters are kept, traffic runs on
+     - ``presetn`` alone, five times in mid-traffic: no access completes
+       during it, and the first access after it has its setup phase sampled
+       at the third or the fourth ``pclk`` edge after ``presetn`` rises (the
+       first or the second cycle after the APB side leaves reset). At each
+       of the two edges a read of ``ACK_ERRORS`` follows one reset and a
+       write of ``INJECT`` the next, and a read of ``ID`` follows the last.
+       Every such access must complete without ``pslverr``, the reads
+       return the kept count and the identifier, and the write arms its
+       injection (``STATUS`` 3). After each reset ``INJECT`` reads zero and
+       the armed injection is dropped, the core's counters are kept, and
+       traffic runs on
    * - ``+test=backpressure``
      - four queries per slice held at the response port and released
        (``merge_rounds``), then random traffic with long low stretches of
@@ -644,8 +677,8 @@ Figures
      - requests accepted in 1,000 cycles of the hit phase
    * - ``evict_per_kcycle``
      - workload
-     - invalidations in 1,000 cycles of steady eviction at a 119-cycle agent
-       delay
+     - invalidations per 1,000 cycles over 4,000 cycles of the sustained
+       eviction stream, at a recall life of 128 cycles in every slice
 
 Mutants
 -------
@@ -1070,6 +1103,7 @@ From the project root, with the kit's sequential cell models for the clock
 gate::
 
     verilator --binary --timing -Wno-fatal --top-module sifaka_dir_tb \
+      -j 4 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O1" \
       -Mdir build/tb/obj rtl/dir_pkg.sv $(ls rtl/*.sv | grep -v dir_pkg) \
       tb/models/fakeram_256x128.v \
       $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
@@ -1078,12 +1112,16 @@ gate::
       tb/dir_apb_driver.sv tb/dir_reset_monitor.sv tb/sifaka_dir_tb.sv
     build/tb/obj/Vsifaka_dir_tb +test=recall +period_ns=1
 
-The build takes about ten minutes on four threads, and the twelve runs take
-about ten seconds together (9.0 s in the bench check of
-``/var/cache/sifaka/verif_slice_final``). With the checks of the reset rule
-and of the request input, the runs took 14.3 s together in the bench check
-of ``/var/cache/sifaka-wt-spinebench/so_bench``, and the whole check took
-2,264 s on a machine busy with other builds. Nearly all of the build is
-the C++ compilation of the test process, one function of about 31,600
-lambdas against the compiler's limit of 32,768, so a new sequence must
-keep its loops as loops and have one call site.
+Nearly all of the build is the C++ compilation of the main test process,
+one function of about two million lines and 30,200 lambdas at 3591bd5,
+against the compiler's limit of 32,768. A new sequence must therefore keep
+its loops as loops with one call site, and a long one runs in a process of
+its own, started and awaited through events. The compiler's optimization
+of that function is what takes the time. With the same testbench on a
+machine shared with layout runs, the compilation had not finished after
+an hour, neither at Verilator's default ``-Os`` nor at ``-O1``, at which
+the compiler was still in its early passes. Without optimization of the
+model, as above, the build took 7 to 8 minutes, and the twelve runs took
+211 s together on the RTL of aeeef12 (folder
+``/var/cache/sifaka-tb/runs_mended2``). ``test=random`` is the longest
+run, with 63,953 cycles in 78 s.
