@@ -43,12 +43,15 @@ Serious findings
        full buffer sent the miss round the replay queue.
      - The miss stalls S4 on a full buffer and takes an entry that retires
        in the same cycle. The 128-cycle round trip is the recall's life, and
-       the port-to-port agent delay that it implies (119 cycles) is stated
-       in the interface document. Reading the round trip at the ports
-       (which needs 18 entries) was not adopted.
-     - ``test=workload`` (eviction phase, ``evict_per_kcycle``);
+       the port-to-port agent delay that it implies (119 cycles in slices
+       0 to 3, 121 in slices 4 to 7) is stated in the interface document.
+       Reading the round trip at the ports (which needs 18 entries) was not
+       adopted.
+     - ``test=workload`` (sustained eviction stream, ``evict_per_kcycle``);
        ``test=recall`` (full buffer)
-     - passes at 143d191: 507 evictions per 1,000 cycles at 8 entries (target 500)
+     - misses: 496 evictions per 1,000 cycles sustained at 8 entries
+       (target 500), at 08edec5 on the RTL of aeeef12; listed in
+       ``signoff/pending``
    * - R4
      - A same-set interlock made back-to-back requests to one set run at
        one per six cycles and stopped the whole link.

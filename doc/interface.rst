@@ -398,7 +398,8 @@ becomes valid, so the life is the port-to-port agent delay (from the edge
 that transfers the invalidation to the edge that accepts the last
 acknowledgment) plus 9 edges in slices 0 to 3 and plus 7 in slices 4 to 7.
 A port-to-port agent delay of 119 cycles therefore gives a life of 128
-cycles in slices 0 to 3 and 126 in slices 4 to 7.
+cycles in slices 0 to 3, and one of 121 cycles a life of 128 cycles in
+slices 4 to 7.
 
 The block accepts one request per cycle while every slice has room. A slice
 accepts one request per cycle as long as at most two of its requests wait on
@@ -452,9 +453,15 @@ build.
 
 The slice recall buffer holds ``RECALL_ENTRIES`` recalls (8 in this build). A miss
 that needs a victim while every recall entry is live waits in the slice and
-holds the slice's later requests. With the round trip above, each slice
-retires one recall every ``128 / RECALL_ENTRIES`` cycles, so the eight
-slices sustain ``RECALL_ENTRIES / 16`` single-sharer evictions per cycle.
+holds the slice's later requests. With a life of 128 cycles a slice could
+retire at most one recall every ``128 / RECALL_ENTRIES`` cycles, so the eight
+slices could sustain at most ``RECALL_ENTRIES / 16`` single-sharer evictions
+per cycle. Under a sustained stream of such evictions, with a life of 128
+cycles in every slice, the block sustains 0.496 evictions per cycle at 8
+entries, short of that bound, because an invalidation that waits for the
+link or for its slice's queue in the spine lengthens its recall's life, and
+an entry that frees while no miss of its slice waits in the lookup stays
+free until the next one arrives.
 
 When the link stops
 ~~~~~~~~~~~~~~~~~~~
