@@ -213,9 +213,23 @@ module dir_mid_station import dir_pkg::*; (
   // A far valid comes from the head and credit states of the edge before, with that edge's data.
   // The first edge after a reset is left out, since the south end may have been sending at the
   // edge that cleared this station.
-  far_valid_from_head: assert property (@(posedge clk) disable iff (!reset_n) $past(reset_n) |->
-    request_valid_out == (request_far & $past(request_open_in) & {4{$past(request_head_in)}})
-    && (!$past(request_head_in) || request_data_q == $past(request_data_in)));
+  // An immediate assertion on registered copies, since Icarus parses no concurrent one with $past.
+  logic past_reset_n_q;
+  logic past_head_q;
+  logic [3:0] past_open_q;
+  logic [58:0] past_data_q;
+
+  always_ff @(posedge clk) begin
+    past_reset_n_q <= reset_n;
+    past_head_q <= request_head_in;
+    past_open_q <= request_open_in;
+    past_data_q <= request_data_in;
+    if (reset_n && past_reset_n_q) begin
+      far_valid_from_head: assert (request_valid_out == (request_far & past_open_q & {4{past_head_q}})
+        && (!past_head_q || request_data_q == past_data_q));
+    end
+  end
+
   assign ack_data_out = ack_data_q;
   assign config_data_out = config_data_q;
 

@@ -149,8 +149,8 @@ module dir_request_fanout import dir_pkg::*; (
     end
   end
 
-  spare_behind_head: assert property (@(posedge clk) disable iff (!reset_n) spare_valid_q |-> head_valid_q);
-  ready_with_room: assert property (@(posedge clk) disable iff (!reset_n) ready_q |-> !spare_valid_q);
-  ready_after_walk: assert property (@(posedge clk) disable iff (!reset_n) ready_q |-> walk_done_q);
+  spare_behind_head: assert property (@(posedge clk) disable iff (!reset_n) !spare_valid_q || head_valid_q);
+  ready_with_room: assert property (@(posedge clk) disable iff (!reset_n) !ready_q || !spare_valid_q);
+  ready_after_walk: assert property (@(posedge clk) disable iff (!reset_n) !ready_q || walk_done_q);
 
 endmodule

@@ -177,9 +177,20 @@ module dir_spine import dir_pkg::*; (
 
   // The mid station sends a far slice exactly what this end counted against its credits. The first
   // edge after a reset is left out, since a request sent at the reset edge is cleared at the station.
-  far_request_as_sent: assert property (@(posedge clk) disable iff (!core_reset_n) $past(core_reset_n) |->
-    request_valid_far == $past(request_valid[7:4])
-    && (request_valid_far == 4'd0 || request_data_far == $past(request_data)));
+  // An immediate assertion on registered copies, since Icarus parses no concurrent one with $past.
+  logic past_reset_n_q;
+  logic [3:0] past_valid_far_q;
+  logic [58:0] past_data_q;
+
+  always_ff @(posedge clk) begin
+    past_reset_n_q <= core_reset_n;
+    past_valid_far_q <= request_valid[7:4];
+    past_data_q <= request_data;
+    if (core_reset_n && past_reset_n_q) begin
+      far_request_as_sent: assert (request_valid_far == past_valid_far_q
+        && (request_valid_far == 4'd0 || request_data_far == past_data_q));
+    end
+  end
 
   // response data
   // status bit 2 is always zero, and a slice drives it from a tie cell, so it is not stored in
