@@ -279,21 +279,21 @@ The 3% static drop is shared between the levels, because their drops add.
      - Run
    * - ``dir_slice``, fed at its M5 pins
      - 1.0%
-     - 0.306% on VDD (2.14 mV), 0.285% on VSS
-     - sign-off of ``slice_eco_7``
+     - 0.356% on VDD (2.49 mV), 0.292% on VSS
+     - sign-off of ``slice_eco_11``
    * - ``sifaka_dir``, fed at the bumps, each slice at its own power
      - 2.0%
-     - 1.950% on VSS (13.7 mV at ``u_slice_6``), 1.711% on VDD
-     - sign-off of ``top_eco_7``
+     - 1.983% on VSS (13.9 mV at ``u_slice_6``), 1.739% on VDD
+     - sign-off of ``top_eco_9``
    * - sum
      - 3.0%
-     - 2.256%
-     - IR sum of both runs (``runs/signoff_seventh.rst``)
+     - 2.339%
+     - IR sum of both runs (``runs/signoff_tenth.rst``)
 
 The macros' power comes only from their typical view and the 1.5 mW a macro
-that sign-off is given. On the workload run at TT a slice draws 44.98 mW and
-the block 365.6 mW (``power_mw`` rows of ``runs/signoff.csv``, runs
-``slice_eco_7`` and ``top_eco_7``).
+that sign-off is given. On the workload run at TT a slice draws 45.73 mW and
+the block 372.6 mW (``power_mw`` rows of ``runs/signoff.csv``, runs
+``slice_eco_11`` and ``top_eco_9``).
 
 Clocks
 ------

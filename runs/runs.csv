@@ -177,3 +177,14 @@ top_drt_11,sifaka_dir,"detailed route (ninth pass, 75f55c6; slice clock-tree vie
 slice_drt_11,dir_slice,"detailed route, 30 passes (ninth pass, 9d2c630, density 0.57)",-134.1,-190079.1,-26.9,,76,8331.4,59982,57.76,signoff_ninth.rst
 slice_eco_9,dir_slice,"ECO stage stopped after 3 of 12 router passes at 41,151 violations (ninth pass, 9d2c630); sizing reached -31.0 ps on its own estimate",-31.0,-1355.8,,,41151,,,,signoff_ninth.rst
 slice_select_indexed,dir_slice,"synthesis and floorplan of the table's repair as an eleventh entry of an indexed select (662bf7e with one RTL change, not kept); floorplan stops at 7929.9 um2",,,,,,7929.9,,,slice_congestion_density.rst
+slice_place_16,dir_slice,"detailed placement (tenth pass, aeeef12, density 0.57)",-0.8,-0.8,,,,7805.8,56490,56.21,signoff_tenth.rst
+slice_cts_12,dir_slice,"clock tree (tenth pass, aeeef12)",-34.3,-4712.4,-28.2,,,8318.7,60043,57.72,signoff_tenth.rst
+slice_grt_14,dir_slice,"global route (tenth pass, aeeef12)",-70.8,-46409.5,-21.9,36,,8338.4,60142,57.78,signoff_tenth.rst
+slice_drt_12,dir_slice,"detailed route, 30 passes (tenth pass, aeeef12)",-125.6,-95426.9,-22.1,,9,8338.4,60142,57.78,signoff_tenth.rst
+slice_eco_10,dir_slice,"ECO stage of aeeef12's flow, stopped after its router's first pass at 14,903 violations (4,450 nets rerouted); sizing reached -29.1 ps on its own estimate",,,,,14903,,,,signoff_tenth.rst
+slice_eco_11,dir_slice,"ECO stage of f36c35c (Vt swaps only, hold margin 2 ps; tenth pass)",-99.3,-23577.9,-13.4,,9,8372.9,60606,57.88,signoff_tenth.rst
+top_place_12,sifaka_dir,"placement (tenth pass, aeeef12; slice clock-tree views of slice_cts_12)",-18.3,-18.3,,,,5670.9,35926,,signoff_tenth.rst
+top_cts_11,sifaka_dir,"clock tree (tenth pass, aeeef12)",-6.2,-27.5,-63.0,,,6262.2,35300,,signoff_tenth.rst
+top_grt_12,sifaka_dir,"global route (tenth pass, aeeef12)",-1.8,-3.0,-11.2,0,,6281.4,35476,,signoff_tenth.rst
+top_drt_12,sifaka_dir,"detailed route (tenth pass, aeeef12)",-46.3,-2954.6,-22.3,,0,6281.4,35476,,signoff_tenth.rst
+top_eco_9,sifaka_dir,"ECO stage (tenth pass, f36c35c; slice final views of slice_eco_11)",-7.6,-39.2,-19.8,,0,6291.4,35575,,signoff_tenth.rst

@@ -42,14 +42,14 @@ Slice
      - -125.6 ps, -95.4 ns
      - -22.1 ps (FF)
      - 9 router violations, 67 minutes
-   * - ``slice_eco_10a``
+   * - ``slice_eco_10``
      - ECO stage of the flow before f36c35c
      - stopped
      -
      - sizing and Vt swaps to -29.1 ps on the stage's estimate (577 cells up, 1,256 Vt swaps), 1,624
        hold buffers at a 10 ps margin (1,351 endpoints), 4,450 nets rerouted; router 39,076
        violations after its initial pass and 14,903 after the first optimization pass, stopped
-   * - ``slice_eco_10``
+   * - ``slice_eco_11``
      - ECO stage of f36c35c
      - -99.3 ps, -23.6 ns
      - -13.4 ps (FF)
@@ -82,7 +82,7 @@ branches more than on the free registers' (425.6 to 449.7 ps). This was read on 
 Slice sign-off
 ~~~~~~~~~~~~~~
 
-``signoff run signoff/dir_slice.toml --record`` on ``slice_eco_10`` (from ``make signoff``)::
+``signoff run signoff/dir_slice.toml --record`` on ``slice_eco_11`` (from ``make signoff``)::
 
   FAIL  electrical   7 of 13 items passed, 220 s
           fail slew/func/SS: 41 pins over; worst _73174_/A3 0.3572 ns (at most 0.32), _76381_/A3 0.3571 ns (at most 0.32)
@@ -140,20 +140,84 @@ Top
      - -46.3 ps, -2.95 ns
      - -22.3 ps (FF)
      - 0 router violations, 37 minutes
-   * - ``top_eco_10``
-     - ECO stage, on the slice's final views of ``slice_eco_10``
+   * - ``top_eco_9``
+     - ECO stage, on the slice's final views of ``slice_eco_11``
      - -7.6 ps, -39.2 ps
      - -19.8 ps (FF)
      - 124 cells added or resized, 236 nets rerouted, 0 router violations; port registers -21.3 to
        +66.0 ps of the mean at SS
 
-TOP_SIGNOFF
+Top sign-off
+~~~~~~~~~~~~
+
+``signoff run signoff/sifaka_dir.toml --record`` on ``top_eco_9`` (from ``make signoff``)::
+
+  FAIL  electrical   13 of 14 items passed, 496 s
+          fail pending/*: nothing fails under the pending row sifaka_dir:electrical: remove the row
+  OPEN  slack        25 of 30 items passed, 498 s
+          fail setup/func/SS: -0.012326 ns (at least 0), req_data[35] to u_spine.u_request.slice_data[9]$_DFF_P_/D; 45 of 17619 endpoints miss, by 0.2559 ns in all
+          fail hold/func/FF: -0.012166 ns (at least 0), ack_data[29] to u_spine.u_ack.slice_data[29]$_DFF_P_/D; 52 of 17688 endpoints miss, by 0.2973 ns in all
+  FAIL  clocks       13 of 16 items passed, 1060 s
+          fail port_skew/func/SS/clk: 0.065966 ns (at most 0.05), u_spine.north_reset_n$_DFF_P_/CLK at 0.9135, mean 0.8475; 1 of 360 port registers over
+          fail slew/func/TT: 79.529 ps (at most 60), u_spine.u_response.g_queue[6].u_queue.write_select_q[6]$_SDFFE_PN0P_/CLK; 5 of 8293 pins over
+  PASS  gatesim      24 of 24 items passed, 1322 s
+  PASS  ir           2 of 2 items passed, 1734 s
+  PASS  routing      6 of 6 items passed, 1737 s
+  PASS  mutants      2 of 2 items passed, 2510 s
+  PASS  drc          3 of 3 items passed, 3025 s
+  FAIL  levels       0 of 1 items passed, 0 s
+  SIGNOFF FAIL sifaka_dir (not signed off): 24 passed; failed: clocks, electrical, levels; open: slack
+
+The electrical check passes on its own items: no pin of the top is over a limit, so the eighth
+pass's row is removed. The top's setup went from -41.2 ps (eighth pass, old spine) to -12.3 ps,
+now on the registered request input into the slices' data registers, and the raw reset and
+response-merge paths of the ninth pass's route stage are gone after the ECO stage. The north
+end's reset carry register is a port register by sign-off's rule (it feeds ``ack_ready``), and
+it hangs 66.0 ps after the mean at SS; the ECO stage's early-register delays act on early
+registers only. Coverage 1,144 of 1,144 lines and 493 of 495 branches, mutants 28 of 30 and 19
+of 20, gate-level simulation 24 of 24 on the synthesized and final netlists (the first of the
+new spine), IR drop 1.983% (VSS), power 372.6 mW, lvs, drc and routing pass. ``make signoff``
+then wrote the hand-off views (``handoff PASS: 15 views in build/handoff``).
+
+Own checks
+~~~~~~~~~~
+
+``make -k checks`` of ``make signoff`` and a second run of the same targets beside it
+(``CHECKS_BUILD=build/checks_early``) read both sign-off folders:
+
+::
+
+  xcheck rtl FAIL: iverilog stopped, 12 errors, first: rtl/dir_mid_station.sv:216: syntax error
+  vt_share dir_slice slvt=0 total=60606 pct=0.00
+  vt_share sifaka_dir slvt=0 total=35575 pct=0.00
+  flat_timing func SS FAIL: setup -99.3 ps, hold 3.5 ps, 8 slice copies, flavours R L; negative setup slack
+  ir_total PASS: dir_slice=0.356 (pass) + sifaka_dir=1.983 (pass) = 2.339% of the supply, limit 3.0%
+
+The four-state check stopped in Icarus on the concurrent assertions with implication and
+``$past`` that the spine change had brought, which ``-gno-assertions`` does not drop. 7df3db8
+writes them as immediate assertions on registered copies, with no change to the logic or the
+netlist; on it the RTL part passes (528 samples), and the netlist part passes on the top's final
+netlist of this pass (``xcheck netlist ... PASS: samples=528``).
+
+Flat timing at func FF and at shift SS and FF, and the scan shift simulations, were still running
+when this record was written.
 
 Not run or not checked
 ----------------------
 
 - The sign-off runs used the testbench without the tests of the three repairs and without the
-  sustained eviction measurement; those ran on the RTL in their own builds
-  (``doc/verification.rst``), and their eviction figure is not the 507 that sign-off recorded.
+  sustained eviction measurement. That testbench (08edec5) ran on the RTL of aeeef12 in builds of
+  its own: ``signoff run signoff/sifaka_dir.toml --only bench`` passes 16 of 16 items with
+  ``evict_per_kcycle`` 496 (465 with a 128-cycle port-to-port agent delay), coverage passes with
+  1,144 of 1,144 lines and 493 of 495 branches, and each new check fails on the RTL of de20c46
+  (``doc/verification.rst``). Its mutants and gate-level runs did not run before this record.
 - The clock arrivals were compared on two paths only; the ECO stage's sizing was not tried with
   a bounded reroute.
+
+Pictures
+--------
+
+``runs/slice_eco_11_final.png`` and ``runs/slice_eco_11_channel.png`` were drawn by
+``make SLICE_FINAL_ODB=build/dir_slice/12_eco.odb SLICE_PICTURE_NAME=slice_eco_11
+slice-picture-final`` in the pass's clone, with the settings that ``runs/pictures.rst`` describes
+for ``slice_full2``'s pictures of the same names.
