@@ -41,7 +41,7 @@ records (`runs/signoff_first.rst` to `runs/signoff_ninth.rst`) and in `runs/runs
 | slice utilization | 56% | 56.21% placed, 57.88% after the ECO stage | `slice_place_16`, `slice_eco_11` |
 | outlines | 34,154 and 309,358 um2 | 34,153 um2 slice (goals pass) | `slice_eco_11` |
 | coverage | 90% of lines and branches | slice 743/743 lines, 347/348 branches; top 1,144/1,144 lines, 493/495 branches | `signoff run` of both levels, f36c35c |
-| mutants caught | 85% of 30, 70% of 20 more | slice 27/30 and 20/20; top 28/30 and 19/20 | `signoff run` of both levels, f36c35c |
+| mutants caught | 85% of 30, 70% of 20 more | slice 27/30 and 20/20; top 28/30 and 19/20 (the same with the new tests in the landing test of a69ffdd) | `signoff run` of both levels, f36c35c |
 | gate-level simulation | every run on both netlists | slice 24/24; top 24/24 (the first gate-level run of the registered request input and carried core reset) | `signoff run` of both levels, f36c35c |
 | static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.356% (VDD), top 1.983% (VSS), sum 2.339% (`scripts/ir_total.py`); power 45.7 mW a slice and 372.6 mW the top | `signoff run` of both levels and `scripts/ir_total.py`, f36c35c |
 | SLVT share | at most 35% per level | 0% at both levels: slice 0 of 60,606 cells, top 0 of 35,575 (the flow maps to LVT and RVT only) | `scripts/vt_share.tcl`, f36c35c |
@@ -114,7 +114,7 @@ Weaknesses found and not yet acted on:
 | `make slice-route-gds`, `make top-route-gds` | each level's route stage as GDS, for a sign-off run with `-D stage=... -D gds=...` (see the comments in `signoff/*.toml`); `ROUTE_PASSES=N` in `FLOW_ENV` cuts the slice's route stage short |
 | `make checks` | the project's own checks (four-state reset, SLVT share, flat timing, IR sum, scan shift, bench figures); it stops at the first failing one unless run with `-k` |
 
-The landing test took 2,267 s in CI on de20c46 and passed there. From a fresh clone of a69ffdd on this machine, the slice's function group (bench, coverage, mutants 27 of 30 and 20 of 20 with the new tests), the floorplan check, both early checks and the slice through global placement pass; the top's function group had not finished when this was written.
+The landing test took 2,267 s in CI on de20c46 and passed there. From a fresh clone of a69ffdd, whose testbench has the new tests, it passed all seven steps in about 34 minutes on this machine beside other runs: at the top 16 bench items, coverage 1,144 of 1,144 lines and 493 of 495 branches, mutants 28 of 30 and 19 of 20; at the slice 15 bench items, coverage 743 of 743 lines and 347 of 348 branches, mutants 27 of 30 and 20 of 20. Every survivor is one that `doc/verification.rst` gives as equivalent.
 
 ## Hand-off views
 
