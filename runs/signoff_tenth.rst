@@ -191,6 +191,9 @@ Own checks
   vt_share dir_slice slvt=0 total=60606 pct=0.00
   vt_share sifaka_dir slvt=0 total=35575 pct=0.00
   flat_timing func SS FAIL: setup -99.3 ps, hold 3.5 ps, 8 slice copies, flavours R L; negative setup slack
+  flat_timing func FF FAIL: setup 166.5 ps, hold -15.4 ps, 8 slice copies, flavours R L; negative hold slack
+  flat_timing shift SS PASS: setup 4938.4 ps, hold 23.5 ps, 8 slice copies, flavours R L
+  scan_shift signoff/dir_slice/layout/final.v PASS: 8 chains, longest 940 flops
   ir_total PASS: dir_slice=0.356 (pass) + sifaka_dir=1.983 (pass) = 2.339% of the supply, limit 3.0%
 
 The four-state check stopped in Icarus on the concurrent assertions with implication and
@@ -199,8 +202,11 @@ writes them as immediate assertions on registered copies, with no change to the 
 netlist; on it the RTL part passes (528 samples), and the netlist part passes on the top's final
 netlist of this pass (``xcheck netlist ... PASS: samples=528``).
 
-Flat timing at func FF and at shift SS and FF, and the scan shift simulations, were still running
-when this record was written.
+The hold miss at func FF is the acknowledgment path from the spine's ``u_spine.u_ack.slice_data[25]``
+into ``u_slice_7/ack_data_q[25]``, the same direct path that both levels' sign-off runs read at
+their ports. Flat timing at shift FF and the top's scan shift simulation were still running when
+this record was written, and ``bench_figures`` of ``make checks`` reads the sign-off runs' 507
+from the older testbench.
 
 Not run or not checked
 ----------------------

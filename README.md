@@ -33,7 +33,7 @@ records (`runs/signoff_first.rst` to `runs/signoff_ninth.rst`) and in `runs/runs
 | slice slew | at most 0.32 ns | 41 pins over at SS, worst 0.3572 ns | `slice_eco_11`, f36c35c |
 | top sign-off | SIGNOFF PASS | FAIL: 24 passed; clocks (one port register 66.0 ps from the mean against 50 ps, 5 clock pins over 60 ps of slew at TT), electrical (only its stale pending row; no pin is over a limit) and levels (the slice fails) fail; slack open | `signoff run` on `top_eco_9`, f36c35c |
 | core clock, top | 1.0 ns at SS | setup -12.3 ps (`req_data[35]` into `u_spine.u_request.slice_data[9]`, 45 endpoints); hold -12.2 ps at FF (`ack_data[29]` into `u_spine.u_ack.slice_data[29]`, 52 endpoints) | `signoff run` on `top_eco_9`, f36c35c |
-| flat timing across both levels | every mode | func at SS: setup -99.3 ps (the slice's paths), hold +3.5 ps; func at FF and shift at SS and FF had not finished when this table was written (`runs/signoff_tenth.rst`) | `make checks` on both sign-off folders, f36c35c |
+| flat timing across both levels | every mode | func at SS: setup -99.3 ps (the slice's paths), hold +3.5 ps; func at FF: hold -15.4 ps (`u_spine.u_ack.slice_data[25]` into `u_slice_7/ack_data_q[25]`), setup +166.5 ps; shift at SS passes (hold +23.5 ps); shift at FF had not finished when this table was written | `make checks` on both sign-off folders, f36c35c |
 | request latency, farthest slice | at most 12 cycles | 12 | bench, `test=latency` |
 | acknowledgment latency | at most 6 cycles | 4 | bench, `test=latency` |
 | requests accepted | 1,000 per 1,000 cycles | 1,000 | bench, `test=workload` |
@@ -45,7 +45,7 @@ records (`runs/signoff_first.rst` to `runs/signoff_ninth.rst`) and in `runs/runs
 | gate-level simulation | every run on both netlists | slice 24/24; top 24/24 (the first gate-level run of the registered request input and carried core reset) | `signoff run` of both levels, f36c35c |
 | static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.356% (VDD), top 1.983% (VSS), sum 2.339% (`scripts/ir_total.py`); power 45.7 mW a slice and 372.6 mW the top | `signoff run` of both levels and `scripts/ir_total.py`, f36c35c |
 | SLVT share | at most 35% per level | 0% at both levels: slice 0 of 60,606 cells, top 0 of 35,575 (the flow maps to LVT and RVT only) | `scripts/vt_share.tcl`, f36c35c |
-| scan shift on the final netlists | every chain | not finished when this table was written (`runs/signoff_tenth.rst`) | `scripts/scan_shift.sh`, f36c35c |
+| scan shift on the final netlists | every chain | slice: 8 chains of up to 940 flops pass; top: had not finished when this table was written | `scripts/scan_shift.sh`, f36c35c |
 
 The sign-off runs read the testbench of the clone, without the tests of the three RTL repairs
 and with the older eviction window (whose 507 they recorded). The bench figures in the table are
