@@ -34,12 +34,12 @@ records (`runs/signoff_first.rst` to `runs/signoff_ninth.rst`) and in `runs/runs
 | top sign-off | SIGNOFF PASS | FAIL: 24 passed; clocks (one port register 66.0 ps from the mean against 50 ps, 5 clock pins over 60 ps of slew at TT), electrical (only its stale pending row; no pin is over a limit) and levels (the slice fails) fail; slack open | `signoff run` on `top_eco_9`, f36c35c |
 | core clock, top | 1.0 ns at SS | setup -12.3 ps (`req_data[35]` into `u_spine.u_request.slice_data[9]`, 45 endpoints); hold -12.2 ps at FF (`ack_data[29]` into `u_spine.u_ack.slice_data[29]`, 52 endpoints) | `signoff run` on `top_eco_9`, f36c35c |
 | flat timing across both levels | every mode | func at SS: setup -99.3 ps (the slice's paths), hold +3.5 ps; func at FF: hold -15.4 ps (`u_spine.u_ack.slice_data[25]` into `u_slice_7/ack_data_q[25]`), setup +166.5 ps; shift at SS passes (hold +23.5 ps); shift at FF had not finished when this table was written | `make checks` on both sign-off folders, f36c35c |
-| request latency, farthest slice | at most 12 cycles | 12 | bench, `test=latency` |
-| acknowledgment latency | at most 6 cycles | 4 | bench, `test=latency` |
-| requests accepted | 1,000 per 1,000 cycles | 1,000 | bench, `test=workload` |
+| request latency, farthest slice | at most 12 cycles | 12 | bench `test=latency`, 08edec5 on the RTL of aeeef12 (landing test of a69ffdd) |
+| acknowledgment latency | at most 6 cycles | 4 | bench `test=latency`, 08edec5 on the RTL of aeeef12 (landing test of a69ffdd) |
+| requests accepted | 1,000 per 1,000 cycles | 1,000 | bench `test=workload`, 08edec5 on the RTL of aeeef12 (landing test of a69ffdd) |
 | single-sharer evictions, sustained | `RECALL_ENTRIES` / 16 per cycle, 500 per 1,000 cycles at 8 entries | 496 per 1,000 cycles sustained, a miss (465 with a 128-cycle port-to-port agent delay) | bench `test=workload`, 08edec5 on the RTL of aeeef12 |
 | slice utilization | 56% | 56.21% placed, 57.88% after the ECO stage | `slice_place_16`, `slice_eco_11` |
-| outlines | 34,154 and 309,358 um2 | 34,153 um2 slice (goals pass) | `slice_eco_11` |
+| outlines | 34,154 and 309,358 um2 | 34,153 um2 slice, 309,358 um2 top (goals pass) | `slice_eco_11`, `top_eco_9`, f36c35c |
 | coverage | 90% of lines and branches | slice 743/743 lines, 347/348 branches; top 1,144/1,144 lines, 493/495 branches | `signoff run` of both levels, f36c35c |
 | mutants caught | 85% of 30, 70% of 20 more | slice 27/30 and 20/20; top 28/30 and 19/20 (the same with the new tests in the landing test of a69ffdd) | `signoff run` of both levels, f36c35c |
 | gate-level simulation | every run on both netlists | slice 24/24; top 24/24 (the first gate-level run of the registered request input and carried core reset) | `signoff run` of both levels, f36c35c |
@@ -68,16 +68,33 @@ input and carried core reset (d2e1fab), and the three repairs of the tenth pass:
 - Only a write that updates the request's way takes or disarms the error injection, never a
   write-back of its own pair (aeeef12, `test=ecc`).
 
+Closed in the tenth pass (`runs/signoff_tenth.rst`):
+
+- The three repairs above, each with a bench check that fails on the RTL of de20c46.
+- The top's electrical check: no pin is over a limit (two were in the eighth pass), and its lvs,
+  drc, routing, IR, bench, coverage, mutants and gate-level checks pass, the last for the first
+  time on the registered request input and carried core reset.
+- The slice's ECO stage finishes: 923 nets rerouted and 9 router violations after twelve passes,
+  where the ninth pass's stage was stopped at 41,151.
+- The four-state check compiles the RTL again (7df3db8) and passes on the RTL and the top's
+  final netlist.
+
 Open, with the figures of the table and of `signoff/pending`:
 
 - The slice's setup (-99.3 ps): the forwarding table's and the lookup's registers are farther
   apart at placement density 0.57 (`runs/slice_congestion_density.rst`), and the ECO stage now
   repairs by Vt swaps only, because sizing moved enough cells that its router could not settle
   (`runs/signoff_tenth.rst`).
-- The slice's routing, lvs shorts and slew pins at the foot of pair 1's channels.
+- The slice's routing markers and lvs shorts at the foot of pair 1's channels, and its 41 slew
+  pins.
 - Hold at FF at the `ack_data` inputs at both levels, where the port budgets leave no window
   (`bus_plan:port_budgets`).
 - The top's setup on the request input into the slice data registers (-12.3 ps).
+- The top's clocks: the north end's reset carry register sits 66.0 ps after the port registers'
+  mean at SS, and 5 clock pins read up to 79.5 ps of slew at TT.
+- Flat timing: the slice's setup at func SS and the acknowledgment hold at func FF; shift at FF
+  and the top's scan shift had not finished at this landing.
+- The top's levels check, which fails while the slice fails.
 - The sustained eviction rate (496 per 1,000 cycles against 500).
 
 Weaknesses found and not yet acted on:
