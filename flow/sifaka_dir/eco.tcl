@@ -157,13 +157,145 @@ file delete $build_dir/reports/eco_drc.rpt $build_dir/reports/eco.txt
 set eco_figures {}
 set eco_violations $route_violations
 
+# slew repair by sizing
+# These procedures stand here and not with the stages' shared ones, so that the stages before this one
+# keep their inputs.
+
+# pins over a slew bar
+# The timer's report of slew checks is read with the bar set on the design, and the bar is then
+# lifted above every Liberty limit again (320 ps), so that the limits stand as before. Returns
+# pairs of pin name and slew in ps. A line of the report that read_slew_report cannot read stops
+# the stage.
+proc slew_pins_over {bar_ps} {
+  set_max_transition $bar_ps [current_design]
+  set text [captured {report_check_types -max_slew -violators}]
+  set_max_transition 1e6 [current_design]
+  return [read_slew_report $text]
+}
+
+proc read_slew_report {text} {
+  set pins {}
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max slew" || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line]
+        || [regexp {^-+$} $line]} {
+      continue
+    }
+    if {[regexp {^(\S+)\s+[-\d.]+\s+([-\d.]+)\s+[-\d.]+\s+\(VIOLATED\)$} $line -> pin slew]} {
+      lappend pins $pin $slew
+      continue
+    }
+    error "slew check: unread line '$line'"
+  }
+  return $pins
+}
+
+# the next stronger cell of a cell's own family and Vt that the flow may use, or ""
+# ASAP7 names a cell FAMILYxSTRENGTH[f]_ASAP7_75t_VT, where a p in the strength is a decimal point.
+proc stronger_cell {master_name} {
+  if {![regexp {^(.+?)x(\d+)(?:p(\d+))?(f?)_ASAP7_75t_([A-Z]+)$} $master_name -> family whole fraction fast vt]} {
+    return ""
+  }
+  set own [expr {$whole + ($fraction eq "" ? 0 : "0.$fraction") + ($fast eq "f" ? 0.01 : 0)}]
+  set best ""
+  set best_strength 0
+  foreach cell [get_lib_cells */${family}x*_ASAP7_75t_$vt] {
+    set name [get_name $cell]
+    if {![regexp "^${family}x(\\d+)(?:p(\\d+))?(f?)_ASAP7_75t_${vt}\$" $name -> w f q]} {
+      continue
+    }
+    set skip 0
+    foreach pattern [env_list FLOW_DONT_USE] {
+      if {[string match $pattern $name]} {
+        set skip 1
+      }
+    }
+    set strength [expr {$w + ($f eq "" ? 0 : "0.$f") + ($q eq "f" ? 0.01 : 0)}]
+    if {!$skip && $strength > $own && ($best eq "" || $strength < $best_strength)} {
+      set best $name
+      set best_strength $strength
+    }
+  }
+  return $best
+}
+
+# drivers of nets near the slew limit, sized up
+# repair_design at a 10% margin leaves some drivers of the routed top between its bar and the
+# limit, or over it: the mid station's inverters that drive the north slices' request bits, each
+# with about 190 um of wire to four slice pins, are such drivers. The wires that the ECO stage routes
+# again then add coupling to the nets that it keeps, and with it slew. For up to `rounds` rounds,
+# each standard cell that drives a net with a pin over bar_ps at a loaded corner takes the next
+# stronger cell of its family and Vt. The slices' pins are left out, since their views set no slew
+# limit and sign-off reads none there. A driver that is kept as routed, a slice, a port or a cell
+# without a stronger one is written to the report and left. Returns the sized instances' names.
+proc size_slew_drivers {bar_ps rounds report} {
+  set block [ord::get_db_block]
+  set handle [open $report w]
+  puts $handle "drivers of nets with a pin over $bar_ps ps, sized up one step a round"
+  set sized {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set drivers {}
+    foreach {pin_name slew} [slew_pins_over $bar_ps] {
+      set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+      if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      set net [$iterm getNet]
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
+      }
+      if {$driver eq ""} {
+        puts $handle "round $round: $pin_name $slew ps, net [$net getName] has no cell driver (a port)"
+      } elseif {[[$driver getMaster] isBlock]} {
+        puts $handle "round $round: $pin_name $slew ps, driven by the slice [$driver getName]"
+      } elseif {[$driver isDoNotTouch] || [$net isDoNotTouch]} {
+        puts $handle "round $round: $pin_name $slew ps, driver [$driver getName] kept as routed"
+      } elseif {![dict exists $drivers [$driver getName]] || [dict get $drivers [$driver getName]] < $slew} {
+        dict set drivers [$driver getName] $slew
+      }
+    }
+    if {![dict size $drivers]} {
+      break
+    }
+    dict for {name slew} $drivers {
+      set inst [$block findInst $name]
+      set from [[$inst getMaster] getName]
+      set to [stronger_cell $from]
+      if {$to eq ""} {
+        puts $handle "round $round: $name $from, $slew ps, no stronger cell"
+        continue
+      }
+      replace_cell [get_cells [string map {\\ ""} $name]] [lindex [get_lib_cells */$to] 0]
+      puts $handle "round $round: $name $from -> $to, $slew ps"
+      if {$name ni $sized} {
+        lappend sized $name
+      }
+    }
+  }
+  set left [expr {[llength [slew_pins_over $bar_ps]] / 2}]
+  puts $handle "after [llength $sized] sized: $left pins over $bar_ps ps, the slices' pins among them"
+  close $handle
+  return $sized
+}
+
 set hold_margin 10
 set setup_slack [sta::time_sta_ui [sta::worst_slack_scene SS max]]
 set hold_slack [tcl::mathfunc::min {*}[lmap corner $repair_corners {sta::time_sta_ui [sta::worst_slack_scene $corner min]}]]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and capacitance misses" $setup_slack $hold_slack $electrical]
 
-if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $route_violations > 0 || $added > 0} {
+# drivers are sized up to a slew bar 20% under the Liberty limit of 320 ps on the route stage's
+# extraction, since the nets that this stage routes again add coupling to those it keeps: a kept
+# net's slew rose by 18% (303 to 356 ps) over this stage in a trial on the routed top of 5b9ded6
+# with the slice's clock tree views
+set slew_bar_ps 256
+set slew_near [expr {[llength [slew_pins_over $slew_bar_ps]] / 2}]
+puts "eco: $slew_near pins over $slew_bar_ps ps of slew"
+
+if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $slew_near > 0 || $route_violations > 0 || $added > 0} {
   # port nets keep their wires
   # Rerouted from a pin on the die's edge, the west pins' nets stopped this stage's detailed route
   # with DRT-0206 (checkConnectivity) after the slew repair had put buffers on four of them, so no
@@ -190,6 +322,8 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $route_violations 
   if {$electrical > 0} {
     repair_design -slew_margin 10 -cap_margin 10
   }
+  set slew_sized [size_slew_drivers $slew_bar_ps 3 $build_dir/reports/eco_slew_drivers.txt]
+  puts "eco: [llength $slew_sized] drivers sized up for slew"
   repair_timing -setup -setup_margin 0 -max_passes 30 -skip_last_gasp -skip_buffering \
     -skip_gate_cloning -skip_buffer_removal
   puts "eco: [replace_repair_delay_cells $masters] delay cells from the setup and slew repair made buffers"
@@ -238,7 +372,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $route_violations 
   filler_placement [fillers]
   check_placement -verbose
   global_connect
-  set eco_figures [list "cells [llength $touched]" "nets [dict size $nets]"]
+  set eco_figures [list "cells [llength $touched]" "nets [dict size $nets]" "slew_sized [llength $slew_sized]"]
 } else {
   global_route -end_incremental
   filler_placement [fillers]
@@ -271,6 +405,8 @@ foreach line $eco_figures {
   puts $handle $line
 }
 puts $handle "drc $eco_violations"
+# pins over the limit on this stage's own extraction, which sign-off's extraction follows closely
+puts $handle "slew_misses [sta::max_slew_violation_count]"
 puts $handle "supply_patches $supply_patches"
 close $handle
 report_paths eco
