@@ -188,3 +188,14 @@ top_cts_11,sifaka_dir,"clock tree (tenth pass, aeeef12)",-6.2,-27.5,-63.0,,,6262
 top_grt_12,sifaka_dir,"global route (tenth pass, aeeef12)",-1.8,-3.0,-11.2,0,,6281.4,35476,,signoff_tenth.rst
 top_drt_12,sifaka_dir,"detailed route (tenth pass, aeeef12)",-46.3,-2954.6,-22.3,,0,6281.4,35476,,signoff_tenth.rst
 top_eco_9,sifaka_dir,"ECO stage (tenth pass, f36c35c; slice final views of slice_eco_11)",-7.6,-39.2,-19.8,,0,6291.4,35575,,signoff_tenth.rst
+slice_place_17,dir_slice,"detailed placement (eleventh pass, 5b9ded6, density 0.57; the tenth pass's figures)",-0.8,-0.8,,,,7805.8,56490,56.21,signoff_eleventh.rst
+slice_cts_13,dir_slice,"clock tree (eleventh pass, 5b9ded6)",-34.3,-4712.4,-28.2,,,8318.7,60043,57.72,signoff_eleventh.rst
+slice_grt_15,dir_slice,"global route (eleventh pass, 5b9ded6)",-70.8,-46409.5,-21.9,36,,8338.4,60142,57.78,signoff_eleventh.rst
+slice_drt_13,dir_slice,"detailed route (eleventh pass, 5b9ded6)",-125.6,-95426.9,-22.1,,9,8338.4,60142,57.78,signoff_eleventh.rst
+slice_eco_12,dir_slice,"ECO stage (eleventh pass, 5b9ded6)",-99.3,-23577.9,-13.4,,9,8372.9,60606,57.88,signoff_eleventh.rst
+top_place_13,sifaka_dir,"placement (eleventh pass, 5b9ded6; slice clock-tree views of slice_cts_13)",0.3,0.0,,,,5692.4,36246,,signoff_eleventh.rst
+top_cts_12,sifaka_dir,"clock tree (eleventh pass, 5b9ded6)",-14.2,-254.5,-53.1,,,6307.0,35836,,signoff_eleventh.rst
+top_grt_13,sifaka_dir,"global route (eleventh pass, 5b9ded6)",-5.8,-15.1,-0.6,0,,6322.4,35976,,signoff_eleventh.rst
+top_drt_13,sifaka_dir,"detailed route (eleventh pass, 5b9ded6)",-57.9,-3591.8,-31.8,,0,6322.4,35976,,signoff_eleventh.rst
+top_eco_10,sifaka_dir,"ECO stage of 5b9ded6 (eleventh pass; slice final views of slice_eco_12); 2 slew pins over on its own extraction",-82.4,-596.9,-24.2,,0,6351.2,36317,,signoff_eleventh.rst
+top_eco_11,sifaka_dir,"ECO stage of a992fbb (eleventh pass; drivers sized to a 256 ps slew bar, 107 sized); no slew pin over",-75.8,-509.1,-25.1,,0,6353.7,36316,,signoff_eleventh.rst

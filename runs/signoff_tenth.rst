@@ -198,9 +198,12 @@ Own checks
 
 The four-state check stopped in Icarus on the concurrent assertions with implication and
 ``$past`` that the spine change had brought, which ``-gno-assertions`` does not drop. 7df3db8
-writes them as immediate assertions on registered copies, with no change to the logic or the
-netlist; on it the RTL part passes (528 samples), and the netlist part passes on the top's final
-netlist of this pass (``xcheck netlist ... PASS: samples=528``).
+writes them as immediate assertions on registered copies, with no change to the logic; on it the
+RTL part passes (528 samples), and the netlist part passes on the top's final netlist of this pass
+(``xcheck netlist ... PASS: samples=528``). The top's synthesized netlist does change with 7df3db8
+(the same registers, differently mapped logic), so the top of this pass, laid out on f36c35c, is
+not the top of 7df3db8 and later; the eleventh pass lays that one out
+(``runs/signoff_eleventh.rst``).
 
 The hold miss at func FF is the acknowledgment path from the spine's ``u_spine.u_ack.slice_data[25]``
 into ``u_slice_7/ack_data_q[25]``, the same direct path that both levels' sign-off runs read at
