@@ -279,21 +279,21 @@ The 3% static drop is shared between the levels, because their drops add.
      - Run
    * - ``dir_slice``, fed at its M5 pins
      - 1.0%
-     - 0.356% on VDD (2.49 mV), 0.292% on VSS
-     - sign-off of ``slice_eco_11``
+     - 0.357% on VDD (2.5 mV), 0.293% on VSS
+     - sign-off of ``slice_eco_12``
    * - ``sifaka_dir``, fed at the bumps, each slice at its own power
      - 2.0%
-     - 1.983% on VSS (13.9 mV at ``u_slice_6``), 1.739% on VDD
-     - sign-off of ``top_eco_9``
+     - 1.991% on VSS (13.9 mV at ``u_slice_6``), 1.746% on VDD
+     - sign-off of ``top_eco_11``
    * - sum
      - 3.0%
-     - 2.339%
-     - IR sum of both runs (``runs/signoff_tenth.rst``)
+     - 2.347%
+     - IR sum of both runs (``runs/signoff_eleventh.rst``)
 
 The macros' power comes only from their typical view and the 1.5 mW a macro
-that sign-off is given. On the workload run at TT a slice draws 45.73 mW and
-the block 372.6 mW (``power_mw`` rows of ``runs/signoff.csv``, runs
-``slice_eco_11`` and ``top_eco_9``).
+that sign-off is given. On the workload run at TT a slice draws 45.91 mW and
+the block 374.4 mW (``power_mw`` rows of ``runs/signoff.csv``, runs
+``slice_eco_12`` and ``top_eco_11``).
 
 Clocks
 ------

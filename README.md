@@ -18,44 +18,47 @@ are listed in `runs/pictures.rst`.
 
 ## Targets and measured results
 
-The design is not signed off. The table gives the tenth pass (`runs/signoff_tenth.rst`):
-`make -k signoff` from a fresh clone of aeeef12 into an empty build folder, restarted once at
-f36c35c for the slice's ECO stage with every earlier stage kept. Timing is at SS (0.63 V, 100 C)
+The design is not signed off. The table gives the eleventh pass (`runs/signoff_eleventh.rst`):
+`make -k signoff` from a fresh clone of 5b9ded6 into an empty build folder, with the top's ECO
+stage and every stage after it run again at a992fbb. Its slice stages repeat the tenth pass's
+figures exactly (`runs/signoff_tenth.rst`), since the slice's RTL and flow did not change; the
+top's synthesized netlist did (7df3db8), so the top differs from the tenth pass's. The rows of
+flat timing and scan shift are the tenth pass's, on the top of f36c35c. Timing is at SS (0.63 V, 100 C)
 with 5% OCV, 30 ps setup and 10 ps hold uncertainty. The SRAM has a typical view only, derated by
 10%, so every SRAM path is an estimate. The figures of the first to ninth passes are in their
 records (`runs/signoff_first.rst` to `runs/signoff_ninth.rst`) and in `runs/runs.csv`.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| slice sign-off | SIGNOFF PASS | FAIL: 23 passed; lvs (3 shorts) and electrical (41 slew pins) fail; routing (4 markers) and slack open | `signoff run` on `slice_eco_11`, f36c35c |
-| core clock, slice | 1.0 ns at SS | setup -99.3 ps (968 endpoints, 23.45 ns), the forwarding table's write data and the address compare into the S5 way registers; hold -18.0 ps at FF at the `ack_data` inputs (37 endpoints) | `signoff run` on `slice_eco_11`, f36c35c |
-| slice routing | no violation | 9 after the ECO stage's router; sign-off reads 4 markers at the foot of pair 1's channels and lvs 3 shorts there | `slice_eco_11`, f36c35c |
-| slice slew | at most 0.32 ns | 41 pins over at SS, worst 0.3572 ns | `slice_eco_11`, f36c35c |
-| top sign-off | SIGNOFF PASS | FAIL: 24 passed; clocks (one port register 66.0 ps from the mean against 50 ps, 5 clock pins over 60 ps of slew at TT), electrical (only its stale pending row; no pin is over a limit) and levels (the slice fails) fail; slack open | `signoff run` on `top_eco_9`, f36c35c |
-| core clock, top | 1.0 ns at SS | setup -12.3 ps (`req_data[35]` into `u_spine.u_request.slice_data[9]`, 45 endpoints); hold -12.2 ps at FF (`ack_data[29]` into `u_spine.u_ack.slice_data[29]`, 52 endpoints) | `signoff run` on `top_eco_9`, f36c35c |
-| flat timing across both levels | every mode | func at SS: setup -99.3 ps (the slice's paths), hold +3.5 ps; func at FF: hold -15.4 ps (`u_spine.u_ack.slice_data[25]` into `u_slice_7/ack_data_q[25]`), setup +166.5 ps; shift at SS passes (hold +23.5 ps); shift at FF had not finished when this table was written | `make checks` on both sign-off folders, f36c35c |
+| slice sign-off | SIGNOFF PASS | OPEN: 23 passed; routing (4 markers), lvs (3 shorts), slack and electrical (41 slew pins) open under their pending rows | `signoff run` on `slice_eco_12`, 5b9ded6 (the figures of `slice_eco_11`, f36c35c) |
+| core clock, slice | 1.0 ns at SS | setup -99.3 ps (968 endpoints, 23.45 ns), the forwarding table's write data and the address compare into the S5 way registers; hold -18.0 ps at FF at the `ack_data` inputs (37 endpoints) | `signoff run` on `slice_eco_12`, 5b9ded6 |
+| slice routing | no violation | 9 after the ECO stage's router; sign-off reads 4 markers at the foot of pair 1's channels and lvs 3 shorts there | `slice_eco_12`, 5b9ded6 |
+| slice slew | at most 0.32 ns | 41 pins over at SS, worst 0.3572 ns | `slice_eco_12`, 5b9ded6 |
+| top sign-off | SIGNOFF PASS | FAIL: 24 passed; clocks failed only on its pending row of the tenth pass, under which nothing fails (the row is removed, so the same run reads OPEN with this commit's list); slack, levels (the slice is open) and goals (the eviction rate) open | `signoff run` on `top_eco_11`, a992fbb |
+| core clock, top | 1.0 ns at SS | setup -75.8 ps (`u_spine.u_response.u_arbiter.after_winner_q[5]` into `u_spine.u_response.g_queue[7].u_queue.head[25]`, 75 endpoints); hold -21.7 ps at FF (`req_data[95]` into `u_spine.u_request.spare_q[58]`, 32 endpoints) | `signoff run` on `top_eco_11`, a992fbb |
+| top slew | at most 0.32 ns | no pin over, worst 0.2886 ns at the trunk's `slice_branch_1/A`; 2 pins over (0.3533 ns) after the ECO stage of 5b9ded6 | `signoff run` on `top_eco_11`, a992fbb; `--only electrical` on `top_eco_10`, 5b9ded6 |
+| top clocks | port registers within 50 ps of the mean, clock slew at most 60 ps at TT | 45.1 ps at SS (`u_spine.u_response.slice_credit[1]`), 51.75 ps | `signoff run` on `top_eco_11`, a992fbb |
+| flat timing across both levels | every mode | func at SS: setup -99.3 ps (the slice's paths), hold +3.5 ps; func at FF: hold -15.4 ps (`u_spine.u_ack.slice_data[25]` into `u_slice_7/ack_data_q[25]`), setup +166.5 ps; shift at SS passes (hold +23.5 ps); shift at FF had not finished when this table was written | `make checks` on both sign-off folders of the tenth pass, f36c35c; not run on the eleventh pass's top |
 | request latency, farthest slice | at most 12 cycles | 12 | bench `test=latency`, 08edec5 on the RTL of aeeef12 (landing test of a69ffdd) |
 | acknowledgment latency | at most 6 cycles | 4 | bench `test=latency`, 08edec5 on the RTL of aeeef12 (landing test of a69ffdd) |
 | requests accepted | 1,000 per 1,000 cycles | 1,000 | bench `test=workload`, 08edec5 on the RTL of aeeef12 (landing test of a69ffdd) |
 | single-sharer evictions, sustained | `RECALL_ENTRIES` / 16 per cycle, 500 per 1,000 cycles at 8 entries | 496 per 1,000 cycles sustained, a miss (465 with a 128-cycle port-to-port agent delay) | bench `test=workload`, 08edec5 on the RTL of aeeef12 |
 | slice utilization | 56% | 56.21% placed, 57.88% after the ECO stage | `slice_place_16`, `slice_eco_11` |
-| outlines | 34,154 and 309,358 um2 | 34,153 um2 slice, 309,358 um2 top (goals pass) | `slice_eco_11`, `top_eco_9`, f36c35c |
-| coverage | 90% of lines and branches | slice 743/743 lines, 347/348 branches; top 1,144/1,144 lines, 493/495 branches | `signoff run` of both levels, f36c35c |
-| mutants caught | 85% of 30, 70% of 20 more | slice 27/30 and 20/20; top 28/30 and 19/20 (the same with the new tests in the landing test of a69ffdd) | `signoff run` of both levels, f36c35c |
-| gate-level simulation | every run on both netlists | slice 24/24; top 24/24 (the first gate-level run of the registered request input and carried core reset) | `signoff run` of both levels, f36c35c |
-| static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.356% (VDD), top 1.983% (VSS), sum 2.339% (`scripts/ir_total.py`); power 45.7 mW a slice and 372.6 mW the top | `signoff run` of both levels and `scripts/ir_total.py`, f36c35c |
-| SLVT share | at most 35% per level | 0% at both levels: slice 0 of 60,606 cells, top 0 of 35,575 (the flow maps to LVT and RVT only) | `scripts/vt_share.tcl`, f36c35c |
+| outlines | 34,154 and 309,358 um2 | 34,153 um2 slice, 309,358 um2 top (goals pass) | `slice_eco_12`, `top_eco_11`, a992fbb |
+| coverage | 90% of lines and branches | slice 743/743 lines, 347/348 branches; top 1,159/1,159 lines, 497/499 branches | `signoff run` of both levels, eleventh pass (5b9ded6, a992fbb) |
+| mutants caught | 85% of 30, 70% of 20 more | slice 27/30 and 20/20; top 28/30 and 19/20 | `signoff run` of both levels, eleventh pass |
+| gate-level simulation | every run on both netlists | slice 24/24; top 24/24 | `signoff run` of both levels, eleventh pass |
+| static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.357% (VDD), top 1.991% (VSS), sum 2.347% (`scripts/ir_total.py`); power 45.9 mW a slice and 374.4 mW the top | `signoff run` of both levels and `scripts/ir_total.py`, eleventh pass |
+| SLVT share | at most 35% per level | 0% at both levels: slice 0 of 60,606 cells, top 0 of 36,316 (the flow maps to LVT and RVT only) | `scripts/vt_share.tcl`, eleventh pass |
 | scan shift on the final netlists | every chain | slice: 8 chains of up to 940 flops pass; top: had not finished when this table was written | `scripts/scan_shift.sh`, f36c35c |
 
-The sign-off runs read the testbench of the clone, without the tests of the three RTL repairs
-and with the older eviction window (whose 507 they recorded). The bench figures in the table are
-those of the testbench at 08edec5 on the RTL of aeeef12, where `signoff run --only bench` passes
-its 16 items and coverage reads 1,144 of 1,144 lines and 493 of 495 branches at the top; each of
-the three new checks fails on the RTL of de20c46 (`doc/verification.rst`).
+The eleventh pass's sign-off runs read the current testbench, with the tests of the three RTL
+repairs and the sustained eviction measurement: both levels record 496 evictions per 1,000
+cycles. Each of the three new checks fails on the RTL of de20c46 (`doc/verification.rst`).
 
 ## Status
 
-Both levels are laid out on the RTL of aeeef12 and have a full sign-off run; neither passes.
+Both levels are laid out on the RTL of 5b9ded6 and have a full sign-off run; neither passes.
 `signoff/pending` lists every miss with its figure. The RTL was frozen at 5c35bf8 and has since
 changed for the ECC repair write (75c5c5b, a883354, 4de1bb2), the spine's registered request
 input and carried core reset (d2e1fab), and the three repairs of the tenth pass:
@@ -68,16 +71,23 @@ input and carried core reset (d2e1fab), and the three repairs of the tenth pass:
 - Only a write that updates the request's way takes or disarms the error injection, never a
   write-back of its own pair (aeeef12, `test=ecc`).
 
+Closed in the eleventh pass (`runs/signoff_eleventh.rst`):
+
+- The top's electrical check on the top of 5b9ded6, where two mid station inverters read up to
+  0.3533 ns of slew after the ECO stage: the stage sizes the drivers of nets near the slew limit
+  before it routes (a992fbb), and no pin is over a limit.
+- The top's clocks check: port registers within 45.1 ps of the mean at SS, clock slew at most
+  51.75 ps at TT.
+
 Closed in the tenth pass (`runs/signoff_tenth.rst`):
 
 - The three repairs above, each with a bench check that fails on the RTL of de20c46.
-- The top's electrical check: no pin is over a limit (two were in the eighth pass), and its lvs,
-  drc, routing, IR, bench, coverage, mutants and gate-level checks pass, the last for the first
-  time on the registered request input and carried core reset.
+- The top's lvs, drc, routing, IR, bench, coverage, mutants and gate-level checks pass, the last
+  for the first time on the registered request input and carried core reset.
 - The slice's ECO stage finishes: 923 nets rerouted and 9 router violations after twelve passes,
   where the ninth pass's stage was stopped at 41,151.
 - The four-state check compiles the RTL again (7df3db8) and passes on the RTL and the top's
-  final netlist.
+  final netlist of f36c35c.
 
 Open, with the figures of the table and of `signoff/pending`:
 
@@ -87,17 +97,24 @@ Open, with the figures of the table and of `signoff/pending`:
   (`runs/signoff_tenth.rst`).
 - The slice's routing markers and lvs shorts at the foot of pair 1's channels, and its 41 slew
   pins.
-- Hold at FF at the `ack_data` inputs at both levels, where the port budgets leave no window
+- Hold at FF at input ports at both levels (the slice's `ack_data`, the top's `req_data` into
+  the request input's spare register), where the port budgets leave no window
   (`bus_plan:port_budgets`).
-- The top's setup on the request input into the slice data registers (-12.3 ps).
-- The top's clocks: the north end's reset carry register sits 66.0 ps after the port registers'
-  mean at SS, and 5 clock pins read up to 79.5 ps of slew at TT.
-- Flat timing: the slice's setup at func SS and the acknowledgment hold at func FF; shift at FF
-  and the top's scan shift had not finished at this landing.
+- The top's setup (-75.8 ps), from the response arbiter's winner register into the response
+  queues' heads.
+- Flat timing: the slice's setup at func SS and the acknowledgment hold at func FF on the tenth
+  pass; shift at FF and the top's scan shift had not finished then, and none of it has run on
+  the top of 5b9ded6.
 - The top's levels check, which fails while the slice fails.
 - The sustained eviction rate (496 per 1,000 cycles against 500).
 
 Weaknesses found and not yet acted on:
+
+- The top's ECO stage cannot size the slices' output drivers: 48 top pins driven by a slice read
+  256 to 279 ps of slew at SS on the route stage's extraction, under the limit in the eleventh
+  pass. `repair_design` at its 10% margin left `_19489_/Y` at 325.8 ps on the route stage's
+  extraction, over the limit; the cause inside the tool was not found, and the stage's own sizing
+  round now acts on such drivers.
 
 - The gated registers' clocks arrive later on global-route wires than on the tree stage's
   estimate (read on two paths: 52 ps on `u_lookup.raw_clk`), because the clock nets are longer
