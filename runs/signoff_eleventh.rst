@@ -159,8 +159,10 @@ The electrical check passes: the worst slew is the trunk's ``slice_branch_1/A`` 
 SS, the worst capacitance ``_25173_/Y`` at 16.61 fF against 23.04 fF. The clocks check passes on
 its own items (port registers within 45.1 ps of the mean at SS, the worst at
 ``u_spine.u_response.slice_credit[1]``; clock slew at most 51.75 ps at TT), so its pending row of
-the tenth pass is removed and with it the only failure of the run; with the pending list of this
-commit the verdict is OPEN. The setup miss moved with the new netlist from the request input
+the tenth pass is removed (57eae28), and with it the only failure of the run. The same sign-off
+run again in the clone at 57eae28, on the same databases, ends
+``SIGNOFF OPEN sifaka_dir (not signed off): 25 passed; open: slack, levels, goals`` with the same
+figures. The setup miss moved with the new netlist from the request input
 (-12.3 ps in the tenth pass) to the response arbiter's winner register into the response queues'
 heads (-75.8 ps; -57.9 ps at the route stage, -82.4 ps after the ECO stage of 5b9ded6), and the
 hold miss at FF to the request input's spare register (``req_data[95]``, -21.7 ps). Lvs, drc,

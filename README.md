@@ -34,7 +34,7 @@ records (`runs/signoff_first.rst` to `runs/signoff_ninth.rst`) and in `runs/runs
 | core clock, slice | 1.0 ns at SS | setup -99.3 ps (968 endpoints, 23.45 ns), the forwarding table's write data and the address compare into the S5 way registers; hold -18.0 ps at FF at the `ack_data` inputs (37 endpoints) | `signoff run` on `slice_eco_12`, 5b9ded6 |
 | slice routing | no violation | 9 after the ECO stage's router; sign-off reads 4 markers at the foot of pair 1's channels and lvs 3 shorts there | `slice_eco_12`, 5b9ded6 |
 | slice slew | at most 0.32 ns | 41 pins over at SS, worst 0.3572 ns | `slice_eco_12`, 5b9ded6 |
-| top sign-off | SIGNOFF PASS | FAIL: 24 passed; clocks failed only on its pending row of the tenth pass, under which nothing fails (the row is removed, so the same run reads OPEN with this commit's list); slack, levels (the slice is open) and goals (the eviction rate) open | `signoff run` on `top_eco_11`, a992fbb |
+| top sign-off | SIGNOFF PASS | OPEN: 25 passed; slack, levels (the slice is open) and goals (the eviction rate) open under their pending rows (the first run, at a992fbb, failed only on the clocks row of the tenth pass, under which nothing failed, and which 57eae28 removes) | `signoff run` on `top_eco_11`, 57eae28 |
 | core clock, top | 1.0 ns at SS | setup -75.8 ps (`u_spine.u_response.u_arbiter.after_winner_q[5]` into `u_spine.u_response.g_queue[7].u_queue.head[25]`, 75 endpoints); hold -21.7 ps at FF (`req_data[95]` into `u_spine.u_request.spare_q[58]`, 32 endpoints) | `signoff run` on `top_eco_11`, a992fbb |
 | top slew | at most 0.32 ns | no pin over, worst 0.2886 ns at the trunk's `slice_branch_1/A`; 2 pins over (0.3533 ns) after the ECO stage of 5b9ded6 | `signoff run` on `top_eco_11`, a992fbb; `--only electrical` on `top_eco_10`, 5b9ded6 |
 | top clocks | port registers within 50 ps of the mean, clock slew at most 60 ps at TT | 45.1 ps at SS (`u_spine.u_response.slice_credit[1]`), 51.75 ps | `signoff run` on `top_eco_11`, a992fbb |
