@@ -76,8 +76,8 @@ Closed in the eleventh pass (`runs/signoff_eleventh.rst`):
 - The top's electrical check on the top of 5b9ded6, where two mid station inverters read up to
   0.3533 ns of slew after the ECO stage: the stage sizes the drivers of nets near the slew limit
   before it routes (a992fbb), and no pin is over a limit.
-- The top's clocks check: port registers within 45.1 ps of the mean at SS, clock slew at most
-  51.75 ps at TT.
+- The top's clocks check passes on the top of 5b9ded6, with no change made for it: port
+  registers within 45.1 ps of the mean at SS, clock slew at most 51.75 ps at TT.
 
 Closed in the tenth pass (`runs/signoff_tenth.rst`):
 
@@ -105,7 +105,7 @@ Open, with the figures of the table and of `signoff/pending`:
 - Flat timing: the slice's setup at func SS and the acknowledgment hold at func FF on the tenth
   pass; shift at FF and the top's scan shift had not finished then, and none of it has run on
   the top of 5b9ded6.
-- The top's levels check, which fails while the slice fails.
+- The top's levels check, which does not pass while the slice is not signed off.
 - The sustained eviction rate (496 per 1,000 cycles against 500).
 
 Weaknesses found and not yet acted on:
@@ -115,7 +115,6 @@ Weaknesses found and not yet acted on:
   pass. `repair_design` at its 10% margin left `_19489_/Y` at 325.8 ps on the route stage's
   extraction, over the limit; the cause inside the tool was not found, and the stage's own sizing
   round now acts on such drivers.
-
 - The gated registers' clocks arrive later on global-route wires than on the tree stage's
   estimate (read on two paths: 52 ps on `u_lookup.raw_clk`), because the clock nets are longer
   than estimated.
