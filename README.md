@@ -147,7 +147,7 @@ Weaknesses found and not yet acted on:
 | `make slice-route-gds`, `make top-route-gds` | each level's route stage as GDS, for a sign-off run with `-D stage=... -D gds=...` (see the comments in `signoff/*.toml`); `ROUTE_PASSES=N` in `FLOW_ENV` cuts the slice's route stage short |
 | `make checks` | the project's own checks (four-state reset, SLVT share, flat timing, IR sum, scan shift, bench figures); it stops at the first failing one unless run with `-k` |
 
-The landing test took 2,267 s in CI on de20c46 and passed there. From a fresh clone of a69ffdd, whose testbench has the new tests, it passed all seven steps in about 34 minutes on this machine beside other runs: at the top 16 bench items, coverage 1,144 of 1,144 lines and 493 of 495 branches, mutants 28 of 30 and 19 of 20; at the slice 15 bench items, coverage 743 of 743 lines and 347 of 348 branches, mutants 27 of 30 and 20 of 20. Every survivor is one that `doc/verification.rst` gives as equivalent.
+The landing test took 1,889 s in CI on 5b9ded6 and passed there. From a fresh clone of 57eae28 it passed all seven steps in about 36 minutes on this machine with no other run beside it (bench 16 items at the top and 15 at the slice, coverage and mutants pass at both levels); a first attempt beside the top's sign-off run stopped when the machine ran out of memory and killed the top bench's compiler. The eleventh pass's sign-off runs give coverage 1,159 of 1,159 lines and 497 of 499 branches and mutants 28 of 30 and 19 of 20 at the top, and 743 of 743 lines, 347 of 348 branches, 27 of 30 and 20 of 20 at the slice. Every survivor is one that `doc/verification.rst` gives as equivalent.
 
 ## Hand-off views
 
