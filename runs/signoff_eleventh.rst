@@ -172,6 +172,11 @@ and gate-level simulation (24 of 24) pass; power 374.4 mW. The slice's sign-off 
 0.357% (VDD), coverage 743 of 743 lines and 347 of 348 branches, mutants 27 of 30 and 20 of 20,
 gate-level 24 of 24 and power 45.9 mW.
 
+The top's mutant survivors are all 2 (the clock gate of slice 7's last replay slot opened out of
+reset), all 12 (the spine's configuration gate not forced open in reset) and control 100 (a chip
+enable of slice 3's macro held on): the same changes that ``doc/verification.rst`` gives as
+equivalent under the numbers all 3, all 13 and control 100 of the draw on c3d7c6d.
+
 Own checks
 ~~~~~~~~~~
 
