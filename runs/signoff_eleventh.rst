@@ -60,7 +60,7 @@ electrical``: every failure is under its pending row, with the tenth pass's figu
 -99.3 ps, hold -18.0 ps at FF at ``ack_data[26]``, 41 slew pins up to 0.3572 ns, 3 lvs shorts and
 the routing markers at the foot of pair 1's channels). Its bench ran the testbench with the new
 tests (15 of 15 items, ``evict_per_kcycle`` 496). The lock comparison was not applicable in the
-clone ("there is no ../shared/lock" in its folder); ``make test`` compares it.
+clone, which has no lock folder beside it.
 
 Top
 ---
