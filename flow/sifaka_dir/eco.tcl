@@ -190,28 +190,37 @@ proc read_slew_report {text} {
   return $pins
 }
 
+# family, strength and Vt of an ASAP7 cell name FAMILYxSTRENGTH[f]_ASAP7_75t_VT, where a p in the
+# strength is a decimal point and f counts a hundredth more; an empty list for other names
+proc cell_strength {name} {
+  if {![regexp {^(.+?)x(\d+)(?:p(\d+))?(f?)_ASAP7_75t_([A-Z]+)$} $name -> family whole fraction fast vt]} {
+    return {}
+  }
+  return [list $family [expr {$whole + ($fraction eq "" ? 0 : "0.$fraction") + ($fast eq "f" ? 0.01 : 0)}] $vt]
+}
+
 # the next stronger cell of a cell's own family and Vt that the flow may use, or ""
-# ASAP7 names a cell FAMILYxSTRENGTH[f]_ASAP7_75t_VT, where a p in the strength is a decimal point.
 proc stronger_cell {master_name} {
-  if {![regexp {^(.+?)x(\d+)(?:p(\d+))?(f?)_ASAP7_75t_([A-Z]+)$} $master_name -> family whole fraction fast vt]} {
+  set own [cell_strength $master_name]
+  if {![llength $own]} {
     return ""
   }
-  set own [expr {$whole + ($fraction eq "" ? 0 : "0.$fraction") + ($fast eq "f" ? 0.01 : 0)}]
+  lassign $own family own_strength vt
   set best ""
   set best_strength 0
   foreach cell [get_lib_cells */${family}x*_ASAP7_75t_$vt] {
     set name [get_name $cell]
-    if {![regexp "^${family}x(\\d+)(?:p(\\d+))?(f?)_ASAP7_75t_${vt}\$" $name -> w f q]} {
+    lassign [cell_strength $name] other strength
+    if {$other ne $family || $strength <= $own_strength || ($best ne "" && $strength >= $best_strength)} {
       continue
     }
-    set skip 0
+    set usable 1
     foreach pattern [env_list FLOW_DONT_USE] {
       if {[string match $pattern $name]} {
-        set skip 1
+        set usable 0
       }
     }
-    set strength [expr {$w + ($f eq "" ? 0 : "0.$f") + ($q eq "f" ? 0.01 : 0)}]
-    if {!$skip && $strength > $own && ($best eq "" || $strength < $best_strength)} {
+    if {$usable} {
       set best $name
       set best_strength $strength
     }
