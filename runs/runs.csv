@@ -199,3 +199,5 @@ top_grt_13,sifaka_dir,"global route (eleventh pass, 5b9ded6)",-5.8,-15.1,-0.6,0,
 top_drt_13,sifaka_dir,"detailed route (eleventh pass, 5b9ded6)",-57.9,-3591.8,-31.8,,0,6322.4,35976,,signoff_eleventh.rst
 top_eco_10,sifaka_dir,"ECO stage of 5b9ded6 (eleventh pass; slice final views of slice_eco_12); 2 slew pins over on its own extraction",-82.4,-596.9,-24.2,,0,6351.2,36317,,signoff_eleventh.rst
 top_eco_11,sifaka_dir,"ECO stage of a992fbb (eleventh pass; drivers sized to a 256 ps slew bar, 107 sized); no slew pin over",-75.8,-509.1,-25.1,,0,6353.7,36316,,signoff_eleventh.rst
+top_eco_trial_1,sifaka_dir,"ECO stage of 5b9ded6 on top_drt_13 with the slice's clock tree views (trial, eleventh pass): _19411_/Y 356.1 ps and _19489_/Y 325.2 ps on its own extraction",-82.5,-575.6,-24.2,,0,6351.8,36323,,signoff_eleventh.rst
+top_eco_trial_2,sifaka_dir,"ECO stage with the slew sizing round on top_drt_13 with the slice's clock tree views (trial, eleventh pass): 109 drivers sized, no pin over the limit",-74.0,-504.9,-25.1,,0,6354.4,36322,,signoff_eleventh.rst

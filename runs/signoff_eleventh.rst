@@ -126,6 +126,10 @@ electrical group alone (``signoff run signoff/sifaka_dir.toml --only electrical`
           fail slew/func/SS: 2 pins over; worst _19411_/Y 0.3533 ns (at most 0.32), _19489_/Y 0.3232 ns (at most 0.32)
           fail slew/shift/SS: 2 pins over; worst _19411_/Y 0.3533 ns (at most 0.32), _19489_/Y 0.3232 ns (at most 0.32)
 
+The same trial with the sizing round (``top_eco_trial_2``; ``top_eco_trial_1`` is the first)
+sized 109 drivers, rerouted 737 nets with 0 router violations, and left no pin over 320 ps and none
+of a standard cell over 288 ps but the trunk's ``slice_branch_1/A`` (288.6 ps).
+
 a992fbb sizes, before the stage's setup and hold repair, each standard cell that drives a net with
 a pin over 256 ps on the route stage's extraction (20% under the limit) to the next stronger cell
 of its family and Vt, up to three rounds, and writes ``reports/eco_slew_drivers.txt``. In
@@ -197,4 +201,13 @@ Not run or not checked
   figures in the README are the tenth pass's, on the top of f36c35c, whose netlist is not the one of
   5b9ded6 and later.
 - Only the electrical group ran on ``top_eco_10``; the full sign-off ran on ``top_eco_11``.
+- Stopped runs: the clone's ``make -k signoff`` was stopped after ``top_eco_10`` and its views, so
+  that the top's stages from the ECO stage on ran again with the change; the slice's sign-off it
+  had started ran on to its end. A first ``make top-final`` with the sizing procedures in
+  ``flow/sifaka_dir/backend.tcl`` began the top's clock tree stage again, since that file is an
+  input of every top stage from the tree on; it was stopped, the procedures moved into the ECO
+  stage's own script (a992fbb), and the tree stage's stamp restored from a copy, its database
+  being unchanged. A first landing test beside the top's sign-off run lost the top bench's
+  compiler to the machine's memory limit (bench ERROR, "Killed signal terminated program
+  cc1plus"); the second, alone, passed 7 of 7.
 - No layout picture was drawn of this pass.
