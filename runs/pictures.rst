@@ -122,3 +122,12 @@ top-picture-final TOP_FINAL_ODB=.../sifaka_dir/10_final.odb TOP_PICTURE_NAME=top
 ``slice_eco_8_final.png`` and ``slice_eco_8_channel.png`` (run ``slice_eco_8``),
 ``slice_eco_8_congestion.png`` (the global route of run ``slice_grt_11``), and
 ``top_eco_8_final.png`` and ``top_eco_8_spine.png`` (run ``top_eco_8``).
+
+Eleventh pass
+-------------
+
+``make TOP_FINAL_ODB=build/sifaka_dir/10_final.odb TOP_PICTURE_NAME=top_eco_11
+top-picture-final`` in the pass's clone (be69fe6) drew ``top_eco_11_final.png`` and
+``top_eco_11_spine.png`` (run ``top_eco_11``). The spine picture is the window around the mid
+station between slice rows 1 and 2, where the inverters that the ECO stage sized drive the north
+slices' request bits.

@@ -210,4 +210,10 @@ Not run or not checked
   being unchanged. A first landing test beside the top's sign-off run lost the top bench's
   compiler to the machine's memory limit (bench ERROR, "Killed signal terminated program
   cc1plus"); the second, alone, passed 7 of 7.
-- No layout picture was drawn of this pass.
+
+Pictures
+--------
+
+``runs/top_eco_11_final.png`` and ``runs/top_eco_11_spine.png``, drawn from ``top_eco_11`` as
+``runs/pictures.rst`` gives. No picture of the slice was drawn, since its layout is the tenth
+pass's (``runs/slice_eco_11_final.png``).
